@@ -1,0 +1,126 @@
+// Bit table memory of one mode with its clear sweep and read arbiter.
+module bit_table_port #(
+  parameter logic [15:0] TABLE_BASE = 16'h2000
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        tbl_req,
+  input  logic        tbl_we,
+  input  logic [15:0] tbl_addr,
+  input  logic [31:0] tbl_wdata,
+  output logic        tbl_ack,
+  output logic [31:0] tbl_rdata,
+
+  input  logic        map_req,
+  input  logic [7:0]  map_addr,
+  output logic        map_gnt,
+  input  logic        xt_req,
+  input  logic [7:0]  xt_addr,
+  output logic        xt_gnt,
+  input  logic        dm_req,
+  input  logic [7:0]  dm_addr,
+  output logic        dm_gnt,
+
+  output logic [31:0] rdata,
+  output logic        clear_busy
+);
+
+  // CLEAR SWEEP
+  logic [7:0] clear_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_busy <= 1'b1;
+      clear_addr <= 8'd0;
+    end else if (clear_busy) begin
+      clear_addr <= clear_addr + 8'd1;
+      if (clear_addr == 8'hFF) clear_busy <= 1'b0;
+    end
+  end
+
+  // RING REQUEST
+  logic        ring_pending;
+  logic        ring_we;
+  logic [7:0]  ring_addr;
+  logic [31:0] ring_wdata;
+  logic        ring_hit;
+  logic        ring_gnt;
+
+  assign ring_hit = tbl_req & (tbl_addr[15:8] == TABLE_BASE[15:8]);
+  assign ring_gnt = ring_pending & ~clear_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_pending <= 1'b0;
+    end else if (ring_hit) begin
+      ring_pending <= 1'b1;
+    end else if (ring_gnt) begin
+      ring_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ring_hit) begin
+      ring_we    <= tbl_we;
+      ring_addr  <= tbl_addr[7:0];
+      ring_wdata <= tbl_wdata;
+    end
+  end
+
+  // ARBITRATION
+  logic free;
+
+  assign free    = ~clear_busy & ~ring_pending;
+  assign xt_gnt  = xt_req & free;
+  assign dm_gnt  = dm_req & free & ~xt_req;
+  assign map_gnt = map_req & free & ~xt_req & ~dm_req;
+
+  // MEMORY
+  logic        mem_req;
+  logic        mem_we;
+  logic [7:0]  mem_addr;
+  logic [31:0] mem_wdata;
+
+  always_comb begin
+    mem_req   = clear_busy | ring_pending | xt_req | dm_req | map_req;
+    mem_we    = clear_busy | (ring_pending & ring_we);
+    mem_wdata = clear_busy ? 32'd0 : ring_wdata;
+    if (clear_busy)        mem_addr = clear_addr;
+    else if (ring_pending) mem_addr = ring_addr;
+    else if (xt_req)       mem_addr = xt_addr;
+    else if (dm_req)       mem_addr = dm_addr;
+    else                   mem_addr = map_addr;
+  end
+
+  sram_256x32 u_bit_ram (
+    .clk   (clk),
+    .req   (mem_req),
+    .we    (mem_we),
+    .addr  (mem_addr),
+    .wdata (mem_wdata),
+    .bm    (32'hFFFF_FFFF),
+    .rdata (rdata)
+  );
+
+  // RING ANSWER
+  // The answer is registered one cycle after the read data, so tbl_rdata is
+  // zero outside the ack cycle and the owners' answers can be ORed.
+  logic [1:0] ring_stage;
+  logic [1:0] ring_read_stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_stage      <= 2'b00;
+      ring_read_stage <= 2'b00;
+      tbl_ack         <= 1'b0;
+      tbl_rdata       <= 32'd0;
+    end else begin
+      ring_stage      <= {ring_stage[0], ring_gnt};
+      ring_read_stage <= {ring_read_stage[0], ring_gnt & ~ring_we};
+      tbl_ack         <= ring_stage[1];
+      tbl_rdata       <= ring_read_stage[1] ? rdata : 32'd0;
+    end
+  end
+
+endmodule

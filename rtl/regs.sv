@@ -1,0 +1,239 @@
+// Control and status registers in the clk domain with the ring handshake and the table access bus.
+module regs #(
+  parameter int ECHO_TAPS = 24
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        ring_req,      // rck domain level
+  input  logic        ring_we,       // held while ring_req is high
+  input  logic [15:0] ring_addr,
+  input  logic [31:0] ring_wdata,
+  output logic        ring_ack,
+  output logic [31:0] ring_rdata,
+  output logic        ring_error,
+  output logic        tbl_req,
+  output logic        tbl_we,
+  output logic [15:0] tbl_addr,
+  output logic [31:0] tbl_wdata,
+  input  logic        tap_tbl_ack,
+  input  logic [31:0] tap_tbl_rdata,
+  input  logic        bit_tbl_ack,
+  input  logic [31:0] bit_tbl_rdata,
+  input  logic        coef_tbl_ack,
+  input  logic [31:0] coef_tbl_rdata,
+  output logic        ctrl_run,
+  output logic        ctrl_lms_en,
+  output logic        ctrl_xt_en,
+  output logic        realign,
+  output logic [4:0]  lms_mu,
+  output logic [4:0]  xt_mu,
+  output logic [8:0]  fft_scale,
+  output logic [8:0]  ifft_scale,
+  output logic [9:0]  rx_offset,
+  input  logic        flag_err,
+  input  logic        tx_underrun,
+  input  logic        rx_overflow,
+  input  logic [3:0]  lat_max,
+  output logic        lat_max_clear
+);
+
+  localparam logic [15:0] ID_VALUE = 16'h5D7A;
+
+  localparam logic [15:0] ADDR_ID         = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL       = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS     = 16'h0002;
+  localparam logic [15:0] ADDR_LMS_MU     = 16'h0003;
+  localparam logic [15:0] ADDR_XT_MU      = 16'h0004;
+  localparam logic [15:0] ADDR_FFT_SCALE  = 16'h0005;
+  localparam logic [15:0] ADDR_IFFT_SCALE = 16'h0006;
+  localparam logic [15:0] ADDR_RX_OFFSET  = 16'h0007;
+  localparam logic [15:0] ADDR_LAT_MAX    = 16'h0008;
+  localparam logic [15:0] ADDR_ECHO_TAPS  = 16'h0009;
+
+  // REQUEST SYNCHRONIZER
+  logic request;
+
+  sync_2ff u_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (ring_req),
+    .q     (request)
+  );
+
+  // ADDRESS DECODE
+  logic is_register;
+  logic is_tap;
+  logic is_bit;
+  logic is_coef;
+
+  assign is_register = ring_addr <= ADDR_ECHO_TAPS;
+  assign is_tap      = ring_addr[15:10] == 6'b000100;
+  assign is_bit      = ring_addr[15:9] == 7'b0010000;
+  assign is_coef     = ring_addr[15:10] == 6'b001100;
+
+  // HANDSHAKE
+  // The state leaves reset in RING_RELEASE, so a request that was already
+  // high when the clk domain reset is never replayed.
+  typedef enum logic [1:0] {
+    RING_IDLE,
+    RING_TABLE,
+    RING_RELEASE
+  } ring_state_t;
+
+  ring_state_t ring_state;
+  logic        register_write;
+  logic        write_refused;
+  logic [31:0] register_rdata;
+  logic        table_ack;
+  logic [31:0] table_rdata;
+
+  assign register_write = ring_state == RING_IDLE && request && ring_we && is_register && !write_refused;
+
+  always_comb begin
+    if (is_tap) begin
+      table_ack   = tap_tbl_ack;
+      table_rdata = tap_tbl_rdata;
+    end else if (is_bit) begin
+      table_ack   = bit_tbl_ack;
+      table_rdata = bit_tbl_rdata;
+    end else begin
+      table_ack   = coef_tbl_ack;
+      table_rdata = coef_tbl_rdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_state <= RING_RELEASE;
+      ring_ack   <= 1'b0;
+      ring_rdata <= 32'd0;
+      ring_error <= 1'b0;
+      tbl_req    <= 1'b0;
+      tbl_we     <= 1'b0;
+      tbl_addr   <= 16'd0;
+      tbl_wdata  <= 32'd0;
+    end else begin
+      tbl_req <= 1'b0;
+      case (ring_state)
+        RING_IDLE: begin
+          if (request) begin
+            if (is_tap || is_bit || is_coef) begin
+              ring_state <= RING_TABLE;
+              tbl_req    <= 1'b1;
+              tbl_we     <= ring_we;
+              tbl_addr   <= ring_addr;
+              tbl_wdata  <= ring_wdata;
+            end else begin
+              ring_state <= RING_RELEASE;
+              ring_ack   <= 1'b1;
+              ring_rdata <= ring_we ? 32'd0 : register_rdata;
+              ring_error <= !is_register || (ring_we && write_refused);
+            end
+          end
+        end
+        RING_TABLE: begin
+          if (table_ack) begin
+            ring_state <= RING_RELEASE;
+            ring_ack   <= 1'b1;
+            ring_rdata <= tbl_we ? 32'd0 : table_rdata;
+            ring_error <= 1'b0;
+          end
+        end
+        default: begin
+          if (!request) begin
+            ring_state <= RING_IDLE;
+            ring_ack   <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // READ-ONLY AND RANGE CHECKS
+  // ID and ECHO_TAPS refuse writes, and RX_OFFSET refuses values above 543,
+  // so a bad write leaves the register unchanged and answers with an error.
+  always_comb begin
+    case (ring_addr)
+      ADDR_ID:        write_refused = 1'b1;
+      ADDR_ECHO_TAPS: write_refused = 1'b1;
+      ADDR_RX_OFFSET: write_refused = ring_wdata > 32'd543;
+      default:        write_refused = 1'b0;
+    endcase
+  end
+
+  // REGISTERS
+  logic status_flag_err;
+  logic status_tx_underrun;
+  logic status_rx_overflow;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_run      <= 1'b0;
+      ctrl_lms_en   <= 1'b0;
+      ctrl_xt_en    <= 1'b0;
+      realign       <= 1'b0;
+      lms_mu        <= 5'd0;
+      xt_mu         <= 5'd0;
+      fft_scale     <= 9'h1FF;
+      ifft_scale    <= 9'h1FF;
+      rx_offset     <= 10'd0;
+      lat_max_clear <= 1'b0;
+    end else begin
+      realign       <= 1'b0;
+      lat_max_clear <= 1'b0;
+      if (register_write) begin
+        case (ring_addr)
+          ADDR_CTRL: begin
+            ctrl_run    <= ring_wdata[0];
+            ctrl_lms_en <= ring_wdata[1];
+            ctrl_xt_en  <= ring_wdata[2];
+            realign     <= ring_wdata[3];
+          end
+          ADDR_LMS_MU:     lms_mu        <= ring_wdata[4:0];
+          ADDR_XT_MU:      xt_mu         <= ring_wdata[4:0];
+          ADDR_FFT_SCALE:  fft_scale     <= ring_wdata[8:0];
+          ADDR_IFFT_SCALE: ifft_scale    <= ring_wdata[8:0];
+          ADDR_RX_OFFSET:  rx_offset     <= ring_wdata[9:0];
+          ADDR_LAT_MAX:    lat_max_clear <= 1'b1;
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // STICKY STATUS
+  // A new event in the cycle of a clearing write wins, so no event is lost.
+  logic status_clear;
+
+  assign status_clear = register_write && ring_addr == ADDR_STATUS;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_flag_err    <= 1'b0;
+      status_tx_underrun <= 1'b0;
+      status_rx_overflow <= 1'b0;
+    end else begin
+      status_flag_err    <= flag_err | (status_flag_err & ~(status_clear & ring_wdata[0]));
+      status_tx_underrun <= tx_underrun | (status_tx_underrun & ~(status_clear & ring_wdata[1]));
+      status_rx_overflow <= rx_overflow | (status_rx_overflow & ~(status_clear & ring_wdata[2]));
+    end
+  end
+
+  // READ MULTIPLEXER
+  always_comb begin
+    case (ring_addr)
+      ADDR_ID:         register_rdata = {16'd0, ID_VALUE};
+      ADDR_CTRL:       register_rdata = {29'd0, ctrl_xt_en, ctrl_lms_en, ctrl_run};
+      ADDR_STATUS:     register_rdata = {29'd0, status_rx_overflow, status_tx_underrun, status_flag_err};
+      ADDR_LMS_MU:     register_rdata = {27'd0, lms_mu};
+      ADDR_XT_MU:      register_rdata = {27'd0, xt_mu};
+      ADDR_FFT_SCALE:  register_rdata = {23'd0, fft_scale};
+      ADDR_IFFT_SCALE: register_rdata = {23'd0, ifft_scale};
+      ADDR_RX_OFFSET:  register_rdata = {22'd0, rx_offset};
+      ADDR_LAT_MAX:    register_rdata = {28'd0, lat_max};
+      ADDR_ECHO_TAPS:  register_rdata = ECHO_TAPS;
+      default:         register_rdata = 32'd0;
+    endcase
+  end
+
+endmodule
