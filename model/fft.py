@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+import math
+import sys
+
+POINTS = 512
+STAGES = 9
+WORDS = POINTS // 2
+QUARTER = POINTS // 4
+
+
+# FIXED POINT
+
+def sat16(value):
+    return max(-32768, min(32767, value))
+
+
+def to_signed16(field):
+    field &= 0xFFFF
+    return field - 0x10000 if field & 0x8000 else field
+
+
+def bitrev9(index):
+    result = 0
+    for bit in range(STAGES):
+        if index >> bit & 1:
+            result |= 1 << (STAGES - 1 - bit)
+    return result
+
+
+# TWIDDLES
+
+def quarter_table():
+    return [int(round(32767 * math.sin(2 * math.pi * m / POINTS))) for m in range(QUARTER + 1)]
+
+
+SINE = quarter_table()
+
+
+def twiddle(k, inverse=False):
+    """W^k for k = 0..255 from the quarter-wave table, conjugated for the inverse."""
+    assert 0 <= k < POINTS // 2
+    if k < QUARTER:
+        real = SINE[QUARTER - k]
+        imag = -SINE[k]
+    else:
+        real = -SINE[k - QUARTER]
+        imag = -SINE[POINTS // 2 - k]
+    if inverse:
+        imag = -imag
+    return real, imag
+
+
+def twiddle_direct(k):
+    angle = 2 * math.pi * k / POINTS
+    return int(round(32767 * math.cos(angle))), int(round(-32767 * math.sin(angle)))
+
+
+# BUTTERFLY
+
+def prescale(value, scale):
+    if scale:
+        return sat16((value + 1) >> 1)
+    return sat16(value)
+
+
+def butterfly(a, b, k, scale, inverse):
+    """One radix-2 DIF butterfly on (I, Q) integer pairs, exactly as the datapath computes it."""
+    sum_i = prescale(a[0] + b[0], scale)
+    sum_q = prescale(a[1] + b[1], scale)
+    diff_i = prescale(a[0] - b[0], scale)
+    diff_q = prescale(a[1] - b[1], scale)
+    w_real, w_imag = twiddle(k, inverse)
+    real = diff_i * w_real - diff_q * w_imag
+    imag = diff_i * w_imag + diff_q * w_real
+    product = (sat16((real + (1 << 14)) >> 15), sat16((imag + (1 << 14)) >> 15))
+    return (sum_i, sum_q), product
+
+
+# TRANSFORM
+
+def transform(points, scale_mask, inverse=False):
+    """In-place DIF transform of 512 (I, Q) pairs held at their storage positions."""
+    data = list(points)
+    for stage in range(STAGES):
+        span = (POINTS // 2) >> stage
+        scale = scale_mask >> stage & 1
+        for group in range(0, POINTS, 2 * span):
+            for j in range(span):
+                upper = group + j
+                lower = upper + span
+                data[upper], data[lower] = butterfly(data[upper], data[lower], j << stage, scale, inverse)
+    return data
+
+
+def words_to_points(words):
+    points = []
+    for word in words:
+        for lane in range(2):
+            field = word >> (32 * lane)
+            points.append((to_signed16(field), to_signed16(field >> 16)))
+    return points
+
+
+def points_to_words(points):
+    words = []
+    for index in range(0, POINTS, 2):
+        word = 0
+        for lane in range(2):
+            real, imag = points[index + lane]
+            word |= ((imag & 0xFFFF) << 16 | (real & 0xFFFF)) << (32 * lane)
+        words.append(word)
+    return words
+
+
+def transform_words(words, scale_mask, inverse=False):
+    return points_to_words(transform(words_to_points(words), scale_mask, inverse))
+
+
+def natural_order(points):
+    """Bin or sample k read from its bit-reversed storage position."""
+    return [points[bitrev9(k)] for k in range(POINTS)]
+
+
+# FRAME SCHEDULE
+
+def pair_words(stage, pair):
+    """Word addresses (A, B) of a pair of butterflies, as the datapath visits them."""
+    bit = 7 - stage if stage < 8 else 0
+    low = pair & ((1 << bit) - 1)
+    word_a = (pair >> bit) << (bit + 1) | low
+    return word_a, word_a | (1 << bit)
+
+
+def check_schedule(write_lag=2):
+    """Every word read by a stage was written by the previous one at least one frame earlier."""
+    for stage in range(1, STAGES):
+        written = {}
+        for pair in range(WORDS // 2):
+            for word in pair_words(stage - 1, pair):
+                written[word] = (stage - 1) * 128 + pair + write_lag
+        for pair in range(WORDS // 2):
+            frame = stage * 128 + pair
+            for word in pair_words(stage, pair):
+                if written[word] >= frame:
+                    return False
+    return True
+
+
+# SELF CHECK
+
+def self_check():
+    import numpy
+
+    for k in range(POINTS // 2):
+        assert twiddle(k) == twiddle_direct(k), k
+    assert check_schedule()
+
+    generator = numpy.random.default_rng(1)
+    values = generator.integers(-4000, 4000, size=(POINTS, 2))
+    points = [(int(i), int(q)) for i, q in values]
+    reference = numpy.fft.fft([complex(i, q) for i, q in points]) / POINTS
+    result = natural_order(transform(points, 0x1FF))
+    error = max(abs(complex(*result[k]) - reference[k]) for k in range(POINTS))
+    assert error < 4, error
+
+    reference = numpy.fft.ifft([complex(i, q) for i, q in points])
+    result = natural_order(transform(points, 0x1FF, inverse=True))
+    error = max(abs(complex(*result[k]) - reference[k]) for k in range(POINTS))
+    assert error < 4, error
+    print("model self check passed")
+
+
+# TWIDDLE ROM
+
+def write_rom(path):
+    lines = [
+        "// Generated by model/fft.py (quarter-wave sine table); change the generator, not this file.",
+        "module fft_twiddle_rom (",
+        "  input  logic [7:0]  index,",
+        "  output logic [14:0] value",
+        ");",
+        "",
+        "  always_comb begin",
+        "    case (index)",
+    ]
+    for m, value in enumerate(SINE):
+        lines.append(f"      8'd{m}: value = 15'd{value};")
+    lines += [
+        "      default: value = 15'd0;",
+        "    endcase",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    if len(sys.argv) == 3 and sys.argv[1] == "rom":
+        write_rom(sys.argv[2])
+    elif len(sys.argv) == 2 and sys.argv[1] == "check":
+        self_check()
+    else:
+        sys.exit("usage: fft.py rom OUT.sv | fft.py check")
