@@ -1,0 +1,1165 @@
+`timescale 1ns/1ps
+
+module sourwood_tb;
+
+  localparam int SYMBOL_CYCLES   = 26112;
+  localparam int SLOT_CYCLES     = 48;
+  localparam int SYMBOL_SLOTS    = 544;
+  localparam int PAYLOAD_BYTES   = 6144;
+  localparam int FAREND_SYMBOLS  = 6;
+  localparam int FAREND_BYTES    = 144;
+  localparam int LMS_MU_TRACK    = 14;      // step after training, small enough for 10-bit tones
+  localparam int RX_OFFSET       = 3;       // matches the channel delay in slots
+  localparam int RING_DELAY      = 128;
+  localparam int SYMBOL_LIMIT    = 26112;
+  localparam int RESIDUAL_LIMIT  = 9;
+  localparam int ID_VALUE        = 16'h5D7A;
+  localparam int ECHO_TAPS_VALUE = 24;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID        = 16'h0000;
+  localparam logic [15:0] REG_CTRL      = 16'h0001;
+  localparam logic [15:0] REG_STATUS    = 16'h0002;
+  localparam logic [15:0] REG_LMS_MU    = 16'h0003;
+  localparam logic [15:0] REG_XT_MU     = 16'h0004;
+  localparam logic [15:0] REG_FFT_SCALE = 16'h0005;
+  localparam logic [15:0] REG_IFFT_SCALE= 16'h0006;
+  localparam logic [15:0] REG_RX_OFFSET = 16'h0007;
+  localparam logic [15:0] REG_LAT_MAX   = 16'h0008;
+  localparam logic [15:0] REG_ECHO_TAPS = 16'h0009;
+  localparam logic [15:0] REG_RESET     = 16'hFF00;
+  localparam logic [15:0] TAP_BASE      = 16'h1000;
+  localparam logic [15:0] BIT_BASE      = 16'h2000;
+  localparam logic [15:0] COEF_BASE     = 16'h3000;
+
+  localparam logic [31:0] CTRL_RUN     = 32'h1;
+  localparam logic [31:0] CTRL_LMS     = 32'h2;
+  localparam logic [31:0] CTRL_REALIGN = 32'h8;
+
+  localparam logic [3:0] CMD_IDLE     = 4'd0;
+  localparam logic [3:0] CMD_WRITE    = 4'd1;
+  localparam logic [3:0] CMD_READ     = 4'd2;
+  localparam logic [3:0] CMD_RESPONSE = 4'd3;
+
+  localparam int CHANNEL_SILENT = 0;
+  localparam int CHANNEL_LOOP   = 1;
+  localparam int CHANNEL_ECHO   = 2;
+  localparam int CHANNEL_NOISE  = 3;
+
+  // CLOCKS
+  real  clk_period_ns = 8.695;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rck = 1'b0;
+  logic clk_enable = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk_enable || clk) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever #20.0 hclk = ~hclk;
+  end
+
+  initial begin
+    #11.7;
+    forever #50.0 rck = ~rck;
+  end
+
+  // DUT
+  logic        rst_n = 1'b0;
+  logic [13:0] adc_data = '0;
+  logic        adc_mode = 1'b0;
+  logic [13:0] dac_data;
+  logic        dac_mode;
+  logic        conv_clk;
+  logic [7:0]  host_tx_data = '0;
+  logic        host_tx_valid = 1'b0;
+  logic        host_tx_ready;
+  logic [7:0]  host_rx_data;
+  logic        host_rx_valid;
+  logic        host_rx_ready = 1'b0;
+  logic        ring_in_data = 1'b0;
+  logic        ring_in_frame = 1'b0;
+  logic        ring_out_data;
+  logic        ring_out_frame;
+
+  sourwood dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .adc_data       (adc_data),
+    .adc_mode       (adc_mode),
+    .dac_data       (dac_data),
+    .dac_mode       (dac_mode),
+    .conv_clk       (conv_clk),
+    .hclk           (hclk),
+    .host_tx_data   (host_tx_data),
+    .host_tx_valid  (host_tx_valid),
+    .host_tx_ready  (host_tx_ready),
+    .host_rx_data   (host_rx_data),
+    .host_rx_valid  (host_rx_valid),
+    .host_rx_ready  (host_rx_ready),
+    .rck            (rck),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  // CASE FILES
+  logic [7:0]  payload [0:PAYLOAD_BYTES-1];
+  logic [7:0]  farend_payload [0:FAREND_BYTES-1];
+  logic [13:0] farend [0:2*FAREND_SYMBOLS*SYMBOL_SLOTS-1];
+  logic [13:0] workload_dac [0:2*SYMBOL_SLOTS-1];
+  logic [15:0] echo_path [0:15];
+  logic [47:0] ring_config [0:1023];
+
+  initial begin
+    $readmemh("tests/cases/payload.hex", payload);
+    $readmemh("tests/cases/farend_payload.hex", farend_payload);
+    $readmemh("tests/cases/farend.hex", farend);
+    $readmemh("tests/cases/workload_dac.hex", workload_dac);
+    $readmemh("tests/cases/echo_path.hex", echo_path);
+  end
+
+  // ERRORS
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR at %0t: %s", $realtime, message);
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint wanted);
+    if (seen != wanted) fail($sformatf("%s is 0x%0h, expected 0x%0h", what, seen, wanted));
+  endfunction
+
+  // CYCLE COUNTS
+  longint clk_cycle = 0;
+  longint rck_cycle = 0;
+
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+
+  task automatic wait_clk(input longint cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_symbols(input real symbols);
+    wait_clk(longint'(symbols * SYMBOL_CYCLES));
+  endtask
+
+  // CONVERTER PHASE TRACKING
+  // conv_cycle is the slot cycle of the converter period that began at the last clk edge.
+  logic conv_armed = 1'b0;      // conv_clk period and duty check
+  logic dac_armed = 1'b0;       // DAC launch phase check
+  logic conv_last = 1'b0;
+  int   conv_cycle = 0;
+  int   conv_run = 0;
+  logic conv_locked = 1'b0;     // first rising edge seen
+  logic conv_changed = 1'b0;    // first phase change seen
+  longint period_count = 0;     // converter periods since the first rising edge
+  logic period_mode = 1'b0;     // mode of the current converter period, from dac_mode
+  logic [13:0] dac_last = '0;
+  logic        dac_mode_last = 1'b0;
+  logic        launch_seen = 1'b0;
+  logic        mode0_parity = 1'b0;  // period_count parity that carries mode 0
+  logic        farend_parity = 1'b0; // parity the far end sends as mode 0
+  logic        farend_follow = 1'b1;
+
+  always @(posedge clk) begin
+    if (conv_clk !== conv_last) begin
+      if (conv_armed && conv_changed)
+        assert (conv_run == 12)
+          else fail($sformatf("conv_clk phase lasted %0d clk cycles, expected 12", conv_run));
+      conv_run <= 1;
+      if (conv_armed) conv_changed <= 1'b1;
+    end else begin
+      conv_run <= conv_run + 1;
+      if (conv_armed && conv_changed && conv_run >= 12)
+        fail("conv_clk held past 12 clk cycles");
+    end
+    conv_last <= conv_clk;
+
+    if (conv_clk === 1'b1 && conv_last === 1'b0) begin
+      conv_cycle <= 1;
+      period_count <= period_count + 1;
+      if (conv_armed) conv_locked <= 1'b1;
+      if (conv_armed && conv_locked && conv_cycle != 0)
+        fail($sformatf("conv_clk rose after %0d cycles of its period", conv_cycle + 1));
+    end else begin
+      conv_cycle <= (conv_cycle == 23) ? 0 : conv_cycle + 1;
+    end
+  end
+
+  // DAC LAUNCH PHASE
+  // dac_data and dac_mode load at the edge that ends slot cycle 1, so a change is first seen in cycle 2.
+  always @(posedge clk) begin
+    if (dac_armed && launch_seen && (dac_data !== dac_last || dac_mode !== dac_mode_last))
+      assert (conv_cycle == 2)
+        else fail($sformatf("DAC output changed into slot cycle %0d, expected 2", conv_cycle));
+    dac_last <= dac_data;
+    dac_mode_last <= dac_mode;
+
+    if (conv_cycle == 2 && conv_locked) begin
+      if (dac_armed && launch_seen && dac_mode === period_mode)
+        fail("dac_mode did not alternate between converter periods");
+      period_mode <= dac_mode;
+      launch_seen <= 1'b1;
+      if (dac_mode == 1'b0) begin
+        mode0_parity <= period_count[0];
+        if (farend_follow) farend_parity <= period_count[0];
+      end
+      record_launch(dac_mode, dac_data);
+    end
+  end
+
+  // TRANSMIT HISTORY AND SYMBOL BOUNDARIES
+  logic [13:0] launch_word [2][1024];
+  longint      launch_time [2][1024];
+  int          launch_count [2] = '{0, 0};
+  int          tx_base [2] = '{0, 0};
+  logic        tx_known [2] = '{1'b0, 1'b0};
+  int          symbols_seen [2] = '{0, 0};
+  longint      symbol_start [2] = '{0, 0};
+  longint      symbol_worst = 0;
+  logic        measure_symbols = 1'b0;
+  logic        dac_zero_expected = 1'b0;
+  logic        compare_model = 1'b0;
+  int          model_checked [2] = '{0, 0};
+  int          model_mismatches = 0;
+
+  function automatic void record_launch(input logic mode, input logic [13:0] word);
+    int index;
+    int last;
+    logic same;
+    logic nonzero;
+    longint start;
+    index = launch_count[mode];
+    launch_word[mode][index & 1023] = word;
+    launch_time[mode][index & 1023] = clk_cycle;
+    launch_count[mode] = index + 1;
+    if (dac_zero_expected && word != 0)
+      fail($sformatf("DAC word 0x%0h of mode %0d while run is clear", word, mode));
+    if (index < SYMBOL_SLOTS - 1) return;
+
+    // A transmit symbol ends where its last 32 words repeat the prefix 512 slots earlier.
+    same = 1'b1;
+    nonzero = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      if (launch_word[mode][(index - 31 + i) & 1023] != launch_word[mode][(index - 543 + i) & 1023]) same = 1'b0;
+      if (launch_word[mode][(index - 31 + i) & 1023] != 0) nonzero = 1'b1;
+    end
+    if (!(same && nonzero)) return;
+
+    start = launch_time[mode][(index - 543) & 1023];
+    if (measure_symbols && symbols_seen[mode] > 0 && start - symbol_start[mode] > symbol_worst)
+      symbol_worst = start - symbol_start[mode];
+    symbols_seen[mode]++;
+    symbol_start[mode] = start;
+    tx_base[mode] = index + 1;
+    tx_known[mode] = 1'b1;
+
+    if (compare_model && model_checked[mode] == 0) begin
+      model_checked[mode] = 1;
+      for (int s = 0; s < SYMBOL_SLOTS; s++) begin
+        last = (index - 543 + s) & 1023;
+        if (launch_word[mode][last] != workload_dac[mode * SYMBOL_SLOTS + s]) begin
+          model_mismatches++;
+          if (model_mismatches <= 4)
+            fail($sformatf("mode %0d DAC word %0d is 0x%0h, model gives 0x%0h", mode, s,
+                           launch_word[mode][last], workload_dac[mode * SYMBOL_SLOTS + s]));
+        end
+      end
+    end
+  endfunction
+
+  function automatic int tx_index(input logic mode);
+    return (launch_count[mode] - 1 - tx_base[mode]) % SYMBOL_SLOTS;
+  endfunction
+
+  function automatic int newest(input logic mode, input int age);
+    int index;
+    index = launch_count[mode] - 1 - age;
+    if (index < 0) return 0;
+    return int'($signed(launch_word[mode][index & 1023]));
+  endfunction
+
+  // CONVERTER CHANNEL
+  int   channel = CHANNEL_SILENT;
+  logic flag_error_once = 1'b0;
+  int   channel_delay = RX_OFFSET;
+  int   farend_symbol [2] = '{-1, -1};
+  logic farend_enable = 1'b0;
+  longint farend_start = 0;
+  logic adc_drive = 1'b0;
+
+  function automatic logic [13:0] saturate14(input longint value);
+    if (value > 8191) return 14'h1FFF;
+    if (value < -8192) return 14'h2000;
+    return value[13:0];
+  endfunction
+
+  function automatic logic [13:0] channel_word(input logic mode);
+    longint sum;
+    int rx_index;
+    case (channel)
+      CHANNEL_LOOP:  return launch_count[mode] > channel_delay ? 14'(newest(mode, channel_delay)) : 14'd0;
+      CHANNEL_NOISE: return 14'($urandom);
+      CHANNEL_ECHO: begin
+        sum = 0;
+        for (int source = 0; source < 2; source++)
+          for (int k = 0; k < 4; k++)
+            sum += longint'($signed(echo_path[4 * (2 * mode + source) + k])) * newest(source[0], k);
+        sum = (sum + 16384) >>> 15;
+        if (farend_enable && tx_known[mode]) begin
+          rx_index = (tx_index(mode) - RX_OFFSET + SYMBOL_SLOTS) % SYMBOL_SLOTS;
+          if (rx_index == 0) farend_symbol[mode]++;
+          if (rx_index == 0 && farend_symbol[mode] == 0 && mode == 1'b0) farend_start = clk_cycle;
+          if (farend_symbol[mode] >= 0 && farend_symbol[mode] < FAREND_SYMBOLS)
+            sum += $signed(farend[(mode * FAREND_SYMBOLS + farend_symbol[mode]) * SYMBOL_SLOTS + rx_index]);
+        end
+        return saturate14(sum);
+      end
+      default: return 14'd0;
+    endcase
+  endfunction
+
+  // The word is valid only around the edge that starts slot cycle 16, so any other capture edge gets noise.
+  always @(negedge clk) begin
+    if (adc_drive && conv_locked && launch_seen) begin
+      if (conv_cycle == 15) begin
+        adc_data <= channel_word(period_mode);
+        adc_mode <= period_count[0] ^ farend_parity ^ flag_error_once;
+        flag_error_once <= 1'b0;
+      end else if (conv_cycle == 16) begin
+        adc_data <= 14'($urandom);
+        adc_mode <= ~(period_count[0] ^ farend_parity);
+      end
+    end
+  end
+
+  // RING MASTER
+  localparam int RING_SLOTS = 4096;
+  logic [63:0] ring_queue [$];
+  logic [63:0] ring_frame_sent [RING_SLOTS];
+  longint      ring_time_sent [RING_SLOTS];
+  logic        ring_optional [RING_SLOTS];
+  logic [63:0] ring_frame_back [RING_SLOTS];
+  logic        ring_back [RING_SLOTS];
+  int          ring_posted = 0;
+  int          ring_started = 0;
+  int          ring_matched = 0;
+  logic [63:0] ring_shift_out = '0;
+  int          ring_bits_out = 0;
+  logic [63:0] ring_shift_in = '0;
+  int          ring_bits_in = 0;
+  longint      ring_start_in = 0;
+  logic        ring_armed = 1'b0;
+  logic        next_optional = 1'b0;
+
+  function automatic logic [63:0] ring_frame(input logic [3:0] cmd, input logic [3:0] hop,
+                                             input logic [15:0] address, input logic [31:0] data);
+    return {cmd, hop, 2'b00, 6'b0, address, data};
+  endfunction
+
+  always @(negedge rck) begin
+    if (ring_bits_out == 0 && ring_queue.size() > 0) begin
+      ring_shift_out = ring_queue.pop_front();
+      ring_frame_sent[ring_started % RING_SLOTS] = ring_shift_out;
+      ring_time_sent[ring_started % RING_SLOTS] = rck_cycle + 1;
+      ring_started++;
+      ring_bits_out = 64;
+    end
+    if (ring_bits_out > 0) begin
+      ring_in_frame <= (ring_bits_out == 64);
+      ring_in_data <= ring_shift_out[63];
+      ring_shift_out = ring_shift_out << 1;
+      ring_bits_out--;
+    end else begin
+      ring_in_frame <= 1'b0;
+      ring_in_data <= 1'b0;
+    end
+  end
+
+  always @(posedge rck) begin
+    rck_cycle = rck_cycle + 1;
+    if (ring_armed && !rst_n && ring_out_frame === 1'b1) fail("ring_out_frame high while rst_n is low");
+    if (ring_out_frame === 1'b1) begin
+      if (ring_bits_in != 0) fail("ring frame strobe inside a frame");
+      ring_shift_in = {63'b0, ring_out_data};
+      ring_bits_in = 1;
+      ring_start_in = rck_cycle;
+    end else if (ring_bits_in > 0) begin
+      ring_shift_in = {ring_shift_in[62:0], ring_out_data};
+      ring_bits_in++;
+    end
+    if (ring_bits_in == 64) begin
+      ring_bits_in = 0;
+      ring_receive(ring_shift_in, ring_start_in);
+    end
+  end
+
+  function automatic void ring_receive(input logic [63:0] frame, input longint start);
+    int slot;
+    logic [63:0] sent;
+    logic [63:0] wanted;
+    // A frame sent in the first cycle after rst_n rises may be dropped by the port.
+    while (ring_matched < ring_started && ring_optional[ring_matched % RING_SLOTS]
+           && start - ring_time_sent[ring_matched % RING_SLOTS] != RING_DELAY) begin
+      ring_back[ring_matched % RING_SLOTS] = 1'b1;
+      ring_frame_back[ring_matched % RING_SLOTS] = '0;
+      ring_matched++;
+    end
+    if (ring_matched >= ring_started) begin
+      fail($sformatf("ring frame 0x%016h came out with none in flight", frame));
+      return;
+    end
+    slot = ring_matched % RING_SLOTS;
+    sent = ring_frame_sent[slot];
+    if (start - ring_time_sent[slot] != RING_DELAY)
+      fail($sformatf("ring frame delayed %0d rck cycles, expected %0d", start - ring_time_sent[slot], RING_DELAY));
+    if ((sent[63:60] == CMD_WRITE || sent[63:60] == CMD_READ) && sent[59:56] != 0) begin
+      wanted = sent;
+      wanted[59:56] = sent[59:56] - 1;
+      if (frame != wanted) fail($sformatf("forwarded frame 0x%016h, expected 0x%016h", frame, wanted));
+    end else if (sent[63:60] == CMD_WRITE || sent[63:60] == CMD_READ) begin
+      if (frame[63:60] != CMD_RESPONSE || frame[59:56] != 0 || frame[53:48] != 0 || frame[47:32] != sent[47:32])
+        fail($sformatf("response 0x%016h to frame 0x%016h", frame, sent));
+      if (sent[63:60] == CMD_WRITE && frame[31:0] != sent[31:0])
+        fail($sformatf("write response 0x%016h changed the data of 0x%016h", frame, sent));
+      if (frame[55:54] == 2'd3) fail("ring status 3");
+    end else if (frame != sent) begin
+      fail($sformatf("frame 0x%016h forwarded as 0x%016h", sent, frame));
+    end
+    ring_frame_back[slot] = frame;
+    ring_back[slot] = 1'b1;
+    ring_matched++;
+  endfunction
+
+  task automatic ring_post(input logic [63:0] frame, output int id);
+    id = ring_posted;
+    ring_back[id % RING_SLOTS] = 1'b0;
+    ring_optional[id % RING_SLOTS] = next_optional;
+    next_optional = 1'b0;
+    ring_posted++;
+    ring_queue.push_back(frame);
+  endtask
+
+  task automatic ring_wait(input int id, output logic [63:0] frame);
+    int waited;
+    waited = 0;
+    while (!(ring_matched > id && ring_back[id % RING_SLOTS]) && waited < 20000) begin
+      @(posedge rck);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("no ring response to frame %0d", id));
+      frame = '0;
+    end else begin
+      frame = ring_frame_back[id % RING_SLOTS];
+    end
+  endtask
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] status);
+    int id;
+    logic [63:0] frame;
+    ring_post(ring_frame(CMD_WRITE, 4'd0, address, data), id);
+    ring_wait(id, frame);
+    status = frame[55:54];
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] status);
+    int id;
+    logic [63:0] frame;
+    ring_post(ring_frame(CMD_READ, 4'd0, address, 32'd0), id);
+    ring_wait(id, frame);
+    data = frame[31:0];
+    status = frame[55:54];
+  endtask
+
+  task automatic write_ok(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] status;
+    ring_write(address, data, status);
+    if (status != 0) fail($sformatf("write of 0x%04h returned status %0d", address, status));
+  endtask
+
+  task automatic read_check(input logic [15:0] address, input logic [31:0] wanted, input string what);
+    logic [31:0] data;
+    logic [1:0] status;
+    ring_read(address, data, status);
+    if (status != 0) fail($sformatf("read of %s returned status %0d", what, status));
+    else expect_equal(what, data, wanted);
+  endtask
+
+  task automatic read_value(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] status;
+    ring_read(address, data, status);
+    if (status != 0) fail($sformatf("read of 0x%04h returned status %0d", address, status));
+  endtask
+
+  task automatic ring_drain();
+    logic [63:0] frame;
+    if (ring_posted > 0) ring_wait(ring_posted - 1, frame);
+  endtask
+
+  // Plays a generated list of writes back to back and checks every status.
+  task automatic configure(input string name);
+    int count;
+    int first;
+    int id;
+    logic [63:0] frame;
+    $readmemh({"tests/cases/", name, "_ring.hex"}, ring_config);
+    count = int'(ring_config[0]);
+    first = ring_posted;
+    for (int i = 1; i <= count; i++)
+      ring_post(ring_frame(CMD_WRITE, 4'd0, ring_config[i][47:32], ring_config[i][31:0]), id);
+    for (int i = 0; i < count; i++) begin
+      ring_wait(first + i, frame);
+      if (frame[55:54] != 0)
+        fail($sformatf("configuration write to 0x%04h returned status %0d", frame[47:32], frame[55:54]));
+    end
+  endtask
+
+  // HOST PORT
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_OFF    = 3;
+
+  logic   tx_enable = 1'b0;
+  int     tx_next = 0;
+  int     tx_limit = PAYLOAD_BYTES;
+  int     ready_pattern = READY_OFF;
+  logic   host_armed = 1'b0;
+  logic   clk_in_reset = 1'b0;     // bench knows the clk domain is held in reset
+  logic   hclk_in_reset = 1'b0;    // bench knows the hclk domain is held in reset
+  logic [7:0] rx_byte [$];
+  longint rx_time [$];
+  longint accept_log_time [$];
+  int     accept_log_count [$];
+
+  always @(negedge hclk) begin
+    host_tx_valid <= tx_enable && tx_next < tx_limit;
+    host_tx_data <= payload[tx_next % PAYLOAD_BYTES];
+    case (ready_pattern)
+      READY_ALWAYS: host_rx_ready <= 1'b1;
+      READY_TOGGLE: host_rx_ready <= ~host_rx_ready;
+      READY_RANDOM: host_rx_ready <= 1'($urandom);
+      default:      host_rx_ready <= 1'b0;
+    endcase
+  end
+
+  always @(posedge hclk) begin
+    if (host_armed && (clk_in_reset || hclk_in_reset || !rst_n)) begin
+      if (host_tx_ready !== 1'b0) fail("host_tx_ready high while the port is in reset");
+      if (host_rx_valid !== 1'b0) fail("host_rx_valid high while the port is in reset");
+    end
+    if (host_armed && host_tx_valid && host_tx_ready === 1'b1) begin
+      tx_next = tx_next + 1;
+      accept_log_time.push_back(clk_cycle);
+      accept_log_count.push_back(tx_next);
+    end
+    if (host_armed && host_rx_valid === 1'b1 && host_rx_ready) begin
+      rx_byte.push_back(host_rx_data);
+      rx_time.push_back(clk_cycle);
+    end
+  end
+
+  // PAYLOAD CHECK
+  // Discontinuities are allowed only inside the windows; elsewhere every byte continues the stream.
+  longint window_start [$];
+  longint window_end [$];
+  int     payload_gaps = 0;
+  int     payload_junk = 0;
+  int     payload_exact_after = 0;
+
+  function automatic logic in_window(input longint time_cycle);
+    for (int i = 0; i < window_start.size(); i++)
+      if (time_cycle >= window_start[i] && time_cycle < window_end[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [7:0] expected_byte(input logic far, input int index);
+    return far ? farend_payload[index] : payload[index % PAYLOAD_BYTES];
+  endfunction
+
+  function automatic void show_bursts();
+    int first;
+    first = 0;
+    for (int i = 1; i <= rx_byte.size(); i++) begin
+      if (i == rx_byte.size() || rx_time[i] - rx_time[i - 1] > 3000) begin
+        $display("burst at cycle %0d: %0d bytes, %02h %02h %02h %02h", rx_time[first], i - first,
+                 rx_byte[first], rx_byte[(first + 1) % rx_byte.size()], rx_byte[(first + 2) % rx_byte.size()],
+                 rx_byte[(first + 3) % rx_byte.size()]);
+        first = i;
+      end
+    end
+  endfunction
+
+  function automatic void check_payload(input logic far, input int length, input longint exact_from,
+                                        input int exact_minimum);
+    int position;
+    logic synced;
+    int found;
+    int span;
+    int match_length;
+    int misplaced;
+    misplaced = 0;
+    position = 0;
+    synced = 1'b0;
+    payload_gaps = 0;
+    payload_junk = 0;
+    payload_exact_after = 0;
+    for (int i = 0; i < rx_byte.size(); i++) begin
+      if (synced && position >= length) break;
+      if (synced && rx_byte[i] == expected_byte(far, position)) begin
+        position++;
+        if (rx_time[i] >= exact_from) payload_exact_after++;
+        continue;
+      end
+      if (!in_window(rx_time[i])) begin
+        misplaced++;
+        if (misplaced <= 4)
+          fail($sformatf("host rx byte %0d at cycle %0d is 0x%02h, expected 0x%02h (stream byte %0d)", i, rx_time[i],
+                         rx_byte[i], expected_byte(far, position), position));
+      end
+      // Resynchronize on the next 8 received bytes.
+      match_length = (rx_byte.size() - i < 8) ? rx_byte.size() - i : 8;
+      found = -1;
+      span = synced ? position + 1 : 0;
+      for (int q = span; q + match_length <= length && q < span + 2048 && found < 0; q++) begin
+        found = q;
+        for (int k = 0; k < match_length; k++)
+          if (rx_byte[i + k] != expected_byte(far, q + k)) found = -1;
+      end
+      if (found >= 0) begin
+        if (synced) payload_gaps++;
+        synced = 1'b1;
+        position = found + 1;
+        if (rx_time[i] >= exact_from) payload_exact_after++;
+      end else begin
+        payload_junk++;
+      end
+    end
+    if (verbose) show_bursts();
+    $display("payload: %0d bytes received, %0d of %0d matched in order, %0d gaps, %0d junk, %0d exact at the end",
+             rx_byte.size(), position, length, payload_gaps, payload_junk, payload_exact_after);
+    if (misplaced > 0) fail($sformatf("%0d host rx bytes out of order outside the allowed windows", misplaced));
+    if (payload_exact_after < exact_minimum)
+      fail($sformatf("only %0d payload bytes arrived in order after the disturbances, expected at least %0d",
+                     payload_exact_after, exact_minimum));
+  endfunction
+
+  // RESET AND START
+  task automatic pin_reset();
+    conv_armed = 1'b0;
+    dac_armed = 1'b0;
+    conv_locked = 1'b0;
+    launch_seen = 1'b0;
+    rst_n = 1'b0;
+    #1000;
+    rst_n = 1'b1;
+    wait_clk(100);
+    arm_checks();
+  endtask
+
+  task automatic arm_checks();
+    wait_clk(60);
+    conv_armed = 1'b1;
+    host_armed = 1'b1;
+    ring_armed = 1'b1;
+    wait_clk(60);
+    dac_armed = 1'b1;
+    adc_drive = 1'b1;
+  endtask
+
+  // Captures before the drive follows the slot phase can carry a wrong flag, so STATUS is cleared after.
+  task automatic clear_after_reset();
+    wait (launch_seen);
+    wait_clk(100);
+    write_ok(REG_STATUS, 32'h7);
+  endtask
+
+  task automatic start_traffic(input string name, input logic [31:0] ctrl, input int pattern);
+    configure(name);
+    write_ok(REG_STATUS, 32'h7);
+    write_ok(REG_LAT_MAX, 32'h0);
+    ready_pattern = pattern;
+    tx_enable = 1'b1;
+    write_ok(REG_CTRL, ctrl);
+  endtask
+
+  task automatic open_window(input real symbols);
+    window_start.push_back(clk_cycle);
+    window_end.push_back(clk_cycle + longint'(symbols * SYMBOL_CYCLES));
+  endtask
+
+  task automatic status_check(input logic [31:0] wanted, input string what);
+    read_check(REG_STATUS, wanted, what);
+  endtask
+
+  // Holds the clk domain in reset through ring RESET bit 0.
+  task automatic core_reset_begin();
+    dac_armed = 1'b0;
+    write_ok(REG_RESET, 32'h1);
+    clk_in_reset = 1'b1;
+  endtask
+
+  // RUNS
+  task automatic run_workload();
+    logic [31:0] latency;
+    logic [31:0] data;
+    channel = CHANNEL_LOOP;
+    compare_model = 1'b1;
+    start_traffic("workload", CTRL_RUN, READY_ALWAYS);
+    open_window(5.0);
+    wait_symbols(5.0);
+    write_ok(REG_STATUS, 32'h7);
+    measure_symbols = 1'b1;
+    wait_symbols(4.0);
+    measure_symbols = 1'b0;
+
+    read_value(REG_LAT_MAX, latency);
+    read_check(REG_ECHO_TAPS, echo_taps, "ECHO_TAPS");
+    status_check(32'h0, "STATUS after steady traffic");
+    read_check(TAP_BASE + 16'h008, 32'h0, "echo tap with the update disabled");
+    check_payload(1'b0, tx_next, window_end[0], 3 * 50);
+
+    if (symbols_seen[0] < 3 || symbols_seen[1] < 3)
+      fail($sformatf("only %0d and %0d transmit symbols seen", symbols_seen[0], symbols_seen[1]));
+    else
+      $display("FIGURE symbol_cycles %0d", symbol_worst);
+    $display("FIGURE residual_cycles %0d", latency[3:0]);
+    if (symbol_worst > SYMBOL_LIMIT) fail($sformatf("symbol interval %0d cycles", symbol_worst));
+    if (latency[3:0] > RESIDUAL_LIMIT) fail($sformatf("residual latency %0d cycles", latency[3:0]));
+    if (latency[3:0] == 0) fail("LAT_MAX reads 0, so no residual latency was measured");
+    if (model_checked[0] == 0 || model_checked[1] == 0) fail("no transmit symbol to compare with the model");
+    $display("model: %0d DAC words differ", model_mismatches);
+  endtask
+
+  task automatic run_reset_pin();
+    logic [31:0] data;
+    logic [1:0] status;
+    int id;
+    logic [63:0] frame;
+    channel = CHANNEL_LOOP;
+    start_traffic("small", CTRL_RUN, READY_ALWAYS);
+    open_window(5.0);
+    wait_symbols(6.3);
+    ring_drain();
+
+    conv_armed = 1'b0;
+    dac_armed = 1'b0;
+    conv_locked = 1'b0;
+    launch_seen = 1'b0;
+    rst_n = 1'b0;
+    window_start.push_back(clk_cycle);
+    #997;
+    rst_n = 1'b1;
+
+    // First cycle after the reset: ring frame and host transfer
+    next_optional = 1'b1;
+    ring_post(ring_frame(CMD_READ, 4'd0, REG_ID, 32'd0), id);
+    ring_read(REG_ID, data, status);
+    expect_equal("status of the second frame after rst_n", status, 0);
+    expect_equal("ID after rst_n", data, ID_VALUE);
+    arm_checks();
+    read_check(BIT_BASE + 16'd20, 32'h0, "bit table after rst_n");
+    read_check(REG_CTRL, 32'h0, "CTRL after rst_n");
+    wait_symbols(0.5);
+    expect_equal("bytes accepted while run is clear after rst_n", tx_next - accepted_at(window_start[1]), 16);
+
+    start_traffic("small", CTRL_RUN, READY_ALWAYS);
+    window_end.push_back(clk_cycle + 5 * SYMBOL_CYCLES);
+    wait_symbols(7.5);
+    check_payload(1'b0, tx_next, window_end[1], 3 * 24);
+  endtask
+
+  function automatic int accepted_at(input longint time_cycle);
+    int count;
+    count = 0;
+    for (int i = 0; i < accept_log_time.size(); i++)
+      if (accept_log_time[i] <= time_cycle) count = accept_log_count[i];
+    return count;
+  endfunction
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [1:0] status;
+    int id;
+    int accepted;
+    longint reset_time;
+    logic [63:0] frame;
+    channel = CHANNEL_LOOP;
+    start_traffic("small", CTRL_RUN, READY_ALWAYS);
+    open_window(5.0);
+    wait_symbols(6.3);
+
+    window_start.push_back(clk_cycle);
+    core_reset_begin();
+    reset_time = clk_cycle;
+    ring_read(REG_ID, data, status);
+    expect_equal("status of a core read in clk reset", status, 1);
+    ring_write(REG_LMS_MU, 32'h5, status);
+    expect_equal("status of a core write in clk reset", status, 1);
+    read_check(REG_RESET, 32'h1, "RESET while the clk domain is held");
+    wait_clk(300);
+
+    // Release and access back to back
+    clk_in_reset = 1'b0;
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_RESET, 32'h0), id);
+    accepted = tx_next;
+    ring_read(REG_ID, data, status);
+    expect_equal("status of the first access after the clk reset", status, 0);
+    expect_equal("ID after the clk reset", data, ID_VALUE);
+    read_check(REG_LMS_MU, 32'h0, "LMS_MU written during the clk reset");
+    read_check(BIT_BASE + 16'd20, 32'h0, "bit table after the clk reset");
+    wait_clk(200);
+    dac_armed = 1'b1;
+    launch_seen = 1'b0;
+    wait_symbols(0.5);
+    if (tx_next - accepted != 16)
+      fail($sformatf("%0d bytes accepted after the clk reset with run clear, expected 16", tx_next - accepted));
+    if (rx_time.size() > 0 && rx_time[rx_time.size() - 1] > reset_time)
+      fail("host rx byte after the clk reset while run is clear");
+
+    start_traffic("small", CTRL_RUN, READY_ALWAYS);
+    window_end.push_back(clk_cycle + 5 * SYMBOL_CYCLES);
+    wait_symbols(7.5);
+    check_payload(1'b0, tx_next, window_end[1], 3 * 24);
+
+    // Request held across a clk reset while clk is stopped
+    tx_enable = 1'b0;
+    clk_enable = 1'b0;
+    #20;
+    ring_write(REG_LMS_MU, 32'h9, status);
+    expect_equal("status of a write with clk stopped", status, 2);
+    core_reset_begin();
+    clk_in_reset = 1'b0;
+    write_ok(REG_RESET, 32'h0);
+    clk_enable = 1'b1;
+    wait_clk(400);
+    launch_seen = 1'b0;
+    dac_armed = 1'b1;
+    read_check(REG_LMS_MU, 32'h0, "LMS_MU after a request held across the clk reset");
+    read_check(REG_ID, ID_VALUE, "ID after the held request");
+  endtask
+
+  task automatic run_reset_host();
+    logic [31:0] data;
+    logic [1:0] status;
+    int id;
+    channel = CHANNEL_LOOP;
+    start_traffic("small", CTRL_RUN, READY_ALWAYS);
+    open_window(5.0);
+    wait_symbols(6.3);
+
+    window_start.push_back(clk_cycle);
+    write_ok(REG_RESET, 32'h2);
+    hclk_in_reset = 1'b1;
+    read_check(REG_ID, ID_VALUE, "ID during the hclk reset");
+    read_check(REG_RESET, 32'h2, "RESET while the hclk domain is held");
+    wait_clk(600);
+
+    hclk_in_reset = 1'b0;
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_RESET, 32'h0), id);
+    ring_read(REG_ID, data, status);
+    expect_equal("status of the first access after the hclk reset", status, 0);
+    expect_equal("ID after the hclk reset", data, ID_VALUE);
+    window_end.push_back(clk_cycle + 4 * SYMBOL_CYCLES);
+    wait_symbols(7.0);
+    read_check(REG_CTRL, CTRL_RUN, "CTRL kept through the hclk reset");
+    check_payload(1'b0, tx_next, window_end[1], 3 * 24);
+  endtask
+
+  task automatic run_flag();
+    logic [31:0] data;
+    logic parity_before;
+    channel = CHANNEL_LOOP;
+    start_traffic("small", CTRL_RUN, READY_ALWAYS);
+    open_window(5.0);
+    wait_symbols(5.5);
+
+    // One wrong flag: the slot position still decides the mode
+    write_ok(REG_STATUS, 32'h7);
+    status_check(32'h0, "STATUS before the flag error");
+    @(negedge clk);
+    flag_error_once = 1'b1;
+    wait_clk(200);
+    status_check(32'h1, "STATUS after one wrong adc_mode");
+    write_ok(REG_STATUS, 32'h1);
+    status_check(32'h0, "STATUS after clearing the flag error");
+    wait_symbols(2.0);
+
+    // Far end one converter period off, then realign
+    window_start.push_back(clk_cycle);
+    farend_follow = 1'b0;
+    farend_parity = ~mode0_parity;
+    wait_clk(500);
+    status_check(32'h1, "STATUS with the far end one period off");
+    parity_before = mode0_parity;
+    dac_armed = 1'b0;
+    write_ok(REG_CTRL, CTRL_RUN | CTRL_REALIGN);
+    wait_clk(200);
+    dac_armed = 1'b1;
+    write_ok(REG_STATUS, 32'h7);
+    wait_clk(500);
+    status_check(32'h0, "STATUS after realign");
+    read_check(REG_CTRL, CTRL_RUN, "CTRL after realign");
+    if (mode0_parity == parity_before) fail("realign did not move mode 0 to the other converter period");
+    farend_follow = 1'b1;
+    window_end.push_back(clk_cycle + 4 * SYMBOL_CYCLES);
+    wait_symbols(6.5);
+    check_payload(1'b0, tx_next, window_end[1], 2 * 24);
+  endtask
+
+  task automatic run_host();
+    int length_before;
+    longint pause_end;
+    int sent_before;
+    channel = CHANNEL_LOOP;
+    start_traffic("small", CTRL_RUN, READY_TOGGLE);
+    open_window(5.0);
+    wait_symbols(7.0);
+    write_ok(REG_STATUS, 32'h7);
+
+    // Transmit pause past the mapper deadline
+    ready_pattern = READY_RANDOM;
+    tx_enable = 1'b0;
+    wait_symbols(1.6);
+    sent_before = tx_next;
+    tx_enable = 1'b1;
+    wait_symbols(2.5);
+    status_check(32'h2, "STATUS after a transmit pause");
+    write_ok(REG_STATUS, 32'h7);
+
+    // Receive side not ready
+    window_start.push_back(clk_cycle);
+    ready_pattern = READY_OFF;
+    wait_symbols(2.5);
+    ready_pattern = READY_ALWAYS;
+    window_end.push_back(clk_cycle + 2 * SYMBOL_CYCLES);
+    wait_symbols(5.0);
+    status_check(32'h4, "STATUS after the receive side stalled");
+    check_payload(1'b0, tx_next, window_end[1], 2 * 24);
+    if (payload_gaps == 0) fail("no bytes were dropped while host_rx_ready was low");
+  endtask
+
+  task automatic run_run_clear();
+    logic [31:0] data;
+    int rx_before;
+    channel = CHANNEL_NOISE;
+    configure("small");
+    write_ok(TAP_BASE + 16'h108, 32'h1234_5678);
+    write_ok(REG_CTRL, CTRL_LMS);
+    dac_zero_expected = 1'b1;
+    ready_pattern = READY_ALWAYS;
+    tx_enable = 1'b1;
+    wait_symbols(1.2);
+    expect_equal("bytes accepted while run is clear", tx_next, 16);
+    if (host_tx_ready !== 1'b0) fail("host_tx_ready high with a full FIFO and run clear");
+    expect_equal("bytes received while run is clear", rx_byte.size(), 0);
+    read_check(TAP_BASE + 16'h108, 32'h1234_5678, "echo tap while run is clear");
+    read_check(TAP_BASE + 16'h009, 32'h0, "echo tap lane 0 while run is clear");
+
+    // Normal traffic
+    dac_zero_expected = 1'b0;
+    channel = CHANNEL_LOOP;
+    write_ok(TAP_BASE + 16'h108, 32'h0);
+    write_ok(REG_STATUS, 32'h7);
+    write_ok(REG_CTRL, CTRL_RUN);
+    open_window(5.0);
+    wait_symbols(7.0);
+
+    // Clear run mid-traffic
+    write_ok(REG_CTRL, 32'h0);
+    dac_zero_expected = 1'b1;
+    wait_symbols(1.2);
+    rx_before = rx_byte.size();
+    data = tx_next;
+    wait_symbols(1.5);
+    expect_equal("bytes received after run was cleared", rx_byte.size(), rx_before);
+    expect_equal("bytes accepted after run was cleared", tx_next, data);
+    check_payload(1'b0, tx_next, window_end[0], 2 * 24);
+  endtask
+
+  // The far end stays silent while the canceller trains, since far-end data slows the update.
+  task automatic run_echo();
+    logic [31:0] data;
+    int moved;
+    channel = CHANNEL_ECHO;
+    start_traffic("small", CTRL_RUN | CTRL_LMS, READY_ALWAYS);
+    window_start.push_back(clk_cycle);
+    wait (tx_known[0] && tx_known[1]);
+    wait_symbols(3.0);
+
+    write_ok(REG_LMS_MU, LMS_MU_TRACK);
+    farend_enable = 1'b1;
+    wait (farend_symbol[0] >= 0);
+    window_end.push_back(farend_start + longint'(1.2 * SYMBOL_CYCLES));
+    wait_symbols(FAREND_SYMBOLS + 1.7);
+
+    moved = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_value(TAP_BASE + 16'(lane * 256 + 8), data);
+      if (data[31:16] != 0) moved++;
+    end
+    if (moved < 4) fail($sformatf("only %0d of 4 lanes moved their first echo tap", moved));
+    read_check(REG_CTRL, CTRL_RUN | CTRL_LMS, "CTRL at the end");
+    check_payload(1'b1, FAREND_BYTES, window_end[0], (FAREND_SYMBOLS - 1) * 24);
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] data;
+    logic [1:0] status;
+    int id;
+    logic [63:0] frame;
+    clear_after_reset();
+    read_check(REG_ID, ID_VALUE, "ID");
+    read_check(REG_ECHO_TAPS, echo_taps, "ECHO_TAPS");
+    read_check(REG_CTRL, 32'h0, "CTRL after reset");
+    read_check(REG_RX_OFFSET, 32'h0, "RX_OFFSET after reset");
+    read_check(REG_STATUS, 32'h0, "STATUS after reset");
+
+    // Registers and field widths
+    write_ok(REG_LMS_MU, 32'hFFFF_FFFF);
+    read_check(REG_LMS_MU, 32'h1F, "LMS_MU");
+    write_ok(REG_XT_MU, 32'hFFFF_FFFF);
+    read_check(REG_XT_MU, 32'h1F, "XT_MU");
+    write_ok(REG_FFT_SCALE, 32'hFFFF_FEA5);
+    read_check(REG_FFT_SCALE, 32'h0A5, "FFT_SCALE");
+    write_ok(REG_IFFT_SCALE, 32'h0000_015A);
+    read_check(REG_IFFT_SCALE, 32'h15A, "IFFT_SCALE");
+    write_ok(REG_RX_OFFSET, 32'd543);
+    read_check(REG_RX_OFFSET, 32'd543, "RX_OFFSET");
+
+    // Error status
+    ring_write(REG_ID, 32'h0, status);
+    expect_equal("status of a write to ID", status, 1);
+    read_check(REG_ID, ID_VALUE, "ID after a write");
+    ring_write(REG_ECHO_TAPS, 32'h0, status);
+    expect_equal("status of a write to ECHO_TAPS", status, 1);
+    read_check(REG_ECHO_TAPS, ECHO_TAPS_VALUE, "ECHO_TAPS after a write");
+    ring_write(REG_RX_OFFSET, 32'd544, status);
+    expect_equal("status of RX_OFFSET 544", status, 1);
+    read_check(REG_RX_OFFSET, 32'd543, "RX_OFFSET after a write of 544");
+    ring_read(16'h0010, data, status);
+    expect_equal("status of an unmapped read", status, 1);
+    expect_equal("data of an unmapped read", data, 0);
+    ring_read(16'hFF01, data, status);
+    expect_equal("status of an unmapped local read", status, 1);
+
+    // Tables
+    write_ok(TAP_BASE + 16'h3C8, 32'hA5A5_5A5A);
+    write_ok(TAP_BASE + 16'h007, 32'h4000_0001);
+    read_check(TAP_BASE + 16'h3C8, 32'hA5A5_5A5A, "tap memory 3 word 200");
+    read_check(TAP_BASE + 16'h007, 32'h4000_0001, "tap memory 0 word 7");
+    write_ok(BIT_BASE + 16'h14D, 32'h03FF_000A);
+    write_ok(BIT_BASE + 16'h001, 32'h0155_0003);
+    read_check(BIT_BASE + 16'h14D, 32'h03FF_000A, "bit table 1 tone 77");
+    read_check(BIT_BASE + 16'h001, 32'h0155_0003, "bit table 0 tone 1");
+    write_ok(COEF_BASE + 16'h20A, 32'h1357_9BDF);
+    write_ok(COEF_BASE + 16'h20B, 32'h2468_ACE0);
+    write_ok(COEF_BASE + 16'h1FF, 32'h8001_7FFF);
+    read_check(COEF_BASE + 16'h20A, 32'h1357_9BDF, "coefficient row 1 word 5 half 0");
+    read_check(COEF_BASE + 16'h20B, 32'h2468_ACE0, "coefficient row 1 word 5 half 1");
+    read_check(COEF_BASE + 16'h1FF, 32'h8001_7FFF, "coefficient row 0 word 255 half 1");
+
+    // Hop counting and forwarding
+    ring_post(ring_frame(CMD_READ, 4'd1, REG_ID, 32'h0), id);
+    ring_post(ring_frame(CMD_WRITE, 4'd3, REG_LMS_MU, 32'h3), id);
+    ring_post(ring_frame(CMD_RESPONSE, 4'd5, REG_ID, 32'hDEAD_BEEF), id);
+    ring_post(ring_frame(CMD_IDLE, 4'd0, 16'h0, 32'h0), id);
+    ring_post(ring_frame(4'd7, 4'd2, 16'h1234, 32'h5555_AAAA), id);
+    ring_post(ring_frame(CMD_WRITE, 4'd1, REG_XT_MU, 32'h4), id);
+    ring_drain();
+    read_check(REG_LMS_MU, 32'h1F, "LMS_MU after writes addressed to other chips");
+    read_check(REG_XT_MU, 32'h1F, "XT_MU after writes addressed to other chips");
+
+    // Local RESET register
+    write_ok(REG_RESET, 32'h2);
+    read_check(REG_RESET, 32'h2, "RESET");
+    write_ok(REG_RESET, 32'h0);
+    read_check(REG_RESET, 32'h0, "RESET after clearing");
+
+    // Busy: the clk side cannot answer while clk is stopped
+    clk_enable = 1'b0;
+    #20;
+    ring_write(REG_LMS_MU, 32'hB, status);
+    expect_equal("status of a write with clk stopped", status, 2);
+    clk_enable = 1'b1;
+    wait_clk(200);
+    read_check(REG_LMS_MU, 32'hB, "LMS_MU written while busy");
+    clk_enable = 1'b0;
+    #20;
+    ring_read(REG_ID, data, status);
+    expect_equal("status of a read with clk stopped", status, 2);
+    clk_enable = 1'b1;
+    wait_clk(200);
+    read_check(REG_ID, ID_VALUE, "ID after a busy read");
+
+    // Error status during a clk reset, tables clear after it
+    core_reset_begin();
+    ring_read(REG_ID, data, status);
+    expect_equal("status of a core read in clk reset", status, 1);
+    read_check(REG_RESET, 32'h1, "RESET during the clk reset");
+    clk_in_reset = 1'b0;
+    write_ok(REG_RESET, 32'h0);
+    read_check(TAP_BASE + 16'h3C8, 32'h0, "tap memory after the clk reset");
+    read_check(BIT_BASE + 16'h14D, 32'h0, "bit table after the clk reset");
+    read_check(COEF_BASE + 16'h20B, 32'h0, "coefficient memory after the clk reset");
+    read_check(REG_LMS_MU, 32'h0, "LMS_MU after the clk reset");
+    dac_armed = 1'b1;
+  endtask
+
+  // MAIN
+  string  test = "workload";
+  logic   verbose = 1'b0;
+  int     echo_taps = ECHO_TAPS_VALUE;
+  real    limit_ms = 12.0;
+
+  initial begin
+    $timeformat(-9, 0, " ns", 0);
+    void'($value$plusargs("test=%s", test));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("channel_delay=%d", channel_delay));
+    void'($value$plusargs("echo_taps=%d", echo_taps));
+    fork
+      begin
+        #(limit_ms * 1.0e6);
+        fail($sformatf("watchdog: run %s did not end within %0.1f ms", test, limit_ms));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    pin_reset();
+    case (test)
+      "workload":   run_workload();
+      "reset_pin":  run_reset_pin();
+      "reset_core": run_reset_core();
+      "reset_host": run_reset_host();
+      "flag":       run_flag();
+      "host":       run_host();
+      "run_clear":  run_run_clear();
+      "echo":       run_echo();
+      "ring":       run_ring();
+      default:      fail({"unknown test ", test});
+    endcase
+    ring_drain();
+
+    $display("run %s: %0d clk cycles, %0d and %0d transmit symbols seen, %0d errors", test, clk_cycle,
+             symbols_seen[0], symbols_seen[1], errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,20 @@
+# ECHO_TAPS RANGE
+# The bench never overrides a parameter, so each size runs on a copy of the RTL whose default is edited.
+TAPS_VALUES := 16 28
+TAPS_DIR := $(BUILD)/taps
+
+.PHONY: taps
+taps: $(foreach taps,$(TAPS_VALUES),$(TAPS_DIR)/$(taps)/workload.log)
+
+$(TAPS_DIR)/%/workload.log: $(RTL_FILES) $(BENCH_FILES) FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	sed -i -E 's/(parameter int ECHO_TAPS = )[0-9]+/\1$*/' $(@D)/rtl/sourwood.sv $(@D)/rtl/sourwood_core.sv
+	grep -q 'parameter int ECHO_TAPS = $*' $(@D)/rtl/sourwood.sv
+	grep -q 'parameter int ECHO_TAPS = $*' $(@D)/rtl/sourwood_core.sv
+	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) $(addprefix $(@D)/,$(RTL_FILES)) $(BENCH_FILES) > $(@D)/files.f
+	$(call simulate,$(@D)/files.f,$(BENCH_TOP),+test=workload +echo_taps=$* +period_ns=8.695) > $@.new 2>&1 || true
+	mv $@.new $@
+	grep 'FIGURE' $@
+	tail -n 1 $@ | grep -qx 'BENCH PASS'
