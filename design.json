@@ -2,6 +2,7 @@
   "top": "sourwood",
   "files": [
     "rtl/sync_2ff.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",
@@ -74,7 +75,8 @@
       "+test=host",
       "+test=run_clear",
       "+test=echo",
-      "+test=ring"
+      "+test=ring",
+      "+test=xtalk"
     ]
   },
   "spec": "doc/plan.rst",
@@ -87,7 +89,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/sourwood_func.sdc"
     ]

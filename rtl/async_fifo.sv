@@ -2,6 +2,7 @@
 module async_fifo #(
   parameter int WIDTH = 8
 ) (
+  input  logic             scan_en,
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             wr_en,
@@ -42,8 +43,20 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_accept) memory[wr_binary[3:0]] <= wr_data;
+  // STORAGE
+  // One gate serves all sixteen entries. A gate per entry made the chip testbench run about 40% slower,
+  // because the two-state simulator schedules every gated clock on its own.
+  logic storage_clk;
+
+  clock_gate u_gate (
+    .clk         (wr_clk),
+    .enable      (wr_accept),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
+
+  always_ff @(posedge storage_clk) begin
+    memory[wr_binary[3:0]] <= wr_data;
   end
 
   // READ SIDE

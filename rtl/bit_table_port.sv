@@ -1,4 +1,4 @@
-// Bit table memory of one mode with its clear sweep and read arbiter.
+// Clear sweep and access arbiter in front of the bit table memory of one mode.
 module bit_table_port #(
   parameter logic [15:0] TABLE_BASE = 16'h2000
 ) (
@@ -22,7 +22,11 @@ module bit_table_port #(
   input  logic [7:0]  dm_addr,
   output logic        dm_gnt,
 
-  output logic [31:0] rdata,
+  output logic        mem_req,
+  output logic        mem_we,
+  output logic [7:0]  mem_addr,
+  output logic [31:0] mem_wdata,
+  input  logic [31:0] mem_rdata,
   output logic        clear_busy
 );
 
@@ -76,12 +80,7 @@ module bit_table_port #(
   assign dm_gnt  = dm_req & free & ~xt_req;
   assign map_gnt = map_req & free & ~xt_req & ~dm_req;
 
-  // MEMORY
-  logic        mem_req;
-  logic        mem_we;
-  logic [7:0]  mem_addr;
-  logic [31:0] mem_wdata;
-
+  // MEMORY PORT
   always_comb begin
     mem_req   = clear_busy | ring_pending | xt_req | dm_req | map_req;
     mem_we    = clear_busy | (ring_pending & ring_we);
@@ -92,16 +91,6 @@ module bit_table_port #(
     else if (dm_req)       mem_addr = dm_addr;
     else                   mem_addr = map_addr;
   end
-
-  sram_256x32 u_bit_ram (
-    .clk   (clk),
-    .req   (mem_req),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (mem_wdata),
-    .bm    (32'hFFFF_FFFF),
-    .rdata (rdata)
-  );
 
   // RING ANSWER
   // The answer is registered one cycle after the read data, so tbl_rdata is
@@ -119,7 +108,7 @@ module bit_table_port #(
       ring_stage      <= {ring_stage[0], ring_gnt};
       ring_read_stage <= {ring_read_stage[0], ring_gnt & ~ring_we};
       tbl_ack         <= ring_stage[1];
-      tbl_rdata       <= ring_read_stage[1] ? rdata : 32'd0;
+      tbl_rdata       <= ring_read_stage[1] ? mem_rdata : 32'd0;
     end
   end
 

@@ -2,6 +2,7 @@
 module demapper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        dm_start,
   input  logic        dm_abort,
@@ -123,7 +124,6 @@ module demapper (
       table_have      <= 1'b0;
       point_have      <= 1'b0;
       bits            <= 4'd0;
-      point           <= 32'd0;
     end else begin
       dm_done         <= 1'b0;
       rx_overflow_set <= 1'b0;
@@ -135,10 +135,7 @@ module demapper (
         bits       <= ((mode ? bt1_rdata[3:0] : bt0_rdata[3:0]) > 4'd10) ? 4'd0
                       : (mode ? bt1_rdata[3:0] : bt0_rdata[3:0]);
       end
-      if (point_stage[1]) begin
-        point_have <= 1'b1;
-        point      <= mode ? rx1_rdata[31:0] : rx0_rdata[31:0];
-      end
+      if (point_stage[1]) point_have <= 1'b1;
       if (table_gnt) table_pending <= 1'b0;
       if (point_gnt) point_pending <= 1'b0;
 
@@ -214,6 +211,24 @@ module demapper (
         table_pending   <= 1'b0;
         point_pending   <= 1'b0;
       end
+    end
+  end
+
+  // POINT REGISTER
+  logic point_clk;
+
+  clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (point_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point <= 32'd0;
+    end else begin
+      point <= mode ? rx1_rdata[31:0] : rx0_rdata[31:0];
     end
   end
 

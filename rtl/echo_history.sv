@@ -2,6 +2,7 @@
 module echo_history (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        sample_load,
   input  logic [13:0] sample,
   input  logic [4:0]  read_index_a,
@@ -15,11 +16,19 @@ module echo_history (
   localparam int DEPTH = 30;
 
   logic [13:0] samples [DEPTH];
+  logic        shift_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < DEPTH; entry++) samples[entry] <= 14'd0;
-    end else if (sample_load) begin
+    end else begin
       samples[0] <= sample;
       for (int entry = 1; entry < DEPTH; entry++) samples[entry] <= samples[entry - 1];
     end

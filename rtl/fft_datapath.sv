@@ -2,6 +2,7 @@
 module fft_datapath (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,         // pulse, ignored while busy
   input  logic        inverse,
   input  logic [8:0]  scale_mask,
@@ -150,6 +151,7 @@ module fft_datapath (
   // that, so the capture runs every cycle and never waits for the frame to advance.
   logic [1:0]  read_track_1, read_track_2;   // {valid, word B}
   logic [63:0] word_a_capture, word_b_capture;
+  logic        capture_a_clk, capture_b_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,11 +163,26 @@ module fft_datapath (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_track_2[1] & ~read_track_2[0])
-      word_a_capture <= port_rdata;
-    if (read_track_2[1] & read_track_2[0])
-      word_b_capture <= port_rdata;
+  clock_gate u_capture_a_gate (
+    .clk         (clk),
+    .enable      (read_track_2[1] & ~read_track_2[0]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_a_clk)
+  );
+
+  clock_gate u_capture_b_gate (
+    .clk         (clk),
+    .enable      (read_track_2[1] & read_track_2[0]),
+    .test_enable (scan_en),
+    .gated_clk   (capture_b_clk)
+  );
+
+  always_ff @(posedge capture_a_clk) begin
+    word_a_capture <= port_rdata;
+  end
+
+  always_ff @(posedge capture_b_clk) begin
+    word_b_capture <= port_rdata;
   end
 
   // BUTTERFLY FEED
@@ -177,31 +194,60 @@ module fft_datapath (
   logic [31:0] feed_a, feed_b, hold_a, hold_b;
   logic [7:0]  feed_k, hold_k;
   logic        feed_scale;
+  logic        pair_clk, phase0_clk, feed_clk, phase1_clk;
 
-  always_ff @(posedge clk) begin
-    if (frame_end) begin
-      pair_k0         <= read_k0;
-      pair_k1         <= read_k1;
-      pair_scale      <= read_scale;
-      pair_last_stage <= read_last_stage;
-    end
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (frame_end),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  clock_gate u_phase0_gate (
+    .clk         (clk),
+    .enable      (advance & (phase == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (phase0_clk)
+  );
+
+  clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (advance & ~phase[1]),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  clock_gate u_phase1_gate (
+    .clk         (clk),
+    .enable      (advance & (phase == 2'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (phase1_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_k0         <= read_k0;
+    pair_k1         <= read_k1;
+    pair_scale      <= read_scale;
+    pair_last_stage <= read_last_stage;
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (phase == 2'd0) begin
-        feed_a     <= word_a_capture[31:0];
-        feed_b     <= pair_last_stage ? word_a_capture[63:32] : word_b_capture[31:0];
-        feed_k     <= {pair_k0, 1'b0};
-        feed_scale <= pair_scale;
-        hold_a     <= pair_last_stage ? word_b_capture[31:0] : word_a_capture[63:32];
-        hold_b     <= word_b_capture[63:32];
-        hold_k     <= pair_k1;
-      end else if (phase == 2'd1) begin
-        feed_a <= hold_a;
-        feed_b <= hold_b;
-        feed_k <= hold_k;
-      end
+  always_ff @(posedge phase0_clk) begin
+    feed_scale <= pair_scale;
+    hold_a     <= pair_last_stage ? word_b_capture[31:0] : word_a_capture[63:32];
+    hold_b     <= word_b_capture[63:32];
+    hold_k     <= pair_k1;
+  end
+
+  // Phases 0 and 1 share one gate, so the phase still picks the source here.
+  always_ff @(posedge feed_clk) begin
+    if (phase == 2'd0) begin
+      feed_a <= word_a_capture[31:0];
+      feed_b <= pair_last_stage ? word_a_capture[63:32] : word_b_capture[31:0];
+      feed_k <= {pair_k0, 1'b0};
+    end else begin
+      feed_a <= hold_a;
+      feed_b <= hold_b;
+      feed_k <= hold_k;
     end
   end
 
@@ -225,17 +271,14 @@ module fft_datapath (
   logic [31:0] first_a, first_b;
   logic [63:0] write_word_a, write_word_b;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (phase == 2'd0) begin
-        first_a <= result_a;
-        first_b <= result_b;
-      end
-      if (phase == 2'd1) begin
-        write_word_a <= write_last_stage ? {first_b, first_a} : {result_a, first_a};
-        write_word_b <= write_last_stage ? {result_b, result_a} : {result_b, first_b};
-      end
-    end
+  always_ff @(posedge phase0_clk) begin
+    first_a <= result_a;
+    first_b <= result_b;
+  end
+
+  always_ff @(posedge phase1_clk) begin
+    write_word_a <= write_last_stage ? {first_b, first_a} : {result_a, first_a};
+    write_word_b <= write_last_stage ? {result_b, result_a} : {result_b, first_b};
   end
 
   assign port_wdata = phase[0] ? write_word_b : write_word_a;

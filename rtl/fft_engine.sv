@@ -2,6 +2,7 @@
 module fft_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic [8:0]  fft_scale,
   input  logic [8:0]  ifft_scale,
@@ -155,6 +156,7 @@ module fft_engine (
   fft_datapath u_datapath (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .start      (fft_start),
     .inverse    (fft_inverse),
     .scale_mask (scale_mask),

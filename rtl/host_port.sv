@@ -1,5 +1,6 @@
 // Byte-wide host port on hclk with one FIFO each way into the clk domain.
 module host_port (
+  input  logic       scan_en,
   input  logic       hclk,
   input  logic       hclk_rst_n,
   input  logic       clk,
@@ -22,6 +23,7 @@ module host_port (
   logic tx_full;
 
   async_fifo #(.WIDTH(8)) u_tx_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (hclk),
     .wr_rst_n (hclk_rst_n),
     .wr_en    (host_tx_valid),
@@ -40,6 +42,7 @@ module host_port (
   logic rx_empty;
 
   async_fifo #(.WIDTH(8)) u_rx_fifo (
+    .scan_en  (scan_en),
     .wr_clk   (clk),
     .wr_rst_n (fifo_clk_rst_n),
     .wr_en    (rx_fifo_push),

@@ -5,6 +5,7 @@ module mac_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [5:0]  slot,             // slot cycle of the lane's receive mode
   input  logic        tap_clear_busy,
   input  logic        table_read,       // ring read on port a in the next cycle
@@ -89,13 +90,21 @@ module mac_lane #(
 
   // EQUALIZER ERROR HISTORY
   logic [15:0] errors [8];
+  logic        error_clk;
 
   assign error_out = errors[7];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_shift),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < 8; entry++) errors[entry] <= 16'd0;
-    end else if (error_shift) begin
+    end else begin
       errors[0] <= error_in;
       for (int entry = 1; entry < 8; entry++) errors[entry] <= errors[entry - 1];
     end

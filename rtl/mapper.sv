@@ -4,6 +4,7 @@ module mapper #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        map_start,
   input  logic        tx_work_half0,
@@ -168,10 +169,6 @@ module mapper #(
       sum_stage1      <= 2'b00;
       total_bits      <= 13'd0;
       read_stage      <= 2'b00;
-      bits            <= 4'd0;
-      gain            <= 10'd0;
-      point_i         <= 16'd0;
-      point_q         <= 16'd0;
     end else begin
       map_done        <= 1'b0;
       tx_underrun_set <= 1'b0;
@@ -241,11 +238,7 @@ module mapper #(
 
         WAIT: begin
           read_stage <= {read_stage[0], 1'b0};
-          if (read_stage[1]) begin
-            state <= FILL;
-            bits  <= table_bits(mode ? bt1_rdata : bt0_rdata);
-            gain  <= mode ? bt1_rdata[25:16] : bt0_rdata[25:16];
-          end
+          if (read_stage[1]) state <= FILL;
         end
 
         FILL: begin
@@ -284,8 +277,6 @@ module mapper #(
             end
           end else begin
             state      <= WRITE_POINT;
-            point_i    <= product_i[15:0];
-            point_q    <= product_q[15:0];
             bit_buffer <= bit_buffer >> bits;
             bit_count  <= bit_count - 6'(bits);
             position   <= position + 13'(bits);
@@ -323,6 +314,49 @@ module mapper #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // TONE ENTRY AND POINT REGISTERS
+  logic entry_load;
+  logic point_load;
+  logic entry_clk;
+  logic point_clk;
+
+  assign entry_load = state == WAIT && read_stage[1];
+  assign point_load = state == FILL && bits != 4'd0 && !(count_pass && position >= 13'd16) && !need_byte;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (point_load),
+    .test_enable (scan_en),
+    .gated_clk   (point_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bits <= 4'd0;
+      gain <= 10'd0;
+    end else begin
+      bits <= table_bits(mode ? bt1_rdata : bt0_rdata);
+      gain <= mode ? bt1_rdata[25:16] : bt0_rdata[25:16];
+    end
+  end
+
+  always_ff @(posedge point_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_i <= 16'd0;
+      point_q <= 16'd0;
+    end else begin
+      point_i <= product_i[15:0];
+      point_q <= product_q[15:0];
     end
   end
 

@@ -4,6 +4,7 @@ module regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ring_req,      // rck domain level
   input  logic        ring_we,       // held while ring_req is high
   input  logic [15:0] ring_addr,
@@ -86,8 +87,16 @@ module regs #(
   logic [31:0] register_rdata;
   logic        table_ack;
   logic [31:0] table_rdata;
+  logic        is_table;
+  logic        table_start;
+  logic        register_answer;
+  logic        table_answer;
 
-  assign register_write = ring_state == RING_IDLE && request && ring_we && is_register && !write_refused;
+  assign register_write  = ring_state == RING_IDLE && request && ring_we && is_register && !write_refused;
+  assign is_table        = is_tap || is_bit || is_coef;
+  assign table_start     = ring_state == RING_IDLE && request && is_table;
+  assign register_answer = ring_state == RING_IDLE && request && !is_table;
+  assign table_answer    = ring_state == RING_TABLE && table_ack;
 
   always_comb begin
     if (is_tap) begin
@@ -106,37 +115,22 @@ module regs #(
     if (!rst_n) begin
       ring_state <= RING_RELEASE;
       ring_ack   <= 1'b0;
-      ring_rdata <= 32'd0;
-      ring_error <= 1'b0;
       tbl_req    <= 1'b0;
-      tbl_we     <= 1'b0;
-      tbl_addr   <= 16'd0;
-      tbl_wdata  <= 32'd0;
     end else begin
-      tbl_req <= 1'b0;
+      tbl_req <= table_start;
       case (ring_state)
         RING_IDLE: begin
-          if (request) begin
-            if (is_tap || is_bit || is_coef) begin
-              ring_state <= RING_TABLE;
-              tbl_req    <= 1'b1;
-              tbl_we     <= ring_we;
-              tbl_addr   <= ring_addr;
-              tbl_wdata  <= ring_wdata;
-            end else begin
-              ring_state <= RING_RELEASE;
-              ring_ack   <= 1'b1;
-              ring_rdata <= ring_we ? 32'd0 : register_rdata;
-              ring_error <= !is_register || (ring_we && write_refused);
-            end
+          if (table_start) begin
+            ring_state <= RING_TABLE;
+          end else if (register_answer) begin
+            ring_state <= RING_RELEASE;
+            ring_ack   <= 1'b1;
           end
         end
         RING_TABLE: begin
-          if (table_ack) begin
+          if (table_answer) begin
             ring_state <= RING_RELEASE;
             ring_ack   <= 1'b1;
-            ring_rdata <= tbl_we ? 32'd0 : table_rdata;
-            ring_error <= 1'b0;
           end
         end
         default: begin
@@ -146,6 +140,49 @@ module regs #(
           end
         end
       endcase
+    end
+  end
+
+  // TABLE REQUEST AND ANSWER
+  logic table_clk;
+  logic answer_clk;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_start),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (register_answer | table_answer),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_we    <= 1'b0;
+      tbl_addr  <= 16'd0;
+      tbl_wdata <= 32'd0;
+    end else begin
+      tbl_we    <= ring_we;
+      tbl_addr  <= ring_addr;
+      tbl_wdata <= ring_wdata;
+    end
+  end
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_rdata <= 32'd0;
+      ring_error <= 1'b0;
+    end else if (register_answer) begin
+      ring_rdata <= ring_we ? 32'd0 : register_rdata;
+      ring_error <= !is_register || (ring_we && write_refused);
+    end else begin
+      ring_rdata <= tbl_we ? 32'd0 : table_rdata;
+      ring_error <= 1'b0;
     end
   end
 
@@ -166,38 +203,52 @@ module regs #(
   logic status_tx_underrun;
   logic status_rx_overflow;
 
+  // The configuration registers share one gate, so each still holds unless its own address is written.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (register_write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl_run    <= 1'b0;
+      ctrl_lms_en <= 1'b0;
+      ctrl_xt_en  <= 1'b0;
+      lms_mu      <= 5'd0;
+      xt_mu       <= 5'd0;
+      rx_offset   <= 10'd0;
+    end else begin
+      case (ring_addr)
+        ADDR_CTRL: begin
+          ctrl_run    <= ring_wdata[0];
+          ctrl_lms_en <= ring_wdata[1];
+          ctrl_xt_en  <= ring_wdata[2];
+        end
+        ADDR_LMS_MU:    lms_mu    <= ring_wdata[4:0];
+        ADDR_XT_MU:     xt_mu     <= ring_wdata[4:0];
+        ADDR_RX_OFFSET: rx_offset <= ring_wdata[9:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // The scale masks reset to all ones and stay on the free-running clock. A two-state simulator starts
+  // with every register at zero and sees no reset edge, so behind a gate they would leave reset as zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl_run      <= 1'b0;
-      ctrl_lms_en   <= 1'b0;
-      ctrl_xt_en    <= 1'b0;
-      realign       <= 1'b0;
-      lms_mu        <= 5'd0;
-      xt_mu         <= 5'd0;
       fft_scale     <= 9'h1FF;
       ifft_scale    <= 9'h1FF;
-      rx_offset     <= 10'd0;
-      lat_max_clear <= 1'b0;
-    end else begin
       realign       <= 1'b0;
       lat_max_clear <= 1'b0;
-      if (register_write) begin
-        case (ring_addr)
-          ADDR_CTRL: begin
-            ctrl_run    <= ring_wdata[0];
-            ctrl_lms_en <= ring_wdata[1];
-            ctrl_xt_en  <= ring_wdata[2];
-            realign     <= ring_wdata[3];
-          end
-          ADDR_LMS_MU:     lms_mu        <= ring_wdata[4:0];
-          ADDR_XT_MU:      xt_mu         <= ring_wdata[4:0];
-          ADDR_FFT_SCALE:  fft_scale     <= ring_wdata[8:0];
-          ADDR_IFFT_SCALE: ifft_scale    <= ring_wdata[8:0];
-          ADDR_RX_OFFSET:  rx_offset     <= ring_wdata[9:0];
-          ADDR_LAT_MAX:    lat_max_clear <= 1'b1;
-          default: ;
-        endcase
-      end
+    end else begin
+      if (register_write && ring_addr == ADDR_FFT_SCALE) fft_scale <= ring_wdata[8:0];
+      if (register_write && ring_addr == ADDR_IFFT_SCALE) ifft_scale <= ring_wdata[8:0];
+      realign       <= register_write && ring_addr == ADDR_CTRL && ring_wdata[3];
+      lat_max_clear <= register_write && ring_addr == ADDR_LAT_MAX;
     end
   end
 

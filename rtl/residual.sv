@@ -4,6 +4,7 @@ module residual #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [5:0]  slot0,
   input  logic [5:0]  slot1,
   input  logic [13:0] adc_word_0,
@@ -80,6 +81,61 @@ module residual #(
   logic        latency_seen [2];
 
   for (genvar mode = 0; mode < 2; mode++) begin : g_mode
+    // CLOCK GATES
+    logic station_load;
+    logic equalizer_load;
+    logic error_load;
+    logic index_load;
+    logic write_load;
+    logic station_clk;
+    logic equalizer_clk;
+    logic error_clk;
+    logic index_clk;
+    logic write_clk;
+    logic armed;
+    logic write_due;
+
+    assign station_load   = slot[mode] == TEQ_SUM_CYCLE || slot[mode] == ECHO_SUM_CYCLE;
+    assign equalizer_load = slot[mode] == TEQ_SUM_CYCLE + 6'd1;
+    assign error_load     = slot[mode] == ECHO_SUM_CYCLE + 6'd1 && armed;
+    assign index_load     = slot[mode] == INDEX_CYCLE;
+    assign write_load     = slot[mode] == WRITE_CYCLE && write_due;
+
+    clock_gate u_station_gate (
+      .clk         (clk),
+      .enable      (station_load),
+      .test_enable (scan_en),
+      .gated_clk   (station_clk)
+    );
+
+    clock_gate u_equalizer_gate (
+      .clk         (clk),
+      .enable      (equalizer_load),
+      .test_enable (scan_en),
+      .gated_clk   (equalizer_clk)
+    );
+
+    clock_gate u_error_gate (
+      .clk         (clk),
+      .enable      (error_load),
+      .test_enable (scan_en),
+      .gated_clk   (error_clk)
+    );
+
+    clock_gate u_index_gate (
+      .clk         (clk),
+      .enable      (index_load),
+      .test_enable (scan_en),
+      .gated_clk   (index_clk)
+    );
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (write_load),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
     // LANE-SUM STATIONS
     logic signed [35:0] station_a;
     logic signed [35:0] station_b;
@@ -87,11 +143,11 @@ module residual #(
 
     assign total = 37'(station_a) + 37'(station_b);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge station_clk or negedge rst_n) begin
       if (!rst_n) begin
         station_a <= 36'sd0;
         station_b <= 36'sd0;
-      end else if (slot[mode] == TEQ_SUM_CYCLE || slot[mode] == ECHO_SUM_CYCLE) begin
+      end else begin
         station_a <= lane_sum[2 * mode];
         station_b <= lane_sum[2 * mode + 1];
       end
@@ -100,7 +156,6 @@ module residual #(
     // RESIDUAL AND TEQ OUTPUT
     // The residual register loads once per slot, so a slot that a realign repeats in part
     // cannot load it with a sum that holds some taps twice.
-    logic               armed;
     logic signed [15:0] equalized;
     logic signed [24:0] difference;
 
@@ -108,19 +163,24 @@ module residual #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        armed              <= 1'b0;
-        error[mode]        <= 16'd0;
-        error_valid[mode]  <= 1'b0;
-        equalized          <= 16'sd0;
-      end else begin
+        armed             <= 1'b0;
         error_valid[mode] <= 1'b0;
+      end else begin
+        error_valid[mode] <= error_load;
         if (slot[mode] == ARM_CYCLE) armed <= 1'b1;
-        if (slot[mode] == TEQ_SUM_CYCLE + 6'd1) equalized <= saturate_16(37'(round_shift(total, 14)));
-        if (slot[mode] == ECHO_SUM_CYCLE + 6'd1 && armed) begin
-          armed             <= 1'b0;
-          error[mode]       <= saturate_16(37'(difference));
-          error_valid[mode] <= 1'b1;
-        end
+        if (error_load) armed <= 1'b0;
+      end
+    end
+
+    logic [15:0] error_word;
+
+    assign error[mode] = error_word;
+
+    always_ff @(posedge error_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        error_word <= 16'd0;
+      end else begin
+        error_word <= saturate_16(37'(difference));
       end
     end
 
@@ -128,40 +188,64 @@ module residual #(
     // The index of slot n is taken at slot cycle 16 and still holds when y of slot n is ready
     // in cycle 13 of slot n+1.
     logic [9:0]  sample_index;
-    logic        write_due;
     logic [8:0]  write_point;
     logic        swap_due;
     logic [10:0] rx_index;
 
     assign rx_index = receive_index(sample_index, rx_offset);
 
+    always_ff @(posedge index_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sample_index <= 10'd0;
+      end else begin
+        sample_index <= tx_index[mode];
+      end
+    end
+
+    always_ff @(posedge equalizer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        equalized   <= 16'sd0;
+        write_point <= 9'd0;
+      end else begin
+        equalized   <= saturate_16(37'(round_shift(total, 14)));
+        write_point <= 9'(rx_index - 11'd32);
+      end
+    end
+
+    logic [8:0]  write_addr;
+    logic [63:0] write_data;
+    logic [63:0] write_mask;
+
+    assign buffer_addr[mode]  = write_addr;
+    assign buffer_wdata[mode] = write_data;
+    assign buffer_bm[mode]    = write_mask;
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_addr <= 9'd0;
+        write_data <= 64'd0;
+        write_mask <= 64'd0;
+      end else begin
+        write_addr <= {fill_half[mode], write_point[8:1]};
+        write_data <= write_point[0] ? {16'd0, equalized, 32'd0} : {32'd0, 16'd0, equalized};
+        write_mask <= write_point[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        sample_index       <= 10'd0;
-        write_due          <= 1'b0;
-        write_point        <= 9'd0;
-        swap_due           <= 1'b0;
-        buffer_req[mode]   <= 1'b0;
-        buffer_addr[mode]  <= 9'd0;
-        buffer_wdata[mode] <= 64'd0;
-        buffer_bm[mode]    <= 64'd0;
-        fill_half[mode]    <= 1'b0;
-        swap[mode]         <= 1'b0;
-      end else begin
+        write_due        <= 1'b0;
+        swap_due         <= 1'b0;
         buffer_req[mode] <= 1'b0;
+        fill_half[mode]  <= 1'b0;
         swap[mode]       <= 1'b0;
-        if (slot[mode] == INDEX_CYCLE) sample_index <= tx_index[mode];
-        if (slot[mode] == TEQ_SUM_CYCLE + 6'd1) begin
-          write_due   <= rx_index >= 11'd32;
-          write_point <= 9'(rx_index - 11'd32);
-        end
-        if (slot[mode] == WRITE_CYCLE && write_due) begin
-          write_due          <= 1'b0;
-          swap_due           <= write_point == 9'd511;
-          buffer_req[mode]   <= 1'b1;
-          buffer_addr[mode]  <= {fill_half[mode], write_point[8:1]};
-          buffer_wdata[mode] <= write_point[0] ? {16'd0, equalized, 32'd0} : {32'd0, 16'd0, equalized};
-          buffer_bm[mode]    <= write_point[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      end else begin
+        buffer_req[mode] <= write_load;
+        swap[mode]       <= 1'b0;
+        if (equalizer_load) write_due <= rx_index >= 11'd32;
+        if (write_load) begin
+          write_due <= 1'b0;
+          swap_due  <= write_point == 9'd511;
         end
         if (slot[mode] == SWAP_CYCLE && swap_due) begin
           swap_due        <= 1'b0;

@@ -29,7 +29,8 @@ module sourwood_core #(
 
   // SCAN
   // Chains are stitched by the flow, which drives scan_out from the last
-  // flop of each chain and uses scan_en on the scan flops and clock gates.
+  // flop of each chain and puts scan_en on the scan flops and on the clock
+  // gates that synthesis adds.
   logic unused_scan;
 
   for (genvar chain = 0; chain < 8; chain++) begin : g_scan_tie
@@ -38,7 +39,7 @@ module sourwood_core #(
     );
   end
 
-  assign unused_scan = ^{scan_en, scan_in};
+  assign unused_scan = ^scan_in;
 
   // CLOCKS AND RESETS
   logic       clk_rst_n;
@@ -129,6 +130,7 @@ module sourwood_core #(
   regs #(.ECHO_TAPS(ECHO_TAPS)) u_regs (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .ring_req       (ring_req),
     .ring_we        (ring_we),
     .ring_addr      (ring_addr),
@@ -171,6 +173,7 @@ module sourwood_core #(
   logic       rx_fifo_push;
 
   host_port u_host_port (
+    .scan_en        (scan_en),
     .hclk           (hclk),
     .hclk_rst_n     (hclk_rst_n),
     .clk            (clk),
@@ -257,6 +260,7 @@ module sourwood_core #(
   echo_history u_tx_history0 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .sample_load   (dac_load_0),
     .sample        (dac_data),
     .read_index_a  (history_index[0]),
@@ -268,6 +272,7 @@ module sourwood_core #(
   echo_history u_tx_history1 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .sample_load   (dac_load_1),
     .sample        (dac_data),
     .read_index_a  (history_index[1]),
@@ -338,6 +343,7 @@ module sourwood_core #(
   mac_lane #(.LANE(0), .ECHO_TAPS(ECHO_TAPS)) u_mac_lane0 (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .slot           (slot0),
     .tap_clear_busy (tap_clear_busy),
     .table_read     (table_read[0]),
@@ -358,6 +364,7 @@ module sourwood_core #(
   mac_lane #(.LANE(1), .ECHO_TAPS(ECHO_TAPS)) u_mac_lane1 (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .slot           (slot0),
     .tap_clear_busy (tap_clear_busy),
     .table_read     (table_read[1]),
@@ -378,6 +385,7 @@ module sourwood_core #(
   mac_lane #(.LANE(2), .ECHO_TAPS(ECHO_TAPS)) u_mac_lane2 (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .slot           (slot1),
     .tap_clear_busy (tap_clear_busy),
     .table_read     (table_read[2]),
@@ -398,6 +406,7 @@ module sourwood_core #(
   mac_lane #(.LANE(3), .ECHO_TAPS(ECHO_TAPS)) u_mac_lane3 (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .slot           (slot1),
     .tap_clear_busy (tap_clear_busy),
     .table_read     (table_read[3]),
@@ -481,6 +490,7 @@ module sourwood_core #(
   residual #(.ECHO_TAPS(ECHO_TAPS)) u_residual (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .scan_en          (scan_en),
     .slot0            (slot0),
     .slot1            (slot1),
     .adc_word_0       (adc_word_0),
@@ -741,6 +751,7 @@ module sourwood_core #(
   fft_engine u_fft_engine (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .run            (run),
     .fft_scale      (fft_scale),
     .ifft_scale     (ifft_scale),
@@ -854,6 +865,14 @@ module sourwood_core #(
   logic [31:0] bt1_rdata;
   logic        bit0_clear_busy;
   logic        bit1_clear_busy;
+  logic        bit0_mem_req;
+  logic        bit0_mem_we;
+  logic [7:0]  bit0_mem_addr;
+  logic [31:0] bit0_mem_wdata;
+  logic        bit1_mem_req;
+  logic        bit1_mem_we;
+  logic [7:0]  bit1_mem_addr;
+  logic [31:0] bit1_mem_wdata;
 
   bit_table_port #(.TABLE_BASE(16'h2000)) u_bit_table0 (
     .clk        (clk),
@@ -873,8 +892,22 @@ module sourwood_core #(
     .dm_req     (dm_bt0_req),
     .dm_addr    (dm_bt0_addr),
     .dm_gnt     (dm_bt0_gnt),
-    .rdata      (bt0_rdata),
+    .mem_req    (bit0_mem_req),
+    .mem_we     (bit0_mem_we),
+    .mem_addr   (bit0_mem_addr),
+    .mem_wdata  (bit0_mem_wdata),
+    .mem_rdata  (bt0_rdata),
     .clear_busy (bit0_clear_busy)
+  );
+
+  sram_256x32 u_bit_ram0 (
+    .clk   (clk),
+    .req   (bit0_mem_req),
+    .we    (bit0_mem_we),
+    .addr  (bit0_mem_addr),
+    .wdata (bit0_mem_wdata),
+    .bm    (32'hFFFF_FFFF),
+    .rdata (bt0_rdata)
   );
 
   bit_table_port #(.TABLE_BASE(16'h2100)) u_bit_table1 (
@@ -895,8 +928,22 @@ module sourwood_core #(
     .dm_req     (dm_bt1_req),
     .dm_addr    (dm_bt1_addr),
     .dm_gnt     (dm_bt1_gnt),
-    .rdata      (bt1_rdata),
+    .mem_req    (bit1_mem_req),
+    .mem_we     (bit1_mem_we),
+    .mem_addr   (bit1_mem_addr),
+    .mem_wdata  (bit1_mem_wdata),
+    .mem_rdata  (bt1_rdata),
     .clear_busy (bit1_clear_busy)
+  );
+
+  sram_256x32 u_bit_ram1 (
+    .clk   (clk),
+    .req   (bit1_mem_req),
+    .we    (bit1_mem_we),
+    .addr  (bit1_mem_addr),
+    .wdata (bit1_mem_wdata),
+    .bm    (32'hFFFF_FFFF),
+    .rdata (bt1_rdata)
   );
 
   // CROSSTALK CANCELLER AND FEQ
@@ -905,6 +952,7 @@ module sourwood_core #(
   xtalk_feq u_xtalk_feq (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .xt_start      (xt_start),
     .xt_en         (xt_en),
     .xt_mu         (xt_mu),
@@ -951,6 +999,7 @@ module sourwood_core #(
   mapper u_mapper (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .map_start       (map_start),
     .tx_work_half0   (tx_work_half0),
     .tx_work_half1   (tx_work_half1),
@@ -984,6 +1033,7 @@ module sourwood_core #(
   demapper u_demapper (
     .clk             (clk),
     .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
     .dm_start        (dm_start),
     .dm_abort        (dm_abort),
     .rx_work_half0   (rx_work_half0),

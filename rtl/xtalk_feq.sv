@@ -2,6 +2,7 @@
 module xtalk_feq (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        xt_start,
   input  logic        xt_en,
@@ -129,14 +130,21 @@ module xtalk_feq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ring_hit) begin
-      ring_we    <= tbl_we;
-      ring_row   <= tbl_addr[9];
-      ring_word  <= tbl_addr[8:1];
-      ring_high  <= tbl_addr[0];
-      ring_wdata <= tbl_wdata;
-    end
+  logic ring_clk;
+
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_hit),
+    .test_enable (scan_en),
+    .gated_clk   (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    ring_we    <= tbl_we;
+    ring_row   <= tbl_addr[9];
+    ring_word  <= tbl_addr[8:1];
+    ring_high  <= tbl_addr[0];
+    ring_wdata <= tbl_wdata;
   end
 
   // JOB STATE
@@ -207,6 +215,10 @@ module xtalk_feq (
   logic [7:0]  v_tone;
   logic [63:0] v_c0;
   logic [63:0] v_c1;
+  logic [31:0] v_c0_low;
+  logic [31:0] v_c0_high;
+  logic [31:0] v_c1_low;
+  logic [31:0] v_c1_high;
   logic        v_update0;
   logic        v_update1;
   logic [31:0] v_y0;
@@ -262,13 +274,26 @@ module xtalk_feq (
     end
   end
 
+  // The bit counts are too narrow for a gate of their own.
+  logic [3:0] fetch_clk;
+
+  for (genvar source = RX0; source <= COEF1; source++) begin : g_fetch_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (f_stage1[source]),
+      .test_enable (scan_en),
+      .gated_clk   (fetch_clk[source])
+    );
+  end
+
+  always_ff @(posedge fetch_clk[RX0]) f_z0 <= rx0_rdata[31:0];
+  always_ff @(posedge fetch_clk[RX1]) f_z1 <= rx1_rdata[31:0];
+  always_ff @(posedge fetch_clk[COEF0]) f_c0 <= coef_rdata[0];
+  always_ff @(posedge fetch_clk[COEF1]) f_c1 <= coef_rdata[1];
+
   always_ff @(posedge clk) begin
-    if (f_stage1[RX0])   f_z0 <= rx0_rdata[31:0];
-    if (f_stage1[RX1])   f_z1 <= rx1_rdata[31:0];
-    if (f_stage1[COEF0]) f_c0 <= coef_rdata[0];
-    if (f_stage1[COEF1]) f_c1 <= coef_rdata[1];
-    if (f_stage1[BT0])   f_b0 <= table_bits(bt0_rdata);
-    if (f_stage1[BT1])   f_b1 <= table_bits(bt1_rdata);
+    if (f_stage1[BT0]) f_b0 <= table_bits(bt0_rdata);
+    if (f_stage1[BT1]) f_b1 <= table_bits(bt1_rdata);
   end
 
   // JOB CONTROL
@@ -344,13 +369,14 @@ module xtalk_feq (
   end
 
   coef_cmul u_cmul (
-    .clk    (clk),
-    .enable (advance),
-    .a      (operand_a),
-    .b      (operand_b),
-    .conj   (operand_conj),
-    .re     (product_re),
-    .im     (product_im)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (advance),
+    .a       (operand_a),
+    .b       (operand_b),
+    .conj    (operand_conj),
+    .re      (product_re),
+    .im      (product_im)
   );
 
   // COMMON ARITHMETIC
@@ -382,60 +408,134 @@ module xtalk_feq (
 
   // DATAPATH
   // Products leave the multiplier three phases after their operands, so the
-  // product in phase p belongs to the operands of phase p - 3.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      case (phase)
-        3'd3: begin
-          hold_re <= product_re;
-          hold_im <= product_im;
-        end
-        3'd4: begin
-          y0 <= feq_point;
-        end
-        3'd5: begin
-          hold_re <= product_re;
-          hold_im <= product_im;
-          e0 <= error_point;
-        end
-        3'd6: begin
-          y1 <= feq_point;
-        end
-        3'd7: begin
-          e1 <= error_point;
-          w_tone <= f_tone;
-          w_z0   <= f_z0;
-          w_z1   <= f_z1;
-          w_c0   <= f_c0;
-          w_c1   <= f_c1;
-          w_b0   <= f_b0;
-          w_b1   <= f_b1;
-          u_tone <= w_tone;
-          u_z0   <= w_z0;
-          u_z1   <= w_z1;
-          u_c0   <= w_c0;
-          u_c1   <= w_c1;
-          u_y0   <= y0;
-          u_y1   <= y1;
-          v_tone <= u_tone;
-          v_y0   <= u_y0;
-          v_y1   <= u_y1;
-          v_c1   <= u_c1;
-          v_c0[63:32] <= u_c0[63:32];
-          v_c0[31:0]  <= u_update0 ? step_point : u_c0[31:0];
-        end
-        3'd0: begin
-          if (v_update0) v_c0[63:32] <= step_point;
-        end
-        3'd1: begin
-          if (v_update1) v_c1[31:0] <= step_point;
-        end
-        default: begin
-          if (v_update1) v_c1[63:32] <= step_point;
-        end
-      endcase
-    end
+  // product in phase p belongs to the operands of phase p - 3. Every register
+  // group loads in fixed phases and has a gate of its own.
+  logic hold_load;
+  logic y0_load;
+  logic e0_load;
+  logic y1_load;
+  logic c0_high_load;
+  logic c1_low_load;
+  logic c1_high_load;
+  logic hold_clk;
+  logic y0_clk;
+  logic e0_clk;
+  logic y1_clk;
+  logic window_clk;
+  logic c0_high_clk;
+  logic c1_low_clk;
+  logic c1_high_clk;
+
+  assign hold_load    = advance & (phase == 3'd3 | phase == 3'd5);
+  assign y0_load      = advance & (phase == 3'd4);
+  assign e0_load      = advance & (phase == 3'd5);
+  assign y1_load      = advance & (phase == 3'd6);
+  assign c0_high_load = boundary | (advance & phase == 3'd0 & v_update0);
+  assign c1_low_load  = boundary | (advance & phase == 3'd1 & v_update1);
+  assign c1_high_load = boundary | (advance & phase == 3'd2 & v_update1);
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  clock_gate u_y0_gate (
+    .clk         (clk),
+    .enable      (y0_load),
+    .test_enable (scan_en),
+    .gated_clk   (y0_clk)
+  );
+
+  clock_gate u_e0_gate (
+    .clk         (clk),
+    .enable      (e0_load),
+    .test_enable (scan_en),
+    .gated_clk   (e0_clk)
+  );
+
+  clock_gate u_y1_gate (
+    .clk         (clk),
+    .enable      (y1_load),
+    .test_enable (scan_en),
+    .gated_clk   (y1_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (boundary),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  clock_gate u_c0_high_gate (
+    .clk         (clk),
+    .enable      (c0_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (c0_high_clk)
+  );
+
+  clock_gate u_c1_low_gate (
+    .clk         (clk),
+    .enable      (c1_low_load),
+    .test_enable (scan_en),
+    .gated_clk   (c1_low_clk)
+  );
+
+  clock_gate u_c1_high_gate (
+    .clk         (clk),
+    .enable      (c1_high_load),
+    .test_enable (scan_en),
+    .gated_clk   (c1_high_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_re <= product_re;
+    hold_im <= product_im;
   end
+
+  always_ff @(posedge y0_clk) y0 <= feq_point;
+  always_ff @(posedge e0_clk) e0 <= error_point;
+  always_ff @(posedge y1_clk) y1 <= feq_point;
+
+  always_ff @(posedge window_clk) begin
+    e1          <= error_point;
+    w_tone      <= f_tone;
+    w_z0        <= f_z0;
+    w_z1        <= f_z1;
+    w_c0        <= f_c0;
+    w_c1        <= f_c1;
+    w_b0        <= f_b0;
+    w_b1        <= f_b1;
+    u_tone      <= w_tone;
+    u_z0        <= w_z0;
+    u_z1        <= w_z1;
+    u_c0        <= w_c0;
+    u_c1        <= w_c1;
+    u_y0        <= y0;
+    u_y1        <= y1;
+    v_tone      <= u_tone;
+    v_y0        <= u_y0;
+    v_y1        <= u_y1;
+    v_c0_low    <= u_update0 ? step_point : u_c0[31:0];
+  end
+
+  // Each coefficient half also loads its own update step in the phases after the window.
+  always_ff @(posedge c0_high_clk) begin
+    v_c0_high <= (phase == 3'd7) ? u_c0[63:32] : step_point;
+  end
+
+  always_ff @(posedge c1_low_clk) begin
+    v_c1_low <= (phase == 3'd7) ? u_c1[31:0] : step_point;
+  end
+
+  always_ff @(posedge c1_high_clk) begin
+    v_c1_high <= (phase == 3'd7) ? u_c1[63:32] : step_point;
+  end
+
+  assign v_c0 = {v_c0_high, v_c0_low};
+  assign v_c1 = {v_c1_high, v_c1_low};
 
   // WRITEBACK
   // Results of the tone in V go out from phase 3 on, after its last

@@ -170,6 +170,7 @@ module echo_tb;
   echo_history u_tx_history0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .sample_load   (dac_load_0),
     .sample        (dac_data),
     .read_index_a  (history_index[0]),
@@ -181,6 +182,7 @@ module echo_tb;
   echo_history u_tx_history1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .sample_load   (dac_load_1),
     .sample        (dac_data),
     .read_index_a  (history_index[1]),
@@ -197,6 +199,7 @@ module echo_tb;
     ) u_mac_lane (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (1'b0),
       .slot           (lane < 2 ? slot0 : slot1),
       .tap_clear_busy (tap_clear_busy),
       .table_read     (table_read[lane]),
@@ -273,6 +276,7 @@ module echo_tb;
   ) u_residual (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .slot0            (slot0),
     .slot1            (slot1),
     .adc_word_0       (adc_word_0),

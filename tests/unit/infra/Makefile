@@ -33,7 +33,7 @@ verilate:
 	cd $(ROOT) && for bench in $(BENCHES); do \
 	    mkdir -p $(BUILD_DIR)/$$bench && \
 	    verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module $${bench}_tb \
-	        -f tests/unit/infra/$$bench.f -Mdir $(BUILD_DIR)/$$bench && \
+	        -f tests/unit/infra/$$bench.f tests/unit/infra/kit_models.vlt -Mdir $(BUILD_DIR)/$$bench && \
 	    $(BUILD_DIR)/$$bench/V$${bench}_tb || exit 1; \
 	done
 

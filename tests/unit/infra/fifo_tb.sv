@@ -56,6 +56,7 @@ module fifo_tb;
   );
 
   host_port u_host_port (
+    .scan_en        (1'b0),
     .hclk           (hclk),
     .hclk_rst_n     (hclk_rst_n),
     .clk            (clk),

@@ -99,6 +99,7 @@ module ring_tb;
   regs #(.ECHO_TAPS(24)) u_regs (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (1'b0),
     .ring_req       (ring_req),
     .ring_we        (ring_we),
     .ring_addr      (ring_addr),

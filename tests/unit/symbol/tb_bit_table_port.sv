@@ -21,6 +21,11 @@ module tb_bit_table_port;
   logic [31:0] rdata;
   logic        clear_busy;
 
+  logic        bit_port1_req;
+  logic        bit_port1_we;
+  logic [7:0]  bit_port1_addr;
+  logic [31:0] bit_port1_wdata;
+
   bit_table_port #(.TABLE_BASE(16'h2100)) u_bit_table1 (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -39,8 +44,22 @@ module tb_bit_table_port;
     .dm_req     (req[2]),
     .dm_addr    (addr[2]),
     .dm_gnt     (gnt[2]),
-    .rdata      (rdata),
+    .mem_req    (bit_port1_req),
+    .mem_we     (bit_port1_we),
+    .mem_addr   (bit_port1_addr),
+    .mem_wdata  (bit_port1_wdata),
+    .mem_rdata  (rdata),
     .clear_busy (clear_busy)
+  );
+
+  sram_256x32 u_bit_ram1 (
+    .clk   (clk),
+    .req   (bit_port1_req),
+    .we    (bit_port1_we),
+    .addr  (bit_port1_addr),
+    .wdata (bit_port1_wdata),
+    .bm    (32'hFFFF_FFFF),
+    .rdata (rdata)
   );
 
   // REFERENCE TABLE

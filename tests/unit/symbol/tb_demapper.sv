@@ -79,6 +79,7 @@ module tb_demapper;
   demapper u_demapper (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .dm_start        (dm_start),
     .dm_abort        (dm_abort),
     .rx_work_half0   (rx_work_half0),
@@ -112,6 +113,11 @@ module tb_demapper;
     .bt1_rdata       (bt1_rdata)
   );
 
+  logic        bit_port0_req;
+  logic        bit_port0_we;
+  logic [7:0]  bit_port0_addr;
+  logic [31:0] bit_port0_wdata;
+
   bit_table_port #(.TABLE_BASE(16'h2000)) u_bit_table0 (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -130,9 +136,28 @@ module tb_demapper;
     .dm_req     (dm_bt0_req),
     .dm_addr    (dm_bt0_addr),
     .dm_gnt     (dm_bt0_gnt),
-    .rdata      (bt0_rdata),
+    .mem_req    (bit_port0_req),
+    .mem_we     (bit_port0_we),
+    .mem_addr   (bit_port0_addr),
+    .mem_wdata  (bit_port0_wdata),
+    .mem_rdata  (bt0_rdata),
     .clear_busy (clear_busy0)
   );
+
+  sram_256x32 u_bit_ram0 (
+    .clk   (clk),
+    .req   (bit_port0_req),
+    .we    (bit_port0_we),
+    .addr  (bit_port0_addr),
+    .wdata (bit_port0_wdata),
+    .bm    (32'hFFFF_FFFF),
+    .rdata (bt0_rdata)
+  );
+
+  logic        bit_port1_req;
+  logic        bit_port1_we;
+  logic [7:0]  bit_port1_addr;
+  logic [31:0] bit_port1_wdata;
 
   bit_table_port #(.TABLE_BASE(16'h2100)) u_bit_table1 (
     .clk        (clk),
@@ -152,8 +177,22 @@ module tb_demapper;
     .dm_req     (dm_bt1_req),
     .dm_addr    (dm_bt1_addr),
     .dm_gnt     (dm_bt1_gnt),
-    .rdata      (bt1_rdata),
+    .mem_req    (bit_port1_req),
+    .mem_we     (bit_port1_we),
+    .mem_addr   (bit_port1_addr),
+    .mem_wdata  (bit_port1_wdata),
+    .mem_rdata  (bt1_rdata),
     .clear_busy (clear_busy1)
+  );
+
+  sram_256x32 u_bit_ram1 (
+    .clk   (clk),
+    .req   (bit_port1_req),
+    .we    (bit_port1_we),
+    .addr  (bit_port1_addr),
+    .wdata (bit_port1_wdata),
+    .bm    (32'hFFFF_FFFF),
+    .rdata (bt1_rdata)
   );
 
   tb_sym_buffer u_rx_buf0 (

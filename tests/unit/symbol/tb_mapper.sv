@@ -82,6 +82,7 @@ module tb_mapper;
   mapper u_mapper (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .map_start       (map_start),
     .tx_work_half0   (tx_work_half0),
     .tx_work_half1   (tx_work_half1),
@@ -112,6 +113,11 @@ module tb_mapper;
     .bt1_rdata       (bt1_rdata)
   );
 
+  logic        bit_port0_req;
+  logic        bit_port0_we;
+  logic [7:0]  bit_port0_addr;
+  logic [31:0] bit_port0_wdata;
+
   bit_table_port #(.TABLE_BASE(16'h2000)) u_bit_table0 (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -130,9 +136,28 @@ module tb_mapper;
     .dm_req     (1'b0),
     .dm_addr    (8'd0),
     .dm_gnt     (unused_dm_gnt0),
-    .rdata      (bt0_rdata),
+    .mem_req    (bit_port0_req),
+    .mem_we     (bit_port0_we),
+    .mem_addr   (bit_port0_addr),
+    .mem_wdata  (bit_port0_wdata),
+    .mem_rdata  (bt0_rdata),
     .clear_busy (clear_busy0)
   );
+
+  sram_256x32 u_bit_ram0 (
+    .clk   (clk),
+    .req   (bit_port0_req),
+    .we    (bit_port0_we),
+    .addr  (bit_port0_addr),
+    .wdata (bit_port0_wdata),
+    .bm    (32'hFFFF_FFFF),
+    .rdata (bt0_rdata)
+  );
+
+  logic        bit_port1_req;
+  logic        bit_port1_we;
+  logic [7:0]  bit_port1_addr;
+  logic [31:0] bit_port1_wdata;
 
   bit_table_port #(.TABLE_BASE(16'h2100)) u_bit_table1 (
     .clk        (clk),
@@ -152,8 +177,22 @@ module tb_mapper;
     .dm_req     (1'b0),
     .dm_addr    (8'd0),
     .dm_gnt     (unused_dm_gnt1),
-    .rdata      (bt1_rdata),
+    .mem_req    (bit_port1_req),
+    .mem_we     (bit_port1_we),
+    .mem_addr   (bit_port1_addr),
+    .mem_wdata  (bit_port1_wdata),
+    .mem_rdata  (bt1_rdata),
     .clear_busy (clear_busy1)
+  );
+
+  sram_256x32 u_bit_ram1 (
+    .clk   (clk),
+    .req   (bit_port1_req),
+    .we    (bit_port1_we),
+    .addr  (bit_port1_addr),
+    .wdata (bit_port1_wdata),
+    .bm    (32'hFFFF_FFFF),
+    .rdata (bt1_rdata)
   );
 
   tb_sym_buffer u_tx_buf0 (
