@@ -18,6 +18,7 @@ TEQ_IDENTITY = 16384
 TONE_POWER = 522.0
 PAYLOAD_BYTES = 6144
 FAREND_SYMBOLS = 6
+ECHO_TONE_SPACING = 15
 
 # Echo paths tx_j to rx_r in Q1.15, lane l = 2*r + j
 ECHO_PATHS = [
@@ -44,11 +45,11 @@ def tone_gain(bits):
     return int(round(TONE_POWER / np.sqrt(power)))
 
 
-def make_tables(first_tones, profiles):
+def make_tables(first_tones, profiles, spacing=1):
     tables = [[0] * chip.TONES for _ in chip.MODES]
     for mode in chip.MODES:
         for offset, width in enumerate(profiles[mode]):
-            tables[mode][first_tones[mode] + offset] = chip.table_word(width, tone_gain(width))
+            tables[mode][first_tones[mode] + spacing * offset] = chip.table_word(width, tone_gain(width))
     return tables
 
 
@@ -118,11 +119,14 @@ def main():
     profile_short = [10 - i // 2 for i in range(16)]
     workload = make_tables([8, 12], [profile_long, profile_long[::-1]])
     small = make_tables([20, 24], [profile_short, profile_short[::-1]])
+    # The echo run spreads its tones over the band, so that training excites every echo tap.
+    # Its last mode 1 tone is 255, the last tone that the mapper can load.
+    spread = make_tables([12, 30], [profile_short, profile_short[::-1]], ECHO_TONE_SPACING)
 
     payload = generator.integers(0, 256, PAYLOAD_BYTES)
     write_hex("payload.hex", payload, 8)
 
-    for name, tables in (("workload", workload), ("small", small)):
+    for name, tables in (("workload", workload), ("small", small), ("echo", spread)):
         rows = make_coefficients(tables)
         model = chip.Chip(tables, rows, IFFT_SCALE, FFT_SCALE)
         dac, count, peak = check_loop(model, payload)
@@ -133,7 +137,7 @@ def main():
             write_hex("workload_dac.hex", np.concatenate(dac), 14)
 
     # FAR END FOR THE ECHO RUN
-    far_end = chip.Chip(small, make_coefficients(small), IFFT_SCALE, FFT_SCALE)
+    far_end = chip.Chip(spread, make_coefficients(spread), IFFT_SCALE, FFT_SCALE)
     room = far_end.capacity()
     far_payload = generator.integers(0, 256, FAREND_SYMBOLS * room)
     symbols = [[], []]

@@ -8,12 +8,17 @@ module sourwood_tb;
   localparam int PAYLOAD_BYTES   = 6144;
   localparam int FAREND_SYMBOLS  = 6;
   localparam int FAREND_BYTES    = 144;
+  localparam real ECHO_TRAINING     = 4.0;   // symbols with the far end silent
+  localparam int XT_MU_TRAIN        = 9;
+  localparam int XT_TOLERANCE       = 64;
+  localparam int ECHO_TAPS_CHECKED  = 6;     // the path has 4 taps, the rest must stay near 0
+  localparam int ECHO_TAP_TOLERANCE = 512;   // 1/64 of full scale in Q1.15
   localparam int LMS_MU_TRACK    = 14;      // step after training, small enough for 10-bit tones
   localparam int RX_OFFSET       = 3;       // matches the channel delay in slots
-  localparam int RING_DELAY      = 128;
-  localparam int SYMBOL_LIMIT    = 26112;
+  localparam longint RING_DELAY  = 128;
+  localparam longint SYMBOL_LIMIT = 26112;
   localparam int RESIDUAL_LIMIT  = 9;
-  localparam int ID_VALUE        = 16'h5D7A;
+  localparam int ID_VALUE        = 32'h5D7A;
   localparam int ECHO_TAPS_VALUE = 24;
 
   // REGISTER MAP
@@ -34,6 +39,7 @@ module sourwood_tb;
 
   localparam logic [31:0] CTRL_RUN     = 32'h1;
   localparam logic [31:0] CTRL_LMS     = 32'h2;
+  localparam logic [31:0] CTRL_XT      = 32'h4;
   localparam logic [31:0] CTRL_REALIGN = 32'h8;
 
   localparam logic [3:0] CMD_IDLE     = 4'd0;
@@ -45,6 +51,12 @@ module sourwood_tb;
   localparam int CHANNEL_LOOP   = 1;
   localparam int CHANNEL_ECHO   = 2;
   localparam int CHANNEL_NOISE  = 3;
+
+  // RUN SELECTION
+  string  test = "workload";
+  logic   verbose = 1'b0;
+  int     echo_taps = ECHO_TAPS_VALUE;
+  real    limit_ms = 12.0;
 
   // CLOCKS
   real  clk_period_ns = 8.695;
@@ -148,7 +160,7 @@ module sourwood_tb;
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
 
   task automatic wait_clk(input longint cycles);
-    repeat (cycles) @(posedge clk);
+    repeat (int'(cycles)) @(posedge clk);
   endtask
 
   task automatic wait_symbols(input real symbols);
@@ -227,6 +239,7 @@ module sourwood_tb;
   int          tx_base [2] = '{0, 0};
   logic        tx_known [2] = '{1'b0, 1'b0};
   int          symbols_seen [2] = '{0, 0};
+  int          symbols_measured [2] = '{0, 0};
   longint      symbol_start [2] = '{0, 0};
   longint      symbol_worst = 0;
   logic        measure_symbols = 1'b0;
@@ -259,8 +272,10 @@ module sourwood_tb;
     if (!(same && nonzero)) return;
 
     start = launch_time[mode][(index - 543) & 1023];
-    if (measure_symbols && symbols_seen[mode] > 0 && start - symbol_start[mode] > symbol_worst)
-      symbol_worst = start - symbol_start[mode];
+    if (measure_symbols && symbols_seen[mode] > 0) begin
+      symbols_measured[mode]++;
+      if (start - symbol_start[mode] > symbol_worst) symbol_worst = start - symbol_start[mode];
+    end
     symbols_seen[mode]++;
     symbol_start[mode] = start;
     tx_base[mode] = index + 1;
@@ -323,7 +338,7 @@ module sourwood_tb;
           if (rx_index == 0) farend_symbol[mode]++;
           if (rx_index == 0 && farend_symbol[mode] == 0 && mode == 1'b0) farend_start = clk_cycle;
           if (farend_symbol[mode] >= 0 && farend_symbol[mode] < FAREND_SYMBOLS)
-            sum += $signed(farend[(mode * FAREND_SYMBOLS + farend_symbol[mode]) * SYMBOL_SLOTS + rx_index]);
+            sum += longint'($signed(farend[(mode * FAREND_SYMBOLS + farend_symbol[mode]) * SYMBOL_SLOTS + rx_index]));
         end
         return saturate14(sum);
       end
@@ -495,7 +510,7 @@ module sourwood_tb;
     logic [1:0] status;
     ring_read(address, data, status);
     if (status != 0) fail($sformatf("read of %s returned status %0d", what, status));
-    else expect_equal(what, data, wanted);
+    else expect_equal(what, longint'(data), longint'(wanted));
   endtask
 
   task automatic read_value(input logic [15:0] address, output logic [31:0] data);
@@ -572,6 +587,34 @@ module sourwood_tb;
     end
   end
 
+  // UNKNOWN OUTPUTS
+  // Only a four-state simulator can fire this check. Outputs are sampled mid-cycle on every clk edge,
+  // which is shorter than a phase of the hclk and rck outputs.
+  logic   known_armed = 1'b0;
+  longint known_cycles = 0;
+  int     unknown_count = 0;
+
+  function automatic void check_known(input string name, input logic [13:0] value);
+    if ($isunknown(value)) begin
+      unknown_count++;
+      if (unknown_count <= 6) fail($sformatf("%s is unknown (%b) after reset", name, value));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (known_armed) begin
+      known_cycles++;
+      check_known("host_tx_ready", 14'(host_tx_ready));
+      check_known("host_rx_valid", 14'(host_rx_valid));
+      check_known("ring_out_data", 14'(ring_out_data));
+      check_known("ring_out_frame", 14'(ring_out_frame));
+      check_known("dac_mode", 14'(dac_mode));
+      check_known("conv_clk", 14'(conv_clk));
+      check_known("dac_data", dac_data);
+      if (host_rx_valid === 1'b1) check_known("host_rx_data while host_rx_valid", 14'(host_rx_data));
+    end
+  end
+
   // PAYLOAD CHECK
   // Discontinuities are allowed only inside the windows; elsewhere every byte continues the stream.
   longint window_start [$];
@@ -579,6 +622,7 @@ module sourwood_tb;
   int     payload_gaps = 0;
   int     payload_junk = 0;
   int     payload_exact_after = 0;
+  longint junk_time [$];
 
   function automatic logic in_window(input longint time_cycle);
     for (int i = 0; i < window_start.size(); i++)
@@ -624,12 +668,6 @@ module sourwood_tb;
         if (rx_time[i] >= exact_from) payload_exact_after++;
         continue;
       end
-      if (!in_window(rx_time[i])) begin
-        misplaced++;
-        if (misplaced <= 4)
-          fail($sformatf("host rx byte %0d at cycle %0d is 0x%02h, expected 0x%02h (stream byte %0d)", i, rx_time[i],
-                         rx_byte[i], expected_byte(far, position), position));
-      end
       // Resynchronize on the next 8 received bytes.
       match_length = (rx_byte.size() - i < 8) ? rx_byte.size() - i : 8;
       found = -1;
@@ -639,6 +677,14 @@ module sourwood_tb;
         for (int k = 0; k < match_length; k++)
           if (rx_byte[i + k] != expected_byte(far, q + k)) found = -1;
       end
+
+      // Outside the windows only the first byte of the stream may start it.
+      if (!in_window(rx_time[i]) && (synced || found != 0)) begin
+        misplaced++;
+        if (misplaced <= 4)
+          fail($sformatf("host rx byte %0d at cycle %0d is 0x%02h, expected 0x%02h (stream byte %0d)", i, rx_time[i],
+                         rx_byte[i], expected_byte(far, position), position));
+      end
       if (found >= 0) begin
         if (synced) payload_gaps++;
         synced = 1'b1;
@@ -646,6 +692,7 @@ module sourwood_tb;
         if (rx_time[i] >= exact_from) payload_exact_after++;
       end else begin
         payload_junk++;
+        junk_time.push_back(rx_time[i]);
       end
     end
     if (verbose) show_bursts();
@@ -666,6 +713,7 @@ module sourwood_tb;
     rst_n = 1'b0;
     #1000;
     rst_n = 1'b1;
+    known_armed = 1'b1;
     wait_clk(100);
     arm_checks();
   endtask
@@ -732,13 +780,13 @@ module sourwood_tb;
     read_check(TAP_BASE + 16'h008, 32'h0, "echo tap with the update disabled");
     check_payload(1'b0, tx_next, window_end[0], 3 * 50);
 
-    if (symbols_seen[0] < 3 || symbols_seen[1] < 3)
-      fail($sformatf("only %0d and %0d transmit symbols seen", symbols_seen[0], symbols_seen[1]));
+    if (symbols_measured[0] < 3 || symbols_measured[1] < 3)
+      fail($sformatf("only %0d and %0d transmit symbols measured", symbols_measured[0], symbols_measured[1]));
     else
       $display("FIGURE symbol_cycles %0d", symbol_worst);
     $display("FIGURE residual_cycles %0d", latency[3:0]);
     if (symbol_worst > SYMBOL_LIMIT) fail($sformatf("symbol interval %0d cycles", symbol_worst));
-    if (latency[3:0] > RESIDUAL_LIMIT) fail($sformatf("residual latency %0d cycles", latency[3:0]));
+    if (int'(latency[3:0]) > RESIDUAL_LIMIT) fail($sformatf("residual latency %0d cycles", latency[3:0]));
     if (latency[3:0] == 0) fail("LAT_MAX reads 0, so no residual latency was measured");
     if (model_checked[0] == 0 || model_checked[1] == 0) fail("no transmit symbol to compare with the model");
     $display("model: %0d DAC words differ", model_mismatches);
@@ -768,13 +816,14 @@ module sourwood_tb;
     next_optional = 1'b1;
     ring_post(ring_frame(CMD_READ, 4'd0, REG_ID, 32'd0), id);
     ring_read(REG_ID, data, status);
-    expect_equal("status of the second frame after rst_n", status, 0);
-    expect_equal("ID after rst_n", data, ID_VALUE);
+    expect_equal("status of the second frame after rst_n", longint'(status), 0);
+    expect_equal("ID after rst_n", longint'(data), longint'(ID_VALUE));
     arm_checks();
     read_check(BIT_BASE + 16'd20, 32'h0, "bit table after rst_n");
     read_check(REG_CTRL, 32'h0, "CTRL after rst_n");
     wait_symbols(0.5);
-    expect_equal("bytes accepted while run is clear after rst_n", tx_next - accepted_at(window_start[1]), 16);
+    expect_equal("bytes accepted while run is clear after rst_n",
+                 longint'(tx_next) - longint'(accepted_at(window_start[1])), 16);
 
     start_traffic("small", CTRL_RUN, READY_ALWAYS);
     window_end.push_back(clk_cycle + 5 * SYMBOL_CYCLES);
@@ -806,9 +855,9 @@ module sourwood_tb;
     core_reset_begin();
     reset_time = clk_cycle;
     ring_read(REG_ID, data, status);
-    expect_equal("status of a core read in clk reset", status, 1);
+    expect_equal("status of a core read in clk reset", longint'(status), 1);
     ring_write(REG_LMS_MU, 32'h5, status);
-    expect_equal("status of a core write in clk reset", status, 1);
+    expect_equal("status of a core write in clk reset", longint'(status), 1);
     read_check(REG_RESET, 32'h1, "RESET while the clk domain is held");
     wait_clk(300);
 
@@ -817,8 +866,8 @@ module sourwood_tb;
     ring_post(ring_frame(CMD_WRITE, 4'd0, REG_RESET, 32'h0), id);
     accepted = tx_next;
     ring_read(REG_ID, data, status);
-    expect_equal("status of the first access after the clk reset", status, 0);
-    expect_equal("ID after the clk reset", data, ID_VALUE);
+    expect_equal("status of the first access after the clk reset", longint'(status), 0);
+    expect_equal("ID after the clk reset", longint'(data), longint'(ID_VALUE));
     read_check(REG_LMS_MU, 32'h0, "LMS_MU written during the clk reset");
     read_check(BIT_BASE + 16'd20, 32'h0, "bit table after the clk reset");
     wait_clk(200);
@@ -840,7 +889,7 @@ module sourwood_tb;
     clk_enable = 1'b0;
     #20;
     ring_write(REG_LMS_MU, 32'h9, status);
-    expect_equal("status of a write with clk stopped", status, 2);
+    expect_equal("status of a write with clk stopped", longint'(status), 2);
     core_reset_begin();
     clk_in_reset = 1'b0;
     write_ok(REG_RESET, 32'h0);
@@ -871,8 +920,8 @@ module sourwood_tb;
     hclk_in_reset = 1'b0;
     ring_post(ring_frame(CMD_WRITE, 4'd0, REG_RESET, 32'h0), id);
     ring_read(REG_ID, data, status);
-    expect_equal("status of the first access after the hclk reset", status, 0);
-    expect_equal("ID after the hclk reset", data, ID_VALUE);
+    expect_equal("status of the first access after the hclk reset", longint'(status), 0);
+    expect_equal("ID after the hclk reset", longint'(data), longint'(ID_VALUE));
     window_end.push_back(clk_cycle + 4 * SYMBOL_CYCLES);
     wait_symbols(7.0);
     read_check(REG_CTRL, CTRL_RUN, "CTRL kept through the hclk reset");
@@ -950,6 +999,13 @@ module sourwood_tb;
     status_check(32'h4, "STATUS after the receive side stalled");
     check_payload(1'b0, tx_next, window_end[1], 2 * 24);
     if (payload_gaps == 0) fail("no bytes were dropped while host_rx_ready was low");
+
+    // An abandoned symbol may only lose its tail, so every byte after the stall belongs to the stream.
+    foreach (junk_time[i])
+      if (junk_time[i] >= window_start[1]) begin
+        fail($sformatf("host rx byte at cycle %0d after the receive stall is not in the stream", junk_time[i]));
+        break;
+      end
   endtask
 
   task automatic run_run_clear();
@@ -963,9 +1019,9 @@ module sourwood_tb;
     ready_pattern = READY_ALWAYS;
     tx_enable = 1'b1;
     wait_symbols(1.2);
-    expect_equal("bytes accepted while run is clear", tx_next, 16);
+    expect_equal("bytes accepted while run is clear", longint'(tx_next), 16);
     if (host_tx_ready !== 1'b0) fail("host_tx_ready high with a full FIFO and run clear");
-    expect_equal("bytes received while run is clear", rx_byte.size(), 0);
+    expect_equal("bytes received while run is clear", longint'(rx_byte.size()), 0);
     read_check(TAP_BASE + 16'h108, 32'h1234_5678, "echo tap while run is clear");
     read_check(TAP_BASE + 16'h009, 32'h0, "echo tap lane 0 while run is clear");
 
@@ -985,35 +1041,101 @@ module sourwood_tb;
     rx_before = rx_byte.size();
     data = tx_next;
     wait_symbols(1.5);
-    expect_equal("bytes received after run was cleared", rx_byte.size(), rx_before);
-    expect_equal("bytes accepted after run was cleared", tx_next, data);
+    expect_equal("bytes received after run was cleared", longint'(rx_byte.size()), longint'(rx_before));
+    expect_equal("bytes accepted after run was cleared", longint'(tx_next), longint'(data));
     check_payload(1'b0, tx_next, window_end[0], 2 * 24);
   endtask
 
-  // The far end stays silent while the canceller trains, since far-end data slows the update.
+  // The far end stays silent while the canceller trains, since far-end data is noise to the update.
   task automatic run_echo();
-    logic [31:0] data;
-    int moved;
+    int id [4][ECHO_TAPS_CHECKED];
+    logic [63:0] frame;
+    int learned;
+    int wanted;
     channel = CHANNEL_ECHO;
-    start_traffic("small", CTRL_RUN | CTRL_LMS, READY_ALWAYS);
+    start_traffic("echo", CTRL_RUN | CTRL_LMS, READY_ALWAYS);
     window_start.push_back(clk_cycle);
     wait (tx_known[0] && tx_known[1]);
-    wait_symbols(3.0);
+    wait_symbols(ECHO_TRAINING);
 
+    // Far-end symbol 0 is decoded about 1.5 symbols after its first sample, so the window
+    // closes before its first byte and every far-end byte is checked.
     write_ok(REG_LMS_MU, LMS_MU_TRACK);
     farend_enable = 1'b1;
     wait (farend_symbol[0] >= 0);
     window_end.push_back(farend_start + longint'(1.2 * SYMBOL_CYCLES));
     wait_symbols(FAREND_SYMBOLS + 1.7);
 
-    moved = 0;
-    for (int lane = 0; lane < 4; lane++) begin
-      read_value(TAP_BASE + 16'(lane * 256 + 8), data);
-      if (data[31:16] != 0) moved++;
-    end
-    if (moved < 4) fail($sformatf("only %0d of 4 lanes moved their first echo tap", moved));
+    // Learned taps against the echo path
+    for (int lane = 0; lane < 4; lane++)
+      for (int tap = 0; tap < ECHO_TAPS_CHECKED; tap++)
+        ring_post(ring_frame(CMD_READ, 4'd0, TAP_BASE + 16'(lane * 256 + 8 + tap), 32'd0), id[lane][tap]);
+    for (int lane = 0; lane < 4; lane++)
+      for (int tap = 0; tap < ECHO_TAPS_CHECKED; tap++) begin
+        ring_wait(id[lane][tap], frame);
+        learned = int'($signed(frame[31:16]));
+        wanted = tap < 4 ? int'($signed(echo_path[4 * lane + tap])) : 0;
+        if (verbose) $display("lane %0d echo tap %0d: %0d, path %0d", lane, tap, learned, wanted);
+        if (frame[55:54] != 0 || learned - wanted > ECHO_TAP_TOLERANCE || wanted - learned > ECHO_TAP_TOLERANCE)
+          fail($sformatf("lane %0d echo tap %0d is %0d with status %0d, the echo path has %0d", lane, tap,
+                         learned, frame[55:54], wanted));
+      end
+
     read_check(REG_CTRL, CTRL_RUN | CTRL_LMS, "CTRL at the end");
-    check_payload(1'b1, FAREND_BYTES, window_end[0], (FAREND_SYMBOLS - 1) * 24);
+    check_payload(1'b1, FAREND_BYTES, window_end[0], FAREND_BYTES);
+  endtask
+
+  // Four diagonal coefficients of 3- and 4-bit tones start 1/8 high in I and with a Q of 1/16,
+  // which their decisions still tolerate, and the decision-directed update must pull them back.
+  // Two 10-bit tones and two cross coefficients must stay where they are.
+  task automatic run_xtalk();
+    logic [15:0] address [8];
+    logic [31:0] ideal [8];
+    logic [31:0] data;
+    int          error_i;
+    int          error_q;
+    address = '{COEF_BASE + 16'd66, COEF_BASE + 16'd70, COEF_BASE + 16'h231, COEF_BASE + 16'h235,
+                COEF_BASE + 16'd40, COEF_BASE + 16'h24F, COEF_BASE + 16'd71, COEF_BASE + 16'h230};
+    channel = CHANNEL_LOOP;
+    configure("small");
+    for (int i = 0; i < 8; i++) begin
+      ideal[i] = '0;
+      for (int k = 1; k <= int'(ring_config[0]); k++)
+        if (ring_config[k][47:32] == address[i]) ideal[i] = ring_config[k][31:0];
+    end
+    for (int i = 0; i < 4; i++)
+      write_ok(address[i], {16'($signed(ideal[i][15:0]) / 16), 16'($signed(ideal[i][15:0]) * 9 / 8)});
+    write_ok(REG_XT_MU, XT_MU_TRAIN);
+    write_ok(REG_STATUS, 32'h7);
+    ready_pattern = READY_ALWAYS;
+    tx_enable = 1'b1;
+    write_ok(REG_CTRL, CTRL_RUN | CTRL_XT);
+    open_window(5.0);
+    wait_symbols(8.0);
+
+    for (int i = 0; i < 8; i++) begin
+      read_value(address[i], data);
+      if (verbose) $display("coefficient 0x%04h: %0d %0d, start %0d %0d", address[i], $signed(data[15:0]),
+                            $signed(data[31:16]), $signed(ideal[i][15:0]), $signed(ideal[i][31:16]));
+      error_i = int'($signed(data[15:0])) - int'($signed(ideal[i][15:0]));
+      error_q = int'($signed(data[31:16])) - int'($signed(ideal[i][31:16]));
+      if (error_i > XT_TOLERANCE || error_i < -XT_TOLERANCE || error_q > XT_TOLERANCE || error_q < -XT_TOLERANCE)
+        fail($sformatf("coefficient 0x%04h is (%0d, %0d), expected within %0d of (%0d, %0d)", address[i],
+                       $signed(data[15:0]), $signed(data[31:16]), XT_TOLERANCE, $signed(ideal[i][15:0]),
+                       $signed(ideal[i][31:16])));
+    end
+    status_check(32'h0, "STATUS after the canceller update");
+    check_payload(1'b0, tx_next, window_end[0], 3 * 24);
+  endtask
+
+  task automatic run_xcheck();
+    channel = CHANNEL_LOOP;
+    start_traffic("small", CTRL_RUN, READY_ALWAYS);
+    wait_symbols(3.0);
+    write_ok(REG_CTRL, 32'h0);
+    wait_symbols(0.2);
+    $display("xcheck: %0d clk cycles checked, %0d unknown outputs", known_cycles, unknown_count);
+    if (known_cycles < 3 * SYMBOL_CYCLES) fail("outputs were checked for less than 3 symbols");
   endtask
 
   task automatic run_ring();
@@ -1042,19 +1164,19 @@ module sourwood_tb;
 
     // Error status
     ring_write(REG_ID, 32'h0, status);
-    expect_equal("status of a write to ID", status, 1);
+    expect_equal("status of a write to ID", longint'(status), 1);
     read_check(REG_ID, ID_VALUE, "ID after a write");
     ring_write(REG_ECHO_TAPS, 32'h0, status);
-    expect_equal("status of a write to ECHO_TAPS", status, 1);
+    expect_equal("status of a write to ECHO_TAPS", longint'(status), 1);
     read_check(REG_ECHO_TAPS, ECHO_TAPS_VALUE, "ECHO_TAPS after a write");
     ring_write(REG_RX_OFFSET, 32'd544, status);
-    expect_equal("status of RX_OFFSET 544", status, 1);
+    expect_equal("status of RX_OFFSET 544", longint'(status), 1);
     read_check(REG_RX_OFFSET, 32'd543, "RX_OFFSET after a write of 544");
     ring_read(16'h0010, data, status);
-    expect_equal("status of an unmapped read", status, 1);
-    expect_equal("data of an unmapped read", data, 0);
+    expect_equal("status of an unmapped read", longint'(status), 1);
+    expect_equal("data of an unmapped read", longint'(data), 0);
     ring_read(16'hFF01, data, status);
-    expect_equal("status of an unmapped local read", status, 1);
+    expect_equal("status of an unmapped local read", longint'(status), 1);
 
     // Tables
     write_ok(TAP_BASE + 16'h3C8, 32'hA5A5_5A5A);
@@ -1093,14 +1215,14 @@ module sourwood_tb;
     clk_enable = 1'b0;
     #20;
     ring_write(REG_LMS_MU, 32'hB, status);
-    expect_equal("status of a write with clk stopped", status, 2);
+    expect_equal("status of a write with clk stopped", longint'(status), 2);
     clk_enable = 1'b1;
     wait_clk(200);
     read_check(REG_LMS_MU, 32'hB, "LMS_MU written while busy");
     clk_enable = 1'b0;
     #20;
     ring_read(REG_ID, data, status);
-    expect_equal("status of a read with clk stopped", status, 2);
+    expect_equal("status of a read with clk stopped", longint'(status), 2);
     clk_enable = 1'b1;
     wait_clk(200);
     read_check(REG_ID, ID_VALUE, "ID after a busy read");
@@ -1108,7 +1230,7 @@ module sourwood_tb;
     // Error status during a clk reset, tables clear after it
     core_reset_begin();
     ring_read(REG_ID, data, status);
-    expect_equal("status of a core read in clk reset", status, 1);
+    expect_equal("status of a core read in clk reset", longint'(status), 1);
     read_check(REG_RESET, 32'h1, "RESET during the clk reset");
     clk_in_reset = 1'b0;
     write_ok(REG_RESET, 32'h0);
@@ -1120,11 +1242,6 @@ module sourwood_tb;
   endtask
 
   // MAIN
-  string  test = "workload";
-  logic   verbose = 1'b0;
-  int     echo_taps = ECHO_TAPS_VALUE;
-  real    limit_ms = 12.0;
-
   initial begin
     $timeformat(-9, 0, " ns", 0);
     void'($value$plusargs("test=%s", test));
@@ -1151,6 +1268,8 @@ module sourwood_tb;
       "run_clear":  run_run_clear();
       "echo":       run_echo();
       "ring":       run_ring();
+      "xtalk":      run_xtalk();
+      "xcheck":     run_xcheck();
       default:      fail({"unknown test ", test});
     endcase
     ring_drain();

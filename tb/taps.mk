@@ -4,9 +4,10 @@ TAPS_VALUES := 16 28
 TAPS_DIR := $(BUILD)/taps
 
 .PHONY: taps
-taps: $(foreach taps,$(TAPS_VALUES),$(TAPS_DIR)/$(taps)/workload.log)
+taps: $(foreach taps,$(TAPS_VALUES),$(TAPS_DIR)/$(taps)/workload.pass)
 
-$(TAPS_DIR)/%/workload.log: $(RTL_FILES) $(BENCH_FILES) FORCE
+# The pass mark is a file of its own, so the log of a failed run is kept.
+$(TAPS_DIR)/%/workload.pass: $(RTL_FILES) $(BENCH_FILES) FORCE
 	rm -rf $(@D)
 	mkdir -p $(@D)/rtl
 	cp $(RTL_FILES) $(@D)/rtl/
@@ -14,7 +15,7 @@ $(TAPS_DIR)/%/workload.log: $(RTL_FILES) $(BENCH_FILES) FORCE
 	grep -q 'parameter int ECHO_TAPS = $*' $(@D)/rtl/sourwood.sv
 	grep -q 'parameter int ECHO_TAPS = $*' $(@D)/rtl/sourwood_core.sv
 	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) $(addprefix $(@D)/,$(RTL_FILES)) $(BENCH_FILES) > $(@D)/files.f
-	$(call simulate,$(@D)/files.f,$(BENCH_TOP),+test=workload +echo_taps=$* +period_ns=8.695) > $@.new 2>&1 || true
-	mv $@.new $@
-	grep 'FIGURE' $@
-	tail -n 1 $@ | grep -qx 'BENCH PASS'
+	$(call simulate,$(@D)/files.f,$(BENCH_TOP),+test=workload +echo_taps=$* +period_ns=8.695) > $(@D)/workload.log 2>&1 || true
+	sed -n 's/^FIGURE/ECHO_TAPS $* &/p' $(@D)/workload.log
+	tail -n 1 $(@D)/workload.log | grep -qx 'BENCH PASS'
+	touch $@

@@ -1,0 +1,359 @@
+Verification
+============
+
+The top-level testbench ``tb/sourwood_tb.sv`` drives the chip only at its
+ports, as a board would. It plays the converter, the host and the register
+ring, and it checks what comes back against the
+`Sourwood-DMT plan <plan.rst>`_, the
+`Sourwood-DMT interface <interface.rst>`_ and the reference model
+``model/sourwood.py``. The model is built on the unit models
+``model/fft.py``, ``model/echo.py`` and ``model/symbol.py``. The bench does
+not look inside ``dut`` and overrides no parameter.
+
+Bench structure
+---------------
+
+We run the bench in Verilator (``--binary --timing``) as sign-off does, and
+in the simulator of ``tools/``. One run is chosen by ``+test=NAME``. Every run
+starts with ``rst_n`` low for 1 us and has a watchdog of 12 ms. Its last line
+is ``BENCH PASS`` when no check failed and ``BENCH FAIL`` otherwise, and
+nothing else prints either word. Checks are armed only after the reset has
+acted, so runs from a random start state judge nothing before it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part
+     - Behaviour
+   * - Clocks
+     - ``clk`` from ``+period_ns`` (8.695 ns), ``hclk`` 40 ns from 3.3 ns,
+       ``rck`` 100 ns from 11.7 ns, so the three never share an edge
+   * - Converter channel
+     - Follows the slot phase from ``conv_clk`` and ``dac_mode``, keeps the
+       DAC history of each mode and builds the ADC word of each slot: silence,
+       loopback delayed by 3 slots, random words, or far-end symbols plus an
+       echo path of 4 taps per path
+   * - Ring master
+     - Sends frames back to back, receives them 128 ``rck`` cycles later and
+       checks every returned frame: delay, hop, command, status and data
+   * - Host
+     - Holds ``host_tx_valid`` high while it has bytes, with
+       ``host_rx_ready`` always high, toggling, random or low
+   * - Payload check
+     - Compares the received bytes with the stream that the chip accepted.
+       Discontinuities are allowed only in windows after a pipeline fill, a
+       reset, a realign or a receive stall. Outside them every byte must
+       continue the stream, and only the first byte of the stream may start
+       it
+   * - Known outputs
+     - On every ``clk`` cycle after ``rst_n`` is released, ``host_tx_ready``,
+       ``host_rx_valid``, ``ring_out_data``, ``ring_out_frame``,
+       ``dac_mode``, ``conv_clk`` and ``dac_data`` must be 0 or 1, and so
+       must ``host_rx_data`` while ``host_rx_valid`` is high. Only a
+       four-state simulator can fail this check
+
+Converter phase assertions
+--------------------------
+
+The constraints time the converter ports as multicycle paths. The
+assertions below hold the phases that those paths assume, on every cycle
+after reset:
+
+- ``conv_clk`` is high for exactly 12 ``clk`` cycles and low for 12, through
+  a ``clk``-only reset as well.
+- ``dac_data`` and ``dac_mode`` change only at the edge that starts slot
+  cycle 2, and ``dac_mode`` alternates between converter periods.
+- The bench drives ``adc_data`` and ``adc_mode`` valid only from the middle
+  of slot cycle 15 to the middle of slot cycle 16, and random words with the
+  wrong flag at every other time. Only a capture at the edge that starts slot
+  cycle 16 (139 ns after the ``conv_clk`` rising edge) gets the right data
+  and flag, so a wrong capture edge shows as payload errors and
+  ``STATUS.adc_flag_err``.
+
+The DAC assertion is suspended while a ``clk`` domain reset is held, because
+the reset clears the DAC register at once.
+
+Runs
+----
+
+The first ten runs are the sign-off list in ``design.json``. The last one is
+run only in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 67 20
+
+   * - Run
+     - Checks
+     - Review finding
+   * - workload
+     - Configures 32 tones per mode (3 to 10 bits) over the ring, loops DAC
+       to ADC with ``RX_OFFSET`` 3 and streams 50 bytes a symbol. After a
+       fill of 5 symbols, every received byte must follow the stream. The
+       first transmit symbol of each mode must match the model word for word.
+       Prints ``FIGURE symbol_cycles`` (worst interval between the starts of
+       consecutive transmit symbols of one mode over at least 3 measured
+       symbols, found at the DAC by their prefix) and
+       ``FIGURE residual_cycles`` (``LAT_MAX``), and fails above 26,112 or 9.
+       ``STATUS`` must stay 0 and the echo taps unchanged
+     - R1, R5
+   * - reset_pin
+     - ``rst_n`` in mid-traffic. Ports hold off during it, a ring frame in
+       the first ``rck`` cycle after it is either dropped or answered, the
+       next frame reads ``ID``. Tables read 0, the FIFO takes exactly 16 bytes
+       while ``run`` is clear, and traffic resumes after reconfiguration
+     - R3, R5
+   * - reset_core
+     - Ring ``RESET`` bit 0 in mid-traffic. Core accesses get status 1,
+       ``host_tx_ready`` and ``host_rx_valid`` stay low, ``conv_clk`` keeps its
+       period and duty. A read of ``ID`` right after the release gets status
+       0, no stale byte comes out and tables read 0. Last, a write held busy
+       while ``clk`` is stopped is not replayed after a reset
+     - R3, R7
+   * - reset_host
+     - Ring ``RESET`` bit 1 in mid-traffic. Host ports hold off, core accesses
+       still work, ``CTRL`` is kept and the stream resumes with a gap
+     - R3
+   * - flag
+     - One wrong ``adc_mode`` sets ``STATUS.adc_flag_err`` and the payload
+       stays intact. With the far end one converter period off, the flag is
+       set again, ``CTRL.realign`` moves mode 0 to the other period, the flag
+       stays clear after it and the stream resumes
+     - R4
+   * - host
+     - Receive ready toggling, then a transmit pause of 1.6 symbols (the far
+       end gets exactly the bytes sent, ``STATUS.tx_underrun``), then receive
+       ready low for 2.5 symbols (``STATUS.rx_overflow`` and dropped bytes).
+       After the stall a symbol may lose its tail, but every byte that comes
+       out must belong to the stream
+     -
+   * - run_clear
+     - With ``run`` clear and random ADC words the DAC sends 0, the FIFO takes
+       16 bytes, nothing is received and a written echo tap stays unchanged
+       with ``lms_en`` set. Then traffic, and after ``run`` is cleared again
+       the DAC sends 0 and the host FIFOs stop
+     - R5
+   * - echo
+     - Echo paths from both transmit modes into both receive modes, with the
+       tones spread over the band. The canceller trains with ``LMS_MU`` 0 for
+       4 symbols while the far end is silent, then runs with ``LMS_MU`` 14
+       while 6 far-end symbols arrive. All 144 far-end bytes must arrive in
+       order, and echo taps 0 to 5 of every lane must be within 512 (1/64 of
+       full scale) of the echo path
+     - R2
+   * - ring
+     - ``ID``, ``ECHO_TAPS``, reset values, field widths, error status for
+       writes to read-only registers, ``RX_OFFSET`` 544 and unmapped
+       addresses, table access to all three table kinds, hop counting and
+       unchanged forwarding of other commands, busy status while ``clk`` is
+       stopped (a write completes later), error status in a ``clk`` reset
+       and cleared tables after it
+     - R3
+   * - xtalk
+     - Loopback with ``CTRL.xt_en`` set and ``XT_MU`` 9. Four diagonal
+       coefficients of 3- and 4-bit tones start 1/8 high in I and with a Q
+       of 1/16 of I, which their decisions still tolerate. After 8 symbols
+       they must be within 64 of the loaded value in I and Q, while two
+       10-bit tones and two cross coefficients stay within 64 of theirs. The
+       payload must stay intact and ``STATUS`` clear
+     -
+   * - xcheck
+     - Loopback traffic for 3 symbols and ``run`` cleared again, with the
+       known-output check running throughout
+     - R5
+
+Echo run
+--------
+
+The echo run used to fail on 2 bytes of the second far-end symbol::
+
+    ERROR at 3891362 ns: host rx byte 214 at cycle 300831 is 0x64, expected 0xa4 (stream byte 46)
+    payload: 336 bytes received, 144 of 144 matched in order, 1 gaps, 169 junk, 143 exact at the end
+
+The wrong bytes are the last of the symbol, which sit on the 10-bit tones 38
+and 39 of mode 1. We logged every ADC word, DAC launch and ``LMS_MU`` change
+of the run and fed them to the arithmetic of the echo unit notes. The
+residuals of both modes matched the RTL bit for bit over about 9,300 slots
+each, so
+the canceller computes exactly what is specified.
+
+The fault was in the stimulus. The run loaded the narrow ``small`` bit
+table, whose tones 20 to 39 fill about a twelfth of the band. With that
+input, delayed LMS converges fast only along a few directions, and after
+3 symbols at ``LMS_MU`` 0 the echo residual was still 100 to 180 (rms, in
+residual units) inside the data band, against far-end tones of about 930.
+That is 24 to 28 dB per tone, which is enough for the low tones but not for
+10-bit decisions. A least-squares fit on the same data recovers the echo
+path to within 1 LSB, so the path itself was learnable. A model run of the
+old schedule still showed byte errors after 10 training symbols.
+
+We changed the stimulus and kept the intent of the run:
+
+- The echo run now has its own bit table, ``echo_ring.hex``, with the same
+  16-tone profile per mode (3 to 10 bits) spread 15 tones apart (mode 0
+  from tone 12, mode 1 from tone 30 up to tone 255). The far-end symbols are
+  made with the same table.
+- Training lasts 4 symbols instead of 3. The far end stays silent meanwhile.
+- The run reads the learned taps back and compares them with the echo path,
+  so it shows that the canceller found the real path and not just a fit to
+  the data band.
+- All far-end bytes are checked. The payload check no longer flags the first
+  byte of a stream that starts outside a window, which was the third error
+  of the old run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Echo run
+     - Before
+     - After
+   * - Far-end bytes in order
+     - 142 of 144
+     - 144 of 144
+   * - Worst tap error against the echo path
+     - not checked
+     - 231 (limit 512)
+   * - Simulated time
+     - 3.9 ms
+     - 4.2 ms
+
+Note that the canceller cannot step faster than ``LMS_MU`` 0. A transmit band
+as narrow as the ``small`` table therefore needs tens of symbols of training
+before 10-bit tones can be received.
+
+Four-state check
+----------------
+
+``make xcheck`` runs ``+test=xcheck`` in the simulator of ``tools/``, which
+is four-state by default. The RTL must pass. The same run on a copy of the
+RTL with ``tests/cases/xcheck_ring_reset.patch`` applied, which removes the
+reset of the frame bits of the ring delay line, must fail on
+``ring_out_frame``. The target fails if either run does not end as expected.
+Each run takes about 20 s.
+
+Cases
+-----
+
+``model/gen_cases.py`` writes every ``.hex`` file in ``tests/cases/``: the
+ring configurations (``workload_ring.hex``, ``small_ring.hex``,
+``echo_ring.hex``), the host payload, the expected DAC words of the first
+workload symbol, the far-end symbols and their payload, and the echo paths.
+Before it writes a configuration, it passes the payload through the model's
+transmitter and receiver and stops if a byte differs. The gains give every
+tone about the same power, and each diagonal canceller coefficient is
+2^18 / g with ``IFFT_SCALE`` 0x001 and ``FFT_SCALE`` 0x1FF.
+
+ECHO_TAPS 16 and 28
+-------------------
+
+``tb/taps.mk`` adds the target ``taps``. It copies the RTL, changes the
+default of ``ECHO_TAPS`` in the copy, and runs the workload with
+``+echo_taps=N`` so that the bench expects that value in ``ECHO_TAPS``. The
+log of each size is kept in ``build/taps/N/``.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over the design and 20 more in
+control logic. The bars are 85% and 70%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Draw
+     - Before (9 runs)
+     - After (10 runs)
+   * - All logic
+     - 23 of 30
+     - 23 of 30
+   * - Control logic
+     - 13 of 20
+     - 17 of 20
+
+The xtalk run catches the four control survivors in the canceller update
+(``coef_cmul`` operand enable, the update enable by ``w_b0``, and the
+phase case of ``v_c0`` and ``w_b1``), which no run reached while
+``CTRL.xt_en`` stayed clear. The draw over all logic is still below its bar.
+We looked at each of its seven survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Survivor
+     - Why no run sees it
+   * - ``mapper.sv:300``, ``bit_count`` bit 5 stuck at 0 when the last tone
+       carries bits
+     - The count pass finds its bits already in ``bit_buffer``, so a count of
+       0 instead of 32 only costs the mapper a few cycles. The echo table
+       loads tone 255 of mode 1, which reaches this path
+   * - ``mapper.sv:181``, ``bit_buffer[15]`` and ``sum_stage0`` at
+       ``map_start``
+     - Both change the registers only while the mapper is idle, and a job
+       starts from the same values either way
+   * - ``demapper.sv:147``, ``point_have`` not cleared at ``dm_start``
+     - Shows only when an abort meets a point held in ``EMIT`` and the next
+       point read is then delayed by a converter access. The host run now
+       fails on any byte after a receive stall that is not in the stream,
+       but does not reach this timing
+   * - ``coef_cmul.sv:50``, bit 7 of the conjugate product inverted
+     - Moves each update step by one LSB either way, which is below the
+       update noise of the decision-directed loop
+   * - ``echo_history.sv:19``, history never reset
+     - Taps are cleared after every reset and the 30 entries are flushed by
+       DAC zeros long before a tap can be written
+   * - ``scan_mux.sv:11``, select stuck at 0
+     - Shows only with ``test_mode`` high, where the netlist carries the scan
+       chain instead of the RTL's tie-low, so no bench check can hold on both
+
+Results
+-------
+
+On the RTL of the repository, in Verilator through the sign-off bench check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Run
+     - Result
+     - Figures
+   * - workload
+     - pass
+     - symbol_cycles 26,112, residual_cycles 6
+   * - reset_pin, reset_core, reset_host, flag, host, run_clear, ring
+     - pass
+     -
+   * - echo
+     - pass
+     - 144 of 144 far-end bytes, worst tap error 231
+   * - xtalk
+     - pass
+     - worst coefficient error 35
+   * - taps (simulator of ``tools/``)
+     - pass
+     - residual_cycles 6 at ``ECHO_TAPS`` 16 and 28, symbol_cycles 26,112
+   * - xcheck (simulator of ``tools/``)
+     - pass
+     - 146,386 cycles without an unknown output, and the patched copy fails
+
+The ten runs take about 25 s of CPU time together on a quiet machine and 36 s
+under load. Gate-level runs and the coverage check have not been run yet.
+Open items stand in ``signoff/pending``.
+
+Choices where the documents are silent
+--------------------------------------
+
+- The ADC capture edge is the one that starts slot cycle 16, as the
+  architecture, the constraints and the echo unit state.
+- A silent receive symbol decodes to a nonzero byte count, so the bench
+  expects bytes of no meaning during each pipeline fill and allows them
+  there.
+- A ring frame that arrives in the first ``rck`` cycle after ``rst_n`` may be
+  dropped. If it comes back, it must come back exactly 128 cycles later.
+- Outputs may be unknown while ``rst_n`` is low at power-up, before any
+  clock edge. From the release of ``rst_n`` on, every control output must be
+  known.
