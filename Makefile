@@ -1,0 +1,187 @@
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+TOP := sourwood
+CONFIG := signoff/$(TOP).toml
+FUNC_SDC := constraints/$(TOP)_func.sdc
+SHIFT_SDC := constraints/$(TOP)_shift.sdc
+
+# DESIGN DESCRIPTION
+design_query = python3 -c 'import json; d = json.load(open("design.json")); $(1)'
+
+RTL_FILES := $(shell $(call design_query,print(" ".join(d["files"]))) 2>/dev/null)
+RTL_INCLUDES := $(shell $(call design_query,print(" ".join(d["inc"] or []))) 2>/dev/null)
+BENCH_TOP := $(shell $(call design_query,print(d["bench"]["top"])) 2>/dev/null)
+BENCH_FILES := $(shell $(call design_query,print(" ".join(d["bench"]["files"]))) 2>/dev/null)
+BENCH_INCLUDES := $(shell $(call design_query,print(" ".join(d["bench"]["inc"] or []))) 2>/dev/null)
+
+# Until the design description lands, every RTL file is read.
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+endif
+
+.PHONY: all rtl lint sim unit synth sizes equivalence early floorplan-check ci signoff signoff-only clean FORCE
+all: synth
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksum of its inputs changes, so stages rerun on content and not on dates.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1); echo '$(2)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# RTL
+RTL_LIST := $(BUILD)/rtl/files.f
+
+$(BUILD)/rtl/files.md5: FORCE
+	$(call write_stamp,$(RTL_FILES),$(RTL_FILES) $(RTL_INCLUDES))
+
+$(RTL_LIST): $(BUILD)/rtl/files.md5
+	printf '%s\n' $(addprefix -I,$(RTL_INCLUDES)) $(RTL_FILES) > $@
+
+rtl: $(RTL_LIST)
+
+# KIT MODELS
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog
+KIT_MODELS := \
+    $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+    $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+    $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+
+# LINT
+# Both readers see the kit models as libraries. Verilator warnings count only where they point into rtl/,
+# since the kit models carry their own.
+LINT_LIST := $(BUILD)/rtl/lint.f
+
+$(LINT_LIST): $(RTL_LIST) Makefile
+	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) > $@
+	cat $(RTL_LIST) >> $@
+
+lint: $(LINT_LIST)
+	$(call simulate_lint,$(LINT_LIST),$(TOP))
+	verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-PINMISSING \
+	    --top-module $(TOP) -f $(LINT_LIST) > $(BUILD)/rtl/verilator.log 2>&1 || true
+	! grep -E '^%(Warning|Error)[^:]*: rtl/' $(BUILD)/rtl/verilator.log
+
+# SIMULATION
+SIM_DIR := $(BUILD)/sim
+SIM_LIST := $(SIM_DIR)/files.f
+BENCH_RUNS := $(BUILD)/sim/runs.txt
+
+$(SIM_LIST): $(RTL_LIST) design.json Makefile
+	@mkdir -p $(@D)
+	printf '%s\n' $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(BENCH_FILES) > $@
+
+# Each run of the bench is one line of plusargs, and its log must end in BENCH PASS.
+sim: $(SIM_LIST)
+	$(call design_query,print("\n".join(d["bench"]["plusargs"]))) > $(BENCH_RUNS)
+	failed=0; number=0; \
+	while read -r plusargs; do \
+	    number=$$((number + 1)); \
+	    log=$(SIM_DIR)/run$$number.log; \
+	    $(call simulate,$(SIM_LIST),$(BENCH_TOP),$$plusargs +period_ns=8.695) > $$log 2>&1 || true; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "pass  $$plusargs"; \
+	    else echo "FAIL  $$plusargs  ($$log)"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_RUNS); \
+	test $$failed -eq 0
+
+# UNIT BENCHES
+UNIT_BENCHES := $(sort $(dir $(wildcard tests/unit/*/Makefile)))
+
+unit:
+	for folder in $(UNIT_BENCHES); do $(MAKE) -C $$folder test; done
+
+# The chip bench at the other ends of the echo tap range, and the four-state check.
+-include tb/taps.mk
+-include tb/xcheck.mk
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+NETLIST_SDC := $(SYNTH_DIR)/$(TOP).sdc
+SYNTH_PARAMETERS ?=
+
+$(SYNTH_DIR)/inputs.md5: FORCE
+	$(call write_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_PARAMETERS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.md5 $(RTL_LIST)
+	rm -rf $(SYNTH_DIR)/stages
+	$(call synthesize,$(SYNTH_DIR),$(RTL_LIST),$(FUNC_SDC),$(SYNTH_PARAMETERS)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(NETLIST_SDC)
+	$(call synthesis_summary,$(SYNTH_DIR)/synth.log) || true
+
+synth: $(NETLIST)
+
+# Cell counts for the echo tap range, each in a folder of its own.
+ECHO_TAP_SIZES := 16 24 28
+
+sizes: $(RTL_LIST)
+	for taps in $(ECHO_TAP_SIZES); do \
+	    folder=$(BUILD)/sizes/taps$$taps; mkdir -p $$folder; \
+	    $(call synthesize,$$folder,$(RTL_LIST),$(FUNC_SDC),ECHO_TAPS=$$taps) > $$folder/synth.log 2>&1; \
+	    echo "ECHO_TAPS=$$taps"; $(call synthesis_summary,$$folder/synth.log) || true; \
+	done
+
+# LAYOUT
+# The layout stages, their netlists and the placed DEF come from the layout make include.
+-include flow/layout.mk
+
+# EQUIVALENCE
+EQ_DIR := $(BUILD)/equivalence
+
+equivalence: $(RTL_LIST) $(PLACED_NETLIST)
+	$(call equivalence,$(EQ_DIR),$(PLACED_NETLIST),$(RTL_LIST))
+
+# SIGN-OFF
+early: $(PLACED_DEF)
+	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+comma := ,
+SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 4
+
+signoff-only:
+	signoff run $(CONFIG) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/only-$(subst $(comma),-,$(SIGNOFF_ONLY))
+
+# The full run starts from an empty build folder, so nothing older than the checkout is judged. The sign-off
+# command runs even where a build step or an own check failed, so that every miss is listed in one go.
+PROJECT_CHECKS ?= unit taps xcheck floorplan-check
+
+signoff:
+	rm -rf $(BUILD)/*
+	status=0; \
+	$(MAKE) gds || status=1; \
+	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	exit $$status
+
+# CI
+CI_STEPS ?= lint signoff-only synth place equivalence early floorplan-check
+
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "=== $$step FAILED"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(BUILD)/*
+
+FORCE:
