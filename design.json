@@ -8,6 +8,7 @@
     "rtl/sram_256x32.sv",
     "rtl/sram_dp_256x32.sv",
     "rtl/async_fifo.sv",
+    "rtl/reset_bypass.sv",
     "rtl/clock_reset.sv",
     "rtl/host_port.sv",
     "rtl/ring_port.sv",

@@ -74,10 +74,33 @@ module clock_reset (
   // TEST BYPASS
   // In test mode every domain reset follows the rst_n pad, so the tester
   // controls the resets of the scan flops directly.
-  assign clk_rst_n      = test_mode ? rst_n : clk_sync_n;
-  assign fifo_clk_rst_n = test_mode ? rst_n : fifo_clk_sync_n;
-  assign hclk_rst_n     = test_mode ? rst_n : hclk_sync_n;
-  assign rck_rst_n      = test_mode ? rst_n : rck_sync_n;
+  reset_bypass u_clk_bypass (
+    .synchronized_n (clk_sync_n),
+    .pad_n          (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (clk_rst_n)
+  );
+
+  reset_bypass u_fifo_clk_bypass (
+    .synchronized_n (fifo_clk_sync_n),
+    .pad_n          (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (fifo_clk_rst_n)
+  );
+
+  reset_bypass u_hclk_bypass (
+    .synchronized_n (hclk_sync_n),
+    .pad_n          (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (hclk_rst_n)
+  );
+
+  reset_bypass u_rck_bypass (
+    .synchronized_n (rck_sync_n),
+    .pad_n          (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (rck_rst_n)
+  );
 
   // CLK RESET STATE FOR THE RING
   sync_2ff u_clk_ready_sync (
@@ -101,7 +124,12 @@ module clock_reset (
     .q     (div_sync_n)
   );
 
-  assign div_rst_n = test_mode ? rst_n : div_sync_n;
+  reset_bypass u_div_bypass (
+    .synchronized_n (div_sync_n),
+    .pad_n          (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (div_rst_n)
+  );
 
   always_ff @(posedge clk or negedge div_rst_n) begin
     if (!div_rst_n) begin

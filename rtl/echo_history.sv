@@ -1,5 +1,7 @@
 // Transmit sample history of one mode for the echo lanes.
-module echo_history (
+module echo_history #(
+  parameter int ECHO_TAPS = 24
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,9 +13,9 @@ module echo_history (
   output logic [13:0] read_sample_b
 );
 
-  // Depth covers 28 taps, the extra entry the update lane reads one cycle after the last tap,
-  // and the one-entry offset of the lanes that cross modes.
-  localparam int DEPTH = 30;
+  // Depth covers the echo taps, the extra entry the update lane reads one cycle after the last
+  // tap, and the one-entry offset of the lanes that cross modes.
+  localparam int DEPTH = ECHO_TAPS + 2;
 
   logic [13:0] samples [DEPTH];
   logic        shift_clk;

@@ -1,6 +1,6 @@
 // Chip top with the pad ring around the modem core.
 module sourwood #(
-  parameter int ECHO_TAPS = 24
+  parameter int ECHO_TAPS = 16
 ) (
   input  wire        clk,
   input  wire        rst_n,

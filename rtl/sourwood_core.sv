@@ -1,6 +1,6 @@
 // Modem core: converter port, echo canceller, symbol engine, host port, register ring and the twelve SRAMs.
 module sourwood_core #(
-  parameter int ECHO_TAPS = 24
+  parameter int ECHO_TAPS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -257,7 +257,7 @@ module sourwood_core #(
   logic [4:0]  history_index [4];
   logic [13:0] history_sample [4];
 
-  echo_history u_tx_history0 (
+  echo_history #(.ECHO_TAPS(ECHO_TAPS)) u_tx_history0 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
     .scan_en       (scan_en),
@@ -269,7 +269,7 @@ module sourwood_core #(
     .read_sample_b (history_sample[2])
   );
 
-  echo_history u_tx_history1 (
+  echo_history #(.ECHO_TAPS(ECHO_TAPS)) u_tx_history1 (
     .clk           (clk),
     .rst_n         (clk_rst_n),
     .scan_en       (scan_en),

@@ -19,7 +19,7 @@ module sourwood_tb;
   localparam longint SYMBOL_LIMIT = 26112;
   localparam int RESIDUAL_LIMIT  = 9;
   localparam int ID_VALUE        = 32'h5D7A;
-  localparam int ECHO_TAPS_VALUE = 24;
+  localparam int ECHO_TAPS_VALUE = 16;
 
   // REGISTER MAP
   localparam logic [15:0] REG_ID        = 16'h0000;
@@ -843,6 +843,9 @@ module sourwood_tb;
     logic [31:0] data;
     logic [1:0] status;
     int id;
+    int release_id;
+    int train_id;
+    int hold_id;
     int accepted;
     longint reset_time;
     logic [63:0] frame;
@@ -892,13 +895,54 @@ module sourwood_tb;
     expect_equal("status of a write with clk stopped", longint'(status), 2);
     core_reset_begin();
     clk_in_reset = 1'b0;
-    write_ok(REG_RESET, 32'h0);
+
+    // Release into an update with the old transmit history
+    // clk restarts 14 rck cycles before the CTRL write completes, so the update starts once the tap
+    // sweep is done, after about 5 mid-scale DAC words. A history that kept its traffic through the
+    // reset then moves the taps, because the far end is noisy and LMS_MU is 0 (the largest step).
+    channel = CHANNEL_NOISE;
+    dac_zero_expected = 1'b1;
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_RESET, 32'h0), release_id);
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_CTRL, CTRL_RUN | CTRL_LMS), train_id);
+    wait (ring_started > train_id);
+    while (rck_cycle < ring_time_sent[train_id % RING_SLOTS] + 50) @(posedge rck);
     clk_enable = 1'b1;
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_CTRL, CTRL_RUN), hold_id);
     wait_clk(400);
     launch_seen = 1'b0;
     dac_armed = 1'b1;
     read_check(REG_LMS_MU, 32'h0, "LMS_MU after a request held across the clk reset");
     read_check(REG_ID, ID_VALUE, "ID after the held request");
+    ring_wait(release_id, frame);
+    expect_equal("status of the clk reset release", longint'(frame[55:54]), 0);
+    ring_wait(train_id, frame);
+    expect_equal("status of the update enable after the clk reset", longint'(frame[55:54]), 0);
+    ring_wait(hold_id, frame);
+    expect_equal("status of the update hold after the clk reset", longint'(frame[55:54]), 0);
+    dac_zero_expected = 1'b0;
+    history_taps_zero();
+  endtask
+
+  // Lanes 0 and 3 read every entry of their history. Lanes 1 and 2 cross modes and read one entry
+  // further back, so only their last tap adds an entry.
+  task automatic history_taps_zero();
+    int id [4][32];
+    int first;
+    logic [63:0] frame;
+    for (int lane = 0; lane < 4; lane++) begin
+      first = (lane == 1 || lane == 2) ? echo_taps - 1 : 0;
+      for (int tap = first; tap < echo_taps; tap++)
+        ring_post(ring_frame(CMD_READ, 4'd0, TAP_BASE + 16'(lane * 256 + 8 + tap), 32'd0), id[lane][tap]);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      first = (lane == 1 || lane == 2) ? echo_taps - 1 : 0;
+      for (int tap = first; tap < echo_taps; tap++) begin
+        ring_wait(id[lane][tap], frame);
+        if (frame[55:54] != 0 || frame[31:0] != 0)
+          fail($sformatf("lane %0d echo tap %0d is 0x%08h with status %0d after a clk reset with a silent DAC",
+                         lane, tap, frame[31:0], frame[55:54]));
+      end
+    end
   endtask
 
   task automatic run_reset_host();
@@ -1105,6 +1149,10 @@ module sourwood_tb;
     end
     for (int i = 0; i < 4; i++)
       write_ok(address[i], {16'($signed(ideal[i][15:0]) / 16), 16'($signed(ideal[i][15:0]) * 9 / 8)});
+
+    // A table entry above 10 bits reads as 0 bits, so that tone is never updated
+    write_ok(BIT_BASE + 16'd52, 32'h0100_000C);
+    write_ok(COEF_BASE + 16'd104, 32'h0040_0500);
     write_ok(REG_XT_MU, XT_MU_TRAIN);
     write_ok(REG_STATUS, 32'h7);
     ready_pattern = READY_ALWAYS;
@@ -1124,6 +1172,7 @@ module sourwood_tb;
                        $signed(data[15:0]), $signed(data[31:16]), XT_TOLERANCE, $signed(ideal[i][15:0]),
                        $signed(ideal[i][31:16])));
     end
+    read_check(COEF_BASE + 16'd104, 32'h0040_0500, "coefficient of a tone with 12 bits in its table entry");
     status_check(32'h0, "STATUS after the canceller update");
     check_payload(1'b0, tx_next, window_end[0], 3 * 24);
   endtask
@@ -1143,6 +1192,10 @@ module sourwood_tb;
     logic [1:0] status;
     int id;
     logic [63:0] frame;
+    logic [15:0] silent_address [4];
+    logic [31:0] silent_value [4];
+    silent_address = '{COEF_BASE + 16'h002, COEF_BASE + 16'h003, COEF_BASE + 16'h29A, COEF_BASE + 16'h29B};
+    silent_value = '{32'h0C35_1A2B, 32'hF3CB_0456, 32'h0789_E5D3, 32'h1D00_2F11};
     clear_after_reset();
     read_check(REG_ID, ID_VALUE, "ID");
     read_check(REG_ECHO_TAPS, echo_taps, "ECHO_TAPS");
@@ -1226,6 +1279,19 @@ module sourwood_tb;
     clk_enable = 1'b1;
     wait_clk(200);
     read_check(REG_ID, ID_VALUE, "ID after a busy read");
+
+    // Canceller update with a silent receive
+    // Every bin is 0, so each update step is exactly 0 even at XT_MU 0, where one LSB of
+    // the product moves a coefficient by one LSB.
+    for (int i = 0; i < 4; i++) write_ok(silent_address[i], silent_value[i]);
+    write_ok(REG_XT_MU, 32'h0);
+    write_ok(REG_CTRL, CTRL_RUN | CTRL_XT);
+    wait_symbols(2.0);
+    write_ok(REG_CTRL, 32'h0);
+    for (int i = 0; i < 4; i++)
+      read_check(silent_address[i], silent_value[i], $sformatf("coefficient 0x%04h after updates from silence",
+                                                                silent_address[i]));
+    read_check(COEF_BASE + 16'h20B, 32'h2468_ACE0, "coefficient of a tone without bits after updates");
 
     // Error status during a clk reset, tables clear after it
     core_reset_begin();

@@ -1,6 +1,6 @@
 # ECHO_TAPS RANGE
 # The bench never overrides a parameter, so each size runs on a copy of the RTL whose default is edited.
-TAPS_VALUES := 16 28
+TAPS_VALUES := 24 28
 TAPS_DIR := $(BUILD)/taps
 
 .PHONY: taps

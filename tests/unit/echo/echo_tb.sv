@@ -167,7 +167,7 @@ module echo_tb;
   end
 
   // TRANSMIT HISTORIES
-  echo_history u_tx_history0 (
+  echo_history #(.ECHO_TAPS(ECHO_TAPS)) u_tx_history0 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
@@ -179,7 +179,7 @@ module echo_tb;
     .read_sample_b (history_sample[2])
   );
 
-  echo_history u_tx_history1 (
+  echo_history #(.ECHO_TAPS(ECHO_TAPS)) u_tx_history1 (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (1'b0),

@@ -1,3 +1,6 @@
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+-v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 rtl/sync_2ff.sv
+rtl/reset_bypass.sv
 rtl/clock_reset.sv
 tests/unit/infra/reset_tb.sv
