@@ -1,0 +1,118 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage 3_macros
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE GRID
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_offset -connect_to_pads
+add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 13.6 \
+    -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch -offset 13.6 \
+    -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# The memories bring VDD!, VDDARRAY! and VSS! up on Metal4 columns, so Metal5 straps cross them and carry the
+# supply up to the TopMetal1 straps.
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch -offset 2.0
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# RING AROUND THE NOTCH
+# The grid generator only draws a rectangular ring. Everything it put into the notch corner, ring included,
+# is cut back to the band between the notch and the rows, and the ring is closed along the band.
+set ring_step [expr {$ring_width + $ring_spacing}]
+set band_x [expr {$rows_right - $ring_offset - 2 * $ring_width - $ring_spacing}]
+set band_y [expr {$rows_top - $ring_offset - 2 * $ring_width - $ring_spacing}]
+set band_x2 [expr {round($rows_right * $dbu)}]
+set band_y2 [expr {round($rows_top * $dbu)}]
+set cut_x [expr {round($band_x * $dbu)}]
+set cut_y [expr {round($band_y * $dbu)}]
+
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            set x1 [$sbox xMin]
+            set y1 [$sbox yMin]
+            set x2 [$sbox xMax]
+            set y2 [$sbox yMax]
+            set in_corner [expr {$x1 < $cut_x && $y1 < $cut_y}]
+            set in_column [expr {$x2 > $cut_x && $x1 < $band_x2 && $y1 < $band_y2}]
+            set in_row [expr {$y2 > $cut_y && $y1 < $band_y2 && $x1 < $band_x2}]
+            if {!$in_corner && !$in_column && !$in_row} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                odb::dbSBox_destroy $sbox
+                continue
+            }
+            set layer [$sbox getTechLayer]
+            set top_layer [string match TopMetal* [$layer getName]]
+            if {!$in_corner && !$top_layer} {
+                continue
+            }
+            set shape [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            if {$x2 - $x1 > $y2 - $y1} {
+                set x1 [expr {$top_layer && $in_row ? $band_x2 : max($x1, $cut_x)}]
+            } else {
+                set y1 [expr {$top_layer && $in_column ? $band_y2 : max($y1, $cut_y)}]
+            }
+            if {$x2 > $x1 && $y2 > $y1} {
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
+            }
+        }
+    }
+}
+
+# The net nearer the core on the south side stays nearer the core along the notch.
+set inner_net ""
+set inner_y 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "TopMetal2" && [$sbox getWireShapeType] eq "RING"
+                    && [$sbox yMax] <= round($core_y * $dbu) && [$sbox yMax] > $inner_y} {
+                set inner_y [$sbox yMax]
+                set inner_net $net_name
+            }
+        }
+    }
+}
+set outer_net [expr {$inner_net eq "VDD" ? "VSS" : "VDD"}]
+
+set ring_bottom [expr {$core_y - $ring_offset - 2 * $ring_width - $ring_spacing}]
+set ring_left [expr {$core_x - $ring_offset - 2 * $ring_width - $ring_spacing}]
+set segments [list \
+    $inner_net TopMetal1 [expr {$rows_right - $ring_offset - $ring_width}] $ring_bottom \
+        [expr {$rows_right - $ring_offset}] [expr {$rows_top - $ring_offset}] \
+    $inner_net TopMetal2 $ring_left [expr {$rows_top - $ring_offset - $ring_width}] \
+        [expr {$rows_right - $ring_offset}] [expr {$rows_top - $ring_offset}] \
+    $outer_net TopMetal1 $band_x $ring_bottom [expr {$band_x + $ring_width}] [expr {$band_y + $ring_width}] \
+    $outer_net TopMetal2 $ring_left $band_y [expr {$band_x + $ring_width}] [expr {$band_y + $ring_width}]]
+
+foreach {net_name layer_name x1 y1 x2 y2} $segments {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    odb::dbSBox_create $swire [$tech findLayer $layer_name] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] RING
+}
+
+# The vias where the cut straps and rails cross the new ring pieces come from a second pass over the wires.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name notch_ring -existing
+add_pdn_connect -grid notch_ring -layers {TopMetal1 TopMetal2}
+add_pdn_connect -grid notch_ring -layers {Metal1 TopMetal1}
+pdngen
+
+save_stage 4_grid

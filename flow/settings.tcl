@@ -1,0 +1,147 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set sram_masters {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+set layout_dir $::env(LAYOUT_DIR)
+set_thread_count 8
+
+proc read_libraries {} {
+    global platform_dir sram_dir sram_masters
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    read_lef $platform_dir/lef/sg13g2_io.lef
+    read_lef $platform_dir/lef/bondpad_70x70.lef
+    foreach master $sram_masters {
+        read_lef $sram_dir/lef/$master.lef
+    }
+    read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+    foreach master $sram_masters {
+        read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    }
+}
+
+proc open_stage {name} {
+    global layout_dir
+    read_libraries
+    read_db $layout_dir/$name.odb
+    read_sdc $::env(SDC_FILE)
+}
+
+proc save_stage {name} {
+    global layout_dir
+    write_db $layout_dir/$name.odb
+    write_def $layout_dir/$name.def
+}
+
+# FLOORPLAN
+# The die is square, and a square notch is left out of the south-west corner of the core.
+set die_size 2850.0
+set core_x 360.0                 ;# 750 sites from the die edge
+set core_y 362.88                ;# 96 rows from the die edge
+set core_sites 4437              ;# 2129.76 um
+set core_rows 563                ;# 2128.14 um
+set notch_sites 1811             ;# 869.28 um, core width over sqrt(6)
+set notch_rows 230               ;# 869.40 um
+set site_width 0.48
+set row_height 3.78
+
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+set notch_width [expr {$notch_sites * $site_width}]
+set notch_height [expr {$notch_rows * $row_height}]
+set core_right [expr {$core_x + $core_width}]
+set core_top [expr {$core_y + $core_height}]
+set notch_right [expr {$core_x + $notch_width}]
+set notch_top [expr {$core_y + $notch_height}]
+
+# The core ring runs in a band between the notch and the first rows, so the notch itself stays empty.
+set ring_band_sites 63           ;# 30.24 um
+set ring_band_rows 8             ;# 30.24 um
+set rows_right [expr {$notch_right + $ring_band_sites * $site_width}]
+set rows_top [expr {$notch_top + $ring_band_rows * $row_height}]
+
+# PAD RING
+set seal_offset 70.0
+set bondpad_size 70.0
+set pad_depth 180.0
+set bondpad_master bondpad_70x70
+set pad_filler_masters {
+    sg13g2_Filler10000
+    sg13g2_Filler4000
+    sg13g2_Filler2000
+    sg13g2_Filler1000
+    sg13g2_Filler400
+    sg13g2_Filler200
+}
+
+# Pad instances per side in pinout order, south to north on the west and east sides and west to east on the
+# south and north sides. The supply pads of the sides along the notch come first.
+set pad_order(west) {
+    u_pad_w_iovss_0 u_pad_w_iovdd_0 u_pad_w_adc_data_0 u_pad_w_adc_data_1 u_pad_w_adc_data_2 u_pad_w_adc_data_3
+    u_pad_w_adc_data_4 u_pad_w_adc_data_5 u_pad_w_adc_data_6 u_pad_w_adc_data_7 u_pad_w_adc_data_8 u_pad_w_vdd_0
+    u_pad_w_vss_0 u_pad_w_adc_data_9 u_pad_w_adc_data_10 u_pad_w_adc_data_11 u_pad_w_adc_data_12
+    u_pad_w_adc_data_13 u_pad_w_adc_mode u_pad_w_vdd_1 u_pad_w_vss_1
+}
+set pad_order(south) {
+    u_pad_s_iovss_0 u_pad_s_iovdd_0 u_pad_s_dac_data_0 u_pad_s_dac_data_1 u_pad_s_dac_data_2 u_pad_s_dac_data_3
+    u_pad_s_dac_data_4 u_pad_s_dac_data_5 u_pad_s_dac_data_6 u_pad_s_dac_data_7 u_pad_s_dac_data_8 u_pad_s_vdd_0
+    u_pad_s_vss_0 u_pad_s_dac_data_9 u_pad_s_dac_data_10 u_pad_s_dac_data_11 u_pad_s_dac_data_12
+    u_pad_s_dac_data_13 u_pad_s_dac_mode u_pad_s_conv_clk u_pad_s_vdd_1 u_pad_s_vss_1
+}
+set pad_order(east) {
+    u_pad_e_host_rx_data_0 u_pad_e_host_rx_data_1 u_pad_e_host_rx_data_2 u_pad_e_host_rx_data_3
+    u_pad_e_host_rx_data_4 u_pad_e_host_rx_data_5 u_pad_e_host_rx_data_6 u_pad_e_host_rx_data_7 u_pad_e_vdd_0
+    u_pad_e_vss_0 u_pad_e_iovdd_0 u_pad_e_iovss_0 u_pad_e_hclk u_pad_e_host_tx_valid u_pad_e_host_tx_data_0
+    u_pad_e_host_tx_data_1 u_pad_e_host_tx_data_2 u_pad_e_host_tx_data_3 u_pad_e_host_tx_data_4
+    u_pad_e_host_tx_data_5 u_pad_e_host_tx_data_6 u_pad_e_host_tx_data_7
+}
+set pad_order(north) {
+    u_pad_n_test_mode u_pad_n_scan_en u_pad_n_rst_n u_pad_n_clk u_pad_n_vdd_0 u_pad_n_vss_0 u_pad_n_rck
+    u_pad_n_ring_in_data u_pad_n_ring_in_frame u_pad_n_ring_out_data u_pad_n_ring_out_frame u_pad_n_iovdd_0
+    u_pad_n_iovss_0 u_pad_n_host_rx_ready u_pad_n_host_rx_valid u_pad_n_host_tx_ready
+}
+
+# MACROS
+set macro_halo 10.0
+set channel_width 40.0
+set routing_column 60.0
+
+# POWER GRID
+set ring_width 10.0
+set ring_spacing 2.0
+set ring_offset 4.0
+set strap_width 6.0
+set strap_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 10.0
+
+# TRACKS
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# ROUTING
+set signal_bottom_layer Metal1
+set signal_top_layer TopMetal1
+set routing_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
+
+# SCAN
+set scan_chain_count 8
+set scan_flop_map {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set lockup_master sg13g2_dllrq_1
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1

@@ -1,0 +1,15 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,logic_cells,commit
+synth_taps16,synthesis,-1.856,-590.54,,,,3263286,56935,54657,95eae46-dirty
+synth_taps24,synthesis,-1.574,-357.19,,,,3248631,55403,52737,95eae46-dirty
+synth_taps28,synthesis,-1.626,-403.24,,,,3247653,55440,52830,95eae46-dirty
+synth2_taps16,synthesis,-1.582,-517.68,,,,3185459,46009,44749,95eae46-dirty
+synth2_taps24,synthesis,-1.778,-417.02,,,,3189030,46337,44607,95eae46-dirty
+synth2_taps28,synthesis,-1.608,-462.84,,,,3185773,46129,44906,95eae46-dirty
+placed_dry_run_before,detail place,-19.94,-159.57,-0.72,0.099,,2197630,,,95eae46-dirty
+placed_dry_run_after,detail place,1.17,0.00,-0.72,0.099,,2197630,,,95eae46-dirty
+ci_dry_run,detail place,0.64,0.00,-0.72,0.099,,2163909,45667,,975f09a-dirty
+synth_ci,synthesis,-1.842,-486.00,,,,3166035,45667,44345,975f09a-dirty
+synth3_taps16,synthesis,,,,,,3166035,45667,44345,624ff33
+synth3_taps24,synthesis,,,,,,3182757,46377,,624ff33
+synth3_taps28,synthesis,,,,,,3190679,46798,,624ff33
+placed_taps16,detail place,1.01,0.00,-0.61,0.099,,2162802,45667,44345,624ff33
