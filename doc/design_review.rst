@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed by readers who saw only the specification and the plan
+and worked concrete cases through it. Findings R1 to R10 come from the review
+before design work, and S1 to S4 from a second review of the plan. Every fix
+is built and stands in `Sourwood-DMT plan <plan.rst>`_ or `Sourwood-DMT
+interface <interface.rst>`_. The bench runs named below are the ``+test=``
+runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 29 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - R1
+     - With one 48-cycle slot for both modes, the mode 1 ADC word arrives at
+       cycle 40. Its residual cannot load before cycle 41, which is 10 to 18
+       cycles after the last tap read at 24 taps.
+     - serious
+     - Each mode has its own slot from its ``conv_clk`` edge, and lanes 2 and
+       3 run 24 cycles behind. TEQ products come first and echo products
+       last.
+     - ``workload`` (``residual_cycles`` 6 at ECHO_TAPS 16), ``make taps``
+       (6 at 24 and 28), ``tests/unit/echo`` (6 at 16, 24 and 28). Netlist
+       not yet run
+   * - R2
+     - Stripping the prefix at capture leaves the previous symbol in TEQ taps
+       1 to 15 for data samples 0 to 14, and the echo canceller loses 32 of
+       544 residuals.
+     - serious
+     - The converter port passes all 544 samples. The residual unit strips
+       the prefix after the TEQ, and the receive halves swap at the TEQ
+       output's boundary.
+     - ``tests/unit/echo`` (every receive buffer write against the model,
+       28-tap test channel). ``echo`` (echo paths into both modes, every
+       far-end byte in order)
+   * - R3
+     - A ``clk`` reset bit behind the ring handshake resets its own
+       acknowledge. The request is replayed, and the domain resets in a loop
+       or locks.
+     - serious
+     - The domain reset bits are in ``ring_port`` on ``rck``. The ``clk``
+       side accepts a request only after it has seen it low.
+     - ``reset_core``, ``reset_host`` and ``reset_pin``, each in mid-traffic
+       with a ring access and a host transfer in the first cycle after
+       release. ``tests/unit/infra`` (``ring_tb``, ``fifo_tb``)
+   * - R4
+     - ``adc_mode`` reads 0 twice in a slot. Splitting by flag overwrites a
+       mode 0 word and starves mode 1. Splitting by position swaps modes
+       silently after a phase flip.
+     - serious
+     - The slot position decides the mode. The flag is checked, a mismatch
+       sets ``STATUS.adc_flag_err``, and ``CTRL.realign`` moves mode 0 to the
+       other converter period.
+     - ``flag`` (one wrong flag, then the far end one period off and a
+       realign)
+   * - R5
+     - After reset the mapper, demapper and DAC use tables and halves never
+       written. FIFO pointers go unknown in four-state simulation and random
+       full-scale DAC words feed the echo canceller.
+     - serious
+     - ``CTRL.run`` is cleared by reset and the datapath stays idle until it
+       is set. Transmit halves have written flags. Every table is cleared by
+       a sweep after each ``clk`` reset.
+     - ``run_clear``. ``make xcheck`` (no control output unknown after reset
+       in the four-state simulator, and a patched copy seen to fail).
+       ``tests/unit/fft`` (sequencer outputs known after reset)
+   * - R6
+     - Every output drives 10 pF, more than the max_capacitance of every
+       sg13g2 output pad (2.1 pF for 16 mA at slow), so the electrical check
+       fails on every output.
+     - serious
+     - Outputs use sg13g2_IOPadOut16mA, whose tables reach 15 pF. Their
+       outside pins are listed as macro pins in the sign-off configuration
+       with that reason.
+     - Sign-off ``electrical`` in both modes and ``slack`` with the 10 pF
+       load. Not yet run, because there is no routed layout
+   * - R7
+     - A ``clk``-only reset in mid-phase cuts ``conv_clk`` to one 8.7 ns high
+       phase.
+     - minor
+     - The divider is reset only by ``rst_n``, and the slot phase comes from
+       its count.
+     - Every bench run asserts the ``conv_clk`` period and duty, and
+       ``reset_core`` does so through a ``clk`` reset. ``tests/unit/infra``
+       (``reset_tb``, ten resets at different divider phases)
+   * - R8
+     - A 2.8 mm die leaves 5 um between pad ring and core, and one DAC pad
+       and one ADC pad then face the notch.
+     - minor
+     - The die is 2.85 mm (core + 2 x 360 um). Converter pads that face the
+       notch route in the ring gap, outside the notch.
+     - ``make floorplan-check`` on the placed design, which passes
+       (``runs/placed_taps16.rst``) and is seen to fail on
+       ``tests/cases/floorplan_notch_bad.def``. The routed layout is not yet
+       checked
+   * - R9
+     - The west arm (about 870 um) holds a 784 um buffer with 40 um halos and
+       leaves 6 um for the ADC logic.
+     - minor
+     - Buffers sit flush with the arm's east side with 10 um halos on their
+       short ends, and the ADC registers go along the west edge and above the
+       buffers.
+     - Global placement of the real netlist at an overflow of 0.099
+       (``runs/placed_taps16.rst``) and the picture ``runs/layout.png``.
+       Routing congestion in the arm is not yet measured
+   * - R10
+     - In ``shift`` mode the ring outputs at 50 ns output delay fail against
+       the 40 ns test clock by about 15 ns.
+     - minor
+     - In ``shift`` every pad is held to the host pads' timing at 40 ns.
+     - Early sign-off ``sdc`` items in mode ``shift`` pass, and the placed
+       dry run reads +6.19 ns setup in ``shift``
+       (``runs/placed_dry_run.rst``). Routed ``slack`` not yet run
+   * - S1
+     - The receive window is fixed to the transmit symbol. A remote modem
+       whose symbols arrive at another offset has its prefix inside the FFT
+       window, and every tone fails.
+     - serious
+     - ``RX_OFFSET`` (0 to 543) moves the prefix strip and the receive half
+       swap. Software finds the offset by scanning it against a training
+       payload.
+     - ``workload`` and ``echo`` with ``RX_OFFSET`` set to the bench
+       channel's delay of 3 samples. ``ring`` (range of ``RX_OFFSET``, 544
+       refused)
+   * - S2
+     - The host pauses. The mapper waits for bytes, misses the IFFT start and
+       the DAC sends a stale half. With the receive FIFO full, the demapper
+       stalls into the next symbol.
+     - serious
+     - Mapper deadline of 5,000 cycles after the job start, then zero fill,
+       the byte count of the bytes taken and sticky ``tx_underrun``. The
+       demapper drops the rest at the next receive swap and sets sticky
+       ``rx_overflow``. A transmit half's written flag is cleared once it is
+       drained.
+     - ``host`` (transmit pause of 1.6 symbols, receive stall of 2.5
+       symbols). ``tests/unit/symbol`` (``tb_mapper`` with two underrun
+       symbols, ``tb_demapper`` with abort)
+   * - S3
+     - Without fixed byte boundaries the far end cannot find where payload
+       stops and filler starts, and a mapper that starts mid-symbol splits a
+       byte across two symbols.
+     - minor
+     - Each symbol's payload starts on a byte boundary after the 16-bit
+       count, in fixed mode and tone order, with unused bits 0. The mapper
+       and demapper start only at job starts.
+     - ``tests/unit/symbol`` (``tb_mapper``, ``tb_demapper`` against the
+       model, odd bit counts and underrun). ``workload`` byte for byte
+   * - S4
+     - Core supply pads facing the notch have no core ring opposite them, so
+       their current must cross the notch or the pad ring.
+     - minor
+     - Core supply pads face the arms of the L. I/O supply and converter pads
+       face the notch.
+     - ``make floorplan-check`` (no core supply pad facing the notch), which
+       passes on the placed design. Sign-off ``ir`` not yet run
+
+Not yet covered:
+
+- R1 asks for the latency on the netlist as well. Gate-level runs of the
+  bench have not been made, and ``signoff/pending`` lists them.
+- R2 asks for a channel whose impulse response spans the prefix. The
+  chip-level runs use a pure delay (``workload``) and a 4-tap echo path
+  (``echo``), so only the echo unit bench checks the strip point with a
+  longer channel.
+- R6, R10 and S4 rest on sign-off checks of the routed layout, and R9 on its
+  congestion. Clock tree and routing are not in the flow yet.

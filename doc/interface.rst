@@ -1,0 +1,571 @@
+Sourwood-DMT interface
+======================
+
+Sourwood-DMT connects to one ADC and one DAC through the converter port, to a
+host through a byte-wide port on ``hclk``, and to the tool's other chips
+through the register ring on ``rck``. This note gives what is seen at these
+pins and through the ring, with the outcome wherever two requests can meet on
+one address or resource. The arithmetic inside the units is in the unit notes
+of `Sourwood-DMT plan <plan.rst>`_.
+
+
+Ports
+-----
+
+All budgets are at the pin, against the rising edge of the clock named. Every
+output drives a 10 pF board load, and every input is driven by the
+equivalent of sg13g2_buf_4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Timing
+   * - ``clk``
+     - in
+     -
+     - 115 MHz (8.695 ns)
+   * - ``rst_n``
+     - in
+     - none
+     - Active low, asynchronous. Release is synchronized in each domain
+   * - ``test_mode``, ``scan_en``
+     - in
+     - none
+     - Held low in ``func``, high in ``shift``
+   * - ``conv_clk``
+     - out
+     - ``clk``
+     - clk/24 (208.7 ns), high for 12 ``clk`` cycles and low for 12
+   * - ``adc_data[13:0]``, ``adc_mode``
+     - in
+     - ``conv_clk``
+     - Valid from 95 ns after the rising edge until the next rising edge
+   * - ``dac_data[13:0]``, ``dac_mode``
+     - out
+     - ``conv_clk``
+     - Valid 105 ns before the next rising edge, held until 2 ``clk`` cycles
+       after it
+   * - ``hclk``
+     - in
+     -
+     - 25 MHz (40 ns)
+   * - ``host_tx_data[7:0]``, ``host_tx_valid``, ``host_rx_ready``
+     - in
+     - ``hclk``
+     - Arrive up to 18 ns after the edge, held 2 ns after it
+   * - ``host_tx_ready``, ``host_rx_data[7:0]``, ``host_rx_valid``
+     - out
+     - ``hclk``
+     - Valid 12 ns after the edge (output delay 28 ns)
+   * - ``rck``
+     - in
+     -
+     - 10 MHz (100 ns)
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - ``rck``
+     - Arrive up to 45 ns after the edge
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - ``rck``
+     - Output delay 50 ns
+
+``hclk`` and ``rck`` are asynchronous to ``clk`` and to each other. Clock
+uncertainty is 260 ps for setup and 50 ps for hold on every clock.
+
+In ``shift`` mode the tester drives ``clk``, ``hclk`` and ``rck`` from one
+25 MHz source. Every input then arrives up to 18 ns after the test clock and is
+held 2 ns, and every output is valid 12 ns after it. Scan chain *i* enters on
+``host_tx_data[i]`` and leaves on ``host_rx_data[i]``.
+
+
+Converter port
+--------------
+
+Words and timing
+~~~~~~~~~~~~~~~~
+
+ADC and DAC words are 14-bit two's complement, with mid-scale at 0. Every
+``conv_clk`` period carries one ADC word and one DAC word, both for the same
+mode, and the modes take the periods in turn. ``dac_mode`` gives the mode of
+the period, and the ADC must send the word of that mode with ``adc_mode`` set
+to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Clk cycles after the ``conv_clk`` rising edge
+     - Event
+   * - 0
+     - Start of the slot of the period's mode
+   * - 2
+     - ``dac_data`` and ``dac_mode`` change to the period's word. They hold
+       for 24 cycles, so the DAC samples the word at the next rising edge
+   * - 16 (139 ns)
+     - ``adc_data`` and ``adc_mode`` are captured
+
+Against the port budgets this leaves 44 ns of setup margin for the ADC word
+(139 ns against 95 ns) and about 80 ns for the DAC word.
+
+``conv_clk`` is low during ``rst_n``. Its first rising edge comes on the
+third ``clk`` edge after the release and starts a period of mode 0, and
+``dac_mode`` alternates from then on. During a reset of the ``clk`` domain
+alone ``dac_data`` and ``dac_mode`` are 0, while the divider keeps running,
+so ``conv_clk`` keeps its period and duty and the slot phase is kept. That
+reset does clear the realign flip (below), so mode 0 returns to the periods
+it had after ``rst_n``.
+
+Symbol order
+~~~~~~~~~~~~
+
+Each mode sends 544 words per symbol, so a symbol takes 26,112 ``clk`` cycles.
+Word *s* of a symbol (0 to 543) is time sample 480 + *s* for *s* < 32 (the
+cyclic prefix) and time sample *s* - 32 otherwise. Time sample *n* is I of
+the IFFT output point at buffer position bitrev9(*n*), saturated to 14 bits.
+While ``CTRL.run`` is clear every DAC word is 0. A mode also sends 0 for a
+whole symbol when the IFFT of its half had not completed when the symbol
+started, because the converter port sends data only from a half whose
+written flag is set. After a reset the first word that can carry data is
+word 0 of a symbol.
+
+On the receive side every ADC word is used. The receive index of the word
+captured in a slot is the transmit index of the same slot minus ``RX_OFFSET``,
+modulo 544. Receive indices 0 to 31 are the prefix and are dropped after the
+TEQ. The others become points 0 to 511 of the receive symbol.
+
+Mode flag
+~~~~~~~~~
+
+The slot position decides the mode of an ADC word. When ``adc_mode`` differs
+from the mode of the period, the word is still used as that mode's sample and
+the sticky bit ``STATUS.adc_flag_err`` is set.
+
+Writing 1 to ``CTRL.realign`` toggles the realign flip F at the next
+converter period boundary, which moves mode 0 to the other converter period.
+The divider is not touched, so ``conv_clk`` does not change. At that boundary
+one mode's slot ends after 24 cycles and the other mode repeats the second
+half of its slot. The outcome is:
+
+- the cut slot loses its residual, and the next slot writes the previous TEQ
+  output a second time,
+- no echo tap is updated twice,
+- the transmit indices advance once per launch as before, so the transmit
+  symbols keep their length.
+
+F is cleared by every reset of the ``clk`` domain.
+
+
+Host port
+---------
+
+Protocol
+~~~~~~~~
+
+Both directions use valid/ready on ``hclk``. A byte moves at a rising edge of
+``hclk`` where valid and ready are both high. Valid must not wait for ready.
+Once the chip asserts ``host_rx_valid`` it holds it and ``host_rx_data``
+stable until the byte is taken, unless a reset empties the FIFO first.
+
+Each direction has an asynchronous FIFO of 16 entries with Gray-coded
+pointers. A byte written on one side is seen on the other after 2 to 3 edges
+of the reading clock, so ``host_tx_ready`` can stay low for a few cycles after
+an entry was freed, and ``host_rx_valid`` can rise a few cycles after a byte
+was written. No byte is lost or repeated in either case. ``host_rx_data`` is 0
+while ``host_rx_valid`` is low.
+
+- ``host_tx_ready`` is low while the transmit FIFO is full. The host holds
+  its byte until ready.
+- When the transmit FIFO is empty the mapper waits for bytes up to the mapper
+  deadline (below).
+- When the receive FIFO is full the demapper waits, up to the next receive
+  swap (below).
+- ``host_rx_valid`` is low while the receive FIFO is empty.
+
+While ``CTRL.run`` is clear nothing reads the transmit FIFO or writes the
+receive FIFO. The host can then write 16 bytes before ``host_tx_ready`` drops,
+and no byte comes out.
+
+Symbol stream
+~~~~~~~~~~~~~
+
+The mapper builds one bit stream per symbol period across both modes, in this
+tone order: mode 0 tones 1 to 255, then mode 1 tones 1 to 255. A tone carries
+*b* bits from its bit table entry (0 to 10), and tone 0 never carries any. The
+stream has B bits, the sum of *b* over both tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Stream bits
+     - Contents
+   * - 0 to 15
+     - Payload byte count N, LSB first
+   * - 16 + 8j to 23 + 8j
+     - Payload byte j (0 to N-1), LSB first
+   * - 16 + 8N to B-1
+     - 0
+
+The capacity is P = floor((B - 16) / 8) bytes per symbol period, or 0 when B
+is below 16, and every byte starts on a byte boundary of the payload field.
+Bits of a tone are taken LSB first, ceil(b/2) for the I axis and then
+floor(b/2) for the Q axis. The mode and tone order is fixed, so both modems
+must hold the same bit tables.
+
+The mapper takes bytes from the transmit FIFO until it has P. The demapper
+reads N from the first 16 bits and pushes bytes 0 to N-1 into the receive FIFO
+in order. A count above P, which only a corrupted symbol can carry, is cut to
+P. The mapper and demapper start only at a job start, so a symbol never
+carries part of another symbol's payload. A job starts once both modes have
+swapped their halves at the symbol boundary, in either order, and only while
+``CTRL.run`` is set. After ``run`` is set the first jobs wait for the next
+swap of both modes.
+
+Deadlines and status
+~~~~~~~~~~~~~~~~~~~~
+
+- Mapper deadline: when the transmit FIFO runs empty, the mapper waits until
+  5,000 ``clk`` cycles after the start of the transmit job. It then takes no
+  more bytes for this symbol, fills the rest with 0, writes N as the number of
+  bytes actually taken and sets ``STATUS.tx_underrun``. A host that pauses
+  therefore gets short symbols, and the far end receives exactly the bytes
+  that were sent.
+- Receive overflow: when the receive FIFO stays full, the demapper waits until
+  the next receive swap of either mode. It then drops the rest of the symbol's
+  bytes and sets ``STATUS.rx_overflow``. The bytes already pushed stay in the
+  FIFO in order.
+
+A transmit half is marked written when its IFFT completes and unmarked once
+the converter port has drained it, so a half is sent exactly once. Note that
+an idle host sets ``tx_underrun`` on every symbol while ``run`` is set.
+
+
+Register ring
+-------------
+
+Frames
+~~~~~~
+
+The ring carries 64-bit frames on ``ring_in_data``, MSB first, with
+``ring_in_frame`` high during bit 63. Frames may follow each other without a
+gap, one every 64 ``rck`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Bits
+     - Field
+     - Values
+   * - 63:60
+     - cmd
+     - 0 idle, 1 write, 2 read, 3 response. Other values are forwarded
+       unchanged
+   * - 59:56
+     - hop
+     - Number of chips still to pass
+   * - 55:54
+     - status
+     - 0 ok, 1 error, 2 busy
+   * - 53:48
+     - 0
+     -
+   * - 47:32
+     - address
+     -
+   * - 31:0
+     - data
+     - Write data, or read data in a response
+
+``ring_out_data`` and ``ring_out_frame`` are ``ring_in_data`` and
+``ring_in_frame`` delayed by 128 ``rck`` cycles. A frame changes on its way
+only in these cases:
+
+- A write or read with hop not 0 leaves with hop decreased by 1.
+- A write or read with hop 0 is executed and leaves as cmd 3 with its status,
+  and a read carries the read data.
+- Idle, response and unknown frames pass unchanged.
+
+Execution and status
+~~~~~~~~~~~~~~~~~~~~
+
+Addresses 0xFF00 to 0xFFFF are local to ``ring_port`` and are served on
+``rck`` at once. All other addresses cross into the ``clk`` domain through the
+handshake. A frame is decoded in the ``rck`` cycle after its last bit has
+arrived. Its response is composed 63 cycles later, one cycle before the
+frame starts to leave, and the ``clk`` side must have acknowledged the
+access, as seen on ``rck``, before that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Case
+     - Status
+     - Outcome
+   * - Access completed in time
+     - 0
+     - A read carries the data. A write carries its own data back
+   * - ``clk`` side not finished in time
+     - 2
+     - The access completes later. A write takes effect and a read's data is
+       lost
+   * - An earlier access still holds the handshake
+     - 2
+     - The access is not executed
+   * - ``clk`` domain in reset, or reset during the access
+     - 1
+     - Nothing reaches the registers
+   * - Unmapped address, write to a read-only register, ``RX_OFFSET`` above
+       543, local address other than 0xFF00
+     - 1
+     - Nothing changes
+
+A read that does not end with status 0 carries data 0. The longest wait on
+the ``clk`` side is a table access during a clear sweep, about 260 cycles
+(2.3 us), and the handshake adds about 5 ``rck`` cycles. This is well inside
+the 63 ``rck`` cycles (6.3 us), so status 2 is not expected while ``clk`` runs
+at its specified rate.
+
+Registers
+~~~~~~~~~
+
+Access types: RO read only, RW read and write, W1C write 1 to clear, W1T
+write 1 to toggle, WC any write clears.
+
+.. list-table:: Ring-local register (``rck``, reset by ``rst_n`` only)
+   :header-rows: 1
+   :widths: 12 14 10 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0xFF00
+     - RESET
+     - RW
+     - 0
+     - bit 0 holds the ``clk`` domain in reset, bit 1 holds the ``hclk``
+       domain in reset. Other bits are ignored and read 0
+
+.. list-table:: Core registers (``clk``)
+   :header-rows: 1
+   :widths: 12 14 10 12 52
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x0000
+     - ID
+     - RO
+     - 0x5D7A
+     -
+   * - 0x0001
+     - CTRL
+     - RW
+     - 0
+     - bit 0 run, bit 1 lms_en, bit 2 xt_en, bit 3 realign (W1T of F, reads
+       0)
+   * - 0x0002
+     - STATUS
+     - W1C
+     - 0
+     - bit 0 adc_flag_err, bit 1 tx_underrun, bit 2 rx_overflow. Sticky
+   * - 0x0003
+     - LMS_MU
+     - RW
+     - 0
+     - [4:0] right shift of the echo tap update
+   * - 0x0004
+     - XT_MU
+     - RW
+     - 0
+     - [4:0] right shift of the canceller update
+   * - 0x0005
+     - FFT_SCALE
+     - RW
+     - 0x1FF
+     - [8:0] bit s halves the result of receive FFT stage s
+   * - 0x0006
+     - IFFT_SCALE
+     - RW
+     - 0x1FF
+     - [8:0] bit s halves the result of transmit IFFT stage s
+   * - 0x0007
+     - RX_OFFSET
+     - RW
+     - 0
+     - [9:0] receive window offset, 0 to 543. A write of any larger value is
+       refused
+   * - 0x0008
+     - LAT_MAX
+     - WC
+     - 0
+     - [3:0] largest residual latency seen on either mode, in ``clk`` cycles,
+       saturating at 15
+   * - 0x0009
+     - ECHO_TAPS
+     - RO
+     - 16
+     - number of echo taps per path (the parameter ``ECHO_TAPS``)
+
+Tables
+~~~~~~
+
+Tables read 0 after every reset of the ``clk`` domain, because each owner
+clears them with a 256-cycle sweep. A ring access that arrives during the sweep
+waits for it to end. Otherwise a table access takes 4 ``clk`` cycles for the
+bit tables and canceller coefficients, and under 48 (51 for a read) for the
+tap memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Address
+     - Table
+     - Word
+   * - 0x1000 + 0x100 l + a
+     - Tap memory of lane l (0 to 3), word a
+     - 32 bits. Words 0 to 7 are TEQ taps 8(l mod 2) to 8(l mod 2)+7 of
+       receive mode l/2, in Q1.14 in bits [15:0]. Words 8 to 8+T-1 are echo
+       taps 0 to T-1, of which the filter uses bits [31:16] (Q1.15)
+   * - 0x2000 + 0x100 m + k
+     - Bit table of mode m, tone k
+     - [3:0] bits on the tone (0 to 10, above 10 reads as 0), [25:16] gain
+   * - 0x3000 + 0x200 r + 2k + h
+     - Canceller row r, tone k, half h
+     - h = 0 holds C_r0 and h = 1 holds C_r1, each I in [15:0] and Q in
+       [31:16], Q2.13
+
+Lane l works on the path from transmit mode l mod 2 to receive mode l/2.
+
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Outcome
+   * - ``rst_n``
+     - Every domain, the divider and the ring. The ring output shows 128
+       cycles of idle before the first forwarded frame
+   * - ``clk`` domain alone (RESET bit 0)
+     - Registers return to their reset values, the tables are cleared by the
+       sweeps and the realign flip is cleared. The host side is held in reset
+       with it, so both host FIFOs are emptied and ``host_tx_ready`` and
+       ``host_rx_valid`` stay low until the ``clk`` domain is out of reset.
+       The DAC sends 0 and core ring accesses get status 1. ``conv_clk``, the
+       slot phase and the ring keep running
+   * - ``hclk`` domain alone (RESET bit 1)
+     - Both host FIFOs are emptied on both sides, and ``host_tx_ready`` and
+       ``host_rx_valid`` stay low. The mapper sees an empty FIFO and the
+       demapper a full one until the reset ends, so with ``run`` set
+       ``STATUS.tx_underrun`` and ``STATUS.rx_overflow`` can be set. Core
+       ring accesses are served as usual
+
+A domain is held in reset while its RESET bit is 1. The reset is asserted at
+once and released through the domain's own synchronizer after the bit is
+written back to 0. The first transfer after release is handled as any other.
+After a reset of the ``clk`` domain the ring request that was pending is not
+replayed, because the ``clk`` side first waits to see the request low.
+
+
+Contention
+----------
+
+These are the places where two requests can meet, with the outcome of each.
+
+Tap memories
+~~~~~~~~~~~~
+
+- The lane reads port A at slot cycles 0 to T+7, and the update lane writes
+  echo tap k on port B six cycles after its read. In any cycle the port B
+  word is six taps behind the port A word, so the two ports never address one
+  word in one cycle.
+- Ring accesses are served only in slot cycles T+14 to 47 of the memory's
+  receive mode, when both ports are idle. A ring read uses port A and a ring
+  write port B.
+- A ring write lands after the last update write of the slot and before the
+  next read. It is never overwritten by an update computed from the old value,
+  and the next update starts from the written value.
+- A TEQ tap written by the ring is used from the next slot on, so one slot
+  never mixes old and new taps.
+
+Bit tables
+~~~~~~~~~~
+
+``bit_table_port`` serves the clear sweep first, then the ring, then the
+canceller, the demapper and the mapper. The three units only read, so their
+order is free. A ring write during a job is seen only for tones the job has
+not yet read, and the mapper reads each table twice (once for the capacity and
+once for the tones). A write while ``run`` is set can therefore corrupt the
+symbol in progress at either end. Bit tables are written only while ``run``
+is clear or between jobs.
+
+Canceller coefficients
+~~~~~~~~~~~~~~~~~~~~~~
+
+``xtalk_feq`` reads a tone's coefficients, computes the update and writes them
+back about 30 cycles later. A ring write to that tone inside this window is
+lost when the row is updated. A row that is not updated (``xt_en`` clear, or no
+bits on the tone in that mode) is not written back, so a ring write to it is
+kept. Outside the window either order gives the written value. The canceller
+samples ``xt_en`` and ``XT_MU`` when its job starts, so a change takes effect
+from the next symbol period. Coefficients are written with ``xt_en`` clear
+when the written value must stand.
+
+Symbol buffer halves
+~~~~~~~~~~~~~~~~~~~~
+
+- Each buffer has one port. The converter side takes it at slot cycle 40
+  (transmit) or slot cycle 20 (receive) of its mode and always wins. The
+  engine side waits that cycle.
+- The converter side uses the fill or drain half and the engine the other
+  half, so they never touch the same word.
+- On the engine side the sequencer gives each buffer to one unit at a time,
+  in job order (FFT, canceller, demapper on the receive side, mapper and IFFT
+  on the transmit side). The order is fixed, and no two units write one buffer
+  in the same job step.
+- The transmit and receive jobs share the one FFT datapath in the order in
+  which they ask for it. A job keeps it for both of its transforms, and the
+  transmit job goes first when both ask in the same cycle.
+
+Host FIFOs
+~~~~~~~~~~
+
+A byte moves only when the FIFO has room or data, as seen by the side that
+moves it, and a push into a full FIFO or a pop from an empty one is ignored. A
+push and a pop at the same time on the two sides are both served. The full
+and empty flags are seen late through the pointer synchronizers, which only
+delays transfers.
+
+Status bits
+~~~~~~~~~~~
+
+The STATUS bits are sticky until a ring write clears them. When an event and a
+clearing write meet in one cycle, the event wins and the bit stays set.
+
+
+Receive alignment
+-----------------
+
+``RX_OFFSET`` moves the receive symbol window against the transmit symbol by
+whole samples. It must match the remote modem's symbol timing within the part
+of the prefix that the channel does not use. Software finds it by the method in
+`Sourwood-DMT plan <plan.rst>`_ (Receive alignment). A new value applies from
+the next sample, so the receive symbol in progress can be cut short or run
+long, and its payload is not valid.
