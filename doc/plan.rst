@@ -312,7 +312,7 @@ swap of either mode comes, it is aborted.
      - 2,062
      - Symbol unit bench with no lost grants. The plan had 1,600
    * - Mapper
-     - 3,340 to 4,320
+     - 3,354 to 4,300
      - Symbol unit bench while the FIFO keeps up. Deadline 5,000
    * - Demapper
      - 5 to 6 per tone and 1 per byte
@@ -437,7 +437,7 @@ Clock gating
 ~~~~~~~~~~~~
 
 Register banks of 8 bits or more that load together on a rare enable are
-clocked through ``clock_gate``. The RTL holds 44 gates in front of 4,142
+clocked through ``clock_gate``. The RTL holds 44 gates in front of 3,806
 flops, and synthesis infers 72 more in front of the SRAM output registers.
 Every gate is held open by ``scan_en`` in ``shift`` mode. The RTL gates get
 it through an input ``scan_en`` of their unit, and the scan step moves the

@@ -108,8 +108,11 @@ run only in the four-state simulator.
      - Ring ``RESET`` bit 0 in mid-traffic. Core accesses get status 1,
        ``host_tx_ready`` and ``host_rx_valid`` stay low, ``conv_clk`` keeps its
        period and duty. A read of ``ID`` right after the release gets status
-       0, no stale byte comes out and tables read 0. Last, a write held busy
-       while ``clk`` is stopped is not replayed after a reset
+       0, no stale byte comes out and tables read 0. Then a write held busy
+       while ``clk`` is stopped is not replayed after a reset. Last, the
+       canceller update is switched on right after that reset with a noisy far
+       end and a silent DAC, and every echo tap must still read 0 (see
+       Transmit history after a reset)
      - R3, R7
    * - reset_host
      - Ring ``RESET`` bit 1 in mid-traffic. Host ports hold off, core accesses
@@ -148,15 +151,20 @@ run only in the four-state simulator.
        addresses, table access to all three table kinds, hop counting and
        unchanged forwarding of other commands, busy status while ``clk`` is
        stopped (a write completes later), error status in a ``clk`` reset
-       and cleared tables after it
+       and cleared tables after it. Before that reset the canceller runs for
+       2 symbols on a silent receive with ``XT_MU`` 0, and four coefficients
+       of tones with bits must keep their exact values (see Canceller update
+       from silence)
      - R3
    * - xtalk
      - Loopback with ``CTRL.xt_en`` set and ``XT_MU`` 9. Four diagonal
        coefficients of 3- and 4-bit tones start 1/8 high in I and with a Q
        of 1/16 of I, which their decisions still tolerate. After 8 symbols
        they must be within 64 of the loaded value in I and Q, while two
-       10-bit tones and two cross coefficients stay within 64 of theirs. The
-       payload must stay intact and ``STATUS`` clear
+       10-bit tones and two cross coefficients stay within 64 of theirs. A
+       tone whose table entry asks for 12 bits carries none, so its
+       coefficient must not change at all. The payload must stay intact and
+       ``STATUS`` clear
      -
    * - xcheck
      - Loopback traffic for 3 symbols and ``run`` cleared again, with the
@@ -245,39 +253,94 @@ transmitter and receiver and stops if a byte differs. The gains give every
 tone about the same power, and each diagonal canceller coefficient is
 2^18 / g with ``IFFT_SCALE`` 0x001 and ``FFT_SCALE`` 0x1FF.
 
-ECHO_TAPS 16 and 28
--------------------
+Other ECHO_TAPS sizes
+---------------------
 
-``tb/taps.mk`` adds the target ``taps``. It copies the RTL, changes the
-default of ``ECHO_TAPS`` in the copy, and runs the workload with
-``+echo_taps=N`` so that the bench expects that value in ``ECHO_TAPS``. The
-log of each size is kept in ``build/taps/N/``.
+``tb/taps.mk`` adds the target ``taps``. For each size in ``TAPS_VALUES``
+it copies the RTL, changes the default of ``ECHO_TAPS`` in the copy, and
+runs the workload with ``+echo_taps=N`` so that the bench expects that value
+in ``ECHO_TAPS``. The log of each size is kept in ``build/taps/N/``. The
+bench itself expects the default of the RTL (``ECHO_TAPS_VALUE``, now 16).
+
+Transmit history after a reset
+------------------------------
+
+Every clk-domain reset must clear the transmit history of both modes
+(``u_tx_history0/1``) as well as the taps. The taps are swept to 0 after the
+reset, so a history that kept its old samples is harmless for most of a
+symbol and then flushed by mid-scale DAC words. It only shows in the few
+slots where an update can read it, and the end of ``reset_core`` is built
+to reach those slots:
+
+- Traffic stops with ``clk`` stopped, so the history holds loopback samples
+  when ``RESET`` bit 0 is written.
+- The release and a ``CTRL`` write of ``run`` and ``lms_en`` go out back to
+  back, and ``clk`` restarts 14 ``rck`` cycles before the ``CTRL`` frame
+  ends. The update then starts right after the tap sweep, when about 5
+  mid-scale words have entered the history.
+- The far end sends random words, and ``LMS_MU`` is 0 after the reset, which
+  is the largest step. The next frame clears ``lms_en`` again.
+- The DAC must stay at mid-scale throughout, since no IFFT has run.
+
+With a correct reset every product of the update is 0, so every echo tap
+must read exactly 0. The run reads all taps of lanes 0 and 3, which between
+them see every entry of both histories, and the last tap of the two lanes
+that cross modes. With the reset removed from both histories, 23 of the 34
+taps read nonzero. A history bit stuck at 1 moves its taps in the same way.
+
+Canceller update from silence
+-----------------------------
+
+The decision-directed update steps each coefficient by the product of the
+error and the conjugate bin, shifted by ``XT_MU``. When every bin is 0 the
+product is exactly 0, whatever the error, so no coefficient may change. An
+error of a few LSB in the product, which the loopback runs cannot tell from
+update noise, moves a coefficient by that many LSB at ``XT_MU`` 0.
+
+The ring run uses this. Tone 1 of mode 0 (3 bits) and tone 77 of mode 1
+(10 bits) have table entries from the table checks. Their canceller words
+get known values, ``XT_MU`` is set to 0 and ``run`` and ``xt_en`` are set
+for 2 symbols while the ADC word is 0. All four words must read back
+exactly as written, and so must a word of a tone without bits. With bit 7
+of the conjugate product inverted, each of the four words lost 256 in Q
+(128 for each of the two updates).
 
 Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over the design and 20 more in
-control logic. The bars are 85% and 70%.
+control logic. The bars are 85% and 70%. The draw follows the text of each
+expression, so it moved when the echo history was sized by ``ECHO_TAPS``.
+The earlier draw had two survivors that the new checks now answer, and both
+were confirmed by putting the same fault by hand into a copy of the RTL:
+
+- ``echo_history.sv``, history never reset. The end of ``reset_core`` fails
+  on 23 of the 34 taps it reads (see Transmit history after a reset).
+- ``coef_cmul.sv``, bit 7 of the conjugate product inverted. The ring run
+  fails on all four coefficients (see Canceller update from silence).
+
+Both columns below come from ``signoff run signoff/sourwood.toml --only
+mutants`` on the RTL with ``ECHO_TAPS`` 16, before the reset bypass cells.
+The first uses the bench without the two new checks.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
    * - Draw
-     - Before (9 runs)
-     - After (10 runs)
+     - Before
+     - After
    * - All logic
-     - 23 of 30
-     - 23 of 30
+     - 25 of 30 (83%)
+     - 26 of 30 (87%)
    * - Control logic
-     - 13 of 20
-     - 17 of 20
+     - 18 of 20
+     - 18 of 20
 
-The xtalk run catches the four control survivors in the canceller update
-(``coef_cmul`` operand enable, the update enable by ``w_b0``, and the
-phase case of ``v_c0`` and ``w_b1``), which no run reached while
-``CTRL.xt_en`` stayed clear. The draw over all logic is still below its bar.
-We looked at each of its seven survivors:
+The new catch is ``echo_history.sv:30``, bit 5 of entry 10 of
+``u_tx_history1`` stuck at 1. After the reset that entry reads 32 instead of
+0, so the update moves tap 10 of lanes 1 and 3. The four survivors over all
+logic are:
 
 .. list-table::
    :header-rows: 1
@@ -285,29 +348,70 @@ We looked at each of its seven survivors:
 
    * - Survivor
      - Why no run sees it
-   * - ``mapper.sv:300``, ``bit_count`` bit 5 stuck at 0 when the last tone
-       carries bits
-     - The count pass finds its bits already in ``bit_buffer``, so a count of
-       0 instead of 32 only costs the mapper a few cycles. The echo table
-       loads tone 255 of mode 1, which reaches this path
-   * - ``mapper.sv:181``, ``bit_buffer[15]`` and ``sum_stage0`` at
-       ``map_start``
-     - Both change the registers only while the mapper is idle, and a job
-       starts from the same values either way
-   * - ``demapper.sv:147``, ``point_have`` not cleared at ``dm_start``
-     - Shows only when an abort meets a point held in ``EMIT`` and the next
-       point read is then delayed by a converter access. The host run now
-       fails on any byte after a receive stall that is not in the stream,
-       but does not reach this timing
-   * - ``coef_cmul.sv:50``, bit 7 of the conjugate product inverted
-     - Moves each update step by one LSB either way, which is below the
-       update noise of the decision-directed loop
-   * - ``echo_history.sv:19``, history never reset
-     - Taps are cleared after every reset and the 30 entries are flushed by
-       DAC zeros long before a tap can be written
+   * - ``mapper.sv:291``, ``bit_count`` bit 5 stuck at 0 on the way into
+       the count pass
+     - The count pass finds its bits already in ``bit_buffer``, so a count
+       of 0 instead of 32 only costs the mapper up to 4 cycles. That moves
+       ``map_done`` and, where the receive job waits for the IFFTs, the
+       time of the host bytes. No check fixes those times to the cycle
+   * - ``mapper.sv:178``, ``bit_buffer[15]`` held at 1 while idle
+     - Changes no output. The register is loaded at ``map_start`` and read
+       only in the fill and write states
+   * - ``demapper.sv:144``, ``point_have`` not cleared at ``dm_start``
+     - Changes no output. The first tone of a job may then leave ``READ`` as
+       soon as its table entry arrives. Both reads are requested in the same
+       cycle and return 2 cycles after their grant, and only the converter
+       write at slot cycle 20 can hold back the point read, by one cycle. The
+       point register still loads in the cycle in which the tone leaves
+       ``READ``, so ``DECIDE`` sees the new point. We forced that collision
+       with tone 1 of mode 0 loaded and a receive offset that queues the
+       receive job behind the IFFTs, and the payload stayed intact
    * - ``scan_mux.sv:11``, select stuck at 0
      - Shows only with ``test_mode`` high, where the netlist carries the scan
        chain instead of the RTL's tie-low, so no bench check can hold on both
+
+The proof of the check gave up on the two mutants that change no output,
+so they count as survivors. Two control survivors remain, above that
+draw's bar. ``mapper.sv:268`` (``late`` ignored by ``bit_buffer``) ORs the
+FIFO head into the bit buffer in the cycle the deadline passes. Those bits
+lie beyond the byte count, and they are nonzero only when a byte arrives in
+exactly that cycle. ``sram_512x64.sv:38`` (``read_pending`` stuck at 1 in
+``u_tx_buf0``) lets the output register follow the macro after writes as
+well. It was not examined further.
+
+Coverage
+--------
+
+``signoff run signoff/sourwood.toml --only coverage`` over the ten sign-off
+runs reaches 99.2% of lines (1,640 of 1,654) and 98.1% of branches (764 of
+779), against bars of 90%. A table entry above 10 bits is now loaded in the
+xtalk run, which covers that case in the mapper, demapper and canceller.
+What is left:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Place
+     - Why it is not reached
+   * - ``default`` arms of ``fft_sequencer`` and ``fft_twiddle_rom``
+     - No input leads to an unused state or address
+   * - ``echo_history.sv:39-40``, index beyond the history
+     - The lanes never ask for an entry past the depth
+   * - ``demapper.sv:85``, decision above the top level
+     - Needs a received point beyond the outer level plus half a step
+   * - ``xtalk_feq.sv:58``, low saturation of the canceller output
+     - Needs a received bin near negative full scale
+   * - ``residual.sv:277``, latency count held at 15
+     - The latency is 6
+   * - ``residual.sv:335``, negative ``RX_OFFSET`` difference
+     - Every run uses ``RX_OFFSET`` 3
+   * - ``mapper.sv:233, 293, 308``
+     - The mapper never waits for its table read, and the last tone with
+       bits is never reached in the count pass
+   * - ``ring_port.sv:149, 164``
+     - A frame arrives while an earlier handshake is busy, or the clk side
+       resets while a reply waits
 
 Results
 -------
@@ -329,7 +433,7 @@ On the RTL of the repository, in Verilator through the sign-off bench check:
      -
    * - echo
      - pass
-     - 144 of 144 far-end bytes, worst tap error 231
+     - 144 of 144 far-end bytes, worst tap error 229
    * - xtalk
      - pass
      - worst coefficient error 35
@@ -340,9 +444,10 @@ On the RTL of the repository, in Verilator through the sign-off bench check:
      - pass
      - 146,386 cycles without an unknown output, and the patched copy fails
 
-The ten runs take about 25 s of CPU time together on a quiet machine and 36 s
-under load. Gate-level runs and the coverage check have not been run yet.
-Open items stand in ``signoff/pending``.
+The ten runs simulate 4.18 million ``clk`` cycles, 3% more than before the
+two new checks, and take 36 s together under load, close to the 40 s that
+sign-off allows. Coverage and mutants are reported above. Gate-level runs
+have not been run yet. Open items stand in ``signoff/pending``.
 
 Choices where the documents are silent
 --------------------------------------

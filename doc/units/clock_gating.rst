@@ -33,9 +33,9 @@ converter ports are written against them.
 Gates
 -----
 
-The flop counts are taken from the synthesized netlist. The share of cycles counts a symbol of 26,112 cycles in
-traffic, in which the four transforms hold the FFT datapath for about 18,900 cycles and the canceller job takes
-about 2,070.
+The flop counts are taken from the synthesized netlist of the chip at ``ECHO_TAPS`` 16. The share of cycles
+counts a symbol of 26,112 cycles in traffic, in which the four transforms hold the FFT datapath for about 18,900
+cycles and the canceller job takes about 2,070.
 
 .. list-table::
    :header-rows: 1
@@ -48,8 +48,8 @@ about 2,070.
      - Enable high
    * - ``echo_history`` (2)
      - ``u_shift_gate``
-     - 30 transmit samples
-     - 420 each
+     - T + 2 transmit samples
+     - 252 each
      - Once per 48 cycles
    * - ``mac_lane`` (4)
      - ``u_error_gate``
@@ -157,7 +157,7 @@ about 2,070.
      - 49, 33, 23
      - Once per ring access
 
-In all, the RTL holds 44 gates in front of 4,142 flops. The 16 entries of a FIFO share one gate, because a gate
+In all, the RTL holds 44 gates in front of 3,806 flops. The 16 entries of a FIFO share one gate, because a gate
 per entry made the chip testbench run about 40% slower in the two-state simulator.
 
 Some registers with an enable stay on the free-running clock:
@@ -171,15 +171,18 @@ Some registers with an enable stay on the free-running clock:
   several conditions of their state machines, and we left them as they are.
 - Groups under 8 bits, such as the bit counts of the fetched tones.
 
-Synthesis adds its own gates with their test enable tied low (72 gates in front of the SRAM output registers in
-the netlist of the results below). The scan step must connect SCE of every such gate to ``scan_en``. The gates in the RTL already
-have it.
+Synthesis adds 72 gates of its own in front of the SRAM output registers (576 flops), with the test enable tied
+low. The scan swap stage of the layout (``flow/scan_swap.tcl``) moves the test enable of every sg13g2_slgcp_1 that
+is not yet on ``scan_en`` to the ``scan_en`` pad net, and removes each tie cell that is left without a load. On
+the placed trial netlist it moved 72. The gates of the RTL already take ``scan_en`` through their units.
 
 
 Results
 -------
 
 Synthesis ran at the slow corner with the project script, once on the RTL before the change and once after it.
+Both runs predate the sizing of the transmit histories by ``ECHO_TAPS``, when each history held 30 words (420
+flops), so their register and gated flop counts are higher than those above.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +238,16 @@ models.
      - Not run
      - 9 pass
 
-The FFT unit bench fails identically on the old RTL. Its DUT instance leaves ``tx_swap0`` and ``rx_swap0`` open,
-which Verilator reports as PINMISSING.
+The FFT unit bench failed in the same way on both versions. Its DUT instance left ``tx_swap0`` and ``rx_swap0``
+open (Verilator reported PINMISSING), and the sequencer waits for the swaps of both modes, so no job started. The
+bench now drives both swap inputs of a direction from one pulse. It passes on the gated RTL in the simulator and
+in Verilator, with all 3,072 words equal to the model.
 
 The equivalence check proves the gated netlist equal to the gated RTL, with ``scan_en`` and ``test_mode`` held
 low. The same check of the old RTL against the gated netlist ends with no answer, because about 1,000 registers
 find no partner after the renames in ``residual`` and ``xtalk_feq``. That the old load conditions are kept
-therefore rests on the testbenches. The placed flow was not run on the gated netlist.
+therefore rests on the testbenches.
+
+The gated netlist at ``ECHO_TAPS`` 16 has since been placed (``runs/placed_taps16.rst``). It meets setup in
+``func`` at the slow corner with +1.01 ns after detailed placement, with ideal clocks. Hold, the clock tree and
+the ``shift`` timing of the gates have not been checked on it.

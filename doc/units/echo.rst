@@ -27,7 +27,7 @@ Units
      - Slot counters and realign flip, ADC capture and flag check, transmit drain with written flags, DAC launch
    * - ``echo_history``
      - 2 (``u_tx_history0/1``)
-     - Last 30 DAC words of one transmit mode, with one read port for each receive mode
+     - Last T + 2 DAC words of one transmit mode, with one read port for each receive mode
    * - ``mac_lane``
      - 4 (``LANE`` 0 to 3)
      - Tap memory port A, operand select, 16x16 multiplier, 36-bit accumulator, TEQ error history
@@ -40,7 +40,9 @@ Units
 
 The tap memories ``u_tap_ram0`` to ``u_tap_ram3`` (``sram_dp_256x32``) sit in ``sourwood_core``. Port A is
 driven by lane l and its read data goes to lane l and to the update lane. Port B is driven by the update lane.
-``ECHO_TAPS`` (T, 16 to 28) is a parameter of ``mac_lane``, ``lms_lane`` and ``residual``.
+``ECHO_TAPS`` (T, 16 to 28) is a parameter of ``echo_history``, ``mac_lane``, ``lms_lane`` and ``residual``,
+passed down from ``sourwood_core``. The chip is built with T = 16. The unit testbench runs 16, 24 and 28, and
+``make taps`` runs the chip workload at 24 and 28.
 
 
 Number formats
@@ -194,10 +196,11 @@ the two lanes is measured. The count saturates at 15, and a write of LAT_MAX cle
 History storage
 ---------------
 
-``echo_history`` keeps the last 30 DAC words of its transmit mode in a shift register that moves once per launch,
-at the end of slot cycle 2 of that mode. The lane reads entry k + s for tap k, where s = 1 for the crossing lanes
-in slot cycles 27 and later, because the other mode's launch falls in the middle of their tap sweep. The depth
-covers 28 taps, one extra entry for the update of the last tap and this offset.
+``echo_history`` keeps the last T + 2 DAC words of its transmit mode in a shift register that moves once per
+launch, at the end of slot cycle 2 of that mode. The lane reads entry k + s for tap k, where s = 1 for the
+crossing lanes in slot cycles 27 and later, because the other mode's launch falls in the middle of their tap
+sweep. The depth covers the T taps, one extra entry for the update of the last tap and this offset, so the
+highest entry read is T + 1. An index beyond the depth reads 0.
 
 The TEQ needs the last 16 residuals of its mode. Lane 2r keeps e(n-1) to e(n-8) and passes its oldest entry on
 ``error_out`` to lane 2r+1, which keeps e(n-9) to e(n-16). Both shift on ``residual_valid_r``.
@@ -291,7 +294,8 @@ cycles 24 to 47. The outcome is:
 Ports
 -----
 
-All units use ``clk`` and the ``clk``-domain reset ``rst_n``.
+All units use ``clk`` and the ``clk``-domain reset ``rst_n``. ``echo_history``, ``mac_lane`` and ``residual``
+hold clock gates and also take ``scan_en`` as their test enable (tied low in the unit testbench).
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +385,11 @@ injected flag error, and the slot move after a realign.
      - 144
      - 6
 
-At T = 24 the run covers one transmit drain swap and one receive fill swap per mode, and the residual power falls
-from 1.26e7 to 2.6e6 (LSB squared) over 560 slots as the taps learn the 28-tap test channel. At T = 28 two taps
-start at the ends of the 32-bit range, so the update saturates. Not covered: the behaviour during a realign beyond
-the slot move, and a clk-only reset in mid-traffic (the top-level testbench does both).
+All three sizes pass in the simulator and in Verilator. At T = 24 the run covers two transmit drain swaps and two
+receive fill swaps per mode (one each at 16 and 28), and the residual power falls from 1.26e7 to 2.6e6 (LSB
+squared) over 560 slots as the taps learn the 28-tap test channel. At T = 28 two taps start at the ends of the
+32-bit range, so the update saturates. Not covered: the behaviour during a realign beyond the slot move, and a
+clk-only reset in mid-traffic (the top-level testbench does both).
 
 
 Synthesis estimate
@@ -423,4 +428,6 @@ little margin left. These are estimates before placement.
      - 420
      - Load to history entry (5.6 ns spare)
 
-The whole datapath is about 22,700 cells with four lanes and two histories.
+The whole datapath was about 22,700 cells with four lanes and two histories. These runs predate the sizing of the
+history by ``ECHO_TAPS``, when each history held 30 words. A history now holds 14 x (T + 2) flops, 252 at T = 16 in
+the chip netlist.

@@ -31,7 +31,7 @@ tool are given in ``tools/README.rst``.
      - Core ring along the L, straps, rails, Metal5 over the SRAMs
    * - 5_scan_swap
      - ``scan_swap.tcl``
-     - Every flop replaced by its scan twin, SCE on ``scan_en``
+     - Every flop replaced by its scan twin, SCE of flops and clock gates on ``scan_en``
    * - 6_global_place
      - ``global_place.tcl``
      - Timing- and routability-driven global placement
@@ -44,43 +44,62 @@ tool are given in ``tools/README.rst``.
 
 ``make place`` runs the stages, ``make picture`` draws the placed layout and ``make floorplan-check`` runs
 ``flow/check_floorplan.py``. A stage reruns only when the content of its script, the settings, the constraints or
-the database before it changes.
+the database before it changes. Stages after detailed placement are outside this note.
 
 
 Core and die
 ------------
 
-We size the L from the measured SRAM area and the expected cell area at 52% utilization of the L. The notch is a
-sixth of the core, so the L is five sixths of it.
+We size the L from the SRAM area and the cell area after scan and repair, at 52% utilization of the L. The notch
+is a sixth of the core, so the L is five sixths of it:
+
+- L area = (cells + macros) / 0.52
+- core side = sqrt(L area x 6 / 5)
+- notch side = core side / sqrt(6)
+- die side = core side + 2 x 360 um
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 28 24 24 24
 
-   * - Item
-     - Value
-     - Source
-   * - SRAM area (4 x 512x64, 2 x 256x64, 2 x 256x32, 4 x 2P 256x32)
+   * - Quantity
+     - Plan estimate
+     - 52% with placed cells
+     - As built
+   * - Macros (twelve SRAMs, LEF sizes)
      - 1.271 mm2
-     - LEF sizes
-   * - Cell area after scan, repair and the clock tree
+     - 1.271 mm2
+     - 1.271 mm2
+   * - Cells after scan and repair
      - 0.70 mm2
-     - estimate
-   * - L area at 52%
+     - 0.892 mm2
+     - 0.892 mm2
+   * - L area
      - 3.79 mm2
-     - (1.271 + 0.70) / 0.52
+     - 4.160 mm2
+     - 3.777 mm2
    * - Core side
      - 2.133 mm
-     - sqrt(3.79 x 6 / 5)
-   * - Core as built
-     - 2129.76 x 2128.14 um
-     - 4437 sites, 563 rows
-   * - Notch as built
-     - 869.28 x 869.40 um
-     - 1811 sites, 230 rows (core side / sqrt(6))
-   * - L area as built
-     - 3.777 mm2
-     -
+     - 2.234 mm
+     - 2129.76 x 2128.14 um (4437 sites, 563 rows)
+   * - Notch side
+     - 0.871 mm
+     - 0.912 mm
+     - 869.28 x 869.40 um (1811 sites, 230 rows)
+   * - Die side
+     - 2.85 mm
+     - 2.954 mm
+     - 2850 um
+   * - Utilization of the L
+     - 52%
+     - 52%
+     - 57.3%
+
+The layout is built on the outline of the plan estimate. The placed trial netlist at ``ECHO_TAPS`` 16
+(``runs/placed_taps16.rst``) needs 0.892 mm2 of cells after scan and repair, so it fills that outline to 57.3%,
+inside the 40% to 60% that the floorplan check allows. At 52% the same areas would need the outline of the middle
+column. The outline is recomputed from the measured areas at RTL freeze, with the clock tree included, and not
+before, because the cell area still moves with the RTL.
 
 Each die edge needs 70 um of seal-ring offset, 70 um of bond pad, 180 um of pad cell and 40 um for the core ring
 and the pad routes, 360 um in all, so the die is 2129.76 + 2 x 360 = 2850 um square. The core starts at
@@ -90,9 +109,6 @@ Metal1 to Metal5.
 The rows stop 30.24 um short of the notch on both inner edges. The core ring runs in that band, so the notch
 square itself holds nothing. Utilization is counted over the L (core box less the notch square), cells and
 macros together.
-
-The outline is recomputed from the synthesized cell area once the RTL is frozen. Until then the figures rest on
-the 0.70 mm2 estimate.
 
 
 Pad ring
@@ -222,22 +238,29 @@ out higher, the ring will be widened to 15 um, which still fits the 40 um gap.
 Placement and scan
 ------------------
 
-Flops are swapped for their scan twins (``sg13g2_dfrbp*`` to ``sg13g2_sdfrbp*``) after the grid, by replacing each
-instance under its own name. SCE goes to the ``scan_en`` pad net and SCD stays open. Global placement runs
-timing- and routability-driven at a target density of 0.62 with a fixed seed.
+The swap stage replaces every flop (``sg13g2_dfrbp*``) by its scan twin (``sg13g2_sdfrbp*``) under its own name,
+with SCE on the ``scan_en`` pad net and SCD left open. The same stage moves the test enable of every clock gate
+that synthesis inferred from its tie cell to ``scan_en`` and removes the tie cells left without a load, because a
+gate with its test enable low would stop the clock of its flops in ``shift``. Global placement runs timing- and
+routability-driven at a target density of 0.62 with a fixed seed.
 
 The chains are stitched after global placement:
 
-- Flops are walked in a serpentine over 60 um bands of the core and the walk is cut into eight chains of equal
+- Flops are walked in a serpentine over 60 um bands of the core, and the walk is cut into eight chains of equal
   length, so each chain covers one band of the die.
-- Inside a chain, flops are grouped by clock root (the pad found by tracing back through buffers and clock gates),
-  and a lockup latch (``sg13g2_dllrq_1``, transparent while its clock is low, ``RESET_B`` on a tie-high cell) is
-  put wherever the chain passes from one root to the next.
-- A flop whose data comes straight from a flop of another root is a synchronizer first stage. No chain ends on
-  one.
-- Chain i starts at the ``host_tx_data[i]`` pad input and ends on the scan input of the test-mode multiplexer in
-  front of the ``host_rx_data[i]`` pad. That input comes out of synthesis on a tie-low cell, and the stitch moves
-  it to the chain's last flop.
+- Every flop has a clock root, the pad found by tracing back from its clock pin through buffers, inverters and
+  clock gates. Inside a chain the flops are grouped by root in walk order, and a lockup latch is put wherever the
+  chain passes from one root to the next.
+- A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<count>``) takes the clock net of the launching
+  flop on ``GATE_N``, so it is transparent while that clock is low. Its ``RESET_B`` is held by a tie-high cell of
+  its own.
+- A flop whose data comes straight from a flop of another root is a synchronizer first stage, and no chain may end
+  on one. The last clock group of a chain must hold a flop that is not a first stage, so the stitch puts last the
+  latest group in walk order that holds one. The last such flop of that group then ends the chain. A chain whose
+  flops are all first stages stops the stitch with an error.
+- Chain i starts at the ``host_tx_data[i]`` pad input and ends on the chain input of
+  ``g_scan_out[i].u_scan_mux``. The stitch finds that input behind the ``host_rx_data[i]`` pad, through any
+  buffers, by its kept tie-low driver, moves it to the last flop of the chain and removes the tie.
 
 Detailed placement repairs slew, capacitance and fanout first, which also builds the buffer tree of ``scan_en``.
 
@@ -274,12 +297,12 @@ The check is seen to fail on ``tests/cases/floorplan_notch_bad.def``, in which o
 pass the same rule on ``floorplan_notch_good.def``. Both files come from ``tests/cases/floorplan_notch.py``.
 
 
-First results
--------------
+Placed trial netlist
+--------------------
 
-These figures come from a stand-in netlist with the project's pad ring and all twelve SRAMs, but only about
-25,000 cells of placeholder logic (2,603 flops on clocks ``clk``, ``hclk`` and ``rck``), because the full core is
-not yet synthesized. They show that the flow runs, not the timing of the design.
+The synthesized netlist at ``ECHO_TAPS`` 16 (RTL of 624ff33) was taken through the eight stages. Timing is read
+with the functional constraints at the slow corner (1.08 V, 125 C), with 260 ps setup uncertainty, 5% derates,
+ideal clocks and placement parasitics. The run is recorded in ``runs/placed_taps16.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -287,30 +310,33 @@ not yet synthesized. They show that the flow runs, not the timing of the design.
 
    * - Figure
      - Value
+   * - Synthesized cells
+     - 45,667
    * - Global placement overflow
      - 0.099
-   * - Routing estimate, top 1% of edges
-     - 0.85 of capacity
-   * - Global route edges over capacity after detailed placement
-     - 49 edges, 54 tracks, all with free tracks nearby
+   * - Setup WNS and TNS, ``func``, slow corner
+     - +1.01 ns, 0.00 ns
+   * - Hold WNS, ``func``, slow corner, before the clock tree
+     - -0.61 ns
+   * - Cell area after scan and repair
+     - 0.892 mm2
    * - Utilization of the L
-     - 44.8%
+     - 57.3% (0.892 + 1.271 mm2 over 3.777 mm2)
    * - Scan chains
-     - 325 or 326 flops each, 7 lockup latches
-   * - Worst ``clk`` register-to-register slack, slow corner, estimated parasitics
-     - +0.10 ns (16x16 multiplier into its product register)
+     - 8, of 947 to 948 flops
+   * - Lockup latches
+     - 6
    * - Floorplan check
-     - 0 failed
+     - Every item passes
 
-Timing is read with the functional constraints, 260 ps setup uncertainty and 5% derating, at the slow corner
-with placement parasitics and ideal clocks. The worst paths overall (down to -55 ns) cross between ``clk``,
-``hclk`` and ``rck``, including scan paths through the lockup latches. They are not real paths, and they stay
-until the constraints declare the asynchronous clock groups.
+The stitch first stopped on chain 6, whose last clock group held only ``hclk`` flops that were all synchronizer
+first stages. The earlier stitch could only swap the last flop with a neighbour of the same root. The rule above
+replaced it. In the same run the swap stage moved the test enables of the 72 gates that synthesis inferred.
 
 Open items:
 
-- The grid generator reports one 88 um Metal1 rail piece of VSS west of ``u_rx_buf0`` (on the first row above
-  the notch band) cut off from the rest of the net. The cause is not found yet.
+- Hold is not meaningful before the clock tree, and the ``shift`` timing has not been read on this database.
+- The grid stage reports a VSS Metal1 rail piece of about 88 um west of ``u_rx_buf0``, at the lower edge of the
+  buffer (y = 1262.3 um), cut off from the rest of the net. No cell pin sits on it. The cause is not found yet.
 - The IR drop figure is an estimate, not a measurement.
-- The stitch depends on the scan input of each pad multiplexer surviving synthesis on a tie cell. With the scan
-  outputs tied low in RTL, synthesis folds the multiplexer away, and the stitch then stops with an error.
+- The outline is recomputed at RTL freeze, as described under Core and die.

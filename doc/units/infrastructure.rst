@@ -13,9 +13,10 @@ all units in ``sourwood_core``.
    * - Module
      - Contents
    * - ``sourwood``
-     - Chip top: 81 pads, the scan output multiplexer and ``u_core``
+     - Chip top: 81 pads, the eight scan output multiplexers and ``u_core``
    * - ``sourwood_core``
-     - Every unit and the twelve memory wrappers, wired by name
+     - Every unit, the twelve memory wrappers with their arbiters and the
+       scan chain ties, wired by name
    * - ``clock_reset``
      - Domain reset synchronizers, test bypass, clk/24 divider
    * - ``host_port``, ``async_fifo``
@@ -27,8 +28,10 @@ all units in ``sourwood_core``.
      - ``clk`` side of the handshake, core registers, table access bus
    * - ``sram_512x64``, ``sram_256x64``, ``sram_256x32``, ``sram_dp_256x32``
      - Macro wrappers with the read output register
-   * - ``sync_2ff``, ``clock_gate``, ``lockup_latch``
-     - Two-flop synchronizer and the cell wrappers for the flow
+   * - ``sync_2ff``
+     - Two-flop synchronizer
+   * - ``clock_gate``, ``reset_bypass``, ``scan_mux``, ``scan_tie``
+     - Wrappers of the kit cells that the RTL names (see Cell wrappers)
 
 The register map, the frame format and the outcome of every ring access are
 specified in the `Interface specification <../interface.rst>`_. This note
@@ -77,8 +80,13 @@ reset, including the two ``clk`` edges of its release.
 the ``clk`` domain as in reset while RESET bit 0 is set or ``clk_ready`` is
 low.
 
-While ``test_mode`` is high every domain reset is taken straight from
-``rst_n``, so the tester controls the reset of every scan flop.
+While ``test_mode`` is high every domain reset, the divider reset included,
+follows ``rst_n``, so the tester controls the reset of every scan flop. Each
+of the five bypasses is a ``reset_bypass``, a kept sg13g2_mux2_1 between the
+synchronizer output and ``rst_n``. A bypass written as logic is rebuilt by
+synthesis as the AND of ``rst_n`` and the synchronizer output. That is equal,
+but it puts the raw ``rst_n`` on every flop reset even with ``test_mode`` low,
+and the sign-off crossing check then fails the reset item.
 
 The divider counts ``div_count`` from 0 to 23. It resets to a count of 23 with
 ``conv_phase`` high and ``conv_clk`` low, so the first edge after reset starts
@@ -173,7 +181,7 @@ ECHO_TAPS, RX_OFFSET above 543) and unmapped addresses set ``ring_error`` and
 change nothing. RX_OFFSET is compared as a whole 32-bit word, so a write with
 any bit above bit 9 set is refused as well.
 
-Table addresses go to the owners on a shared bus. ``tbl_req`` is a one-cycle
+Table addresses go to the owners on one common bus. ``tbl_req`` is a one-cycle
 pulse with ``tbl_we``, ``tbl_addr`` and ``tbl_wdata`` held until the next
 access. ``regs`` then waits for the acknowledge of the owner that the address
 decodes to:
@@ -189,7 +197,8 @@ decodes to:
      - ``u_lms_lane``
      - ``tap_tbl_ack``, ``tap_tbl_rdata``
    * - 0x2000 to 0x21FF
-     - ``u_bit_table0``, ``u_bit_table1``
+     - ``u_bit_table0``, ``u_bit_table1`` (arbiters of ``u_bit_ram0``,
+       ``u_bit_ram1``)
      - ``bit_tbl_ack``, ``bit_tbl_rdata`` (the two owners ORed)
    * - 0x3000 to 0x33FF
      - ``u_xtalk_feq``
@@ -255,17 +264,54 @@ instance inside every wrapper is ``u_macro``, which gives these paths under
    * - ``u_core.u_xtalk_feq.u_coef_ram0.u_macro``,
        ``u_core.u_xtalk_feq.u_coef_ram1.u_macro``
      - Canceller rows 0 and 1
-   * - ``u_core.u_bit_table0.u_bit_ram.u_macro``,
-       ``u_core.u_bit_table1.u_bit_ram.u_macro``
+   * - ``u_core.u_bit_ram0.u_macro``, ``u_core.u_bit_ram1.u_macro``
      - Bit tables, modes 0 and 1
    * - ``u_core.u_tap_ram0.u_macro`` to ``u_core.u_tap_ram3.u_macro``
      - Tap memories of lanes 0 to 3
 
-``clock_gate`` wraps sg13g2_slgcp_1 (``test_enable`` on SCE) and
-``lockup_latch`` wraps sg13g2_dllrq_1 with RESET_B tied high, transparent
-while ``clk`` is low. Neither is instantiated in the RTL: synthesis infers the
-clock gates and the scan step places the lockup latches, using the same cells.
-They are kept for the flow and are not in the design file list.
+The symbol buffers and the bit tables are placed in ``sourwood_core`` with an
+arbiter in front of each wrapper: ``sym_buf`` for a symbol buffer and
+``bit_table_port`` (``u_bit_table0``, ``u_bit_table1``) for a bit table. The
+bit tables are written with every mask bit set. The coefficient memories are
+inside ``xtalk_feq``. Each tap memory is read by its lane and written by the
+update lane, with no arbiter.
+
+
+Cell wrappers
+-------------
+
+Apart from the pads and the memories, every kit cell that the RTL names sits
+in one of these wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 12 46
+
+   * - Wrapper
+     - Cell
+     - Instances
+     - Use
+   * - ``clock_gate``
+     - sg13g2_slgcp_1
+     - 44
+     - Gated register banks, ``enable`` on GATE and ``scan_en`` on SCE
+       (listed in `Clock gating <clock_gating.rst>`_)
+   * - ``reset_bypass``
+     - sg13g2_mux2_1, kept
+     - 5
+     - Test bypass of the ``clk``, FIFO ``clk``, ``hclk``, ``rck`` and
+       divider resets
+   * - ``scan_mux``
+     - sg13g2_mux2_1, kept
+     - 8
+     - Chain end onto a ``host_rx_data`` pad while ``test_mode`` is high
+   * - ``scan_tie``
+     - sg13g2_tielo, kept
+     - 8
+     - Chain input of each ``scan_mux`` until the scan stitch moves it
+
+Lockup latches have no wrapper. The scan stitch places sg13g2_dllrq_1 itself,
+transparent while the clock of the launching flop is low.
 
 
 Pad ring
@@ -292,11 +338,14 @@ netlist for the power grid to join. Each input pad is fed from a net of its
 own (``<port>_pad``), because the kit's Verilog models declare the pad pin
 inout and a simulator refuses to tie that to an input port.
 
-While ``test_mode`` is high, the ``host_rx_data[i]`` pads carry
-``scan_out[i]`` of the core and the chains start at the ``host_tx_data[i]``
-pads (``scan_in``). In the RTL ``scan_out`` is tied low, so synthesis reduces
-the multiplexer to a gate on ``test_mode``. The scan step connects each
-chain's last flop to the multiplexer input and must keep that input.
+While ``test_mode`` is high, chain i starts at the ``host_tx_data[i]`` pad
+(``scan_in``) and leaves on the ``host_rx_data[i]`` pad through
+``g_scan_out[i].u_scan_mux`` in ``sourwood``. The chain input of that
+multiplexer is driven by ``g_scan_tie[i].u_scan_tie`` in ``sourwood_core``.
+Both cells are kept, because synthesis folds a multiplexer with a constant
+input into a gate and would leave the stitch nothing to connect. The scan
+stitch moves the input from the tie to the last flop of the chain and removes
+the tie.
 
 .. list-table:: Pinout
    :header-rows: 1
@@ -744,7 +793,7 @@ watchdog.
        of either side in mid-traffic with the writers busy, so the first cycle
        after each reset transfers. Ready and valid are checked low at every
        edge while a domain behind them is in reset
-     - Pass, about 1,400 bytes each way per seed
+     - Pass, about 1,450 bytes sent and 1,150 received per seed
    * - ``reset_tb``
      - ``clock_reset`` alone. Asynchronous assertion, release after exactly
        2 ``clk`` edges, ``hclk`` held behind ``clk``, ``rck`` untouched by
@@ -752,8 +801,14 @@ watchdog.
        resets at different divider phases, and the test bypass
      - Pass, 51 ``conv_clk`` periods
 
-``make lint`` runs Verilator with ``-Wall`` on the whole design against the
-kit's cell, pad and memory models. ``kit_models.vlt`` switches lint off inside
-the kit's files and holds the two waivers of ``sourwood.sv``, each with its
+All three benches pass with both seeds in the simulator and in Verilator.
+
+``make lint`` runs the lint of the simulator and of Verilator on the whole
+design and fails on any warning in ``rtl/``. It passes. ``make -C
+tests/unit/infra lint`` is stricter and runs Verilator with ``-Wall`` against
+the kit's cell, pad and memory models. ``kit_models.vlt`` switches lint off
+inside the kit's files and holds the waivers of ``sourwood.sv``, each with its
 reason (open pad supply pins, pad nets taken as driven). The modules of this
-unit are clean. The other units' warnings are theirs to clear.
+unit are clean there. The run stops on 16 warnings from other units: unused
+bits in the mapper, demapper, canceller, converter port and FFT datapath, and
+one empty pin in ``fft_engine``.

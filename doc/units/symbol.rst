@@ -6,9 +6,10 @@ host FIFOs. The mapper turns host bytes into QAM points in both transmit work
 halves. After the receive FFTs, the crosstalk canceller and FEQ (``xtalk_feq``)
 equalizes both modes tone by tone and writes the result back in place, and the
 demapper turns the equalized points into host bytes. Each mode has a bit table
-behind a small arbiter (``bit_table_port``), and ``xtalk_feq`` owns the two
-coefficient memories. The sequencer in ``fft_engine`` starts every job at a
-symbol boundary and routes the buffer ports to the unit that owns them.
+(``u_bit_ram0``, ``u_bit_ram1`` in ``sourwood_core``) behind a small arbiter
+(``bit_table_port``), and ``xtalk_feq`` owns the two coefficient memories. The
+sequencer in ``fft_engine`` starts every job at a symbol boundary and routes
+the buffer ports to the unit that owns them.
 
 All arithmetic is given exactly by the reference model ``model/symbol.py``,
 and the unit benches compare the RTL with it bit for bit.
@@ -33,15 +34,16 @@ Modules
      - ``u_coef_ram0``, ``u_coef_ram1`` (``sram_256x64``)
    * - ``bit_table_port``
      - Clear sweep, ring port, arbiter for three readers
-     - ``u_bit_ram`` (``sram_256x32``)
+     - none (drives ``u_bit_ram0`` or ``u_bit_ram1``, ``sram_256x32``)
 
 Ports
 -----
 
-Every port is on ``clk``, and ``rst_n`` is the clk-domain reset. A grant is
-combinational from its request in the same cycle. A master holds the request,
-address and data until it sees the grant, and read data is valid 2 cycles after
-the granted cycle.
+Every port is on ``clk``, and ``rst_n`` is the clk-domain reset. ``mapper``,
+``demapper`` and ``xtalk_feq`` also take ``scan_en`` as the test enable of
+their clock gates. A grant is combinational from its request in the same
+cycle. A master holds the request, address and data until it sees the grant,
+and read data is valid 2 cycles after the granted cycle.
 
 .. list-table::
    :header-rows: 1
@@ -69,14 +71,21 @@ the granted cycle.
      - ``xt_done``, ``clear_busy``, ``xt_rx0/1_req/we/addr/wdata/bm``,
        ``xt_bt0/1_req/addr``, ``tbl_ack``, ``tbl_rdata[31:0]``
    * - ``bit_table_port``
-     - table bus, ``map_req/addr``, ``xt_req/addr``, ``dm_req/addr``
-     - ``map_gnt``, ``xt_gnt``, ``dm_gnt``, ``rdata[31:0]``, ``clear_busy``,
-       ``tbl_ack``, ``tbl_rdata``
+     - table bus, ``map_req/addr``, ``xt_req/addr``, ``dm_req/addr``,
+       ``mem_rdata[31:0]``
+     - ``map_gnt``, ``xt_gnt``, ``dm_gnt``, ``mem_req``, ``mem_we``,
+       ``mem_addr[7:0]``, ``mem_wdata[31:0]``, ``clear_busy``, ``tbl_ack``,
+       ``tbl_rdata``
 
 The table bus inputs are ``tbl_req`` (pulse), ``tbl_we``, ``tbl_addr[15:0]``
 and ``tbl_wdata[31:0]``. ``bit_table_port`` takes the parameter
-``TABLE_BASE`` (``16'h2000`` for mode 0, ``16'h2100`` for mode 1). The host
-FIFO is show-ahead: ``tx_fifo_rdata`` is the head byte while
+``TABLE_BASE`` (``16'h2000`` for mode 0, ``16'h2100`` for mode 1). Its
+``mem_*`` outputs drive the ``req``, ``we``, ``addr`` and ``wdata`` of the
+wrapper, whose mask is tied to all ones in ``sourwood_core``. The wrapper's
+``rdata`` is ``bt0_rdata`` or ``bt1_rdata``, which goes to the three readers
+and back to ``mem_rdata`` for ring reads.
+
+The host FIFO is show-ahead: ``tx_fifo_rdata`` is the head byte while
 ``tx_fifo_empty`` is low, and ``tx_fifo_pop`` removes it. The two ``_set``
 outputs are one-cycle pulses that set the sticky STATUS bits in ``regs``.
 
@@ -202,7 +211,7 @@ Job cycles
      - 2,062, plus lost grants
    * - ``mapper``
      - about 256 + 6.5 per data tone + 4 per empty tone, while the FIFO keeps
-       up (3,340 to 4,320 in the bench)
+       up (3,354 to 4,439 in the bench cases without underrun)
    * - ``demapper``
      - about 5 to 6 per tone and one per byte, bounded by the host
 
@@ -295,9 +304,9 @@ through the table bus.
        access in the first cycle after reset, ack and ``tbl_rdata`` timing
 
 All four benches pass in the simulator (seeds 1 and 2) and in Verilator.
-Job cycles at 0% lost grants: ``xtalk_feq`` 2,062, mapper 3,342 (mixed
-table), demapper 3,441 (238 bytes). The longest ring wait outside the sweep
-was 4 cycles.
+Job cycles at 0% lost grants (two seeds in the simulator, one Verilator run):
+``xtalk_feq`` 2,062, mapper 3,354 to 3,368 (mixed table), demapper 3,427 to
+3,453 (238 bytes). The longest ring wait outside the sweep was 4 cycles.
 
 Synthesis
 ---------
@@ -339,6 +348,10 @@ placement, and the memories are counted as macros.
      - 121
      - memory output to read register
      - 3.09
+
+The ``bit_table_port`` row was synthesized with the memory wrapper still
+inside the unit, so it counts the 32-bit read output register and its worst
+path ends there. The wrapper has since moved to ``sourwood_core``.
 
 The canceller is the largest unit. About 40% of it is the four multipliers,
 and most of the rest is the operand sets of the three tones in flight.
