@@ -267,10 +267,9 @@ Transmit history after a reset
 
 Every clk-domain reset must clear the transmit history of both modes
 (``u_tx_history0/1``) as well as the taps. The taps are swept to 0 after the
-reset, so a history that kept its old samples is harmless for most of a
-symbol and then flushed by mid-scale DAC words. It only shows in the few
-slots where an update can read it, and the end of ``reset_core`` is built
-to reach those slots:
+reset, and mid-scale DAC words flush the history within ``ECHO_TAPS`` + 2
+slots. Old samples therefore matter only to an update in those first slots,
+and the end of ``reset_core`` is built to reach them:
 
 - Traffic stops with ``clk`` stopped, so the history holds loopback samples
   when ``RESET`` bit 0 is written.
@@ -283,9 +282,8 @@ to reach those slots:
 - The DAC must stay at mid-scale throughout, since no IFFT has run.
 
 With a correct reset every product of the update is 0, so every echo tap
-must read exactly 0. The run reads all taps of lanes 0 and 3, which between
-them see every entry of both histories, and the last tap of the two lanes
-that cross modes. With the reset removed from both histories, 23 of the 34
+must read exactly 0. The run reads all taps of lanes 0 and 3, one lane on
+each history, and the last tap of the two lanes that cross modes. With the reset removed from both histories, 23 of the 34
 taps read nonzero. A history bit stuck at 1 moves its taps in the same way.
 
 Canceller update from silence
@@ -319,28 +317,32 @@ were confirmed by putting the same fault by hand into a copy of the RTL:
 - ``coef_cmul.sv``, bit 7 of the conjugate product inverted. The ring run
   fails on all four coefficients (see Canceller update from silence).
 
-Both columns below come from ``signoff run signoff/sourwood.toml --only
-mutants`` on the RTL with ``ECHO_TAPS`` 16, before the reset bypass cells.
-The first uses the bench without the two new checks.
+The table gives three runs of ``signoff run signoff/sourwood.toml --only
+mutants``. The first two are on the RTL with ``ECHO_TAPS`` 16 before the
+reset bypass cells, with the bench before and after the two new checks. The
+third is on the RTL with the reset bypass cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
    * - Draw
      - Before
      - After
+     - With reset bypass cells
    * - All logic
      - 25 of 30 (83%)
      - 26 of 30 (87%)
+     - 26 of 30 (87%)
    * - Control logic
+     - 18 of 20
      - 18 of 20
      - 18 of 20
 
 The new catch is ``echo_history.sv:30``, bit 5 of entry 10 of
 ``u_tx_history1`` stuck at 1. After the reset that entry reads 32 instead of
 0, so the update moves tap 10 of lanes 1 and 3. The four survivors over all
-logic are:
+logic in the last run are:
 
 .. list-table::
    :header-rows: 1
@@ -354,9 +356,6 @@ logic are:
        of 0 instead of 32 only costs the mapper up to 4 cycles. That moves
        ``map_done`` and, where the receive job waits for the IFFTs, the
        time of the host bytes. No check fixes those times to the cycle
-   * - ``mapper.sv:178``, ``bit_buffer[15]`` held at 1 while idle
-     - Changes no output. The register is loaded at ``map_start`` and read
-       only in the fill and write states
    * - ``demapper.sv:144``, ``point_have`` not cleared at ``dm_start``
      - Changes no output. The first tone of a job may then leave ``READ`` as
        soon as its table entry arrives. Both reads are requested in the same
@@ -369,13 +368,18 @@ logic are:
    * - ``scan_mux.sv:11``, select stuck at 0
      - Shows only with ``test_mode`` high, where the netlist carries the scan
        chain instead of the RTL's tie-low, so no bench check can hold on both
+   * - ``reset_bypass.sv:11``, select of the ``rck`` bypass stuck at 0
+     - Shows only with ``test_mode`` high, which the bench never drives
 
-The proof of the check gave up on the two mutants that change no output,
-so they count as survivors. Two control survivors remain, above that
-draw's bar. ``mapper.sv:268`` (``late`` ignored by ``bit_buffer``) ORs the
-FIFO head into the bit buffer in the cycle the deadline passes. Those bits
-lie beyond the byte count, and they are nonzero only when a byte arrives in
-exactly that cycle. ``sram_512x64.sv:38`` (``read_pending`` stuck at 1 in
+The first two runs had ``mapper.sv:178`` (``bit_buffer[15]`` held at 1
+while idle) in place of the bypass. It changes no output either, because
+the register is loaded at ``map_start`` and read only in the fill and write
+states. The proof of the check gives up on these equivalent mutants, so they
+count as survivors. The control draw passes its bar with two survivors.
+``mapper.sv:268`` (``late`` ignored by ``bit_buffer``) ORs the FIFO head
+into the bit buffer in the cycle the deadline passes. Those bits lie beyond
+the byte count, and they are nonzero only when a byte arrives in exactly
+that cycle. ``sram_512x64.sv:38`` (``read_pending`` stuck at 1 in
 ``u_tx_buf0``) lets the output register follow the macro after writes as
 well. It was not examined further.
 
@@ -439,13 +443,13 @@ On the RTL of the repository, in Verilator through the sign-off bench check:
      - worst coefficient error 35
    * - taps (simulator of ``tools/``)
      - pass
-     - residual_cycles 6 at ``ECHO_TAPS`` 16 and 28, symbol_cycles 26,112
+     - residual_cycles 6 at ``ECHO_TAPS`` 24 and 28, symbol_cycles 26,112
    * - xcheck (simulator of ``tools/``)
      - pass
      - 146,386 cycles without an unknown output, and the patched copy fails
 
 The ten runs simulate 4.18 million ``clk`` cycles, 3% more than before the
-two new checks, and take 36 s together under load, close to the 40 s that
+two new checks, and take 36 to 40 s together under load, against the 40 s that
 sign-off allows. Coverage and mutants are reported above. Gate-level runs
 have not been run yet. Open items stand in ``signoff/pending``.
 

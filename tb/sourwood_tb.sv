@@ -923,8 +923,8 @@ module sourwood_tb;
     history_taps_zero();
   endtask
 
-  // Lanes 0 and 3 read every entry of their history. Lanes 1 and 2 cross modes and read one entry
-  // further back, so only their last tap adds an entry.
+  // Lanes 0 and 3 cover both histories. Lanes 1 and 2 cross modes and read one entry further back
+  // for their later taps, so only their last tap is added.
   task automatic history_taps_zero();
     int id [4][32];
     int first;
@@ -1192,7 +1192,7 @@ module sourwood_tb;
     logic [1:0] status;
     int id;
     logic [63:0] frame;
-    logic [15:0] silent_address [4];
+    logic [15:0] silent_address [4];   // tone 1 of row 0 and tone 77 of row 1, which carry bits
     logic [31:0] silent_value [4];
     silent_address = '{COEF_BASE + 16'h002, COEF_BASE + 16'h003, COEF_BASE + 16'h29A, COEF_BASE + 16'h29B};
     silent_value = '{32'h0C35_1A2B, 32'hF3CB_0456, 32'h0789_E5D3, 32'h1D00_2F11};
