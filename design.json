@@ -72,7 +72,7 @@
       "+test=reset_pin",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=flag",
+      "+test=flag +channel_delay=200",
       "+test=host",
       "+test=run_clear",
       "+test=echo",

@@ -540,6 +540,10 @@ module sourwood_tb;
       if (frame[55:54] != 0)
         fail($sformatf("configuration write to 0x%04h returned status %0d", frame[47:32], frame[55:54]));
     end
+
+    // A longer loop delay moves the receive window by the same number of samples.
+    if (channel_delay != RX_OFFSET)
+      write_ok(REG_RX_OFFSET, 32'(channel_delay));
   endtask
 
   // HOST PORT
