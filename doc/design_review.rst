@@ -125,9 +125,10 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
      - ``RX_OFFSET`` (0 to 543) moves the prefix strip and the receive half
        swap. Software finds the offset by scanning it against a training
        payload.
-     - ``workload`` and ``echo`` with ``RX_OFFSET`` set to the bench
-       channel's delay of 3 samples. ``ring`` (range of ``RX_OFFSET``, 544
-       refused)
+     - ``flag`` over a loop delayed by 200 samples with ``RX_OFFSET`` 200
+       (every byte received; with the offset left at 3 the same run fails
+       at the first byte). ``workload`` and ``echo`` at a 3-sample delay.
+       ``ring`` (range of ``RX_OFFSET``, 544 refused)
    * - S2
      - The host pauses. The mapper waits for bytes, misses the IFFT start and
        the DAC sends a stale half. With the receive FIFO full, the demapper

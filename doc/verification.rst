@@ -122,8 +122,11 @@ run only in the four-state simulator.
      - One wrong ``adc_mode`` sets ``STATUS.adc_flag_err`` and the payload
        stays intact. With the far end one converter period off, the flag is
        set again, ``CTRL.realign`` moves mode 0 to the other period, the flag
-       stays clear after it and the stream resumes
-     - R4
+       stays clear after it and the stream resumes. The run loops the DAC
+       back with a delay of 200 samples (``+channel_delay=200``), and the
+       bench sets ``RX_OFFSET`` to 200, so the receive window must follow
+       the far end's symbol boundary
+     - R4, S1
    * - host
      - Receive ready toggling, then a transmit pause of 1.6 symbols (the far
        end gets exactly the bytes sent, ``STATUS.tx_underrun``), then receive
