@@ -25,8 +25,25 @@ module clock_reset (
   logic clk_source_n;
   logic fifo_source_n;
 
-  assign clk_source_n  = rst_n & ~clk_reset_request;
-  assign fifo_source_n = rst_n & ~clk_reset_request & ~hclk_reset_request;
+  logic clk_request_n;
+  logic fifo_request_n;
+
+  assign clk_request_n  = rst_n & ~clk_reset_request;
+  assign fifo_request_n = rst_n & ~clk_reset_request & ~hclk_reset_request;
+
+  reset_bypass u_clk_source_bypass (
+    .functional_n (clk_request_n),
+    .pad_n          (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (clk_source_n)
+  );
+
+  reset_bypass u_fifo_source_bypass (
+    .functional_n (fifo_request_n),
+    .pad_n          (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (fifo_source_n)
+  );
 
   // CLK DOMAIN
   logic clk_sync_n;
@@ -50,9 +67,17 @@ module clock_reset (
   // The hclk domain is also held until the clk domain has left reset, so
   // host_tx_ready and host_rx_valid stay low for the whole of a clk reset.
   logic hclk_source_n;
+  logic hclk_request_n;
   logic hclk_sync_n;
 
-  assign hclk_source_n = fifo_source_n & clk_sync_n;
+  assign hclk_request_n = fifo_source_n & clk_sync_n;
+
+  reset_bypass u_hclk_source_bypass (
+    .functional_n (hclk_request_n),
+    .pad_n          (rst_n),
+    .test_mode      (test_mode),
+    .reset_n        (hclk_source_n)
+  );
 
   sync_2ff u_hclk_reset_sync (
     .clk   (hclk),
@@ -75,28 +100,28 @@ module clock_reset (
   // In test mode every domain reset follows the rst_n pad, so the tester
   // controls the resets of the scan flops directly.
   reset_bypass u_clk_bypass (
-    .synchronized_n (clk_sync_n),
+    .functional_n (clk_sync_n),
     .pad_n          (rst_n),
     .test_mode      (test_mode),
     .reset_n        (clk_rst_n)
   );
 
   reset_bypass u_fifo_clk_bypass (
-    .synchronized_n (fifo_clk_sync_n),
+    .functional_n (fifo_clk_sync_n),
     .pad_n          (rst_n),
     .test_mode      (test_mode),
     .reset_n        (fifo_clk_rst_n)
   );
 
   reset_bypass u_hclk_bypass (
-    .synchronized_n (hclk_sync_n),
+    .functional_n (hclk_sync_n),
     .pad_n          (rst_n),
     .test_mode      (test_mode),
     .reset_n        (hclk_rst_n)
   );
 
   reset_bypass u_rck_bypass (
-    .synchronized_n (rck_sync_n),
+    .functional_n (rck_sync_n),
     .pad_n          (rst_n),
     .test_mode      (test_mode),
     .reset_n        (rck_rst_n)
@@ -125,7 +150,7 @@ module clock_reset (
   );
 
   reset_bypass u_div_bypass (
-    .synchronized_n (div_sync_n),
+    .functional_n (div_sync_n),
     .pad_n          (rst_n),
     .test_mode      (test_mode),
     .reset_n        (div_rst_n)
