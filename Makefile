@@ -138,6 +138,7 @@ sizes: $(RTL_LIST)
 # LAYOUT
 # The layout stages, their netlists and the placed DEF come from the layout make include.
 -include flow/layout.mk
+-include tb/scan.mk
 
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/equivalence
@@ -158,7 +159,7 @@ signoff-only:
 
 # The full run starts from an empty build folder, so nothing older than the checkout is judged. The sign-off
 # command runs even where a build step or an own check failed, so that every miss is listed in one go.
-PROJECT_CHECKS ?= unit taps xcheck floorplan-check
+PROJECT_CHECKS ?= unit taps xcheck floorplan-check scan-shift
 
 signoff:
 	rm -rf $(BUILD)/*
@@ -169,7 +170,7 @@ signoff:
 	exit $$status
 
 # CI
-CI_STEPS ?= lint signoff-only synth place equivalence early floorplan-check
+CI_STEPS ?= lint signoff-only synth place equivalence early floorplan-check scan-shift
 
 ci:
 	passed=0; failed=0; \

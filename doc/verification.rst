@@ -469,3 +469,102 @@ Choices where the documents are silent
 - Outputs may be unknown while ``rst_n`` is low at power-up, before any
   clock edge. From the release of ``rst_n`` on, every control output must be
   known.
+
+Scan shift
+----------
+
+``make scan-shift`` shifts every scan chain of a stitched netlist in the
+simulator of ``tools/``, with the PDK cell and SRAM models, four-state and
+without specify blocks. The netlist is ``SCAN_NETLIST``, which defaults to
+the placed netlist ``build/layout/8_detail_place.v``. The routed netlist can
+be given the same way.
+
+``tests/scan/scan_chains.py`` reads the chains from the netlist. It starts at
+the pad of ``host_tx_data[i]`` and follows the scan inputs (``SCD``) through
+buffers, inverters and lockup latches until it reaches the test-mode
+multiplexer behind a ``host_rx_data`` pad. It stops with an error when a
+chain forks or ends elsewhere, or when a flop is on no chain. It prints the
+flops, lockup latches and inversions of each chain and passes the flop
+counts to the bench.
+
+The bench ``tests/scan/scan_tb.sv`` drives the pads as the tester does in
+shift mode:
+
+- ``test_mode`` and ``scan_en`` are high throughout.
+- ``clk``, ``hclk`` and ``rck`` come from one 40 ns clock.
+- ``rst_n`` is low for 4 clocks and high for the whole shift.
+- Scan inputs change 10 ns after the rising edge and the scan outputs are
+  sampled 35 ns after it.
+
+Chain ``i`` is shifted in on ``host_tx_data[i]`` and out on
+``host_rx_data[i]``. Each chain gets a 0011 background that fills the
+longest chain plus 16 bits, then its own 12-bit marker (``1111``, the chain
+number and its complement) and a 0011 run of 32 bits, then the same 44 bits
+inverted, then the background again. The bit sampled before edge ``t`` must
+equal the bit applied before edge ``t - N``, where ``N`` is the flop count of
+the chain, from ``t = N`` to the end of the run and with no unknown value.
+A lockup latch adds no cycle. The bench also searches the marker sections
+for the input and the delay that explain each output, and prints them.
+
+A copy of the netlist from ``tests/cases/scan_swap.py`` has the scan inputs
+of flop 100 of chain 0 and flop 500 of chain 7 swapped. Its chains 0 and 7
+are 547 and 1,347 flops long and end on each other's output. The target
+passes only when that copy fails with the stream of ``host_tx_data[7]`` on
+``host_rx_data[0]`` and the stream of ``host_tx_data[0]`` on
+``host_rx_data[7]``.
+
+Shift results
+~~~~~~~~~~~~~
+
+The placed netlist of the current RTL (7,577 scan flops, 8 chains of 947
+and 948, 6 lockup latches) fails on chains 5 and 6:
+
+.. code-block:: text
+
+   chain 5: 947 flops, no input stream seen on host_rx_data[5], 534 of 1069 bits wrong
+   chain 6: 947 flops, no input stream seen on host_rx_data[6], 254 of 1069 bits wrong
+   scan shift: 6 of 8 chains pass, 2016 shift cycles of 40 ns
+
+The first flop of chain 5 that loses the pattern is
+``u_core.u_clock_reset.u_fifo_clk_reset_sync.q``, and its ``RESET_B`` is
+unknown during the shift. The bypasses in ``clock_reset`` give every domain
+reset to ``rst_n`` in test mode, but the reset synchronizers themselves are
+still reset by ``rst_n & ~clk_reset_request`` and
+``rst_n & ~clk_reset_request & ~hclk_reset_request``, and the hclk
+synchronizer also by the output of the clk synchronizer. All of these are
+scan flops, so while data is shifted the synchronizers are reset by chance,
+and they break chains 5 and 6 where they sit.
+
+The fix belongs in ``rtl/clock_reset.sv``. Each of the three synchronizer
+sources must go through a ``reset_bypass`` cell, so that it follows
+``rst_n`` in test mode. We checked that change on a copy of the RTL, which
+was synthesized, placed and stitched like the real one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Netlist
+     - Current RTL
+     - Synchronizer sources bypassed
+   * - Chains that pass
+     - 6 of 8 (5 and 6 fail)
+     - 8 of 8
+   * - Cycles per chain
+     - 947 (948 on chain 3) where they pass
+     - 947 (948 on chain 3)
+   * - Swapped copy
+     - fails as required
+     - fails as required
+   * - Simulation time of one run
+     - 15 s
+     - 17 s
+
+A routed netlist of an earlier layout run (``12_final.v``, with the clock
+trees and hold buffers) gives the same two failures. With the synchronizer
+resets held at ``rst_n`` it passes all 8 chains, so the zero-delay
+simulation sees no race between the clock tree levels. The whole target,
+both runs and both traces, takes about 45 s.
+
+The capture cycle with ``scan_en`` low is not simulated. The timing of the
+shift is left to the sign-off timing checks in mode ``shift``.

@@ -1,0 +1,41 @@
+# SCAN SHIFT
+# The shift bench runs a stitched netlist in shift mode with the PDK cell models and checks every chain
+# against the flop count that the tracer reads from the netlist. It must pass on the netlist and fail on
+# a copy in which chains 0 and 7 have swapped the scan inputs of two flops.
+SCAN_DIR := $(BUILD)/scan
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_BENCH := tests/scan/bondpad_70x70.v tests/scan/scan_tb.sv
+SCAN_FAULT := tests/cases/scan_swap.py
+
+# scan_run: folder, netlist
+define scan_run
+	mkdir -p $(1)
+	python3 tests/scan/scan_chains.py $(2) --plusargs $(1)/chains.args --report $(1)/chains.txt
+	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) $(SCAN_BENCH) $(2) > $(1)/files.f
+	start=$$(date +%s); \
+	$(call simulate,$(1)/files.f,scan_tb,-nospecify $$(cat $(1)/chains.args)) > $(1)/sim.log 2>&1 || true; \
+	echo "simulation time: $$(( $$(date +%s) - start )) s" >> $(1)/sim.log
+	grep -E '^(chain|scan shift|simulation time)' $(1)/sim.log || true
+endef
+
+scan_verdict = grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1 | grep -qx 'BENCH $(2)'
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_DIR)/netlist.pass $(SCAN_DIR)/fault.pass
+
+$(SCAN_DIR)/netlist.pass: $(SCAN_NETLIST) FORCE
+	rm -f $@
+	$(call scan_run,$(SCAN_DIR)/netlist,$(SCAN_NETLIST))
+	$(call scan_verdict,$(SCAN_DIR)/netlist/sim.log,PASS)
+	touch $@
+
+# The swapped copy gives chain 0 the tail of chain 7 and the other way round, so each of those outputs
+# must show the stream of the other input.
+$(SCAN_DIR)/fault.pass: $(SCAN_NETLIST) $(SCAN_FAULT) FORCE
+	rm -f $@
+	python3 $(SCAN_FAULT) $(SCAN_NETLIST) $(SCAN_DIR)/fault/netlist.v
+	$(call scan_run,$(SCAN_DIR)/fault,$(SCAN_DIR)/fault/netlist.v)
+	grep -q -E '^chain 0: .* host_tx_data\[7\] out after' $(SCAN_DIR)/fault/sim.log
+	grep -q -E '^chain 7: .* host_tx_data\[0\] out after' $(SCAN_DIR)/fault/sim.log
+	$(call scan_verdict,$(SCAN_DIR)/fault/sim.log,FAIL)
+	touch $@
