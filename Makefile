@@ -151,7 +151,7 @@ early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 comma := ,
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES ?= 4
 
 signoff-only:
