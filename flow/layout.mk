@@ -49,3 +49,38 @@ picture: $(LAYOUT_PICTURE)
 floorplan-check: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --settings flow/settings.tcl $(PLACED_DEF)
 	python3 tests/cases/floorplan_notch.py --check
+
+# STAGES AFTER PLACEMENT
+ROUTE_STAGES := 9_cts 10_global_route 11_route 12_final
+ROUTE_BEFORE := 8_detail_place 9_cts 10_global_route 11_route
+
+$(foreach index,1 2 3 4,$(eval $(call layout_stage,$(word $(index),$(ROUTE_STAGES)),$(word $(index),$(ROUTE_BEFORE)))))
+
+.PHONY: cts route gds final-check
+cts: $(LAYOUT_DIR)/9_cts.odb
+	@cat $(LAYOUT_DIR)/reports/9_cts_summary.txt
+
+route: $(LAYOUT_DIR)/11_route.odb
+	@grep -h -E 'GRT-9011|GRT-9010' $(LAYOUT_DIR)/10_global_route.log || true
+
+# FINAL LAYOUT
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_ODB := $(LAYOUT_DIR)/final.odb
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+
+$(FINAL_DEF) $(FINAL_ODB): $(LAYOUT_DIR)/12_final.odb
+	cp $(LAYOUT_DIR)/12_final.def $(FINAL_DEF)
+	cp $(LAYOUT_DIR)/12_final.odb $(FINAL_ODB)
+
+# The merge runs in KLayout with the kit's technology, whose PCell library draws the seal ring.
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	    klayout -n sg13g2 -zz -r flow/gds.py -rd settings_file=flow/settings.tcl -rd def_file=$(abspath $<) \
+	    -rd gds_file=$(abspath $@) -rd density_file=$(abspath $(LAYOUT_DIR)/reports/final_density.txt) \
+	    > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/final_density.txt
+
+gds: $(FINAL_GDS)
+
+final-check: $(FINAL_DEF)
+	python3 flow/check_floorplan.py --settings flow/settings.tcl $(FINAL_DEF)

@@ -145,3 +145,91 @@ set lockup_master sg13g2_dllrq_1
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+
+# CORNERS AFTER PLACEMENT
+# From the clock tree on, every stage loads the slow and the fast corner, so that setup and hold are repaired
+# in one session.
+set fast_libraries [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+set slow_libraries [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+    lappend fast_libraries $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+    lappend slow_libraries $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+proc open_corner_stage {name {tree_built 1}} {
+    global platform_dir sram_dir sram_masters layout_dir fast_libraries slow_libraries
+    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $platform_dir/lef/sg13g2_stdcell.lef
+    read_lef $platform_dir/lef/sg13g2_io.lef
+    read_lef $platform_dir/lef/bondpad_70x70.lef
+    foreach master $sram_masters {
+        read_lef $sram_dir/lef/$master.lef
+    }
+    define_corners slow fast
+    foreach library $slow_libraries {
+        read_liberty -corner slow $library
+    }
+    foreach library $fast_libraries {
+        read_liberty -corner fast $library
+    }
+    read_db $layout_dir/$name.odb
+    set ::clock_tree_built $tree_built
+    read_sdc $::env(SDC_FILE)
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    source $platform_dir/setRC.tcl
+}
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8          ;# Liberty max_fanout of the kit
+set clock_cluster_diameter 100.0
+set clock_max_skew 0.25
+set sram_clock_lead 0.5
+set small_clock_registers 10
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.1               ;# SRAM inputs need it at the fast corner
+
+# ROUTING AFTER PLACEMENT
+# Metal3 is derated less than during placement. The receive buffers send about 500 nets east through their
+# 43 um channel, where only Metal1, Metal3 and Metal5 run horizontally, and a derating of 0.5 left that
+# mouth at 114% of its tracks.
+set route_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed 1
+
+# STAGE REPORTS
+proc write_stage_reports {stage} {
+    global layout_dir
+    set report_dir $layout_dir/reports
+    file mkdir $report_dir
+    set summary [open $report_dir/${stage}_summary.txt w]
+    foreach corner {slow fast} {
+        puts $summary [format "%-5s setup %7.3f  hold %7.3f" $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    }
+    close $summary
+    report_tns -max >> $report_dir/${stage}_summary.txt
+    report_tns -min >> $report_dir/${stage}_summary.txt
+    report_design_area >> $report_dir/${stage}_summary.txt
+
+    foreach corner {slow fast} {
+        set file $report_dir/${stage}_timing_$corner.txt
+        report_clock_latency -corner $corner > $file
+        report_clock_skew -corner $corner >> $file
+        report_checks -path_delay max -corner $corner -group_path_count 5 -format full_clock_expanded \
+            -fields {fanout cap slew} >> $file
+        report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded >> $file
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_electrical.txt
+}

@@ -13,3 +13,6 @@ synth3_taps16,synthesis,,,,,,3166035,45667,44345,624ff33
 synth3_taps24,synthesis,,,,,,3182757,46377,,624ff33
 synth3_taps28,synthesis,,,,,,3190679,46798,,624ff33
 placed_taps16,detail place,1.01,0.00,-0.61,0.099,,2162802,45667,44345,624ff33
+route_metal3_050,global route,,,,215,,,,,624ff33-dirty
+route_metal3_030,global route,,,,84,,,,,624ff33-dirty
+route_first,gds,0.197,0.00,-0.510,381,1,2210038,56724,,624ff33-dirty

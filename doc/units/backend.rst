@@ -1,0 +1,135 @@
+Clock tree, routing and GDS
+===========================
+
+The stages after placement take the placed database through the clock tree, global and detailed routing, the
+checks and the GDS merge. Each stage reads the database of the stage before, loads the slow and the fast
+corner, and writes its own database and DEF, so setup and hold are repaired in one session. The settings
+live in their own sections of ``flow/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Stage
+     - Script
+     - Result
+   * - 9_cts
+     - ``cts.tcl``
+     - Trees for ``clk``, ``hclk`` and ``rck``, constraints read again, repair of slew, setup and hold
+   * - 10_global_route
+     - ``global_route.tcl``
+     - Global routes, repair on them, antenna diodes, route guides
+   * - 11_route
+     - ``route.tcl``
+     - Filler cells, detailed route, antenna check
+   * - 12_final
+     - ``final.tcl``
+     - Placement, antenna and router checks, then timing on extracted wires
+   * - final.gds
+     - ``gds.py``
+     - Cells, SRAMs, pads and bond pads merged, seal ring, metal and front-end fill, density
+
+``make cts``, ``make route`` and ``make gds`` run the stages up to that point. ``make gds`` leaves
+``final.def``, ``final.odb`` and ``final.gds`` in the layout folder, which are the files that sign-off reads.
+``make final-check`` runs the floorplan check on ``final.def``.
+
+
+Clock tree
+----------
+
+The tree is built for the three input clocks from the core side of their pads. ``conv_clk`` is a generated
+clock on an output port and gets no tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Setting
+     - Value
+     - Reason
+   * - Leaf fanout
+     - 8
+     - Liberty ``max_fanout`` of the kit, which binds the tree too
+   * - Leaf cluster span
+     - 100 um
+     - At 60 um the clusters were cut by span (4.3 sinks a leaf) and the ``clk`` tree was 15 levels deep
+   * - Tree cells
+     - ``sg13g2_buf_4`` to ``_16``
+     - With ``_2`` in the list the leaves were weak and the tree deeper
+   * - Skew limit
+     - 0.25 ns
+     - Keeps the builder from spending skew on timing
+   * - SRAM clock lead
+     - 0.5 ns
+     - SRAM read (6.42 ns) and SRAM input hold (0.85 to 1.05 ns)
+
+Each SRAM clock pin gets a latency of -0.5 ns before the tree is built. The builder realizes it as skew and
+then removes it, so the memories are clocked ahead of their registers. A clock whose pad net drives ten
+registers or fewer and no tree buffer gets one root buffer, because sign-off needs a tree on every clock.
+None of the three clocks is that small today.
+
+After the tree ``::clock_tree_built`` is set and the constraints are read again before any repair. Setup is
+repaired with a margin of 0.05 ns and hold with 0.1 ns at both corners, because hold into the SRAMs needs
+that margin on this kit.
+
+
+Routing
+-------
+
+Signals use Metal1 to TopMetal1, and TopMetal2 carries only the supply. The global router sees less
+derating on Metal3 (0.3) than the placer (0.5). The two receive buffers face each other across a 43 um
+channel that opens east, and about 500 of their nets leave through it on the three horizontal layers
+(Metal1, Metal3, Metal5). With 0.5 on Metal3 the mouth of that channel was at 114% of its tracks.
+
+Antennas are repaired with ``sg13g2_antennanp`` diodes at a ratio margin of 10% after global routing. The
+detailed router cures the rest. If any are left, diodes are added and the route is run again.
+
+Filler cells are placed before detailed routing. Only ``sg13g2_fill_*`` cells are used, because the decap
+cells break M1.b. The filler cells carry Activ and GatPoly of their own, which count towards the front-end
+density.
+
+
+GDS
+---
+
+``flow/gds.py`` runs in KLayout with the kit's technology (``klayout -n sg13g2 -zz``), because the seal ring
+is drawn by the kit's ``sealring`` PCell. The DEF is read with the platform's layer map, and every cell that
+the top places must come with a layout, or the script stops. Empty cells inside the SRAMs are placeholders.
+
+Metal fill uses the sizes and spacings of the platform's fill rules on Metal1 to TopMetal2. It stays inside
+the 70 um seal ring offset, off pads and bond pads, and off Metal1 to Metal4 over the SRAMs. The notch is
+filled too. The fill is not connected and keeps the global density up. Activ and GatPoly tiles go only where
+no instance stands, 1.5 um clear of it. The die is worked in 200 um tiles. The density of each layer is
+written to ``reports/final_density.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layer
+     - Rule
+     - Limit
+   * - Activ
+     - AFil.g, AFil.g1
+     - 35% to 55% of the die
+   * - GatPoly
+     - GFil.g
+     - at least 15%
+   * - Metal1 to Metal5
+     - Mn.j, Mn.k
+     - 35% to 60%
+   * - TopMetal1, TopMetal2
+     - TM1.c, TM2.c
+     - 25% to 70%
+
+
+Known gaps
+----------
+
+- Hold is repaired in the functional mode only. In shift mode ``clk``, ``hclk`` and ``rck`` are timed
+  against each other, and the synchronizer first stages and the reset synchronizer miss hold and removal.
+- Activ, GatPoly, Metal1 and Metal2 stay under their global density after fill.
+- The GDS step takes about 20 minutes on one core.
+- The timer in ``final.tcl`` sees the extracted wires only once the SPEF is written and read back. Without
+  that it times the layout with no wires and reports hold misses at the SRAM inputs that sign-off does not
+  see.
