@@ -10,34 +10,39 @@ kept free for the converter front end of the next revision.
 
 ![Placed layout at ECHO_TAPS 16](runs/layout.png)
 
-**The chip is not signed off.** The layout stops after detailed placement,
-and the clock tree, routing, GDS and every sign-off check after placement are
-still open.
+**The chip is not signed off.** A first routed, filled and sealed layout
+exists (flow e2333d3 on the RTL of 624ff33) and meets functional timing at
+every corner, but shift-mode hold, six slews, the grid, two routing items and
+DRC and LVS are still open, and the layout has not been rebuilt on the RTL
+since 4d2db6a. The RTL is not frozen yet, so the outline is not fixed either.
+Every open item stands in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 | Target | Limit | Measured | Run or check | Commit |
 |---|---|---|---|---|
-| Setup slack at slow, extracted parasitics | 0 ns or more | not yet run (no routed layout). At detailed placement +1.01 ns, placement parasitics and ideal clocks | [runs/placed_taps16.rst](runs/placed_taps16.rst) | 624ff33, flow 98285f3 |
-| Hold slack at slow and fast, extracted parasitics | 0 ns or more | not yet run (no clock tree). Before the tree -0.61 ns at slow | [runs/placed_taps16.rst](runs/placed_taps16.rst) | 624ff33, flow 98285f3 |
+| Setup slack at slow, extracted parasitics | 0 ns or more | func +1.081 ns on the first routed layout; shift passes setup | [runs/route_first.rst](runs/route_first.rst) | 624ff33, flow e2333d3 |
+| Hold slack at slow and fast, extracted parasitics | 0 ns or more | func +0.350 ns at fast; shift -0.510 ns at slow on 91 endpoints between clocks timed together | [runs/route_first.rst](runs/route_first.rst) | 624ff33, flow e2333d3 |
 | Residual latency, RTL | 9 cycles or fewer | 6 at ECHO_TAPS 16, 24 and 28 | sign-off bench check (`workload`) and `make taps`, [doc/verification.rst](doc/verification.rst) | 624ff33 |
 | Residual latency, netlist | 9 cycles or fewer | not yet run (gate-level bench pending) | [signoff/pending](signoff/pending) | |
 | Symbol interval per mode, RTL | 26,112 cycles or fewer | 26,112 | sign-off bench check (`workload`) | 624ff33 |
 | Symbol interval per mode, netlist | 26,112 cycles or fewer | not yet run (gate-level bench pending) | [signoff/pending](signoff/pending) | |
 | Bus plan for every bus over 1 mm | all listed | not yet written (needs a routed layout) | | |
-| Static IR drop per rail | 36 mV or less | not yet run (no routed database) | [signoff/pending](signoff/pending) | |
+| Static IR drop per rail | 36 mV or less | VDD 2.27 mV; VSS not analysed (cut-off filler pins) | [runs/power_ir_first.rst](runs/power_ir_first.rst) | 624ff33, flow e2333d3 |
 | Notch free of cells and wires | nothing inside | placed design passes, routed layout not yet checked | `make floorplan-check`, [runs/placed_taps16.rst](runs/placed_taps16.rst) | 624ff33, flow 98285f3 |
 | Utilization of the L | 52% at RTL freeze | 57.3% (outline not yet recomputed) | [runs/placed_taps16.rst](runs/placed_taps16.rst) | 624ff33, flow 98285f3 |
 | Scan chains | 8, within 10% of each other | 947 to 948 flops, 6 lockup latches | [runs/placed_taps16.rst](runs/placed_taps16.rst) | 624ff33, flow 98285f3 |
+| Scan shift through every chain | every chain passes | 8 of 8 on the placed netlist; a swapped copy fails | `make scan-shift`, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
+| Power on the workload | recorded | 33.1 mW | [runs/power_ir_first.rst](runs/power_ir_first.rst) | 624ff33, flow e2333d3 |
 | Cells after synthesis | about 32,000 (estimate), size check 1.5 x 64,000 | 45,667 at ECHO_TAPS 16 | [runs/synth_echo_taps.rst](runs/synth_echo_taps.rst) | 624ff33 |
-| Testbench on the RTL | every run passes | 10 of 10 runs, 15 of 15 bench items | sign-off bench check | 624ff33 |
+| Testbench on the RTL | every run passes | 10 of 10 runs, 15 of 15 bench items | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
 | No control output unknown after reset | four-state run passes | passes, and the patched copy fails | `make xcheck`, [doc/verification.rst](doc/verification.rst) | 975f09a |
-| Mutants caught | 85% of all, 70% of control | both bars met | CI run in [runs/placed_dry_run.rst](runs/placed_dry_run.rst) | 975f09a+ |
-| Coverage | sign-off check passes | not measured yet | [signoff/pending](signoff/pending) | |
-| Placed netlist equal to the RTL | equivalent | equivalent | CI run in [runs/placed_dry_run.rst](runs/placed_dry_run.rst) | 975f09a+ |
-| Early sign-off on the placed DEF | pass | pass | CI run in [runs/placed_dry_run.rst](runs/placed_dry_run.rst) | 975f09a+ |
+| Mutants caught | 85% of all, 70% of control | 26 of 30 and 18 of 20 | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
+| Placed netlist equal to the RTL | equivalent | equivalent | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
+| Early sign-off on the placed DEF | pass | pass | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
 | Clock-domain crossings | sign-off check passes | 10 of 11 items on a placed dry run, reset item failed. The kept reset bypasses answer it, not rerun since | [runs/placed_dry_run.rst](runs/placed_dry_run.rst) | 95eae46+ |
-| DRC and LVS | no error | not yet run (no GDS) | [signoff/pending](signoff/pending) | |
+| DRC and LVS | no error | not yet run; the first GDS is under the density minimum on four layers | [signoff/pending](signoff/pending) | |
 
 A `+` after a commit marks a run on a working tree with changes on top of
 that commit, as [runs/runs.csv](runs/runs.csv) records it. Every run is
@@ -49,11 +54,12 @@ The test command, as CI runs it from [.ci/run](.ci/run), is:
 
     make ci
 
-It runs RTL lint, the sign-off checks of the lock, the design, the testbench
-and the mutants, synthesis, the layout through detailed placement, the
+It runs RTL lint, the sign-off checks of the lock, the design, the testbench,
+coverage and the mutants, synthesis, the layout through detailed placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off
-checks on the placed DEF and the floorplan check. It ends with a count of
-passed and failed steps and takes about 18 minutes.
+checks on the placed DEF, the floorplan check and the scan shift
+simulation. It ends with a count of
+passed and failed steps and takes about 15 minutes (runs/ci_e2333d3.rst).
 
 The full run is:
 
@@ -61,8 +67,8 @@ The full run is:
 
 It empties `build/`, rebuilds the layout to GDS, runs the project's own
 checks (`unit`, `taps`, `xcheck`, `floorplan-check`) and then the sign-off
-command, and lists every miss in one go. Today it fails, because the clock
-tree, routing and GDS stages are not in the flow yet.
+command, and lists every miss in one go. Today it reports the misses listed in
+`signoff/pending`.
 
 Other targets:
 
@@ -117,21 +123,29 @@ Closed:
 - ECHO_TAPS sized at 16 after synthesis at 16, 24 and 28,
 - the ten testbench runs, the residual latency and the symbol interval on
   the RTL, the workload at 24 and 28 taps and the four-state check,
+- mutants (26 of 30, 18 of 20) and coverage (99.2% of lines, 98.1% of
+  branches), both in CI,
 - constraints for both modes, with the early sign-off checks passing on the
   placed DEF,
 - floorplan, pad ring, grid, placement and scan stitch through detailed
-  placement, with the floorplan check passing,
-- equivalence of a placed netlist with the RTL.
+  placement, with the floorplan check and the scan shift through all eight
+  chains passing,
+- equivalence of the placed netlist with the RTL,
+- a first clock tree, route, fill, seal ring and GDS merge
+  ([runs/route_first.rst](runs/route_first.rst)), meeting functional setup
+  and hold at every corner.
 
 Open:
 
-- clock tree, routing and GDS (`make gds`), and with them setup and hold
-  with extracted parasitics, IR drop, antennas, DRC and LVS,
-- the testbench on the netlist and the coverage check,
-- the crossing check after the kept reset bypasses,
-- a scan shift simulation through every chain,
-- the bus plan, the flat timing reports and the LEF, Liberty and SPEF views,
-- the outline, which is recomputed from the measured areas at RTL freeze,
+- shift-mode hold, six slews, the cut-off filler pins above the notch, the
+  ring short beside the notch and the port layer over the bond pads,
+- fill density, DRC and LVS, and the full sign-off run in both modes,
+- the layout on the RTL since 4d2db6a, the RTL freeze and the outline
+  recomputed from the measured areas (52% of the L needs a core of about
+  2.234 mm, see [doc/plan.rst](doc/plan.rst)),
+- the testbench on the netlist, the crossing check after the kept reset
+  bypasses, the bus plan, the electromigration check, the flat timing
+  reports and the LEF, Liberty and SPEF views,
 - the cell count, which is about 1.4 times the estimate of 32,000.
 
 Every sign-off item that has not passed yet stands in
