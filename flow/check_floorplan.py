@@ -57,11 +57,12 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+                masters[name] = {"size": (0.0, 0.0), "class": "", "subclass": "", "pins": {}}
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS" and not masters[name]["class"]:
                 masters[name]["class"] = words[1]
+                masters[name]["subclass"] = words[2] if len(words) > 2 and words[2] != ";" else ""
             elif name and words[0] == "PIN":
                 pin = words[1]
                 masters[name]["pins"][pin] = "INPUT"
@@ -186,7 +187,9 @@ def main():
     check.expect(not missing, f"every component has a LEF master ({len(missing)} without)")
 
     # UTILIZATION OF THE L
+    # Filler, decap and tap cells stand in space that logic may still take, so they do not count as cell area.
     cell_area = 0.0
+    fill_area = 0.0
     macro_area = 0.0
     for name, (master, status, x, y, orient) in design["components"].items():
         if master not in masters:
@@ -194,13 +197,15 @@ def main():
         width, height = masters[master]["size"]
         if masters[master]["class"] == "BLOCK":
             macro_area += width * height
+        elif masters[master]["class"] == "CORE" and masters[master]["subclass"] in ("SPACER", "WELLTAP"):
+            fill_area += width * height
         elif masters[master]["class"] == "CORE":
             cell_area += width * height
     l_area = core_width * core_height - notch_width * notch_height
     utilization = (cell_area + macro_area) / l_area
     check.expect(UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1],
                  f"utilization of the L is {100 * utilization:.1f}% (cells {cell_area / 1e6:.3f} mm2, "
-                 f"macros {macro_area / 1e6:.3f} mm2, L {l_area / 1e6:.3f} mm2)")
+                 f"macros {macro_area / 1e6:.3f} mm2, L {l_area / 1e6:.3f} mm2, fill left out {fill_area / 1e6:.3f} mm2)")
 
     # NOTCH KEEP-OUT
     inside = [name for name, entry in design["components"].items()
@@ -281,10 +286,11 @@ def main():
                 return instance, "Q"
             if master == LOCKUP and pin == "D":
                 return instance, "Q"
-            if re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+            if re.match(r"sg13g2_(buf|dlygate|inv)", master) and pin == "A":
                 buffers.append(instance)
         for instance in buffers if depth < 8 else []:
-            found = next_in_chain(net_of_pin.get((instance, "X")), depth + 1)
+            output = "Y" if design["components"][instance][0].startswith("sg13g2_inv") else "X"
+            found = next_in_chain(net_of_pin.get((instance, output)), depth + 1)
             if found:
                 return found
         return None

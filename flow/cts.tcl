@@ -59,12 +59,11 @@ foreach clock [all_clocks] {
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -39,38 +39,103 @@ set band_y2 [expr {round($rows_top * $dbu)}]
 set cut_x [expr {round($band_x * $dbu)}]
 set cut_y [expr {round($band_y * $dbu)}]
 
+# A shape of a top layer in the band loses the part that runs along the band. A lower-layer shape is cut only
+# in the corner itself. The result is empty where nothing is left.
+proc notch_trim {x1 y1 x2 y2 top_layer} {
+    global cut_x cut_y band_x2 band_y2
+    set in_corner [expr {$x1 < $cut_x && $y1 < $cut_y}]
+    set in_column [expr {$x2 > $cut_x && $x1 < $band_x2 && $y1 < $band_y2}]
+    set in_row [expr {$y2 > $cut_y && $y1 < $band_y2 && $x1 < $band_x2}]
+    if {(!$in_corner && !$in_column && !$in_row) || (!$in_corner && !$top_layer)} {
+        return [list $x1 $y1 $x2 $y2]
+    }
+    if {$x2 - $x1 > $y2 - $y1} {
+        set x1 [expr {$top_layer && $in_row ? $band_x2 : max($x1, $cut_x)}]
+    } else {
+        set y1 [expr {$top_layer && $in_column ? $band_y2 : max($y1, $cut_y)}]
+    }
+    if {$x2 > $x1 && $y2 > $y1} {
+        return [list $x1 $y1 $x2 $y2]
+    }
+    return {}
+}
+
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach sbox [$swire getWires] {
-            set x1 [$sbox xMin]
-            set y1 [$sbox yMin]
-            set x2 [$sbox xMax]
-            set y2 [$sbox yMax]
+            set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            lassign $box x1 y1 x2 y2
             set in_corner [expr {$x1 < $cut_x && $y1 < $cut_y}]
             set in_column [expr {$x2 > $cut_x && $x1 < $band_x2 && $y1 < $band_y2}]
             set in_row [expr {$y2 > $cut_y && $y1 < $band_y2 && $x1 < $band_x2}]
             if {!$in_corner && !$in_column && !$in_row} {
                 continue
             }
+
+            # Via stacks on the rails of the first row above the band, and of the first column beside it, reach
+            # into the band by half a rail. They stay, because the straps above them are cut back to the band
+            # edge and the second pass finds too little overlap to put them back.
             if {[$sbox isVia]} {
-                odb::dbSBox_destroy $sbox
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                set lower_via [expr {![string match TopMetal* [[$via getBottomLayer] getName]]}]
+                set on_edge [expr {$y2 > $band_y2 || $x2 > $band_x2}]
+                if {!($lower_via && $on_edge && !$in_corner)} {
+                    odb::dbSBox_destroy $sbox
+                }
                 continue
             }
+
             set layer [$sbox getTechLayer]
             set top_layer [string match TopMetal* [$layer getName]]
-            if {!$in_corner && !$top_layer} {
+            set trimmed [notch_trim {*}$box $top_layer]
+            if {$trimmed eq $box} {
                 continue
             }
             set shape [$sbox getWireShapeType]
             odb::dbSBox_destroy $sbox
-            if {$x2 - $x1 > $y2 - $y1} {
-                set x1 [expr {$top_layer && $in_row ? $band_x2 : max($x1, $cut_x)}]
-            } else {
-                set y1 [expr {$top_layer && $in_column ? $band_y2 : max($y1, $cut_y)}]
+            if {$trimmed ne {}} {
+                odb::dbSBox_create $swire $layer {*}$trimmed $shape
             }
-            if {$x2 > $x1 && $y2 > $y1} {
-                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $shape
+        }
+    }
+}
+
+# SUPPLY PINS
+# The grid generator also made block pins on the ring and strap shapes, and these are cut like the shapes. An
+# uncut pin of a strap along the band would overlap the ring piece of the other net.
+foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set boxes {}
+            set changed 0
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set trimmed [notch_trim {*}$corners [string match TopMetal* [$layer getName]]]
+                if {$trimmed ne $corners} {
+                    set changed 1
+                }
+                if {$trimmed ne {}} {
+                    lappend boxes [list $layer $trimmed]
+                }
             }
+            if {!$changed} {
+                continue
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            if {$boxes eq {}} {
+                continue
+            }
+            set new_pin [odb::dbBPin_create $bterm]
+            foreach entry $boxes {
+                lassign $entry layer trimmed
+                odb::dbBox_create $new_pin $layer {*}$trimmed
+            }
+            $new_pin setPlacementStatus $status
         }
     }
 }

@@ -5,7 +5,10 @@ LAYOUT_SDC ?= $(FUNC_SDC)
 LAYOUT_STAGES := 1_floorplan 2_padring 3_macros 4_grid 5_scan_swap 6_global_place 7_scan_stitch 8_detail_place
 LAYOUT_BEFORE := netlist $(filter-out 8_%,$(LAYOUT_STAGES))
 
-layout_env = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC))
+LAYOUT_SHIFT_SDC ?= $(SHIFT_SDC)
+
+layout_env = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETLIST)) SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+    SHIFT_SDC_FILE=$(abspath $(LAYOUT_SHIFT_SDC))
 
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 stage_before = $(if $(filter 1_floorplan,$(1)),$(LAYOUT_NETLIST),$(LAYOUT_DIR)/$(2).odb)
@@ -14,7 +17,7 @@ stage_before = $(if $(filter 1_floorplan,$(1)),$(LAYOUT_NETLIST),$(LAYOUT_DIR)/$
 # changes, and not on dates alone. Each stage leaves its own database and a DEF for the open tools.
 define layout_stage
 $(LAYOUT_DIR)/$(1).md5: FORCE | $(call stage_before,$(1),$(2))
-	$$(call write_stamp,$(call stage_script,$(1)) flow/settings.tcl $(LAYOUT_SDC) $(call stage_before,$(1),$(2)),$(1))
+	$$(call write_stamp,$(call stage_script,$(1)) flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(call stage_before,$(1),$(2)),$(1))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).md5
 	$(layout_env) $$(call route_run,$(call stage_script,$(1)),$(LAYOUT_DIR)/$(1).log) > /dev/null \
@@ -51,12 +54,12 @@ floorplan-check: $(PLACED_DEF)
 	python3 tests/cases/floorplan_notch.py --check
 
 # STAGES AFTER PLACEMENT
-ROUTE_STAGES := 9_cts 10_global_route 11_route 12_final
-ROUTE_BEFORE := 8_detail_place 9_cts 10_global_route 11_route
+ROUTE_STAGES := 9_cts 10_global_route 11_route 12_eco 13_final
+ROUTE_BEFORE := 8_detail_place 9_cts 10_global_route 11_route 12_eco
 
-$(foreach index,1 2 3 4,$(eval $(call layout_stage,$(word $(index),$(ROUTE_STAGES)),$(word $(index),$(ROUTE_BEFORE)))))
+$(foreach index,1 2 3 4 5,$(eval $(call layout_stage,$(word $(index),$(ROUTE_STAGES)),$(word $(index),$(ROUTE_BEFORE)))))
 
-.PHONY: cts route gds final-check
+.PHONY: cts route gds final-check final-timing
 cts: $(LAYOUT_DIR)/9_cts.odb
 	@cat $(LAYOUT_DIR)/reports/9_cts_summary.txt
 
@@ -68,9 +71,21 @@ FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_ODB := $(LAYOUT_DIR)/final.odb
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 
-$(FINAL_DEF) $(FINAL_ODB): $(LAYOUT_DIR)/12_final.odb
-	cp $(LAYOUT_DIR)/12_final.def $(FINAL_DEF)
-	cp $(LAYOUT_DIR)/12_final.odb $(FINAL_ODB)
+$(FINAL_DEF) $(FINAL_ODB): $(LAYOUT_DIR)/13_final.odb
+	cp $(LAYOUT_DIR)/13_final.def $(FINAL_DEF)
+	cp $(LAYOUT_DIR)/13_final.odb $(FINAL_ODB)
+
+# FINAL TIMING
+# Each mode is timed in an OpenROAD session of its own on the final DEF, with the open extractor.
+FINAL_TIMING := $(LAYOUT_DIR)/reports/13_final_func_summary.txt $(LAYOUT_DIR)/reports/13_final_shift_summary.txt
+
+$(LAYOUT_DIR)/reports/13_final_%_summary.txt: $(FINAL_DEF) flow/final_timing.tcl
+	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) TIMING_MODE=$* TIMING_SDC=$(abspath constraints/$(TOP)_$*.sdc) \
+	    openroad -no_init -exit -threads 8 flow/final_timing.tcl > $(LAYOUT_DIR)/13_final_$*_timing.log 2>&1 \
+	    || { tail -n 20 $(LAYOUT_DIR)/13_final_$*_timing.log; exit 1; }
+
+final-timing: $(FINAL_TIMING)
+	@cat $(FINAL_TIMING)
 
 # The merge runs in KLayout with the kit's technology, whose PCell library draws the seal ring.
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
@@ -80,7 +95,8 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py flow/settings.tcl
 	    > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@cat $(LAYOUT_DIR)/reports/final_density.txt
 
-gds: $(FINAL_GDS)
+gds: $(FINAL_GDS) $(FINAL_TIMING)
+	@cat $(FINAL_TIMING)
 
 final-check: $(FINAL_DEF)
 	python3 flow/check_floorplan.py --settings flow/settings.tcl $(FINAL_DEF)

@@ -76,8 +76,9 @@ set places(u_tap_ram2) [list MY $tap_east_x $tap_top_y]
 set places(u_tap_ram3) [list R180 $tap_east_x $tap_bottom_y]
 
 # COEFFICIENT MEMORIES
-# East edge, back to back, so that both pin edges face logic.
-set coef_base 1300.0
+# East edge, back to back, so that both pin edges face logic. The east side is laid out down from the core
+# top, where the tap memories and the ring port sit.
+set coef_base [expr {$core_top - 1190.0}]
 set coef_x [snap_x [expr {$core_right - $coef_width}]]
 set coef0_y [snap_y_up $coef_base]
 set coef1_y [snap_y_up [expr {$coef0_y + $coef_height + 2 * $macro_halo}]]
@@ -86,7 +87,7 @@ set places(u_coef_ram1) [list MX $coef_x $coef1_y]
 
 # BIT TABLES
 # North-east, facing each other across the mapper and demapper.
-set bit_base 1800.0
+set bit_base [expr {$core_top - 690.0}]
 set bit_x [snap_x [expr {$core_right - $bit_width}]]
 set bit1_y [snap_y_up $bit_base]
 set bit0_y [snap_y_up [expr {$bit1_y + $bit_height + $channel_width}]]

@@ -45,5 +45,36 @@ set all_pads [list {*}$pad_order(north) {*}$pad_order(east) {*}$pad_order(south)
 place_bondpad -bond $bondpad_master $all_pads -offset [list 5.0 [expr {-$bondpad_size}]]
 remove_io_rows
 
+# PORT PINS
+# The bond pads give each signal port a pin on TopMetal2, above the signal layers. The pin is drawn again on
+# TopMetal1 over the same bond pad, whose own shapes reach from Metal2 to TopMetal2.
+set pin_layer [[ord::get_db_tech] findLayer $signal_top_layer]
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes {}
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$boxes eq {}} {
+            continue
+        }
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set new_pin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $new_pin $pin_layer {*}$box
+        }
+        $new_pin setPlacementStatus $status
+        incr moved_pins
+    }
+}
+puts "port pins moved to $signal_top_layer: $moved_pins"
+
 global_connect
 save_stage 2_padring

@@ -43,13 +43,13 @@ proc save_stage {name} {
 
 # FLOORPLAN
 # The die is square, and a square notch is left out of the south-west corner of the core.
-set die_size 2850.0
+set die_size 2954.0
 set core_x 360.0                 ;# 750 sites from the die edge
 set core_y 362.88                ;# 96 rows from the die edge
-set core_sites 4437              ;# 2129.76 um
-set core_rows 563                ;# 2128.14 um
-set notch_sites 1811             ;# 869.28 um, core width over sqrt(6)
-set notch_rows 230               ;# 869.40 um
+set core_sites 4654              ;# 2233.92 um
+set core_rows 591                ;# 2233.98 um
+set notch_sites 1900             ;# 912.00 um, core width over sqrt(6)
+set notch_rows 241               ;# 910.98 um
 set site_width 0.48
 set row_height 3.78
 
@@ -178,11 +178,30 @@ proc open_corner_stage {name {tree_built 1}} {
     }
     read_db $layout_dir/$name.odb
     set ::clock_tree_built $tree_built
-    read_sdc $::env(SDC_FILE)
     if {$tree_built} {
-        set_propagated_clock [all_clocks]
+        read_modes
+    } else {
+        read_sdc $::env(SDC_FILE)
     }
     source $platform_dir/setRC.tcl
+}
+
+# MODES AFTER THE CLOCK TREE
+# Shift times clk, hclk and rck together, so its hold paths between the clocks are repaired only with the
+# shift constraints loaded. Each mode gets its own scenes at both corners, and one hold repair covers all four.
+set timing_scenes {slow fast shift_slow shift_fast}
+
+proc read_modes {} {
+    global fast_libraries slow_libraries
+    set_mode func
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    define_scene shift_slow -mode shift -liberty $slow_libraries
+    define_scene shift_fast -mode shift -liberty $fast_libraries
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
 }
 
 # CLOCK TREE
@@ -198,6 +217,10 @@ set small_clock_registers 10
 set setup_margin 0.05
 set hold_margin 0.1               ;# SRAM inputs need it at the fast corner
 
+# Slew is repaired on estimated wires, and the routed mask nets of the receive buffers came out 30% slower, over
+# the 0.595 ns limit of the SRAM inputs. Repair keeps a quarter of every slew limit in hand.
+set slew_margin 25
+
 # ROUTING AFTER PLACEMENT
 # Metal3 is derated less than during placement. The receive buffers send about 500 nets east through their
 # 43 um channel, where only Metal1, Metal3 and Metal5 run horizontally, and a derating of 0.5 left that
@@ -210,13 +233,13 @@ set route_seed 1
 
 # STAGE REPORTS
 proc write_stage_reports {stage} {
-    global layout_dir
+    global layout_dir timing_scenes
     set report_dir $layout_dir/reports
     file mkdir $report_dir
     set summary [open $report_dir/${stage}_summary.txt w]
-    foreach corner {slow fast} {
-        puts $summary [format "%-5s setup %7.3f  hold %7.3f" $corner \
-            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+    foreach scene $timing_scenes {
+        puts $summary [format "%-10s setup %7.3f  hold %7.3f" $scene \
+            [worst_slack -max -corner $scene] [worst_slack -min -corner $scene]]
     }
     close $summary
     report_tns -max >> $report_dir/${stage}_summary.txt

@@ -10,20 +10,20 @@ DBU = 1000
 
 # Macro outlines as the macro placement leaves them, lower left corner in um.
 MACROS = [
-    ("u_rx_buf0", "RM_IHPSG13_1P_512x64_c2_bm_bist", 444.48, 1262.52, "FS"),
-    ("u_rx_buf1", "RM_IHPSG13_1P_512x64_c2_bm_bist", 444.48, 1496.88, "N"),
-    ("u_tx_buf0", "RM_IHPSG13_1P_512x64_c2_bm_bist", 1319.52, 446.04, "FS"),
-    ("u_tx_buf1", "RM_IHPSG13_1P_512x64_c2_bm_bist", 1319.52, 680.40, "N"),
-    ("u_tap_ram0", "RM_IHPSG13_2P_256x32_c2_bm_bist", 360.00, 2351.16, "N"),
-    ("u_tap_ram1", "RM_IHPSG13_2P_256x32_c2_bm_bist", 360.00, 1973.16, "FS"),
-    ("u_tap_ram2", "RM_IHPSG13_2P_256x32_c2_bm_bist", 1082.88, 2351.16, "FN"),
-    ("u_tap_ram3", "RM_IHPSG13_2P_256x32_c2_bm_bist", 1082.88, 1973.16, "S"),
-    ("u_coef_ram0", "RM_IHPSG13_1P_256x64_c2_bm_bist", 1704.96, 1300.32, "N"),
-    ("u_coef_ram1", "RM_IHPSG13_1P_256x64_c2_bm_bist", 1704.96, 1440.18, "FS"),
-    ("u_bit_ram0", "RM_IHPSG13_1P_256x32_c2_bm_bist", 2073.12, 1965.60, "N"),
-    ("u_bit_ram1", "RM_IHPSG13_1P_256x32_c2_bm_bist", 2073.12, 1803.06, "FS"),
+    ("u_rx_buf0", "RM_IHPSG13_1P_512x64_c2_bm_bist", 487.20, 1304.10, "FS"),
+    ("u_rx_buf1", "RM_IHPSG13_1P_512x64_c2_bm_bist", 487.20, 1538.46, "N"),
+    ("u_tx_buf0", "RM_IHPSG13_1P_512x64_c2_bm_bist", 1362.24, 446.04, "FS"),
+    ("u_tx_buf1", "RM_IHPSG13_1P_512x64_c2_bm_bist", 1362.24, 680.40, "N"),
+    ("u_tap_ram0", "RM_IHPSG13_2P_256x32_c2_bm_bist", 360.00, 2457.00, "N"),
+    ("u_tap_ram1", "RM_IHPSG13_2P_256x32_c2_bm_bist", 360.00, 2079.00, "FS"),
+    ("u_tap_ram2", "RM_IHPSG13_2P_256x32_c2_bm_bist", 1082.88, 2457.00, "FN"),
+    ("u_tap_ram3", "RM_IHPSG13_2P_256x32_c2_bm_bist", 1082.88, 2079.00, "S"),
+    ("u_coef_ram0", "RM_IHPSG13_1P_256x64_c2_bm_bist", 1809.12, 1409.94, "N"),
+    ("u_coef_ram1", "RM_IHPSG13_1P_256x64_c2_bm_bist", 1809.12, 1549.80, "FS"),
+    ("u_bit_ram0", "RM_IHPSG13_1P_256x32_c2_bm_bist", 2177.28, 2071.44, "N"),
+    ("u_bit_ram1", "RM_IHPSG13_1P_256x32_c2_bm_bist", 2177.28, 1908.90, "FS"),
 ]
-NOTCH = (360.0, 362.88, 1229.28, 1232.28)
+NOTCH = (360.0, 362.88, 1272.00, 1273.86)
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 
 
@@ -35,7 +35,7 @@ def write(path, cell_place):
         "BUSBITCHARS \"[]\" ;",
         "DESIGN sourwood ;",
         f"UNITS DISTANCE MICRONS {DBU} ;",
-        f"DIEAREA ( 0 0 ) ( {2850 * DBU} {2850 * DBU} ) ;",
+        f"DIEAREA ( 0 0 ) ( {2954 * DBU} {2954 * DBU} ) ;",
         f"COMPONENTS {len(MACROS) + 1} ;",
     ]
     for name, master, x, y, orient in MACROS:

@@ -104,11 +104,13 @@ def scan_outputs(netlist):
     for chain in range(CHAIN_COUNT):
         pad = netlist.pad_for_port(SCAN_OUTPUT.format(chain))
         name, _ = netlist.driver(netlist.pins[pad]["c2p"])
-        while BUFFER.match(netlist.cells[name]):
+        inversions = 0
+        while BUFFER.match(netlist.cells[name]) or INVERTER.match(netlist.cells[name]):
+            inversions += 1 if INVERTER.match(netlist.cells[name]) else 0
             name, _ = netlist.driver(netlist.pins[name]["A"])
         if not MUX.match(netlist.cells[name]):
             raise TraceError(f"{SCAN_OUTPUT.format(chain)} is driven by {netlist.cells[name]} {name}, not a multiplexer")
-        ends[(name, "A1")] = chain
+        ends[(name, "A1")] = (chain, inversions)
     return ends
 
 
@@ -149,7 +151,8 @@ def trace(netlist):
             name, pin, extra = links[0]
             inversions += extra
             if (name, pin) in ends:
-                output = ends[(name, pin)]
+                output, extra = ends[(name, pin)]
+                inversions += extra
                 break
             if name in used:
                 raise TraceError(f"chain {chain} runs into {name} a second time")

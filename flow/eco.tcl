@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+open_corner_stage 11_route
+set block [ord::get_db_block]
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+# PARASITICS
+# Repair after routing works on extracted wires. A long detour of the detailed router around a macro is seen
+# only here, and put two pins over the slew limit at slow on the first routed run.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/12_eco_before.spef
+foreach scene $timing_scenes {
+    read_spef -corner $scene $layout_dir/12_eco_before.spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/12_eco_electrical_before.txt
+
+# REPAIR
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+
+# Cells that repair left alone are locked, so that legalization moves only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name]
+            && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set touched [dict create]
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: $changed_cells cells changed, [dict size $touched] nets to route again"
+global_route -end_incremental
+filler_placement $filler_masters
+global_connect
+detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
+    -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+
+# ANTENNAS
+if {[check_antennas -report_file $report_dir/12_eco_antenna.txt] > 0} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    filler_placement $filler_masters
+    global_connect
+    detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
+        -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+    check_antennas -report_file $report_dir/12_eco_antenna.txt
+}
+
+save_stage 12_eco
