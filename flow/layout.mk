@@ -100,3 +100,31 @@ gds: $(FINAL_GDS) $(FINAL_TIMING)
 
 final-check: $(FINAL_DEF)
 	python3 flow/check_floorplan.py --settings flow/settings.tcl $(FINAL_DEF)
+
+# HAND-OFF VIEWS
+# The chip goes to integration as GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode and
+# the flat timing reports of the final layout.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typ fast
+handoff_spef = $(LAYOUT_DIR)/13_final_func$(if $(filter typ,$(1)),,_$(1)).spef
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_TIMING) flow/handoff.tcl
+	@mkdir -p $(@D)
+	$(layout_env) HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_SPEF=$(abspath $(call handoff_spef,$*)) \
+	    $(call route_run,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log) > /dev/null \
+	    || { grep -E 'ERROR|Error' $(HANDOFF_DIR)/handoff_$*.log | tail -n 20; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/$(TOP)_slow.lib
+
+.PHONY: handoff
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).lef $(FINAL_GDS)
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	for corner in $(HANDOFF_CORNERS); do \
+	    case $$corner in typ) spef=$(LAYOUT_DIR)/13_final_func.spef ;; *) spef=$(LAYOUT_DIR)/13_final_func_$$corner.spef ;; esac; \
+	    cp $$spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
+	done
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	mkdir -p $(HANDOFF_DIR)/timing
+	cp $(LAYOUT_DIR)/reports/13_final_*_summary.txt $(LAYOUT_DIR)/reports/13_final_*_timing_*.txt \
+	    $(LAYOUT_DIR)/reports/13_final_*_electrical.txt $(HANDOFF_DIR)/timing/
+	ls -l $(HANDOFF_DIR)

@@ -55,11 +55,15 @@ def write(path, cell_place):
         handle.write("\n".join(lines) + "\n")
 
 
-def notch_line(path):
+def check_lines(path):
     result = subprocess.run([sys.executable, os.path.join(ROOT, "flow", "check_floorplan.py"), "--settings",
                              os.path.join(ROOT, "flow", "settings.tcl"), path], capture_output=True, text=True)
-    lines = [line for line in result.stdout.splitlines() if "no cell in the notch" in line]
-    return result.returncode, lines[0] if lines else ""
+    found = {}
+    for key, text in (("notch", "no cell in the notch"), ("utilization", "utilization of the L"),
+                      ("chains", "chains within")):
+        lines = [line for line in result.stdout.splitlines() if text in line]
+        found[key] = lines[0] if lines else ""
+    return result.returncode, found
 
 
 def main():
@@ -72,15 +76,21 @@ def main():
         write(good, (1800.0, 1000.0))
         write(bad, ((NOTCH[0] + NOTCH[2]) / 2, (NOTCH[1] + NOTCH[3]) / 2))
         return 0
-    good_code, good_line = notch_line(good)
-    bad_code, bad_line = notch_line(bad)
-    print(f"outside the notch: {good_line}")
-    print(f"inside the notch:  {bad_line} (exit {bad_code})")
-    if good_line.startswith("pass") and bad_line.startswith("FAIL") and bad_code == 1:
-        print("1 passed, 0 failed")
-        return 0
-    print("0 passed, 1 failed")
-    return 1
+
+    # Both layouts hold the macros and one cell, so they also fill the L too little and have no chains.
+    good_code, good_lines = check_lines(good)
+    bad_code, bad_lines = check_lines(bad)
+    print(f"outside the notch: {good_lines['notch']}")
+    print(f"inside the notch:  {bad_lines['notch']} (exit {bad_code})")
+    print(f"macros alone:      {good_lines['utilization']}")
+    print(f"no chains:         {good_lines['chains']}")
+    results = [
+        good_lines["notch"].startswith("pass") and bad_lines["notch"].startswith("FAIL") and bad_code == 1,
+        good_lines["utilization"].startswith("FAIL") and good_code == 1,
+        good_lines["chains"].startswith("FAIL") and good_code == 1,
+    ]
+    print(f"{results.count(True)} passed, {results.count(False)} failed")
+    return 0 if all(results) else 1
 
 
 if __name__ == "__main__":
