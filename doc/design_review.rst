@@ -93,8 +93,8 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
      - A 2.8 mm die leaves 5 um between pad ring and core, and one DAC pad
        and one ADC pad then face the notch.
      - minor
-     - The die is 2.85 mm (core + 2 x 360 um). Converter pads that face the
-       notch route in the ring gap, outside the notch.
+     - The die is core + 2 x 360 um, 2.954 mm since RTL freeze. Converter
+       pads that face the notch route in the ring gap, outside the notch.
      - ``make floorplan-check`` on the placed design, which passes
        (``runs/placed_taps16.rst``) and is seen to fail on
        ``tests/cases/floorplan_notch_bad.def``. The routed layout is not yet

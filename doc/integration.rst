@@ -10,10 +10,9 @@ which views the build makes.
 Pad ring
 --------
 
-The die is 2.85 mm a side as built, with 81 pads, each on a bond pad of
+The die is 2.954 mm a side, with 81 pads, each on a bond pad of
 70 x 70 um, in an 88-lead ceramic quad flat pack with 22 leads a side. The
-outline is recomputed from the measured cell area at RTL freeze, and at the
-area of the present placement it would grow to about 2.95 mm (`Sourwood-DMT
+outline was fixed at RTL freeze from the measured cell area (`Sourwood-DMT
 plan <plan.rst>`_, Floorplan). The pad order does not change with it.
 
 .. list-table::

@@ -553,13 +553,17 @@ Between the core and each die edge lie 360 um: 70 um of seal-ring offset,
 70 um of bond pad, 180 um of pad cell and 40 um for the core ring and pad
 routes.
 
+The outline was fixed at RTL freeze from the measured cell area of the placed
+trial netlist, 0.892 mm2 after scan and repair, which is 27% over the plan's
+estimate.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Quantity
      - Plan, estimated cells
-     - 52% with placed cells
+     - Measured at RTL freeze
      - As built
    * - Macros (twelve SRAMs, LEF sizes)
      - 1.271 mm2
@@ -568,38 +572,32 @@ routes.
    * - Cells after scan and repair
      - 0.70 mm2
      - 0.892 mm2
-     - 0.892 mm2
+     - 0.894 mm2 placed
    * - L area
      - 3.79 mm2
      - 4.160 mm2
-     - 3.777 mm2
+     - 4.160 mm2
    * - Core side
      - 2.133 mm
      - 2.234 mm
-     - 2129.76 x 2128.14 um
+     - 2233.92 x 2233.98 um
    * - Notch side
      - 0.871 mm
      - 0.912 mm
-     - 869.28 x 869.40 um
+     - 912.00 x 910.98 um
    * - Die side
      - 2.85 mm
      - 2.954 mm
-     - 2,850 um
+     - 2,954 um
    * - Utilization of the L
      - 52%
      - 52%
-     - 57.3%
+     - 52.0% placed
 
-The layout is built on the outline of the plan, on the site and row grids.
-The placed trial netlist at ECHO_TAPS 16 (``runs/placed_taps16.rst``) needs
-0.892 mm2 of cells after scan and repair, so that outline is filled to 57.3%,
-inside the 40% to 60% that the floorplan check allows. At 52% the same areas
-would need the outline of the middle column, with a die about 0.1 mm wider
-in each direction. The outline is recomputed from the measured areas at RTL
-freeze, with the clock tree included, and not before, because the cell area
-still moves with the RTL.
+The as-built outline is on the site and row grids. With the clock tree and
+hold buffers the routed layout fills the L to 53.1%.
 
-Between the corner cells each side of the pad ring has 2,210 um on the
+Between the corner cells each side of the pad ring has 2,314 um on the
 present die, against 1,760 um for 22 pads of 80 um, so every gap between pads
 holds an I/O filler.
 

@@ -32,7 +32,7 @@ PLACED_NETLIST := $(LAYOUT_DIR)/8_detail_place.v
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_ODB)
 
-.PHONY: floorplan place picture
+.PHONY: floorplan place picture final-picture
 floorplan: $(LAYOUT_DIR)/4_grid.odb
 
 place: $(PLACED_ODB)
@@ -74,6 +74,15 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 $(FINAL_DEF) $(FINAL_ODB): $(LAYOUT_DIR)/13_final.odb
 	cp $(LAYOUT_DIR)/13_final.def $(FINAL_DEF)
 	cp $(LAYOUT_DIR)/13_final.odb $(FINAL_ODB)
+
+# The picture of the routed layout is the one that the README shows.
+FINAL_PICTURE := $(LAYOUT_DIR)/$(TOP)_final.png
+
+$(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/final_picture.log 2>&1
+
+final-picture: $(FINAL_PICTURE)
 
 # FINAL TIMING
 # Each mode is timed in an OpenROAD session of its own on the final DEF, with the open extractor.

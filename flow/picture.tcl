@@ -12,7 +12,7 @@ read_def $::env(PICTURE_DEF)
 
 # IMAGE
 # The supply grid covers the cells at this scale, so the top metals are left out of the picture.
-save_image -resolution 2.5 \
+save_image -resolution 5.0 \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Layers/TopMetal2 false} \
     -display_option {Layers/TopVia1 false} \

@@ -58,13 +58,17 @@ is a sixth of the core, so the L is five sixths of it:
 - notch side = core side / sqrt(6)
 - die side = core side + 2 x 360 um
 
+The outline was fixed at RTL freeze from the cell area that the placed trial netlist at ``ECHO_TAPS`` 16 measured,
+0.892 mm2 after scan and placement repair (``runs/placed_taps16.rst``). The plan's estimate of 0.70 mm2 was 27% low,
+because every flop became a scan flop with a reset and clock gating kept fewer cells than expected.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 24 24 24
 
    * - Quantity
      - Plan estimate
-     - 52% with placed cells
+     - Measured at RTL freeze
      - As built
    * - Macros (twelve SRAMs, LEF sizes)
      - 1.271 mm2
@@ -73,38 +77,36 @@ is a sixth of the core, so the L is five sixths of it:
    * - Cells after scan and repair
      - 0.70 mm2
      - 0.892 mm2
-     - 0.892 mm2
+     - 0.894 mm2 placed, 0.936 mm2 routed
    * - L area
      - 3.79 mm2
      - 4.160 mm2
-     - 3.777 mm2
+     - 4.160 mm2
    * - Core side
      - 2.133 mm
      - 2.234 mm
-     - 2129.76 x 2128.14 um (4437 sites, 563 rows)
+     - 2233.92 x 2233.98 um (4654 sites, 591 rows)
    * - Notch side
      - 0.871 mm
      - 0.912 mm
-     - 869.28 x 869.40 um (1811 sites, 230 rows)
+     - 912.00 x 910.98 um (1900 sites, 241 rows)
    * - Die side
      - 2.85 mm
      - 2.954 mm
-     - 2850 um
+     - 2954 um
    * - Utilization of the L
      - 52%
      - 52%
-     - 57.3%
+     - 52.0% placed, 53.1% routed
 
-The layout is built on the outline of the plan estimate. The placed trial netlist at ``ECHO_TAPS`` 16
-(``runs/placed_taps16.rst``) needs 0.892 mm2 of cells after scan and repair, so it fills that outline to 57.3%,
-inside the 40% to 60% that the floorplan check allows. At 52% the same areas would need the outline of the middle
-column. The outline is recomputed from the measured areas at RTL freeze, with the clock tree included, and not
-before, because the cell area still moves with the RTL.
+The core is rounded up to whole sites and rows, and the notch to the sites and rows nearest a sixth of it. The
+routed figure includes the clock tree and hold buffers, and leaves out filler cells. The floorplan check reads the
+as-built figures from the layout.
 
 Each die edge needs 70 um of seal-ring offset, 70 um of bond pad, 180 um of pad cell and 40 um for the core ring
-and the pad routes, 360 um in all, so the die is 2129.76 + 2 x 360 = 2850 um square. The core starts at
-(360.00, 362.88) um so that its corner lies on the site and row grids, and on the 0.48 um by 0.42 um tracks of
-Metal1 to Metal5.
+and the pad routes, 360 um in all, so the die is 2233.92 + 2 x 360 = 2954 um square, rounded to the micron. The
+core starts at (360.00, 362.88) um so that its corner lies on the site and row grids, and on the 0.48 um by
+0.42 um tracks of Metal1 to Metal5.
 
 The rows stop 30.24 um short of the notch on both inner edges. The core ring runs in that band, so the notch
 square itself holds nothing. Utilization is counted over the L (core box less the notch square), cells and
@@ -115,8 +117,8 @@ Pad ring
 --------
 
 The pads sit in four rows 140 um inside the die edge, with their bond pads outside them. The rows between the
-corner cells are 2850 - 2 x (140 + 180) = 2210 um long, so 22 pads of 80 um leave 450 um of I/O fillers. The
-pitch is 100.5 um on the south and east sides (22 pads), 105.2 um on the west (21) and 138 um on the north (16).
+corner cells are 2954 - 2 x (140 + 180) = 2314 um long, so 22 pads of 80 um leave 554 um of I/O fillers. The
+pitch is 104 um on the south and east sides (22 pads), 108 um on the west (21) and 140 um on the north (16).
 Every gap between pads holds a filler, also between two supply pads, whose shapes break the spacing rules where
 they abut.
 
