@@ -139,6 +139,8 @@ sizes: $(RTL_LIST)
 # The layout stages, their netlists and the placed DEF come from the layout make include.
 -include flow/layout.mk
 -include tb/scan.mk
+-include flow/bus_plan.mk
+-include signoff/own/em.mk
 
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/equivalence
@@ -158,15 +160,17 @@ signoff-only:
 	signoff run $(CONFIG) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/only-$(subst $(comma),-,$(SIGNOFF_ONLY))
 
 # The full run starts from an empty build folder, so nothing older than the checkout is judged. The sign-off
-# command runs even where a build step or an own check failed, so that every miss is listed in one go.
-PROJECT_CHECKS ?= unit taps xcheck floorplan-check scan-shift
+# command runs even where a build step failed, so that every miss is listed in one go. The own checks come
+# after it, because the electromigration check reads the currents of its IR analysis.
+PROJECT_CHECKS ?= unit taps xcheck floorplan-check final-check scan-shift bus-plan bus-plan-selftest \
+    em-check em-check-selftest
 
 signoff:
 	rm -rf $(BUILD)/*
 	status=0; \
-	$(MAKE) gds || status=1; \
-	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
+	$(MAKE) gds handoff || status=1; \
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) -k $(PROJECT_CHECKS) SCAN_NETLIST=$(LAYOUT_DIR)/13_final.v || status=1; \
 	exit $$status
 
 # CI
