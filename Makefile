@@ -174,7 +174,8 @@ signoff:
 	exit $$status
 
 # CI
-CI_STEPS ?= lint signoff-only synth place equivalence early floorplan-check scan-shift
+CI_STEPS ?= lint signoff-only synth place equivalence early floorplan-check scan-shift bus-plan-selftest \
+    em-check-selftest
 
 ci:
 	passed=0; failed=0; \

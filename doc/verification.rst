@@ -453,8 +453,18 @@ On the RTL of the repository, in Verilator through the sign-off bench check:
 
 The ten runs simulate 4.18 million ``clk`` cycles, 3% more than before the
 two new checks, and take 36 to 40 s together under load, against the 40 s that
-sign-off allows. Coverage and mutants are reported above. Gate-level runs
-have not been run yet. Open items stand in ``signoff/pending``.
+sign-off allows. Coverage and mutants are reported above. Open items stand in
+``signoff/pending``.
+
+Gate-level runs
+~~~~~~~~~~~~~~~
+
+The sign-off ``gatesim`` check runs the same ten runs, with all their
+assertions, on the synthesized and on the final netlist, each from three
+random start states and from all ones, with the cells from Liberty and no
+delays. On the layout of c368cb1 all 80 runs pass in 340 s, and the workload
+run on the final netlist gives ``symbol_cycles`` 26,112 and
+``residual_cycles`` 6, as on the RTL.
 
 Choices where the documents are silent
 --------------------------------------
@@ -516,55 +526,60 @@ passes only when that copy fails with the stream of ``host_tx_data[7]`` on
 Shift results
 ~~~~~~~~~~~~~
 
-The placed netlist of the current RTL (7,577 scan flops, 8 chains of 947
-and 948, 6 lockup latches) fails on chains 5 and 6:
+An earlier RTL failed on chains 5 and 6. The reset synchronizers of ``clock_reset`` were still reset by
+``rst_n & ~clk_reset_request`` and the like, and since those are scan flops, the synchronizers were reset by
+chance while data was shifted. Each synchronizer source now goes through a ``reset_bypass`` cell, so that it
+follows ``rst_n`` in test mode.
+
+On the layout of c368cb1 (``runs/route_freeze.rst``) the final netlist ``13_final.v`` passes all eight chains:
 
 .. code-block:: text
 
-   chain 5: 947 flops, no input stream seen on host_rx_data[5], 534 of 1069 bits wrong
-   chain 6: 947 flops, no input stream seen on host_rx_data[6], 254 of 1069 bits wrong
-   scan shift: 6 of 8 chains pass, 2016 shift cycles of 40 ns
+   chain 0: 947 flops, stream of host_tx_data[0] out after 947 cycles, 0 of 1069 bits wrong
+   ...
+   chain 3: 948 flops, stream of host_tx_data[3] out after 948 cycles, 0 of 1068 bits wrong
+   ...
+   scan shift: 8 of 8 chains pass, 2016 shift cycles of 40 ns
 
-The first flop of chain 5 that loses the pattern is
-``u_core.u_clock_reset.u_fifo_clk_reset_sync.q``, and its ``RESET_B`` is
-unknown during the shift. The bypasses in ``clock_reset`` give every domain
-reset to ``rst_n`` in test mode, but the reset synchronizers themselves are
-still reset by ``rst_n & ~clk_reset_request`` and
-``rst_n & ~clk_reset_request & ~hclk_reset_request``, and the hclk
-synchronizer also by the output of the clk synchronizer. All of these are
-scan flops, so while data is shifted the synchronizers are reset by chance,
-and they break chains 5 and 6 where they sit.
-
-The fix belongs in ``rtl/clock_reset.sv``. Each of the three synchronizer
-sources must go through a ``reset_bypass`` cell, so that it follows
-``rst_n`` in test mode. We checked that change on a copy of the RTL, which
-was synthesized, placed and stitched like the real one.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Netlist
-     - Current RTL
-     - Synchronizer sources bypassed
-   * - Chains that pass
-     - 6 of 8 (5 and 6 fail)
-     - 8 of 8
-   * - Cycles per chain
-     - 947 (948 on chain 3) where they pass
-     - 947 (948 on chain 3)
-   * - Swapped copy
-     - fails as required
-     - fails as required
-   * - Simulation time of one run
-     - 15 s
-     - 17 s
-
-A routed netlist of an earlier layout run (``12_final.v``, with the clock
-trees and hold buffers) gives the same two failures. With the synchronizer
-resets held at ``rst_n`` it passes all 8 chains, so the zero-delay
-simulation sees no race between the clock tree levels. The whole target,
-both runs and both traces, takes about 45 s.
+Repair had put an inverter pair on two scan inputs and an inverting buffer ahead of one scan output pad, so the
+tracer follows inverters both ways and counts them. The swapped copy fails as required. ``make signoff`` runs
+the target on the final netlist, and CI on the placed one.
 
 The capture cycle with ``scan_en`` low is not simulated. The timing of the
 shift is left to the sign-off timing checks in mode ``shift``.
+
+Own checks at sign-off
+----------------------
+
+The sign-off command does not measure these, so ``make signoff`` runs them after it. Each has a bad input on
+which it is seen to fail, and CI runs the self-tests of the last two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Target
+     - What it holds
+     - Bad input that fails it
+   * - ``floorplan-check``, ``final-check``
+     - Utilization of the L (cells and macros over the L, fillers left out), notch free of cells and wires,
+       pad sides, macro orientation, eight chains within 10%, routing layers
+     - ``tests/cases/floorplan_notch.py``: a cell in the notch, and layouts of macros alone (30.6% of the L,
+       no chains)
+   * - ``xcheck``
+     - Four-state run in which no control output is unknown after reset
+     - ``tests/cases/xcheck_ring_reset.patch``
+   * - ``scan-shift``
+     - A pattern through every chain of the final netlist
+     - ``tests/cases/scan_swap.py``
+   * - ``bus-plan``
+     - Every bus over 1 mm with width, stations, layers, repeaters and worst routed slack
+       (``runs/bus_plan.rst``). Fails on negative slack, on a lane-sum bus without exactly one station and on a
+       stretch over 1 mm that no timing shows to fit in its cycle
+     - ``tests/cases/bus_plan/``: a 1.5 mm bus without timing, a cut-off DEF and a negative slack
+   * - ``em-check``
+     - Every resistor and via of the sign-off's IR model against the technology LEF's DC current limits
+     - ``tests/cases/em_overload.py``: 5 mA on 2 um of Metal5, and a current where the net has no metal
+
+On the layout of c368cb1 the bus plan lists 49 buses over 1 mm, all with positive slack, and the lane-sum buses
+have one station each. The worst current density is 0.233 of its limit, in a Metal1 cell pin of VSS.

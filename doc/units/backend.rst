@@ -22,16 +22,19 @@ live in their own sections of ``flow/settings.tcl``.
    * - 11_route
      - ``route.tcl``
      - Filler cells, detailed route, antenna check
-   * - 12_final
+   * - 12_eco
+     - ``eco.tcl``
+     - Slew repair on extracted wires, legalization of the changed cells, their nets routed again
+   * - 13_final
      - ``final.tcl``
-     - Placement, antenna and router checks, then timing on extracted wires
+     - Placement, antenna and router checks, final netlist
    * - final.gds
      - ``gds.py``
      - Cells, SRAMs, pads and bond pads merged, seal ring, metal and front-end fill, density
 
 ``make cts``, ``make route`` and ``make gds`` run the stages up to that point. ``make gds`` leaves
 ``final.def``, ``final.odb`` and ``final.gds`` in the layout folder, which are the files that sign-off reads.
-``make final-check`` runs the floorplan check on ``final.def``.
+``make final-check`` runs the floorplan check on ``final.def``, and ``make final-picture`` draws it.
 
 
 Clock tree
@@ -68,9 +71,12 @@ then removes it, so the memories are clocked ahead of their registers. A clock w
 registers or fewer and no tree buffer gets one root buffer, because sign-off needs a tree on every clock.
 None of the three clocks is that small today.
 
-After the tree ``::clock_tree_built`` is set and the constraints are read again before any repair. Setup is
-repaired with a margin of 0.05 ns and hold with 0.1 ns at both corners, because hold into the SRAMs needs
-that margin on this kit.
+After the tree ``::clock_tree_built`` is set and both modes are read again before any repair, each as a scene
+at both corners. In shift mode ``clk``, ``hclk`` and ``rck`` are timed together, so hold between them is seen
+only with the shift constraints loaded, and one hold repair covers all four scenes. Setup is repaired with a
+margin of 0.05 ns and hold with 0.1 ns, because hold into the SRAMs needs that margin on this kit. Slew is
+repaired with a quarter of every limit in hand (``slew_margin``), because the estimate before routing misses
+the detours of the detailed router.
 
 
 Routing
@@ -123,13 +129,55 @@ written to ``reports/final_density.txt``.
      - 25% to 70%
 
 
+ECO after routing
+-----------------
+
+``flow/eco.tcl`` extracts the routed wires with the kit's rules, reads them into all four scenes and runs the
+slew repair. Cells that repair left alone are locked while the changed cells are legalized, every net on a new,
+resized or moved cell loses its wires, and the detailed router routes those nets again. On the layout of
+c368cb1 it changed 42 cells and routed 81 nets again, which cleared the two slew pins that a detour around the
+canceller memories had put over the limit (``runs/route_freeze.rst``).
+
+
+Final timing and hand-off views
+-------------------------------
+
+``make final-timing`` times each mode in an OpenROAD session of its own on the final DEF
+(``flow/final_timing.tcl``). The wires are extracted with the kit's rules, and the slow corner takes the
+capacitance times 1.12 and the fast corner times 0.88, as sign-off does. The reports are the flat timing
+reports of the hand-off.
+
+``make handoff`` writes the views that chip integration takes into ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``sourwood.gds``
+     - The filled and sealed layout
+   * - ``sourwood.lef``
+     - Abstract of the die, pins on TopMetal1 over the bond pads
+   * - ``sourwood_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models, one session a corner with that corner's parasitics
+   * - ``sourwood.v``
+     - Final netlist
+   * - ``sourwood_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the final layout
+   * - ``sourwood_func.sdc``, ``sourwood_shift.sdc``
+     - Constraints of both modes
+   * - ``timing/``
+     - Flat timing reports and electrical reports of both modes at slow and fast
+
+Each timing model is written in a session with only its corner loaded, because with several corners loaded
+the fast model takes the slow corner's clock to output and hides hold misses at the board.
+
+
 Known gaps
 ----------
 
-- Hold is repaired in the functional mode only. In shift mode ``clk``, ``hclk`` and ``rck`` are timed
-  against each other, and the synchronizer first stages and the reset synchronizer miss hold and removal.
-- Activ, GatPoly, Metal1 and Metal2 stay under their global density after fill.
-- The GDS step takes about 20 minutes on one core.
-- The timer in ``final.tcl`` sees the extracted wires only once the SPEF is written and read back. Without
-  that it times the layout with no wires and reports hold misses at the SRAM inputs that sign-off does not
-  see.
+- The ECO stage repairs slew only. Hold is not repaired after routing, and the worst hold slack at fast is
+  +0.061 ns.
+- The hand-off views leave out the 61 nets between pads and bond pads, which have no routed metal, so their
+  parasitics are missing from the SPEF.
