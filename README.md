@@ -8,45 +8,56 @@ FFT engine for both, a per-tone 2x2 crosstalk canceller and a mapper and
 demapper. Twelve SRAMs sit in an L-shaped core whose south-west corner is
 kept free for the converter front end of the next revision.
 
-![Placed layout at ECHO_TAPS 16](runs/layout.png)
+![Routed layout of c368cb1](runs/layout.png)
 
-**The chip is not signed off.** A first routed, filled and sealed layout
-exists (flow e2333d3 on the RTL of 624ff33) and meets functional timing at
-every corner, but shift-mode hold, six slews, the grid, two routing items and
-DRC and LVS are still open, and the layout has not been rebuilt on the RTL
-since 4d2db6a. The RTL is not frozen yet, so the outline is not fixed either.
+**The chip is not signed off.** The RTL is frozen at 4d2db6a, and the
+outline was fixed then at 52% utilization of the L (die 2954 um). On the
+routed layout of c368cb1 every sign-off check of the timing, logic, layout
+and gate-level groups passes in both modes at slow, typical and fast
+([runs/route_freeze.rst](runs/route_freeze.rst)). DRC fails only on the
+density rules (AFil.g, GFil.g, M1.j, M2.j and the 800 um windows of Metal1 to
+Metal5) on the GDS of the layout before the ECO, and LVS has not passed yet.
 Every open item stands in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run or check | Commit |
-|---|---|---|---|---|
-| Setup slack at slow, extracted parasitics | 0 ns or more | func +1.081 ns on the first routed layout; shift passes setup | [runs/route_first.rst](runs/route_first.rst) | 624ff33, flow e2333d3 |
-| Hold slack at slow and fast, extracted parasitics | 0 ns or more | func +0.350 ns at fast; shift -0.510 ns at slow on 91 endpoints between clocks timed together | [runs/route_first.rst](runs/route_first.rst) | 624ff33, flow e2333d3 |
-| Residual latency, RTL | 9 cycles or fewer | 6 at ECHO_TAPS 16, 24 and 28 | sign-off bench check (`workload`) and `make taps`, [doc/verification.rst](doc/verification.rst) | 624ff33 |
-| Residual latency, netlist | 9 cycles or fewer | not yet run (gate-level bench pending) | [signoff/pending](signoff/pending) | |
-| Symbol interval per mode, RTL | 26,112 cycles or fewer | 26,112 | sign-off bench check (`workload`) | 624ff33 |
-| Symbol interval per mode, netlist | 26,112 cycles or fewer | not yet run (gate-level bench pending) | [signoff/pending](signoff/pending) | |
-| Bus plan for every bus over 1 mm | all listed | not yet written (needs a routed layout) | | |
-| Static IR drop per rail | 36 mV or less | VDD 2.27 mV; VSS not analysed (cut-off filler pins) | [runs/power_ir_first.rst](runs/power_ir_first.rst) | 624ff33, flow e2333d3 |
-| Notch free of cells and wires | nothing inside | placed design passes, routed layout not yet checked | `make floorplan-check`, [runs/placed_taps16.rst](runs/placed_taps16.rst) | 624ff33, flow 98285f3 |
-| Utilization of the L | 52% at RTL freeze | 57.3% (outline not yet recomputed) | [runs/placed_taps16.rst](runs/placed_taps16.rst) | 624ff33, flow 98285f3 |
-| Scan chains | 8, within 10% of each other | 947 to 948 flops, 6 lockup latches | [runs/placed_taps16.rst](runs/placed_taps16.rst) | 624ff33, flow 98285f3 |
-| Scan shift through every chain | every chain passes | 8 of 8 on the placed netlist; a swapped copy fails | `make scan-shift`, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
-| Power on the workload | recorded | 33.1 mW | [runs/power_ir_first.rst](runs/power_ir_first.rst) | 624ff33, flow e2333d3 |
-| Cells after synthesis | about 32,000 (estimate), size check 1.5 x 64,000 | 45,667 at ECHO_TAPS 16 | [runs/synth_echo_taps.rst](runs/synth_echo_taps.rst) | 624ff33 |
-| Testbench on the RTL | every run passes | 10 of 10 runs, 15 of 15 bench items | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
-| No control output unknown after reset | four-state run passes | passes, and the patched copy fails | `make xcheck`, [doc/verification.rst](doc/verification.rst) | 975f09a |
-| Mutants caught | 85% of all, 70% of control | 26 of 30 and 18 of 20 | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
-| Placed netlist equal to the RTL | equivalent | equivalent | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
-| Early sign-off on the placed DEF | pass | pass | CI on a clean checkout, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) | e2333d3 |
-| Clock-domain crossings | sign-off check passes | 10 of 11 items on a placed dry run, reset item failed. The kept reset bypasses answer it, not rerun since | [runs/placed_dry_run.rst](runs/placed_dry_run.rst) | 95eae46+ |
-| DRC and LVS | no error | not yet run; the first GDS is under the density minimum on four layers | [signoff/pending](signoff/pending) | |
+Figures come from sign-off runs on the layout of c368cb1 (flow c368cb1, RTL
+4d2db6a), unless the row says otherwise.
 
-A `+` after a commit marks a run on a working tree with changes on top of
-that commit, as [runs/runs.csv](runs/runs.csv) records it. Every run is
-listed there.
+| Target | Limit | Measured | Run or check |
+|---|---|---|---|
+| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.465 ns at slow; shift +1.524 ns | sign-off `slack`, [runs/route_freeze.rst](runs/route_freeze.rst) |
+| Hold slack, extracted parasitics | 0 ns or more | func +0.061 ns at fast; shift +0.061 ns | sign-off `slack`, [runs/route_freeze.rst](runs/route_freeze.rst) |
+| Residual latency, RTL | 9 cycles or fewer | 6 at ECHO_TAPS 16, 24 and 28 | sign-off `bench` (`workload`) and `make taps` |
+| Residual latency, netlist | 9 cycles or fewer | 6 on the synthesized and final netlists | sign-off `gatesim`, [doc/verification.rst](doc/verification.rst) |
+| Symbol interval per mode, RTL and netlist | 26,112 cycles or fewer | 26,112 | sign-off `bench` and `gatesim` |
+| Bus plan for every bus over 1 mm | all listed, with width, stations, layers, repeaters, routed slack | 49 buses, worst setup +0.743 ns; lane sums one station each | `make bus-plan`, [runs/bus_plan.rst](runs/bus_plan.rst) |
+| Static IR drop per rail | 36 mV or less | VDD 2.55 mV, VSS 1.96 mV | sign-off `ir` |
+| DC electromigration | within the technology LEF's limits | worst 0.233 of the limit (Metal1, VSS) | `make em-check` |
+| Notch free of cells and wires | nothing inside | passes on the placed and final DEF | `make floorplan-check`, `make final-check` |
+| Utilization of the L | 52% at RTL freeze | 52.0% placed, 53.1% routed | `make floorplan-check`, [doc/units/floorplan.rst](doc/units/floorplan.rst) |
+| Scan chains | 8, within 10% of each other | 947 to 948 flops, 6 lockup latches | `make final-check` |
+| Scan shift through every chain | every chain passes | 8 of 8 on the final netlist; a swapped copy fails | `make scan-shift` |
+| Power on the workload | recorded | 33.6 mW (clock 8.5 mW) | sign-off `power` |
+| Cells after synthesis | about 32,000 (estimate), size check 1.5 x 64,000 | 45,754 at ECHO_TAPS 16 | sign-off `size` |
+| Testbench, mutants, coverage | every run; 85% and 70%; 90% | 10 of 10; 26 of 30 and 18 of 20; 99.2% lines, 98.1% branches | CI, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) (e2333d3) |
+| No control output unknown after reset | four-state run passes | passes, and the patched copy fails | `make xcheck` |
+| Final netlist equal to the RTL | equivalent | equivalent (sign-off `equiv` and `rtl`) | sign-off `equiv`, `rtl` |
+| Clock-domain crossings | sign-off check passes | passes | sign-off `crossings` |
+| DRC | no marker | density rules only, on the GDS before the ECO; others clean | sign-off `drc`, [signoff/pending](signoff/pending) |
+| LVS | no error | not passed yet | [signoff/pending](signoff/pending) |
+
+Every run is listed in [runs/runs.csv](runs/runs.csv), with a record in
+`runs/` for each run that decided something.
+
+## RTL freeze
+
+The RTL was frozen at 4d2db6a, the last commit that changed `rtl/`. The
+outline was then fixed from the measured cell area at 52% of the L: core
+2233.92 x 2233.98 um, notch 912.00 x 910.98 um, die 2954 um square. The
+derivation is in [doc/units/floorplan.rst](doc/units/floorplan.rst) (Core and
+die). A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 ## Building and testing
 
@@ -57,18 +68,20 @@ The test command, as CI runs it from [.ci/run](.ci/run), is:
 It runs RTL lint, the sign-off checks of the lock, the design, the testbench,
 coverage and the mutants, synthesis, the layout through detailed placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off
-checks on the placed DEF, the floorplan check and the scan shift
-simulation. It ends with a count of
-passed and failed steps and takes about 15 minutes (runs/ci_e2333d3.rst).
+checks on the placed DEF, the floorplan check, the scan shift simulation and
+the self-tests of the bus plan and electromigration checks. It ends with a
+count of passed and failed steps and takes about 15 minutes
+(runs/ci_e2333d3.rst).
 
 The full run is:
 
     make signoff
 
-It empties `build/`, rebuilds the layout to GDS, runs the project's own
-checks (`unit`, `taps`, `xcheck`, `floorplan-check`) and then the sign-off
-command, and lists every miss in one go. Today it reports the misses listed in
-`signoff/pending`.
+It empties `build/`, rebuilds the layout to GDS and the hand-off views, runs
+the sign-off command on every group in both modes and at all three corners,
+and then the project's own checks (`unit`, `taps`, `xcheck`,
+`floorplan-check`, `final-check`, `scan-shift` on the final netlist,
+`bus-plan`, `em-check` and their self-tests). Every miss is listed in one go.
 
 Other targets:
 
@@ -83,6 +96,12 @@ Other targets:
 | `make place`, `make picture` | Layout through detailed placement, and its picture |
 | `make floorplan-check` | Notch, utilization, pad sides, macros, chains and layers of the placed design |
 | `make equivalence`, `make early` | Placed netlist against the RTL, and the early sign-off checks |
+| `make route`, `make gds` | Clock tree, routing, ECO and final stages, and the GDS with fill and seal ring |
+| `make final-timing` | Flat timing reports of both modes on the final layout |
+| `make final-check`, `make final-picture` | Floorplan check and picture of the final layout |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC in `build/handoff/` |
+| `make scan-shift` | A pattern through every scan chain (`SCAN_NETLIST` picks the netlist) |
+| `make bus-plan`, `make em-check` | Bus plan and DC electromigration check of the final layout |
 
 Required tools:
 
@@ -90,7 +109,8 @@ Required tools:
 - the team's synthesis, place-and-route, simulation and equivalence tools,
   whose versions and the steps they run are listed in
   [tools/README.rst](tools/README.rst),
-- OpenROAD (layout picture), Verilator, GNU make and Python 3,
+- OpenROAD (extraction, final timing, pictures), KLayout (GDS merge),
+  Verilator, GNU make and Python 3,
 - the IHP SG13G2 PDK under `$PDK_ROOT` and its flow platform files under
   `$FLOW_HOME`.
 
@@ -119,33 +139,28 @@ pins and through the register ring is specified in
 
 Closed:
 
-- RTL of every unit at full size, each unit bench against its model,
-- ECHO_TAPS sized at 16 after synthesis at 16, 24 and 28,
-- the ten testbench runs, the residual latency and the symbol interval on
-  the RTL, the workload at 24 and 28 taps and the four-state check,
-- mutants (26 of 30, 18 of 20) and coverage (99.2% of lines, 98.1% of
-  branches), both in CI,
-- constraints for both modes, with the early sign-off checks passing on the
-  placed DEF,
-- floorplan, pad ring, grid, placement and scan stitch through detailed
-  placement, with the floorplan check and the scan shift through all eight
-  chains passing,
-- equivalence of the placed netlist with the RTL,
-- a first clock tree, route, fill, seal ring and GDS merge
-  ([runs/route_first.rst](runs/route_first.rst)), meeting functional setup
-  and hold at every corner.
+- RTL of every unit at full size, each unit bench against its model, and
+  the RTL freeze at 4d2db6a,
+- the ten testbench runs on the RTL and on the synthesized and final
+  netlists, with the residual latency (6 cycles) and the symbol interval
+  (26,112 cycles) on both, the workload at 24 and 28 taps and the
+  four-state check,
+- mutants and coverage, both in CI,
+- constraints for both modes; setup, hold, slew, clocks, crossings,
+  equivalence and structure pass on the routed layout at every corner,
+- floorplan at 52% of the L, pad ring, grid, placement, scan, clock trees,
+  routing, ECO, fill and seal ring; placement, macros, grid, routing,
+  antenna, power and IR pass,
+- bus plan, electromigration, floorplan, four-state and scan shift checks,
+  each with a bad input that fails it,
+- hand-off views (`make handoff`).
 
 Open:
 
-- shift-mode hold, six slews, the cut-off filler pins above the notch, the
-  ring short beside the notch and the port layer over the bond pads,
-- fill density, DRC and LVS, and the full sign-off run in both modes,
-- the layout on the RTL since 4d2db6a, the RTL freeze and the outline
-  recomputed from the measured areas (52% of the L needs a core of about
-  2.234 mm, see [doc/plan.rst](doc/plan.rst)),
-- the testbench on the netlist, the crossing check after the kept reset
-  bypasses, the bus plan, the electromigration check, the flat timing
-  reports and the LEF, Liberty and SPEF views,
+- DRC: the fill is under the density minimum on Activ, GatPoly, Metal1 and
+  Metal2 over the die, and on Metal1 to Metal5 in some 800 um windows,
+- LVS, and a whole `make signoff` run on one GDS,
+- the ECO repairs slew only, and hold at fast has 0.061 ns to spare,
 - the cell count, which is about 1.4 times the estimate of 32,000.
 
 Every sign-off item that has not passed yet stands in
