@@ -102,8 +102,27 @@ cycles of 40 ns), and the floorplan check on the final DEF passes. It failed fir
 repair had put inverter pairs on two scan inputs; the check and the chain tracer now follow inverters.
 
 
+DRC and LVS
+-----------
+
+Both decks ran on the GDS of r1 (no ECO, old fill; ``--only drc,lvs``, 19 and 27 minutes). LVS passes: every
+pin and port of the database is on its net in the extracted GDS, with the SRAMs, pads and bond pads as black
+boxes. DRC finds nothing but the density rules, all of them minimums:
+
+::
+
+   fail rule/AFil.g: Min. global Activ density [%]: 35.00
+   fail rule/GFil.g: Min. global GatPoly density [%]: 15.00
+   fail rule/M1.j: Min. global Metal1 density [%]: 35.00
+   fail rule/M2.j: Min. global Metal2 density [%]: 35.00
+   fail rule/M1Fil.h: 1 of Min. Metal1 and Metal1:filler coverage ratio for any 800.0 x 800.0 um2 chip area: 25.00
+   fail rule/M2Fil.h: 17 windows, M3Fil.h: 8, M4Fil.h: 8, M5Fil.h: 9
+   note: not counted: 982 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_*)
+
+The kit's extra rules were left out, as a release run does above 10,000 cells.
+
+
 Not run
 -------
 
-DRC and LVS were not run on this layout in this record. The antenna check could not judge the inputs of the
-bond pads and output pads, whose LEF has no gate area.
+DRC and LVS were not run on the GDS of r2.

@@ -16,7 +16,7 @@ routed layout of c368cb1 every sign-off check of the timing, logic, layout
 and gate-level groups passes in both modes at slow, typical and fast
 ([runs/route_freeze.rst](runs/route_freeze.rst)). DRC fails only on the
 density rules (AFil.g, GFil.g, M1.j, M2.j and the 800 um windows of Metal1 to
-Metal5) on the GDS of the layout before the ECO, and LVS has not passed yet.
+Metal5) on the GDS of the layout before the ECO, where LVS passes.
 Every open item stands in [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -45,7 +45,7 @@ Figures come from sign-off runs on the layout of c368cb1 (flow c368cb1, RTL
 | Final netlist equal to the RTL | equivalent | equivalent (sign-off `equiv` and `rtl`) | sign-off `equiv`, `rtl` |
 | Clock-domain crossings | sign-off check passes | passes | sign-off `crossings` |
 | DRC | no marker | density rules only, on the GDS before the ECO; others clean | sign-off `drc`, [signoff/pending](signoff/pending) |
-| LVS | no error | not passed yet | [signoff/pending](signoff/pending) |
+| LVS | no error | passes on the GDS of the layout before the ECO | sign-off `lvs`, [runs/route_freeze.rst](runs/route_freeze.rst) |
 
 Every run is listed in [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something.
@@ -159,7 +159,8 @@ Open:
 
 - DRC: the fill is under the density minimum on Activ, GatPoly, Metal1 and
   Metal2 over the die, and on Metal1 to Metal5 in some 800 um windows,
-- LVS, and a whole `make signoff` run on one GDS,
+- a whole `make signoff` run on one GDS, with DRC and LVS on the layout
+  after the ECO,
 - the ECO repairs slew only, and hold at fast has 0.061 ns to spare,
 - the cell count, which is about 1.4 times the estimate of 32,000.
 
