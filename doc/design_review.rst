@@ -95,10 +95,9 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
      - minor
      - The die is core + 2 x 360 um, 2.954 mm since RTL freeze. Converter
        pads that face the notch route in the ring gap, outside the notch.
-     - ``make floorplan-check`` on the placed design, which passes
-       (``runs/placed_taps16.rst``) and is seen to fail on
-       ``tests/cases/floorplan_notch_bad.def``. The routed layout is not yet
-       checked
+     - ``make floorplan-check`` on the placed design and ``make final-check``
+       on the routed one, which pass (``runs/route_freeze.rst``), and the
+       check is seen to fail on ``tests/cases/floorplan_notch_bad.def``
    * - R9
      - The west arm (about 870 um) holds a 784 um buffer with 40 um halos and
        leaves 6 um for the ADC logic.
@@ -106,9 +105,12 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
      - Buffers sit flush with the arm's east side with 10 um halos on their
        short ends, and the ADC registers go along the west edge and above the
        buffers.
-     - Global placement of the real netlist at an overflow of 0.099
-       (``runs/placed_taps16.rst``) and the picture ``runs/layout.png``.
-       Routing congestion in the arm is not yet measured
+     - Global placement at an overflow of 0.099 and a routed layout with no
+       router violation (``runs/route_freeze.rst``), picture
+       ``runs/layout.png``. The placer put the ADC capture registers next to
+       the lanes that read them, about 1.0 to 1.4 mm east of the west edge,
+       not along it. Their 2.2 mm path from the pads is a 16-cycle multicycle
+       path with 32.9 ns to spare (``runs/bus_plan.rst``)
    * - R10
      - In ``shift`` mode the ring outputs at 50 ns output delay fail against
        the 40 ns test clock by about 15 ns.

@@ -174,39 +174,41 @@ floorplan numbers and the LEF sizes, and each memory is found by its unit instan
      - Place
    * - ``u_rx_buf0``
      - MX
-     - 444.48, 1262.52
+     - 487.20, 1304.10
      - West arm on the notch band, flush with the arm's east side, pins up
    * - ``u_rx_buf1``
      - R0
-     - 444.48, 1496.88
+     - 487.20, 1538.46
      - Above it across a 40 um channel that opens east, pins down
    * - ``u_tx_buf0``
      - MX
-     - 1319.52, 446.04
+     - 1362.24, 446.04
      - South arm over an 80 um strip for the DAC registers, pins up
    * - ``u_tx_buf1``
      - R0
-     - 1319.52, 680.40
+     - 1362.24, 680.40
      - Above it across a 40 um channel that opens west into the routing column
    * - ``u_tap_ram0``, ``u_tap_ram2``
      - R0, MY
-     - 360.00 and 1082.88, 2351.16
+     - 360.00 and 1082.88, 2457.00
      - North edge, pins down
    * - ``u_tap_ram1``, ``u_tap_ram3``
      - MX, R180
-     - 360.00 and 1082.88, 1973.16
-     - 240 um lower, pins up, lanes 0/1 and 2/3 between each pair
+     - 360.00 and 1082.88, 2079.00
+     - 378 um lower, pins up, lanes 0/1 and 2/3 between each pair
    * - ``u_coef_ram0``, ``u_coef_ram1``
      - R0, MX
-     - 1704.96, 1300.32 and 1440.18
+     - 1809.12, 1409.94 and 1549.80
      - East edge, back to back, pins facing out
    * - ``u_bit_ram1``, ``u_bit_ram0``
      - MX, R0
-     - 2073.12, 1803.06 and 1965.60
+     - 2177.28, 1908.90 and 2071.44
      - North-east, facing each other across the mappers
 
-The west arm is 869 um wide and a receive buffer 784.48 um, which leaves 84.48 um on its west side. With a
-10 um halo that is a 74 um strip for the ADC capture registers, which continue above the buffers. The routing
+The west arm is 912 um wide and a receive buffer 784.48 um, which leaves 127.2 um on its west side. With a
+10 um halo that is a 117 um strip for the ADC capture registers, which continue above the buffers. The placer
+put the capture registers next to the lanes that read them instead (about 1.0 to 1.4 mm east of the west edge),
+since their 2.2 mm path from the pads is a 16-cycle multicycle path. The routing
 column between the notch band and the transmit buffers is 60 um wide. Halos are 10 um on every side and are made
 by cutting the rows, so no cell and no Metal1 rail lies in them. Macros are placed FIRM in R0, MX, MY or R180
 only.
@@ -337,8 +339,5 @@ replaced it. In the same run the swap stage moved the test enables of the 72 gat
 
 Open items:
 
-- Hold is not meaningful before the clock tree, and the ``shift`` timing has not been read on this database.
-- The grid stage reports a VSS Metal1 rail piece of about 88 um west of ``u_rx_buf0``, at the lower edge of the
-  buffer (y = 1262.3 um), cut off from the rest of the net. No cell pin sits on it. The cause is not found yet.
-- The IR drop figure is an estimate, not a measurement.
-- The outline is recomputed at RTL freeze, as described under Core and die.
+- The placement figures above are those of the trial netlist on the earlier outline. The layout at RTL freeze is
+  recorded in ``runs/route_freeze.rst``, where the floorplan check passes on the placed and on the final DEF.
