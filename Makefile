@@ -165,11 +165,15 @@ signoff-only:
 PROJECT_CHECKS ?= unit taps xcheck floorplan-check final-check scan-shift bus-plan bus-plan-selftest \
     em-check em-check-selftest
 
+# SIGNOFF_FLAGS=--record writes the figures of the run into runs/signoff.csv.
+SIGNOFF_FULL_CORES ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(BUILD)/*
 	status=0; \
 	$(MAKE) gds handoff || status=1; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) SCAN_NETLIST=$(LAYOUT_DIR)/13_final.v || status=1; \
 	exit $$status
 

@@ -1,4 +1,3 @@
-import json
 import os
 import re
 import sys
@@ -62,7 +61,6 @@ if empty:
 
 # SEAL RING
 die_size = settings_value("die_size")
-seal_offset = settings_value("seal_offset")
 library = pya.Library.library_by_name("SG13_dev")
 declaration = library.layout().pcell_declaration("sealring")
 defaults = declaration.params_as_hash(declaration.get_parameters())
@@ -70,93 +68,133 @@ edge_box = float(re.sub("[a-zA-Z]+", "", defaults["edgeBox"].default))
 seal_side = die_size - 2 * edge_box
 seal_cell = layout.add_pcell_variant(library, declaration.id(), {"w": "%gu" % seal_side, "l": "%gu" % seal_side})
 top.insert(pya.CellInstArray(seal_cell, pya.Trans()))
-seal_name = layout.cell(seal_cell).name
 
-# METAL FILL
-# Fill shapes follow the platform's fill rules (size, spacing to other fill and to drawn metal). They stay
-# inside the seal ring offset and off pads, bond pads and the lower metals of the SRAMs. The notch gets fill
-# too, which is not connected and keeps the global density up.
-fill_rules = json.load(open(os.path.join(platform_dir, "fill.json")))["layers"]
-inner = pya.Region(pya.Box(microns(seal_offset), microns(seal_offset),
-                           microns(die_size - seal_offset), microns(die_size - seal_offset)))
+# FILL AREAS
+# Fill stays inside the seal ring and off bond pads and I/O cells, and metal fill off the lower metals of the
+# SRAMs. The notch gets fill too, which is not connected.
+seal_hole = pya.Region(layout.cell(seal_cell).begin_shapes_rec(layout.layer(39, 0))).merged().holes()
 
+front_end_margin = microns(1.0)
 pad_boxes = pya.Region()
 sram_boxes = pya.Region()
+outlines = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
     if name in sram_masters:
         sram_boxes.insert(instance.bbox())
     elif name == bondpad_master or re.match(r"sg13g2_(IOPad|Filler|Corner)", name):
         pad_boxes.insert(instance.bbox())
+    if instance.cell_index != seal_cell:
+        outlines.insert(instance.bbox().enlarged(front_end_margin, front_end_margin))
 pad_boxes.merge()
 sram_boxes.merge()
 
-
-# The die is worked in square tiles, so that every boolean stays small.
-tile_size = microns(200.0)
-tiles = [pya.Box(x, y, min(x + tile_size, microns(die_size)), min(y + tile_size, microns(die_size)))
-         for x in range(0, microns(die_size), tile_size) for y in range(0, microns(die_size), tile_size)]
-
-
-def drawn_shapes(layer_number, datatypes, box):
-    shapes = pya.Region()
-    for datatype in datatypes:
-        shapes += pya.Region(top.begin_shapes_rec_touching(layout.layer(layer_number, datatype), box))
-    return shapes
-
-
-def fill_tiles(fill_cell, footprint, free_area):
-    for box in tiles:
-        area = free_area(box)
-        if not area.is_empty():
-            top.fill_region(area, fill_cell.cell_index(), footprint, pya.Point(0, 0))
-
-
-for name, rule in fill_rules.items():
-    tile = rule["non-opc"]
-    width, height, spacing, keepout = tile["width"][0], tile["height"][0], tile["space_to_fill"], tile["space_to_non_fill"]
-    blocked = pad_boxes + sram_boxes if name in ("Metal1", "Metal2", "Metal3", "Metal4") else pad_boxes
-    fill_cell = layout.create_cell("fill_" + name)
-    fill_cell.shapes(layout.layer(rule["layer"], tile["datatype"])).insert(
-        pya.Box(microns(spacing / 2), microns(spacing / 2),
-                microns(spacing / 2 + width), microns(spacing / 2 + height)))
-    footprint = pya.Box(0, 0, microns(width + spacing), microns(height + spacing))
-
-    def free_metal(box, layer_number=rule["layer"], blocked=blocked, keepout=keepout):
-        drawn = drawn_shapes(layer_number, (0, 2), box.enlarged(microns(keepout), microns(keepout)))
-        return (inner & pya.Region(box)) - blocked - drawn.sized(microns(keepout))
-
-    fill_tiles(fill_cell, footprint, free_metal)
-
 # FRONT-END FILL
-# The filler cells in the rows carry Activ and GatPoly of their own. Tiles go only where no cell, macro or
-# pad stands, 1.5 um clear of them, which covers the kit's spacing to Activ, GatPoly, contacts and well
-# edges. One tile holds both, GatPoly 1.1 um from Activ.
-front_end_margin = microns(1.5)
+# Filler cells in the rows carry Activ and GatPoly of their own, so fill goes only where no cell, macro or
+# pad stands. It keeps 1 um from any outline, and its shapes sit 0.5 um or more inside their 5 um footprint,
+# which covers the kit's spacing to Activ, GatPoly, contacts, implants and well edges. GatPoly crosses the
+# Activ square in two strips that reach 0.3 um past its edges, as a gate does.
 front_end_cell = layout.create_cell("fill_front_end")
 front_end_cell.shapes(layout.layer(1, 22)).insert(pya.Box(microns(0.8), microns(0.8), microns(4.2), microns(4.2)))
-front_end_cell.shapes(layout.layer(5, 22)).insert(pya.Box(microns(0.5), microns(5.3), microns(4.5), microns(6.7)))
+for bottom in (1.1, 3.0):
+    front_end_cell.shapes(layout.layer(5, 22)).insert(
+        pya.Box(microns(0.5), microns(bottom), microns(4.5), microns(bottom + 0.9)))
+
+front_end_free = seal_hole.sized(-front_end_margin) - outlines
+top.fill_region_multi(front_end_free, front_end_cell.cell_index(), pya.Box(0, 0, microns(5.0), microns(5.0)),
+                      pya.Vector(microns(5.0), 0), pya.Vector(0, microns(5.0)), pya.Vector(0, 0), pya.Region(),
+                      pya.Box())
+
+# METAL FILL
+# Each metal is filled in stages, from the largest shape down, and each stage fills what the one before left
+# over, so that fill also reaches between the wires of the routed core. The kit allows 0.42 um from fill to
+# drawn metal. We keep 0.5 um on Metal1 to Metal5, to add less coupling to the signal wires, and the
+# platform's 4.9 um on the top metals.
+metal_fill = [  # name, layer, space to drawn metal, stages of (width, height, space to other fill)
+    ("Metal1", 8, 0.5, [(5.0, 2.0, 1.2), (2.0, 1.2, 0.8), (1.0, 1.0, 0.6)]),
+    ("Metal2", 10, 0.5, [(4.0, 4.0, 1.0), (2.0, 4.0, 0.8), (1.2, 2.0, 0.6), (1.0, 1.0, 0.6)]),
+    ("Metal3", 30, 0.5, [(5.0, 2.0, 1.2), (2.0, 1.2, 0.8), (1.0, 1.0, 0.6)]),
+    ("Metal4", 50, 0.5, [(2.0, 5.0, 1.2), (1.2, 2.0, 0.8), (1.0, 1.0, 0.6)]),
+    ("Metal5", 67, 0.5, [(5.0, 2.0, 1.2), (2.0, 1.2, 0.8), (1.0, 1.0, 0.6)]),
+    ("TopMetal1", 126, 4.9, [(10.0, 5.0, 3.0)]),
+    ("TopMetal2", 134, 4.9, [(5.0, 10.0, 3.0)]),
+]
 
 
-def free_front_end(box):
-    standing = pya.Region()
-    for instance in top.each_overlapping_inst(box.enlarged(front_end_margin, front_end_margin)):
-        if instance.cell.name != seal_name and not instance.cell.name.startswith("fill_"):
-            standing.insert(instance.bbox().enlarged(front_end_margin, front_end_margin))
-    return (inner & pya.Region(box)) - standing
+# The free area is worked out in tiles on four threads, and the tiles are then filled one by one.
+class TileRegions(pya.TileOutputReceiver):
+    def __init__(self):
+        self.regions = []
+
+    def put(self, column, row, tile, region, dbu, clip):
+        self.regions.append(region.dup())
 
 
-fill_tiles(front_end_cell, pya.Box(0, 0, microns(5.0), microns(7.5)), free_front_end)
+def tiling():
+    processor = pya.TilingProcessor()
+    processor.dbu = layout.dbu
+    processor.threads = 4
+    processor.frame = top.dbbox()
+    processor.tile_size(200.0, 200.0)
+    return processor
+
+
+def free_tiles(layer_number, blocked, keepout):
+    processor = tiling()
+    processor.tile_border(10.0, 10.0)
+    processor.input("drawn", layout, top.cell_index(), layout.layer(layer_number, 0))
+    processor.input("pins", layout, top.cell_index(), layout.layer(layer_number, 2))
+    processor.input("inner", seal_hole)
+    processor.input("blocked", blocked)
+    processor.var("keepout", microns(keepout))
+    receiver = TileRegions()
+    processor.output("free", receiver)
+    processor.queue("_output(free, ((inner & _tile) - blocked) - (drawn + pins).sized(keepout))")
+    processor.execute("free area")
+    return receiver.regions
+
+
+# Each shape sits in the middle of its footprint, so that footprints side by side keep the fill space. The
+# free area is cut back by the space to drawn metal less the smallest half space.
+for name, layer_number, keepout, shapes in metal_fill:
+    stages = []
+    for width, height, space in shapes:
+        fill_cell = layout.create_cell("fill_%s_%gx%g" % (name, width, height))
+        fill_cell.shapes(layout.layer(layer_number, 22)).insert(
+            pya.Box(microns(space / 2), microns(space / 2), microns(space / 2 + width), microns(space / 2 + height)))
+        stages.append((fill_cell, pya.Box(0, 0, microns(width + space), microns(height + space))))
+    blocked = pad_boxes + sram_boxes if layer_number in (8, 10, 30, 50) else pad_boxes
+    smallest_space = min(space for _, _, space in shapes)
+    for free in free_tiles(layer_number, blocked, keepout - smallest_space / 2):
+        for fill_cell, footprint in stages:
+            left = pya.Region()
+            top.fill_region_multi(free, fill_cell.cell_index(), footprint, pya.Vector(footprint.width(), 0),
+                                  pya.Vector(0, footprint.height()), pya.Vector(0, 0), left, pya.Box())
+            free = left
 
 # DENSITY
-die_area = float(microns(die_size)) ** 2
+# Layers are counted as the kit's density deck counts them, with fill and with the Activ mask.
+class AreaSum(pya.TileOutputReceiver):
+    def __init__(self):
+        self.area = 0.0
+
+    def put(self, column, row, tile, area, dbu, clip):
+        self.area += area
+
+
+density_layers = [("Activ", 1, (0, 20, 22)), ("GatPoly", 5, (0, 22))]
+density_layers += [(name, layer_number, (0, 22)) for name, layer_number, _, _ in metal_fill]
 report = open(density_file, "w")
-for name, layer_number in [("Activ", 1), ("GatPoly", 5)] + [(name, rule["layer"]) for name, rule in fill_rules.items()]:
-    covered = 0
-    for box in tiles:
-        shapes = drawn_shapes(layer_number, (0, 22), box) & pya.Region(box)
-        covered += shapes.merged().area()
-    report.write("%-10s %5.1f%%\n" % (name, 100.0 * covered / die_area))
+for name, layer_number, datatypes in density_layers:
+    processor = tiling()
+    for datatype in datatypes:
+        processor.input("layer%d" % datatype, layout, top.cell_index(), layout.layer(layer_number, datatype))
+    total = AreaSum()
+    processor.output("total", total)
+    shapes = " + ".join("layer%d" % datatype for datatype in datatypes)
+    processor.queue("_output(total, to_f(((%s).merged & _tile).area))" % shapes)
+    processor.execute("density")
+    report.write("%-10s %5.1f%%\n" % (name, 100.0 * total.area / top.bbox().area()))
 report.close()
 
 options = pya.SaveLayoutOptions()
