@@ -40,7 +40,7 @@ Figures come from sign-off runs on the layout of c368cb1 (flow c368cb1, RTL
 | Scan shift through every chain | every chain passes | 8 of 8 on the final netlist; a swapped copy fails | `make scan-shift` |
 | Power on the workload | recorded | 33.6 mW (clock 8.5 mW) | sign-off `power` |
 | Cells after synthesis | about 32,000 (estimate), size check 1.5 x 64,000 | 45,754 at ECHO_TAPS 16 | sign-off `size` |
-| Testbench, mutants, coverage | every run; 85% and 70%; 90% | 10 of 10; 26 of 30 and 18 of 20; 99.2% lines, 98.1% branches | CI, [runs/ci_e2333d3.rst](runs/ci_e2333d3.rst) (e2333d3) |
+| Testbench, mutants, coverage | every run; 85% and 70%; 90% | 10 of 10; 26 of 30 and 18 of 20; 99.2% lines, 98.1% branches | CI on 3a5bdc0, [runs/ci_3a5bdc0.rst](runs/ci_3a5bdc0.rst) |
 | No control output unknown after reset | four-state run passes | passes, and the patched copy fails | `make xcheck` |
 | Final netlist equal to the RTL | equivalent | equivalent (sign-off `equiv` and `rtl`) | sign-off `equiv`, `rtl` |
 | Clock-domain crossings | sign-off check passes | passes | sign-off `crossings` |
@@ -70,8 +70,8 @@ coverage and the mutants, synthesis, the layout through detailed placement, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 checks on the placed DEF, the floorplan check, the scan shift simulation and
 the self-tests of the bus plan and electromigration checks. It ends with a
-count of passed and failed steps and takes about 15 minutes
-(runs/ci_e2333d3.rst).
+count of passed and failed steps and takes about 10 minutes
+(runs/ci_3a5bdc0.rst).
 
 The full run is:
 
