@@ -161,12 +161,11 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
      - Core supply pads face the arms of the L. I/O supply and converter pads
        face the notch.
      - ``make floorplan-check`` (no core supply pad facing the notch), which
-       passes on the placed design. Sign-off ``ir`` not yet run
+       passes on the placed design, and sign-off ``ir`` (2.55 mV on VDD, 1.96 mV on
+       VSS, ``runs/signoff_full.rst``)
 
 Not yet covered:
 
-- R1 asks for the latency on the netlist as well. Gate-level runs of the
-  bench have not been made, and ``signoff/pending`` lists them.
 - R2 asks for a channel whose impulse response spans the prefix. The
   chip-level runs use a pure delay (``workload``) and a 4-tap echo path
   (``echo``), so only the echo unit bench checks the strip point with a

@@ -735,5 +735,6 @@ The targets are:
 - a bus plan for every bus over 1 mm,
 - static IR drop of 36 mV or less per rail, with the notch kept clear.
 
-Each check that has not passed yet stands in ``signoff/pending`` with its
-figure or reason.
+A check that has not passed stands in ``signoff/pending`` with its figure or
+reason. The run of ``runs/signoff_full.rst`` passed every check, so the list
+is empty.

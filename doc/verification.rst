@@ -453,8 +453,7 @@ On the RTL of the repository, in Verilator through the sign-off bench check:
 
 The ten runs simulate 4.18 million ``clk`` cycles, 3% more than before the
 two new checks, and take 36 to 40 s together under load, against the 40 s that
-sign-off allows. Coverage and mutants are reported above. Open items stand in
-``signoff/pending``.
+sign-off allows. Coverage and mutants are reported above.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~

@@ -18,3 +18,4 @@ route_metal3_030,global route,,,,84,,,,,624ff33-dirty
 route_first,gds,0.197,0.00,-0.510,381,1,2210038,56724,,624ff33-dirty
 route_r1,final,0.466,0.00,0.061,192,0,2207170,55489,,c368cb1-noeco
 route_r2,final,0.465,0.00,0.061,192,0,2207406,55506,,c368cb1
+signoff_full,signoff pass,0.465,0.00,0.061,192,0,2207406,55506,,70f8a46

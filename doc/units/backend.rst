@@ -102,31 +102,40 @@ GDS
 is drawn by the kit's ``sealring`` PCell. The DEF is read with the platform's layer map, and every cell that
 the top places must come with a layout, or the script stops. Empty cells inside the SRAMs are placeholders.
 
-Metal fill uses the sizes and spacings of the platform's fill rules on Metal1 to TopMetal2. It stays inside
-the 70 um seal ring offset, off pads and bond pads, and off Metal1 to Metal4 over the SRAMs. The notch is
-filled too. The fill is not connected and keeps the global density up. Activ and GatPoly tiles go only where
-no instance stands, 1.5 um clear of it. The die is worked in 200 um tiles. The density of each layer is
-written to ``reports/final_density.txt``.
+Fill reaches up to the inner edge of the seal ring and stays off bond pads and I/O cells, and metal fill also
+off Metal1 to Metal4 over the SRAMs. The notch is filled too, with unconnected shapes. Front-end fill is a
+5 um square of Activ crossed by two GatPoly strips, placed wherever no cell, macro or pad stands, 1 um clear of
+its outline. Each metal is filled in stages from large shapes down to 1 um squares, each stage filling what
+the one before left, 0.5 um from drawn metal on Metal1 to Metal5 (the kit allows 0.42 um) and 4.9 um on the top
+metals. Shapes run along each layer's routing direction. Without the small stages the routed core kept Metal2
+near 20%, because only 13 to 22% of a core tile lies more than 1 um from its via pads and short wires. The free
+area is worked out on four threads in 200 um tiles, and the step takes about 4 minutes. The density of each
+layer is written to ``reports/final_density.txt``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 22 22 28 28
 
    * - Layer
      - Rule
      - Limit
+     - After fill (70f8a46)
    * - Activ
      - AFil.g, AFil.g1
      - 35% to 55% of the die
+     - 38.1%
    * - GatPoly
      - GFil.g
      - at least 15%
+     - 17.6%
    * - Metal1 to Metal5
-     - Mn.j, Mn.k
+     - Mn.j, Mn.k, and at least 25% in every 800 um window
      - 35% to 60%
+     - 40.8% to 53.5%, lowest window 28.6% (Metal3)
    * - TopMetal1, TopMetal2
      - TM1.c, TM2.c
      - 25% to 70%
+     - 45.9%, 41.5%
 
 
 ECO after routing
@@ -179,5 +188,7 @@ Known gaps
 
 - The ECO stage repairs slew only. Hold is not repaired after routing, and the worst hold slack at fast is
   +0.061 ns.
+- Timing is extracted from the DEF, which holds no metal fill. Fill keeps 0.5 um from the signal wires on
+  Metal1 to Metal5, and its coupling is not in the slack figures.
 - The hand-off views leave out the 61 nets between pads and bond pads, which have no routed metal, so their
   parasitics are missing from the SPEF.

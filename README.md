@@ -10,24 +10,22 @@ kept free for the converter front end of the next revision.
 
 ![Routed layout of c368cb1](runs/layout.png)
 
-**The chip is not signed off.** The RTL is frozen at 4d2db6a, and the
-outline was fixed then at 52% utilization of the L (die 2954 um). On the
-routed layout of c368cb1 every sign-off check of the timing, logic, layout
-and gate-level groups passes in both modes at slow, typical and fast
-([runs/route_freeze.rst](runs/route_freeze.rst)). DRC fails only on the
-density rules (AFil.g, GFil.g, M1.j, M2.j and the 800 um windows of Metal1 to
-Metal5) on the GDS of the layout before the ECO, where LVS passes.
-Every open item stands in [signoff/pending](signoff/pending).
+**The chip is signed off.** A whole `make signoff` run from an empty build
+folder on 70f8a46 ended `SIGNOFF PASS` (30 checks passed, four not
+applicable), and every own check of the project passed
+([runs/signoff_full.rst](runs/signoff_full.rst)). The RTL is frozen at
+4d2db6a, and the outline was fixed then at 52% utilization of the L (die
+2954 um). Nothing is pending.
 
 ## Targets and results
 
-Figures come from sign-off runs on the layout of c368cb1 (flow c368cb1, RTL
-4d2db6a), unless the row says otherwise.
+Figures come from the whole sign-off run on 70f8a46 (RTL 4d2db6a,
+[runs/signoff_full.rst](runs/signoff_full.rst)), unless the row says otherwise.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
-| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.465 ns at slow; shift +1.524 ns | sign-off `slack`, [runs/route_freeze.rst](runs/route_freeze.rst) |
-| Hold slack, extracted parasitics | 0 ns or more | func +0.061 ns at fast; shift +0.061 ns | sign-off `slack`, [runs/route_freeze.rst](runs/route_freeze.rst) |
+| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.465 ns at slow; shift +1.524 ns | sign-off `slack` |
+| Hold slack, extracted parasitics | 0 ns or more | func +0.061 ns at fast; shift +0.061 ns | sign-off `slack` |
 | Residual latency, RTL | 9 cycles or fewer | 6 at ECHO_TAPS 16, 24 and 28 | sign-off `bench` (`workload`) and `make taps` |
 | Residual latency, netlist | 9 cycles or fewer | 6 on the synthesized and final netlists | sign-off `gatesim`, [doc/verification.rst](doc/verification.rst) |
 | Symbol interval per mode, RTL and netlist | 26,112 cycles or fewer | 26,112 | sign-off `bench` and `gatesim` |
@@ -40,12 +38,12 @@ Figures come from sign-off runs on the layout of c368cb1 (flow c368cb1, RTL
 | Scan shift through every chain | every chain passes | 8 of 8 on the final netlist; a swapped copy fails | `make scan-shift` |
 | Power on the workload | recorded | 33.6 mW (clock 8.5 mW) | sign-off `power` |
 | Cells after synthesis | about 32,000 (estimate), size check 1.5 x 64,000 | 45,754 at ECHO_TAPS 16 | sign-off `size` |
-| Testbench, mutants, coverage | every run; 85% and 70%; 90% | 10 of 10; 26 of 30 and 18 of 20; 99.2% lines, 98.1% branches | CI on 3a5bdc0, [runs/ci_3a5bdc0.rst](runs/ci_3a5bdc0.rst) |
+| Testbench, mutants, coverage | every run; 85% and 70%; 90% | 10 of 10; 26 of 30 and 18 of 20; 99.2% lines, 98.2% branches | sign-off `bench`, `mutants`, `coverage`, also in CI ([runs/ci_3a5bdc0.rst](runs/ci_3a5bdc0.rst)) |
 | No control output unknown after reset | four-state run passes | passes, and the patched copy fails | `make xcheck` |
 | Final netlist equal to the RTL | equivalent | equivalent (sign-off `equiv` and `rtl`) | sign-off `equiv`, `rtl` |
 | Clock-domain crossings | sign-off check passes | passes | sign-off `crossings` |
-| DRC | no marker | density rules only, on the GDS before the ECO; others clean | sign-off `drc`, [signoff/pending](signoff/pending) |
-| LVS | no error | passes on the GDS of the layout before the ECO | sign-off `lvs`, [runs/route_freeze.rst](runs/route_freeze.rst) |
+| DRC | no marker | none (the kit's extra rules left out, as at a release) | sign-off `drc` |
+| LVS | no error | passes, every pin and port on its net | sign-off `lvs` |
 
 Every run is listed in [runs/runs.csv](runs/runs.csv), with a record in
 `runs/` for each run that decided something.
@@ -126,7 +124,7 @@ Required tools:
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | Layout scripts by stage, their settings and the floorplan check |
 | `tools/` | Everything that names the team's own tools |
-| `signoff/` | Sign-off configuration, locked limits and pending misses |
+| `signoff/` | Sign-off configuration, locked limits and the project's own checks |
 | `doc/` | Plan, interface, integration notes, design review, verification and unit notes |
 | `runs/` | Run table, run records and the layout picture |
 
@@ -146,23 +144,22 @@ Closed:
   (26,112 cycles) on both, the workload at 24 and 28 taps and the
   four-state check,
 - mutants and coverage, both in CI,
-- constraints for both modes; setup, hold, slew, clocks, crossings,
-  equivalence and structure pass on the routed layout at every corner,
 - floorplan at 52% of the L, pad ring, grid, placement, scan, clock trees,
-  routing, ECO, fill and seal ring; placement, macros, grid, routing,
-  antenna, power and IR pass,
-- bus plan, electromigration, floorplan, four-state and scan shift checks,
+  routing, ECO, fill and seal ring,
+- the whole sign-off, `SIGNOFF PASS` on 70f8a46, with the bus plan,
+  electromigration, floorplan, four-state and scan shift checks passing,
   each with a bad input that fails it,
-- hand-off views (`make handoff`).
+- hand-off views (`make handoff`): GDS, LEF, Liberty at three corners,
+  netlist, SPEF, SDC and the flat timing reports; the pad list is in
+  [doc/integration.rst](doc/integration.rst).
 
-Open:
+Known weaknesses, none of which a check fails:
 
-- DRC: the fill is under the density minimum on Activ, GatPoly, Metal1 and
-  Metal2 over the die, and on Metal1 to Metal5 in some 800 um windows,
-- a whole `make signoff` run on one GDS, with DRC and LVS on the layout
-  after the ECO,
-- the ECO repairs slew only, and hold at fast has 0.061 ns to spare,
-- the cell count, which is about 1.4 times the estimate of 32,000.
-
-Every sign-off item that has not passed yet stands in
-[signoff/pending](signoff/pending) with its figure or reason.
+- hold at fast has 0.061 ns to spare, and the ECO repairs slew only,
+- timing is extracted without the metal fill, which keeps 0.5 um from the
+  signal wires on Metal1 to Metal5,
+- the kit's extra DRC rules are left out, as a release run does at this
+  size,
+- the ADC capture registers sit next to the lanes rather than along the
+  west edge, which their 16-cycle path allows,
+- the cell count is about 1.4 times the estimate of 32,000.
