@@ -26,8 +26,8 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
        3 run 24 cycles behind. TEQ products come first and echo products
        last.
      - ``workload`` (``residual_cycles`` 6 at ECHO_TAPS 16), ``make taps``
-       (6 at 24 and 28), ``tests/unit/echo`` (6 at 16, 24 and 28). Netlist
-       not yet run
+       (6 at 24 and 28), ``tests/unit/echo`` (6 at 16, 24 and 28), and sign-off
+       ``gatesim`` on both netlists (6, ``runs/signoff_full.rst``)
    * - R2
      - Stripping the prefix at capture leaves the previous symbol in TEQ taps
        1 to 15 for data samples 0 to 14, and the echo canceller loses 32 of
@@ -79,7 +79,7 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
        outside pins are listed as macro pins in the sign-off configuration
        with that reason.
      - Sign-off ``electrical`` in both modes and ``slack`` with the 10 pF
-       load. Not yet run, because there is no routed layout
+       load, both passing (``runs/signoff_full.rst``)
    * - R7
      - A ``clk``-only reset in mid-phase cuts ``conv_clk`` to one 8.7 ns high
        phase.
@@ -118,7 +118,8 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
      - In ``shift`` every pad is held to the host pads' timing at 40 ns.
      - Early sign-off ``sdc`` items in mode ``shift`` pass, and the placed
        dry run reads +6.19 ns setup in ``shift``
-       (``runs/placed_dry_run.rst``). Routed ``slack`` not yet run
+       (``runs/placed_dry_run.rst``). Routed ``slack`` in ``shift`` passes
+       (+1.524 ns setup, ``runs/signoff_full.rst``)
    * - S1
      - The receive window is fixed to the transmit symbol. A remote modem
        whose symbols arrive at another offset has its prefix inside the FFT

@@ -244,4 +244,7 @@ The SRAM macros appear in the netlist under these paths:
    * - ``u_core.u_tap_ram0.u_macro`` to ``u_core.u_tap_ram3.u_macro``
      - Tap memories of lanes 0 to 3
 
-None of the views has been delivered yet. The chip is not signed off.
+``make handoff`` builds the views for integration in ``build/handoff/``: the GDS,
+the abstract LEF, Liberty at slow, typical and fast, the final netlist, SPEF
+at the three corners, the SDC of both modes and the flat timing reports. The
+chip signed off on 70f8a46 (``runs/signoff_full.rst``).

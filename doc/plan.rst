@@ -661,7 +661,9 @@ over 1 mm are:
 - the canceller's reads of the receive buffers.
 
 The lane-sum buses are held to one station by the residual latency. The bus
-plan is not yet written, because it needs a routed layout.
+plan of the routed layout is ``runs/bus_plan.rst``, written by ``make
+bus-plan``. It lists 49 buses over 1 mm. None needs a station for its
+length at 115 MHz, and the worst setup slack on them is +0.743 ns.
 
 
 Power grid and IR drop
