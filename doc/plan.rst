@@ -663,7 +663,7 @@ over 1 mm are:
 The lane-sum buses are held to one station by the residual latency. The bus
 plan of the routed layout is ``runs/bus_plan.rst``, written by ``make
 bus-plan``. It lists 49 buses over 1 mm. None needs a station for its
-length at 115 MHz, and the worst setup slack on them is +0.743 ns.
+length at 115 MHz, and the worst setup slack on them is +0.753 ns.
 
 
 Power grid and IR drop

@@ -29,7 +29,7 @@ Figures come from the whole sign-off run on 70f8a46 (RTL 4d2db6a,
 | Residual latency, RTL | 9 cycles or fewer | 6 at ECHO_TAPS 16, 24 and 28 | sign-off `bench` (`workload`) and `make taps` |
 | Residual latency, netlist | 9 cycles or fewer | 6 on the synthesized and final netlists | sign-off `gatesim`, [doc/verification.rst](doc/verification.rst) |
 | Symbol interval per mode, RTL and netlist | 26,112 cycles or fewer | 26,112 | sign-off `bench` and `gatesim` |
-| Bus plan for every bus over 1 mm | all listed, with width, stations, layers, repeaters, routed slack | 49 buses, worst setup +0.743 ns; lane sums one station each | `make bus-plan`, [runs/bus_plan.rst](runs/bus_plan.rst) |
+| Bus plan for every bus over 1 mm | all listed, with width, stations, layers, repeaters, routed slack | 49 buses, worst setup +0.753 ns; lane sums one station each | `make bus-plan`, [runs/bus_plan.rst](runs/bus_plan.rst) |
 | Static IR drop per rail | 36 mV or less | VDD 2.55 mV, VSS 1.96 mV | sign-off `ir` |
 | DC electromigration | within the technology LEF's limits | worst 0.233 of the limit (Metal1, VSS) | `make em-check` |
 | Notch free of cells and wires | nothing inside | passes on the placed and final DEF | `make floorplan-check`, `make final-check` |
