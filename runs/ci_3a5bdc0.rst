@@ -26,3 +26,6 @@ CI on a clean checkout of 3a5bdc0
 
 The floorplan lines marked FAIL are the bad inputs of the floorplan check, which must fail. The bus plan
 self-test passed its four cases. This run is on the new outline of 2954 um and includes the two new self-tests.
+
+The same command on a fresh clone of b472988, after the whole sign-off run and with the pending list removed,
+also ended ``10 passed, 0 failed``, in 8.5 minutes.
