@@ -97,3 +97,7 @@ max = 26112
 [[goal]]
 figure = "bench_max_residual_cycles"
 max = 9
+
+[[goal]]
+figure = "die_area_um2"
+max = 8726116
