@@ -24,7 +24,7 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: all rtl lint sim unit synth sizes equivalence early floorplan-check ci signoff signoff-only clean FORCE
+.PHONY: all rtl lint lint-selftest sim unit synth sizes equivalence early floorplan-check ci signoff signoff-only clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -69,11 +69,36 @@ $(LINT_LIST): $(RTL_LIST) Makefile
 	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) > $@
 	cat $(RTL_LIST) >> $@
 
+# Verilator must exit 0 and print its closing report, so a missing, crashed or cut-short run fails.
+VERILATOR ?= verilator
+VERILATOR_LOG := $(BUILD)/rtl/verilator.log
+rtl_warnings = grep -E '^%(Warning|Error)[^:]*: rtl/' $(1)
+
 lint: $(LINT_LIST)
 	$(call simulate_lint,$(LINT_LIST),$(TOP))
-	verilator --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-PINMISSING \
-	    --top-module $(TOP) -f $(LINT_LIST) > $(BUILD)/rtl/verilator.log 2>&1 || true
-	! grep -E '^%(Warning|Error)[^:]*: rtl/' $(BUILD)/rtl/verilator.log
+	$(VERILATOR) --lint-only --timing --timescale 1ns/1ps -Wno-fatal -Wno-SPECIFYIGN -Wno-PINMISSING \
+	    --top-module $(TOP) -f $(LINT_LIST) > $(VERILATOR_LOG) 2>&1 \
+	    || { tail -n 20 $(VERILATOR_LOG); echo "lint: Verilator failed"; exit 1; }
+	grep -q 'V e r i l a t i o n   R e p o r t' $(VERILATOR_LOG) || { echo "lint: Verilator did not finish"; exit 1; }
+	! $(call rtl_warnings,$(VERILATOR_LOG))
+
+# The self-test passes only where lint fails on each bad case: no tool, a crashing tool, a tool that stops
+# without its report, and a warning in an RTL file.
+LINT_SELFTEST_DIR := $(BUILD)/lint_selftest
+
+lint-selftest: $(LINT_LIST)
+	@mkdir -p $(LINT_SELFTEST_DIR)/rtl
+	cp tests/cases/lint_width.sv $(LINT_SELFTEST_DIR)/rtl/lint_width.sv
+	for case in "VERILATOR=$(LINT_SELFTEST_DIR)/missing" VERILATOR=false VERILATOR=true; do \
+	    if $(MAKE) --no-print-directory lint $$case > $(LINT_SELFTEST_DIR)/case.log 2>&1; then \
+	        echo "lint passed with $$case"; exit 1; fi; \
+	    echo "lint fails as it must with $$case"; \
+	done
+	cd $(LINT_SELFTEST_DIR) && if $(VERILATOR) --lint-only -Wno-fatal rtl/lint_width.sv > verilator.log 2>&1 \
+	    && grep -q 'V e r i l a t i o n   R e p o r t' verilator.log \
+	    && ! $(call rtl_warnings,verilator.log); then \
+	    echo "lint passed a width warning in rtl/"; exit 1; fi
+	@echo "lint fails as it must on a width warning in rtl/"
 
 # SIMULATION
 SIM_DIR := $(BUILD)/sim
@@ -178,7 +203,7 @@ signoff:
 	exit $$status
 
 # CI
-CI_STEPS ?= lint signoff-only synth place equivalence early floorplan-check scan-shift bus-plan-selftest \
+CI_STEPS ?= lint lint-selftest signoff-only synth place equivalence early floorplan-check scan-shift bus-plan-selftest \
     em-check-selftest
 
 ci:
