@@ -13,6 +13,18 @@ drt::check_drc -output_file $report_dir/13_final_drc.rpt
 save_stage 13_final
 write_verilog $layout_dir/13_final.v
 
+set constant_buffers 0
+set tie_cells 0
+foreach inst [lindex [constant_network [ord::get_db_block]] 1] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        incr tie_cells
+    } else {
+        incr constant_buffers
+    }
+}
+
 set summary [open $report_dir/13_final_checks.txt w]
 puts $summary "antenna violations $antenna_faults"
+puts $summary "tie cells $tie_cells"
+puts $summary "buffers and inverters on constant nets $constant_buffers"
 close $summary

@@ -145,6 +145,8 @@ set lockup_master sg13g2_dllrq_1
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+set tie_separation 1.0            ;# keeps repair from merging the tie cells again
+set output_pad_master sg13g2_IOPadOut16mA
 
 # CORNERS AFTER PLACEMENT
 # From the clock tree on, every stage loads the slow and the fast corner, so that setup and hold are repaired
@@ -230,6 +232,50 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_seed 1
+
+# CONSTANT NETS
+# Returns the inputs that tie cells hold, each with its value, and the tie cells, buffers and inverters
+# between. A constant that reaches a port is an error, since the layout gives ports no tie cells.
+proc constant_network {block} {
+    set loads {}
+    set cells {}
+    set work {}
+    foreach inst [$block getInsts] {
+        switch [[$inst getMaster] getName] {
+            sg13g2_tiehi { lappend work [list [[$inst findITerm L_HI] getNet] 1]; lappend cells $inst }
+            sg13g2_tielo { lappend work [list [[$inst findITerm L_LO] getNet] 0]; lappend cells $inst }
+        }
+    }
+    while {[llength $work] > 0} {
+        lassign [lindex $work end] net value
+        set work [lrange $work 0 end-1]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            error "constant net [$net getName] reaches a port"
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)_} $master all kind]} {
+                lappend cells $inst
+                set output_value [expr {$kind eq "inv" ? !$value : $value}]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend work [list [$output getNet] $output_value]
+                    }
+                }
+            } else {
+                lappend loads [list $iterm $value]
+            }
+        }
+    }
+    return [list $loads $cells]
+}
 
 # STAGE REPORTS
 proc write_stage_reports {stage} {
