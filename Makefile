@@ -166,6 +166,9 @@ sizes: $(RTL_LIST)
 -include tb/scan.mk
 -include flow/bus_plan.mk
 -include signoff/own/em.mk
+-include signoff/own/fill.mk
+-include signoff/own/pad_antenna.mk
+-include flow/pad_list.mk
 
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/equivalence
@@ -188,7 +191,7 @@ signoff-only:
 # command runs even where a build step failed, so that every miss is listed in one go. The own checks come
 # after it, because the electromigration check reads the currents of its IR analysis.
 PROJECT_CHECKS ?= unit taps xcheck floorplan-check final-check scan-shift bus-plan bus-plan-selftest \
-    em-check em-check-selftest
+    em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-list-check pad-list-selftest
 
 # SIGNOFF_FLAGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_FULL_CORES ?= 8
@@ -204,7 +207,7 @@ signoff:
 
 # CI
 CI_STEPS ?= lint lint-selftest signoff-only synth place equivalence early floorplan-check scan-shift bus-plan-selftest \
-    em-check-selftest
+    em-check-selftest fill-timing-selftest pad-list-selftest
 
 ci:
 	passed=0; failed=0; \
