@@ -74,6 +74,7 @@
       "+test=reset_host",
       "+test=flag +channel_delay=200",
       "+test=host",
+      "+test=deadline",
       "+test=run_clear",
       "+test=echo",
       "+test=ring",

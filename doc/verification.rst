@@ -77,8 +77,8 @@ the reset clears the DAC register at once.
 Runs
 ----
 
-The first ten runs are the sign-off list in ``design.json``. The last one is
-run only in the four-state simulator.
+The first eleven runs are the sign-off list in ``design.json``. The last one
+is run only in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,10 @@ run only in the four-state simulator.
      - ``rst_n`` in mid-traffic. Ports hold off during it, a ring frame in
        the first ``rck`` cycle after it is either dropped or answered, the
        next frame reads ``ID``. Tables read 0, the FIFO takes exactly 16 bytes
-       while ``run`` is clear, and traffic resumes after reconfiguration
+       while ``run`` is clear, and traffic resumes after reconfiguration.
+       Last, ``rst_n`` with ``test_mode`` high, where every domain reset
+       follows the pin, so a frame sent in the first ``rck`` cycle after the
+       release must be answered with ``ID``
      - R3, R5
    * - reset_core
      - Ring ``RESET`` bit 0 in mid-traffic. Core accesses get status 1,
@@ -133,6 +136,14 @@ run only in the four-state simulator.
        ready low for 2.5 symbols (``STATUS.rx_overflow`` and dropped bytes).
        After the stall a symbol may lose its tail, but every byte that comes
        out must belong to the stream
+     -
+   * - deadline
+     - Echo table with an idle host, so every mode 0 symbol is the same
+       empty one. Two equal bytes arrive around the mapper deadline, the
+       first taken before it and the second left in the FIFO. The two
+       symbols that carry them must match word for word, no other symbol
+       may differ from the empty one, and ``STATUS`` reads ``tx_underrun``
+       (see Mapper deadline)
      -
    * - run_clear
      - With ``run`` clear and random ADC words the DAC sends 0, the FIFO takes
@@ -306,6 +317,35 @@ exactly as written, and so must a word of a tone without bits. With bit 7
 of the conjugate product inverted, each of the four words lost 256 in Q
 (128 for each of the two updates).
 
+Mapper deadline
+---------------
+
+The mapper may take bytes only in cycles 1 to 4,999 after its job start. A
+byte that reaches the head of the FIFO in the cycle the deadline passes must
+stay there, and the rest of the payload must be 0. The ``deadline`` run
+brings a byte to that point from the ports:
+
+- The echo table is loaded, because its tones are 15 apart. After the mapper
+  takes a byte it walks about 63 cycles before it needs the next, which
+  leaves room for the phase of ``hclk``.
+- The host is idle at first, so every symbol carries N = 0 and every mode 0
+  symbol is the same. The mapper waits for payload byte 0 from about 380
+  cycles into each job.
+- The bench then releases two equal payload bytes (stream bytes 219 and 220,
+  both 0x78) 35 cycles before a deadline. The first is taken 29 cycles before
+  it. The second is at the head of the FIFO when the walk next needs a byte,
+  35 cycles after the deadline, so it must wait for the next job.
+- Both jobs therefore send N = 1 with the byte 0x78, and their mode 0 symbols
+  must match word for word. Every other symbol must be the empty one.
+
+The deadline cannot be seen at the ports. In this RTL the transmit job
+starts 8 ``clk`` cycles before word 0 of mode 0 is launched, so the bench
+aims at 4,992 cycles after the launch of that word. If the job start moves,
+both bytes land in one symbol and the run fails, instead of passing without
+reaching the deadline. A symbol with N = 0 puts every tone on the same corner
+point, and about 2% of its samples clip, so the receive side cannot decode
+it. The run keeps the ADC silent and judges the DAC alone.
+
 Mutants
 -------
 
@@ -344,55 +384,125 @@ third is on the RTL with the reset bypass cells.
 
 The new catch is ``echo_history.sv:30``, bit 5 of entry 10 of
 ``u_tx_history1`` stuck at 1. After the reset that entry reads 32 instead of
-0, so the update moves tap 10 of lanes 1 and 3. The four survivors over all
-logic in the last run are:
+0, so the update moves tap 10 of lanes 1 and 3. The first two runs had
+``mapper.sv:178`` (``bit_buffer[15]`` held at 1 while idle) in place of the
+bypass. It changes no output, because the register is loaded at
+``map_start`` and read only in the fill and write states.
+
+Survivors of the signed-off draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run on 70f8a46 left four survivors over all logic and two
+in control logic. We went through all six again. Two of them change what the
+ports must show, and the bench now checks both, in the ``deadline`` run (see
+Mapper deadline) and in the reset with ``test_mode`` high at the end of
+``reset_pin``. Each check was confirmed on a copy of the RTL outside the
+repository with the same fault put in by hand. The copy fails the run and
+the RTL passes it. The other four are listed with the reason why no check
+at the ports can see them. The proof of the check cannot replace them,
+because it compares every output in every cycle with the macros cut out.
+A job that ends 2 cycles later, a macro output that holds between reads and
+a grant order that the units never produce are all beyond it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 14 56
 
-   * - Survivor
-     - Why no run sees it
+   * - Mutant
+     - Outcome
+     - Reason
+   * - ``mapper.sv:268``, ``late`` ignored by ``bit_buffer`` (control)
+     - caught by ``deadline``
+     - A byte at the head of the FIFO in the cycle the deadline passes is
+       ORed into the bit buffer although it is not taken. Its bits follow
+       the last payload byte, where the stream must carry 0. In the copy,
+       mode 0 DAC word 0 of the symbol reads 0x3BEF instead of 0x3E23
+   * - ``reset_bypass.sv:11``, select of the ``rck`` bypass stuck at 0
+     - caught by ``reset_pin``
+     - With ``test_mode`` high the ring node must leave reset with ``rst_n``
+       (Clocks, resets, host port, ring and registers, section Clocks and
+       resets). In the copy it leaves two ``rck`` edges later and drops the
+       frame sent in the first cycle, so no response comes back
    * - ``mapper.sv:291``, ``bit_count`` bit 5 stuck at 0 on the way into
        the count pass
-     - The count pass finds its bits already in ``bit_buffer``, so a count
-       of 0 instead of 32 only costs the mapper up to 4 cycles. That moves
-       ``map_done`` and, where the receive job waits for the IFFTs, the
-       time of the host bytes. No check fixes those times to the cycle
+     - equivalent under the specification
+     - The count pass finds all 32 of its bits in ``bit_buffer``, so a count
+       of 0 instead of 32 only adds up to 4 fill cycles. It shows only when
+       mode 1 tone 255 carries bits, as in the echo and deadline runs. In
+       the echo run the copy ends every map job 2 cycles late. That moves
+       ``map_done``, the IFFT start and, where the receive job waits for the
+       FFT datapath, the host bytes. The specification gives the map job
+       length only approximately and fixes none of these times, so we do
+       not pin them down. The copy passes all eleven runs
+   * - ``sram_512x64.sv:38``, ``read_pending`` stuck at 1 in ``u_tx_buf0``
+     - equivalent
+     - The macro output changes only at a read, because the wrapper never
+       asks for a write-through. Loading it in every cycle therefore gives
+       the same register as loading it in the cycle after each read, and
+       ``rdata`` still holds through writes until the next read (Clocks,
+       resets, host port, ring and registers, section Memories). A read
+       after a write with no read between
+       returns the same word either way. The two registers differ only
+       before the first read, when no unit samples them. A copy that kept
+       both found no cycle in the eleven runs in which they differ
    * - ``demapper.sv:144``, ``point_have`` not cleared at ``dm_start``
-     - Changes no output. The first tone of a job may then leave ``READ`` as
-       soon as its table entry arrives. Both reads are requested in the same
-       cycle and return 2 cycles after their grant, and only the converter
-       write at slot cycle 20 can hold back the point read, by one cycle. The
-       point register still loads in the cycle in which the tone leaves
-       ``READ``, so ``DECIDE`` sees the new point. We forced that collision
-       with tone 1 of mode 0 loaded and a receive offset that queues the
-       receive job behind the IFFTs, and the payload stayed intact
+     - equivalent
+     - The first tone of a job may then leave ``READ`` as soon as its table
+       entry arrives. Both reads are requested in the same cycle and return
+       2 cycles after their grant. Only the converter at slot cycle 20 can
+       hold back the point read, by one cycle, and the ring can only delay
+       the table read. The point register still loads by the cycle in which
+       the tone leaves ``READ``, so ``DECIDE`` sees the new point. We forced
+       that collision with tone 1 of mode 0 loaded and a receive offset that
+       queues the receive job behind the IFFTs, and the payload stayed intact
    * - ``scan_mux.sv:11``, select stuck at 0
-     - Shows only with ``test_mode`` high, where the netlist carries the scan
-       chain instead of the RTL's tie-low, so no bench check can hold on both
-   * - ``reset_bypass.sv:11``, select of the ``rck`` bypass stuck at 0
-     - Shows only with ``test_mode`` high, which the bench never drives
+     - not testable
+     - Shows only with ``test_mode`` high, on a ``host_rx_data`` pad that
+       carries a tie-low in the RTL and the end of a scan chain in the
+       netlist, so no bench check can hold on both
 
-The first two runs had ``mapper.sv:178`` (``bit_buffer[15]`` held at 1
-while idle) in place of the bypass. It changes no output either, because
-the register is loaded at ``map_start`` and read only in the fill and write
-states. The proof of the check gives up on these equivalent mutants, so they
-count as survivors. The control draw passes its bar with two survivors.
-``mapper.sv:268`` (``late`` ignored by ``bit_buffer``) ORs the FIFO head
-into the bit buffer in the cycle the deadline passes. Those bits lie beyond
-the byte count, and they are nonzero only when a byte arrives in exactly
-that cycle. ``sram_512x64.sv:38`` (``read_pending`` stuck at 1 in
-``u_tx_buf0``) lets the output register follow the macro after writes as
-well. It was not examined further.
+The table gives both runs. Before is the whole sign-off run on 70f8a46,
+after is ``signoff run signoff/sourwood.toml --only bench,mutants,coverage
+-j 4`` with the ``deadline`` run and the test-mode reset added. The draw is
+the same 50 mutants in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - Mutants over all logic
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%)
+   * - Mutants in control logic
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+   * - Coverage of lines
+     - 99.2% (1,640 of 1,654)
+     - 99.2% (1,640 of 1,654)
+   * - Coverage of branches
+     - 98.2% (765 of 779)
+     - 98.2% (765 of 779)
+   * - Simulated ``clk`` cycles of the sign-off runs
+     - 4.18 million
+     - 4.42 million
+
+In both runs the proof replaced one mutant over all logic
+(``ring_port.sv:160``) and two in control logic with new draws. In the after run
+``sourwood.sv:205`` (``ring_out_frame`` stuck at 1) is listed as hung
+instead of caught. The ring run ends it at the 12 ms watchdog in both runs,
+and under the load of the after run that took longer than the check waits.
 
 Coverage
 --------
 
-``signoff run signoff/sourwood.toml --only coverage`` over the ten sign-off
-runs reaches 99.2% of lines (1,640 of 1,654) and 98.1% of branches (764 of
-779), against bars of 90%. A table entry above 10 bits is now loaded in the
-xtalk run, which covers that case in the mapper, demapper and canceller.
+``signoff run signoff/sourwood.toml --only coverage`` over the eleven
+sign-off runs reaches 99.2% of lines (1,640 of 1,654) and 98.2% of branches
+(765 of 779), against bars of 90%. The deadline run and the test-mode reset
+reach no new line or branch. A table entry above 10 bits is now loaded in
+the xtalk run, which covers that case in the mapper, demapper and canceller.
 What is left:
 
 .. list-table::
@@ -438,6 +548,9 @@ On the RTL of the repository, in Verilator through the sign-off bench check:
    * - reset_pin, reset_core, reset_host, flag, host, run_clear, ring
      - pass
      -
+   * - deadline
+     - pass
+     - 5 mode 0 symbols kept, two carry the byte and match word for word
    * - echo
      - pass
      - 144 of 144 far-end bytes, worst tap error 229
@@ -451,19 +564,27 @@ On the RTL of the repository, in Verilator through the sign-off bench check:
      - pass
      - 146,386 cycles without an unknown output, and the patched copy fails
 
-The ten runs simulate 4.18 million ``clk`` cycles, 3% more than before the
-two new checks, and take 36 to 40 s together under load, against the 40 s that
-sign-off allows. Coverage and mutants are reported above.
+The eleven runs simulate 4.42 million ``clk`` cycles. The deadline run adds
+237,346 of them and about 1 s. The sign-off bench check gave
+``rtl_simulation_s`` 22.2 s under load, against 17.4 s for the ten runs of the
+sign-off on 70f8a46 and the 40 s that sign-off allows. ``make sim`` passes
+all eleven runs in the simulator of ``tools/`` as well. Coverage and mutants
+are reported above.
 
 Gate-level runs
 ~~~~~~~~~~~~~~~
 
-The sign-off ``gatesim`` check runs the same ten runs, with all their
+The sign-off ``gatesim`` check runs the same runs, with all their
 assertions, on the synthesized and on the final netlist, each from three
 random start states and from all ones, with the cells from Liberty and no
-delays. On the layout of c368cb1 all 80 runs pass in 340 s, and the workload
-run on the final netlist gives ``symbol_cycles`` 26,112 and
-``residual_cycles`` 6, as on the RTL.
+delays. On the layout of c368cb1 all 80 runs of the ten-run bench pass in
+340 s, and the workload run on the final netlist gives ``symbol_cycles``
+26,112 and ``residual_cycles`` 6, as on the RTL. With the deadline run and
+the test-mode reset added, ``signoff run signoff/sourwood.toml -D
+build=FOLDER --only gatesim -j 4``, with the build folder of the sign-off on
+70f8a46, passes all 88 runs in 374 s. The reset with ``test_mode`` high puts scan chain ends on the
+``host_rx_data`` pads of the final netlist, which the bench reads only while
+``host_rx_valid`` is high.
 
 Choices where the documents are silent
 --------------------------------------

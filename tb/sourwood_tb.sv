@@ -18,6 +18,10 @@ module sourwood_tb;
   localparam longint RING_DELAY  = 128;
   localparam longint SYMBOL_LIMIT = 26112;
   localparam int RESIDUAL_LIMIT  = 9;
+  // The transmit job starts 8 cycles before word 0 of mode 0 goes out, so its deadline falls 4,992
+  // cycles after that word. If the job start moves, the deadline run fails instead of missing the cycle.
+  localparam longint DEADLINE_OFFSET = 4992;
+  localparam longint DEADLINE_LEAD   = 35;    // release of the first byte before the deadline
   localparam int ID_VALUE        = 32'h5D7A;
   localparam int ECHO_TAPS_VALUE = 16;
 
@@ -85,6 +89,7 @@ module sourwood_tb;
 
   // DUT
   logic        rst_n = 1'b0;
+  logic        test_mode = 1'b0;
   logic [13:0] adc_data = '0;
   logic        adc_mode = 1'b0;
   logic [13:0] dac_data;
@@ -105,7 +110,7 @@ module sourwood_tb;
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .adc_data       (adc_data),
     .adc_mode       (adc_mode),
     .dac_data       (dac_data),
@@ -247,6 +252,10 @@ module sourwood_tb;
   logic        compare_model = 1'b0;
   int          model_checked [2] = '{0, 0};
   int          model_mismatches = 0;
+  localparam int KEPT_SYMBOLS = 5;
+  logic        keep_symbols = 1'b0;
+  logic [13:0] kept_word [KEPT_SYMBOLS][SYMBOL_SLOTS];   // mode 0 symbols, in the order they end
+  int          kept_count = 0;
 
   function automatic void record_launch(input logic mode, input logic [13:0] word);
     int index;
@@ -280,6 +289,11 @@ module sourwood_tb;
     symbol_start[mode] = start;
     tx_base[mode] = index + 1;
     tx_known[mode] = 1'b1;
+
+    if (keep_symbols && mode == 1'b0 && kept_count < KEPT_SYMBOLS) begin
+      for (int s = 0; s < SYMBOL_SLOTS; s++) kept_word[kept_count][s] = launch_word[0][(index - 543 + s) & 1023];
+      kept_count++;
+    end
 
     if (compare_model && model_checked[mode] == 0) begin
       model_checked[mode] = 1;
@@ -833,6 +847,24 @@ module sourwood_tb;
     window_end.push_back(clk_cycle + 5 * SYMBOL_CYCLES);
     wait_symbols(7.5);
     check_payload(1'b0, tx_next, window_end[1], 3 * 24);
+
+    // Reset in test mode
+    // Every domain reset then follows rst_n, so the ring node runs from the first rck edge after the
+    // release and a frame sent in that cycle must be answered.
+    ring_drain();
+    conv_armed = 1'b0;
+    dac_armed = 1'b0;
+    conv_locked = 1'b0;
+    launch_seen = 1'b0;
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    #997;
+    rst_n = 1'b1;
+    ring_read(REG_ID, data, status);
+    expect_equal("status of a frame in the first rck cycle after a test-mode reset", longint'(status), 0);
+    expect_equal("ID after a test-mode reset", longint'(data), longint'(ID_VALUE));
+    test_mode = 1'b0;
+    arm_checks();
   endtask
 
   function automatic int accepted_at(input longint time_cycle);
@@ -1054,6 +1086,49 @@ module sourwood_tb;
         fail($sformatf("host rx byte at cycle %0d after the receive stall is not in the stream", junk_time[i]));
         break;
       end
+  endtask
+
+  // Two equal host bytes around the mapper deadline. The first is taken just before it, and the second
+  // waits in the FIFO when the walk next needs a byte. That byte must stay out of the symbol, so the
+  // symbol that carries the first byte and the one that carries the second must be the same.
+  task automatic run_deadline();
+    int first;
+    longint deadline;
+    int differ [$];
+    logic same;
+    first = 0;
+    while (payload[first] != payload[first + 1] || payload[first] == 0) first++;
+    channel = CHANNEL_SILENT;
+    tx_next = first;
+    tx_limit = first;
+    keep_symbols = 1'b1;
+    start_traffic("echo", CTRL_RUN, READY_ALWAYS);
+    wait (tx_known[0]);
+
+    deadline = symbol_start[0] + DEADLINE_OFFSET;
+    while (deadline < clk_cycle + 100) deadline += SYMBOL_CYCLES;
+    wait_clk(deadline - DEADLINE_LEAD - clk_cycle);
+    tx_limit = first + 2;
+    wait (kept_count == KEPT_SYMBOLS);
+    status_check(32'h2, "STATUS with a deadline on every symbol");
+
+    // An idle host sends the same empty symbol every time
+    for (int k = 1; k < KEPT_SYMBOLS; k++) begin
+      same = 1'b1;
+      for (int s = 0; s < SYMBOL_SLOTS; s++)
+        if (kept_word[k][s] != kept_word[0][s]) same = 1'b0;
+      if (!same) differ.push_back(k);
+    end
+    if (differ.size() != 2 || differ[1] != differ[0] + 1) begin
+      fail($sformatf("%0d mode 0 symbols differ from the empty one, expected two in a row", differ.size()));
+    end else begin
+      for (int s = 0; s < SYMBOL_SLOTS; s++)
+        if (kept_word[differ[0]][s] != kept_word[differ[1]][s]) begin
+          fail($sformatf("mode 0 DAC word %0d is 0x%0h with the byte before the deadline and 0x%0h with the one after",
+                         s, kept_word[differ[0]][s], kept_word[differ[1]][s]));
+          break;
+        end
+    end
   endtask
 
   task automatic run_run_clear();
@@ -1335,6 +1410,7 @@ module sourwood_tb;
       "reset_host": run_reset_host();
       "flag":       run_flag();
       "host":       run_host();
+      "deadline":   run_deadline();
       "run_clear":  run_run_clear();
       "echo":       run_echo();
       "ring":       run_ring();
