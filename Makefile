@@ -169,6 +169,7 @@ sizes: $(RTL_LIST)
 -include signoff/own/fill.mk
 -include signoff/own/pad_antenna.mk
 -include flow/pad_list.mk
+-include flow/floorplan_picture.mk
 
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/equivalence
