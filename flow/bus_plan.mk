@@ -21,7 +21,8 @@ $(BUS_PLAN_DIR)/bus_slack.txt: $(BUS_PLAN_DIR)/bus_pins.txt $(BUS_PLAN_TIMING) s
 	    || { tail -n 20 $(BUS_PLAN_DIR)/bus_slack.log; exit 1; }
 
 bus-plan: $(BUS_PLAN_DIR)/bus_slack.txt
-	python3 signoff/own/bus_plan.py --def $(BUS_PLAN_DEF) $(BUS_PLAN_LEFS) --slack $< --out $(BUS_PLAN_DIR)/bus_plan.rst
+	python3 signoff/own/bus_plan.py --def $(BUS_PLAN_DEF) $(BUS_PLAN_LEFS) --slack $< --out $(BUS_PLAN_DIR)/bus_plan.rst \
+	    --build-dir $(BUILD)
 
 # BUS PLAN SELF-TEST
 # Each case gives the exit code that it must end with (0 passes, 1 breaks the plan, 2 cannot be read) and a line
