@@ -111,8 +111,8 @@ final-check: $(FINAL_DEF)
 	python3 flow/check_floorplan.py --settings flow/settings.tcl $(FINAL_DEF)
 
 # HAND-OFF VIEWS
-# The chip goes to integration as GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode and
-# the flat timing reports of the final layout.
+# The chip goes to integration as GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode, the
+# flat timing reports of the final layout, the bus plan and the pad list.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 handoff_spef = $(LAYOUT_DIR)/13_final_func$(if $(filter typ,$(1)),,_$(1)).spef
@@ -126,8 +126,10 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_TIMING) flow/handoff.tcl
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v: $(HANDOFF_DIR)/$(TOP)_slow.lib
 
 .PHONY: handoff
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).lef $(FINAL_GDS)
+handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(HANDOFF_DIR)/$(TOP).lef $(FINAL_GDS) \
+        bus-plan
 	cp $(FINAL_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	cp $(BUS_PLAN_DIR)/bus_plan.rst doc/pad_list.rst $(HANDOFF_DIR)/
 	for corner in $(HANDOFF_CORNERS); do \
 	    case $$corner in typ) spef=$(LAYOUT_DIR)/13_final_func.spef ;; *) spef=$(LAYOUT_DIR)/13_final_func_$$corner.spef ;; esac; \
 	    cp $$spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
