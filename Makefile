@@ -168,6 +168,7 @@ sizes: $(RTL_LIST)
 -include signoff/own/em.mk
 -include signoff/own/fill.mk
 -include signoff/own/pad_antenna.mk
+-include signoff/own/clock.mk
 -include flow/pad_list.mk
 -include flow/floorplan_picture.mk
 
@@ -192,7 +193,8 @@ signoff-only:
 # command runs even where a build step failed, so that every miss is listed in one go. The own checks come
 # after it, because the electromigration check reads the currents of its IR analysis.
 PROJECT_CHECKS ?= unit taps xcheck floorplan-check final-check scan-shift bus-plan bus-plan-selftest \
-    em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-list-check pad-list-selftest
+    em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-list-check pad-list-selftest \
+    clock-report clock-report-selftest
 
 # SIGNOFF_FLAGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_FULL_CORES ?= 8
@@ -208,7 +210,7 @@ signoff:
 
 # CI
 CI_STEPS ?= lint lint-selftest signoff-only synth place equivalence early floorplan-check scan-shift bus-plan-selftest \
-    em-check-selftest fill-timing-selftest pad-list-selftest
+    em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest
 
 ci:
 	passed=0; failed=0; \

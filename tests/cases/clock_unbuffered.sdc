@@ -1,0 +1,1 @@
+create_clock -name clk -period 10.0 [get_ports clk]
