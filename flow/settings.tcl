@@ -211,13 +211,13 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8          ;# Liberty max_fanout of the kit
 set clock_cluster_diameter 100.0
-set clock_max_skew 0.25
+set clock_max_skew 0.1
 set sram_clock_lead 0.5
 set small_clock_registers 10
 
 # TIMING REPAIR
-set setup_margin 0.05
-set hold_margin 0.1               ;# SRAM inputs need it at the fast corner
+set setup_margin 0.4
+set hold_margin 0.15              ;# SRAM inputs need it at the fast corner
 
 # Slew is repaired on estimated wires, and the routed mask nets of the receive buffers came out 30% slower, over
 # the 0.595 ns limit of the SRAM inputs. Repair keeps a quarter of every slew limit in hand.
