@@ -85,13 +85,22 @@ $(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
 final-picture: $(FINAL_PICTURE)
 
 # FINAL TIMING
-# Each mode is timed in an OpenROAD session of its own on the final DEF, with the open extractor.
+# Each mode and corner is timed in an OpenROAD session of its own on the final DEF, with the open extractor.
+# The slow session extracts for both. $(1): folder, $(2): mode, $(3): DEF, $(4): name of the outputs.
+define final_timing_run
+	for corner in slow fast; do \
+	    LAYOUT_DIR=$(abspath $(1)) TIMING_MODE=$(2) TIMING_CORNER=$$corner TIMING_SDC=$(abspath constraints/$(TOP)_$(2).sdc) \
+	        TIMING_DEF=$(abspath $(3)) TIMING_NAME=$(4) \
+	        openroad -no_init -exit -threads 8 flow/final_timing.tcl > $(1)/$(4)_$${corner}_timing.log 2>&1 \
+	        || { tail -n 20 $(1)/$(4)_$${corner}_timing.log; exit 1; }; \
+	done
+	cat $(1)/reports/$(4)_slow_summary.txt $(1)/reports/$(4)_fast_summary.txt > $(1)/reports/$(4)_summary.txt
+endef
+
 FINAL_TIMING := $(LAYOUT_DIR)/reports/13_final_func_summary.txt $(LAYOUT_DIR)/reports/13_final_shift_summary.txt
 
 $(LAYOUT_DIR)/reports/13_final_%_summary.txt: $(FINAL_DEF) flow/final_timing.tcl
-	LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) TIMING_MODE=$* TIMING_SDC=$(abspath constraints/$(TOP)_$*.sdc) \
-	    openroad -no_init -exit -threads 8 flow/final_timing.tcl > $(LAYOUT_DIR)/13_final_$*_timing.log 2>&1 \
-	    || { tail -n 20 $(LAYOUT_DIR)/13_final_$*_timing.log; exit 1; }
+	$(call final_timing_run,$(LAYOUT_DIR),$*,$(LAYOUT_DIR)/13_final.def,13_final_$*)
 
 final-timing: $(FINAL_TIMING)
 	@cat $(FINAL_TIMING)
@@ -137,5 +146,5 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 	mkdir -p $(HANDOFF_DIR)/timing
 	cp $(LAYOUT_DIR)/reports/13_final_*_summary.txt $(LAYOUT_DIR)/reports/13_final_*_timing_*.txt \
-	    $(LAYOUT_DIR)/reports/13_final_*_electrical.txt $(HANDOFF_DIR)/timing/
+	    $(LAYOUT_DIR)/reports/13_final_*_electrical_*.txt $(HANDOFF_DIR)/timing/
 	ls -l $(HANDOFF_DIR)

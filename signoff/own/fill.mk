@@ -16,10 +16,7 @@ $(FILL_DEF): $(FILL_GDS) $(FILL_BASE_DEF) signoff/own/fill_def.py
 	$(PYTHON_EXE) signoff/own/fill_def.py --gds $(FILL_GDS) --def $(FILL_BASE_DEF) --out $@
 
 $(FILL_DIR)/reports/13_final_fill_%_summary.txt: $(FILL_DEF) flow/final_timing.tcl
-	LAYOUT_DIR=$(abspath $(FILL_DIR)) TIMING_MODE=$* TIMING_SDC=$(abspath constraints/$(TOP)_$*.sdc) \
-	    TIMING_DEF=$(abspath $(FILL_DEF)) TIMING_NAME=13_final_fill_$* \
-	    openroad -no_init -exit -threads 8 flow/final_timing.tcl > $(FILL_DIR)/13_final_fill_$*_timing.log 2>&1 \
-	    || { tail -n 20 $(FILL_DIR)/13_final_fill_$*_timing.log; exit 1; }
+	$(call final_timing_run,$(FILL_DIR),$*,$(FILL_DEF),13_final_fill_$*)
 
 fill-timing: $(FINAL_TIMING) $(foreach mode,$(FILL_MODES),$(FILL_DIR)/reports/13_final_fill_$(mode)_summary.txt)
 	python3 signoff/own/fill_table.py --out $(FILL_REPORT) \
