@@ -171,6 +171,7 @@ sizes: $(RTL_LIST)
 -include signoff/own/clock.mk
 -include flow/pad_list.mk
 -include flow/floorplan_picture.mk
+-include flow/handoff_check.mk
 
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/equivalence
@@ -194,7 +195,7 @@ signoff-only:
 # after it, because the electromigration check reads the currents of its IR analysis.
 PROJECT_CHECKS ?= unit taps xcheck floorplan-check final-check scan-shift bus-plan bus-plan-selftest \
     em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-list-check pad-list-selftest \
-    clock-report clock-report-selftest
+    clock-report clock-report-selftest handoff-check handoff-check-selftest
 
 # SIGNOFF_FLAGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_FULL_CORES ?= 8
