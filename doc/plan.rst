@@ -720,7 +720,7 @@ Verification
 Each unit has a bit-exact Python model in ``model/`` and a unit bench in
 ``tests/unit/`` that compares against it. The chip-level testbench
 ``tb/sourwood_tb.sv`` is self-checking and drives the chip only at its pins.
-Its ten runs pass on the RTL. The ``workload`` run measures the symbol
+Its eleven runs pass on the RTL. The ``workload`` run measures the symbol
 interval and reads ``LAT_MAX``, and gives the activity for power.
 ``make taps`` runs the workload at ECHO_TAPS 24 and 28, and ``make xcheck``
 is the four-state check after reset. The runs are listed in `Verification
