@@ -27,7 +27,7 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
        last.
      - ``workload`` (``residual_cycles`` 6 at ECHO_TAPS 16), ``make taps``
        (6 at 24 and 28), ``tests/unit/echo`` (6 at 16, 24 and 28), and sign-off
-       ``gatesim`` on both netlists (6, ``runs/signoff_full.rst``)
+       ``gatesim`` on both netlists (6, ``runs/closure.rst``)
    * - R2
      - Stripping the prefix at capture leaves the previous symbol in TEQ taps
        1 to 15 for data samples 0 to 14, and the echo canceller loses 32 of
@@ -79,7 +79,7 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
        outside pins are listed as macro pins in the sign-off configuration
        with that reason.
      - Sign-off ``electrical`` in both modes and ``slack`` with the 10 pF
-       load, both passing (``runs/signoff_full.rst``)
+       load, both passing (``runs/closure.rst``)
    * - R7
      - A ``clk``-only reset in mid-phase cuts ``conv_clk`` to one 8.7 ns high
        phase.
@@ -119,7 +119,7 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
      - Early sign-off ``sdc`` items in mode ``shift`` pass, and the placed
        dry run reads +6.19 ns setup in ``shift``
        (``runs/placed_dry_run.rst``). Routed ``slack`` in ``shift`` passes
-       (+1.524 ns setup, ``runs/signoff_full.rst``)
+       (+1.730 ns setup, ``runs/closure.rst``)
    * - S1
      - The receive window is fixed to the transmit symbol. A remote modem
        whose symbols arrive at another offset has its prefix inside the FFT
@@ -162,8 +162,8 @@ runs of ``tb/sourwood_tb.sv`` listed in `Verification <verification.rst>`_.
      - Core supply pads face the arms of the L. I/O supply and converter pads
        face the notch.
      - ``make floorplan-check`` (no core supply pad facing the notch), which
-       passes on the placed design, and sign-off ``ir`` (2.55 mV on VDD, 1.96 mV on
-       VSS, ``runs/signoff_full.rst``)
+       passes on the placed design, and sign-off ``ir`` (2.69 mV on VDD, 2.07 mV on
+       VSS, ``runs/closure.rst``)
 
 Not yet covered:
 
@@ -171,5 +171,81 @@ Not yet covered:
   chip-level runs use a pure delay (``workload``) and a 4-tap echo path
   (``echo``), so only the echo unit bench checks the strip point with a
   longer channel.
-- R6, R10 and S4 rest on sign-off checks of the routed layout, and R9 on its
-  congestion. Clock tree and routing are not in the flow yet.
+
+
+Review of the first signed-off layout
+-------------------------------------
+
+The landed first full pass was read as it stood, and findings F1 to F9 came
+from that reading. Each is fixed as below, and the runs are those of
+``runs/closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 29 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - F1
+     - The Verilator step of lint ended in ``|| true``, so a missing or
+       crashing Verilator passed lint and CI.
+     - serious
+     - Lint fails unless Verilator exits 0 and prints its closing report.
+     - ``make lint-selftest`` in CI: a missing tool, ``false``, ``true`` and a
+       width warning in ``rtl/`` each fail lint
+   * - F2
+     - The metal fill sits 0.5 um from signal wires and was not extracted,
+       with hold at fast at +0.061 ns.
+     - serious
+     - The sign-off extraction cannot read fill from a DEF (a 'tool:' row in
+       ``signoff/pending``). The own fill timing stands in, and repair keeps
+       0.4 ns of setup and 0.15 ns of hold in hand.
+     - ``make fill-timing`` in ``make signoff`` (func setup +0.731 ns with
+       fill, hold +0.114 ns without), and its self-test
+   * - F3
+     - One tie cell drove about 4,000 RESET_B pins through about 900 buffers.
+     - minor
+     - Every constant input gets its own tie cell before repair, and the cells
+       between are removed.
+     - Final checks count 0 buffers on constant nets; cells and area before
+       and after in ``runs/closure.rst``
+   * - F4
+     - The I/O LEF has no antenna data, so the gates behind the output pads'
+       c2p pins were seen by no repair and no check.
+     - minor
+     - An antenna diode on each of the 28 output pad nets.
+     - ``make pad-antenna`` with the pads' gate area (28 of 28 pass), and its
+       self-test
+   * - F5
+     - The clock trees had no record of insertion delay or skew.
+     - minor
+     - An own report per clock, mode and corner, and the skew bound lowered
+       from 0.25 to 0.1 ns.
+     - ``make clock-report`` in ``make signoff``, ``runs/clock_tree.rst``, and
+       its self-test
+   * - F6
+     - Mutant survivors whose effect the specification makes observable had
+       no test.
+     - minor
+     - The ``deadline`` run and a test-mode reset in ``reset_pin``. The other
+       survivors are listed with reasons in `Verification <verification.rst>`_.
+     - Sign-off ``mutants`` (27 of 30, 19 of 20)
+   * - F7
+     - No timing path was on record.
+     - minor
+     - Excerpts of the worst paths with what limits each.
+     - ``runs/timing_paths.rst``
+   * - F8
+     - The README picture was of an older layout and hid the floorplan.
+     - minor
+     - A small floorplan picture with the SRAMs by name, the notch, the units
+       and the pad sides, from the final layout.
+     - ``make floorplan-picture``, ``runs/floorplan.png``, and its self-test
+   * - F9
+     - The bus plan record named a machine path.
+     - minor
+     - Build files are named relative to the build folder.
+     - ``runs/bus_plan.rst``

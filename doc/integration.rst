@@ -1,46 +1,28 @@
 Integration notes
 =================
 
-Sourwood-DMT is delivered as one flat chip with its own pad ring, seal ring
-and fill. It is not hardened as a block inside another design. These notes
-cover what the board and the package need, how the chip is brought up, and
-which views the build makes.
+Sourwood-DMT is a two-mode DMT telemetry modem for a wireline logging cable.
+Both modes run full duplex with 512-point symbols, a 32-sample prefix and up
+to 10 bits per tone. Payload moves over a byte-wide host port on ``hclk``,
+configuration and status over a daisy-chained register ring on ``rck``, and
+one ADC and one DAC share the converter port, which runs on ``conv_clk``, a
+division of the 115 MHz ``clk``. The chip is one flat design in IHP SG13G2
+with its own pad ring, seal ring and fill. It is delivered as a die for a
+package and is not hardened as a block inside another design. These notes
+describe release 1.0.
 
 
 Pad ring
 --------
 
-The die is 2.954 mm a side, with 81 pads, each on a bond pad of
-70 x 70 um, in an 88-lead ceramic quad flat pack with 22 leads a side. The
-outline was fixed at RTL freeze from the measured cell area (`Sourwood-DMT
-plan <plan.rst>`_, Floorplan). The pad order does not change with it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 56
-
-   * - Cell
-     - Count
-     - Use
-   * - sg13g2_IOPadIn
-     - 33
-     - Every signal input
-   * - sg13g2_IOPadOut16mA
-     - 28
-     - Every signal output
-   * - sg13g2_IOPadVdd, sg13g2_IOPadVss
-     - 6 each
-     - Core supply
-   * - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
-     - 4 each
-     - I/O supply
-   * - sg13g2_Corner
-     - 4
-     - Placed by the flow
-
-I/O fillers close the ring, and every gap between two pads holds one. Two
-supply pads must never abut, because their shapes then break the kit's
-spacing rules.
+The die is 2.954 mm a side and has 81 pads, 61 of them for signals, each on a
+bond pad of 70 x 70 um. They are bonded to an 88-lead ceramic quad flat pack
+with 22 leads a side, and the leads without a pad are left unconnected on the
+board. Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA. The pinout
+is inherited from the previous part. `Sourwood-DMT pad list <pad_list.rst>`_
+gives every pad with its lead, position, cell and bond pad centre. It is
+written from the final layout by ``make pad-list`` (``flow/pad_list.py``), and
+``make pad-list-check`` fails when it no longer matches the layout.
 
 .. list-table:: Pads per side
    :header-rows: 1
@@ -70,21 +52,6 @@ spacing rules.
      - 4
      - 6
 
-The pinout is inherited from the previous part, and the order of pads within
-each side is the pinout. It is listed pad by pad, with the pad instance names
-(``u_pad_<side>_<signal>``), in `Clocks, resets, host port, ring and
-registers <units/infrastructure.rst>`_ (Pad ring). Positions count from the
-south on the west and east sides and from the west on the south and north
-sides. The pad ring script places the pads in that order, and the floorplan
-check holds their sides. The leads that have no pad are left unconnected on
-the board.
-
-The core is L-shaped with its notch in the south-west corner, so positions 0
-to 8 of the west and south sides face the notch. Those positions hold the
-side's I/O supply pair and converter pads, whose signals run in the gap
-between the pad ring and the core, outside the notch. Core supply pads face
-the arms of the L, the first pair at position 11.
-
 
 Supplies
 --------
@@ -106,42 +73,155 @@ Supplies
 
 The six VDD/VSS pairs are placed two on the west, two on the south, one on
 the east and one on the north, and the four IOVDD/IOVSS pairs one on each
-side. The board must supply every pair, because the static drop of 36 mV per
-core rail is planned with all pads as sources. The drop has not been
-measured yet. The chip has no power domains and no power switches.
+side. The board must supply every pair, because the static drop limit of
+36 mV per core rail was planned with all pads as sources. The chip has no
+power domains and no power switches. Every signal pin swings between IOVSS
+and IOVDD, so the converter, the host and the ring partners must use 3.3 V
+levels.
 
-Every signal pin swings between IOVSS and IOVDD, so the converter, the host
-and the ring partners must use 3.3 V levels.
+Drop and electromigration
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-
-Clocks and board timing
------------------------
+The figures come from the whole sign-off run on 5f7b1c2 (`Closure after the first sign-off
+<../runs/closure.rst>`_). The static drop is the sign-off
+IR analysis with the power of the testbench workload, and the current density
+is ``make em-check``, which reads the currents of that analysis against the
+DC limits of the technology LEF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Limit
+   * - Power on the workload
+     - 35.5 mW
+     -
+   * - Static drop, VDD
+     - 2.69 mV
+     - 36 mV
+   * - Static drop, VSS
+     - 2.07 mV
+     - 36 mV
+   * - Worst current density, VDD and VSS
+     - 0.173 of the limit (Metal1 of VSS)
+     - DC limit of the technology LEF
+
+IOVDD and IOVSS were not analysed.
+
+
+Power-up and reset
+------------------
+
+``rst_n`` is asynchronous and active low, and resets the whole chip.
+``test_mode`` and ``scan_en`` are held low on the board in normal operation.
+At power-up:
+
+1. Hold ``rst_n`` low while the supplies come up and until ``clk``, ``hclk``
+   and ``rck`` run. Outputs may be unknown while ``rst_n`` is low and before
+   the first clock edge.
+2. Release ``rst_n``. Its release is synchronized in each domain, so every
+   domain leaves reset two edges of its own clock later, and the ``hclk``
+   side waits for the ``clk`` side. The datapath is then idle, the tables read
+   0 after their 256-cycle clear, the DAC sends mid-scale and the ring output
+   shows 128 ``rck`` cycles of idle before the first forwarded frame.
+   ``conv_clk`` is low during reset, and its first rising edge comes on the
+   third ``clk`` edge after the release.
+3. Software reads ``ID`` (0x5D7A) and ``ECHO_TAPS`` (16) over the ring,
+   writes the bit tables, canceller coefficients, TEQ taps, scale masks and
+   step sizes, and then sets ``RX_OFFSET`` and ``CTRL.run``, ``lms_en`` and
+   ``xt_en``.
+
+The first symbol jobs start at the next symbol boundary of both modes after
+``run`` is set. A reset of the ``clk`` or ``hclk`` domain alone is written
+through the ring register RESET at 0xFF00 and is held while its bit is 1. A
+reset of the ``clk`` domain also holds the host side, so the host sees both
+directions stop. The outcome of each reset is in `Sourwood-DMT interface
+<interface.rst>`_ (Resets).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
 
    * - Clock
      - Frequency
      - Source
    * - ``clk``
-     - 115 MHz
+     - 115 MHz (8.695 ns)
      - Board oscillator
-   * - ``conv_clk``
-     - 4.79 MHz
-     - Output, clk/24, for the ADC and DAC
    * - ``hclk``
-     - 25 MHz
+     - 25 MHz (40 ns)
      - Host
    * - ``rck``
-     - 10 MHz
+     - 10 MHz (100 ns)
      - Ring master, which clocks every chip on the ring
+   * - ``conv_clk``
+     - 4.79 MHz (208.7 ns)
+     - Output, ``clk`` divided by 24, high for 12 ``clk`` cycles and low
+       for 12
 
-The three input clocks are asynchronous to each other. The ADC and DAC must
-be clocked from ``conv_clk`` as it leaves the chip, since the converter
-budgets are taken against it at the pin. Every output is timed into a 10 pF
-load. The budgets at each pin are in `Sourwood-DMT interface
-<interface.rst>`_.
+The three input clocks are asynchronous to each other. The constraints give
+each of them a 50% duty cycle and no jitter term of its own. Jitter and skew
+are covered by a clock uncertainty of 260 ps for setup and 50 ps for hold on
+every clock, so the jitter of a board source must stay inside that. A source
+whose duty cycle departs from 50% must be checked against the minimum pulse
+widths in the Liberty. At 115 MHz the routed layout has
++0.858 ns of setup slack at the slow corner and
++0.114 ns of hold slack at the fast corner.
+
+``conv_clk`` comes from a divider register on ``clk`` and is forwarded
+through its own output pad, so it carries the jitter of ``clk``. Into 10 pF
+its rising edge leaves 3.49 ns (fast corner) to
+9.72 ns (slow corner) after the rising edge of ``clk`` at
+the pins. The ADC and the DAC must be clocked from ``conv_clk`` as it leaves
+the chip, since the converter budgets are taken against it at the pin.
+
+
+Board timing
+------------
+
+Every budget is at the pin, against the rising edge of the clock named. Every
+output is timed into 10 pF, and every input is driven by the equivalent of
+sg13g2_buf_4. The figures of each port in both modes are in `Sourwood-DMT pad
+list <pad_list.rst>`_ (Board timing), and the protocols in `Sourwood-DMT
+interface <interface.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 56
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``adc_data[13:0]``, ``adc_mode``
+     - ``conv_clk``
+     - Valid from 95 ns after the edge until the next edge. Captured 16
+       ``clk`` cycles (139 ns) after the edge, which leaves 44 ns
+   * - ``dac_data[13:0]``, ``dac_mode``
+     - ``conv_clk``
+     - Change 2 ``clk`` cycles after the edge and are valid 105 ns before the
+       next edge (about 80 ns to spare), then hold until 2 ``clk`` cycles
+       after it
+   * - ``host_tx_data[7:0]``, ``host_tx_valid``, ``host_rx_ready``
+     - ``hclk``
+     - Arrive up to 18 ns after the edge, held 2 ns after it
+   * - ``host_rx_data[7:0]``, ``host_rx_valid``, ``host_tx_ready``
+     - ``hclk``
+     - Valid 12 ns after the edge (output delay 28 ns)
+   * - ``ring_in_data``, ``ring_in_frame``
+     - ``rck``
+     - Arrive up to 45 ns after the edge
+   * - ``ring_out_data``, ``ring_out_frame``
+     - ``rck``
+     - Output delay 50 ns
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - none
+     - Asynchronous or static
 
 The ring is a daisy chain. ``ring_out_data`` and ``ring_out_frame`` of this
 chip go to the ring inputs of the next chip. Each chip on the ring adds 128
@@ -149,82 +229,137 @@ chip go to the ring inputs of the next chip. Each chip on the ring adds 128
 passed the chips ahead of it.
 
 
-Reset and start-up
-------------------
+Scan test
+---------
 
-``rst_n`` is asynchronous and active low, and resets the whole chip. Its
-release is synchronized in each domain, so ``clk``, ``hclk`` and ``rck`` must
-run for the release to take effect. After release the datapath is idle, the
-tables read 0 after their 256-cycle clear and the DAC sends mid-scale.
-Software then:
+For test ``test_mode`` is high for the whole session. It bypasses the five
+reset synchronizers, so ``rst_n`` drives every flop reset directly, and it
+puts the end of each chain on its ``host_rx_data`` pad through the scan
+multiplexers. ``scan_en`` high selects the scan inputs and holds every clock
+gate open. The tester drives ``clk``, ``hclk`` and ``rck`` from one 25 MHz
+source, the shift rate that the constraints of mode ``shift`` time. Inputs
+may change up to 18 ns after the rising edge and must hold 2 ns, and outputs
+are valid 12 ns after it.
 
-1. reads ``ID`` (0x5D7A) and ``ECHO_TAPS`` (16) over the ring,
-2. writes the bit tables, canceller coefficients, TEQ taps, scale masks and
-   step sizes,
-3. sets ``RX_OFFSET`` and then ``CTRL.run``, ``lms_en`` and ``xt_en``.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-The first symbol jobs start at the next symbol boundary of both modes after
-``run`` is set. A reset of the ``clk`` or ``hclk`` domain alone is written
-through the ring register RESET at 0xFF00 and is held while its bit is 1. A
-reset of the ``clk`` domain also holds the host side, so the host sees both
-directions stop. The outcome of each reset is in `Sourwood-DMT interface
-<interface.rst>`_.
+   * - Item
+     - Value
+   * - Chains
+     - 8, chain i in on ``host_tx_data[i]`` and out on ``host_rx_data[i]``
+   * - Flops per chain
+     - 947 to 948 flops
+   * - Scan flops
+     - 7,577, every one on a chain
+   * - Lockup latches
+     - 6 (sg13g2_dllrq_1)
+   * - Inversions along each chain
+     - 2, 0, 6, 0, 0, 0, 2, 2 for chains 0 to 7, all even
+   * - Shift slack, setup at slow and hold at fast
+     - +1.730 ns and +0.114 ns
+   * - Shift through every chain of the final netlist
+     - 8 of 8 chains pass, 2016 shift cycles of 40 ns
+
+``rst_n`` is held high during the shift, because a low level resets every
+scan flop at once. The shift simulation holds it low for 4 clocks before the
+first shift and high from then on. A lockup latch sits wherever a chain passes
+from one clock tree to another, and is transparent while the clock of the
+flop ahead of it is low. It adds no shift cycle, so a chain takes as many
+cycles as it has flops. Where the inversions along a chain are even, a bit
+leaves the chain as it entered.
+
+Capture cycles (``scan_en`` low, ``test_mode`` high) are not timed by the
+constraints of either mode, and they are not simulated.
 
 
-Scan
-----
+Notch
+-----
 
-``test_mode`` and ``scan_en`` are held low on the board in normal operation.
-For test both are high, and the tester drives ``clk``, ``hclk`` and ``rck``
-from one 25 MHz source. ``rst_n`` then drives every flop reset directly,
-because the reset synchronizers are bypassed, and every clock gate is held
-open by ``scan_en``. The eight chains enter on ``host_tx_data[7:0]`` and
-leave on ``host_rx_data[7:0]``, where a multiplexer in ``sourwood`` selects
-the chain output while ``test_mode`` is high. Their lengths and the order of
-their cells come from the scan stitch of the flow. On the placed trial
-netlist the chains hold 947 to 948 flops each, with 6 lockup latches where a
-chain passes from one clock tree to another (``runs/placed_taps16.rst``). A
-shift simulation through every chain has not been run yet.
+The south-west corner of the core is a square notch of 912.00 x 910.98 um,
+from (360.00, 362.88) to (1272.00, 1273.86) um, kept for the converter front
+end of the next revision. It holds no cell, signal wire or supply wire. A
+placement blockage and routing blockages on Metal1 to TopMetal1 cover it, and
+``make floorplan-check`` and ``make final-check`` fail on anything inside it.
+The GDS fills it with unconnected density fill only. Positions 0 to 8 of the
+west and south sides face the notch and carry the side's I/O supply pair and
+converter pads, whose signals run in the gap between the pad ring and the
+core. The derivation of its size is in `Floorplan, pad ring, power grid and
+placement <units/floorplan.rst>`_ (Core and die).
 
 
 Hand-off views
 --------------
 
-Every view is built from the checkout and the installed tools, and none of
-them is committed.
+``make handoff`` builds every view from the checkout into ``build/handoff/``,
+and none of them is committed. The Liberty and the SPEF belong to the
+functional mode.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 36 46
+   :widths: 20 40 40
 
    * - View
-     - Location
-     - Built by
-   * - Netlist
-     - ``build/synth/sourwood.v``
-     - ``make synth`` (synthesized, before scan)
-   * - Placed netlist and DEF
-     - ``build/layout/8_detail_place.v``, ``.def``
-     - ``make place`` (scan stitched, detailed placement)
-   * - Routed DEF and GDS
-     - ``build/layout/final.def``, ``build/layout/final.gds``
-     - ``make gds``, which ``make signoff`` calls. Not built yet, because the
-       clock tree, routing and GDS stages are not in the flow
-   * - SDC
-     - ``constraints/sourwood_func.sdc``, ``constraints/sourwood_shift.sdc``
-     - Committed sources, one file per mode
-   * - LEF, Liberty, SPEF
-     - none yet
-     - No make target yet
-   * - Pad list
-     - `Clocks, resets, host port, ring and registers
-       <units/infrastructure.rst>`_
-     - Committed, with the pad ring in ``rtl/sourwood.sv``
-   * - Flat timing reports, bus plan
-     - none yet
-     - Need a routed layout
+     - Holds
+     - Leaves out
+   * - ``sourwood.gds``
+     - Cells, SRAMs, pads and bond pads merged with the routing, metal and
+       front-end fill to the kit's density rules, and the kit's seal ring at
+       the die edge. Top cell ``sourwood``
+     - Nothing of the layout
+   * - ``sourwood.lef``
+     - Abstract of the die, 2954 x 2954 um. Each port is a pin on its bond
+       pad, signals on TopMetal1 and supplies on TopMetal2, and the core
+       supplies also on their top-metal straps. Obstructions over the die on
+       every metal
+     - Cells and wires
+   * - ``sourwood_slow.lib``, ``sourwood_typ.lib``, ``sourwood_fast.lib``
+     - Timing model of each corner, written from the routed layout with that
+       corner's SPEF and the functional constraints, one session a corner.
+       Setup and hold of each input, clock to output delays early and late,
+       clock pin limits and insertion delays, pin capacitances
+     - Path exceptions given with ``-through`` or ``-to``, the shift mode,
+       power, and the on-chip variation derates of the delays
+   * - ``sourwood.v``
+     - Final netlist with every placed instance, fill, antenna diodes, pads
+       and bond pads included
+     - Supply ports
+   * - ``sourwood_slow.spef``, ``sourwood_typ.spef``, ``sourwood_fast.spef``
+     - Extraction of the final DEF with the kit's rules. Typical as extracted,
+       slow and fast with the capacitance scaled by 1.12 and 0.88
+     - Metal fill, the nets between ports, pads and bond pads, which have no
+       routed metal, and unconnected SRAM outputs
+   * - ``sourwood_func.sdc``, ``sourwood_shift.sdc``
+     - The constraints of both modes
+     -
+   * - ``timing/``
+     - Flat timing reports of both modes at slow and fast (summary, worst
+       paths, electrical)
+     -
+   * - ``bus_plan.rst``
+     - Every bus over 1 mm with its width, stations, layers, repeaters and
+       worst routed slack
+     -
+   * - ``pad_list.rst``
+     - `Sourwood-DMT pad list <pad_list.rst>`_
+     -
 
-The SRAM macros appear in the netlist under these paths:
+Each timing model is written in a session with only its corner loaded,
+because with several corners loaded the fast model takes the slow corner's
+clock to output delays. The model times the ADC inputs and the DAC outputs
+against ``clk`` at its pin, since ``conv_clk`` is made inside the chip, and
+gives ``conv_clk`` itself as a clock to output delay from ``clk``. Its delays
+come without the on-chip variation derates, which the integrating design's
+constraints apply to them as to any cell, while its setup and hold values
+already carry them. Because it leaves out exceptions given with ``-through``
+or ``-to``, it can be tighter than the flat timing. The voltage map of each
+model gives IOVDD the core voltage of its corner. The I/O levels are those
+of the supply table above.
+
+The netlist has no supply ports and shows no supply connection. The supply
+pad cells are left unconnected, and the bond pads of the supplies are tied to
+constants. The SRAM macros appear under these paths:
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +379,83 @@ The SRAM macros appear in the netlist under these paths:
    * - ``u_core.u_tap_ram0.u_macro`` to ``u_core.u_tap_ram3.u_macro``
      - Tap memories of lanes 0 to 3
 
-``make handoff`` builds the views for integration in ``build/handoff/``: the GDS,
-the abstract LEF, Liberty at slow, typical and fast, the final netlist, SPEF
-at the three corners, the SDC of both modes and the flat timing reports. The
-chip signed off on 70f8a46 (``runs/signoff_full.rst``).
+The flat reports time both corners in one session, and there the DAC paths
+take the latency of ``conv_clk`` from the other corner. The setup checks at
+slow see the shorter latency of the fast corner and the hold checks at fast
+the longer one of the slow corner, which is pessimistic both ways. The
+electrical reports list all 28 output pads against the pad library's limits
+of 2.1 pF and 1.2 ns at the slow corner, because the 10 pF board load is above
+them. The output slew into 10 pF is 3.75 ns at slow. The pad
+tables reach 15 pF, so the delays into 10 pF are characterized and not
+extrapolated.
+
+
+Checks of the views
+-------------------
+
+``make handoff-check`` compares each view with the final DEF, its SPEF and
+its reports, and fails with exit code 1 on a difference and 2 when it cannot
+run (a missing file, a line it cannot read, a missing section). The build
+folder is read as it stands, so ``BUILD``, ``HANDOFF_DIR`` and ``LAYOUT_DIR``
+can point at a signed-off run, and ``HANDOFF_CHECK_DIR`` takes the outputs.
+The report is ``handoff_check.txt`` in that folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - View
+     - Compared with the layout
+     - Passes when
+   * - LEF
+     - Macro size against the die, pins against the DEF's top-level pins by
+       name, direction and use, every LEF pin shape against the DEF shapes of
+       its pin
+     - Equal, and every shape lies on a DEF shape of the same layer
+   * - Liberty ports
+     - Every port of the DEF at each corner, supplies as power and ground
+       pins, and the nominal voltages of the three corners
+     - Same ports and directions, voltage rising from slow to fast
+   * - Liberty arcs
+     - At slow and fast, setup and hold of ``adc_data[13]``,
+       ``host_tx_data[0]`` and ``ring_in_data``, and the early and late
+       clock to output delays of ``dac_data[13]``, ``host_rx_data[0]``,
+       ``ring_out_data`` and ``conv_clk``, rising and falling, against the
+       same port paths timed flat on the routed layout
+     - Within 15 ps plus 0.2% of the flat figure
+   * - Netlist
+     - Top ports and directions, and every instance of the DEF by name and
+       master. Fill, decap, antenna diodes, I/O fillers and corner cells may
+       be missing
+     - Equal
+   * - SPEF
+     - Design name of each corner, a D_NET for every routed signal net of the
+       DEF and none for another net, total capacitance with the file's unit
+     - Equal, capacitance falling from slow over typical to fast
+   * - GDS
+     - Top cell, extent against the die, seal ring on EdgeSeal.drawing (39/0)
+       and EdgeSeal.boundary (39/4)
+     - One top cell ``sourwood``, extent and boundary equal to the die
+   * - Copies
+     - Both SDC files, the bus plan, the pad list and the flat reports
+       against their sources
+     - Byte for byte equal
+
+The flat paths are timed in one OpenROAD session a corner, on the same SPEF
+and SDC as the model of that corner. From each path we leave out the delay of
+the board driver at the data and clock ports, because the model starts at
+the ports and takes their slews as its table index, and we read the model's
+table at the slews and load of the flat path. Its clock to output delays are
+multiplied by the SDC's derates before they are compared. The tolerance
+covers the interpolation between the table points, which is largest on the
+steep falling setup and hold tables, and the bend of the pad delay between
+the load points around 10 pF. A model written at the wrong corner or from
+the wrong SPEF misses by far more. On the views of
+5f7b1c2 every check passes, and the worst arc differs from flat
+timing by 6.8 ps.
+
+``make handoff-check-selftest`` runs the check on three copies of the views,
+each linked file by file with one fault, and passes only when the check fails
+on each: a LEF without the pin ``ring_out_data`` (exit 1), the fast Liberty in
+place of the slow one (exit 1 on the arcs) and a missing fast Liberty
+(exit 2).

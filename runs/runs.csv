@@ -19,3 +19,8 @@ route_first,gds,0.197,0.00,-0.510,381,1,2210038,56724,,624ff33-dirty
 route_r1,final,0.466,0.00,0.061,192,0,2207170,55489,,c368cb1-noeco
 route_r2,final,0.465,0.00,0.061,192,0,2207406,55506,,c368cb1
 signoff_full,signoff pass,0.465,0.00,0.061,192,0,2207406,55506,,70f8a46
+closure_ties,final,0.461,0.00,0.068,425,0,,58742,,74ef20f
+closure_margin_setup,final,0.508,0.00,0.056,431,0,,,,74ef20f-dirty
+closure_margin_hold,final,0.552,0.00,0.081,460,0,,,,74ef20f-dirty
+closure_skew,final,0.858,0.00,0.114,546,0,,60119,,c0eceaa
+signoff_closure,signoff pass,0.858,0.00,0.114,546,0,2258984,60944,,5f7b1c2

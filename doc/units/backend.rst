@@ -60,8 +60,9 @@ clock on an output port and gets no tree.
      - ``sg13g2_buf_4`` to ``_16``
      - With ``_2`` in the list the leaves were weak and the tree deeper
    * - Skew limit
-     - 0.25 ns
-     - Keeps the builder from spending skew on timing
+     - 0.1 ns
+     - Keeps the builder from spending skew on timing. Against 0.25 ns it took 0.22 ns off the mean
+       insertion delay and 125 buffers, for about 1 mW of clock power
    * - SRAM clock lead
      - 0.5 ns
      - SRAM read (6.42 ns) and SRAM input hold (0.85 to 1.05 ns)
@@ -74,7 +75,9 @@ None of the three clocks is that small today.
 After the tree ``::clock_tree_built`` is set and both modes are read again before any repair, each as a scene
 at both corners. In shift mode ``clk``, ``hclk`` and ``rck`` are timed together, so hold between them is seen
 only with the shift constraints loaded, and one hold repair covers all four scenes. Setup is repaired with a
-margin of 0.05 ns and hold with 0.1 ns, because hold into the SRAMs needs that margin on this kit. Slew is
+margin of 0.4 ns, because the metal fill, which the extraction does not see, took up to 0.41 ns from paths
+repaired with less. Hold is repaired with 0.15 ns, because the routed hold into the SRAM inputs lands about
+0.04 ns under the estimate. Slew is
 repaired with a quarter of every limit in hand (``slew_margin``), because the estimate before routing misses
 the detours of the detailed router.
 
@@ -88,7 +91,15 @@ channel that opens east, and about 500 of their nets leave through it on the thr
 (Metal1, Metal3, Metal5). With 0.5 on Metal3 the mouth of that channel was at 114% of its tracks.
 
 Antennas are repaired with ``sg13g2_antennanp`` diodes at a ratio margin of 10% after global routing. The
-detailed router cures the rest. If any are left, diodes are added and the route is run again.
+detailed router cures the rest. If any are left, diodes are added and the route is run again. The I/O LEF gives
+the output pads no gate area, so repair cannot see the level shifters behind their c2p pins (3.66 um2 of gate
+from the kit's CDL). Stage 8 therefore places a diode on each of the 28 output pad nets at the core row point
+nearest the pin, and ``make pad-antenna`` checks these nets with a copy of the I/O LEF that gives c2p its gate
+area.
+
+Synthesis leaves one tie cell per constant and buffers its net. Stage 8 gives every constant input a tie cell
+of its own at its pin, 6,250 in all, and removes the buffers and inverters between, before repair, so that no
+buffer carries a constant. ``repair_tie_fanout -separation`` keeps the later repairs from merging them again.
 
 Filler cells are placed before detailed routing. Only ``sg13g2_fill_*`` cells are used, because the decap
 cells break M1.b. The filler cells carry Activ and GatPoly of their own, which count towards the front-end
@@ -151,10 +162,12 @@ canceller memories had put over the limit (``runs/route_freeze.rst``).
 Final timing and hand-off views
 -------------------------------
 
-``make final-timing`` times each mode in an OpenROAD session of its own on the final DEF
-(``flow/final_timing.tcl``). The wires are extracted with the kit's rules, and the slow corner takes the
-capacitance times 1.12 and the fast corner times 0.88, as sign-off does. The reports are the flat timing
-reports of the hand-off.
+``make final-timing`` times each mode and corner in an OpenROAD session of its own on the final DEF
+(``flow/final_timing.tcl``), because with both corners loaded the forwarded ``conv_clk`` takes its latency from
+the other corner. The wires are extracted with the kit's rules, and the slow corner takes the capacitance times
+1.12 and the fast corner times 0.88, as sign-off does. The reports are the flat timing reports of the
+hand-off. ``make fill-timing`` repeats them on a copy of the DEF that carries the metal fill of the GDS as a
+grounded net, since the sign-off extraction leaves the fill out.
 
 ``make handoff`` writes the views that chip integration takes into ``build/handoff/``:
 
@@ -178,6 +191,8 @@ reports of the hand-off.
      - Constraints of both modes
    * - ``timing/``
      - Flat timing reports and electrical reports of both modes at slow and fast
+   * - ``bus_plan.rst``, ``pad_list.rst``
+     - The bus plan and the pad list of the final layout
 
 Each timing model is written in a session with only its corner loaded, because with several corners loaded
 the fast model takes the slow corner's clock to output and hides hold misses at the board.
@@ -186,9 +201,9 @@ the fast model takes the slow corner's clock to output and hides hold misses at 
 Known gaps
 ----------
 
-- The ECO stage repairs slew only. Hold is not repaired after routing, and the worst hold slack at fast is
-  +0.061 ns.
-- Timing is extracted from the DEF, which holds no metal fill. Fill keeps 0.5 um from the signal wires on
-  Metal1 to Metal5, and its coupling is not in the slack figures.
+- The ECO stage repairs slew only. Hold is not repaired after routing. The worst hold slack at fast is
+  +0.114 ns on 5f7b1c2.
+- The sign-off extraction leaves out the metal fill. ``make fill-timing`` stands in with the fill as a
+  grounded net, which is pessimistic for setup, and the case without fill binds hold.
 - The hand-off views leave out the 61 nets between pads and bond pads, which have no routed metal, so their
   parasitics are missing from the SPEF.
