@@ -379,10 +379,12 @@ constants. The SRAM macros appear under these paths:
    * - ``u_core.u_tap_ram0.u_macro`` to ``u_core.u_tap_ram3.u_macro``
      - Tap memories of lanes 0 to 3
 
-The flat reports time both corners in one session, and there the DAC paths
-take the latency of ``conv_clk`` from the other corner. The setup checks at
-slow see the shorter latency of the fast corner and the hold checks at fast
-the longer one of the slow corner, which is pessimistic both ways. The
+The flat reports time each mode and corner in a session of its own, so the
+DAC paths take the latency of ``conv_clk`` from their own corner. The SPEF and
+the flat reports leave out the metal fill, which the sign-off extraction does
+not see either. ``make fill-timing`` times both modes again with the fill as
+a grounded net and gives the change in ``build/fill/fill_timing.txt`` (func
+setup at slow 0.127 ns less, hold at fast 0.008 ns more on 5f7b1c2). The
 electrical reports list all 28 output pads against the pad library's limits
 of 2.1 pF and 1.2 ns at the slow corner, because the 10 pF board load is above
 them. The output slew into 10 pF is 3.75 ns at slow. The pad
