@@ -191,7 +191,8 @@ Known weaknesses, none of which a check fails:
   size, and the kit's antenna deck was not run on the GDS,
 - the ADC capture registers sit next to the lanes rather than along the
   west edge, which their 16-cycle path allows,
-- clock power rose from 8.5 to 10.2 mW with the tighter skew bound, for
-  0.3 ns of setup and 0.03 ns of hold,
+- clock power on the workload rose from 8.5 to 10.2 mW, about 1 mW of it
+  from the tighter skew bound (which gave 0.3 ns of setup and 0.03 ns of
+  hold) and the rest with the new placement,
 - the per-load tie cells cost 33,300 um2 of cell area,
 - the cell count is about 1.4 times the estimate of 32,000.
