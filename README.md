@@ -78,7 +78,8 @@ detailed placement, the equivalence check of the placed netlist against the
 RTL, the early sign-off checks on the placed DEF, the floorplan check, the scan
 shift simulation and the self-tests of the bus plan, electromigration, fill
 timing, pad list and clock report checks. It ends with a count of passed and
-failed steps.
+failed steps, and took 8.9 minutes on a clean clone of e9c2995
+([runs/ci_e9c2995.rst](runs/ci_e9c2995.rst)).
 
 The full run is:
 
