@@ -9,7 +9,8 @@ one ADC and one DAC share the converter port, which runs on ``conv_clk``, a
 division of the 115 MHz ``clk``. The chip is one flat design in IHP SG13G2
 with its own pad ring, seal ring and fill. It is delivered as a die for a
 package and is not hardened as a block inside another design. These notes
-describe release 1.0.
+describe release 1.0 (e9c2995), whose release run repeated every figure of
+the closure run on 5f7b1c2 quoted below.
 
 
 Pad ring

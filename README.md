@@ -10,11 +10,15 @@ kept free for the converter front end of the next revision.
 
 ![Floorplan of the signed-off layout: SRAMs, notch, units and pad sides](runs/floorplan.png)
 
-**The chip is signed off.** A whole `make signoff` run from an empty build
-folder on a clean clone of 5f7b1c2 ended `SIGNOFF PASS` (29 checks passed,
-`record` written, four not applicable), with the die area held by the locked
-goal, and every own check of the project passed
-([runs/closure.rst](runs/closure.rst)). The RTL is frozen at 4d2db6a. One
+**Release 1.0 is e9c2995, and it is signed off.** The release run, a whole
+`make signoff SIGNOFF_FLAGS=--release` from an empty build folder on a clean
+clone of e9c2995, ended `SIGNOFF PASS` (30 checks passed, four not
+applicable) with the die area held by the locked goal, and every own check of
+the project passed ([runs/release.rst](runs/release.rst)). Its figures equal
+those of the closure run on 5f7b1c2 ([runs/closure.rst](runs/closure.rst)).
+The RTL is frozen at 4d2db6a. Later commits change only records and
+documents, and a change to the released design needs a reason from a report,
+a review finding or a failing test. One
 item stays open with a reason that starts with 'tool:': the sign-off
 extraction leaves out the metal fill, so the own check `make fill-timing`
 times both modes with the fill in its place, and passes. The routed layout is
@@ -22,8 +26,9 @@ in [runs/layout.png](runs/layout.png).
 
 ## Targets and results
 
-Figures come from the whole sign-off run on 5f7b1c2 (RTL 4d2db6a,
-[runs/closure.rst](runs/closure.rst)), unless the row says otherwise.
+Figures come from the release run on e9c2995 (RTL 4d2db6a,
+[runs/release.rst](runs/release.rst)), which repeated every figure of the
+closure run on 5f7b1c2, unless the row says otherwise.
 
 | Target | Limit | Measured | Run or check |
 |---|---|---|---|
@@ -172,8 +177,9 @@ Closed:
   holds,
 - a tie cell at every constant input, with no buffer on a constant net,
   and an antenna diode on every output pad net,
-- the whole sign-off, `SIGNOFF PASS` on 5f7b1c2, with every own check
-  passing, each with a bad input that fails it,
+- the whole sign-off, `SIGNOFF PASS` on 5f7b1c2 and at the release bars on
+  e9c2995 (release 1.0), with every own check passing, each with a bad input
+  that fails it,
 - hand-off views (`make handoff`) checked against the layout
   (`make handoff-check`), and the pad list.
 
