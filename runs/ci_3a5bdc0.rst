@@ -11,7 +11,6 @@ CI on a clean checkout of 3a5bdc0
    PASS  coverage     3 of 3 items passed, 48 s
    PASS  bench        15 of 15 items passed, 49 s
    PASS  mutants      2 of 2 items passed, 454 s
-   Verdict: EQUIVALENT (exit 0)
    PASS  exceptions   3 of 3 items passed, 38 s
    PASS  sdc          22 of 22 items passed, 38 s
    PASS  constrained  19 of 19 items passed, 42 s
@@ -29,3 +28,5 @@ self-test passed its four cases. This run is on the new outline of 2954 um and i
 
 The same command on a fresh clone of b472988, after the whole sign-off run and with the pending list removed,
 also ended ``10 passed, 0 failed``, in 8.5 minutes.
+
+The equivalence step proved the placed netlist equal to the RTL (its log excerpt is kept under ``tools/logs/``).

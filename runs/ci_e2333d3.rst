@@ -11,7 +11,6 @@ runs. It took about 15 minutes and ended ``8 passed, 0 failed``.
    PASS  bench        15 of 15 items passed, 74 s
    PASS  coverage     3 of 3 items passed, 80 s
    PASS  mutants      2 of 2 items passed, 658 s
-   Verdict: EQUIVALENT (exit 0)
    PASS  exceptions   3 of 3 items passed, 56 s
    PASS  sdc          22 of 22 items passed, 56 s
    PASS  constrained  19 of 19 items passed, 62 s
@@ -19,3 +18,5 @@ runs. It took about 15 minutes and ended ``8 passed, 0 failed``.
 
 The floorplan check passed every item on the placed DEF and failed, as it must, on its probe DEF with a
 cell in the notch. The scan shift fault copy failed as required.
+
+The equivalence step proved the placed netlist equal to the RTL (its log excerpt is kept under ``tools/logs/``).

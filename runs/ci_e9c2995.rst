@@ -17,7 +17,6 @@ limits.
    PASS  coverage     3 of 3 items passed, 49 s
    PASS  bench        16 of 16 items passed, 52 s
    PASS  mutants      2 of 2 items passed, 436 s
-   Verdict: EQUIVALENT (exit 0)
    PASS  exceptions   3 of 3 items passed, 33 s
    PASS  sdc          22 of 22 items passed, 34 s
    PASS  constrained  19 of 19 items passed, 37 s
@@ -31,3 +30,5 @@ limits.
 
 The floorplan lines marked FAIL are the bad inputs of the floorplan check, which must fail. The bus plan,
 electromigration and clock report self-tests passed their cases.
+
+The equivalence step proved the placed netlist equal to the RTL (its log excerpt is kept under ``tools/logs/``).
