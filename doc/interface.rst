@@ -322,7 +322,7 @@ access, as seen on ``rck``, before that cycle.
      - 1
      - Nothing reaches the registers
    * - Unmapped address, write to a read-only register, ``RX_OFFSET`` above
-       543, local address other than 0xFF00
+       543, local address other than 0xFF00 and 0xFF01
      - 1
      - Nothing changes
 
@@ -353,6 +353,24 @@ write 1 to toggle, WC any write clears.
      - 0
      - bit 0 holds the ``clk`` domain in reset, bit 1 holds the ``hclk``
        domain in reset. Other bits are ignored and read 0
+   * - 0xFF01
+     - REVISION
+     - RO
+     - 0x11
+     - [7:4] major and [3:0] minor release number. Other bits read 0
+
+The local registers answer with status 0 in any state of the ``clk`` and
+``hclk`` domains, since ``rck`` logic is reset only by ``rst_n``. A read of
+``REVISION`` returns 0x11 with status 0 while either domain is held in reset,
+in the first cycle after either reset ends, and during traffic on the host and
+converter ports. A write to ``REVISION`` ends with status 1, carries its own
+data back like any write, and changes nothing.
+
+``REVISION`` is new in release 1.1. Release 1.0 answers a read of 0xFF01 with
+status 1 and data 0, like any local address other than 0xFF00, so software
+tells the two releases apart by the status alone. Each bit of ``REVISION``
+comes from one of a pair of placed tie cells, one high and one low, so a later
+metal-only change can set another value by moving one connection a bit.
 
 .. list-table:: Core registers (``clk``)
    :header-rows: 1
