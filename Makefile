@@ -24,7 +24,8 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: all rtl lint lint-selftest sim unit synth sizes equivalence early floorplan-check ci signoff signoff-only clean FORCE
+.PHONY: all rtl lint lint-selftest sim unit synth sizes equivalence early floorplan-check ci signoff signoff-1.0 signoff-only \
+    clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -172,6 +173,7 @@ sizes: $(RTL_LIST)
 -include flow/pad_list.mk
 -include flow/floorplan_picture.mk
 -include flow/handoff_check.mk
+-include eco/eco.mk
 
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/equivalence
@@ -201,7 +203,17 @@ PROJECT_CHECKS ?= unit taps xcheck floorplan-check final-check scan-shift bus-pl
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
+# The release in work is 1.1, an ECO on the 1.0 database, so the full run builds 1.0 to its final DEF, the ECO
+# and the 1.1 views, and signs off 1.1. signoff-1.0 repeats the sign-off of release 1.0 alone.
 signoff:
+	rm -rf $(BUILD)/*
+	status=0; \
+	$(MAKE) eco-gds eco-handoff || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO_NAME) || status=1; \
+	$(MAKE) -k eco-checks eco-equivalence eco-conv-clk || status=1; \
+	exit $$status
+
+signoff-1.0:
 	rm -rf $(BUILD)/*
 	status=0; \
 	$(MAKE) gds handoff || status=1; \
@@ -211,7 +223,7 @@ signoff:
 
 # CI
 CI_STEPS ?= lint lint-selftest signoff-only synth place equivalence early floorplan-check scan-shift bus-plan-selftest \
-    em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest
+    em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest eco-ci
 
 ci:
 	passed=0; failed=0; \
