@@ -11,6 +11,7 @@ import zlib
 
 # DESIGN
 CORE_PREFIX = "u_core."
+SPARE_PREFIX = "spare_"
 SRAM_COUNT = 12
 PAD_NAME = re.compile(r"u_pad_[nsew]_(\w+)$")
 
@@ -49,6 +50,7 @@ PAD_ROLES = [
 BACKGROUND = (255, 255, 255)
 OTHER_CELL = (222, 222, 222)
 SRAM_FILL = "#eef0f4"
+SPARE_FILL = "#d01010"
 NOTCH_FILL = "#fdf3dc"
 PAD_FILL = {"signal": "#5b7fa6", "supply": "#3a3a3a", "spacer": "#d6d6d6"}
 BOND_FILL = "#d9bd72"
@@ -266,7 +268,7 @@ def side_of(die, box):
 def collect(design, masters):
     dbu = design["dbu"]
     unit_patterns = [re.compile(pattern) for _, _, pattern in UNIT_GROUPS]
-    objects = {"srams": [], "pads": [], "bonds": [], "cells": [], "registers": {}, "other_units": set()}
+    objects = {"srams": [], "pads": [], "bonds": [], "cells": [], "registers": {}, "other_units": set(), "spares": {}}
 
     for component in design["components"]:
         name, master = component[:2]
@@ -285,6 +287,9 @@ def collect(design, masters):
             objects["pads"].append((name, role, box))
         elif kind.startswith("COVER"):
             objects["bonds"].append(box)
+        elif kind.startswith("CORE") and name.startswith(SPARE_PREFIX):
+            group = name[len(SPARE_PREFIX):].split("_")[0]
+            objects["spares"].setdefault(group, []).append(box)
         elif kind.startswith("CORE") and kind != "CORE SPACER":
             unit = None
             if name.startswith(CORE_PREFIX) and "." in name[len(CORE_PREFIX):]:
@@ -489,6 +494,13 @@ def draw(design, objects, core, notch, outline, png_path):
         else:
             drawing.text(centre_x, centre_y + 4, label)
 
+    # Spare groups
+    for boxes in objects["spares"].values():
+        centre_x = (raster.x(min(box[0] for box in boxes)) + raster.x(max(box[2] for box in boxes))) / 2
+        centre_y = (raster.y(min(box[1] for box in boxes)) + raster.y(max(box[3] for box in boxes))) / 2
+        drawing.rectangle(centre_x - 4, centre_y - 4, centre_x + 4, centre_y + 4, fill=SPARE_FILL,
+                          stroke="#ffffff", width=0.8)
+
     # Title
     core_width = (core[2] - core[0]) / dbu
     core_height = (core[3] - core[1]) / dbu
@@ -542,6 +554,8 @@ def draw(design, objects, core, notch, outline, png_path):
         if index == len(UNIT_GROUPS):
             name = f"{name} ({', '.join(sorted(objects['other_units'], key=natural_key))})"
         entries.append((name, colour, len(objects["registers"][index])))
+    if objects["spares"]:
+        entries.append((f"spare cell group ({len(objects['spares'])} groups)", SPARE_FILL, None))
     entries += [("other cells", "#%02x%02x%02x" % OTHER_CELL, None), ("SRAM", SRAM_FILL, None),
                 ("core outline", "none", None), ("signal pad, supply pad, bond pad", PAD_FILL["signal"], None)]
     columns = 3
