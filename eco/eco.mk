@@ -17,7 +17,8 @@ ECO_TREE_FILES := Makefile design.json rtl tb tests model flow constraints signo
 # The release 1.0 run wrote this final DEF, and the ECO starts only from a database that equals it.
 ECO_BASE_SUM := eco/release_1_0.sha256
 ECO_BASE_COMMIT := e9c2995
-ECO_FROZEN := rtl constraints flow tools/synth.tcl tools/tools.mk design.json
+ECO_FROZEN := rtl constraints design.json tools/synth.tcl tools/tools.mk flow/settings.tcl flow/layout.mk \
+    $(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES),$(call stage_script,$(stage)))
 
 # Every output of ring_port is a register, so the cones of registers outside it cannot change.
 ECO_SCOPE := u_core.u_ring_port.
@@ -32,7 +33,7 @@ $(ECO_DIR)/tree.md5: FORCE
 $(ECO_DESIGN): $(ECO_DIR)/tree.md5
 	rm -rf $(addprefix $(ECO_TREE)/,$(ECO_TREE_FILES))
 	mkdir -p $(ECO_TREE)
-	cp -r $(ECO_TREE_FILES) $(ECO_TREE)/
+	cp -rp $(ECO_TREE_FILES) $(ECO_TREE)/
 	patch -d $(ECO_TREE) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
 	python3 eco/design.py $(ECO_TREE) $@
 
@@ -89,12 +90,15 @@ $(ECO_LAYOUT)/reports/2_route_%_summary.txt: $(ECO_LAYOUT)/2_route.odb flow/fina
 
 $(ECO_LAYOUT)/3_repair.odb: $(ECO_LAYOUT)/reports/2_route_func_summary.txt $(ECO_LAYOUT)/reports/2_route_shift_summary.txt
 
-# The copy of the project finds the ECO layout under the names of its own final stage.
+# The copy of the project finds the ECO layout under the names of its own final stage. A file is copied only
+# when its content changed, so that the views made from it there are not made again for a date alone.
+eco_copy = cmp -s $(1) $(2) || cp $(1) $(2)
+
 $(ECO_FINAL)/final.def: $(ECO_LAYOUT)/4_final.odb
 	@mkdir -p $(@D)/reports
-	for suffix in odb def v; do cp $(ECO_LAYOUT)/4_final.$$suffix $(ECO_FINAL)/13_final.$$suffix; done
-	cp $(ECO_LAYOUT)/4_final.odb $(ECO_FINAL)/final.odb
-	cp $(ECO_LAYOUT)/4_final.def $@
+	for suffix in odb def v; do $(call eco_copy,$(ECO_LAYOUT)/4_final.$$suffix,$(ECO_FINAL)/13_final.$$suffix); done
+	$(call eco_copy,$(ECO_LAYOUT)/4_final.odb,$(ECO_FINAL)/final.odb)
+	$(call eco_copy,$(ECO_LAYOUT)/4_final.def,$@)
 
 eco: $(ECO_FINAL)/final.def
 	@cat $(ECO_LAYOUT)/reports/eco_summary.txt

@@ -276,7 +276,9 @@ def main():
     for net, connections in pins_on_net.items():
         for instance, pin in connections:
             net_of_pin[(instance, pin)] = net
-    flops = {name for name, entry in design["components"].items() if SCAN_FLOP.fullmatch(entry[0])}
+    # Spare flops have every input tied and join no chain, by design.
+    flops = {name for name, entry in design["components"].items()
+             if SCAN_FLOP.fullmatch(entry[0]) and not name.startswith("spare_")}
 
     def next_in_chain(net, depth=0):
         buffers = []

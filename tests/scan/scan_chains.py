@@ -172,10 +172,15 @@ def trace(netlist):
     return chains
 
 
+# Spare flops are placed for metal-only fixes, with every input tied, and join no chain by design.
+SPARE_PREFIX = "spare_"
+
+
 def flop_counts(netlist):
-    scan = sum(1 for pins in netlist.pins.values() if "SCD" in pins)
+    scan = sum(1 for name, pins in netlist.pins.items() if "SCD" in pins and not name.startswith(SPARE_PREFIX))
+    spare = sum(1 for name, pins in netlist.pins.items() if "SCD" in pins and name.startswith(SPARE_PREFIX))
     plain = sum(1 for cell in netlist.cells.values() if PLAIN_FLOP.match(cell))
-    return scan, plain
+    return scan, spare, plain
 
 
 def load(path):
@@ -203,10 +208,10 @@ def main():
     for chain in chains:
         lines.append(f"{chain['chain']:>5} {len(chain['flops']):>6} {len(chain['latches']):>7} "
                      f"{chain['inversions']:>10} {SCAN_OUTPUT.format(chain['output']):>15}")
-    total, plain = flop_counts(netlist)
+    total, spare, plain = flop_counts(netlist)
     spread = (max(lengths) - min(lengths)) / min(lengths)
     lines.append(f"flops in chains {sum(lengths)} of {total} scan flops, spread {100 * spread:.1f}%, "
-                 f"{plain} flops without scan")
+                 f"{plain} flops without scan, {spare} spare flops")
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.report:
