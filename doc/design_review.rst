@@ -249,3 +249,61 @@ from that reading. Each is fixed as below, and the runs are those of
      - minor
      - Build files are named relative to the build folder.
      - ``runs/bus_plan.rst``
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``REVISION`` register, spare cells and a buffered
+``conv_clk`` by an ECO on the routed 1.0 database. The plan of that change was
+read in the same way, hunting failures in operation, at limits and mode
+changes, and against the budgets, and the findings E1 to E4 were fixed in the
+plan before the ECO was written. The runs named are those of
+``runs/eco_1p1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 29 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - E1
+     - ``REVISION`` behind the ring handshake on ``clk`` answers status 1 while
+       the ``clk`` domain is held in reset, as 1.0 answers at an unmapped
+       address, so software takes a 1.1 part for 1.0.
+     - serious
+     - ``REVISION`` is ring-local at 0xFF01 on ``rck`` and answers at once
+       with status 0 in any state of the ``clk`` and ``hclk`` domains.
+     - The ``revision`` run on the RTL and, through sign-off ``gatesim``, on
+       the synthesized and final netlists: reads with each domain held in
+       reset, in mid-traffic and in the first cycle after each reset ends,
+       and writes (status 1, no change). Four planted faults, each caught
+       (sign-off ``faults``)
+   * - E2
+     - A new cell dropped into free sites of the routed database lands on
+       Metal1 that the router ran across empty sites. Those nets keep their
+       pins, are not routed again, and DRC and LVS fail with a short.
+     - serious
+     - Sites are taken only where the footprint holds no Metal1 or Via1 of
+       another net and Metal2 stays free over the new pins. Every net whose
+       Metal1 or Via1 still crosses a new cell is routed again.
+     - Sign-off ``routing``, ``drc`` and ``lvs`` on the 1.1 layout. The ECO
+       record lists the nets routed again with their reason (none crossed a
+       new cell)
+   * - E3
+     - A reach of 150 um from every logic cell and 1% of the cell area cannot
+       both hold on a square grid.
+     - minor
+     - A staggered grid, 300 um along lines 150 um apart with alternate lines
+       offset, and one scan flop per group.
+     - ECO record: group count, area and the longest distance from a logic
+       cell to its nearest group
+   * - E4
+     - A buffer beside the divider register cannot sharpen the ``conv_clk``
+       pad slew if the wire to the south pad is long (about 0.3 ns at 1 mm).
+     - minor
+     - A clock buffer beside the register and a repeater halfway to the pad.
+     - ECO record: slew at the pad input and rise-to-fall difference at the
+       pad, at slow and fast, before and after

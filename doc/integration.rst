@@ -10,7 +10,9 @@ division of the 115 MHz ``clk``. The chip is one flat design in IHP SG13G2
 with its own pad ring, seal ring and fill. It is delivered as a die for a
 package and is not hardened as a block inside another design. These notes
 describe release 1.0 (e9c2995), whose release run repeated every figure of
-the closure run on 5f7b1c2 quoted below.
+the closure run on 5f7b1c2 quoted below, and release 1.1, an ECO on the
+routed 1.0 database whose changes are listed under Release 1.1. Where 1.1
+does not change a figure, the 1.0 figure stands for both.
 
 
 Pad ring
@@ -462,3 +464,62 @@ each linked file by file with one fault, and passes only when the check fails
 on each: a LEF without the pin ``ring_out_data`` (exit 1), the fast Liberty in
 place of the slow one (exit 1 on the arcs) and a missing fast Liberty
 (exit 2).
+
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the placement, the pins and the outline of 1.0. Only the
+cells listed below are new, and no released cell moved. The sign-off of 1.1
+holds this against the 1.0 database (``[frozen]`` in
+``signoff/sourwood_1p1.toml``).
+
+- ``REVISION`` at the ring-local address 0xFF01 reads 0x11 with status 0 in
+  any state of the ``clk`` and ``hclk`` domains. Release 1.0 answers the same
+  read with status 1 and data 0, so software tells the releases apart by the
+  status alone (`Sourwood-DMT interface <interface.rst>`_, Registers).
+- Each bit of ``REVISION`` comes from one of a pair of tie cells,
+  ``u_core.u_ring_port.u_revision.g_bit[N].u_high`` and ``.u_low``, placed
+  beside ``ring_port``. The unused cell of each pair has its output open. A
+  metal-only change moves the net of bit N from one cell of its pair to the
+  other, and a change from 0x11 to 0x12 moves two connections.
+- ``conv_clk`` leaves the divider register through a clock buffer
+  (``eco_conv_clk_buffer``, sg13g2_buf_8) beside it and a repeater
+  (``eco_conv_clk_repeater``) halfway to the south pad, in place of two
+  small inverters. The edges at the pin come earlier than in 1.0, and the
+  converter budgets are taken against the pin as before.
+- 66 groups of spare cells lie on a staggered grid over the logic, for
+  metal-only fixes. `Spare cells <spare_cells.rst>`_ lists the mix and the
+  place of every group.
+
+.. list-table:: ``conv_clk`` at the pad, 10 pF board load
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 1.0 slow
+     - 1.1 slow
+     - 1.0 fast
+     - 1.1 fast
+   * - Slew at the pad input, rise / fall (ns)
+     - 0.775 / 0.700
+     - 0.223 / 0.213
+     - 0.310 / 0.283
+     - 0.136 / 0.139
+   * - Rising edge at the pin after ``clk`` at its pad (ns)
+     - 10.010
+     - 7.966
+     - 4.005
+     - 3.436
+   * - Rise minus fall at the pin (ns)
+     - 0.703
+     - 0.304
+     - 0.482
+     - 0.375
+
+The remaining rise-to-fall difference is that of the output pad into 10 pF.
+
+The hand-off views of 1.1 are built by ``make eco-handoff`` into
+``build/eco/tree/build/handoff/``, with the same names and contents as those
+of 1.0 above, and ``make eco-checks`` runs the hand-off check on them.
+

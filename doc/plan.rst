@@ -740,3 +740,31 @@ The targets are:
 A check that has not passed stands in ``signoff/pending`` with its figure or
 reason. The run of ``runs/signoff_full.rst`` passed every check, so the list
 is empty.
+
+Release 1.1
+-----------
+
+Release 1.1 is a functional ECO on the routed 1.0 database, so the signed-off
+placement and routing stand and only the change is new.
+
+- ``REVISION`` at the ring-local address 0xFF01 is served by ``ring_port`` on
+  ``rck`` at once, like ``RESET``. It reads 0x11 ([7:4] major, [3:0] minor)
+  with status 0 in any state of the ``clk`` and ``hclk`` domains, and a write
+  ends with status 1 and changes nothing. Each bit is the net of one cell of a
+  tie pair in the wrapper ``revision_code``, and both cells of every pair stay
+  placed beside ``ring_port``.
+- Spare cells stand in groups on a staggered grid over the placed logic,
+  300 um apart along lines 150 um apart with alternate lines offset by
+  150 um, outside the notch and within 150 um of logic. A group holds two
+  inverters, a NAND2, NOR2, AOI21, MUX2, XOR2, a drive-4 buffer, a scan flop
+  and a tie pair, about 160 um2. At about 64 groups that is about 1% of the
+  cell area. Inputs are tied, outputs open, and the flop is on no chain.
+- The forwarded ``conv_clk`` leaves the divider register through a clock
+  buffer beside it and a repeater halfway to the south pad, because about
+  2.2 mm of wire alone would set a slew of about 1 ns at the pad.
+- The ECO copies only the changed cones of the new synthesis into the
+  database, puts new cells into fill-only spans with no Metal1 or Via1 of
+  another net, routes again the nets whose pins changed or that cross a new
+  cell, and repairs timing with the margins of 1.0 (0.4 ns setup, 0.15 ns
+  hold). The sign-off of 1.1 holds placement, pins, pin order and outline to
+  the 1.0 database.

@@ -703,3 +703,135 @@ which it is seen to fail, and CI runs the self-tests of the last two.
 
 On the layout of c368cb1 the bus plan lists 49 buses over 1 mm, all with positive slack, and the lane-sum buses
 have one station each. The worst current density is 0.233 of its limit, in a Metal1 cell pin of VSS.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO, so the RTL and the bench of 1.0 stay as they are and
+the changes of 1.1 stand in a patch that make applies to a copy of the
+project (``make eco-src``). The patch adds ``revision_code``, the
+``REVISION`` decode in ``ring_port`` and one bench run, moves the ring run's
+unused-local-address read from 0xFF01 to 0xFF02, and adds the ``REVISION``
+reads to the ring unit bench. The bench has twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 67 20
+
+   * - Run
+     - Checks
+     - Review finding
+   * - revision
+     - 50 reads of ``REVISION``, each of which must give 0x11 with status 0:
+       after the ``rst_n`` reset, in the first ``rck`` cycle after a
+       ``test_mode`` reset and after a functional one, with ``clk`` stopped
+       while a core access holds the handshake, 12 reads in mid-traffic over
+       more than a symbol (the run fails unless host bytes and converter
+       symbols move meanwhile), with the ``hclk`` domain, the ``clk`` domain
+       and both held in reset, in the frame right after each release, and
+       while ``clk`` restarts from 8 to 0 ``rck`` cycles before the read is
+       decoded. Four writes (0x12, 0x3, all ones, 0) in four states must end
+       with status 1 and carry their data back, and ``REVISION``, ``RESET``
+       and ``ID`` must read unchanged after each. Eleven other local
+       addresses, among them every one-bit neighbour of 0xFF01, must end with
+       status 1 and data 0
+     - E1
+
+The revision run fails on the 1.0 RTL with 50 errors, the first of them
+"REVISION read after the rst_n reset gave status 1 and data 0x00000000",
+and the other eleven runs pass there.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+The stock mutant draw does not reach the new lines, so each of them gets a
+planted fault of its own under ``[[fault]]`` in the 1.1 configuration. The
+sign-off ``faults`` check applies each to a copy of the project and its build
+and must see the bench fail. CI runs it (``make eco-ci``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Fault (``tests/cases/``)
+     - Change
+     - Caught by
+   * - ``revision_value.patch``
+     - ``RELEASE`` is 0x12
+     - revision (50 errors)
+   * - ``revision_write_status.patch``
+     - the decode ignores ``arrived_write``, so a write ends with status 0
+     - revision (16 errors)
+   * - ``revision_clk_reset.patch``
+     - the read is gated by ``clk_in_reset``
+     - revision (11 errors)
+   * - ``revision_bit_stuck.patch``
+     - bit 4 takes its low tie cell
+     - revision (50 errors)
+
+A swap of bits [7:4] and [3:0] is not planted, because with 0x11 both halves
+are equal and no read can see it in this release.
+
+The mutant draw over the 1.1 RTL leaves the same survivors as on 1.0, three
+over all logic and one in control logic. Two drawn mutants fall in
+``ring_port.sv``, and none on a new line.
+
+Changed cones of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of the 1.1 RTL restructures logic far from the change, so the ECO
+does not take every cone that differs in structure. ``eco/cones.py`` compares
+the registers of ``ring_port`` in the 1.0 and 1.1 synthesized netlists, whose
+register names match: first by 4,096 random patterns on the register outputs,
+then with an SMT proof (Z3) of each input that the patterns did not tell
+apart. Every output of ``ring_port`` is a register, so no register outside it
+can change. A cone that reaches a new tie cell of ``revision_code`` is taken
+whole even where it keeps its function, so that all eight tie nets drive the
+logic in the layout. Of 1,041 register inputs, 1,032 are proved equal and
+nine are taken: ``reply_status[0]`` and ``reply_data[7:0]``. The equivalence
+checks below then prove the patched netlist against the 1.1 RTL and the 1.1
+synthesis as a whole.
+
+What the equivalence checks prove
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check below holds ``scan_en`` and ``test_mode`` at 0, so it covers the
+functional mode only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 34 26
+
+   * - Check
+     - Compares
+     - Proved
+     - Not proved
+   * - Sign-off ``equiv``
+     - Final netlist against the synthesized netlist of the same RTL
+     - Every port, output, register next state, clock, reset and macro input
+       (1.0: 28 outputs, 7,577 registers, 3,240 macro inputs)
+     - Nothing
+   * - Sign-off ``rtl``
+     - Final netlist against the RTL
+     - Outputs, clocks, resets and macro inputs, and the next state of 7,096
+       of 7,569 registers (1.0)
+     - 473 compare points, the products of the FFT butterfly
+       (``u_butterfly.product_*``), rest on 64 random runs of 20,000 cycles
+       with no difference
+   * - ``make equivalence`` (CI)
+     - Placed netlist of the 1.0 flow against the 1.0 RTL, registers not
+       paired one to one
+     - Every output and register, the butterfly products included
+     - Nothing
+   * - ``make eco-equivalence``
+     - Final 1.1 netlist against the 1.1 RTL
+     - Every output and register, the butterfly products included
+     - Nothing
+
+The test-mode logic (scan multiplexers, the reset bypass, the chain
+outputs on the ``host_rx_data`` pads) is proved by none of them. It is
+covered by simulation: ``make scan-shift`` shifts a pattern through all eight
+chains of the final netlist, the ``reset_pin`` run releases ``rst_n`` with
+``test_mode`` high on the RTL and, through ``gatesim``, on both netlists, and
+the shift mode is timed by the sign-off slack check. The capture cycle with
+``scan_en`` low after a shift is not simulated.
