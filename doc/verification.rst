@@ -813,19 +813,22 @@ functional mode only.
      - Nothing
    * - Sign-off ``rtl``
      - Final netlist against the RTL
-     - Outputs, clocks, resets and macro inputs, and the next state of 7,096
-       of 7,569 registers (1.0)
-     - 473 compare points, the products of the FFT butterfly
-       (``u_butterfly.product_*``), rest on 64 random runs of 20,000 cycles
-       with no difference
+     - Outputs, clocks, resets and macro inputs, and the next state of every
+       other register (1.0: 7,096 of 7,569)
+     - The product registers of the multipliers rest on 64 random runs of
+       20,000 cycles with no difference: 473 of 25,975 compare points in 1.0
+       (112 each in the FFT butterfly, the LMS lanes, the MAC lanes and the
+       canceller, 24 mapper points and one canceller sum bit), 475 in 1.1
+       (one bit each of ``u_mac_lane3.lane_sum`` and ``u_xtalk_feq.e0``
+       more)
    * - ``make equivalence`` (CI)
      - Placed netlist of the 1.0 flow against the 1.0 RTL, registers not
        paired one to one
-     - Every output and register, the butterfly products included
+     - Every output and register, the multiplier products included
      - Nothing
    * - ``make eco-equivalence``
      - Final 1.1 netlist against the 1.1 RTL
-     - Every output and register, the butterfly products included
+     - Every output and register, the multiplier products included
      - Nothing
 
 The test-mode logic (scan multiplexers, the reset bypass, the chain

@@ -25,3 +25,5 @@ closure_margin_hold,final,0.552,0.00,0.081,460,0,,,,74ef20f-dirty
 closure_skew,final,0.858,0.00,0.114,546,0,,60119,,c0eceaa
 signoff_closure,signoff pass,0.858,0.00,0.114,546,0,2258984,60944,,5f7b1c2
 release_1_0,signoff pass (release),0.858,0.00,0.114,546,0,2258984,60944,,e9c2995
+eco_1p1_dev,final,0.862,0.00,0.114,,0,2270117,61738,,27049b5-dirty
+signoff_1p1_record,signoff pass,0.862,0.00,0.114,,0,2270117,61738,,27049b5-dirty

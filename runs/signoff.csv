@@ -15,3 +15,19 @@ sourwood,setup_slack_ns,0.857628
 sourwood,synth_cells,45754
 sourwood,timed_endpoints,47425
 sourwood,wire_length_um,3.64418e+06
+sourwood_1p1,bench_residual_cycles,6
+sourwood_1p1,bench_symbol_cycles,26112
+sourwood_1p1,cell_area_um2,999303
+sourwood_1p1,core_area_um2,4.99053e+06
+sourwood_1p1,die_area_um2,8.72612e+06
+sourwood_1p1,excepted_endpoints,16036
+sourwood_1p1,exceptions,35
+sourwood_1p1,hold_slack_ns,0.114048
+sourwood_1p1,max_delays_ns,48
+sourwood_1p1,multicycles,76
+sourwood_1p1,period_ns,8.695
+sourwood_1p1,power_mw,35.4915
+sourwood_1p1,setup_slack_ns,0.861847
+sourwood_1p1,synth_cells,45653
+sourwood_1p1,timed_endpoints,47425
+sourwood_1p1,wire_length_um,3.65619e+06
