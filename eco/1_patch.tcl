@@ -86,10 +86,11 @@ proc patch_loads {net} {
     return {}
 }
 
-# The tie cells of the release number keep their RTL names, and the unused cell of each pair stays open.
+# The tie cells of the release number keep their RTL names, and the unused cell of each pair stays open. The
+# brackets of a name are escaped, as in the names that the released database read from its netlist.
 set revision_cells {}
 foreach cell [dict get $cones added_cells] {
-    lappend revision_cells [patch_cell $cell [dict get $cell name]]
+    lappend revision_cells [patch_cell $cell [string map {[ \\[ ] \\]} [dict get $cell name]]]
 }
 foreach cell [dict get $cones cells] {
     patch_cell $cell eco[dict get $cell name]
