@@ -159,6 +159,30 @@ c368cb1 it changed 42 cells and routed 81 nets again, which cleared the two slew
 canceller memories had put over the limit (``runs/route_freeze.rst``).
 
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 runs on the final database of 1.0, which make rebuilds and checks against the 1.0 release DEF
+before anything else. The stages are scripts of their own in ``eco/``, each with its database and DEF.
+
+- ``1_patch`` copies in the changed cones that ``eco/cones.py`` finds between the 1.0 and 1.1 syntheses,
+  connects them to the register outputs they read, moves each changed register input onto its new cone and
+  removes every gate that then drives nothing. It replaces the two inverters on ``conv_clk`` with a buffer
+  beside the divider register and a repeater halfway to the pad, and places the tie pairs and the spare
+  groups. ``eco/spares.tcl`` indexes the Metal1, Via1 and Metal2 shapes of the signal nets once, and a new
+  cell goes only where its footprint holds fill or nothing, no Metal1 or Via1 of another net, and no Metal2 of
+  another net over its pins. The fill under it is removed.
+- ``2_route`` destroys the wires of every net on a new cell and of every net whose Metal1 or Via1 still
+  crosses one, lists each with its reason, places fill in the gaps and routes incrementally.
+- ``3_repair`` reads OpenROAD's extraction of the routed ECO at both corners and both modes, marks every
+  released cell and net dont_touch and repairs with the margins of 1.0. New or resized cells are legalized
+  with every released cell locked, and their nets are routed again.
+- ``4_final`` runs the placement, antenna and router checks and writes the cell list against 1.0 (added,
+  removed, resized, moved) and the ECO summary.
+
+The 1.1 views and checks are then made by the targets of the project itself, run in the patched copy of the
+project with its final stage taken as built.
+
 Final timing and hand-off views
 -------------------------------
 

@@ -23,7 +23,8 @@ all units in ``sourwood_core``.
      - Host valid/ready interface on ``hclk`` and the two 16-entry FIFOs
    * - ``ring_port``
      - Ring node on ``rck``: 128-cycle delay line, frame decode and reply,
-       the local RESET register and the rck side of the handshake
+       the local RESET register, the read-only REVISION register of release 1.1
+       (tie cells in ``revision_code``) and the rck side of the handshake
    * - ``regs``
      - ``clk`` side of the handshake, core registers, table access bus
    * - ``sram_512x64``, ``sram_256x64``, ``sram_256x32``, ``sram_dp_256x32``
