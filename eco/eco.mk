@@ -149,7 +149,9 @@ define conv_clk_run
 
 endef
 
-eco-conv-clk:
+# Both layouts' extracted parasitics come from their final timing runs, which this target builds if missing.
+eco-conv-clk: $(FINAL_TIMING) $(ECO_FINAL)/final.def
+	$(eco_make) final-timing
 	@mkdir -p $(ECO_CONV_DIR)
 	$(foreach corner,slow fast,$(call conv_clk_run,release_1_0,$(LAYOUT_DIR),$(corner)))
 	$(foreach corner,slow fast,$(call conv_clk_run,release_1_1,$(ECO_FINAL),$(corner)))
