@@ -114,8 +114,10 @@ Flat timing of the final DEF, one OpenROAD session a mode and corner, open extra
      - +0.316, +0.114
      - 0
 
-The shift setup path of 1.0 was the ``conv_clk`` output (``runs/timing_paths.rst``), and the buffer moved it
-by 1.25 ns.
+The worst shift setup path of 1.0 was the ``conv_clk`` output (``runs/timing_paths.rst``). The buffer moved
+it by 1.25 ns, and the worst shift setup path of 1.1 is the DAC output ``dac_data[2]`` (+2.976 ns). The worst
+functional setup path is the canceller update product of 1.0, 4 ps better, and the worst hold path is that of
+1.0.
 
 Converter clock
 ---------------
@@ -175,6 +177,36 @@ leaves 66. The farthest logic cell sits in the 43 um channel between the receive
 long enough for a group's flop, so the 150 um reach holds everywhere but in that channel. The groups are
 drawn in ``runs/floorplan.png``, and their places are in the integration notes (Spare cells).
 
+Run time
+--------
+
+From the file times of the first 1.1 release run, on 64410b3, whose ECO stages are those of bd0e0e9, on 8
+threads with nothing else running. The release run on bd0e0e9 ran beside CI and took 117 s for the 1.0 flow
+and 148 s for the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Time
+   * - Whole 1.0 flow, synthesis to final DEF
+     - 102 s
+   * - Base check, 1.1 copy and synthesis, cone comparison, ``1_patch``
+     - 19 s
+   * - ``2_route``
+     - 8 s
+   * - Extraction and timing of the routed ECO, two modes at two corners
+     - 97 s
+   * - ``3_repair`` and ``4_final``
+     - 19 s
+   * - Whole ECO
+     - 143 s
+
+The ECO edits and routes in about half a minute, and the four OpenROAD sessions that give repair its
+parasitics take the rest, so the whole ECO takes longer than the 1.0 layout itself. GDS, final timing and the
+hand-off views take the same time after either.
+
 Sign-off
 --------
 
@@ -192,8 +224,12 @@ Sign-off
    SIGNOFF PASS sourwood_1p1: 31 passed; not applicable: rebuilt, levels, record
 
 The frozen figures are cells_added 811, cells_removed 25, cells_resized 0, cells_moved 0 and nets_rerouted
-323. Its 811 added cells are 8 fewer than the 819 of the ECO's own list, and we did not find which eight it
-leaves out. Every own check passed on the 1.1 layout (``make eco-checks``), after the chain checks
+323. Its 811 added cells are 8 fewer than the 819 of the ECO's own list. A comparison of the check's own start
+and final dumps (``frozen/start.v`` and ``final.v`` of the release run) with the ECO list finds the same 819
+cells, fill aside, and exactly eight among them with no pin on a net: the unused tie cell of each of the
+eight ``REVISION`` pairs (``g_bit[0].u_low``, ``g_bit[1].u_high`` and so on), which stay open for a later
+metal change. These are most likely the eight that the figure leaves out, as it leaves out the fill cells;
+the check's documentation does not say how it counts. Every own check passed on the 1.1 layout (``make eco-checks``), after the chain checks
 learnt that spare flops are on no chain by design. The first run of ``final-check`` and ``scan-shift`` had
 failed with "every scan flop is on a chain (7577 of 7643)" and "66 flops are on no chain". Electromigration
 is worst at 0.177 of the limit (Metal1, VSS), and the fill timing gives func setup +0.722 ns at slow, hold

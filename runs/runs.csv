@@ -27,3 +27,5 @@ signoff_closure,signoff pass,0.858,0.00,0.114,546,0,2258984,60944,,5f7b1c2
 release_1_0,signoff pass (release),0.858,0.00,0.114,546,0,2258984,60944,,e9c2995
 eco_1p1_dev,final,0.862,0.00,0.114,,0,2270117,61738,,27049b5-dirty
 signoff_1p1_record,signoff pass,0.862,0.00,0.114,,0,2270117,61738,,27049b5-dirty
+release_1_1_first,signoff pass (release); eco-conv-clk stopped on missing 1.0 parasitics,0.862,0.00,0.114,,0,2270117,61738,,64410b3
+release_1_1,signoff pass (release),0.862,0.00,0.114,,0,2270117,61738,,bd0e0e9
