@@ -42,6 +42,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+optional = true
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
+
 [[timing.port]]
 name = ["adc_data*", "adc_mode"]
 modes = ["func"]
@@ -81,6 +88,14 @@ against = "pin"
 [[timing.port]]
 name = "*"
 modes = ["shift"]
+input_ns = [2.0, 18.0]
+output_ns = [0.0, 28.0]
+against = "pin"
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+optional = true
 input_ns = [2.0, 18.0]
 output_ns = [0.0, 28.0]
 against = "pin"
