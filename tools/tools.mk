@@ -3,6 +3,9 @@ SIM         ?= poppy
 SIM_THREADS ?= 4
 SIM_FLAGS   ?= --threads $(SIM_THREADS) --timescale 1ns/1ps
 
+# Netlists run with the cell models' timing off.
+SIM_NETLIST_FLAGS ?= -nospecify
+
 # simulate: file list, top, plusargs
 simulate = $(SIM) sim $(SIM_FLAGS) -f $(1) --top $(2) $(3)
 
