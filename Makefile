@@ -6,9 +6,11 @@ SHELL := bash
 
 BUILD := build
 TOP := sourwood
-CONFIG := signoff/$(TOP).toml
+RELEASE_NAME := $(TOP)_1p2
+CONFIG := signoff/$(RELEASE_NAME).toml
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
+CAPTURE_SDC := constraints/$(TOP)_capture.sdc
 
 # DESIGN DESCRIPTION
 design_query = python3 -c 'import json; d = json.load(open("design.json")); $(1)'
@@ -24,8 +26,8 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: all rtl lint lint-selftest sim unit synth sizes equivalence early floorplan-check ci signoff signoff-1.0 signoff-only \
-    clean FORCE
+.PHONY: all rtl lint lint-selftest sim unit synth sizes equivalence final-equivalence early floorplan-check ci signoff \
+    signoff-only clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -165,6 +167,7 @@ sizes: $(RTL_LIST)
 # The layout stages, their netlists and the placed DEF come from the layout make include.
 -include flow/layout.mk
 -include tb/scan.mk
+-include tb/capture.mk
 -include flow/bus_plan.mk
 -include signoff/own/em.mk
 -include signoff/own/fill.mk
@@ -173,7 +176,7 @@ sizes: $(RTL_LIST)
 -include flow/pad_list.mk
 -include flow/floorplan_picture.mk
 -include flow/handoff_check.mk
--include eco/eco.mk
+-include releases/release.mk
 
 # EQUIVALENCE
 EQ_DIR := $(BUILD)/equivalence
@@ -181,49 +184,50 @@ EQ_DIR := $(BUILD)/equivalence
 equivalence: $(RTL_LIST) $(PLACED_NETLIST)
 	$(call equivalence,$(EQ_DIR),$(PLACED_NETLIST),$(RTL_LIST))
 
+# The final netlist against the RTL, with every compare point proved.
+FINAL_EQ_DIR := $(BUILD)/final_equivalence
+
+final-equivalence: $(RTL_LIST) $(FINAL_DEF)
+	$(call equivalence,$(FINAL_EQ_DIR),$(LAYOUT_DIR)/13_final.v,$(RTL_LIST))
+
 # SIGN-OFF
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 comma := ,
-SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants,faults
 SIGNOFF_CORES ?= 4
 
 signoff-only:
 	signoff run $(CONFIG) --only $(SIGNOFF_ONLY) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/only-$(subst $(comma),-,$(SIGNOFF_ONLY))
 
-# The full run starts from an empty build folder, so nothing older than the checkout is judged. The sign-off
-# command runs even where a build step failed, so that every miss is listed in one go. The own checks come
-# after it, because the electromigration check reads the currents of its IR analysis.
-PROJECT_CHECKS ?= unit taps xcheck floorplan-check final-check scan-shift bus-plan bus-plan-selftest \
-    em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-list-check pad-list-selftest \
-    clock-report clock-report-selftest handoff-check handoff-check-selftest
-
 # SIGNOFF_FLAGS=--record writes the figures of the run into runs/signoff.csv.
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-# The release in work is 1.1, an ECO on the 1.0 database, so the full run builds 1.0 to its final DEF, the ECO
-# and the 1.1 views, and signs off 1.1. signoff-1.0 repeats the sign-off of release 1.0 alone.
+# The own checks run on the release layout with its final stage taken as built, so that nothing lays out the
+# RTL anew. The electromigration check reads the currents of the sign-off's IR analysis, so they come after it.
+RELEASE_CHECKS ?= unit taps xcheck final-check scan-shift capture capture-selftest bus-plan bus-plan-selftest \
+    em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-list-check \
+    pad-list-selftest clock-report clock-report-selftest handoff-check handoff-check-selftest final-equivalence eco-scripts
+
+# The full run starts from an empty build folder, so nothing older than the checkout is judged. It rebuilds
+# both earlier releases in their own checkouts, takes the release layout in and signs it off. The sign-off
+# command runs even where a build step failed, so that every miss is listed in one go.
 signoff:
 	rm -rf $(BUILD)/*
+	git worktree prune
 	status=0; \
-	$(MAKE) eco-gds eco-handoff || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(ECO_NAME) || status=1; \
-	$(MAKE) -k eco-checks eco-equivalence eco-conv-clk || status=1; \
-	exit $$status
-
-signoff-1.0:
-	rm -rf $(BUILD)/*
-	status=0; \
-	$(MAKE) gds handoff || status=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	$(MAKE) -k $(PROJECT_CHECKS) SCAN_NETLIST=$(LAYOUT_DIR)/13_final.v || status=1; \
+	$(MAKE) -j 2 release-1.0 release-1.1 || status=1; \
+	$(MAKE) release-1.2 || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RELEASE_NAME) || status=1; \
+	$(release_make) -k $(RELEASE_CHECKS) SCAN_NETLIST=$(LAYOUT_DIR)/13_final.v CAPTURE_NETLIST=$(LAYOUT_DIR)/13_final.v \
+	    EM_IR_DIR=$(abspath $(BUILD)/signoff/$(RELEASE_NAME)/ir) || status=1; \
 	exit $$status
 
 # CI
-CI_STEPS ?= lint lint-selftest signoff-only synth place equivalence early floorplan-check scan-shift bus-plan-selftest \
-    em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest eco-ci
+CI_STEPS ?= lint lint-selftest eco-scripts signoff-only synth place equivalence early floorplan-check scan-shift capture capture-selftest \
+    bus-plan-selftest em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest
 
 ci:
 	passed=0; failed=0; \

@@ -11,6 +11,7 @@
     "rtl/reset_bypass.sv",
     "rtl/clock_reset.sv",
     "rtl/host_port.sv",
+    "rtl/revision_code.sv",
     "rtl/ring_port.sv",
     "rtl/regs.sv",
     "rtl/sym_buf.sv",
@@ -78,7 +79,8 @@
       "+test=run_clear",
       "+test=echo",
       "+test=ring",
-      "+test=xtalk"
+      "+test=xtalk",
+      "+test=revision"
     ]
   },
   "spec": "doc/plan.rst",

@@ -25,6 +25,7 @@ module ring_port (
   localparam logic [1:0]  STATUS_ERROR = 2'd1;
   localparam logic [1:0]  STATUS_BUSY  = 2'd2;
   localparam logic [15:0] ADDR_RESET   = 16'hFF00;
+  localparam logic [15:0] ADDR_REVISION = 16'hFF01;
 
   // FRAME DELAY LINE
   // The ring output is the input delayed by 128 rck cycles. A frame is
@@ -112,6 +113,13 @@ module ring_port (
     end
   end
 
+  // RELEASE NUMBER
+  logic [7:0] revision;
+
+  revision_code u_revision (
+    .revision (revision)
+  );
+
   // EXECUTION AND REPLY
   logic        arrived_local;
   logic [1:0]  reply_status;
@@ -141,6 +149,9 @@ module ring_port (
             clk_reset_request  <= arrived_data[0];
             hclk_reset_request <= arrived_data[1];
           end
+        end else if (arrived_addr == ADDR_REVISION && !arrived_write) begin
+          reply_status <= STATUS_OK;
+          reply_data   <= {24'd0, revision};
         end else begin
           reply_status <= STATUS_ERROR;
         end

@@ -13,7 +13,7 @@ define scan_run
 	python3 tests/scan/scan_chains.py $(2) --plusargs $(1)/chains.args --report $(1)/chains.txt
 	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) $(SCAN_BENCH) $(2) > $(1)/files.f
 	start=$$(date +%s); \
-	$(call simulate,$(1)/files.f,scan_tb,-nospecify $$(cat $(1)/chains.args)) > $(1)/sim.log 2>&1 || true; \
+	$(call simulate,$(1)/files.f,scan_tb,$(SIM_NETLIST_FLAGS) $$(cat $(1)/chains.args)) > $(1)/sim.log 2>&1 || true; \
 	echo "simulation time: $$(( $$(date +%s) - start )) s" >> $(1)/sim.log
 	grep -E '^(chain|scan shift|simulation time)' $(1)/sim.log || true
 endef

@@ -4,6 +4,7 @@ rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/reset_bypass.sv
 rtl/clock_reset.sv
+rtl/revision_code.sv
 rtl/ring_port.sv
 rtl/regs.sv
 tests/unit/infra/ring_tb.sv

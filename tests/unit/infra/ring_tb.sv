@@ -292,7 +292,12 @@ module ring_tb;
     read_register(16'h0009, 2'd0, 32'd24);
     read_register(16'h000A, 2'd1, 32'd0);
     read_register(16'h1400, 2'd1, 32'd0);
-    read_register(16'hFF01, 2'd1, 32'd0);
+    read_register(16'hFF02, 2'd1, 32'd0);
+
+    // release number, read only
+    read_register(16'hFF01, 2'd0, 32'h11);
+    write_register(16'hFF01, 32'h0000_0012, 2'd1);
+    read_register(16'hFF01, 2'd0, 32'h11);
     write_register(16'h2200, 32'h1, 2'd1);
 
     // sticky status

@@ -1,7 +1,9 @@
 include = "signoff/sourwood.limits.toml"
 design = "design.json"
 
-# A layout built in another folder is judged with -D build=FOLDER.
+# Release 1.2 adds the capture mode and keeps the routed layout of release 1.1, which make rebuilds from its
+# release commit and takes into the layout folder. A layout built in another folder is judged with
+# -D build=FOLDER.
 [vars]
 build = "build"
 
@@ -49,6 +51,10 @@ sdc = ["constraints/sourwood_func.sdc"]
 name = "shift"
 sdc = ["constraints/sourwood_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sourwood_capture.sdc"]
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -83,7 +89,7 @@ reason = "rst_n asserts every domain reset at once and is released through the r
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every flop reset from the rst_n pad"
 
 # Ahead of the reset entry, which names the same register for its reset fan-out.
@@ -128,7 +134,21 @@ reason = "test_mode and scan_en are held low on the board in functional operatio
 [power]
 workload = "test=workload"
 
-# The extra rules run on one core and take over an hour on this die. A release run leaves them out above
-# 10,000 cells, so every run does.
-[decks]
-extra_rules = false
+
+# FAULTS
+# Each planted fault breaks the new register in one way, and the bench's revision run must catch it.
+[[fault]]
+patch = "tests/cases/revision_value.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revision_write_status.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revision_clk_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/revision_bit_stuck.patch"
+fails = "bench"

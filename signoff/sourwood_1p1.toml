@@ -1,170 +1,0 @@
-include = "signoff/sourwood.limits.toml"
-design = "$build/eco/design.json"
-name = "sourwood_1p1"
-
-# Release 1.1 is an ECO on the routed 1.0 database. Its RTL, bench and layout stand in the patched copy of the
-# project that make builds under eco/tree.
-[vars]
-build = "build"
-
-[files]
-synth = "$build/eco/tree/build/synth/sourwood.v"
-def = "$build/eco/tree/build/layout/final.def"
-gds = "$build/eco/tree/build/layout/final.gds"
-
-# The start is the final DEF of release 1.0, rebuilt by make and checked against the release run.
-[frozen]
-start = "$build/layout/final.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-except = [
-    "_048704_", "_048705_", "_048707_", "_048708_", "_048709_", "_048712_", "_048713_", "_048714_",
-    "_048715_", "_048719_", "_048720_", "_048721_", "_048722_", "_048723_", "_048724_", "_048725_",
-    "_048726_", "_048727_", "_048728_", "_048781_", "_048782_", "_048783_", "_048784_",
-    "rebuffer3421", "rebuffer3422",
-]
-reason = "the netlist patch removes the 23 gates of the old reply_data and reply_status cones, which drive nothing once the new cones are in, and the two inverters rebuffer3421 and rebuffer3422 give way to the converter clock buffer and its repeater (the ECO record lists each with its reason)"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# CORNERS
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# PADS
-# The layout is handed over as DEF, so the pad ring's views are listed with the cell views.
-[platform]
-lef = [
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
-    "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
-]
-
-[[timing.macro_pin]]
-name = ["u_pad_s_dac_data_*/pad", "u_pad_s_dac_mode/pad", "u_pad_s_conv_clk/pad", "u_pad_e_host_rx_data_*/pad", "u_pad_n_host_rx_valid/pad", "u_pad_n_host_tx_ready/pad", "u_pad_n_ring_out_data/pad", "u_pad_n_ring_out_frame/pad"]
-reason = "every output drives the 10 pF board load, above the pad's Liberty max_capacitance but within its delay tables, which reach 15 pF"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/sourwood_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sourwood_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
-reason = "scan flops, chains and lockup latches are added after synthesis, and the chains leave on the host_rx_data pads only while test_mode is high"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches hold a scan bit for half a cycle where a chain passes from one clock tree to another"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n asserts every domain reset at once and is released through the reset synchronizers of clock_reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the tester drives every flop reset from the rst_n pad"
-
-# Ahead of the reset entry, which names the same register for its reset fan-out.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_clock_reset.u_clk_reset_sync.q"]
-to = ["u_core.u_clock_reset.u_clk_ready_sync.meta"]
-reason = "the ring reads the clk domain reset state as a level"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_ring_port.clk_reset_request", "u_core.u_ring_port.hclk_reset_request", "u_core.u_clock_reset.u_clk_reset_sync.q"]
-modes = ["func"]
-reason = "the ring RESET bits and the synchronized clk reset assert the clk and hclk domain resets asynchronously, and each is released through that domain's reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_host_port.u_tx_fifo.wr_gray", "u_core.u_host_port.u_tx_fifo.rd_gray", "u_core.u_host_port.u_rx_fifo.wr_gray", "u_core.u_host_port.u_rx_fifo.rd_gray"]
-reason = "host FIFO pointers in Gray code, one bit changes per step"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_host_port.u_tx_fifo.memory", "u_core.u_host_port.u_rx_fifo.memory"]
-reason = "host FIFO words, read only after the synchronized write pointer has passed them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_ring_port.ring_req", "u_core.u_regs.ring_ack"]
-reason = "ring request and acknowledge are levels of a four-phase handshake"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_ring_port.ring_we", "u_core.u_ring_port.ring_addr", "u_core.u_ring_port.ring_wdata", "u_core.u_regs.ring_rdata", "u_core.u_regs.ring_error"]
-reason = "ring access words, held while the request or acknowledge level that announces them is high"
-
-[[crossing]]
-scheme = "static"
-from = ["test_mode", "scan_en"]
-modes = ["func"]
-reason = "test_mode and scan_en are held low on the board in functional operation"
-
-[power]
-workload = "test=workload"
-
-# The extra rules run on one core and take over an hour on this die. A release run leaves them out above
-# 10,000 cells, so every run does.
-[decks]
-extra_rules = false
-
-# FAULTS
-# Each planted fault breaks the new register in one way, and the bench's revision run must catch it.
-[[fault]]
-patch = "tests/cases/revision_value.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/revision_write_status.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/revision_clk_reset.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/revision_bit_stuck.patch"
-fails = "bench"
