@@ -9,11 +9,13 @@ HANDOFF_FLAT_CORNERS := slow fast
 HANDOFF_FLAT := $(foreach corner,$(HANDOFF_FLAT_CORNERS),$(HANDOFF_CHECK_DIR)/flat_$(corner).txt)
 
 # The hand-off holds copies of these files under their own names, and each must equal its source.
-HANDOFF_COPY_SOURCES ?= $(FUNC_SDC) $(SHIFT_SDC) $(BUS_PLAN_DIR)/bus_plan.rst $(PAD_LIST)
+HANDOFF_COPY_SOURCES ?= $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(BUS_PLAN_DIR)/bus_plan.rst $(PAD_LIST)
+HANDOFF_MODES ?= func shift capture
 
 # handoff_check: hand-off folder, report, options
 handoff_check = python3 flow/handoff_check.py --top $(TOP) --handoff $(1) --layout $(LAYOUT_DIR) \
-    $(foreach file,$(HANDOFF_COPY_SOURCES),--copy $(notdir $(file))=$(file)) --report $(2) $(3)
+    $(foreach file,$(HANDOFF_COPY_SOURCES),--copy $(notdir $(file))=$(file)) $(addprefix --mode ,$(HANDOFF_MODES)) \
+    --report $(2) $(3)
 handoff_flat_options = $(foreach corner,$(HANDOFF_FLAT_CORNERS),\
     --flat $(corner)=$(HANDOFF_CHECK_DIR)/flat_$(corner).txt)
 
@@ -37,7 +39,7 @@ handoff-check: $(HANDOFF_FLAT)
 # Each case is a copy of the views, linked file by file, with one fault. The check must end with the exit code
 # given (1 for a difference, 2 where it cannot run) and print the line given.
 HANDOFF_SELFTEST_DIR := $(HANDOFF_CHECK_DIR)/selftest
-HANDOFF_SELFTEST_CASES := no_pin wrong_corner no_lib
+HANDOFF_SELFTEST_CASES := no_pin wrong_corner no_lib no_capture
 
 # handoff_check_case: name, exit code, expected line, options
 define handoff_check_case
@@ -59,8 +61,13 @@ handoff-check-selftest: $(HANDOFF_FLAT)
 	    $(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_SELFTEST_DIR)/no_pin/$(TOP).lef
 	ln -sf $(abspath $(HANDOFF_DIR))/$(TOP)_fast.lib $(HANDOFF_SELFTEST_DIR)/wrong_corner/$(TOP)_slow.lib
 	rm $(HANDOFF_SELFTEST_DIR)/no_lib/$(TOP)_fast.lib
+	rm $(HANDOFF_SELFTEST_DIR)/no_capture/timing
+	mkdir $(HANDOFF_SELFTEST_DIR)/no_capture/timing
+	ln -s $(abspath $(HANDOFF_DIR))/timing/* $(HANDOFF_SELFTEST_DIR)/no_capture/timing/
+	rm $(HANDOFF_SELFTEST_DIR)/no_capture/timing/13_final_capture_summary.txt
 	$(call handoff_check_case,no_pin,1,pin ring_out_data of the DEF is missing from the LEF,--no-timing)
 	$(call handoff_check_case,wrong_corner,1,slow ring_out_data clock to output max rise from rck: Liberty,\
 	    $(handoff_flat_options))
 	$(call handoff_check_case,no_lib,2,cannot run: missing,--no-timing)
-	@echo "handoff check self-test: the three broken copies fail as they must"
+	$(call handoff_check_case,no_capture,2,lacks the summary of mode capture,--no-timing)
+	@echo "handoff check self-test: the four broken copies fail as they must"

@@ -934,6 +934,7 @@ def main():
                         help="a file of the hand-off folder that must equal its source, such as an SDC")
     parser.add_argument("--flat", action="append", default=[], metavar="CORNER=FILE",
                         help="port paths timed flat on the layout, one file per corner")
+    parser.add_argument("--mode", action="append", default=[], help="a mode whose flat timing summary must be there")
     parser.add_argument("--no-timing", action="store_true", help="leave out the Liberty arcs against flat timing")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
@@ -1043,8 +1044,11 @@ def main():
         timing_dir = os.path.join(arguments.handoff, "timing")
         reports = sorted(os.listdir(timing_dir)) if os.path.isdir(timing_dir) else []
         modes = {name.split("_")[2] for name in reports if name.endswith("_summary.txt")}
-        if not {"func", "shift"} <= modes:
-            raise Unreadable(f"{timing_dir} lacks the summary of a mode")
+        if not arguments.mode:
+            raise Unreadable("no mode is given")
+        missing_modes = sorted(set(arguments.mode) - modes)
+        if missing_modes:
+            raise Unreadable(f"{timing_dir} lacks the summary of mode {', '.join(missing_modes)}")
         copies += [(os.path.join(timing_dir, name), os.path.join(arguments.layout, "reports", name))
                    for name in reports]
         record("copies", f"{', '.join(sources)} and {len(reports)} flat timing reports", check_copies(copies))

@@ -97,7 +97,7 @@ define final_timing_run
 	cat $(1)/reports/$(4)_slow_summary.txt $(1)/reports/$(4)_fast_summary.txt > $(1)/reports/$(4)_summary.txt
 endef
 
-FINAL_TIMING := $(LAYOUT_DIR)/reports/13_final_func_summary.txt $(LAYOUT_DIR)/reports/13_final_shift_summary.txt
+FINAL_TIMING := $(foreach mode,func shift capture,$(LAYOUT_DIR)/reports/13_final_$(mode)_summary.txt)
 
 $(LAYOUT_DIR)/reports/13_final_%_summary.txt: $(FINAL_DEF) flow/final_timing.tcl
 	$(call final_timing_run,$(LAYOUT_DIR),$*,$(LAYOUT_DIR)/13_final.def,13_final_$*)
@@ -143,7 +143,7 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib
 	    case $$corner in typ) spef=$(LAYOUT_DIR)/13_final_func.spef ;; *) spef=$(LAYOUT_DIR)/13_final_func_$$corner.spef ;; esac; \
 	    cp $$spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
 	done
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(HANDOFF_DIR)/
 	mkdir -p $(HANDOFF_DIR)/timing
 	cp $(LAYOUT_DIR)/reports/13_final_*_summary.txt $(LAYOUT_DIR)/reports/13_final_*_timing_*.txt \
 	    $(LAYOUT_DIR)/reports/13_final_*_electrical_*.txt $(HANDOFF_DIR)/timing/

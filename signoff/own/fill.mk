@@ -1,5 +1,5 @@
 # TIMING WITH METAL FILL
-# The sign-off extraction leaves the fill out, so both modes are timed again here on a copy of the final DEF
+# The sign-off extraction leaves the fill out, so every mode is timed again here on a copy of the final DEF
 # that carries the fill of the GDS. The check fails on a negative slack with or without the fill.
 PYTHON_EXE ?= python3
 FILL_DIR ?= $(BUILD)/fill
@@ -7,7 +7,7 @@ FILL_GDS ?= $(FINAL_GDS)
 FILL_BASE_DEF ?= $(LAYOUT_DIR)/13_final.def
 FILL_DEF := $(FILL_DIR)/13_final_fill.def
 FILL_REPORT := $(FILL_DIR)/fill_timing.txt
-FILL_MODES := func shift
+FILL_MODES := func shift capture
 
 .PHONY: fill-timing fill-timing-selftest
 
