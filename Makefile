@@ -27,7 +27,7 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
 .PHONY: all rtl lint lint-selftest sim unit synth sizes equivalence final-equivalence early floorplan-check ci signoff \
-    signoff-only clean FORCE
+    signoff-only drc-extra clean FORCE
 all: synth
 
 # CONTENT STAMPS
@@ -205,11 +205,18 @@ signoff-only:
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
+# The kit's extra DRC rules, once on the release layout.
+EXTRA_RULES_CONFIG := signoff/$(RELEASE_NAME)_extra.toml
+
+drc-extra:
+	signoff run $(EXTRA_RULES_CONFIG) --only drc -j 2 --out $(BUILD)/signoff/$(RELEASE_NAME)_extra
+
 # The own checks run on the release layout with its final stage taken as built, so that nothing lays out the
 # RTL anew. The electromigration check reads the currents of the sign-off's IR analysis, so they come after it.
 RELEASE_CHECKS ?= unit taps xcheck final-check scan-shift capture capture-selftest bus-plan bus-plan-selftest \
     em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-list-check \
-    pad-list-selftest clock-report clock-report-selftest handoff-check handoff-check-selftest final-equivalence eco-scripts
+    pad-list-selftest clock-report clock-report-selftest handoff-check handoff-check-selftest final-equivalence eco-scripts \
+    release-early
 
 # The full run starts from an empty build folder, so nothing older than the checkout is judged. It rebuilds
 # both earlier releases in their own checkouts, takes the release layout in and signs it off. The sign-off

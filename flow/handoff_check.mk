@@ -64,7 +64,7 @@ handoff-check-selftest: $(HANDOFF_FLAT)
 	rm $(HANDOFF_SELFTEST_DIR)/no_capture/timing
 	mkdir $(HANDOFF_SELFTEST_DIR)/no_capture/timing
 	ln -s $(abspath $(HANDOFF_DIR))/timing/* $(HANDOFF_SELFTEST_DIR)/no_capture/timing/
-	rm $(HANDOFF_SELFTEST_DIR)/no_capture/timing/13_final_capture_summary.txt
+	rm $(HANDOFF_SELFTEST_DIR)/no_capture/timing/13_final_capture_*
 	$(call handoff_check_case,no_pin,1,pin ring_out_data of the DEF is missing from the LEF,--no-timing)
 	$(call handoff_check_case,wrong_corner,1,slow ring_out_data clock to output max rise from rck: Liberty,\
 	    $(handoff_flat_options))

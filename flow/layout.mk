@@ -146,5 +146,6 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(HANDOFF_DIR)/
 	mkdir -p $(HANDOFF_DIR)/timing
 	cp $(LAYOUT_DIR)/reports/13_final_*_summary.txt $(LAYOUT_DIR)/reports/13_final_*_timing_*.txt \
-	    $(LAYOUT_DIR)/reports/13_final_*_electrical_*.txt $(HANDOFF_DIR)/timing/
+	    $(LAYOUT_DIR)/reports/13_final_*_electrical_*.txt $(LAYOUT_DIR)/reports/13_final_capture_paths_*.txt \
+	    $(HANDOFF_DIR)/timing/
 	ls -l $(HANDOFF_DIR)

@@ -70,7 +70,7 @@ release_make = $(MAKE) --no-print-directory -o $(LAYOUT_DIR)/13_final.odb
 .PHONY: release-1.2
 
 release-1.2: release-1.1
-	@mkdir -p $(LAYOUT_DIR)
+	@mkdir -p $(LAYOUT_DIR)/reports
 	for name in $(RELEASE_VIEWS); do cmp -s $(RELEASE_1_1_LAYOUT)/$$name $(LAYOUT_DIR)/$$name \
 	    || cp $(RELEASE_1_1_LAYOUT)/$$name $(LAYOUT_DIR)/$$name; done
 	cd $(LAYOUT_DIR) && sha256sum --check --quiet $(abspath releases/release_1_1.sha256) \

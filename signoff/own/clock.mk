@@ -8,7 +8,7 @@ CLOCK_SPEF_STEM ?= 13_final
 CLOCK_REPORT ?= $(CLOCK_BUILD)/clock/clock_tree.txt
 CLOCK_RECORD ?= $(basename $(CLOCK_REPORT)).rst
 CLOCK_SDC_DIR ?= constraints
-CLOCK_MODES ?= func shift
+CLOCK_MODES ?= func shift capture
 CLOCK_CORNERS ?= slow fast
 CLOCK_PARTS_DIR = $(dir $(CLOCK_REPORT))parts
 

@@ -49,11 +49,11 @@ for without_path, with_path in zip(arguments.without, arguments.filled):
     for label, corner, column in (("setup", "slow", 0), ("hold", "fast", 1)):
         before = without[(mode, corner)][column]
         after = filled[(mode, corner)][column]
-        rows.append("%-6s %-6s %-5s %8.3f %8.3f %8.3f" % (mode, label, corner, before, after, after - before))
+        rows.append("%-8s %-6s %-5s %8.3f %8.3f %8.3f" % (mode, label, corner, before, after, after - before))
         negative += ["%s %s at %s" % (mode, label, corner) for value in (before, after) if value < 0]
 
 with open(arguments.out, "w") as out:
-    out.write("%-6s %-6s %-5s %8s %8s %8s\n" % ("mode", "check", "corner", "no fill", "fill", "change"))
+    out.write("%-8s %-6s %-5s %8s %8s %8s\n" % ("mode", "check", "corner", "no fill", "fill", "change"))
     out.write("\n".join(rows) + "\n")
 if negative:
     fail("negative slack: " + ", ".join(negative))
