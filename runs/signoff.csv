@@ -31,3 +31,19 @@ sourwood_1p1,setup_slack_ns,0.861847
 sourwood_1p1,synth_cells,45653
 sourwood_1p1,timed_endpoints,47425
 sourwood_1p1,wire_length_um,3.65619e+06
+sourwood_1p2,bench_residual_cycles,6
+sourwood_1p2,bench_symbol_cycles,26112
+sourwood_1p2,cell_area_um2,999303
+sourwood_1p2,core_area_um2,4.99053e+06
+sourwood_1p2,die_area_um2,8.72612e+06
+sourwood_1p2,excepted_endpoints,39098
+sourwood_1p2,exceptions,42
+sourwood_1p2,hold_slack_ns,0.114048
+sourwood_1p2,max_delays_ns,48
+sourwood_1p2,multicycles,76
+sourwood_1p2,period_ns,8.695
+sourwood_1p2,power_mw,35.4915
+sourwood_1p2,setup_slack_ns,0.861847
+sourwood_1p2,synth_cells,45653
+sourwood_1p2,timed_endpoints,74979
+sourwood_1p2,wire_length_um,3.65619e+06
