@@ -307,3 +307,77 @@ plan before the ECO was written. The runs named are those of
      - A clock buffer beside the register and a repeater halfway to the pad.
      - ECO record: slew at the pad input and rise-to-fall difference at the
        pad, at slow and fast, before and after
+
+Release 1.2
+-----------
+
+Release 1.2 adds mode ``capture``, its protocol and a capture simulation to
+the 1.1 layout. The plan was read in the same way, and the findings G1 to G5
+were fixed in it before the constraints were written. Capture timing passed
+on the 1.1 layout at every corner, so the layout and ``REVISION`` 0x11
+stand. The runs named are those of ``runs/capture_1p2.rst`` and
+``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 29 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - G1
+     - Widening the locked ``*`` entries of ``shift`` to ``capture`` makes the
+       ``sdc`` check of the 1.0 and 1.1 configurations, which have no
+       ``capture`` mode, fail with "matches no mode".
+     - serious
+     - ``capture`` has locked clock and port entries of its own with the
+       values of ``shift`` and ``optional = true``. The ``shift`` entries are
+       unchanged.
+     - ``make release-early``: early sign-off of the 1.0 and 1.1
+       configurations in their own checkouts with the current limits.
+       Sign-off ``sdc`` of the 1.2 configuration binds 40 ns and the
+       tester's budget in ``capture``.
+   * - G2
+     - A generated ``conv_clk`` of 960 ns in ``capture`` falls under the
+       ``*`` clock entry of 40 ns, and ``sdc`` fails.
+     - serious
+     - ``conv_clk`` is no clock in ``capture``. Its pad is the output of a
+       scan register, held to the tester's output timing.
+     - Sign-off ``sdc`` and ``slack`` in ``capture``. The ``conv_clk``
+       output path is listed in the capture record at slow and fast.
+   * - G3
+     - 1.2 sources in ``rtl/`` and ``constraints/`` stop the 1.1 ECO at its
+       check of frozen sources, the 1.1 patch no longer applies, and no
+       checksum of the 1.1 final DEF exists.
+     - serious
+     - ``rtl/``, ``tb/`` and ``constraints/`` hold the newest release and the
+       1.1 patch is retired. 1.0 and 1.1 are built by their own commits in
+       git worktrees under the build folder, and each final DEF is held to a
+       committed checksum. The 1.1 checksum was taken from two rebuilds of
+       bd0e0e9 that agree with each other and with the 1.1 release run.
+     - ``make signoff`` from an empty build folder rebuilds both releases in
+       their checkouts, checks both checksums, checks that the synthesis of
+       ``rtl/`` equals the netlist of the 1.1 layout, and takes that layout
+       in. ``make signoff-1.0`` and ``make signoff-1.1`` run in the
+       checkouts.
+   * - G4
+     - ``scan_en`` is held by case analysis in ``shift`` and would be in
+       ``capture``, so its fall after the last shift edge and its rise
+       before the first shift-out edge are timed in no mode.
+     - minor
+     - Only ``test_mode`` is held in ``capture``. ``scan_en`` is a timed
+       input at the tester's budget against each clock.
+     - Sign-off ``slack`` in ``capture``. The ``scan_en`` setup and hold
+       slack to the scan flops and to the clock gates at slow and fast are
+       in the capture record.
+   * - G5
+     - The ADC inputs were never timed for hold against ``clk``, and at slow
+       the tester's 2 ns hold is close to the ``clk`` insertion, so small
+       hold misses were likely.
+     - minor
+     - The inputs are timed against ``clk`` in ``capture``. Their hold slack
+       is positive at every corner, so no layout change was needed.
+     - Capture timing at slow and fast with the ADC input hold slack listed
+       in the capture record.

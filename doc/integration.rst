@@ -239,10 +239,10 @@ For test ``test_mode`` is high for the whole session. It bypasses the five
 reset synchronizers, so ``rst_n`` drives every flop reset directly, and it
 puts the end of each chain on its ``host_rx_data`` pad through the scan
 multiplexers. ``scan_en`` high selects the scan inputs and holds every clock
-gate open. The tester drives ``clk``, ``hclk`` and ``rck`` from one 25 MHz
-source, the shift rate that the constraints of mode ``shift`` time. Inputs
-may change up to 18 ns after the rising edge and must hold 2 ns, and outputs
-are valid 12 ns after it.
+gate open. During the shift the tester drives ``clk``, ``hclk`` and ``rck``
+with one 25 MHz waveform, the shift rate that the constraints of mode
+``shift`` time. Inputs may change up to 18 ns after the rising edge and must
+hold 2 ns, and outputs are valid 12 ns after it.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ are valid 12 ns after it.
    * - Flops per chain
      - 947 to 948 flops
    * - Scan flops
-     - 7,577, every one on a chain
+     - 7,577, every one on a chain: 7,054 on ``clk``, 172 on ``hclk``, 351 on ``rck``
    * - Lockup latches
      - 6 (sg13g2_dllrq_1)
    * - Inversions along each chain
@@ -265,17 +265,108 @@ are valid 12 ns after it.
    * - Shift through every chain of the final netlist
      - 8 of 8 chains pass, 2016 shift cycles of 40 ns
 
-``rst_n`` is held high during the shift, because a low level resets every
-scan flop at once. The shift simulation holds it low for 4 clocks before the
-first shift and high from then on. A lockup latch sits wherever a chain passes
-from one clock tree to another, and is transparent while the clock of the
-flop ahead of it is low. It adds no shift cycle, so a chain takes as many
-cycles as it has flops. Where the inversions along a chain are even, a bit
-leaves the chain as it entered.
+``rst_n`` is held low for at least 4 test clocks at the start of the session,
+with both test pins high, which resets every scan flop. It is then held high
+for every shift and capture, because a low level resets every scan flop at
+once. A lockup latch sits wherever a chain passes from one clock tree to
+another, and is transparent while the clock of the flop ahead of it is low.
+It adds no shift cycle, so a chain takes as many cycles as it has flops.
+Where the inversions along a chain are even, a bit leaves the chain as it
+entered.
 
-Capture cycles (``scan_en`` low, ``test_mode`` high) are not timed by the
-constraints of either mode, and they are not simulated.
+Capture
+~~~~~~~
 
+A stuck-at pattern is a shift, one capture cycle and a shift out, which
+overlaps the shift of the next pattern. In the capture cycle ``scan_en`` is
+low and exactly one of ``clk``, ``hclk`` and ``rck`` pulses once. The other
+two stay low for the whole cycle, as a pattern generator treats the three
+clock domains, which are asynchronous in function. The sequence is timed in
+mode ``capture`` (``constraints/sourwood_capture.sdc``), with edges at the
+start of each 40 ns tester cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Step
+     - Pin
+     - Level or edge
+   * - Shift
+     - ``scan_en``
+     - high
+   * - Shift
+     - ``clk``, ``hclk``, ``rck``
+     - one rising edge a cycle on all three, high for 20 ns
+   * - Shift
+     - ``host_tx_data``
+     - next scan bit, 2 to 18 ns after each rising edge
+   * - Shift
+     - ``host_rx_data``
+     - strobed from 12 ns after a rising edge up to the next one
+   * - Capture
+     - ``scan_en``
+     - falls 2 to 18 ns after the last shift edge
+   * - Capture
+     - other inputs
+     - the pattern's values, 2 to 18 ns after the last shift edge, held
+       until 2 ns after the capture edge
+   * - Capture
+     - the capture clock
+     - one rising edge, one cycle after the last shift edge
+   * - Capture
+     - the two other clocks
+     - low for the whole cycle
+   * - Shift out
+     - ``scan_en``
+     - rises 2 to 18 ns after the capture edge
+   * - Shift out
+     - ``host_rx_data``
+     - first bit of each chain strobed from 12 ns after the capture edge
+   * - Shift out
+     - ``clk``, ``hclk``, ``rck``
+     - all three resume one cycle after the capture edge
+
+``test_mode`` stays high and ``rst_n`` high through the capture. The clock
+gates follow their functional enables while ``scan_en`` is low, so a
+register behind a closed gate keeps its shifted value. A path between two
+clock domains is launched by the last shift edge and captured one tester
+cycle later, and no two clocks capture on one edge, so mode ``capture``
+times those paths for setup over one cycle and has no same-edge hold check
+between clocks. Pulsing two clocks in one capture would turn every crossing
+into such a hold check, which the layout is not built for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Capture clock
+     - Scan flops that capture
+     - Of which unknown
+     - Known response
+   * - ``clk``
+     - 7,054
+     - 576
+     - 6,478
+   * - ``hclk``
+     - 172
+     - 0
+     - 172
+   * - ``rck``
+     - 351
+     - 0
+     - 351
+
+The SRAMs are not loaded by a pattern, and their clock pulses with ``clk``
+through the shift, so the read data registers of the SRAM wrappers capture
+an unknown value and must be masked in every pattern. These are the 576
+registers ``u_core.u_bit_ram[01].rdata[*]`` (32 bits each),
+``u_core.u_rx_buf[01].rdata[*]`` and ``u_core.u_tx_buf[01].rdata[*]`` (64
+bits each), ``u_core.u_tap_ram[0-3].a_rdata[*]`` (32 bits each) and
+``u_core.u_xtalk_feq.u_coef_ram[01].rdata[*]`` (64 bits each). A high
+``scan_en`` keeps their unknowns from spreading during the shift out. Every
+other scan flop captures the value that the logic computes from the shifted
+state, and ``make capture`` checks that on the final netlist.
 
 Notch
 -----
@@ -322,7 +413,7 @@ functional mode.
        corner's SPEF and the functional constraints, one session a corner.
        Setup and hold of each input, clock to output delays early and late,
        clock pin limits and insertion delays, pin capacitances
-     - Path exceptions given with ``-through`` or ``-to``, the shift mode,
+     - Path exceptions given with ``-through`` or ``-to``, the test modes,
        power, and the on-chip variation derates of the delays
    * - ``sourwood.v``
      - Final netlist with every placed instance, fill, antenna diodes, pads
@@ -333,12 +424,12 @@ functional mode.
        slow and fast with the capacitance scaled by 1.12 and 0.88
      - Metal fill, the nets between ports, pads and bond pads, which have no
        routed metal, and unconnected SRAM outputs
-   * - ``sourwood_func.sdc``, ``sourwood_shift.sdc``
-     - The constraints of both modes
+   * - ``sourwood_func.sdc``, ``sourwood_shift.sdc``, ``sourwood_capture.sdc``
+     - The constraints of the three modes
      -
    * - ``timing/``
-     - Flat timing reports of both modes at slow and fast (summary, worst
-       paths, electrical)
+     - Flat timing reports of the three modes at slow and fast (summary,
+       worst paths, electrical), and the capture paths by clock
      -
    * - ``bus_plan.rst``
      - Every bus over 1 mm with its width, stations, layers, repeaters and
@@ -385,7 +476,7 @@ constants. The SRAM macros appear under these paths:
 The flat reports time each mode and corner in a session of its own, so the
 DAC paths take the latency of ``conv_clk`` from their own corner. The SPEF and
 the flat reports leave out the metal fill, which the sign-off extraction does
-not see either. ``make fill-timing`` times both modes again with the fill as
+not see either. ``make fill-timing`` times every mode again with the fill as
 a grounded net and gives the change in ``build/fill/fill_timing.txt`` (func
 setup at slow 0.127 ns less, hold at fast 0.008 ns more on 5f7b1c2). The
 electrical reports list all 28 output pads against the pad library's limits
@@ -442,8 +533,8 @@ The report is ``handoff_check.txt`` in that folder.
        and EdgeSeal.boundary (39/4)
      - One top cell ``sourwood``, extent and boundary equal to the die
    * - Copies
-     - Both SDC files, the bus plan, the pad list and the flat reports
-       against their sources
+     - The SDC files of ``func``, ``shift`` and ``capture``, the bus plan,
+       the pad list and the flat reports of every mode against their sources
      - Byte for byte equal
 
 The flat paths are timed in one OpenROAD session a corner, on the same SPEF
@@ -459,11 +550,11 @@ the wrong SPEF misses by far more. On the views of
 5f7b1c2 every check passes, and the worst arc differs from flat
 timing by 6.8 ps.
 
-``make handoff-check-selftest`` runs the check on three copies of the views,
+``make handoff-check-selftest`` runs the check on four copies of the views,
 each linked file by file with one fault, and passes only when the check fails
 on each: a LEF without the pin ``ring_out_data`` (exit 1), the fast Liberty in
-place of the slow one (exit 1 on the arcs) and a missing fast Liberty
-(exit 2).
+place of the slow one (exit 1 on the arcs), a missing fast Liberty (exit 2)
+and flat reports without the summary of mode ``capture`` (exit 2).
 
 
 Release 1.1
@@ -472,7 +563,7 @@ Release 1.1
 Release 1.1 keeps the placement, the pins and the outline of 1.0. Only the
 cells listed below are new, and no released cell moved. The sign-off of 1.1
 holds this against the 1.0 database (``[frozen]`` in
-``signoff/sourwood_1p1.toml``).
+``signoff/sourwood_1p1.toml`` of the release commit bd0e0e9).
 
 - ``REVISION`` at the ring-local address 0xFF01 reads 0x11 with status 0 in
   any state of the ``clk`` and ``hclk`` domains. Release 1.0 answers the same
@@ -519,7 +610,19 @@ holds this against the 1.0 database (``[frozen]`` in
 
 The remaining rise-to-fall difference is that of the output pad into 10 pF.
 
-The hand-off views of 1.1 are built by ``make eco-handoff`` into
-``build/eco/tree/build/handoff/``, with the same names and contents as those
-of 1.0 above, and ``make eco-checks`` runs the hand-off check on them.
+The hand-off views of 1.1 were built in its release commit by
+``make eco-handoff``, with the same names and contents as those of 1.0
+above.
+
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout of release 1.1, unchanged, with ``REVISION`` still
+reading 0x11. It adds mode ``capture`` to the constraints and to the hand-off
+views (``sourwood_capture.sdc``, and the flat reports and capture paths of
+that mode in ``timing/``), and the capture protocol of Scan test above. A
+board sees no change. ``make handoff`` builds the views in
+``build/handoff/``, from the 1.1 layout that make rebuilds in the checkout of
+bd0e0e9 and takes into ``build/layout/``.
 

@@ -665,8 +665,9 @@ Repair had put an inverter pair on two scan inputs and an inverting buffer ahead
 tracer follows inverters both ways and counts them. The swapped copy fails as required. ``make signoff`` runs
 the target on the final netlist, and CI on the placed one.
 
-The capture cycle with ``scan_en`` low is not simulated. The timing of the
-shift is left to the sign-off timing checks in mode ``shift``.
+The capture cycle with ``scan_en`` low is simulated by ``make capture``
+(Scan capture, below). The timing of the shift is left to the sign-off timing
+checks in mode ``shift``, and that of the capture to mode ``capture``.
 
 Own checks at sign-off
 ----------------------
@@ -692,6 +693,10 @@ which it is seen to fail, and CI runs the self-tests of the last two.
    * - ``scan-shift``
      - A pattern through every chain of the final netlist
      - ``tests/cases/scan_swap.py``
+   * - ``capture``
+     - 18 captures, 6 on each clock, of the final netlist against the synthesized netlist
+     - ``tests/cases/capture_invert.py`` (one flop input inverted), and a capture that pulses ``hclk`` with
+       ``clk``
    * - ``bus-plan``
      - Every bus over 1 mm with width, stations, layers, repeaters and worst routed slack
        (``runs/bus_plan.rst``). Fails on negative slack, on a lane-sum bus without exactly one station and on a
@@ -747,7 +752,9 @@ Planted faults
 The stock mutant draw does not reach the new lines, so each of them gets a
 planted fault of its own under ``[[fault]]`` in the 1.1 configuration. The
 sign-off ``faults`` check applies each to a copy of the project and its build
-and must see the bench fail. CI runs it (``make eco-ci``).
+and must see the bench fail. CI runs it (``make signoff-only``). From
+release 1.2 the faults are planted in ``rtl/``, which holds the 1.1 RTL, and
+the 1.2 configuration keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -826,8 +833,8 @@ functional mode only.
        paired one to one
      - Every output and register, the multiplier products included
      - Nothing
-   * - ``make eco-equivalence``
-     - Final 1.1 netlist against the 1.1 RTL
+   * - ``make eco-equivalence`` (1.1), ``make final-equivalence`` (1.2)
+     - Final netlist of the release against the RTL in ``rtl/``
      - Every output and register, the multiplier products included
      - Nothing
 
@@ -836,5 +843,99 @@ outputs on the ``host_rx_data`` pads) is proved by none of them. It is
 covered by simulation: ``make scan-shift`` shifts a pattern through all eight
 chains of the final netlist, the ``reset_pin`` run releases ``rst_n`` with
 ``test_mode`` high on the RTL and, through ``gatesim``, on both netlists, and
-the shift mode is timed by the sign-off slack check. The capture cycle with
-``scan_en`` low after a shift is not simulated.
+the shift and capture modes are timed by the sign-off slack check. From
+release 1.2 the capture cycle is simulated too (Scan capture, below). No
+check proves the test-mode logic formally.
+
+Scan capture
+~~~~~~~~~~~~
+
+``make capture`` checks the capture cycle of a stitched netlist. We shift
+random states into the eight chains, pulse one clock once with ``scan_en``
+low and shift the chains out. Every captured bit must equal the next state of
+the synthesized netlist when it is loaded with the same state. The netlist is
+``CAPTURE_NETLIST`` (default ``build/layout/8_detail_place.v``, as in CI) and
+the reference is ``CAPTURE_REFERENCE`` (default ``build/synth/sourwood.v``).
+Both simulations use the PDK cell and SRAM models, four-state and without
+timing. The reference replaces only its flops, with models in
+``tests/capture/capture_cells.v`` that are written from the Liberty function
+and whose state the bench loads by register name.
+
+The bench follows the capture protocol of the integration notes (Scan test):
+
+- ``test_mode`` is high throughout, and ``rst_n`` is high after a reset of
+  4 cycles,
+- ``clk``, ``hclk`` and ``rck`` pulse together at 40 ns during the shift,
+- ``scan_en`` falls 10 ns after the last shift edge and rises 10 ns after
+  the capture edge,
+- exactly one clock pulses in the capture cycle, and the other two stay low,
+- the shift out of a pattern overlaps the shift in of the next.
+
+The other inputs, and ``host_tx_data`` during the capture cycle, are random
+for each pattern. They are held from the first shift cycle until 10 ns after
+the capture edge, and the reference gets the same values.
+``tests/capture/capture_patterns.py`` reads the chains with the shift tracer,
+with the inverters ahead of each flop, and writes the patterns from a fixed
+seed (``CAPTURE_SEED``). Every flop of the reference must sit on a chain, and
+the spare flops, which are on no chain, are not compared. The 576 read data
+registers of the SRAM wrappers are masked in every pattern, because the
+macros are not loaded.
+
+The run fails on any of these:
+
+- a captured bit that differs from the reference,
+- an unknown bit outside the mask,
+- a mask that is not exactly 576 bits,
+- a capture that changes no compared register,
+- a shifted-in value that does not reach the chain output before the
+  capture,
+- fewer than 4 captures on a clock,
+- a missing, crashed or unfinished simulation, or a line that the comparator
+  cannot read.
+
+The report ``build/capture/netlist/report.txt`` lists each pattern with its
+clock and counts, and the first mismatches by register, chain and position.
+Each run has 18 patterns, 6 on each clock, and compares 7,001 bits a pattern
+with 576 masked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 16 14 14
+
+   * - Netlist, reference
+     - Patterns
+     - Bits compared
+     - Bits masked
+     - Mismatches
+   * - 1.1 final, 1.1 synthesized
+     - 18 (6 a clock)
+     - 126,018
+     - 10,368
+     - 0
+   * - 1.0 final, 1.0 synthesized
+     - 18
+     - 126,018
+     - 10,368
+     - 0
+   * - 1.0 placed, 1.0 synthesized
+     - 18
+     - 126,018
+     - 10,368
+     - 0
+
+A run takes about 20 s. ``make capture-selftest`` must see it fail on two
+bad inputs:
+
+- ``tests/cases/capture_invert.py`` inverts the D input of
+  ``u_core.u_tx_buf0.read_pending$_DFF_P_`` in a copy of the netlist, which
+  must then differ from the reference in every capture on ``clk`` (6 of 6),
+- a bench that pulses ``hclk`` together with ``clk`` must show differences on
+  ``hclk`` registers (128 in the run on the 1.0 final netlist).
+
+The run shows that the scan multiplexers, clock gates, lockup latches and
+clock trees of the netlist capture what the synthesized logic computes, for
+one pulse of each clock in test mode. It does not check timing, which the
+sign-off checks of mode ``capture`` cover, nor the SRAMs. It proves no
+equivalence either: random states rarely meet deep conditions, and a run of
+the 1.1 final netlist against the 1.0 synthesized netlist also passes,
+because no pattern reads the ``REVISION`` register.

@@ -228,8 +228,10 @@ The frozen figures are cells_added 811, cells_removed 25, cells_resized 0, cells
 and final dumps (``frozen/start.v`` and ``final.v`` of the release run) with the ECO list finds the same 819
 cells, fill aside, and exactly eight among them with no pin on a net: the unused tie cell of each of the
 eight ``REVISION`` pairs (``g_bit[0].u_low``, ``g_bit[1].u_high`` and so on), which stay open for a later
-metal change. These are most likely the eight that the figure leaves out, as it leaves out the fill cells;
-the check's documentation does not say how it counts. Every own check passed on the 1.1 layout (``make eco-checks``), after the chain checks
+metal change. A run of the check alone in release 1.2 settled which eight the figure leaves out: with the
+two tie cells of bit 0 taken out of the start DEF, one with its output on a net and the other open, it
+reported cells_added 1 (``runs/capture_1p2.rst``, Frozen count). The check counts an added cell only where a
+pin of it is on a net, so the eight open tie cells are not among its 811. Every own check passed on the 1.1 layout (``make eco-checks``), after the chain checks
 learnt that spare flops are on no chain by design. The first run of ``final-check`` and ``scan-shift`` had
 failed with "every scan flop is on a chain (7577 of 7643)" and "66 flops are on no chain". Electromigration
 is worst at 0.177 of the limit (Metal1, VSS), and the fill timing gives func setup +0.722 ns at slow, hold

@@ -35,8 +35,9 @@ same machine (``runs/ci_1p1.rst``).
 
 The sign-off report is a release one (``release`` true, nothing in ``not_run``). Its frozen figures are
 cells_added 811, cells_removed 25, cells_resized 0, cells_moved 0 and nets_rerouted 323, as in the ``--record``
-run; ``runs/eco_1p1.rst`` (Sign-off) says which eight cells of the ECO's 819 the first figure most likely
-leaves out. The 16 recorded figures equal those of the ``--record`` run in ``runs/signoff.csv``, and so do
+run; the first figure leaves out the eight open tie cells of the ``REVISION`` pairs of the ECO's 819,
+because the check counts an added cell only where a pin of it is on a net (``runs/capture_1p2.rst``, Frozen
+count). The 16 recorded figures equal those of the ``--record`` run in ``runs/signoff.csv``, and so do
 the figures that the README gives from the report: setup +0.862 ns (func, slow) and +2.976 ns (shift, slow),
 hold +0.114 ns (fast), IR drop 2.69 mV, power 35.49 mW with 10.21 mW of clock, 61,738 placed cells, 45,653
 synthesized cells, 99.28% of lines and 98.34% of branches, 90% and 95% of mutants, 0 router violations and 0
