@@ -626,3 +626,8 @@ board sees no change. ``make handoff`` builds the views in
 ``build/handoff/``, from the 1.1 layout that make rebuilds in the checkout of
 bd0e0e9 and takes into ``build/layout/``.
 
+The kit's extra DRC rules were run once on this layout. They find TopVia2
+under the pad opening of each of the 12 core supply pads (recommended rules
+Pad.kR and Pad.gR), where the core ring's TopMetal1 and TopMetal2 meet over
+the bond pad. Every release so far has these arrays. The package assembly
+should know of them until a later layout moves them out of the opening.

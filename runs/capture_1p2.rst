@@ -197,7 +197,45 @@ The run is no proof of equivalence.
 Extra DRC rules
 ---------------
 
-The run of ``make drc-extra`` on the release layout had not ended when this record was written.
+``make drc-extra`` ran the sign-off ``drc`` check with the variant configuration
+``signoff/sourwood_1p2_extra.toml`` (``[decks] extra_rules = true``) on the GDS of the release layout, built
+from ed2f5ff, beside the ``--record`` run. It took 5,714 s (95 minutes), nearly all of it in the extra deck,
+which runs flat on one core.
+
+::
+
+   PASS  drc          3 of 3 items passed, 5714 s
+         note: not counted: 982 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   deck  ran 863 KLayout rules, density
+
+The check counts no violation, and its notes name the bond pads among the black boxes that it does not
+check inside. The marker file of the extra deck (``drc/extra.lyrdb`` of the run) still holds
+14,748 markers of two recommended rules, all inside the bond pads of the 12 core supply pads
+(``IO_BOND_u_pad_*_vdd_*`` and ``IO_BOND_u_pad_*_vss_*``), 1,229 on each:
+
+.. list-table:: Markers of the extra deck
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Rule
+     - Markers
+     - Cause
+   * - Pad.kR
+     - 13,068
+     - TopVia2 under the pad opening, which the kit advises against because packaging can damage it. The
+       cuts are the inner 33 x 33 of a 35 x 35 TopVia2 array at the centre of each supply bond pad.
+   * - Pad.gR
+     - 1,680
+     - TopMetal1 enclosure of TopVia2 inside a pad below the recommended 1.40 um. These are the 140 edge cuts
+       of the same arrays.
+
+The arrays are part of the pad connection of the core ring (``add_pdn_ring -connect_to_pads`` in
+``flow/grid.tcl``), which runs TopMetal1 and TopMetal2 from each supply bond pad to the ring and joins the two
+layers with a full array wherever they overlap, the bond pad included. The signal pads have no such array.
+Moving the arrays out of the pad opening, to the strap between the pad and the ring, is a change of the
+layout that 1.0 and 1.1 share, and both rules are recommended ones, so this release keeps the 1.1 layout and
+lists them here and in the README. The fix belongs to the next layout change. The 982 Pad.fR markers are
+those that every run of the main deck notes, where the kit's bond pad meets its I/O cell.
 
 Frozen count
 ------------

@@ -29,3 +29,6 @@ eco_1p1_dev,final,0.862,0.00,0.114,,0,2270117,61738,,27049b5-dirty
 signoff_1p1_record,signoff pass,0.862,0.00,0.114,,0,2270117,61738,,27049b5-dirty
 release_1_1_first,signoff pass (release); eco-conv-clk stopped on missing 1.0 parasitics,0.862,0.00,0.114,,0,2270117,61738,,64410b3
 release_1_1,signoff pass (release),0.862,0.00,0.114,,0,2270117,61738,,bd0e0e9
+signoff_1p2_record,signoff pass,0.862,0.00,0.114,,0,2270117,61738,,ed2f5ff-dirty
+drc_extra_1p2,drc with the kit's extra rules: 0 counted and 14748 recommended-rule markers under supply pads,,,,,0,,,,ed2f5ff-dirty
+release_1_2,signoff pass (release),0.862,0.00,0.114,,0,2270117,61738,,95da881

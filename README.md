@@ -10,14 +10,14 @@ kept free for the converter front end of the next revision.
 
 ![Floorplan of release 1.2, the routed 1.1 layout: SRAMs, notch, units, spare cell groups and pad sides](runs/floorplan.png)
 
-**Release 1.2 is prepared on 95da881.** It adds the third timing mode, `capture`
+**Release 1.2 is 95da881.** It adds the third timing mode, `capture`
 (`scan_en` low and `test_mode` high, one pulse of one of `clk`, `hclk` or
 `rck`), its protocol for the tester and a simulation of the capture cycle on
 the final netlist. The mode was timed on the routed 1.1 layout at slow,
 typical and fast and passed everywhere (setup +2.976 ns at slow, hold
 +0.114 ns at fast, ADC input hold against `clk` +0.788 ns at slow), so the
 1.1 layout and `REVISION` 0x11 stand, and the release changes only the
-constraints, the records and the hand-off views. The sign-off run with `--record` ended `SIGNOFF PASS` with every own check passing, and the release run at the release bars has not ended yet. The capture
+constraints, the records and the hand-off views. A whole `make signoff` at the release bars on a fresh clone of 95da881 ended `SIGNOFF PASS` with every own check passing ([runs/release_1_2.rst](runs/release_1_2.rst)). The capture
 record is [runs/capture_1p2.rst](runs/capture_1p2.rst), and the integration
 notes give the capture sequence ([doc/integration.rst](doc/integration.rst),
 Scan test).
@@ -33,7 +33,7 @@ of the 1.1 layout before the release takes that layout in.
 |---|---|---|---|
 | 1.0 | e9c2995 (RTL 4d2db6a) | first release | `SIGNOFF PASS` at the release bars, every own check passed ([runs/release.rst](runs/release.rst)) |
 | 1.1 | bd0e0e9 | ECO on 1.0: `REVISION`, spare cells, `conv_clk` buffer | `SIGNOFF PASS` at the release bars with `frozen` passing, every own check passed ([runs/release_1_1.rst](runs/release_1_1.rst)) |
-| 1.2 | 95da881 | mode `capture`, capture protocol and simulation; the 1.1 layout unchanged | `SIGNOFF PASS` with `--record` on ed2f5ff, every own check passed; the release run has not ended yet |
+| 1.2 | 95da881 | mode `capture`, capture protocol and simulation; the 1.1 layout unchanged | `SIGNOFF PASS` at the release bars in `func`, `shift` and `capture`, every own check passed ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 
 ECO figures of 1.1 ([runs/eco_1p1.rst](runs/eco_1p1.rst)): 819 cells added
 (75 gates of the new cones, 16 `REVISION` tie cells, the `conv_clk` buffer
@@ -95,7 +95,7 @@ the unchanged layout that the 1.2 runs measured again and found equal.
 | Earlier releases rebuilt | final DEF equal to the release run's | | 1.0 rebuilt to its checksum | 1.0 and 1.1 rebuilt in their own checkouts to their checksums | `make release-1.0`, `make release-1.1` |
 | Clock-domain crossings | sign-off check passes | passes | passes | passes | sign-off `crossings` |
 | Antennas | no violation | none; the 28 output pad nets also pass with the pads' gate area | the same | the same | sign-off `antenna`, `make pad-antenna` |
-| DRC | no marker | none (the kit's extra rules left out, as at a release) | the same | the same; the extra rules had not finished | sign-off `drc`, `make drc-extra` |
+| DRC | no marker | none (the kit's extra rules left out, as at a release) | the same | the same; the extra rules count none, and their report lists 14,748 markers of the recommended rules Pad.kR and Pad.gR, all TopVia2 under the 12 supply bond pads ([runs/capture_1p2.rst](runs/capture_1p2.rst), Extra DRC rules) | sign-off `drc`, `make drc-extra` |
 | LVS | no error | passes | passes | passes | sign-off `lvs` |
 | Hand-off views against the layout | every view agrees | 7 of 7 views pass | 7 of 7 views pass | 7 of 7 views pass, the capture SDC and reports among the copies | `make handoff-check` |
 
@@ -148,7 +148,7 @@ equivalence check of the placed netlist against the RTL, the early sign-off
 checks on the placed DEF, the floorplan check, the scan shift and capture
 simulations with the capture self-test, and the self-tests of the bus plan,
 electromigration, fill timing, pad list and clock report checks. It ends with
-a count of passed and failed steps. CI on a clean clone of ed2f5ff: 17 passed, 0 failed, in 552 s.
+a count of passed and failed steps. CI on a clean clone of 95da881 ended 17 passed, 0 failed, in 668 s ([runs/ci_1p2.rst](runs/ci_1p2.rst)).
 
 The full run is:
 
@@ -271,7 +271,7 @@ Closed:
   layout with no violation, the capture protocol in the integration notes,
   the capture simulation with its self-test, `rtl/` holding the released
   RTL, and both earlier releases rebuilt by their own commits to their
-  checksums, and the sign-off run with `--record` ended `SIGNOFF PASS` with every own check passing (the release run has not ended yet),
+  checksums, `SIGNOFF PASS` at the release bars on 95da881 with every own check passing, and the kit's extra DRC rules run once on the release layout (95 minutes),
 - hand-off views (`make handoff`) with the SDC and flat reports of the three
   modes, checked against their layout, and the pad list.
 
@@ -286,7 +286,12 @@ Known weaknesses, none of which a check fails:
 
 - the fill timing grounds the fill, which is pessimistic for setup and
   optimistic for hold; hold is taken without fill, where it is worse,
-- the kit's antenna deck was not run on the GDS, and the run of the kit's extra DRC rules on the release layout had not finished.
+- the kit's antenna deck was not run on the GDS,
+- each of the 12 core supply pads has an array of TopVia2 under its pad
+  opening, where the core ring meets the bond pad, which the kit's extra
+  rules flag under the recommended rules Pad.kR and Pad.gR (14,748 markers,
+  none counted by the sign-off check), and a later layout should move them
+  out of the opening,
 - one logic cell, in the 43 um channel between the receive buffers, is
   276 um from its nearest spare group, against the planned reach of about
   150 um, because no span there is long enough for a group's flop,
