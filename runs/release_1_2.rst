@@ -99,5 +99,31 @@ as for 1.1, and its netlist equals the one in the 1.1 checkout byte for byte.
 
 Not run in this release run: the kit's extra DRC rules (run apart, above), the kit's antenna deck on the GDS,
 crosstalk analysis, electromigration on signal nets and stuck-at fault coverage (README, Analyses that no run
-made). ``make signoff-1.0`` and ``make signoff-1.1``, the whole sign-off of each earlier release in its own
-checkout, were not run again, since neither release changed.
+made). ``make signoff-1.0`` was not run again, since release 1.0 did not change and its rebuild equals its checksum.
+
+Sign-off of 1.1 in its own checkout
+-----------------------------------
+
+After the release run, ``make signoff-1.1 SIGNOFF_FLAGS=--release`` ran ``make signoff`` of bd0e0e9 in the
+worktree ``build/releases/1.1`` of the same clone: an empty build folder there, the 1.0 rebuild, the ECO,
+the sign-off of ``signoff/sourwood_1p1.toml`` at its release bars and the own checks of 1.1, and then the
+checksum of the rebuilt 1.1 final DEF once more. It took 3,000 s (50 minutes) and ended ``SIGNOFF PASS`` with
+every own check passing, and the checksum held. Five rebuilds of bd0e0e9 have now given the committed
+checksum: the two from which it was taken, the ``--record`` run, the release run and this one.
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  slack        42 of 42 items passed, 104 s
+   PASS  frozen       5 of 5 items passed, 201 s
+         note: placement: frozen.except allows 25 changes
+   PASS  drc          3 of 3 items passed, 1213 s
+   PASS  lvs          27 of 27 items passed, 1512 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sourwood_1p1: 31 passed; not applicable: lock, rebuilt, levels
+   release 1.1: final DEF rebuilt by bd0e0e9 equals its release run
+
+The ``record`` check of that run compares with ``runs/signoff.csv`` of bd0e0e9, so the sign-off figures of
+the rebuilt 1.1 layout equal those of the 1.1 release run (``runs/release_1_1.rst``). ``lock`` is not
+applicable in the checkout, which sits in the build folder with no locked limits beside it, and gets a copy
+of the current limits file instead. The other 23 groups passed and are left out above.

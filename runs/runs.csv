@@ -32,3 +32,4 @@ release_1_1,signoff pass (release),0.862,0.00,0.114,,0,2270117,61738,,bd0e0e9
 signoff_1p2_record,signoff pass,0.862,0.00,0.114,,0,2270117,61738,,ed2f5ff-dirty
 drc_extra_1p2,drc with the kit's extra rules: 0 counted and 14748 recommended-rule markers under supply pads,,,,,0,,,,ed2f5ff-dirty
 release_1_2,signoff pass (release),0.862,0.00,0.114,,0,2270117,61738,,95da881
+signoff_1p1_checkout,signoff pass (release) in the bd0e0e9 worktree,0.862,0.00,0.114,,0,2270117,61738,,bd0e0e9

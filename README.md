@@ -115,9 +115,10 @@ The worst paths of `capture` by clock are in
 - Electromigration on signal nets: `make em-check` holds the supply nets to
   the DC current limits of the technology LEF. No run computes the RMS or
   peak currents of signal or clock nets.
-- Stuck-at fault coverage: no ATPG or fault simulation was run, so the
-  coverage of a pattern set is not known. The capture simulation shows only
-  that captures are deterministic and match the logic.
+- Stuck-at fault coverage: no ATPG or fault simulation was tried, since the
+  flow has no pattern generation step, so the coverage of a pattern set is
+  not known. The capture simulation of random states shows that captures
+  match the logic, not which faults they would detect.
 - The kit's antenna deck on the GDS: antennas are judged by the sign-off
   `antenna` check on the routed database and by `make pad-antenna` on the
   output pad nets, not by the kit's KLayout antenna deck on the merged GDS.
@@ -171,7 +172,10 @@ proved against `rtl/`), `eco-scripts` and `release-early`. Every miss is
 listed in one go. `SIGNOFF_FLAGS=--release` runs the sign-off command at the
 release bars, and `SIGNOFF_FLAGS=--record` writes its figures into
 `runs/signoff.csv`. `make signoff-1.0` and `make signoff-1.1` repeat the whole
-sign-off of an earlier release in its own checkout and by its own targets.
+sign-off of an earlier release in its own checkout and by its own targets. `make signoff-1.1
+SIGNOFF_FLAGS=--release` ended `SIGNOFF PASS` in the checkout of the 1.2
+release run, with its `record` check against the 1.1 figures
+([runs/release_1_2.rst](runs/release_1_2.rst)).
 
 Other targets:
 
