@@ -113,7 +113,6 @@ checksum: the two from which it was taken, the ``--record`` run, the release run
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  slack        42 of 42 items passed, 104 s
    PASS  frozen       5 of 5 items passed, 201 s
          note: placement: frozen.except allows 25 changes
@@ -126,4 +125,4 @@ checksum: the two from which it was taken, the ``--record`` run, the release run
 The ``record`` check of that run compares with ``runs/signoff.csv`` of bd0e0e9, so the sign-off figures of
 the rebuilt 1.1 layout equal those of the 1.1 release run (``runs/release_1_1.rst``). ``lock`` is not
 applicable in the checkout, which sits in the build folder with no locked limits beside it, and gets a copy
-of the current limits file instead. The other 23 groups passed and are left out above.
+of the current limits file instead. The other 26 groups that passed are left out above.
