@@ -356,12 +356,12 @@ write 1 to toggle, WC any write clears.
    * - 0xFF01
      - REVISION
      - RO
-     - 0x11
+     - 0x20
      - [7:4] major and [3:0] minor release number. Other bits read 0
 
 The local registers answer with status 0 in any state of the ``clk`` and
 ``hclk`` domains, since ``rck`` logic is reset only by ``rst_n``. A read of
-``REVISION`` returns 0x11 with status 0 while either domain is held in reset,
+``REVISION`` returns 0x20 (release 2.0; 0x11 in releases 1.1 and 1.2) with status 0 while either domain is held in reset,
 in the first cycle after either reset ends, and during traffic on the host and
 converter ports. A write to ``REVISION`` ends with status 1, carries its own
 data back like any write, and changes nothing.
@@ -434,6 +434,30 @@ metal-only change can set another value by moving one connection a bit.
      - RO
      - 16
      - number of echo taps per path (the parameter ``ECHO_TAPS``)
+   * - 0x000A
+     - MEMTEST_CTRL
+     - W
+     - 0
+     - bit 0 start: a write with bit 0 set starts the memory self-test
+       unless it is refused (Memory self-test). Other bits are ignored.
+       Reads 0
+   * - 0x000B
+     - MEMTEST_STATUS
+     - RO
+     - 0
+     - bit 0 busy, bit 1 done, bit 2 pass, [27:16] fail bit of memory 0 to
+       11. Other bits read 0
+   * - 0x000C
+     - MEMTEST_FAIL
+     - RO
+     - 0
+     - first failure of the last test: [8:0] address, [12:9] march element
+       (0 to 12), bit 13 port (0 port A or the single port, 1 port B),
+       [19:16] memory number, bit 31 valid. Other bits read 0
+
+The three ``MEMTEST`` registers are new in release 2.0. A write to
+``MEMTEST_STATUS`` or ``MEMTEST_FAIL`` ends with status 1 and changes
+nothing, as for the other read-only registers.
 
 Tables
 ~~~~~~
@@ -467,6 +491,227 @@ tap memories.
 Lane l works on the path from transmit mode l mod 2 to receive mode l/2.
 
 
+Memory self-test
+----------------
+
+From release 2.0 the twelve SRAMs carry a memory built-in self-test (MBIST)
+that runs at speed on ``clk`` and is started and read through the register
+ring. It reaches each memory through the macro's BIST pins, so the functional
+address, data and control inputs of the macros are not tested by it.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - Number
+     - Instance
+     - Words
+     - Ports tested
+   * - 0 to 3
+     - ``u_tap_ram0`` to ``u_tap_ram3``
+     - 256 x 32
+     - port A in phase 1, port B in phase 2
+   * - 4, 5
+     - ``u_rx_buf0``, ``u_rx_buf1``
+     - 512 x 64
+     - the single port, phase 1
+   * - 6, 7
+     - ``u_tx_buf0``, ``u_tx_buf1``
+     - 512 x 64
+     - the single port, phase 1
+   * - 8, 9
+     - ``u_coef_ram0``, ``u_coef_ram1``
+     - 256 x 64
+     - the single port, phase 1
+   * - 10, 11
+     - ``u_bit_ram0``, ``u_bit_ram1``
+     - 256 x 32
+     - the single port, phase 1
+
+Memory *m* has fail bit *m* in ``MEMTEST_STATUS`` (bit 16 + *m*) and number
+*m* in ``MEMTEST_FAIL``.
+
+Algorithm
+~~~~~~~~~
+
+The test is March C- with two data backgrounds, followed by one masked-write
+element. Bit *i* of the word written to or expected from address *a* is
+
+    P(bg, pol, a)[i] = pol XOR (bg AND (i[0] XOR a[0]))
+
+with bg 0 for the solid background and 1 for the checkerboard, and pol the
+polarity of the march operation (0 for w0 and r0, 1 for w1 and r1). The
+elements, in order, with their numbers as ``MEMTEST_FAIL`` gives them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Element
+     - Order
+     - Operations at each address
+   * - 0
+     - up
+     - w0, solid
+   * - 1
+     - up
+     - r0, w1, solid
+   * - 2
+     - up
+     - r1, w0, solid
+   * - 3
+     - down
+     - r0, w1, solid
+   * - 4
+     - down
+     - r1, w0, solid
+   * - 5
+     - up
+     - r0, solid
+   * - 6 to 11
+     - as 0 to 5
+     - the same operations with the checkerboard background
+   * - 12
+     - up
+     - read P(1, 0, a); masked write of P(1, 1, a); read all ones
+
+In the masked write, bit *i* is written where i[0] equals a[0] and masked
+(kept) where it does not: even words mask the odd bits and odd words the even
+bits, so every column is both written and masked in the element. Since the
+word held before it is P(1, 0, a), the written bits become 1 and the masked
+bits are already 1, so the last read expects all ones. A bit written where it
+should be masked reads 0, and so does a bit that is not written where it
+should be.
+
+"Up" runs the addresses from 0 to the last, "down" from the last to 0. Each
+operation takes one ``clk`` cycle, and the operations of one address follow
+each other in consecutive cycles. The test runs two phases on one stream of
+operations:
+
+- Phase 1 runs elements 0 to 12 over addresses 0 to 511 on all twelve
+  memories, the tap memories on port A. A 256-word memory is idle at
+  addresses 256 to 511, so it sees each element's addresses in the same order
+  as a 512-word memory does. Phase 1 takes 23 x 512 = 11,776 cycles.
+- Phase 2 runs elements 0 to 12 over addresses 0 to 255 on port B of the four
+  tap memories, while the other eight memories are idle. It takes
+  23 x 256 = 5,888 cycles.
+
+A memory fails when a read returns a word that differs from the expected word
+in any bit. Every read of every phase is compared.
+
+Run time
+~~~~~~~~
+
+A test takes exactly 17,696 ``clk`` cycles: ``MEMTEST_STATUS.busy`` rises at
+the ``clk`` edge that executes the starting write, and 17,696 edges later
+busy falls and done rises at the same edge. The count is 4 cycles in which
+the memories are switched to their BIST pins, the 17,664 operations of the
+two phases, and 28 cycles in which the last results return and the memories
+are switched back. At 115 MHz a test takes 153.9 us. A ring access that reads
+``MEMTEST_STATUS`` sees busy or done, never both.
+
+Outcomes
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Case
+     - Status
+     - Outcome
+   * - Write of ``MEMTEST_CTRL`` with bit 0 set, while ``CTRL.run`` is
+       clear, no table clear sweep runs and no test runs
+     - 0
+     - The test starts: busy is set, and done, pass, the fail bits and
+       ``MEMTEST_FAIL`` are cleared
+   * - The same write while ``CTRL.run`` is set, while any table clear sweep
+       runs (after a ``clk`` domain reset or after a test), or while a test
+       runs
+     - 1
+     - Refused: nothing starts, and the result of the last test is kept
+   * - Write of ``MEMTEST_CTRL`` with bit 0 clear
+     - 0
+     - Nothing happens
+   * - Read or write of ``CTRL`` while a test runs
+     - 1
+     - Refused: a read carries 0, a write changes nothing
+   * - Read or write of any table address while a test runs
+     - 1
+     - Refused: a read carries 0, a write changes nothing, and no memory is
+       touched
+   * - Any other register while a test runs
+     - 0
+     - Served as usual. ``MEMTEST_STATUS`` reads busy
+   * - End of a test
+     - --
+     - Every memory holds test data, so the ``clk`` domain does what it does
+       after its reset: the tap memories, bit tables and canceller
+       coefficients are cleared by their owners' 256-cycle sweeps, which
+       start at the edge where busy falls, and the written flag of every
+       symbol buffer half is cleared. ``MEMTEST_STATUS`` holds done, pass and
+       the fail bits, and ``MEMTEST_FAIL`` the first failure, until the next
+       start or reset. A table access during these sweeps waits for them as
+       after a reset
+   * - Reset of the ``clk`` domain (RESET bit 0) during a test
+     - --
+     - The test ends at once: the memories go back to their functional pins
+       in the same cycle, the result registers return to 0 and the sweeps
+       run as after any ``clk`` domain reset
+   * - Reset of the ``hclk`` domain (RESET bit 1) during a test
+     - --
+     - The test runs on, and its result is read afterwards
+   * - ``rst_n`` during a test
+     - --
+     - As a reset of the ``clk`` domain, with every other domain reset too.
+       The ring logic on ``rck`` has no reset of its own apart from
+       ``rst_n``, so no reset of ``rck`` alone exists
+
+A test may be started with ``CTRL.run`` clear only, and ``CTRL`` cannot be
+written while it runs, so the modem sends 0 on the DAC for the whole test, and
+the host FIFOs are neither read nor written by the mapper and demapper. Tables
+and ``RX_OFFSET``, ``LMS_MU`` and the other registers written before a test
+keep their register values, but the tables must be loaded again after it.
+
+The ``clk`` domain reset that ends a test drops the BIST enables at once. It is
+the one case in which the memories change between their functional and BIST
+pins without the quiet cycles below; it ends the test, and the sweeps that
+follow it clear every table, so no data written around that change is used.
+
+First failure
+~~~~~~~~~~~~~
+
+``MEMTEST_FAIL`` holds the first failing read of the test, in the order in
+which the operations were issued: its memory number, its port, its address
+and its element. Where reads of two or more memories fail in the same
+operation, the lowest memory number is given. Later failures set their
+memories' fail bits in ``MEMTEST_STATUS`` but leave ``MEMTEST_FAIL`` as it is.
+A test without a failure leaves ``MEMTEST_FAIL`` at 0, and the valid bit is
+set whenever a fail bit is. ``pass`` is set at the end of a test with no fail
+bit set.
+
+Macro pins
+~~~~~~~~~~
+
+Each memory's BIST clock pins are on the net of its functional clock pins.
+The kit's datasheet allows no read or write on either port in the cycle
+before and the cycle after a change of ``A_BIST_EN`` or ``B_BIST_EN``. The
+memory test keeps every memory free of accesses, functional or BIST, on both
+ports, for at least one cycle before and after each change of either enable,
+except at the ``clk`` domain reset above, by holding every functional request
+to the memories low while a test runs and for the cycles around it. Each
+enable pin is its collar's enable register AND NOT ``test_mode``, so in the
+scan modes every macro stays on its functional pins whatever the scan state.
+
+Each wrapper loads its read data register on a BIST read as it does on a
+functional read, and the two-port tap memory wrapper has a 32-bit port B read
+data register, loaded by port B's BIST reads. The 704 read data registers (576
+as in release 1.2 and the 128 of port B) take unknown values in a scan capture.
+
+
 Resets
 ------
 
@@ -487,7 +732,8 @@ No port accepts a transfer while the logic behind it is in reset.
        with it, so both host FIFOs are emptied and ``host_tx_ready`` and
        ``host_rx_valid`` stay low until the ``clk`` domain is out of reset.
        The DAC sends 0 and core ring accesses get status 1. ``conv_clk``, the
-       slot phase and the ring keep running
+       slot phase and the ring keep running. A memory self-test in progress ends at
+       once (Memory self-test)
    * - ``hclk`` domain alone (RESET bit 1)
      - Both host FIFOs are emptied on both sides, and ``host_tx_ready`` and
        ``host_rx_valid`` stay low. The mapper sees an empty FIFO and the
