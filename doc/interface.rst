@@ -607,11 +607,18 @@ Run time
 
 A test takes exactly 17,696 ``clk`` cycles: ``MEMTEST_STATUS.busy`` rises at
 the ``clk`` edge that executes the starting write, and 17,696 edges later
-busy falls and done rises at the same edge. The count is 4 cycles in which
-the memories are switched to their BIST pins, the 17,664 operations of the
-two phases, and 28 cycles in which the last results return and the memories
-are switched back. At 115 MHz a test takes 153.9 us. A ring access that reads
-``MEMTEST_STATUS`` sees busy or done, never both.
+busy falls and done rises at the same edge. At 115 MHz a test takes 153.9 us.
+A ring access that reads ``MEMTEST_STATUS`` sees busy or done, never both.
+
+At the pins of every memory the test is seen the same way, shifted by the
+memory's distance from the sequencer. Its BIST enables (both of them at a tap
+memory) are high for exactly 17,668 consecutive cycles: 2 cycles without any
+access, the 17,664 cycles of the two phases, and 2 cycles without any access.
+Phase 2 follows phase 1 in the next cycle. In each of the 17,664 cycles the
+memory performs the operation of the stream, or none where it is idle
+(addresses 256 to 511 of a 256-word memory, and phase 2 at a memory other than
+a tap memory). The rest of the 17,696 cycles is spent carrying the stream to
+the memories and the results back.
 
 Outcomes
 ~~~~~~~~
@@ -698,7 +705,11 @@ Macro pins
 
 Each memory's BIST clock pins are on the net of its functional clock pins.
 The kit's datasheet allows no read or write on either port in the cycle
-before and the cycle after a change of ``A_BIST_EN`` or ``B_BIST_EN``. The
+before and the cycle after a change of ``A_BIST_EN`` or ``B_BIST_EN``. We
+check it as follows, with each enable sampled at the rising edges of the
+memory's clock: where an enable differs from its value at the edge before,
+neither port's ``MEN`` nor ``BIST_MEN`` is high at that edge, at the edge
+before or at the edge after. The
 memory test keeps every memory free of accesses, functional or BIST, on both
 ports, for at least one cycle before and after each change of either enable,
 except at the ``clk`` domain reset above, by holding every functional request
