@@ -65,9 +65,9 @@ foreach inst [$block getInsts] {
     set best_distance -1
     foreach row $rows {
         set box [$row getBBox]
-        set site_width [[$row getSite] getWidth]
-        set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - 4 * $site_width)}]
-        set x [expr {[$box xMin] + ($x - [$box xMin]) / $site_width * $site_width}]
+        set row_site_width [[$row getSite] getWidth]
+        set x [expr {min(max($pin_x, [$box xMin]), [$box xMax] - 4 * $row_site_width)}]
+        set x [expr {[$box xMin] + ($x - [$box xMin]) / $row_site_width * $row_site_width}]
         set y [$box yMin]
         set distance [expr {abs($x - $pin_x) + abs($y + [$box dy] / 2 - $pin_y)}]
         if {$best_distance < 0 || $distance < $best_distance} {
@@ -94,6 +94,15 @@ repair_design
 # LEGALIZATION
 detailed_placement
 improve_placement
+check_placement -verbose
+
+# SPARE CELLS
+# The spare groups of release 1.1 are placed again by its own script, now into the free sites of the legal
+# placement, so that a later metal-only change finds them within reach of the logic.
+source [file join [file dirname [info script]] .. eco spares.tcl]
+place_spare_groups
+file mkdir $layout_dir/reports
+write_spare_report $layout_dir/reports/8_spares.txt $layout_dir/reports/8_spare_places.txt
 check_placement -verbose
 
 save_stage 8_detail_place

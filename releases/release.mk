@@ -7,16 +7,20 @@ RELEASE_LIMITS := signoff/$(TOP).limits.toml
 
 RELEASE_COMMIT_1.0 := e9c2995
 RELEASE_COMMIT_1.1 := bd0e0e9
+RELEASE_COMMIT_1.2 := 95da881
 RELEASE_BUILD_1.0 := build/layout/final.def
 RELEASE_BUILD_1.1 := eco
+RELEASE_BUILD_1.2 := release-1.2
 RELEASE_LAYOUT_1.0 := build/layout
 RELEASE_LAYOUT_1.1 := build/eco/tree/build/layout
+RELEASE_LAYOUT_1.2 := build/layout
 RELEASE_CONFIG_1.0 := signoff/$(TOP).toml
 RELEASE_CONFIG_1.1 := signoff/$(TOP)_1p1.toml
+RELEASE_CONFIG_1.2 := signoff/$(TOP)_1p2.toml
 
 release_dir = $(RELEASES_DIR)/$(1)
 
-.PHONY: release-1.0 release-1.1 signoff-1.0 signoff-1.1 release-early
+.PHONY: release-1.0 release-1.1 release-1.2 signoff-1.0 signoff-1.1 signoff-1.2 release-early
 
 # release_checkout: version
 define release_checkout
@@ -46,39 +50,13 @@ signoff-$(1): $(RELEASES_DIR)/$(1).checkout
 	exit $$$$status
 endef
 
-$(foreach version,1.0 1.1,$(eval $(call release_checkout,$(version))))
+$(foreach version,1.0 1.1 1.2,$(eval $(call release_checkout,$(version))))
 
-# The configurations of both earlier releases, which have no capture mode, must still pass the constraint
-# checks of an early sign-off with the current limits.
-release-early: release-1.0 release-1.1
-	cd $(call release_dir,1.0) && signoff run $(RELEASE_CONFIG_1.0) --early $(RELEASE_LAYOUT_1.0)/final.def \
-	    --out $(abspath $(RELEASES_DIR))/early-1.0
-	cd $(call release_dir,1.1) && signoff run $(RELEASE_CONFIG_1.1) --early $(RELEASE_LAYOUT_1.1)/final.def \
-	    --out $(abspath $(RELEASES_DIR))/early-1.1
-
-# RELEASE 1.2
-# Release 1.2 adds the capture mode to the constraints and keeps the routed layout of release 1.1, whose
-# capture timing passes. The layout is taken into the layout folder under the names of its final stage, and
-# the views, the sign-off and the own checks are made there with that stage taken as built. rtl/ holds the
-# release's RTL, so its synthesis must equal the netlist that the 1.1 layout was made from.
-RELEASE_1_1_LAYOUT := $(call release_dir,1.1)/$(RELEASE_LAYOUT_1.1)
-RELEASE_1_1_NETLIST := $(call release_dir,1.1)/build/eco/tree/build/synth/$(TOP).v
-RELEASE_VIEWS := 13_final.odb 13_final.def 13_final.v final.odb final.def
-
-release_make = $(MAKE) --no-print-directory -o $(LAYOUT_DIR)/13_final.odb
-
-.PHONY: release-1.2
-
-release-1.2: release-1.1
-	@mkdir -p $(LAYOUT_DIR)/reports
-	for name in $(RELEASE_VIEWS); do cmp -s $(RELEASE_1_1_LAYOUT)/$$name $(LAYOUT_DIR)/$$name \
-	    || cp $(RELEASE_1_1_LAYOUT)/$$name $(LAYOUT_DIR)/$$name; done
-	cd $(LAYOUT_DIR) && sha256sum --check --quiet $(abspath releases/release_1_1.sha256) \
-	    || { echo "release 1.2: the layout taken in is not the one of release 1.1"; exit 1; }
-	$(MAKE) --no-print-directory synth
-	cmp $(NETLIST) $(RELEASE_1_1_NETLIST) \
-	    || { echo "release 1.2: the synthesis of rtl/ differs from the netlist of the 1.1 layout"; exit 1; }
-	$(release_make) gds handoff
+# The configurations of the earlier releases must still pass the constraint checks of an early sign-off with
+# the current limits. Release 1.2 keeps the 1.1 layout, so its checksum is the one of release 1.1.
+release-early: release-1.0 release-1.1 release-1.2
+	$(foreach version,1.0 1.1 1.2,cd $(call release_dir,$(version)) && signoff run $(RELEASE_CONFIG_$(version)) \
+	    --early $(RELEASE_LAYOUT_$(version))/final.def --out $(abspath $(RELEASES_DIR))/early-$(version) && cd $(CURDIR) &&) true
 
 # RELEASE 1.1 ECO
 # The ECO scripts in eco/ are those of the 1.1 release commit, which runs them in its own checkout. The spare

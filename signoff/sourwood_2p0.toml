@@ -1,11 +1,12 @@
 include = "signoff/sourwood.limits.toml"
 design = "design.json"
 
-# Release 1.2 adds the capture mode and keeps the routed layout of release 1.1, which make rebuilds from its
-# release commit and takes into the layout folder. A layout built in another folder is judged with
-# -D build=FOLDER.
+# Release 2.0 adds the memory self-test and is laid out anew from rtl/ with the floorplan of release 1.x. A
+# layout built in another folder is judged with -D build=FOLDER, and -D power_run=memtest takes the power and
+# IR checks on the memory self-test instead of the workload.
 [vars]
 build = "build"
+power_run = "workload"
 
 [files]
 synth = "$build/synth/sourwood.v"
@@ -132,7 +133,7 @@ modes = ["func"]
 reason = "test_mode and scan_en are held low on the board in functional operation"
 
 [power]
-workload = "test=workload"
+workload = "test=$power_run"
 
 
 # FAULTS
