@@ -3,6 +3,9 @@
   "files": [
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
+    "rtl/memtest.sv",
+    "rtl/memtest_station.sv",
+    "rtl/memtest_collar.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",

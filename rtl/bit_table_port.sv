@@ -4,6 +4,7 @@ module bit_table_port #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_start,
 
   input  logic        tbl_req,
   input  logic        tbl_we,
@@ -31,10 +32,14 @@ module bit_table_port #(
 );
 
   // CLEAR SWEEP
+  // The sweep runs after every reset and again after a memory test.
   logic [7:0] clear_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_busy <= 1'b1;
+      clear_addr <= 8'd0;
+    end else if (clear_start) begin
       clear_busy <= 1'b1;
       clear_addr <= 8'd0;
     end else if (clear_busy) begin

@@ -6,6 +6,7 @@ module conv_port (
   input  logic        conv_phase,
   input  logic        realign,          // pulse, toggles the flip at the next period boundary
   input  logic        run,
+  input  logic        written_clear,    // after a memory test
   input  logic [13:0] adc_data,
   input  logic        adc_mode,
   input  logic        ifft_done_0,
@@ -153,6 +154,7 @@ module conv_port (
         staged_sample_0 <= saturate_dac(read_lane_0 ? tx0_rdata[47:32] : tx0_rdata[15:0]);
         primed_0        <= 1'b1;
       end
+      if (written_clear) written_0 <= 2'b00;
     end
   end
 
@@ -189,6 +191,7 @@ module conv_port (
         staged_sample_1 <= saturate_dac(read_lane_1 ? tx1_rdata[47:32] : tx1_rdata[15:0]);
         primed_1        <= 1'b1;
       end
+      if (written_clear) written_1 <= 2'b00;
     end
   end
 

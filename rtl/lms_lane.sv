@@ -4,6 +4,7 @@ module lms_lane #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_start,
   input  logic [5:0]  slot0,
   input  logic [5:0]  slot1,
   input  logic        run,
@@ -50,10 +51,14 @@ module lms_lane #(
   localparam logic [5:0] RING_LAST  = 6'd46;
 
   // CLEAR SWEEP
+  // The sweep runs after every reset and again after a memory test.
   logic [7:0] clear_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tap_clear_busy <= 1'b1;
+      clear_address  <= 8'd0;
+    end else if (clear_start) begin
       tap_clear_busy <= 1'b1;
       clear_address  <= 8'd0;
     end else if (tap_clear_busy) begin

@@ -35,21 +35,29 @@ module regs #(
   input  logic        tx_underrun,
   input  logic        rx_overflow,
   input  logic [3:0]  lat_max,
-  output logic        lat_max_clear
+  output logic        lat_max_clear,
+  input  logic        sweep_busy,    // any table clear sweep
+  output logic        memtest_start,
+  input  logic        memtest_busy,
+  input  logic [31:0] memtest_status,
+  input  logic [31:0] memtest_fail
 );
 
   localparam logic [15:0] ID_VALUE = 16'h5D7A;
 
-  localparam logic [15:0] ADDR_ID         = 16'h0000;
-  localparam logic [15:0] ADDR_CTRL       = 16'h0001;
-  localparam logic [15:0] ADDR_STATUS     = 16'h0002;
-  localparam logic [15:0] ADDR_LMS_MU     = 16'h0003;
-  localparam logic [15:0] ADDR_XT_MU      = 16'h0004;
-  localparam logic [15:0] ADDR_FFT_SCALE  = 16'h0005;
-  localparam logic [15:0] ADDR_IFFT_SCALE = 16'h0006;
-  localparam logic [15:0] ADDR_RX_OFFSET  = 16'h0007;
-  localparam logic [15:0] ADDR_LAT_MAX    = 16'h0008;
-  localparam logic [15:0] ADDR_ECHO_TAPS  = 16'h0009;
+  localparam logic [15:0] ADDR_ID             = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL           = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS         = 16'h0002;
+  localparam logic [15:0] ADDR_LMS_MU         = 16'h0003;
+  localparam logic [15:0] ADDR_XT_MU          = 16'h0004;
+  localparam logic [15:0] ADDR_FFT_SCALE      = 16'h0005;
+  localparam logic [15:0] ADDR_IFFT_SCALE     = 16'h0006;
+  localparam logic [15:0] ADDR_RX_OFFSET      = 16'h0007;
+  localparam logic [15:0] ADDR_LAT_MAX        = 16'h0008;
+  localparam logic [15:0] ADDR_ECHO_TAPS      = 16'h0009;
+  localparam logic [15:0] ADDR_MEMTEST_CTRL   = 16'h000A;
+  localparam logic [15:0] ADDR_MEMTEST_STATUS = 16'h000B;
+  localparam logic [15:0] ADDR_MEMTEST_FAIL   = 16'h000C;
 
   // REQUEST SYNCHRONIZER
   logic request;
@@ -67,7 +75,7 @@ module regs #(
   logic is_bit;
   logic is_coef;
 
-  assign is_register = ring_addr <= ADDR_ECHO_TAPS;
+  assign is_register = ring_addr <= ADDR_MEMTEST_FAIL;
   assign is_tap      = ring_addr[15:10] == 6'b000100;
   assign is_bit      = ring_addr[15:9] == 7'b0010000;
   assign is_coef     = ring_addr[15:10] == 6'b001100;
@@ -84,6 +92,7 @@ module regs #(
   ring_state_t ring_state;
   logic        register_write;
   logic        write_refused;
+  logic        read_refused;
   logic [31:0] register_rdata;
   logic        table_ack;
   logic [31:0] table_rdata;
@@ -94,8 +103,8 @@ module regs #(
 
   assign register_write  = ring_state == RING_IDLE && request && ring_we && is_register && !write_refused;
   assign is_table        = is_tap || is_bit || is_coef;
-  assign table_start     = ring_state == RING_IDLE && request && is_table;
-  assign register_answer = ring_state == RING_IDLE && request && !is_table;
+  assign table_start     = ring_state == RING_IDLE && request && is_table && !memtest_busy;
+  assign register_answer = ring_state == RING_IDLE && request && (!is_table || memtest_busy);
   assign table_answer    = ring_state == RING_TABLE && table_ack;
 
   always_comb begin
@@ -178,8 +187,8 @@ module regs #(
       ring_rdata <= 32'd0;
       ring_error <= 1'b0;
     end else if (register_answer) begin
-      ring_rdata <= ring_we ? 32'd0 : register_rdata;
-      ring_error <= !is_register || (ring_we && write_refused);
+      ring_rdata <= (ring_we || read_refused) ? 32'd0 : register_rdata;
+      ring_error <= !is_register || (ring_we && write_refused) || read_refused;
     end else begin
       ring_rdata <= tbl_we ? 32'd0 : table_rdata;
       ring_error <= 1'b0;
@@ -187,16 +196,27 @@ module regs #(
   end
 
   // READ-ONLY AND RANGE CHECKS
-  // ID and ECHO_TAPS refuse writes, and RX_OFFSET refuses values above 543,
+  // The read-only registers refuse writes, and RX_OFFSET refuses values above 543,
   // so a bad write leaves the register unchanged and answers with an error.
+  // While a memory test runs, CTRL and the tables refuse every access, and a
+  // start is refused while the modem runs, a table is swept or a test runs.
   always_comb begin
     case (ring_addr)
-      ADDR_ID:        write_refused = 1'b1;
-      ADDR_ECHO_TAPS: write_refused = 1'b1;
-      ADDR_RX_OFFSET: write_refused = ring_wdata > 32'd543;
-      default:        write_refused = 1'b0;
+      ADDR_ID:             write_refused = 1'b1;
+      ADDR_CTRL:           write_refused = memtest_busy;
+      ADDR_ECHO_TAPS:      write_refused = 1'b1;
+      ADDR_RX_OFFSET:      write_refused = ring_wdata > 32'd543;
+      ADDR_MEMTEST_CTRL:   write_refused = ring_wdata[0] && (ctrl_run || sweep_busy || memtest_busy);
+      ADDR_MEMTEST_STATUS: write_refused = 1'b1;
+      ADDR_MEMTEST_FAIL:   write_refused = 1'b1;
+      default:             write_refused = 1'b0;
     endcase
   end
+
+  assign read_refused = memtest_busy && ring_addr == ADDR_CTRL;
+
+  // MEMORY TEST START
+  assign memtest_start = register_write && ring_addr == ADDR_MEMTEST_CTRL && ring_wdata[0];
 
   // REGISTERS
   logic status_flag_err;
@@ -273,17 +293,19 @@ module regs #(
   // READ MULTIPLEXER
   always_comb begin
     case (ring_addr)
-      ADDR_ID:         register_rdata = {16'd0, ID_VALUE};
-      ADDR_CTRL:       register_rdata = {29'd0, ctrl_xt_en, ctrl_lms_en, ctrl_run};
-      ADDR_STATUS:     register_rdata = {29'd0, status_rx_overflow, status_tx_underrun, status_flag_err};
-      ADDR_LMS_MU:     register_rdata = {27'd0, lms_mu};
-      ADDR_XT_MU:      register_rdata = {27'd0, xt_mu};
-      ADDR_FFT_SCALE:  register_rdata = {23'd0, fft_scale};
-      ADDR_IFFT_SCALE: register_rdata = {23'd0, ifft_scale};
-      ADDR_RX_OFFSET:  register_rdata = {22'd0, rx_offset};
-      ADDR_LAT_MAX:    register_rdata = {28'd0, lat_max};
-      ADDR_ECHO_TAPS:  register_rdata = ECHO_TAPS;
-      default:         register_rdata = 32'd0;
+      ADDR_ID:             register_rdata = {16'd0, ID_VALUE};
+      ADDR_CTRL:           register_rdata = {29'd0, ctrl_xt_en, ctrl_lms_en, ctrl_run};
+      ADDR_STATUS:         register_rdata = {29'd0, status_rx_overflow, status_tx_underrun, status_flag_err};
+      ADDR_LMS_MU:         register_rdata = {27'd0, lms_mu};
+      ADDR_XT_MU:          register_rdata = {27'd0, xt_mu};
+      ADDR_FFT_SCALE:      register_rdata = {23'd0, fft_scale};
+      ADDR_IFFT_SCALE:     register_rdata = {23'd0, ifft_scale};
+      ADDR_RX_OFFSET:      register_rdata = {22'd0, rx_offset};
+      ADDR_LAT_MAX:        register_rdata = {28'd0, lat_max};
+      ADDR_ECHO_TAPS:      register_rdata = ECHO_TAPS;
+      ADDR_MEMTEST_STATUS: register_rdata = memtest_status;
+      ADDR_MEMTEST_FAIL:   register_rdata = memtest_fail;
+      default:             register_rdata = 32'd0;
     endcase
   end
 

@@ -125,6 +125,12 @@ module sourwood_core #(
   logic        rx_overflow_set;
   logic [3:0]  lat_max;
   logic        lat_max_clear;
+  logic        sweep_busy;
+  logic        memtest_start;
+  logic        memtest_busy;
+  logic        memtest_sweep;
+  logic [31:0] memtest_status;
+  logic [31:0] memtest_fail;
 
   // The bit table owners return zero outside their acknowledge cycle, so their replies are ORed.
   regs #(.ECHO_TAPS(ECHO_TAPS)) u_regs (
@@ -161,7 +167,98 @@ module sourwood_core #(
     .tx_underrun    (tx_underrun_set),
     .rx_overflow    (rx_overflow_set),
     .lat_max        (lat_max),
-    .lat_max_clear  (lat_max_clear)
+    .lat_max_clear  (lat_max_clear),
+    .sweep_busy     (sweep_busy),
+    .memtest_start  (memtest_start),
+    .memtest_busy   (memtest_busy),
+    .memtest_status (memtest_status),
+    .memtest_fail   (memtest_fail)
+  );
+
+  // MEMORY SELF-TEST
+  // The command reaches the tap memories (north-west), the receive buffers
+  // (west) and the transmit buffers (south) through one station each way.
+  // The coefficient memories and bit tables (east) sit close to the
+  // sequencer and take it directly.
+  localparam int TAP_STATIONS  = 1;
+  localparam int RX_STATIONS   = 1;
+  localparam int TX_STATIONS   = 1;
+  localparam int EAST_STATIONS = 0;
+
+  logic [16:0] memtest_command;
+  logic [16:0] tap_command;
+  logic [16:0] rx_command;
+  logic [16:0] tx_command;
+  logic [16:0] east_command;
+  logic [3:0]  tap_collar_fail;
+  logic [1:0]  rx_collar_fail;
+  logic [1:0]  tx_collar_fail;
+  logic [1:0]  coef_collar_fail;
+  logic [1:0]  bit_collar_fail;
+  logic [3:0]  tap_fail;
+  logic [1:0]  rx_fail;
+  logic [1:0]  tx_fail;
+  logic [3:0]  east_fail;
+
+  memtest #(
+    .TAP_STATIONS  (TAP_STATIONS),
+    .RX_STATIONS   (RX_STATIONS),
+    .TX_STATIONS   (TX_STATIONS),
+    .EAST_STATIONS (EAST_STATIONS)
+  ) u_memtest (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .start       (memtest_start),
+    .busy        (memtest_busy),
+    .sweep_start (memtest_sweep),
+    .command     (memtest_command),
+    .tap_fail    (tap_fail),
+    .rx_fail     (rx_fail),
+    .tx_fail     (tx_fail),
+    .east_fail   (east_fail),
+    .status      (memtest_status),
+    .first_fail  (memtest_fail)
+  );
+
+  memtest_station #(.STAGES(TAP_STATIONS), .FAILS(4)) u_memtest_tap_branch (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .command_in  (memtest_command),
+    .command_out (tap_command),
+    .fail_in     (tap_collar_fail),
+    .fail_out    (tap_fail)
+  );
+
+  memtest_station #(.STAGES(RX_STATIONS), .FAILS(2)) u_memtest_rx_branch (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .command_in  (memtest_command),
+    .command_out (rx_command),
+    .fail_in     (rx_collar_fail),
+    .fail_out    (rx_fail)
+  );
+
+  memtest_station #(.STAGES(TX_STATIONS), .FAILS(2)) u_memtest_tx_branch (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .command_in  (memtest_command),
+    .command_out (tx_command),
+    .fail_in     (tx_collar_fail),
+    .fail_out    (tx_fail)
+  );
+
+  memtest_station #(.STAGES(EAST_STATIONS), .FAILS(4)) u_memtest_east_branch (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .command_in  (memtest_command),
+    .command_out (east_command),
+    .fail_in     ({bit_collar_fail, coef_collar_fail}),
+    .fail_out    (east_fail)
   );
 
   // HOST PORT
@@ -223,6 +320,7 @@ module sourwood_core #(
     .conv_phase      (conv_phase),
     .realign         (realign),
     .run             (run),
+    .written_clear   (memtest_sweep),
     .adc_data        (adc_data),
     .adc_mode        (adc_mode),
     .ifft_done_0     (ifft_done_0),
@@ -299,45 +397,229 @@ module sourwood_core #(
   logic [15:0] residual_1;
   logic        residual_valid_0;
   logic        residual_valid_1;
+  logic        tap_hold [4];
+  logic [31:0] tap_b_rdata [4];
+  logic        tap_a_bist_en [4];
+  logic        tap_a_bist_men [4];
+  logic        tap_a_bist_wen [4];
+  logic        tap_a_bist_ren [4];
+  logic [7:0]  tap_a_bist_addr [4];
+  logic [31:0] tap_a_bist_din [4];
+  logic [31:0] tap_a_bist_bm [4];
+  logic        tap_b_bist_en [4];
+  logic        tap_b_bist_men [4];
+  logic        tap_b_bist_wen [4];
+  logic        tap_b_bist_ren [4];
+  logic [7:0]  tap_b_bist_addr [4];
+  logic [31:0] tap_b_bist_din [4];
+  logic [31:0] tap_b_bist_bm [4];
+
+  memtest_collar #(.DEPTH(256), .WIDTH(32), .TWO_PORT(1'b1)) u_tap_ram0_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (tap_command),
+    .hold        (tap_hold[0]),
+    .a_bist_en   (tap_a_bist_en[0]),
+    .a_bist_men  (tap_a_bist_men[0]),
+    .a_bist_wen  (tap_a_bist_wen[0]),
+    .a_bist_ren  (tap_a_bist_ren[0]),
+    .a_bist_addr (tap_a_bist_addr[0]),
+    .a_bist_din  (tap_a_bist_din[0]),
+    .a_bist_bm   (tap_a_bist_bm[0]),
+    .b_bist_en   (tap_b_bist_en[0]),
+    .b_bist_men  (tap_b_bist_men[0]),
+    .b_bist_wen  (tap_b_bist_wen[0]),
+    .b_bist_ren  (tap_b_bist_ren[0]),
+    .b_bist_addr (tap_b_bist_addr[0]),
+    .b_bist_din  (tap_b_bist_din[0]),
+    .b_bist_bm   (tap_b_bist_bm[0]),
+    .a_rdata     (tap_rdata[0]),
+    .b_rdata     (tap_b_rdata[0]),
+    .fail        (tap_collar_fail[0])
+  );
 
   sram_dp_256x32 u_tap_ram0 (
-    .clk     (clk),
-    .a_req   (tap_a_req[0]),
-    .a_addr  (tap_a_addr[0]),
-    .a_rdata (tap_rdata[0]),
-    .b_req   (tap_b_req[0]),
-    .b_addr  (tap_b_addr[0]),
-    .b_wdata (tap_b_wdata[0])
+    .clk         (clk),
+    .hold        (tap_hold[0]),
+    .a_req       (tap_a_req[0]),
+    .a_addr      (tap_a_addr[0]),
+    .a_rdata     (tap_rdata[0]),
+    .b_req       (tap_b_req[0]),
+    .b_addr      (tap_b_addr[0]),
+    .b_wdata     (tap_b_wdata[0]),
+    .b_rdata     (tap_b_rdata[0]),
+    .a_bist_en   (tap_a_bist_en[0]),
+    .a_bist_men  (tap_a_bist_men[0]),
+    .a_bist_wen  (tap_a_bist_wen[0]),
+    .a_bist_ren  (tap_a_bist_ren[0]),
+    .a_bist_addr (tap_a_bist_addr[0]),
+    .a_bist_din  (tap_a_bist_din[0]),
+    .a_bist_bm   (tap_a_bist_bm[0]),
+    .b_bist_en   (tap_b_bist_en[0]),
+    .b_bist_men  (tap_b_bist_men[0]),
+    .b_bist_wen  (tap_b_bist_wen[0]),
+    .b_bist_ren  (tap_b_bist_ren[0]),
+    .b_bist_addr (tap_b_bist_addr[0]),
+    .b_bist_din  (tap_b_bist_din[0]),
+    .b_bist_bm   (tap_b_bist_bm[0])
+  );
+
+  memtest_collar #(.DEPTH(256), .WIDTH(32), .TWO_PORT(1'b1)) u_tap_ram1_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (tap_command),
+    .hold        (tap_hold[1]),
+    .a_bist_en   (tap_a_bist_en[1]),
+    .a_bist_men  (tap_a_bist_men[1]),
+    .a_bist_wen  (tap_a_bist_wen[1]),
+    .a_bist_ren  (tap_a_bist_ren[1]),
+    .a_bist_addr (tap_a_bist_addr[1]),
+    .a_bist_din  (tap_a_bist_din[1]),
+    .a_bist_bm   (tap_a_bist_bm[1]),
+    .b_bist_en   (tap_b_bist_en[1]),
+    .b_bist_men  (tap_b_bist_men[1]),
+    .b_bist_wen  (tap_b_bist_wen[1]),
+    .b_bist_ren  (tap_b_bist_ren[1]),
+    .b_bist_addr (tap_b_bist_addr[1]),
+    .b_bist_din  (tap_b_bist_din[1]),
+    .b_bist_bm   (tap_b_bist_bm[1]),
+    .a_rdata     (tap_rdata[1]),
+    .b_rdata     (tap_b_rdata[1]),
+    .fail        (tap_collar_fail[1])
   );
 
   sram_dp_256x32 u_tap_ram1 (
-    .clk     (clk),
-    .a_req   (tap_a_req[1]),
-    .a_addr  (tap_a_addr[1]),
-    .a_rdata (tap_rdata[1]),
-    .b_req   (tap_b_req[1]),
-    .b_addr  (tap_b_addr[1]),
-    .b_wdata (tap_b_wdata[1])
+    .clk         (clk),
+    .hold        (tap_hold[1]),
+    .a_req       (tap_a_req[1]),
+    .a_addr      (tap_a_addr[1]),
+    .a_rdata     (tap_rdata[1]),
+    .b_req       (tap_b_req[1]),
+    .b_addr      (tap_b_addr[1]),
+    .b_wdata     (tap_b_wdata[1]),
+    .b_rdata     (tap_b_rdata[1]),
+    .a_bist_en   (tap_a_bist_en[1]),
+    .a_bist_men  (tap_a_bist_men[1]),
+    .a_bist_wen  (tap_a_bist_wen[1]),
+    .a_bist_ren  (tap_a_bist_ren[1]),
+    .a_bist_addr (tap_a_bist_addr[1]),
+    .a_bist_din  (tap_a_bist_din[1]),
+    .a_bist_bm   (tap_a_bist_bm[1]),
+    .b_bist_en   (tap_b_bist_en[1]),
+    .b_bist_men  (tap_b_bist_men[1]),
+    .b_bist_wen  (tap_b_bist_wen[1]),
+    .b_bist_ren  (tap_b_bist_ren[1]),
+    .b_bist_addr (tap_b_bist_addr[1]),
+    .b_bist_din  (tap_b_bist_din[1]),
+    .b_bist_bm   (tap_b_bist_bm[1])
+  );
+
+  memtest_collar #(.DEPTH(256), .WIDTH(32), .TWO_PORT(1'b1)) u_tap_ram2_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (tap_command),
+    .hold        (tap_hold[2]),
+    .a_bist_en   (tap_a_bist_en[2]),
+    .a_bist_men  (tap_a_bist_men[2]),
+    .a_bist_wen  (tap_a_bist_wen[2]),
+    .a_bist_ren  (tap_a_bist_ren[2]),
+    .a_bist_addr (tap_a_bist_addr[2]),
+    .a_bist_din  (tap_a_bist_din[2]),
+    .a_bist_bm   (tap_a_bist_bm[2]),
+    .b_bist_en   (tap_b_bist_en[2]),
+    .b_bist_men  (tap_b_bist_men[2]),
+    .b_bist_wen  (tap_b_bist_wen[2]),
+    .b_bist_ren  (tap_b_bist_ren[2]),
+    .b_bist_addr (tap_b_bist_addr[2]),
+    .b_bist_din  (tap_b_bist_din[2]),
+    .b_bist_bm   (tap_b_bist_bm[2]),
+    .a_rdata     (tap_rdata[2]),
+    .b_rdata     (tap_b_rdata[2]),
+    .fail        (tap_collar_fail[2])
   );
 
   sram_dp_256x32 u_tap_ram2 (
-    .clk     (clk),
-    .a_req   (tap_a_req[2]),
-    .a_addr  (tap_a_addr[2]),
-    .a_rdata (tap_rdata[2]),
-    .b_req   (tap_b_req[2]),
-    .b_addr  (tap_b_addr[2]),
-    .b_wdata (tap_b_wdata[2])
+    .clk         (clk),
+    .hold        (tap_hold[2]),
+    .a_req       (tap_a_req[2]),
+    .a_addr      (tap_a_addr[2]),
+    .a_rdata     (tap_rdata[2]),
+    .b_req       (tap_b_req[2]),
+    .b_addr      (tap_b_addr[2]),
+    .b_wdata     (tap_b_wdata[2]),
+    .b_rdata     (tap_b_rdata[2]),
+    .a_bist_en   (tap_a_bist_en[2]),
+    .a_bist_men  (tap_a_bist_men[2]),
+    .a_bist_wen  (tap_a_bist_wen[2]),
+    .a_bist_ren  (tap_a_bist_ren[2]),
+    .a_bist_addr (tap_a_bist_addr[2]),
+    .a_bist_din  (tap_a_bist_din[2]),
+    .a_bist_bm   (tap_a_bist_bm[2]),
+    .b_bist_en   (tap_b_bist_en[2]),
+    .b_bist_men  (tap_b_bist_men[2]),
+    .b_bist_wen  (tap_b_bist_wen[2]),
+    .b_bist_ren  (tap_b_bist_ren[2]),
+    .b_bist_addr (tap_b_bist_addr[2]),
+    .b_bist_din  (tap_b_bist_din[2]),
+    .b_bist_bm   (tap_b_bist_bm[2])
+  );
+
+  memtest_collar #(.DEPTH(256), .WIDTH(32), .TWO_PORT(1'b1)) u_tap_ram3_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (tap_command),
+    .hold        (tap_hold[3]),
+    .a_bist_en   (tap_a_bist_en[3]),
+    .a_bist_men  (tap_a_bist_men[3]),
+    .a_bist_wen  (tap_a_bist_wen[3]),
+    .a_bist_ren  (tap_a_bist_ren[3]),
+    .a_bist_addr (tap_a_bist_addr[3]),
+    .a_bist_din  (tap_a_bist_din[3]),
+    .a_bist_bm   (tap_a_bist_bm[3]),
+    .b_bist_en   (tap_b_bist_en[3]),
+    .b_bist_men  (tap_b_bist_men[3]),
+    .b_bist_wen  (tap_b_bist_wen[3]),
+    .b_bist_ren  (tap_b_bist_ren[3]),
+    .b_bist_addr (tap_b_bist_addr[3]),
+    .b_bist_din  (tap_b_bist_din[3]),
+    .b_bist_bm   (tap_b_bist_bm[3]),
+    .a_rdata     (tap_rdata[3]),
+    .b_rdata     (tap_b_rdata[3]),
+    .fail        (tap_collar_fail[3])
   );
 
   sram_dp_256x32 u_tap_ram3 (
-    .clk     (clk),
-    .a_req   (tap_a_req[3]),
-    .a_addr  (tap_a_addr[3]),
-    .a_rdata (tap_rdata[3]),
-    .b_req   (tap_b_req[3]),
-    .b_addr  (tap_b_addr[3]),
-    .b_wdata (tap_b_wdata[3])
+    .clk         (clk),
+    .hold        (tap_hold[3]),
+    .a_req       (tap_a_req[3]),
+    .a_addr      (tap_a_addr[3]),
+    .a_rdata     (tap_rdata[3]),
+    .b_req       (tap_b_req[3]),
+    .b_addr      (tap_b_addr[3]),
+    .b_wdata     (tap_b_wdata[3]),
+    .b_rdata     (tap_b_rdata[3]),
+    .a_bist_en   (tap_a_bist_en[3]),
+    .a_bist_men  (tap_a_bist_men[3]),
+    .a_bist_wen  (tap_a_bist_wen[3]),
+    .a_bist_ren  (tap_a_bist_ren[3]),
+    .a_bist_addr (tap_a_bist_addr[3]),
+    .a_bist_din  (tap_a_bist_din[3]),
+    .a_bist_bm   (tap_a_bist_bm[3]),
+    .b_bist_en   (tap_b_bist_en[3]),
+    .b_bist_men  (tap_b_bist_men[3]),
+    .b_bist_wen  (tap_b_bist_wen[3]),
+    .b_bist_ren  (tap_b_bist_ren[3]),
+    .b_bist_addr (tap_b_bist_addr[3]),
+    .b_bist_din  (tap_b_bist_din[3]),
+    .b_bist_bm   (tap_b_bist_bm[3])
   );
 
   mac_lane #(.LANE(0), .ECHO_TAPS(ECHO_TAPS)) u_mac_lane0 (
@@ -433,6 +715,7 @@ module sourwood_core #(
   lms_lane #(.ECHO_TAPS(ECHO_TAPS)) u_lms_lane (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .clear_start      (memtest_sweep),
     .slot0            (slot0),
     .slot1            (slot1),
     .run              (run),
@@ -580,6 +863,22 @@ module sourwood_core #(
   logic [8:0]  tx1_mem_addr;
   logic [63:0] tx1_mem_wdata;
   logic [63:0] tx1_mem_bm;
+  logic        rx_hold [2];
+  logic        rx_bist_en [2];
+  logic        rx_bist_men [2];
+  logic        rx_bist_wen [2];
+  logic        rx_bist_ren [2];
+  logic [8:0]  rx_bist_addr [2];
+  logic [63:0] rx_bist_din [2];
+  logic [63:0] rx_bist_bm [2];
+  logic        tx_hold [2];
+  logic        tx_bist_en [2];
+  logic        tx_bist_men [2];
+  logic        tx_bist_wen [2];
+  logic        tx_bist_ren [2];
+  logic [8:0]  tx_bist_addr [2];
+  logic [63:0] tx_bist_din [2];
+  logic [63:0] tx_bist_bm [2];
 
   sym_buf u_rx_buf0_port (
     .conv_req   (rx0_conv_req),
@@ -600,14 +899,48 @@ module sourwood_core #(
     .mem_bm     (rx0_mem_bm)
   );
 
+  memtest_collar #(.DEPTH(512), .WIDTH(64)) u_rx_buf0_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (rx_command),
+    .hold        (rx_hold[0]),
+    .a_bist_en   (rx_bist_en[0]),
+    .a_bist_men  (rx_bist_men[0]),
+    .a_bist_wen  (rx_bist_wen[0]),
+    .a_bist_ren  (rx_bist_ren[0]),
+    .a_bist_addr (rx_bist_addr[0]),
+    .a_bist_din  (rx_bist_din[0]),
+    .a_bist_bm   (rx_bist_bm[0]),
+    .b_bist_en   (),
+    .b_bist_men  (),
+    .b_bist_wen  (),
+    .b_bist_ren  (),
+    .b_bist_addr (),
+    .b_bist_din  (),
+    .b_bist_bm   (),
+    .a_rdata     (rx0_rdata),
+    .b_rdata     (64'd0),
+    .fail        (rx_collar_fail[0])
+  );
+
   sram_512x64 u_rx_buf0 (
-    .clk   (clk),
-    .req   (rx0_mem_req),
-    .we    (rx0_mem_we),
-    .addr  (rx0_mem_addr),
-    .wdata (rx0_mem_wdata),
-    .bm    (rx0_mem_bm),
-    .rdata (rx0_rdata)
+    .clk       (clk),
+    .hold      (rx_hold[0]),
+    .req       (rx0_mem_req),
+    .we        (rx0_mem_we),
+    .addr      (rx0_mem_addr),
+    .wdata     (rx0_mem_wdata),
+    .bm        (rx0_mem_bm),
+    .rdata     (rx0_rdata),
+    .bist_en   (rx_bist_en[0]),
+    .bist_men  (rx_bist_men[0]),
+    .bist_wen  (rx_bist_wen[0]),
+    .bist_ren  (rx_bist_ren[0]),
+    .bist_addr (rx_bist_addr[0]),
+    .bist_din  (rx_bist_din[0]),
+    .bist_bm   (rx_bist_bm[0])
   );
 
   sym_buf u_rx_buf1_port (
@@ -629,14 +962,48 @@ module sourwood_core #(
     .mem_bm     (rx1_mem_bm)
   );
 
+  memtest_collar #(.DEPTH(512), .WIDTH(64)) u_rx_buf1_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (rx_command),
+    .hold        (rx_hold[1]),
+    .a_bist_en   (rx_bist_en[1]),
+    .a_bist_men  (rx_bist_men[1]),
+    .a_bist_wen  (rx_bist_wen[1]),
+    .a_bist_ren  (rx_bist_ren[1]),
+    .a_bist_addr (rx_bist_addr[1]),
+    .a_bist_din  (rx_bist_din[1]),
+    .a_bist_bm   (rx_bist_bm[1]),
+    .b_bist_en   (),
+    .b_bist_men  (),
+    .b_bist_wen  (),
+    .b_bist_ren  (),
+    .b_bist_addr (),
+    .b_bist_din  (),
+    .b_bist_bm   (),
+    .a_rdata     (rx1_rdata),
+    .b_rdata     (64'd0),
+    .fail        (rx_collar_fail[1])
+  );
+
   sram_512x64 u_rx_buf1 (
-    .clk   (clk),
-    .req   (rx1_mem_req),
-    .we    (rx1_mem_we),
-    .addr  (rx1_mem_addr),
-    .wdata (rx1_mem_wdata),
-    .bm    (rx1_mem_bm),
-    .rdata (rx1_rdata)
+    .clk       (clk),
+    .hold      (rx_hold[1]),
+    .req       (rx1_mem_req),
+    .we        (rx1_mem_we),
+    .addr      (rx1_mem_addr),
+    .wdata     (rx1_mem_wdata),
+    .bm        (rx1_mem_bm),
+    .rdata     (rx1_rdata),
+    .bist_en   (rx_bist_en[1]),
+    .bist_men  (rx_bist_men[1]),
+    .bist_wen  (rx_bist_wen[1]),
+    .bist_ren  (rx_bist_ren[1]),
+    .bist_addr (rx_bist_addr[1]),
+    .bist_din  (rx_bist_din[1]),
+    .bist_bm   (rx_bist_bm[1])
   );
 
   // The converter port only reads the transmit buffers.
@@ -659,14 +1026,48 @@ module sourwood_core #(
     .mem_bm     (tx0_mem_bm)
   );
 
+  memtest_collar #(.DEPTH(512), .WIDTH(64)) u_tx_buf0_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (tx_command),
+    .hold        (tx_hold[0]),
+    .a_bist_en   (tx_bist_en[0]),
+    .a_bist_men  (tx_bist_men[0]),
+    .a_bist_wen  (tx_bist_wen[0]),
+    .a_bist_ren  (tx_bist_ren[0]),
+    .a_bist_addr (tx_bist_addr[0]),
+    .a_bist_din  (tx_bist_din[0]),
+    .a_bist_bm   (tx_bist_bm[0]),
+    .b_bist_en   (),
+    .b_bist_men  (),
+    .b_bist_wen  (),
+    .b_bist_ren  (),
+    .b_bist_addr (),
+    .b_bist_din  (),
+    .b_bist_bm   (),
+    .a_rdata     (tx0_rdata),
+    .b_rdata     (64'd0),
+    .fail        (tx_collar_fail[0])
+  );
+
   sram_512x64 u_tx_buf0 (
-    .clk   (clk),
-    .req   (tx0_mem_req),
-    .we    (tx0_mem_we),
-    .addr  (tx0_mem_addr),
-    .wdata (tx0_mem_wdata),
-    .bm    (tx0_mem_bm),
-    .rdata (tx0_rdata)
+    .clk       (clk),
+    .hold      (tx_hold[0]),
+    .req       (tx0_mem_req),
+    .we        (tx0_mem_we),
+    .addr      (tx0_mem_addr),
+    .wdata     (tx0_mem_wdata),
+    .bm        (tx0_mem_bm),
+    .rdata     (tx0_rdata),
+    .bist_en   (tx_bist_en[0]),
+    .bist_men  (tx_bist_men[0]),
+    .bist_wen  (tx_bist_wen[0]),
+    .bist_ren  (tx_bist_ren[0]),
+    .bist_addr (tx_bist_addr[0]),
+    .bist_din  (tx_bist_din[0]),
+    .bist_bm   (tx_bist_bm[0])
   );
 
   sym_buf u_tx_buf1_port (
@@ -688,14 +1089,48 @@ module sourwood_core #(
     .mem_bm     (tx1_mem_bm)
   );
 
+  memtest_collar #(.DEPTH(512), .WIDTH(64)) u_tx_buf1_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (tx_command),
+    .hold        (tx_hold[1]),
+    .a_bist_en   (tx_bist_en[1]),
+    .a_bist_men  (tx_bist_men[1]),
+    .a_bist_wen  (tx_bist_wen[1]),
+    .a_bist_ren  (tx_bist_ren[1]),
+    .a_bist_addr (tx_bist_addr[1]),
+    .a_bist_din  (tx_bist_din[1]),
+    .a_bist_bm   (tx_bist_bm[1]),
+    .b_bist_en   (),
+    .b_bist_men  (),
+    .b_bist_wen  (),
+    .b_bist_ren  (),
+    .b_bist_addr (),
+    .b_bist_din  (),
+    .b_bist_bm   (),
+    .a_rdata     (tx1_rdata),
+    .b_rdata     (64'd0),
+    .fail        (tx_collar_fail[1])
+  );
+
   sram_512x64 u_tx_buf1 (
-    .clk   (clk),
-    .req   (tx1_mem_req),
-    .we    (tx1_mem_we),
-    .addr  (tx1_mem_addr),
-    .wdata (tx1_mem_wdata),
-    .bm    (tx1_mem_bm),
-    .rdata (tx1_rdata)
+    .clk       (clk),
+    .hold      (tx_hold[1]),
+    .req       (tx1_mem_req),
+    .we        (tx1_mem_we),
+    .addr      (tx1_mem_addr),
+    .wdata     (tx1_mem_wdata),
+    .bm        (tx1_mem_bm),
+    .rdata     (tx1_rdata),
+    .bist_en   (tx_bist_en[1]),
+    .bist_men  (tx_bist_men[1]),
+    .bist_wen  (tx_bist_wen[1]),
+    .bist_ren  (tx_bist_ren[1]),
+    .bist_addr (tx_bist_addr[1]),
+    .bist_din  (tx_bist_din[1]),
+    .bist_bm   (tx_bist_bm[1])
   );
 
   // FFT ENGINE AND JOB SEQUENCER
@@ -873,127 +1308,208 @@ module sourwood_core #(
   logic        bit1_mem_we;
   logic [7:0]  bit1_mem_addr;
   logic [31:0] bit1_mem_wdata;
+  logic        bit_hold [2];
+  logic        bit_bist_en [2];
+  logic        bit_bist_men [2];
+  logic        bit_bist_wen [2];
+  logic        bit_bist_ren [2];
+  logic [7:0]  bit_bist_addr [2];
+  logic [31:0] bit_bist_din [2];
+  logic [31:0] bit_bist_bm [2];
 
   bit_table_port #(.TABLE_BASE(16'h2000)) u_bit_table0 (
-    .clk        (clk),
-    .rst_n      (clk_rst_n),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
-    .tbl_ack    (bit0_tbl_ack),
-    .tbl_rdata  (bit0_tbl_rdata),
-    .map_req    (map_bt0_req),
-    .map_addr   (map_bt0_addr),
-    .map_gnt    (map_bt0_gnt),
-    .xt_req     (xt_bt0_req),
-    .xt_addr    (xt_bt0_addr),
-    .xt_gnt     (xt_bt0_gnt),
-    .dm_req     (dm_bt0_req),
-    .dm_addr    (dm_bt0_addr),
-    .dm_gnt     (dm_bt0_gnt),
-    .mem_req    (bit0_mem_req),
-    .mem_we     (bit0_mem_we),
-    .mem_addr   (bit0_mem_addr),
-    .mem_wdata  (bit0_mem_wdata),
-    .mem_rdata  (bt0_rdata),
-    .clear_busy (bit0_clear_busy)
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .clear_start (memtest_sweep),
+    .tbl_req     (tbl_req),
+    .tbl_we      (tbl_we),
+    .tbl_addr    (tbl_addr),
+    .tbl_wdata   (tbl_wdata),
+    .tbl_ack     (bit0_tbl_ack),
+    .tbl_rdata   (bit0_tbl_rdata),
+    .map_req     (map_bt0_req),
+    .map_addr    (map_bt0_addr),
+    .map_gnt     (map_bt0_gnt),
+    .xt_req      (xt_bt0_req),
+    .xt_addr     (xt_bt0_addr),
+    .xt_gnt      (xt_bt0_gnt),
+    .dm_req      (dm_bt0_req),
+    .dm_addr     (dm_bt0_addr),
+    .dm_gnt      (dm_bt0_gnt),
+    .mem_req     (bit0_mem_req),
+    .mem_we      (bit0_mem_we),
+    .mem_addr    (bit0_mem_addr),
+    .mem_wdata   (bit0_mem_wdata),
+    .mem_rdata   (bt0_rdata),
+    .clear_busy  (bit0_clear_busy)
+  );
+
+  memtest_collar #(.DEPTH(256), .WIDTH(32)) u_bit_ram0_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (east_command),
+    .hold        (bit_hold[0]),
+    .a_bist_en   (bit_bist_en[0]),
+    .a_bist_men  (bit_bist_men[0]),
+    .a_bist_wen  (bit_bist_wen[0]),
+    .a_bist_ren  (bit_bist_ren[0]),
+    .a_bist_addr (bit_bist_addr[0]),
+    .a_bist_din  (bit_bist_din[0]),
+    .a_bist_bm   (bit_bist_bm[0]),
+    .b_bist_en   (),
+    .b_bist_men  (),
+    .b_bist_wen  (),
+    .b_bist_ren  (),
+    .b_bist_addr (),
+    .b_bist_din  (),
+    .b_bist_bm   (),
+    .a_rdata     (bt0_rdata),
+    .b_rdata     (32'd0),
+    .fail        (bit_collar_fail[0])
   );
 
   sram_256x32 u_bit_ram0 (
-    .clk   (clk),
-    .req   (bit0_mem_req),
-    .we    (bit0_mem_we),
-    .addr  (bit0_mem_addr),
-    .wdata (bit0_mem_wdata),
-    .bm    (32'hFFFF_FFFF),
-    .rdata (bt0_rdata)
+    .clk       (clk),
+    .hold      (bit_hold[0]),
+    .req       (bit0_mem_req),
+    .we        (bit0_mem_we),
+    .addr      (bit0_mem_addr),
+    .wdata     (bit0_mem_wdata),
+    .bm        (32'hFFFF_FFFF),
+    .rdata     (bt0_rdata),
+    .bist_en   (bit_bist_en[0]),
+    .bist_men  (bit_bist_men[0]),
+    .bist_wen  (bit_bist_wen[0]),
+    .bist_ren  (bit_bist_ren[0]),
+    .bist_addr (bit_bist_addr[0]),
+    .bist_din  (bit_bist_din[0]),
+    .bist_bm   (bit_bist_bm[0])
   );
 
   bit_table_port #(.TABLE_BASE(16'h2100)) u_bit_table1 (
-    .clk        (clk),
-    .rst_n      (clk_rst_n),
-    .tbl_req    (tbl_req),
-    .tbl_we     (tbl_we),
-    .tbl_addr   (tbl_addr),
-    .tbl_wdata  (tbl_wdata),
-    .tbl_ack    (bit1_tbl_ack),
-    .tbl_rdata  (bit1_tbl_rdata),
-    .map_req    (map_bt1_req),
-    .map_addr   (map_bt1_addr),
-    .map_gnt    (map_bt1_gnt),
-    .xt_req     (xt_bt1_req),
-    .xt_addr    (xt_bt1_addr),
-    .xt_gnt     (xt_bt1_gnt),
-    .dm_req     (dm_bt1_req),
-    .dm_addr    (dm_bt1_addr),
-    .dm_gnt     (dm_bt1_gnt),
-    .mem_req    (bit1_mem_req),
-    .mem_we     (bit1_mem_we),
-    .mem_addr   (bit1_mem_addr),
-    .mem_wdata  (bit1_mem_wdata),
-    .mem_rdata  (bt1_rdata),
-    .clear_busy (bit1_clear_busy)
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .clear_start (memtest_sweep),
+    .tbl_req     (tbl_req),
+    .tbl_we      (tbl_we),
+    .tbl_addr    (tbl_addr),
+    .tbl_wdata   (tbl_wdata),
+    .tbl_ack     (bit1_tbl_ack),
+    .tbl_rdata   (bit1_tbl_rdata),
+    .map_req     (map_bt1_req),
+    .map_addr    (map_bt1_addr),
+    .map_gnt     (map_bt1_gnt),
+    .xt_req      (xt_bt1_req),
+    .xt_addr     (xt_bt1_addr),
+    .xt_gnt      (xt_bt1_gnt),
+    .dm_req      (dm_bt1_req),
+    .dm_addr     (dm_bt1_addr),
+    .dm_gnt      (dm_bt1_gnt),
+    .mem_req     (bit1_mem_req),
+    .mem_we      (bit1_mem_we),
+    .mem_addr    (bit1_mem_addr),
+    .mem_wdata   (bit1_mem_wdata),
+    .mem_rdata   (bt1_rdata),
+    .clear_busy  (bit1_clear_busy)
+  );
+
+  memtest_collar #(.DEPTH(256), .WIDTH(32)) u_bit_ram1_collar (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (east_command),
+    .hold        (bit_hold[1]),
+    .a_bist_en   (bit_bist_en[1]),
+    .a_bist_men  (bit_bist_men[1]),
+    .a_bist_wen  (bit_bist_wen[1]),
+    .a_bist_ren  (bit_bist_ren[1]),
+    .a_bist_addr (bit_bist_addr[1]),
+    .a_bist_din  (bit_bist_din[1]),
+    .a_bist_bm   (bit_bist_bm[1]),
+    .b_bist_en   (),
+    .b_bist_men  (),
+    .b_bist_wen  (),
+    .b_bist_ren  (),
+    .b_bist_addr (),
+    .b_bist_din  (),
+    .b_bist_bm   (),
+    .a_rdata     (bt1_rdata),
+    .b_rdata     (32'd0),
+    .fail        (bit_collar_fail[1])
   );
 
   sram_256x32 u_bit_ram1 (
-    .clk   (clk),
-    .req   (bit1_mem_req),
-    .we    (bit1_mem_we),
-    .addr  (bit1_mem_addr),
-    .wdata (bit1_mem_wdata),
-    .bm    (32'hFFFF_FFFF),
-    .rdata (bt1_rdata)
+    .clk       (clk),
+    .hold      (bit_hold[1]),
+    .req       (bit1_mem_req),
+    .we        (bit1_mem_we),
+    .addr      (bit1_mem_addr),
+    .wdata     (bit1_mem_wdata),
+    .bm        (32'hFFFF_FFFF),
+    .rdata     (bt1_rdata),
+    .bist_en   (bit_bist_en[1]),
+    .bist_men  (bit_bist_men[1]),
+    .bist_wen  (bit_bist_wen[1]),
+    .bist_ren  (bit_bist_ren[1]),
+    .bist_addr (bit_bist_addr[1]),
+    .bist_din  (bit_bist_din[1]),
+    .bist_bm   (bit_bist_bm[1])
   );
 
   // CROSSTALK CANCELLER AND FEQ
   logic coef_clear_busy;
 
   xtalk_feq u_xtalk_feq (
-    .clk           (clk),
-    .rst_n         (clk_rst_n),
-    .scan_en       (scan_en),
-    .xt_start      (xt_start),
-    .xt_en         (xt_en),
-    .xt_mu         (xt_mu),
-    .rx_work_half0 (rx_work_half0),
-    .rx_work_half1 (rx_work_half1),
-    .xt_done       (xt_done),
-    .clear_busy    (coef_clear_busy),
-    .xt_rx0_req    (xt_rx0_req),
-    .xt_rx0_we     (xt_rx0_we),
-    .xt_rx0_addr   (xt_rx0_addr),
-    .xt_rx0_wdata  (xt_rx0_wdata),
-    .xt_rx0_bm     (xt_rx0_bm),
-    .xt_rx0_gnt    (xt_rx0_gnt),
-    .rx0_rdata     (rx0_rdata),
-    .xt_rx1_req    (xt_rx1_req),
-    .xt_rx1_we     (xt_rx1_we),
-    .xt_rx1_addr   (xt_rx1_addr),
-    .xt_rx1_wdata  (xt_rx1_wdata),
-    .xt_rx1_bm     (xt_rx1_bm),
-    .xt_rx1_gnt    (xt_rx1_gnt),
-    .rx1_rdata     (rx1_rdata),
-    .xt_bt0_req    (xt_bt0_req),
-    .xt_bt0_addr   (xt_bt0_addr),
-    .xt_bt0_gnt    (xt_bt0_gnt),
-    .bt0_rdata     (bt0_rdata),
-    .xt_bt1_req    (xt_bt1_req),
-    .xt_bt1_addr   (xt_bt1_addr),
-    .xt_bt1_gnt    (xt_bt1_gnt),
-    .bt1_rdata     (bt1_rdata),
-    .tbl_req       (tbl_req),
-    .tbl_we        (tbl_we),
-    .tbl_addr      (tbl_addr),
-    .tbl_wdata     (tbl_wdata),
-    .tbl_ack       (coef_tbl_ack),
-    .tbl_rdata     (coef_tbl_rdata)
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .clear_start     (memtest_sweep),
+    .xt_start        (xt_start),
+    .xt_en           (xt_en),
+    .xt_mu           (xt_mu),
+    .rx_work_half0   (rx_work_half0),
+    .rx_work_half1   (rx_work_half1),
+    .xt_done         (xt_done),
+    .clear_busy      (coef_clear_busy),
+    .xt_rx0_req      (xt_rx0_req),
+    .xt_rx0_we       (xt_rx0_we),
+    .xt_rx0_addr     (xt_rx0_addr),
+    .xt_rx0_wdata    (xt_rx0_wdata),
+    .xt_rx0_bm       (xt_rx0_bm),
+    .xt_rx0_gnt      (xt_rx0_gnt),
+    .rx0_rdata       (rx0_rdata),
+    .xt_rx1_req      (xt_rx1_req),
+    .xt_rx1_we       (xt_rx1_we),
+    .xt_rx1_addr     (xt_rx1_addr),
+    .xt_rx1_wdata    (xt_rx1_wdata),
+    .xt_rx1_bm       (xt_rx1_bm),
+    .xt_rx1_gnt      (xt_rx1_gnt),
+    .rx1_rdata       (rx1_rdata),
+    .xt_bt0_req      (xt_bt0_req),
+    .xt_bt0_addr     (xt_bt0_addr),
+    .xt_bt0_gnt      (xt_bt0_gnt),
+    .bt0_rdata       (bt0_rdata),
+    .xt_bt1_req      (xt_bt1_req),
+    .xt_bt1_addr     (xt_bt1_addr),
+    .xt_bt1_gnt      (xt_bt1_gnt),
+    .bt1_rdata       (bt1_rdata),
+    .tbl_req         (tbl_req),
+    .tbl_we          (tbl_we),
+    .tbl_addr        (tbl_addr),
+    .tbl_wdata       (tbl_wdata),
+    .tbl_ack         (coef_tbl_ack),
+    .tbl_rdata       (coef_tbl_rdata),
+    .memtest_command (east_command),
+    .memtest_fail    (coef_collar_fail)
   );
 
-  // Ring accesses to a table wait for its clear sweep inside the owner, so the busy flags are not needed here.
-  logic unused_clear_busy;
-
-  assign unused_clear_busy = bit0_clear_busy ^ bit1_clear_busy ^ coef_clear_busy;
+  // Ring accesses to a table wait for its clear sweep inside the owner. A memory test may start only
+  // when no sweep runs.
+  assign sweep_busy = tap_clear_busy | bit0_clear_busy | bit1_clear_busy | coef_clear_busy;
 
   // MAPPER AND DEMAPPER
   mapper u_mapper (

@@ -1,40 +1,52 @@
-// Single-port 512x64 symbol buffer memory with a registered read port.
+// Single-port 512x64 symbol buffer memory with a registered read port and the self-test pins.
 module sram_512x64 (
   input  logic        clk,
+  input  logic        hold,
   input  logic        req,
   input  logic        we,
   input  logic [8:0]  addr,
   input  logic [63:0] wdata,
   input  logic [63:0] bm,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  input  logic        bist_en,
+  input  logic        bist_men,
+  input  logic        bist_wen,
+  input  logic        bist_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [63:0] bist_din,
+  input  logic [63:0] bist_bm
 );
 
   logic [63:0] macro_dout;
   logic        read_pending;
+  logic        access;
+
+  // The self-test holds every functional request low around its run.
+  assign access = req & ~hold;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (req),
-    .A_WEN       (req & we),
-    .A_REN       (req & ~we),
+    .A_MEN       (access),
+    .A_WEN       (access & we),
+    .A_REN       (access & ~we),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
     .A_DOUT      (macro_dout),
     .A_BM        (bm),
-    .A_BIST_CLK  (1'b0),
-    .A_BIST_EN   (1'b0),
-    .A_BIST_MEN  (1'b0),
-    .A_BIST_WEN  (1'b0),
-    .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR (9'd0),
-    .A_BIST_DIN  (64'd0),
-    .A_BIST_BM   (64'd0)
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_men),
+    .A_BIST_WEN  (bist_wen),
+    .A_BIST_REN  (bist_ren),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_din),
+    .A_BIST_BM   (bist_bm)
   );
 
   // OUTPUT REGISTER
   always_ff @(posedge clk) begin
-    read_pending <= req & ~we;
+    read_pending <= (access & ~we) | (bist_men & bist_ren);
     if (read_pending) rdata <= macro_dout;
   end
 

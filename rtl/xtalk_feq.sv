@@ -3,6 +3,8 @@ module xtalk_feq (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic        clear_start,
 
   input  logic        xt_start,
   input  logic        xt_en,
@@ -41,7 +43,10 @@ module xtalk_feq (
   input  logic [15:0] tbl_addr,
   input  logic [31:0] tbl_wdata,
   output logic        tbl_ack,
-  output logic [31:0] tbl_rdata
+  output logic [31:0] tbl_rdata,
+
+  input  logic [16:0] memtest_command,
+  output logic [1:0]  memtest_fail
 );
 
   // SOURCE INDICES
@@ -95,10 +100,14 @@ module xtalk_feq (
   endfunction
 
   // CLEAR SWEEP
+  // The sweep runs after every reset and again after a memory test.
   logic [7:0] clear_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_busy <= 1'b1;
+      clear_addr <= 8'd0;
+    end else if (clear_start) begin
       clear_busy <= 1'b1;
       clear_addr <= 8'd0;
     end else if (clear_busy) begin
@@ -596,24 +605,102 @@ module xtalk_feq (
     end
   end
 
+  // SELF-TEST COLLARS AND MEMORIES
+  logic        coef_hold [2];
+  logic        coef_bist_en [2];
+  logic        coef_bist_men [2];
+  logic        coef_bist_wen [2];
+  logic        coef_bist_ren [2];
+  logic [7:0]  coef_bist_addr [2];
+  logic [63:0] coef_bist_din [2];
+  logic [63:0] coef_bist_bm [2];
+
+  memtest_collar #(.DEPTH(256), .WIDTH(64)) u_coef_ram0_collar (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (memtest_command),
+    .hold        (coef_hold[0]),
+    .a_bist_en   (coef_bist_en[0]),
+    .a_bist_men  (coef_bist_men[0]),
+    .a_bist_wen  (coef_bist_wen[0]),
+    .a_bist_ren  (coef_bist_ren[0]),
+    .a_bist_addr (coef_bist_addr[0]),
+    .a_bist_din  (coef_bist_din[0]),
+    .a_bist_bm   (coef_bist_bm[0]),
+    .b_bist_en   (),
+    .b_bist_men  (),
+    .b_bist_wen  (),
+    .b_bist_ren  (),
+    .b_bist_addr (),
+    .b_bist_din  (),
+    .b_bist_bm   (),
+    .a_rdata     (coef_rdata[0]),
+    .b_rdata     (64'd0),
+    .fail        (memtest_fail[0])
+  );
+
   sram_256x64 u_coef_ram0 (
-    .clk   (clk),
-    .req   (coef_req[0]),
-    .we    (coef_we[0]),
-    .addr  (coef_addr[0]),
-    .wdata (coef_wdata[0]),
-    .bm    (coef_bm[0]),
-    .rdata (coef_rdata[0])
+    .clk       (clk),
+    .hold      (coef_hold[0]),
+    .req       (coef_req[0]),
+    .we        (coef_we[0]),
+    .addr      (coef_addr[0]),
+    .wdata     (coef_wdata[0]),
+    .bm        (coef_bm[0]),
+    .rdata     (coef_rdata[0]),
+    .bist_en   (coef_bist_en[0]),
+    .bist_men  (coef_bist_men[0]),
+    .bist_wen  (coef_bist_wen[0]),
+    .bist_ren  (coef_bist_ren[0]),
+    .bist_addr (coef_bist_addr[0]),
+    .bist_din  (coef_bist_din[0]),
+    .bist_bm   (coef_bist_bm[0])
+  );
+
+  memtest_collar #(.DEPTH(256), .WIDTH(64)) u_coef_ram1_collar (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .command     (memtest_command),
+    .hold        (coef_hold[1]),
+    .a_bist_en   (coef_bist_en[1]),
+    .a_bist_men  (coef_bist_men[1]),
+    .a_bist_wen  (coef_bist_wen[1]),
+    .a_bist_ren  (coef_bist_ren[1]),
+    .a_bist_addr (coef_bist_addr[1]),
+    .a_bist_din  (coef_bist_din[1]),
+    .a_bist_bm   (coef_bist_bm[1]),
+    .b_bist_en   (),
+    .b_bist_men  (),
+    .b_bist_wen  (),
+    .b_bist_ren  (),
+    .b_bist_addr (),
+    .b_bist_din  (),
+    .b_bist_bm   (),
+    .a_rdata     (coef_rdata[1]),
+    .b_rdata     (64'd0),
+    .fail        (memtest_fail[1])
   );
 
   sram_256x64 u_coef_ram1 (
-    .clk   (clk),
-    .req   (coef_req[1]),
-    .we    (coef_we[1]),
-    .addr  (coef_addr[1]),
-    .wdata (coef_wdata[1]),
-    .bm    (coef_bm[1]),
-    .rdata (coef_rdata[1])
+    .clk       (clk),
+    .hold      (coef_hold[1]),
+    .req       (coef_req[1]),
+    .we        (coef_we[1]),
+    .addr      (coef_addr[1]),
+    .wdata     (coef_wdata[1]),
+    .bm        (coef_bm[1]),
+    .rdata     (coef_rdata[1]),
+    .bist_en   (coef_bist_en[1]),
+    .bist_men  (coef_bist_men[1]),
+    .bist_wen  (coef_bist_wen[1]),
+    .bist_ren  (coef_bist_ren[1]),
+    .bist_addr (coef_bist_addr[1]),
+    .bist_din  (coef_bist_din[1]),
+    .bist_bm   (coef_bist_bm[1])
   );
 
   // RING ANSWER

@@ -119,7 +119,8 @@ module echo_tb;
     .tx_drain_half_0 (tx_drain_half_0),
     .tx_drain_half_1 (tx_drain_half_1),
     .tx_swap_0       (tx_swap_0),
-    .tx_swap_1       (tx_swap_1)
+    .tx_swap_1       (tx_swap_1),
+    .written_clear   (1'b0)
   );
 
   // TRANSMIT BUFFERS
@@ -156,13 +157,21 @@ module echo_tb;
     );
 
     sram_512x64 u_tx_buf (
-      .clk   (clk),
-      .req   (mem_req),
-      .we    (mem_we),
-      .addr  (mem_addr),
-      .wdata (mem_wdata),
-      .bm    (mem_bm),
-      .rdata (tx_rdata[mode])
+      .clk       (clk),
+      .req       (mem_req),
+      .we        (mem_we),
+      .addr      (mem_addr),
+      .wdata     (mem_wdata),
+      .bm        (mem_bm),
+      .rdata     (tx_rdata[mode]),
+      .hold      (1'b0),
+      .bist_en   ('0),
+      .bist_men  ('0),
+      .bist_wen  ('0),
+      .bist_ren  ('0),
+      .bist_addr ('0),
+      .bist_din  ('0),
+      .bist_bm   ('0)
     );
   end
 
@@ -218,13 +227,29 @@ module echo_tb;
     );
 
     sram_dp_256x32 u_tap_ram (
-      .clk     (clk),
-      .a_req   (tap_a_req[lane]),
-      .a_addr  (tap_a_addr[lane]),
-      .a_rdata (tap_rdata[lane]),
-      .b_req   (tap_b_req[lane]),
-      .b_addr  (tap_b_addr[lane]),
-      .b_wdata (tap_b_wdata[lane])
+      .clk         (clk),
+      .a_req       (tap_a_req[lane]),
+      .a_addr      (tap_a_addr[lane]),
+      .a_rdata     (tap_rdata[lane]),
+      .b_req       (tap_b_req[lane]),
+      .b_addr      (tap_b_addr[lane]),
+      .b_wdata     (tap_b_wdata[lane]),
+      .hold        (1'b0),
+      .b_rdata     (),
+      .a_bist_en   ('0),
+      .a_bist_men  ('0),
+      .a_bist_wen  ('0),
+      .a_bist_ren  ('0),
+      .a_bist_addr ('0),
+      .a_bist_din  ('0),
+      .a_bist_bm   ('0),
+      .b_bist_en   ('0),
+      .b_bist_men  ('0),
+      .b_bist_wen  ('0),
+      .b_bist_ren  ('0),
+      .b_bist_addr ('0),
+      .b_bist_din  ('0),
+      .b_bist_bm   ('0)
     );
   end
 
@@ -268,7 +293,8 @@ module echo_tb;
     .table_address    (table_address),
     .tap_tbl_ack      (tap_tbl_ack),
     .tap_tbl_rdata    (tap_tbl_rdata),
-    .tap_clear_busy   (tap_clear_busy)
+    .tap_clear_busy   (tap_clear_busy),
+    .clear_start      (1'b0)
   );
 
   residual #(

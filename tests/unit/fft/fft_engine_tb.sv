@@ -106,13 +106,21 @@ module fft_engine_tb;
     );
 
     sram_512x64 u_buf (
-      .clk   (clk),
-      .req   (mem_req[b]),
-      .we    (mem_we[b]),
-      .addr  (mem_addr[b]),
-      .wdata (mem_wdata[b]),
-      .bm    (mem_bm[b]),
-      .rdata (rdata[b])
+      .clk       (clk),
+      .req       (mem_req[b]),
+      .we        (mem_we[b]),
+      .addr      (mem_addr[b]),
+      .wdata     (mem_wdata[b]),
+      .bm        (mem_bm[b]),
+      .rdata     (rdata[b]),
+      .hold      (1'b0),
+      .bist_en   ('0),
+      .bist_men  ('0),
+      .bist_wen  ('0),
+      .bist_ren  ('0),
+      .bist_addr ('0),
+      .bist_din  ('0),
+      .bist_bm   ('0)
     );
   end
 

@@ -130,7 +130,12 @@ module ring_tb;
     .tx_underrun    (tx_underrun),
     .rx_overflow    (rx_overflow),
     .lat_max        (4'd6),
-    .lat_max_clear  (lat_max_clear)
+    .lat_max_clear  (lat_max_clear),
+    .sweep_busy     (1'b0),
+    .memtest_start  (),
+    .memtest_busy   (1'b0),
+    .memtest_status (32'd0),
+    .memtest_fail   (32'd0)
   );
 
   // TABLE OWNER MODEL
@@ -290,14 +295,14 @@ module ring_tb;
     write_register(16'h0000, 32'h0000_0001, 2'd1);
     write_register(16'h0009, 32'h0000_0010, 2'd1);
     read_register(16'h0009, 2'd0, 32'd24);
-    read_register(16'h000A, 2'd1, 32'd0);
+    read_register(16'h000D, 2'd1, 32'd0);
     read_register(16'h1400, 2'd1, 32'd0);
     read_register(16'hFF02, 2'd1, 32'd0);
 
     // release number, read only
-    read_register(16'hFF01, 2'd0, 32'h11);
+    read_register(16'hFF01, 2'd0, 32'h20);
     write_register(16'hFF01, 32'h0000_0012, 2'd1);
-    read_register(16'hFF01, 2'd0, 32'h11);
+    read_register(16'hFF01, 2'd0, 32'h20);
     write_register(16'h2200, 32'h1, 2'd1);
 
     // sticky status

@@ -7,6 +7,7 @@ rtl/clock_gate.sv
 rtl/sram_256x32.sv
 rtl/sram_256x64.sv
 rtl/bit_table_port.sv
+rtl/memtest_collar.sv
 rtl/coef_cmul.sv
 rtl/xtalk_feq.sv
 rtl/mapper.sv
