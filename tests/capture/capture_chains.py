@@ -13,8 +13,8 @@ CLOCK_GATE = re.compile(r"sg13g2_slgcp")
 # SRAM READ DATA
 # The macros are not loaded, so their outputs and the registers that take them are unknown after a capture.
 MASKED = re.compile(r"u_core\.(u_bit_ram[01]\.rdata|u_rx_buf[01]\.rdata|u_tx_buf[01]\.rdata"
-                    r"|u_tap_ram[0-3]\.a_rdata|u_xtalk_feq\.u_coef_ram[01]\.rdata)\[\d+\]\$")
-MASKED_BITS = 576
+                    r"|u_tap_ram[0-3]\.[ab]_rdata|u_xtalk_feq\.u_coef_ram[01]\.rdata)\[\d+\]\$")
+MASKED_BITS = 704
 
 
 class ChainError(Exception):
