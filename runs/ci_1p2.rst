@@ -41,11 +41,12 @@ ended the same way in 552 s.
    3 passed, 0 failed
    the fill check fails as it must on both bad inputs
    pad list self-test: the case without a pad fails as it must
-   clock report: missing file '/work/ci12b/build/clock/selftest/absent.spef'
+   clock report: missing file 'build/clock/selftest/absent.spef'
    17 passed, 0 failed
 
 The lines marked FAIL are bad inputs that must fail: the three floorplan cases, the swapped scan chain copy
 (6 of 8 chains), and the two capture self-test cases, an inverted flop input (6 bits differ) and a capture
 that pulses ``hclk`` with ``clk`` (122 bits differ). The capture run is that of CI, on the placed netlist
 against the synthesized one, with 18 captures, 6 on each clock. The early sign-off has 31 ``sdc`` items
-because the configuration now has mode ``capture``.
+because the configuration now has mode ``capture``. The clock report names its missing file by the full path
+of the clone, which is shortened here to the build folder.
