@@ -184,7 +184,10 @@ def flop_counts(netlist):
 
 
 def load(path):
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    if not os.environ.get("PDK_ROOT"):
+        sys.exit("scan trace: PDK_ROOT is not set, and the kit's cell models are read from "
+                 "$PDK_ROOT/ihp-sg13g2/libs.ref")
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
     outputs = output_pins([os.path.join(kit, model) for model in KIT_MODELS])
     return Netlist(path, outputs)
 
