@@ -1,7 +1,7 @@
 ROOT := $(abspath ../../..)
 include $(ROOT)/tools/tools.mk
 
-BUILD_DIR  := /var/cache/sourwood/echo
+BUILD_DIR  := $(ROOT)/build/echo
 ECHO_TAPS  := 16 24 28
 
 .PHONY: test verilate vectors
