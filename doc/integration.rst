@@ -368,6 +368,51 @@ bits each), ``u_core.u_tap_ram[0-3].a_rdata[*]`` (32 bits each) and
 other scan flop captures the value that the logic computes from the shifted
 state, and ``make capture`` checks that on the final netlist.
 
+Memory self-test
+----------------
+
+From release 2.0 the twelve SRAMs are tested by the on-chip memory self-test,
+run from the register ring with ``test_mode`` low and no pad of its own. The
+tester runs ``clk`` at 115 MHz, since the test is at speed, and the ring on
+``rck`` as in function. The registers and every outcome are specified in
+`Sourwood-DMT interface <interface.rst>`_ (Memory self-test).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - ``rst_n`` low, then high with ``test_mode`` and ``scan_en`` low, and
+       ``clk``, ``hclk`` and ``rck`` running
+   * - 2
+     - Wait at least 300 ``clk`` cycles (2.6 us) for the clear sweeps that
+       follow the reset, or read ``MEMTEST_STATUS`` until a start is
+       accepted
+   * - 3
+     - Write 1 to ``MEMTEST_CTRL`` (0x000A). Status 0 means the test has
+       started, status 1 that it was refused (``CTRL.run`` set or a sweep
+       running)
+   * - 4
+     - Wait 17,696 ``clk`` cycles (153.9 us), or read ``MEMTEST_STATUS``
+       (0x000B) until done (bit 1) is set
+   * - 5
+     - Read ``MEMTEST_STATUS``: pass (bit 2) set means every memory passed
+       on every port. Otherwise bits 16 to 27 give the failing memories, and
+       ``MEMTEST_FAIL`` (0x000C) the first failure
+   * - 6
+     - Load the tables again before the modem is started, since the test
+       leaves them cleared
+
+The memory numbers of the fail bits are those of the interface note: 0 to 3
+the tap memories, 4 and 5 the receive buffers, 6 and 7 the transmit buffers,
+8 and 9 the canceller coefficients, 10 and 11 the bit tables. A failure on
+port B can only be at a tap memory. The test checks each array, its decoder,
+its bit masks and its read path through the BIST pins. The functional
+address, data and control inputs of the macros are observed by neither the
+memory test nor a scan capture.
+
 Notch
 -----
 

@@ -768,3 +768,73 @@ placement and routing stand and only the change is new.
   cell, and repairs timing with the margins of 1.0 (0.4 ns setup, 0.15 ns
   hold). The sign-off of 1.1 holds placement, pins, pin order and outline to
   the 1.0 database.
+
+Release 2.0
+-----------
+
+Release 2.0 adds a memory built-in self-test (MBIST) of the twelve SRAMs and
+is laid out anew from ``rtl/`` with the floorplan of release 1.x: the same
+outline, notch, pad ring and pinout, macro places and orientations, power
+grid, clocks and modes. ``REVISION`` reads 0x20. What software sees is in
+`Sourwood-DMT interface <interface.rst>`_ (Memory self-test), and the tester's
+sequence in `Integration notes <integration.rst>`_ (Memory self-test).
+
+Structure
+~~~~~~~~~
+
+- ``memtest`` is the sequencer on ``clk`` beside ``regs``. A cycle counter
+  from the starting write sets the schedule, and an element, step and
+  address counter makes one operation a cycle. The command register carries
+  17 bits (hold, enable, read, write, masked, background, polarity, port and
+  the 9-bit address) to four branches.
+- ``memtest_station`` carries the command out and the fail bits back on one
+  branch. The north-west (tap memories), west (receive buffers) and south
+  (transmit buffers) branches run 1.0 to 1.6 mm from ``regs`` in the 1.x
+  placement and get one station each way. The east branch (canceller
+  coefficients and bit tables) runs 0.5 to 1.0 mm and gets none.
+- ``memtest_collar`` sits beside each memory wrapper, the two coefficient
+  collars inside ``xtalk_feq`` with their memories. It registers the command,
+  drives the BIST pins from registers, carries the expected word along with
+  each read for the two cycles until the wrapper's read register holds the
+  data, and keeps a sticky fail bit. Data, mask and expected word repeat every
+  two bits, so one odd and one even register drive each 32- or 64-bit bus.
+- The fail bits return through the stations. ``memtest`` delays the east
+  bits by two cycles, so every memory's bit arrives 8 cycles after its
+  operation left the command register, and an 8-deep history of the issued
+  operations gives the address, element and port of the first failure.
+- Every wrapper ties its BIST clocks to the net of its functional clocks,
+  holds its functional requests low while the collar's hold is set, and loads
+  its read register on a BIST read as on a functional one. The tap memory
+  wrapper has a port-B read register for the test. Each BIST enable pin is
+  the collar's enable register AND NOT ``test_mode``.
+- The MBIST flops sit behind 16 clock gates (one in ``memtest``, one for each
+  station and one in each collar), which open only while a command or its
+  hold passes, so the workload's power rises by little more than their
+  leakage.
+
+Schedule
+~~~~~~~~
+
+Counted from the edge that starts the test, the command register carries the
+hold from cycle 0, the enable from cycle 14 and the 17,664 operations from
+cycle 16. After the last operation the enable stays two idle cycles and the
+hold eight more, which covers the 8-cycle return of the last result. The test
+ends at cycle 17,696, three cycles after the hold has left the farthest
+memory, and the clear sweeps of the owners start at that edge. At each
+memory this gives the hold at least two cycles before the enable rises, two
+idle cycles before the first and after the last operation, and the hold at
+least eight cycles after the enable falls, against the datasheet's one quiet
+cycle on each side of an enable change.
+
+Timing and test
+~~~~~~~~~~~~~~~
+
+The BIST pins are registered at the collar and timed in ``func`` against
+``clk`` at the macro's BIST clock, which is the functional clock net. The
+enable pins have no timing arc in the kit's Liberty, so the quiet cycles are
+held by the schedule and checked by an assertion in the testbench's memory
+models on every run. No new timing exception was needed. The MBIST flops are
+scan flops on the eight chains like any other. In ``shift`` and ``capture``
+the enables are held low by ``test_mode``, so the macros stay on their
+functional pins, and the capture simulation masks 704 read data registers
+(576 as before and the 128 port-B registers).
