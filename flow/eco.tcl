@@ -25,6 +25,15 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 
+# A read path of a receive buffer missed setup by 0.18 ns on the first routed layout of release 2.0, through a
+# repair buffer of drive 1 on a routed detour that the estimate had not seen. The router's extraction puts
+# about 1.5 pF on every pad net, which the open extractor of the final timing does not see, so the paths from
+# and to the ports are left out of this repair and judged by the final timing alone.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
 # Cells that repair left alone are locked, so that legalization moves only new and resized cells.
 set locked {}
 foreach inst [$block getInsts] {
@@ -73,14 +82,19 @@ detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
     -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
 
 # ANTENNAS
-if {[check_antennas -report_file $report_dir/12_eco_antenna.txt] > 0} {
+# Each round of diodes reroutes the nets it touched, which can leave a new violation, so the repair runs again
+# until the check is clean or the rounds are spent.
+for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
+    if {[check_antennas -report_file $report_dir/12_eco_antenna.txt] == 0} {
+        break
+    }
     repair_antennas $antenna_diode -ratio_margin $antenna_margin
     detailed_placement
     filler_placement $filler_masters
     global_connect
     detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
         -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
-    check_antennas -report_file $report_dir/12_eco_antenna.txt
 }
+check_antennas -report_file $report_dir/12_eco_antenna.txt
 
 save_stage 12_eco

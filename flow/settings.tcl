@@ -145,6 +145,7 @@ set lockup_master sg13g2_dllrq_1
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+set read_register_gap 6.0         ;# from the macro halo to a read data register, in um
 set tie_separation 1.0            ;# keeps repair from merging the tie cells again
 set output_pad_master sg13g2_IOPadOut16mA
 
@@ -218,6 +219,12 @@ set small_clock_registers 10
 # TIMING REPAIR
 set setup_margin 0.4
 set hold_margin 0.15              ;# SRAM inputs need it at the fast corner
+
+# After routing, repair works on the router's extraction, which read a receive buffer's read path 0.10 ns better
+# than the final timing on the first routed layout of release 2.0, so the margin covers that difference.
+set eco_setup_margin 0.3
+set eco_hold_margin 0.05
+set eco_antenna_rounds 3
 
 # Slew is repaired on estimated wires, and the routed mask nets of the receive buffers came out 30% slower, over
 # the 0.595 ns limit of the SRAM inputs. Repair keeps a quarter of every slew limit in hand.
