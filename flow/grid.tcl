@@ -180,4 +180,38 @@ add_pdn_connect -grid notch_ring -layers {TopMetal1 TopMetal2}
 add_pdn_connect -grid notch_ring -layers {Metal1 TopMetal1}
 pdngen
 
+# SUPPLY BOND PADS
+# The pad connection of the ring also puts a full TopVia2 array over each supply bond pad, under its pad
+# opening, where the kit advises against vias (Pad.kR, Pad.gR). The array is removed after the last pass. The
+# bond pad and its pad cell join their own metals, and the ring reaches the pad ring over its straps, whose
+# vias lie outside every opening.
+set removed_vias 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $bondpad_master} {
+        continue
+    }
+    set net [[$inst findITerm pad] getNet]
+    if {$net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+        continue
+    }
+    set pad_box [$inst getBBox]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [$sbox xMax] <= [$pad_box xMin] || [$sbox xMin] >= [$pad_box xMax]
+                    || [$sbox yMax] <= [$pad_box yMin] || [$sbox yMin] >= [$pad_box yMax]} {
+                continue
+            }
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+            }
+            if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+                odb::dbSBox_destroy $sbox
+                incr removed_vias
+            }
+        }
+    }
+}
+puts "TopVia2 arrays taken off supply bond pads: $removed_vias"
+
 save_stage 4_grid
