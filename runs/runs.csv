@@ -33,3 +33,4 @@ signoff_1p2_record,signoff pass,0.862,0.00,0.114,,0,2270117,61738,,ed2f5ff-dirty
 drc_extra_1p2,drc with the kit's extra rules: 0 counted and 14748 recommended-rule markers under supply pads,,,,,0,,,,ed2f5ff-dirty
 release_1_2,signoff pass (release),0.862,0.00,0.114,,0,2270117,61738,,95da881
 signoff_1p1_checkout,signoff pass (release) in the bd0e0e9 worktree,0.862,0.00,0.114,,0,2270117,61738,,bd0e0e9
+pad_topvia2,grid: TopVia2 arrays taken off the 12 supply bond pads (kit deck on a pad clip: Pad.kR 5012 to 1056 and Pad.gR 572 to 12; IR VDD 2.482 mV and VSS 2.004 mV; EM worst 0.166),0.583,0.00,0.095,,,,,,444b2de

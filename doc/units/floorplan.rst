@@ -220,7 +220,8 @@ Power grid
 The core supply is VDD and VSS at 1.2 V. The grid has:
 
 - a core ring of two 10 um wires (TopMetal1 north-south, TopMetal2 east-west), 2 um apart and 4 um from the rows,
-  connected to the core supply pads;
+  joined to the supply rails of the pad ring by the TopMetal2 straps of the east and west sides, which run out
+  over the pad rows;
 - TopMetal1 and TopMetal2 straps of 6 um at a pitch of 75.6 um over the L;
 - Metal1 rails along the rows, connected to TopMetal1 by via stacks;
 - Metal5 straps of 2 um at a 10 um pitch over every SRAM, crossing the memory's Metal4 columns of ``VDD!``,
@@ -230,6 +231,10 @@ The grid generator draws only a rectangular ring. After it runs, ``grid.tcl`` cu
 of the notch corner, removes the straps that would run along the band, and draws the ring along the two inner
 edges of the notch. A second pass of the generator over the existing wires adds the vias where the cut straps and
 rails cross the new ring pieces. The notch keeps no supply wire.
+
+The pad connection of the ring also puts a 35 x 35 TopVia2 array over each supply bond pad, under its opening,
+where the kit's recommended rules Pad.kR and Pad.gR allow no via. ``grid.tcl`` removes these arrays after the
+second pass. The bond pad joins its own metals, so no supply path depends on them.
 
 Static IR drop is estimated for 200 mW of core power (167 mA), an assumption until the workload gives a figure.
 Each of the six VDD pads then feeds about 28 mA. The widest stretch of ring between two core pads is about

@@ -291,11 +291,14 @@ Known weaknesses, none of which a check fails:
 - the fill timing grounds the fill, which is pessimistic for setup and
   optimistic for hold; hold is taken without fill, where it is worse,
 - the kit's antenna deck was not run on the GDS,
-- each of the 12 core supply pads has an array of TopVia2 under its pad
-  opening, where the core ring meets the bond pad, which the kit's extra
-  rules flag under the recommended rules Pad.kR and Pad.gR (14,748 markers,
-  none counted by the sign-off check), and a later layout should move them
-  out of the opening,
+- in every release, each of the 12 core supply bond pads has a TopVia2
+  array under its pad opening from the ring's pad connection, which the
+  kit's extra rules flag under the recommended rules Pad.kR and Pad.gR
+  (14,748 markers in 1.2, none counted by the sign-off check). The grid
+  stage now removes these arrays, so the next layout has none (run record
+  TopVia2 under the supply bond pads). The kit's bond pad cell still holds
+  144 TopVia2 cuts under the opening of every one of the 81 pads, which
+  only another bond pad cell would remove,
 - one logic cell, in the 43 um channel between the receive buffers, is
   276 um from its nearest spare group, against the planned reach of about
   150 um, because no span there is long enough for a group's flop,
