@@ -129,7 +129,8 @@ pad of the netlist is missing from the order or a listed pad is missing from the
 - The first nine pads of the west side and of the south side face the notch. They carry that side's I/O supply
   pair and then converter signals, whose routes run in the gap between the pad ring and the core ring, outside the
   notch.
-- Core supply pads all face an arm of the L, so each one reaches the core ring by a short straight connection.
+- Core supply pads all face an arm of the L. They feed the supply rails of the pad ring, which the core ring
+  joins over the TopMetal2 straps of the east and west sides (Power grid).
 
 .. list-table::
    :header-rows: 1
