@@ -50,12 +50,17 @@ $(RTL_LIST): $(BUILD)/rtl/files.md5
 rtl: $(RTL_LIST)
 
 # KIT MODELS
+# The chip bench runs with its own memory models in place of the kit's, since they carry the faults and
+# checks of the memory self-test. Lint and the netlist simulations read the kit's.
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MODELS := $(KIT)/sg13g2_sram/verilog
-KIT_MODELS := \
+CELL_MODELS := \
     $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-    $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+    $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+BENCH_MODELS := tb/sram_models.sv
+KIT_MODELS := \
+    $(CELL_MODELS) \
     $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -108,9 +113,10 @@ SIM_DIR := $(BUILD)/sim
 SIM_LIST := $(SIM_DIR)/files.f
 BENCH_RUNS := $(BUILD)/sim/runs.txt
 
-$(SIM_LIST): $(RTL_LIST) design.json Makefile
+$(SIM_LIST): $(RTL_LIST) design.json Makefile $(BENCH_MODELS)
 	@mkdir -p $(@D)
-	printf '%s\n' $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) $(addprefix -v ,$(KIT_MODELS)) $(RTL_FILES) $(BENCH_FILES) > $@
+	printf '%s\n' $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(BENCH_FILES) \
+	    $(BENCH_MODELS) > $@
 
 # Each run of the bench is one line of plusargs, and its log must end in BENCH PASS.
 sim: $(SIM_LIST)

@@ -64,6 +64,7 @@
   "bench": {
     "top": "sourwood_tb",
     "files": [
+      "tb/memtest_pkg.sv",
       "tb/sourwood_tb.sv"
     ],
     "inc": [],
@@ -78,12 +79,12 @@
       "+test=reset_host",
       "+test=flag +channel_delay=200",
       "+test=host",
-      "+test=deadline",
-      "+test=run_clear",
+      "+test=run_clear,xtalk",
       "+test=echo",
-      "+test=ring",
-      "+test=xtalk",
-      "+test=revision"
+      "+test=ring,deadline",
+      "+test=revision",
+      "+test=memtest+workload",
+      "+test=memtest_faults"
     ]
   },
   "spec": "doc/plan.rst",

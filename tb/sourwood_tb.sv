@@ -24,7 +24,7 @@ module sourwood_tb;
   localparam longint DEADLINE_LEAD   = 35;    // release of the first byte before the deadline
   localparam int ID_VALUE        = 32'h5D7A;
   localparam int ECHO_TAPS_VALUE = 16;
-  localparam int REVISION_VALUE  = 32'h11;
+  localparam int REVISION_VALUE  = 32'h20;
 
   // REGISTER MAP
   localparam logic [15:0] REG_ID        = 16'h0000;
@@ -37,8 +37,11 @@ module sourwood_tb;
   localparam logic [15:0] REG_RX_OFFSET = 16'h0007;
   localparam logic [15:0] REG_LAT_MAX   = 16'h0008;
   localparam logic [15:0] REG_ECHO_TAPS = 16'h0009;
+  localparam logic [15:0] REG_MEMTEST_CTRL   = 16'h000A;
+  localparam logic [15:0] REG_MEMTEST_STATUS = 16'h000B;
+  localparam logic [15:0] REG_MEMTEST_FAIL   = 16'h000C;
   localparam logic [15:0] REG_RESET     = 16'hFF00;
-  localparam logic [15:0] REG_REVISION  = 16'hFF01;   // release 1.1: [7:4] major, [3:0] minor
+  localparam logic [15:0] REG_REVISION  = 16'hFF01;   // [7:4] major, [3:0] minor release
   localparam logic [15:0] TAP_BASE      = 16'h1000;
   localparam logic [15:0] BIT_BASE      = 16'h2000;
   localparam logic [15:0] COEF_BASE     = 16'h3000;
@@ -381,6 +384,7 @@ module sourwood_tb;
   logic [63:0] ring_queue [$];
   logic [63:0] ring_frame_sent [RING_SLOTS];
   longint      ring_time_sent [RING_SLOTS];
+  real         ring_launch_ns [RING_SLOTS];
   logic        ring_optional [RING_SLOTS];
   logic [63:0] ring_frame_back [RING_SLOTS];
   logic        ring_back [RING_SLOTS];
@@ -395,6 +399,13 @@ module sourwood_tb;
   logic        ring_armed = 1'b0;
   logic        next_optional = 1'b0;
 
+  // The datasheet rule is left out from the posting of a write that sets RESET bit 0 to the answer of the
+  // write that clears it, because that reset drops the BIST enables at once.
+  logic        clk_reset_posted = 1'b0;
+  int          reset_release_id = -1;
+
+  always @* memtest_pkg::rule_armed = !test_mode && rst_n && !clk_reset_posted;
+
   function automatic logic [63:0] ring_frame(input logic [3:0] cmd, input logic [3:0] hop,
                                              input logic [15:0] address, input logic [31:0] data);
     return {cmd, hop, 2'b00, 6'b0, address, data};
@@ -405,6 +416,7 @@ module sourwood_tb;
       ring_shift_out = ring_queue.pop_front();
       ring_frame_sent[ring_started % RING_SLOTS] = ring_shift_out;
       ring_time_sent[ring_started % RING_SLOTS] = rck_cycle + 1;
+      ring_launch_ns[ring_started % RING_SLOTS] = $realtime;
       ring_started++;
       ring_bits_out = 64;
     end
@@ -471,11 +483,20 @@ module sourwood_tb;
     end
     ring_frame_back[slot] = frame;
     ring_back[slot] = 1'b1;
+    if (ring_matched == reset_release_id) clk_reset_posted = 1'b0;
     ring_matched++;
   endfunction
 
   task automatic ring_post(input logic [63:0] frame, output int id);
     id = ring_posted;
+    if (frame[63:60] == CMD_WRITE && frame[59:56] == 4'd0 && frame[47:32] == REG_RESET) begin
+      if (frame[0]) begin
+        clk_reset_posted = 1'b1;
+        reset_release_id = -1;
+      end else begin
+        reset_release_id = id;
+      end
+    end
     ring_back[id % RING_SLOTS] = 1'b0;
     ring_optional[id % RING_SLOTS] = next_optional;
     next_optional = 1'b0;
@@ -1388,8 +1409,8 @@ module sourwood_tb;
     dac_armed = 1'b1;
   endtask
 
-  // REVISION (release 1.1)
-  // REVISION is local to the ring node on rck, so each read of it must give 0x11 with status 0 whatever
+  // REVISION
+  // REVISION is local to the ring node on rck, so each read of it must give 0x20 with status 0 whatever
   // the clk and hclk domains do, and a write must end with status 1, carry its own data back and change
   // nothing. Release 1.0 answers 0xFF01 with status 1 and data 0, which must fail here.
   int revision_reads = 0;
@@ -1629,10 +1650,600 @@ module sourwood_tb;
     if (revision_reads < 50) fail($sformatf("bench: only %0d REVISION reads were checked", revision_reads));
   endtask
 
+  // MEMORY SELF-TEST
+  // The memory models measure each port's enable window and check its operations against the reference
+  // stream. The bench marks their counters before a test and judges the difference after it.
+  localparam int  MEMTEST_CYCLES = 17696;
+  localparam int  MEMTEST_MARGIN = 12;          // clk cycles, about one rck cycle of decode jitter
+  localparam int  SWEEP_CYCLES   = 256;
+  localparam real RING_DECODE_NS = 6450.0;      // from the launch of a frame to the rck edge that decodes it
+  localparam real RING_ROUND_NS  = 19300.0;     // from the posting of a frame to its whole response
+  localparam logic [31:0] MEMTEST_BUSY = 32'h1;
+  localparam logic [31:0] MEMTEST_DONE = 32'h2;
+  localparam logic [31:0] MEMTEST_PASS = 32'h4;
+  localparam logic [31:0] MEMTEST_FAIL_BITS = 32'h0FFF_0000;
+  localparam int  MEMTEST_CASE_WORDS = 16;
+
+  int  window_mark [memtest_pkg::MEMORIES][2];
+  int  matched_mark [memtest_pkg::MEMORIES][2];
+  int  stream_error_mark [memtest_pkg::MEMORIES][2];
+  int  functional_mark [memtest_pkg::MEMORIES];
+  real memtest_start_ns = 0.0;   // decode of the last start
+  real memtest_end_ns = 0.0;     // and the edge where its test must end
+  real memtest_done_ns = 0.0;    // decode of the first read that saw done
+  int  memtest_tests = 0;
+  logic [31:0] memtest_case [0:25 + 32 * MEMTEST_CASE_WORDS];
+
+  function automatic void memtest_mark();
+    for (int m = 0; m < memtest_pkg::MEMORIES; m++) begin
+      for (int p = 0; p < 2; p++) begin
+        window_mark[m][p] = memtest_pkg::enable_windows[m][p];
+        matched_mark[m][p] = memtest_pkg::stream_matched[m][p];
+        stream_error_mark[m][p] = memtest_pkg::stream_errors[m][p];
+      end
+      functional_mark[m] = memtest_pkg::functional_in_test[m];
+    end
+  endfunction
+
+  function automatic string port_name(input int m, input int p);
+    return $sformatf("%s port %s", memtest_pkg::memory_name(m), p ? "B" : "A");
+  endfunction
+
+  // No enable may have risen since the mark.
+  function automatic void memtest_quiet(input string what);
+    for (int m = 0; m < memtest_pkg::MEMORIES; m++)
+      for (int p = 0; p < memtest_pkg::memory_ports(m); p++)
+        if (memtest_pkg::enable_windows[m][p] != window_mark[m][p])
+          fail($sformatf("%s: %0d BIST enable windows at %s, expected none", what,
+                         memtest_pkg::enable_windows[m][p] - window_mark[m][p], port_name(m, p)));
+  endfunction
+
+  // One window at every port since the mark, which rose after the start and fell by end_ns. A full window has
+  // the specified length and every operation of the stream; a cut one is shorter, and what it held was right.
+  function automatic void memtest_windows(input string what, input logic full, input real end_after_ns,
+                                          input real end_ns);
+    int windows;
+    int length;
+    for (int m = 0; m < memtest_pkg::MEMORIES; m++) begin
+      for (int p = 0; p < memtest_pkg::memory_ports(m); p++) begin
+        windows = memtest_pkg::enable_windows[m][p] - window_mark[m][p];
+        length = memtest_pkg::enable_length[m][p];
+        if (windows != 1) begin
+          fail($sformatf("%s: %0d BIST enable windows at %s, expected 1", what, windows, port_name(m, p)));
+          continue;
+        end
+        if (full && length != memtest_pkg::ENABLE_CYCLES)
+          fail($sformatf("%s: BIST enable of %s high for %0d cycles, expected %0d", what, port_name(m, p), length,
+                         memtest_pkg::ENABLE_CYCLES));
+        if (!full && length >= memtest_pkg::ENABLE_CYCLES)
+          fail($sformatf("%s: BIST enable of %s high for %0d cycles, expected the test to be cut short", what,
+                         port_name(m, p), length));
+        if (full && memtest_pkg::stream_matched[m][p] - matched_mark[m][p] != memtest_pkg::stream_count(m, p))
+          fail($sformatf("%s: %0d operations of the stream at %s, expected %0d", what,
+                         memtest_pkg::stream_matched[m][p] - matched_mark[m][p], port_name(m, p),
+                         memtest_pkg::stream_count(m, p)));
+        if (memtest_pkg::stream_errors[m][p] != stream_error_mark[m][p])
+          fail($sformatf("%s: %0d operations at %s differ from the stream", what,
+                         memtest_pkg::stream_errors[m][p] - stream_error_mark[m][p], port_name(m, p)));
+        if (memtest_pkg::enable_rise_ns[m][p] < memtest_start_ns || memtest_pkg::enable_fall_ns[m][p] <= end_after_ns
+            || memtest_pkg::enable_fall_ns[m][p] > end_ns)
+          fail($sformatf("%s: BIST enable of %s high from %0.1f to %0.1f ns, outside %0.1f to %0.1f ns", what,
+                         port_name(m, p), memtest_pkg::enable_rise_ns[m][p], memtest_pkg::enable_fall_ns[m][p],
+                         memtest_start_ns, end_ns));
+        if (p == 1 && (memtest_pkg::enable_rise_ns[m][1] != memtest_pkg::enable_rise_ns[m][0]
+                       || memtest_pkg::enable_fall_ns[m][1] != memtest_pkg::enable_fall_ns[m][0]))
+          fail($sformatf("%s: the BIST enables of %s differ in time (A %0.1f to %0.1f ns, B %0.1f to %0.1f ns)", what,
+                         memtest_pkg::memory_name(m), memtest_pkg::enable_rise_ns[m][0],
+                         memtest_pkg::enable_fall_ns[m][0], memtest_pkg::enable_rise_ns[m][1],
+                         memtest_pkg::enable_fall_ns[m][1]));
+      end
+      if (memtest_pkg::functional_in_test[m] != functional_mark[m])
+        fail($sformatf("%s: %0d functional accesses at %s with its BIST enable high", what,
+                       memtest_pkg::functional_in_test[m] - functional_mark[m], memtest_pkg::memory_name(m)));
+    end
+  endfunction
+
+  // Every run: each of the twelve models found its memory once, and none complained.
+  function automatic void memtest_models_check();
+    for (int m = 0; m < memtest_pkg::MEMORIES; m++)
+      if (memtest_pkg::models_seen[m] != 1)
+        fail($sformatf("the bench's memory model of %s was found %0d times, expected once", memtest_pkg::memory_name(m),
+                       memtest_pkg::models_seen[m]));
+    if (memtest_pkg::model_errors != 0)
+      fail($sformatf("%0d complaints from the memory models (%0d against the datasheet rule)",
+                     memtest_pkg::model_errors, memtest_pkg::rule_errors));
+  endfunction
+
+  // Posts a frame whose decode falls on the last rck edge at or before decode_ns (side -1) or on the first
+  // at or after it (side 1). The ring must be idle.
+  task automatic ring_post_at(input logic [63:0] frame, input real decode_ns, input int side, output int id);
+    real decode;
+    if (ring_queue.size() != 0 || ring_bits_out != 0) fail("bench: the ring is busy where a timed frame must go");
+    forever begin
+      @(posedge rck);
+      decode = $realtime + 50.0 + RING_DECODE_NS;
+      if (side < 0 && decode + 100.0 > decode_ns) break;
+      if (side > 0 && decode >= decode_ns) break;
+    end
+    if (side < 0 && decode > decode_ns)
+      fail($sformatf("bench: a frame due for decode by %0.1f ns is decoded at %0.1f ns", decode_ns, decode));
+    ring_post(frame, id);
+  endtask
+
+  function automatic real decode_ns(input int id);
+    return ring_launch_ns[id % RING_SLOTS] + RING_DECODE_NS;
+  endfunction
+
+  task automatic memtest_begin(input string what);
+    int id;
+    logic [63:0] frame;
+    memtest_mark();
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_MEMTEST_CTRL, 32'h1), id);
+    wait (ring_started > id);
+    memtest_start_ns = decode_ns(id);
+    memtest_end_ns = memtest_start_ns + MEMTEST_CYCLES * clk_period_ns;
+    ring_wait(id, frame);
+    if (frame[55:54] != 2'd0) fail($sformatf("start of %s returned status %0d", what, frame[55:54]));
+    memtest_tests++;
+  endtask
+
+  // A read of MEMTEST_STATUS during or after a test, which sees busy or done and never both.
+  task automatic memtest_status(input string what, input logic [31:0] allowed, output logic [31:0] data,
+                                output real decoded);
+    int id;
+    logic [63:0] frame;
+    ring_post(ring_frame(CMD_READ, 4'd0, REG_MEMTEST_STATUS, 32'd0), id);
+    ring_wait(id, frame);
+    data = frame[31:0];
+    decoded = decode_ns(id);
+    if (frame[55:54] != 2'd0) fail($sformatf("MEMTEST_STATUS read %s returned status %0d", what, frame[55:54]));
+    if (data[1:0] == 2'b11) fail($sformatf("MEMTEST_STATUS read %s shows busy and done at once (0x%08h)", what, data));
+    if (data[0] && (data & ~allowed) != 0)
+      fail($sformatf("MEMTEST_STATUS read %s is 0x%08h with busy set, only 0x%08h may be", what, data, allowed));
+  endtask
+
+  task automatic memtest_busy_until(input string what, input real until_ns, input logic [31:0] allowed);
+    logic [31:0] data;
+    real decoded;
+    while ($realtime + RING_ROUND_NS < until_ns) begin
+      memtest_status($sformatf("during %s", what), allowed, data, decoded);
+      if (!data[0]) fail($sformatf("MEMTEST_STATUS read during %s at %0.1f ns is 0x%08h, without busy", what, decoded, data));
+    end
+  endtask
+
+  // Ends a test. side 1 places a read of MEMTEST_STATUS just after the specified end, which must see done,
+  // side -1 one just before it, which must see busy, and side 0 polls. Then the result and the windows.
+  // One process ends every test, so that its code is built once.
+  string       finish_what;
+  int          finish_side;
+  logic [31:0] finish_status;
+  logic [31:0] finish_fail;
+  int          finish_requests = 0;
+  int          finish_served = 0;
+
+  task automatic memtest_finish(input string what, input int side, input logic [31:0] status_wanted,
+                                input logic [31:0] fail_wanted);
+    finish_what = what;
+    finish_side = side;
+    finish_status = status_wanted;
+    finish_fail = fail_wanted;
+    finish_requests++;
+    wait (finish_served == finish_requests);
+  endtask
+
+  always @(finish_requests) begin : finish_server
+    logic [31:0] allowed;
+    logic [31:0] data;
+    real decoded;
+    real probe_ns;
+    int id;
+    logic [63:0] frame;
+    allowed = MEMTEST_BUSY | (finish_status & MEMTEST_FAIL_BITS);
+    probe_ns = memtest_end_ns + finish_side * MEMTEST_MARGIN * clk_period_ns;
+    memtest_busy_until(finish_what, probe_ns - RING_DECODE_NS - 200.0, allowed);
+    if (finish_side != 0) begin
+      ring_post_at(ring_frame(CMD_READ, 4'd0, REG_MEMTEST_STATUS, 32'd0), probe_ns, finish_side, id);
+      ring_wait(id, frame);
+      data = frame[31:0];
+      if (frame[55:54] != 2'd0 || data[1:0] != (finish_side < 0 ? 2'b01 : 2'b10))
+        fail($sformatf("MEMTEST_STATUS read %0.1f clk cycles %s the end of %s is 0x%08h with status %0d, expected %s",
+                       (decode_ns(id) - memtest_end_ns) / clk_period_ns, finish_side < 0 ? "before" : "after",
+                       finish_what, data, frame[55:54], finish_side < 0 ? "busy" : "done"));
+      if (finish_side > 0) memtest_done_ns = decode_ns(id);
+    end
+    data = '0;
+    while (finish_side <= 0 && !data[1]) begin
+      memtest_status($sformatf("at the end of %s", finish_what), allowed, data, decoded);
+      memtest_done_ns = decoded;
+      if (decoded > memtest_end_ns + 2 * RING_DECODE_NS) break;
+    end
+    read_check(REG_MEMTEST_STATUS, finish_status, $sformatf("MEMTEST_STATUS after %s", finish_what));
+    read_check(REG_MEMTEST_FAIL, finish_fail, $sformatf("MEMTEST_FAIL after %s", finish_what));
+    memtest_windows(finish_what, 1'b1, memtest_start_ns, memtest_done_ns);
+    finish_served = finish_requests;
+  end
+
+  task automatic memtest_load_tables();
+    write_ok(TAP_BASE + 16'h3C8, 32'hA5A5_5A5A);
+    write_ok(BIT_BASE + 16'h14D, 32'h03FF_000A);
+    write_ok(COEF_BASE + 16'h20B, 32'h2468_ACE0);
+  endtask
+
+  task automatic memtest_tables_clear(input string what);
+    read_check(TAP_BASE + 16'h3C8, 32'h0, $sformatf("tap memory after %s", what));
+    read_check(BIT_BASE + 16'h14D, 32'h0, $sformatf("bit table after %s", what));
+    read_check(COEF_BASE + 16'h20B, 32'h0, $sformatf("coefficient memory after %s", what));
+  endtask
+
+  // Refused and served accesses while a test runs
+  task automatic memtest_accesses(input string what);
+    logic [31:0] data;
+    logic [1:0] status;
+    logic [15:0] table_address [3];
+    table_address = '{TAP_BASE + 16'h3C8, BIT_BASE + 16'h14D, COEF_BASE + 16'h20B};
+
+    ring_write(REG_MEMTEST_CTRL, 32'h1, status);
+    expect_equal($sformatf("status of a start during %s", what), longint'(status), 1);
+    ring_read(REG_CTRL, data, status);
+    expect_equal($sformatf("status of a CTRL read during %s", what), longint'(status), 1);
+    expect_equal($sformatf("data of a CTRL read during %s", what), longint'(data), 0);
+    ring_write(REG_CTRL, CTRL_RUN | CTRL_LMS, status);
+    expect_equal($sformatf("status of a CTRL write during %s", what), longint'(status), 1);
+    foreach (table_address[i]) begin
+      ring_read(table_address[i], data, status);
+      expect_equal($sformatf("status of a read of 0x%04h during %s", table_address[i], what), longint'(status), 1);
+      expect_equal($sformatf("data of a read of 0x%04h during %s", table_address[i], what), longint'(data), 0);
+      ring_write(table_address[i], 32'h1357_9BDF, status);
+      expect_equal($sformatf("status of a write of 0x%04h during %s", table_address[i], what), longint'(status), 1);
+    end
+
+    read_check(REG_MEMTEST_STATUS, MEMTEST_BUSY, $sformatf("MEMTEST_STATUS during %s", what));
+    read_check(REG_MEMTEST_FAIL, 32'h0, $sformatf("MEMTEST_FAIL during %s", what));
+    read_check(REG_MEMTEST_CTRL, 32'h0, $sformatf("MEMTEST_CTRL during %s", what));
+    write_ok(REG_MEMTEST_CTRL, 32'h0);
+    read_check(REG_ID, ID_VALUE, $sformatf("ID during %s", what));
+    read_check(REG_ECHO_TAPS, echo_taps, $sformatf("ECHO_TAPS during %s", what));
+    write_ok(REG_LMS_MU, 32'h11);
+    read_check(REG_LMS_MU, 32'h11, $sformatf("LMS_MU written during %s", what));
+    write_ok(REG_STATUS, 32'h7);
+    read_check(REG_STATUS, 32'h0, $sformatf("STATUS during %s", what));
+    read_check(REG_LAT_MAX, 32'h0, $sformatf("LAT_MAX during %s", what));
+    ring_write(REG_MEMTEST_STATUS, 32'h0, status);
+    expect_equal($sformatf("status of a MEMTEST_STATUS write during %s", what), longint'(status), 1);
+    read_check(REG_RESET, 32'h0, $sformatf("RESET during %s", what));
+    revision_read($sformatf("during %s", what));
+  endtask
+
+  // A start that reaches the clk side in the sweep right after a clk domain reset. clk stops while the
+  // domain is held, so it cannot leave reset before clk restarts 3 rck cycles ahead of the start's decode.
+  task automatic memtest_start_in_reset_sweep();
+    int release_id;
+    int start_id;
+    logic [63:0] frame;
+    memtest_mark();
+    core_reset_begin();
+    wait_clk(20);
+    clk_enable = 1'b0;
+    #20;
+    clk_in_reset = 1'b0;
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_RESET, 32'h0), release_id);
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_MEMTEST_CTRL, 32'h1), start_id);
+    wait (ring_started > start_id);
+    while (rck_cycle < ring_time_sent[start_id % RING_SLOTS] + 64 - 3) @(posedge rck);
+    clk_enable = 1'b1;
+    ring_wait(release_id, frame);
+    if (frame[55:54] != 2'd0) fail($sformatf("RESET release with clk stopped returned status %0d", frame[55:54]));
+    ring_wait(start_id, frame);
+    if (frame[55:54] != 2'd1)
+      fail($sformatf("start in the sweep after a clk reset returned status %0d, expected 1", frame[55:54]));
+    wait_clk(200);
+    launch_seen = 1'b0;
+    dac_armed = 1'b1;
+    memtest_quiet("a start in the sweep after a clk reset");
+    read_check(REG_MEMTEST_STATUS, 32'h0, "MEMTEST_STATUS after a start in the sweep after a clk reset");
+  endtask
+
+  // Reference stream of the package against the checksums of the model
+  task automatic memtest_stream_check();
+    $readmemh("tests/cases/memtest.hex", memtest_case);
+    for (int m = 0; m < memtest_pkg::MEMORIES; m++)
+      for (int p = 0; p < memtest_pkg::memory_ports(m); p++)
+        if (memtest_pkg::stream_checksum(m, p) != memtest_case[1 + 2 * m + p])
+          fail($sformatf("stream checksum of %s is 0x%08h in the bench's package and 0x%08h in the model", port_name(m, p),
+                         memtest_pkg::stream_checksum(m, p), memtest_case[1 + 2 * m + p]));
+  endtask
+
+  // RUNS OF THE SELF-TEST
+  // Idle accesses and refused starts, a test with accesses in it and a read just after its end, one with a
+  // read just before its end, a start in the sweep after a clk reset, and a test followed by a start in its
+  // sweeps. The run goes on with the workload, right after that test.
+  task automatic run_memtest();
+    logic [31:0] data;
+    logic [1:0] status;
+    int id;
+    logic [63:0] frame;
+    memtest_stream_check();
+
+    // Idle
+    read_check(REG_MEMTEST_STATUS, 32'h0, "MEMTEST_STATUS after reset");
+    read_check(REG_MEMTEST_FAIL, 32'h0, "MEMTEST_FAIL after reset");
+    read_check(REG_MEMTEST_CTRL, 32'h0, "MEMTEST_CTRL after reset");
+    memtest_mark();
+    write_ok(REG_MEMTEST_CTRL, 32'hFFFF_FFFE);
+    ring_write(REG_MEMTEST_STATUS, 32'hFFFF_FFFF, status);
+    expect_equal("status of a MEMTEST_STATUS write", longint'(status), 1);
+    ring_write(REG_MEMTEST_FAIL, 32'hFFFF_FFFF, status);
+    expect_equal("status of a MEMTEST_FAIL write", longint'(status), 1);
+    write_ok(REG_CTRL, CTRL_RUN);
+    ring_write(REG_MEMTEST_CTRL, 32'h1, status);
+    expect_equal("status of a start while run is set", longint'(status), 1);
+    write_ok(REG_CTRL, 32'h0);
+    wait_clk(300);
+    memtest_quiet("starts that were refused or had bit 0 clear");
+    read_check(REG_MEMTEST_STATUS, 32'h0, "MEMTEST_STATUS after starts that were refused or had bit 0 clear");
+
+    // First test
+    memtest_load_tables();
+    write_ok(REG_LMS_MU, 32'h7);
+    write_ok(REG_XT_MU, 32'h3);
+    write_ok(REG_RX_OFFSET, 32'd100);
+    write_ok(REG_FFT_SCALE, 32'h0F0);
+    memtest_begin("the first test");
+    memtest_accesses("the first test");
+    write_ok(REG_LMS_MU, 32'h7);
+    memtest_finish("the first test", 1, MEMTEST_DONE | MEMTEST_PASS, 32'h0);
+    $display("FIGURE memtest_start_ns %0d", longint'(memtest_start_ns));
+    $display("FIGURE memtest_end_ns %0d", longint'(memtest_done_ns + 500.0));
+    read_check(REG_CTRL, 32'h0, "CTRL after the first test");
+    read_check(REG_LMS_MU, 32'h7, "LMS_MU after the first test");
+    read_check(REG_XT_MU, 32'h3, "XT_MU after the first test");
+    read_check(REG_RX_OFFSET, 32'd100, "RX_OFFSET after the first test");
+    read_check(REG_FFT_SCALE, 32'h0F0, "FFT_SCALE after the first test");
+    memtest_tables_clear("the first test");
+    write_ok(REG_RX_OFFSET, 32'd0);
+    write_ok(REG_FFT_SCALE, 32'h1FF);
+
+    // Second test, a start in the sweep after a clk reset, and a third test with a start in its sweeps
+    memtest_begin("the second test");
+    memtest_finish("the second test", -1, MEMTEST_DONE | MEMTEST_PASS, 32'h0);
+    memtest_start_in_reset_sweep();
+    memtest_begin("the third test");
+    memtest_busy_until("the third test", memtest_end_ns - RING_DECODE_NS - 200.0, MEMTEST_BUSY);
+    ring_post_at(ring_frame(CMD_WRITE, 4'd0, REG_MEMTEST_CTRL, 32'h1),
+                 memtest_end_ns + (SWEEP_CYCLES / 2) * clk_period_ns, -1, id);
+    ring_wait(id, frame);
+    if (frame[55:54] != 2'd1)
+      fail($sformatf("start %0.1f clk cycles after the end of a test returned status %0d, expected 1",
+                     (decode_ns(id) - memtest_end_ns) / clk_period_ns, frame[55:54]));
+    memtest_done_ns = decode_ns(id);
+    memtest_windows("the third test", 1'b1, memtest_start_ns, memtest_done_ns);
+    read_check(REG_MEMTEST_STATUS, MEMTEST_DONE | MEMTEST_PASS, "MEMTEST_STATUS after a start in the sweeps of a test");
+    read_check(REG_MEMTEST_FAIL, 32'h0, "MEMTEST_FAIL after a start in the sweeps of a test");
+    memtest_mark();
+    wait_clk(300);
+    memtest_quiet("a start in the sweeps of a test");
+
+    $display("memtest: %0d tests", memtest_tests);
+  endtask
+
+  // Faults from the model's list, one test each, the faults placed in the memory models
+  task automatic run_memtest_faults();
+    int tests;
+    int base;
+    int count;
+    logic [31:0] word;
+    memtest_stream_check();
+    tests = int'(memtest_case[0]);
+    if (tests < 14) fail($sformatf("bench: only %0d fault tests in the case file", tests));
+    for (int t = 0; t < tests; t++) begin
+      base = 25 + t * MEMTEST_CASE_WORDS;
+      count = int'(memtest_case[base]);
+      memtest_pkg::clear_faults();
+      for (int slot = 0; slot < count; slot++) begin
+        word = memtest_case[base + 1 + 3 * slot];
+        memtest_pkg::fault_memory[slot] = int'(word[31:24]);
+        memtest_pkg::fault_kind[slot] = int'(word[23:16]);
+        memtest_pkg::fault_port[slot] = int'(word[15:8]);
+        memtest_pkg::fault_value[slot] = int'(word[7:0]);
+        memtest_pkg::fault_address[slot] = int'(memtest_case[base + 2 + 3 * slot]);
+        memtest_pkg::fault_other[slot] = int'(memtest_case[base + 3 + 3 * slot][31:16]);
+        memtest_pkg::fault_bit[slot] = int'(memtest_case[base + 3 + 3 * slot][15:0]);
+      end
+      memtest_pkg::faults_on = 1'b1;
+      memtest_begin($sformatf("fault test %0d", t));
+      memtest_finish($sformatf("fault test %0d (%0d faults, first in %s)", t, count,
+                               memtest_pkg::memory_name(memtest_pkg::fault_memory[0])), 0,
+                     memtest_case[base + 13], memtest_case[base + 14]);
+      memtest_pkg::clear_faults();
+      wait_clk(2 * SWEEP_CYCLES);
+    end
+    $display("memtest: %0d fault tests", tests);
+  endtask
+
+  // A clk domain reset in the middle of a test ends it at once, and the next test passes.
+  task automatic memtest_clk_reset();
+    int id;
+    int release_id;
+    logic [63:0] frame;
+    logic [31:0] data;
+    logic [1:0] status;
+    real reset_ns;
+    ring_drain();
+    write_ok(REG_CTRL, 32'h0);
+    wait_clk(SWEEP_CYCLES);
+    memtest_load_tables();
+    write_ok(REG_LMS_MU, 32'h5);
+    memtest_begin("a test cut by a clk reset");
+    memtest_busy_until("a test cut by a clk reset", memtest_start_ns + 0.4 * (memtest_end_ns - memtest_start_ns),
+                       MEMTEST_BUSY);
+    dac_armed = 1'b0;
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_RESET, 32'h1), id);
+    wait (ring_started > id);
+    reset_ns = decode_ns(id);
+    ring_wait(id, frame);
+    clk_in_reset = 1'b1;
+    ring_read(REG_MEMTEST_STATUS, data, status);
+    expect_equal("status of a MEMTEST_STATUS read in the clk reset", longint'(status), 1);
+    memtest_windows("a test cut by a clk reset", 1'b0, reset_ns - 1.0, reset_ns + 2 * clk_period_ns + 100.0);
+
+    // Release and read in the next frame
+    clk_in_reset = 1'b0;
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_RESET, 32'h0), release_id);
+    ring_read(REG_MEMTEST_STATUS, data, status);
+    expect_equal("status of the first MEMTEST_STATUS read after the clk reset", longint'(status), 0);
+    expect_equal("MEMTEST_STATUS after a clk reset in a test", longint'(data), 0);
+    read_check(REG_MEMTEST_FAIL, 32'h0, "MEMTEST_FAIL after a clk reset in a test");
+    read_check(REG_LMS_MU, 32'h0, "LMS_MU after a clk reset in a test");
+    memtest_tables_clear("a clk reset in a test");
+    wait_clk(200);
+    launch_seen = 1'b0;
+    dac_armed = 1'b1;
+
+    memtest_begin("the test after a clk reset");
+    memtest_finish("the test after a clk reset", 0, MEMTEST_DONE | MEMTEST_PASS, 32'h0);
+  endtask
+
+  // An hclk domain reset in the middle of a test leaves it running.
+  task automatic memtest_hclk_reset();
+    int id;
+    logic [63:0] frame;
+    logic [31:0] data;
+    logic [1:0] status;
+    write_ok(REG_CTRL, 32'h0);
+    wait_clk(SWEEP_CYCLES);
+    memtest_begin("a test across an hclk reset");
+    memtest_busy_until("a test across an hclk reset", memtest_start_ns + 0.3 * (memtest_end_ns - memtest_start_ns),
+                       MEMTEST_BUSY);
+    write_ok(REG_RESET, 32'h2);
+    hclk_in_reset = 1'b1;
+    read_check(REG_MEMTEST_STATUS, MEMTEST_BUSY, "MEMTEST_STATUS in an hclk reset");
+    wait_clk(600);
+    hclk_in_reset = 1'b0;
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_RESET, 32'h0), id);
+    ring_read(REG_MEMTEST_STATUS, data, status);
+    expect_equal("status of the first MEMTEST_STATUS read after the hclk reset", longint'(status), 0);
+    expect_equal("MEMTEST_STATUS after the hclk reset", longint'(data), MEMTEST_BUSY);
+    memtest_finish("a test across an hclk reset", 0, MEMTEST_DONE | MEMTEST_PASS, 32'h0);
+  endtask
+
+  // rst_n in the middle of a test acts as a clk domain reset with every other domain reset too.
+  task automatic memtest_pin_reset();
+    int id;
+    logic [63:0] frame;
+    logic [31:0] data;
+    logic [1:0] status;
+    real reset_ns;
+    memtest_load_tables();
+    memtest_begin("a test cut by rst_n");
+    memtest_busy_until("a test cut by rst_n", memtest_start_ns + 0.6 * (memtest_end_ns - memtest_start_ns),
+                       MEMTEST_BUSY);
+    ring_drain();
+    conv_armed = 1'b0;
+    dac_armed = 1'b0;
+    conv_locked = 1'b0;
+    launch_seen = 1'b0;
+    rst_n = 1'b0;
+    reset_ns = $realtime;
+    #997;
+    memtest_windows("a test cut by rst_n", 1'b0, reset_ns, reset_ns + 2 * clk_period_ns);
+    rst_n = 1'b1;
+    next_optional = 1'b1;
+    ring_post(ring_frame(CMD_READ, 4'd0, REG_MEMTEST_STATUS, 32'd0), id);
+    ring_read(REG_MEMTEST_STATUS, data, status);
+    expect_equal("status of the second frame after rst_n in a test", longint'(status), 0);
+    expect_equal("MEMTEST_STATUS after rst_n in a test", longint'(data), 0);
+    ring_wait(id, frame);
+    if (frame != '0 && frame[31:0] != 32'h0)
+      fail($sformatf("MEMTEST_STATUS in the first rck cycle after rst_n in a test is 0x%08h", frame[31:0]));
+    arm_checks();
+    read_check(REG_MEMTEST_FAIL, 32'h0, "MEMTEST_FAIL after rst_n in a test");
+    read_check(REG_RESET, 32'h0, "RESET after rst_n in a test");
+    memtest_tables_clear("rst_n in a test");
+  endtask
+
+  // MERGED RUNS
+  // A run may name several tests. One after a comma starts from a pin reset with fresh bench state, and one
+  // after a plus goes on from the state that the one before left.
+  task automatic bench_restart();
+    ring_drain();
+    tx_enable = 1'b0;
+    ready_pattern = READY_OFF;
+    channel = CHANNEL_SILENT;
+    dac_zero_expected = 1'b0;
+    compare_model = 1'b0;
+    measure_symbols = 1'b0;
+    keep_symbols = 1'b0;
+    farend_enable = 1'b0;
+    farend_follow = 1'b1;
+    flag_error_once = 1'b0;
+    clk_in_reset = 1'b0;
+    hclk_in_reset = 1'b0;
+    tx_base = '{0, 0};
+    tx_known = '{1'b0, 1'b0};
+    symbols_seen = '{0, 0};
+    symbols_measured = '{0, 0};
+    symbol_start = '{0, 0};
+    symbol_worst = 0;
+    model_checked = '{0, 0};
+    model_mismatches = 0;
+    kept_count = 0;
+    farend_symbol = '{-1, -1};
+    farend_start = 0;
+    pin_reset();
+    tx_next = 0;
+    tx_limit = PAYLOAD_BYTES;
+    rx_byte.delete();
+    rx_time.delete();
+    accept_log_time.delete();
+    accept_log_count.delete();
+    window_start.delete();
+    window_end.delete();
+    junk_time.delete();
+  endtask
+
   // MAIN
+  string parts [$];
+
+  logic restart_before [$];
+
+  function automatic void split_tests(input string list);
+    int first;
+    first = 0;
+    parts.delete();
+    restart_before.delete();
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list.getc(i) == "," || list.getc(i) == "+") begin
+        parts.push_back(list.substr(first, i - 1));
+        restart_before.push_back(first > 0 && list.getc(first - 1) == ",");
+        first = i + 1;
+      end
+  endfunction
+
+  task automatic run_part(input string name);
+    case (name)
+      "workload":       run_workload();
+      "reset_pin":      begin run_reset_pin(); memtest_pin_reset(); end
+      "reset_core":     begin run_reset_core(); memtest_clk_reset(); end
+      "reset_host":     begin run_reset_host(); memtest_hclk_reset(); end
+      "flag":           run_flag();
+      "host":           run_host();
+      "deadline":       run_deadline();
+      "run_clear":      run_run_clear();
+      "echo":           run_echo();
+      "ring":           run_ring();
+      "xtalk":          run_xtalk();
+      "xcheck":         run_xcheck();
+      "revision":       run_revision();
+      "memtest":        run_memtest();
+      "memtest_faults": run_memtest_faults();
+      default:          fail({"unknown test ", name});
+    endcase
+  endtask
+
   initial begin
     $timeformat(-9, 0, " ns", 0);
     void'($value$plusargs("test=%s", test));
+    split_tests(test);
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("channel_delay=%d", channel_delay));
     void'($value$plusargs("echo_taps=%d", echo_taps));
@@ -1646,26 +2257,15 @@ module sourwood_tb;
     join_none
 
     pin_reset();
-    case (test)
-      "workload":   run_workload();
-      "reset_pin":  run_reset_pin();
-      "reset_core": run_reset_core();
-      "reset_host": run_reset_host();
-      "flag":       run_flag();
-      "host":       run_host();
-      "deadline":   run_deadline();
-      "run_clear":  run_run_clear();
-      "echo":       run_echo();
-      "ring":       run_ring();
-      "xtalk":      run_xtalk();
-      "xcheck":     run_xcheck();
-      "revision":   run_revision();
-      default:      fail({"unknown test ", test});
-    endcase
+    foreach (parts[i]) begin
+      if (restart_before[i]) bench_restart();
+      run_part(parts[i]);
+    end
     ring_drain();
 
     $display("run %s: %0d clk cycles, %0d and %0d transmit symbols seen, %0d errors", test, clk_cycle,
              symbols_seen[0], symbols_seen[1], errors);
+    memtest_models_check();
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
