@@ -73,7 +73,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=memtest+workload",
       "+test=reset_pin",
       "+test=reset_core",
       "+test=reset_host",
@@ -83,7 +83,6 @@
       "+test=echo",
       "+test=ring,deadline",
       "+test=revision",
-      "+test=memtest+workload",
       "+test=memtest_faults"
     ]
   },

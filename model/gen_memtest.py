@@ -16,8 +16,12 @@ def fault(memory, kind, address=0, bit=0, value=0, port=0, other=0):
 # One test each, run back to back by the bench. A fault must give the same result whatever the memories
 # held before the test, which main() checks with two starting contents.
 TESTS = [
-    ("cell stuck at 0", [fault(4, memtest.STUCK, address=300, bit=17, value=0)]),
-    ("cell stuck at 1", [fault(9, memtest.STUCK, address=77, bit=40, value=1)]),
+    # memory 1 fails later in phase 2, which sets its fail bit and leaves MEMTEST_FAIL at memory 4
+    ("cell stuck at 0, and a later failure in a lower memory",
+     [fault(4, memtest.STUCK, address=300, bit=17, value=0), fault(1, memtest.READ_PATH, port=1, bit=2, value=1)]),
+    # memory 11 fails in the same operation, and the lower number is given
+    ("cell stuck at 1, and one in a higher memory at the same address",
+     [fault(9, memtest.STUCK, address=77, bit=40, value=1), fault(11, memtest.STUCK, address=77, bit=9, value=1)]),
     ("rising transition fault", [fault(2, memtest.TRANSITION, address=129, bit=31)]),
     ("coupling of word 101 onto word 100", [fault(7, memtest.COUPLING, address=101, other=100, bit=33, value=1)]),
     ("address 65 on the word of address 64", [fault(8, memtest.DECODER, address=64, other=65)]),
@@ -30,10 +34,6 @@ TESTS = [
     ("256x32 read bit 31 stuck at 1", [fault(11, memtest.READ_PATH, bit=31, value=1)]),
     ("bit mask of even column 20 stuck at 1", [fault(6, memtest.MASK, bit=20, value=1)]),
     ("bit mask of odd column 45 stuck at 1", [fault(4, memtest.MASK, bit=45, value=1)]),
-    ("two memories failing in one operation",
-     [fault(10, memtest.STUCK, address=50, bit=3, value=1), fault(2, memtest.STUCK, address=50, bit=3, value=1)]),
-    ("a higher memory failing first",
-     [fault(11, memtest.STUCK, address=5, bit=9, value=1), fault(1, memtest.READ_PATH, port=1, bit=2, value=1)]),
 ]
 
 

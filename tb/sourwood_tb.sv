@@ -807,6 +807,7 @@ module sourwood_tb;
     logic [31:0] data;
     channel = CHANNEL_LOOP;
     compare_model = 1'b1;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
     start_traffic("workload", CTRL_RUN, READY_ALWAYS);
     open_window(5.0);
     wait_symbols(5.0);
@@ -1663,6 +1664,7 @@ module sourwood_tb;
   localparam logic [31:0] MEMTEST_PASS = 32'h4;
   localparam logic [31:0] MEMTEST_FAIL_BITS = 32'h0FFF_0000;
   localparam int  MEMTEST_CASE_WORDS = 16;
+  localparam logic [15:0] MEMTEST_TABLES [3] = '{TAP_BASE + 16'h3C8, BIT_BASE + 16'h14D, COEF_BASE + 16'h20B};
 
   int  window_mark [memtest_pkg::MEMORIES][2];
   int  matched_mark [memtest_pkg::MEMORIES][2];
@@ -1765,8 +1767,8 @@ module sourwood_tb;
       if (side < 0 && decode + 100.0 > decode_ns) break;
       if (side > 0 && decode >= decode_ns) break;
     end
-    if (side < 0 && decode > decode_ns)
-      fail($sformatf("bench: a frame due for decode by %0.1f ns is decoded at %0.1f ns", decode_ns, decode));
+    if (decode > decode_ns + 100.0 || decode < decode_ns - 100.0)
+      fail($sformatf("bench: a frame due for decode at %0.1f ns is decoded at %0.1f ns", decode_ns, decode));
     ring_post(frame, id);
   endtask
 
@@ -1774,17 +1776,23 @@ module sourwood_tb;
     return ring_launch_ns[id % RING_SLOTS] + RING_DECODE_NS;
   endfunction
 
+  // Returns once the start is on the ring, so that accesses can follow it in the next frames. Its status is
+  // judged by memtest_started.
+  int memtest_start_id = 0;
+
   task automatic memtest_begin(input string what);
-    int id;
-    logic [63:0] frame;
     memtest_mark();
-    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_MEMTEST_CTRL, 32'h1), id);
-    wait (ring_started > id);
-    memtest_start_ns = decode_ns(id);
+    ring_post(ring_frame(CMD_WRITE, 4'd0, REG_MEMTEST_CTRL, 32'h1), memtest_start_id);
+    wait (ring_started > memtest_start_id);
+    memtest_start_ns = decode_ns(memtest_start_id);
     memtest_end_ns = memtest_start_ns + MEMTEST_CYCLES * clk_period_ns;
-    ring_wait(id, frame);
-    if (frame[55:54] != 2'd0) fail($sformatf("start of %s returned status %0d", what, frame[55:54]));
     memtest_tests++;
+  endtask
+
+  task automatic memtest_started(input string what);
+    logic [63:0] frame;
+    ring_wait(memtest_start_id, frame);
+    if (frame[55:54] != 2'd0) fail($sformatf("start of %s returned status %0d", what, frame[55:54]));
   endtask
 
   // A read of MEMTEST_STATUS during or after a test, which sees busy or done and never both.
@@ -1805,6 +1813,7 @@ module sourwood_tb;
   task automatic memtest_busy_until(input string what, input real until_ns, input logic [31:0] allowed);
     logic [31:0] data;
     real decoded;
+    memtest_started(what);
     while ($realtime + RING_ROUND_NS < until_ns) begin
       memtest_status($sformatf("during %s", what), allowed, data, decoded);
       if (!data[0]) fail($sformatf("MEMTEST_STATUS read during %s at %0.1f ns is 0x%08h, without busy", what, decoded, data));
@@ -1812,7 +1821,8 @@ module sourwood_tb;
   endtask
 
   // Ends a test. side 1 places a read of MEMTEST_STATUS just after the specified end, which must see done,
-  // side -1 one just before it, which must see busy, and side 0 polls. Then the result and the windows.
+  // side -1 one just before it, which must see busy, and side 0 polls. Side 2 places a start in the sweeps
+  // that follow the test, which must be refused. Then the result and the windows.
   // One process ends every test, so that its code is built once.
   string       finish_what;
   int          finish_side;
@@ -1841,7 +1851,15 @@ module sourwood_tb;
     allowed = MEMTEST_BUSY | (finish_status & MEMTEST_FAIL_BITS);
     probe_ns = memtest_end_ns + finish_side * MEMTEST_MARGIN * clk_period_ns;
     memtest_busy_until(finish_what, probe_ns - RING_DECODE_NS - 200.0, allowed);
-    if (finish_side != 0) begin
+    if (finish_side == 2) begin
+      ring_post_at(ring_frame(CMD_WRITE, 4'd0, REG_MEMTEST_CTRL, 32'h1), memtest_end_ns + (SWEEP_CYCLES / 2) * clk_period_ns,
+                   -1, id);
+      ring_wait(id, frame);
+      if (frame[55:54] != 2'd1)
+        fail($sformatf("start %0.1f clk cycles after the end of %s returned status %0d, expected 1",
+                       (decode_ns(id) - memtest_end_ns) / clk_period_ns, finish_what, frame[55:54]));
+      memtest_done_ns = decode_ns(id);
+    end else if (finish_side != 0) begin
       ring_post_at(ring_frame(CMD_READ, 4'd0, REG_MEMTEST_STATUS, 32'd0), probe_ns, finish_side, id);
       ring_wait(id, frame);
       data = frame[31:0];
@@ -1860,6 +1878,11 @@ module sourwood_tb;
     read_check(REG_MEMTEST_STATUS, finish_status, $sformatf("MEMTEST_STATUS after %s", finish_what));
     read_check(REG_MEMTEST_FAIL, finish_fail, $sformatf("MEMTEST_FAIL after %s", finish_what));
     memtest_windows(finish_what, 1'b1, memtest_start_ns, memtest_done_ns);
+    if (finish_side == 2) begin
+      memtest_mark();
+      wait_clk(2 * SWEEP_CYCLES);
+      memtest_quiet($sformatf("a start in the sweeps after %s", finish_what));
+    end
     finish_served = finish_requests;
   end
 
@@ -1875,43 +1898,59 @@ module sourwood_tb;
     read_check(COEF_BASE + 16'h20B, 32'h0, $sformatf("coefficient memory after %s", what));
   endtask
 
-  // Refused and served accesses while a test runs
-  task automatic memtest_accesses(input string what);
+  // Refused and served accesses while a test runs. A ring access takes 193 rck cycles from posting to
+  // response, so they are posted back to back and judged as their responses come. The 20 of them and the
+  // start take 1,472 rck cycles of the 1,539 that a test lasts.
+  typedef struct {
+    logic [63:0] frame;
+    logic [1:0]  status;
+    logic        checked;   // read data compared
     logic [31:0] data;
-    logic [1:0] status;
-    logic [15:0] table_address [3];
-    table_address = '{TAP_BASE + 16'h3C8, BIT_BASE + 16'h14D, COEF_BASE + 16'h20B};
+  } ring_access;
 
-    ring_write(REG_MEMTEST_CTRL, 32'h1, status);
-    expect_equal($sformatf("status of a start during %s", what), longint'(status), 1);
-    ring_read(REG_CTRL, data, status);
-    expect_equal($sformatf("status of a CTRL read during %s", what), longint'(status), 1);
-    expect_equal($sformatf("data of a CTRL read during %s", what), longint'(data), 0);
-    ring_write(REG_CTRL, CTRL_RUN | CTRL_LMS, status);
-    expect_equal($sformatf("status of a CTRL write during %s", what), longint'(status), 1);
-    foreach (table_address[i]) begin
-      ring_read(table_address[i], data, status);
-      expect_equal($sformatf("status of a read of 0x%04h during %s", table_address[i], what), longint'(status), 1);
-      expect_equal($sformatf("data of a read of 0x%04h during %s", table_address[i], what), longint'(data), 0);
-      ring_write(table_address[i], 32'h1357_9BDF, status);
-      expect_equal($sformatf("status of a write of 0x%04h during %s", table_address[i], what), longint'(status), 1);
+  function automatic ring_access access(input logic [3:0] cmd, input logic [15:0] address, input logic [31:0] data,
+                                        input logic [1:0] status, input logic checked = 1'b0,
+                                        input logic [31:0] wanted = 32'h0);
+    return '{ring_frame(cmd, 4'd0, address, data), status, checked, wanted};
+  endfunction
+
+  task automatic memtest_accesses(input string what);
+    ring_access accesses [$];
+    int id [32];
+    logic [63:0] frame;
+    accesses.push_back(access(CMD_WRITE, REG_MEMTEST_CTRL, 32'h1, 2'd1));
+    accesses.push_back(access(CMD_READ, REG_CTRL, 32'h0, 2'd1, 1'b1));
+    accesses.push_back(access(CMD_WRITE, REG_CTRL, CTRL_RUN | CTRL_LMS, 2'd1));
+    foreach (MEMTEST_TABLES[i]) begin
+      accesses.push_back(access(CMD_READ, MEMTEST_TABLES[i], 32'h0, 2'd1, 1'b1));
+      accesses.push_back(access(CMD_WRITE, MEMTEST_TABLES[i], 32'h1357_9BDF, 2'd1));
     end
+    accesses.push_back(access(CMD_READ, REG_MEMTEST_STATUS, 32'h0, 2'd0, 1'b1, MEMTEST_BUSY));
+    accesses.push_back(access(CMD_READ, REG_MEMTEST_FAIL, 32'h0, 2'd0, 1'b1));
+    accesses.push_back(access(CMD_READ, REG_MEMTEST_CTRL, 32'h0, 2'd0, 1'b1));
+    accesses.push_back(access(CMD_WRITE, REG_MEMTEST_CTRL, 32'h0, 2'd0));
+    accesses.push_back(access(CMD_WRITE, REG_MEMTEST_STATUS, 32'h0, 2'd1));
+    accesses.push_back(access(CMD_READ, REG_ID, 32'h0, 2'd0, 1'b1, ID_VALUE));
+    accesses.push_back(access(CMD_READ, REG_ECHO_TAPS, 32'h0, 2'd0, 1'b1, echo_taps));
+    accesses.push_back(access(CMD_WRITE, REG_LMS_MU, 32'h11, 2'd0));
+    accesses.push_back(access(CMD_READ, REG_LMS_MU, 32'h0, 2'd0, 1'b1, 32'h11));
+    accesses.push_back(access(CMD_READ, REG_LAT_MAX, 32'h0, 2'd0));
+    accesses.push_back(access(CMD_READ, REG_REVISION, 32'h0, 2'd0, 1'b1, REVISION_VALUE));
 
-    read_check(REG_MEMTEST_STATUS, MEMTEST_BUSY, $sformatf("MEMTEST_STATUS during %s", what));
-    read_check(REG_MEMTEST_FAIL, 32'h0, $sformatf("MEMTEST_FAIL during %s", what));
-    read_check(REG_MEMTEST_CTRL, 32'h0, $sformatf("MEMTEST_CTRL during %s", what));
-    write_ok(REG_MEMTEST_CTRL, 32'h0);
-    read_check(REG_ID, ID_VALUE, $sformatf("ID during %s", what));
-    read_check(REG_ECHO_TAPS, echo_taps, $sformatf("ECHO_TAPS during %s", what));
-    write_ok(REG_LMS_MU, 32'h11);
-    read_check(REG_LMS_MU, 32'h11, $sformatf("LMS_MU written during %s", what));
-    write_ok(REG_STATUS, 32'h7);
-    read_check(REG_STATUS, 32'h0, $sformatf("STATUS during %s", what));
-    read_check(REG_LAT_MAX, 32'h0, $sformatf("LAT_MAX during %s", what));
-    ring_write(REG_MEMTEST_STATUS, 32'h0, status);
-    expect_equal($sformatf("status of a MEMTEST_STATUS write during %s", what), longint'(status), 1);
-    read_check(REG_RESET, 32'h0, $sformatf("RESET during %s", what));
-    revision_read($sformatf("during %s", what));
+    foreach (accesses[i]) ring_post(accesses[i].frame, id[i]);
+    foreach (accesses[i]) begin
+      ring_wait(id[i], frame);
+      if (frame[55:54] != accesses[i].status)
+        fail($sformatf("%s of 0x%04h during %s returned status %0d, expected %0d",
+                       accesses[i].frame[63:60] == CMD_READ ? "read" : "write", accesses[i].frame[47:32], what,
+                       frame[55:54], accesses[i].status));
+      else if (accesses[i].checked && frame[31:0] != accesses[i].data)
+        fail($sformatf("read of 0x%04h during %s is 0x%08h, expected 0x%08h", accesses[i].frame[47:32], what,
+                       frame[31:0], accesses[i].data));
+      if (decode_ns(id[i]) > memtest_end_ns - MEMTEST_MARGIN * clk_period_ns)
+        fail($sformatf("bench: the access to 0x%04h meant for %s was decoded after its end", accesses[i].frame[47:32],
+                       what));
+    end
   endtask
 
   // A start that reaches the clk side in the sweep right after a clk domain reset. clk stops while the
@@ -1955,8 +1994,7 @@ module sourwood_tb;
 
   // RUNS OF THE SELF-TEST
   // Idle accesses and refused starts, a test with accesses in it and a read just after its end, one with a
-  // read just before its end, a start in the sweep after a clk reset, and a test followed by a start in its
-  // sweeps. The run goes on with the workload, right after that test.
+  // read just before its end, and a start in the sweep after a clk reset. The run goes on with the workload.
   task automatic run_memtest();
     logic [31:0] data;
     logic [1:0] status;
@@ -1990,12 +2028,11 @@ module sourwood_tb;
     write_ok(REG_FFT_SCALE, 32'h0F0);
     memtest_begin("the first test");
     memtest_accesses("the first test");
-    write_ok(REG_LMS_MU, 32'h7);
     memtest_finish("the first test", 1, MEMTEST_DONE | MEMTEST_PASS, 32'h0);
     $display("FIGURE memtest_start_ns %0d", longint'(memtest_start_ns));
     $display("FIGURE memtest_end_ns %0d", longint'(memtest_done_ns + 500.0));
     read_check(REG_CTRL, 32'h0, "CTRL after the first test");
-    read_check(REG_LMS_MU, 32'h7, "LMS_MU after the first test");
+    read_check(REG_LMS_MU, 32'h11, "LMS_MU after the first test, written during it");
     read_check(REG_XT_MU, 32'h3, "XT_MU after the first test");
     read_check(REG_RX_OFFSET, 32'd100, "RX_OFFSET after the first test");
     read_check(REG_FFT_SCALE, 32'h0F0, "FFT_SCALE after the first test");
@@ -2003,25 +2040,10 @@ module sourwood_tb;
     write_ok(REG_RX_OFFSET, 32'd0);
     write_ok(REG_FFT_SCALE, 32'h1FF);
 
-    // Second test, a start in the sweep after a clk reset, and a third test with a start in its sweeps
+    // Second test, and a start in the sweep after a clk reset
     memtest_begin("the second test");
     memtest_finish("the second test", -1, MEMTEST_DONE | MEMTEST_PASS, 32'h0);
     memtest_start_in_reset_sweep();
-    memtest_begin("the third test");
-    memtest_busy_until("the third test", memtest_end_ns - RING_DECODE_NS - 200.0, MEMTEST_BUSY);
-    ring_post_at(ring_frame(CMD_WRITE, 4'd0, REG_MEMTEST_CTRL, 32'h1),
-                 memtest_end_ns + (SWEEP_CYCLES / 2) * clk_period_ns, -1, id);
-    ring_wait(id, frame);
-    if (frame[55:54] != 2'd1)
-      fail($sformatf("start %0.1f clk cycles after the end of a test returned status %0d, expected 1",
-                     (decode_ns(id) - memtest_end_ns) / clk_period_ns, frame[55:54]));
-    memtest_done_ns = decode_ns(id);
-    memtest_windows("the third test", 1'b1, memtest_start_ns, memtest_done_ns);
-    read_check(REG_MEMTEST_STATUS, MEMTEST_DONE | MEMTEST_PASS, "MEMTEST_STATUS after a start in the sweeps of a test");
-    read_check(REG_MEMTEST_FAIL, 32'h0, "MEMTEST_FAIL after a start in the sweeps of a test");
-    memtest_mark();
-    wait_clk(300);
-    memtest_quiet("a start in the sweeps of a test");
 
     $display("memtest: %0d tests", memtest_tests);
   endtask
@@ -2060,7 +2082,8 @@ module sourwood_tb;
     $display("memtest: %0d fault tests", tests);
   endtask
 
-  // A clk domain reset in the middle of a test ends it at once, and the next test passes.
+  // A clk domain reset in the middle of a test ends it at once, and the next test passes and refuses a start
+  // in its sweeps.
   task automatic memtest_clk_reset();
     int id;
     int release_id;
@@ -2100,7 +2123,7 @@ module sourwood_tb;
     dac_armed = 1'b1;
 
     memtest_begin("the test after a clk reset");
-    memtest_finish("the test after a clk reset", 0, MEMTEST_DONE | MEMTEST_PASS, 32'h0);
+    memtest_finish("the test after a clk reset", 2, MEMTEST_DONE | MEMTEST_PASS, 32'h0);
   endtask
 
   // An hclk domain reset in the middle of a test leaves it running.
