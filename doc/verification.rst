@@ -14,8 +14,10 @@ Bench structure
 ---------------
 
 We run the bench in Verilator (``--binary --timing``) as sign-off does, and
-in the simulator of ``tools/``. One run is chosen by ``+test=NAME``. Every run
-starts with ``rst_n`` low for 1 us and has a watchdog of 12 ms. Its last line
+in the simulator of ``tools/``. A run is chosen by ``+test=NAME``. It may name
+several tests: one after a comma starts again from ``rst_n`` with fresh bench
+state, and one after a plus goes on from where the one before left the chip.
+Every run starts with ``rst_n`` low for 1 us and has a watchdog of 12 ms. Its last line
 is ``BENCH PASS`` when no check failed and ``BENCH FAIL`` otherwise, and
 nothing else prints either word. Checks are armed only after the reset has
 acted, so runs from a random start state judge nothing before it.
@@ -46,6 +48,23 @@ acted, so runs from a random start state judge nothing before it.
        reset, a realign or a receive stall. Outside them every byte must
        continue the stream, and only the first byte of the stream may start
        it
+   * - Memory models
+     - ``tb/sram_models.sv`` stands in for the kit's models of the four SRAM
+       macros, in the bench and in the netlist runs. With no fault set the
+       pins behave exactly as in the kit's models, which the unit bench
+       ``tests/unit/sram`` checks on random pin activity. Each model finds
+       its memory number from its instance path and reports to the bench's
+       package ``tb/memtest_pkg.sv``: the length and times of every window
+       with a BIST enable high, every operation in it against the reference
+       stream, and every functional access while the enable is high. The
+       bench places faults in a model through the package
+   * - Datasheet rule
+     - Every model checks, on every run, that neither port's ``MEN`` nor
+       ``BIST_MEN`` is high at the edge where a BIST enable changes, at the
+       edge before or at the edge after, and raises ``$error`` otherwise.
+       The rule is armed while ``test_mode`` is low, ``rst_n`` is high and no
+       ``clk`` domain reset is asked for on the ring, since that reset drops
+       the enables at once
    * - Known outputs
      - On every ``clk`` cycle after ``rst_n`` is released, ``host_tx_ready``,
        ``host_rx_valid``, ``ring_out_data``, ``ring_out_frame``,
@@ -77,8 +96,11 @@ the reset clears the DAC register at once.
 Runs
 ----
 
-The first eleven runs are the sign-off list in ``design.json``. The last one
-is run only in the four-state simulator.
+The sign-off list in ``design.json`` holds eleven runs: memtest with the
+workload after it, reset_pin, reset_core, reset_host, flag, host, run_clear
+with xtalk, echo, ring with deadline, revision and memtest_faults. The xcheck
+run is run only in the four-state simulator. Every run fails when a memory
+model is missing, is found twice or has complained.
 
 .. list-table::
    :header-rows: 1
@@ -87,8 +109,28 @@ is run only in the four-state simulator.
    * - Run
      - Checks
      - Review finding
+   * - memtest
+     - Reads 0 from the three ``MEMTEST`` registers, a start with bit 0
+       clear changes nothing, writes to ``MEMTEST_STATUS`` and
+       ``MEMTEST_FAIL`` end with status 1, and a start while ``CTRL.run`` is
+       set is refused. Then a fault-free test with 20 accesses in it, posted
+       back to back: a start, ``CTRL`` and a read and a write of each table
+       kind are refused with status 1 and data 0, while ``MEMTEST_STATUS``
+       reads busy, ``MEMTEST_FAIL`` 0 and the other registers are served. A
+       read of ``MEMTEST_STATUS`` decoded 12 cycles after the 17,696th
+       ``clk`` cycle from the decode of the start must see done, and in a
+       second test one decoded 12 cycles before it must see busy, which bounds
+       the run time to about one ``rck`` cycle. At every memory and port the
+       enable is high for exactly 17,668 cycles, every operation matches the
+       reference stream and no functional access arrives. Registers written
+       before the test keep their values, and the tables read 0 after it. A
+       start that reaches the ``clk`` side in the sweep after a ``clk``
+       domain reset is refused. Prints ``FIGURE memtest_start_ns`` and
+       ``FIGURE memtest_end_ns`` around the first test
+     -
    * - workload
-     - Configures 32 tones per mode (3 to 10 bits) over the ring, loops DAC
+     - Runs after the memtest tests, on the same chip, and prints
+       ``FIGURE workload_start_ns`` where it starts. Configures 32 tones per mode (3 to 10 bits) over the ring, loops DAC
        to ADC with ``RX_OFFSET`` 3 and streams 50 bytes a symbol. After a
        fill of 5 symbols, every received byte must follow the stream. The
        first transmit symbol of each mode must match the model word for word.
@@ -103,9 +145,12 @@ is run only in the four-state simulator.
        the first ``rck`` cycle after it is either dropped or answered, the
        next frame reads ``ID``. Tables read 0, the FIFO takes exactly 16 bytes
        while ``run`` is clear, and traffic resumes after reconfiguration.
-       Last, ``rst_n`` with ``test_mode`` high, where every domain reset
+       Then ``rst_n`` with ``test_mode`` high, where every domain reset
        follows the pin, so a frame sent in the first ``rck`` cycle after the
-       release must be answered with ``ID``
+       release must be answered with ``ID``. Last, ``rst_n`` in the middle of
+       a memory test: every enable falls within a ``clk`` cycle, the second
+       frame after the release reads ``MEMTEST_STATUS`` 0, and the tables
+       read 0
      - R3, R5
    * - reset_core
      - Ring ``RESET`` bit 0 in mid-traffic. Core accesses get status 1,
@@ -115,11 +160,18 @@ is run only in the four-state simulator.
        while ``clk`` is stopped is not replayed after a reset. Last, the
        canceller update is switched on right after that reset with a noisy far
        end and a silent DAC, and every echo tap must still read 0 (see
-       Transmit history after a reset)
+       Transmit history after a reset). Last, ``RESET`` bit 0 in the middle of
+       a memory test: the enables fall within two ``clk`` cycles and one
+       ``rck`` cycle of the write's decode, ``MEMTEST_STATUS`` gets status 1,
+       the first read after the release gets 0 with status 0, and registers
+       and tables read 0. The next test passes and refuses a start placed 128
+       cycles after its end, in its sweeps, keeping its result
      - R3, R7
    * - reset_host
      - Ring ``RESET`` bit 1 in mid-traffic. Host ports hold off, core accesses
-       still work, ``CTRL`` is kept and the stream resumes with a gap
+       still work, ``CTRL`` is kept and the stream resumes with a gap. Last,
+       ``RESET`` bit 1 in the middle of a memory test, which runs on: the
+       first read after the release sees busy and the test passes whole
      - R3
    * - flag
      - One wrong ``adc_mode`` sets ``STATUS.adc_flag_err`` and the payload
@@ -179,6 +231,19 @@ is run only in the four-state simulator.
        tone whose table entry asks for 12 bits carries none, so its
        coefficient must not change at all. The payload must stay intact and
        ``STATUS`` clear
+     -
+   * - memtest_faults
+     - Fourteen tests, each with faults that the bench places in the memory
+       models and that ``tests/cases/memtest.hex`` lists with the
+       ``MEMTEST_STATUS`` and ``MEMTEST_FAIL`` that ``model/memtest.py``
+       predicts: a cell stuck at 0 and at 1, a rising transition fault, a
+       coupling fault between neighbouring words, two addresses on one word,
+       a stuck read bit on port B of each tap memory and on the read path of
+       one memory of each other size, and a bit mask stuck at 1 on an even
+       and an odd column of a symbol buffer. Two tests add a second fault,
+       one in a higher memory in the same operation and one in a lower memory
+       later, for the rules of the first failure. The stream of the bench's
+       package must match the model's checksums
      -
    * - xcheck
      - Loopback traffic for 3 symbols and ``run`` cleared again, with the

@@ -400,11 +400,13 @@ module sourwood_tb;
   logic        next_optional = 1'b0;
 
   // The datasheet rule is left out from the posting of a write that sets RESET bit 0 to the answer of the
-  // write that clears it, because that reset drops the BIST enables at once.
+  // write that clears it, because that reset drops the BIST enables at once. The models read the rule's
+  // state at rising edges, so it is set at falling edges: a rule check needs three armed edges in a row,
+  // and the one after an rst_n fall is never armed.
   logic        clk_reset_posted = 1'b0;
   int          reset_release_id = -1;
 
-  always @* memtest_pkg::rule_armed = !test_mode && rst_n && !clk_reset_posted;
+  always @(negedge clk) memtest_pkg::rule_armed = !test_mode && rst_n && !clk_reset_posted;
 
   function automatic logic [63:0] ring_frame(input logic [3:0] cmd, input logic [3:0] hop,
                                              input logic [15:0] address, input logic [31:0] data);
