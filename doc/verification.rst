@@ -1004,3 +1004,136 @@ sign-off checks of mode ``capture`` cover, nor the SRAMs. It proves no
 equivalence either: random states rarely meet deep conditions, and a run of
 the 1.1 final netlist against the 1.0 synthesized netlist also passes,
 because no pattern reads the ``REVISION`` register.
+
+Release 2.0 memory self-test
+----------------------------
+
+The bench checks the memory self-test at the ring and at the macro pins, and
+never inside ``dut``. The pins are watched by the bench's own memory models
+(Bench structure), which sign-off takes as the macros' models through
+``[[macro]] model = ["tb/sram_models.sv"]``. The reference stream is the
+package's reading of the interface note, and the run checks it against the
+checksums that ``model/memtest.py`` gives for every memory port, so the two
+readings must agree. The expected result of each fault test comes from the
+same model, run twice on different starting contents to show that the result
+does not depend on them.
+
+We keep the ring's view and the pins' view apart. The pins give the enable
+window to the cycle (17,668) and every operation in it. The ring can only
+bound the run time, so a read of ``MEMTEST_STATUS`` is placed 12 ``clk``
+cycles on either side of the 17,696th cycle after the start's decode, and the
+start and the read are assumed to reach the ``clk`` side equally late. A test
+that ends up to about 12 cycles late passes the ring check and is caught only
+if its enables also move.
+
+Fault tests
+~~~~~~~~~~~
+
+Each test places its faults in the models before the start and removes them
+once done has been read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Faults
+     - Memory
+     - First failure (element, address, port)
+   * - Cell (300, bit 17) stuck at 0, and port B read bit 2 of ``u_tap_ram1`` stuck at 1
+     - 4 and 1
+     - 2, 300, A, memory 4; fail bits 1 and 4
+   * - Cell (77, bit 40) stuck at 1, and cell (77, bit 9) of ``u_bit_ram1`` stuck at 1
+     - 9 and 11
+     - 1, 77, A, memory 9; fail bits 9 and 11
+   * - Cell (129, bit 31) cannot rise
+     - 2
+     - 2, 129, A
+   * - A rise of word 101 bit 33 sets word 100 bit 33
+     - 7
+     - 3, 100, A
+   * - Address 65 reaches the word of address 64
+     - 8
+     - 1, 65, A
+   * - Port B read bit 0 at 1, bit 31 at 0, bit 16 at 1, bit 7 at 0
+     - 0, 1, 2, 3
+     - 1 or 2, 0, B
+   * - Read bit 63 stuck at 1 (512x64)
+     - 5
+     - 1, 0, A
+   * - Read bit 0 stuck at 0 (256x64)
+     - 9
+     - 2, 0, A
+   * - Read bit 31 stuck at 1 (256x32)
+     - 11
+     - 1, 0, A
+   * - Bit mask of column 20, then of column 45, stuck at 1
+     - 6, 4
+     - 12, 1, A and 12, 0, A
+
+All fourteen tests give the predicted ``MEMTEST_STATUS`` and ``MEMTEST_FAIL``
+on the RTL.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each patch breaks the RTL in one way and must make the bench fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Patch in ``tests/cases``
+     - Fault
+     - Runs that fail
+   * - ``memtest_collar_drop_bit``
+     - Every collar leaves bit 0 out of its read check
+     - memtest_faults
+   * - ``memtest_skip_element``
+     - The sequencer skips element 5
+     - memtest, the three reset runs, memtest_faults
+   * - ``memtest_start_while_run``
+     - A start is taken while ``CTRL.run`` is set
+     - memtest
+   * - ``memtest_highest_memory``
+     - ``MEMTEST_FAIL`` names the highest failing memory
+     - memtest_faults
+   * - ``memtest_port_a_unheld``
+     - Port A of the tap memories is not held around a test
+     - memtest, the three reset runs, memtest_faults (datasheet rule)
+   * - ``memtest_end_late``
+     - A test lasts 17,712 cycles
+     - memtest
+   * - ``memtest_table_served``
+     - Tables are served while a test runs
+     - memtest
+   * - ``memtest_bit_table_unswept``
+     - The bit table of mode 0 is not swept after a test
+     - memtest
+
+Run times
+~~~~~~~~~
+
+The sign-off bench check measured 39.4 s of processor time for the eleven
+runs, from 2.6 s (revision) to 4.5 s (run_clear with xtalk). Our own builds
+gave 46 to 47 s with another simulation running beside them, so the bar of
+40 s is met with no margin. The 2.0 RTL costs the bench about 65% more time
+per simulated millisecond than 1.2: the workload's 3 ms take 2.8 s instead of
+1.7 s with the kit's memory models, and the profile shows the time in
+Verilator's trigger evaluation, which grows with the clock gates of the
+collars, stations and sequencer. The bench's models add about 8%. To stay
+near the bar we merged the ring and deadline runs and the run_clear and xtalk
+runs, and the workload now runs once, after the fault-free tests.
+
+Mutants
+~~~~~~~
+
+A draw on the 2.0 RTL caught 26 of 30 mutants over all modules and 18 of
+20 in control logic. The self-test modules lost none. Three survivors sit in
+the memory wrappers, where the read data register is loaded on more cycles
+than needed (``sram_256x64``: ``~we`` stuck at 1 in ``read_pending``,
+``sram_512x64``: ``read_pending`` stuck at 1). The macro's read data changes
+only on a read, so the register holds the same word either way, and no test
+can see them. The survivor ``clear_start`` stuck at 0 in the bit table of
+mode 0 was answered by reading one word of each of the eight table memories
+after every test and reset, and ``memtest_bit_table_unswept`` shows that this
+catches it.

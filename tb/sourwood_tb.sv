@@ -1888,16 +1888,35 @@ module sourwood_tb;
     finish_served = finish_requests;
   end
 
+  // One word of each of the eight table memories: the tap memories of lanes 0 to 3, the bit tables of both
+  // modes and both canceller rows.
+  localparam logic [15:0] MEMTEST_WORDS [8] = '{TAP_BASE + 16'h0C8, TAP_BASE + 16'h1C8, TAP_BASE + 16'h2C8,
+                                                TAP_BASE + 16'h3C8, BIT_BASE + 16'h04D, BIT_BASE + 16'h14D,
+                                                COEF_BASE + 16'h00B, COEF_BASE + 16'h20B};
+  localparam logic [31:0] MEMTEST_VALUES [8] = '{32'hA5A5_5A5A, 32'h1234_8765, 32'h0F0F_7070, 32'hC3C3_3C3C,
+                                                 32'h0155_0003, 32'h03FF_000A, 32'h1357_9BDF, 32'h2468_ACE0};
+
   task automatic memtest_load_tables();
-    write_ok(TAP_BASE + 16'h3C8, 32'hA5A5_5A5A);
-    write_ok(BIT_BASE + 16'h14D, 32'h03FF_000A);
-    write_ok(COEF_BASE + 16'h20B, 32'h2468_ACE0);
+    int id [8];
+    logic [63:0] frame;
+    foreach (MEMTEST_WORDS[i]) ring_post(ring_frame(CMD_WRITE, 4'd0, MEMTEST_WORDS[i], MEMTEST_VALUES[i]), id[i]);
+    foreach (MEMTEST_WORDS[i]) begin
+      ring_wait(id[i], frame);
+      if (frame[55:54] != 2'd0)
+        fail($sformatf("write of 0x%04h before a test returned status %0d", MEMTEST_WORDS[i], frame[55:54]));
+    end
   endtask
 
   task automatic memtest_tables_clear(input string what);
-    read_check(TAP_BASE + 16'h3C8, 32'h0, $sformatf("tap memory after %s", what));
-    read_check(BIT_BASE + 16'h14D, 32'h0, $sformatf("bit table after %s", what));
-    read_check(COEF_BASE + 16'h20B, 32'h0, $sformatf("coefficient memory after %s", what));
+    int id [8];
+    logic [63:0] frame;
+    foreach (MEMTEST_WORDS[i]) ring_post(ring_frame(CMD_READ, 4'd0, MEMTEST_WORDS[i], 32'd0), id[i]);
+    foreach (MEMTEST_WORDS[i]) begin
+      ring_wait(id[i], frame);
+      if (frame[55:54] != 2'd0 || frame[31:0] != 32'h0)
+        fail($sformatf("table word 0x%04h after %s is 0x%08h with status %0d, expected 0", MEMTEST_WORDS[i], what,
+                       frame[31:0], frame[55:54]));
+    end
   endtask
 
   // Refused and served accesses while a test runs. A ring access takes 193 rck cycles from posting to
