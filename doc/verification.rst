@@ -1128,7 +1128,7 @@ Mutants
 ~~~~~~~
 
 A draw on the 2.0 RTL caught 26 of 30 mutants over all modules and 18 of
-20 in control logic. The self-test modules lost none. Three survivors sit in
+20 in control logic, with no survivor in the self-test modules. Two sit in
 the memory wrappers, where the read data register is loaded on more cycles
 than needed (``sram_256x64``: ``~we`` stuck at 1 in ``read_pending``,
 ``sram_512x64``: ``read_pending`` stuck at 1). The macro's read data changes
