@@ -381,3 +381,83 @@ stand. The runs named are those of ``runs/capture_1p2.rst`` and
        is positive at every corner, so no layout change was needed.
      - Capture timing at slow and fast with the ADC input hold slack listed
        in the capture record.
+
+Release 2.0
+-----------
+
+Release 2.0 adds the memory self-test and a new layout of the 1.x floorplan.
+The plan was read for failures in operation, at limits and mode changes, and
+against the budgets, and the findings H1 to H5 were fixed in it before the RTL
+was written. The runs named are the sign-off bench and gate-level runs of the
+release configuration, the own scan and capture simulations, and the records
+``runs/layout_2p0.rst`` and ``runs/release_2_0.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 29 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - H1
+     - A port-B read of a tap memory in its BIST pass lands on ``B_DOUT``,
+       which the two-port wrapper left open, and every wrapper loaded its
+       read register only on a functional read, so a collar would compare a
+       stale register.
+     - serious
+     - Each wrapper loads its read register on a BIST read too, and the
+       tap memory wrapper has a 32-bit port-B read register that port B's
+       BIST reads load. The capture mask grows from 576 to 704 bits.
+     - Bench run ``memtest_faults``: a stuck read bit on port B of each tap
+       memory and on the read path of one memory of each other size, each
+       caught with its memory, port, address and element. ``make capture``
+       masks and counts 704 registers in every pattern.
+   * - H2
+     - One stream cannot run a 256-word memory at its own pace beside a
+       512-word one, and an address bit mapped to the port inside an element
+       makes port B read what port A wrote.
+     - serious
+     - Two phases on one stream: all twelve memories over 512 addresses
+       (tap memories on port A, 256-word collars idle above 255), then the
+       tap memories' port B over 256 addresses, 17,696 cycles in all.
+     - Bench run ``memtest+workload`` on the RTL and, in the sign-off
+       ``gatesim`` check, on the synthesized and final netlists: every
+       memory passes on every port, each enable is high for exactly 17,668
+       cycles, every operation at the pins matches the reference stream, and
+       reads 12 cycles before and after cycle 17,696 see busy and done.
+   * - H3
+     - ``mac_lane``, the converter port and the residual use their memories
+       whatever ``CTRL.run`` is, so every enable change would break the
+       datasheet rule at several macros.
+     - serious
+     - Each collar's hold, which leads its enable by two cycles and follows
+       it by eight, holds the wrapper's functional requests low. The sweeps
+       after a test start when the test ends, after every hold has fallen.
+     - The memory models' check of the rule at every macro, on every bench
+       and gate-level run, with ``test_mode`` low and the ``clk`` reset
+       released; the count of functional accesses while an enable is high
+       is 0. The planted fault ``memtest_port_a_unheld`` fails the bench.
+   * - H4
+     - With the same mask on every word, column 0's mask input is never
+       asserted, so a column that ignores its mask passes.
+     - minor
+     - The masked bits alternate with the address's least significant bit.
+     - Bench run ``memtest_faults``: a bit mask stuck on even column 20 of
+       one symbol buffer and odd column 45 of another, both caught in
+       element 12.
+   * - H5
+     - In ``shift`` the collar's enable flop toggles with the chain while
+       the request pins take random scan state, breaking the rule at every
+       macro.
+     - minor
+     - Each enable pin is its collar's enable register AND NOT
+       ``test_mode``. The rule is checked with ``test_mode`` low and the
+       ``clk`` reset released, and the reset that ends a test carries its
+       reason in the interface note.
+     - ``make scan-shift`` and ``make capture`` run the final netlist on
+       the bench's memory models and fail if any BIST enable is high at any
+       clock edge; a copy with one enable pin tied high fails the shift run.
+       The sign-off ``equiv`` check and ``make final-equivalence`` prove the
+       final netlist.

@@ -24,7 +24,7 @@ define capture_run
 	mkdir -p $(1)
 	python3 tests/capture/capture_patterns.py $(2) $(3) --out $(1) --seed $(CAPTURE_SEED) \
 	    --per-clock $(CAPTURE_PER_CLOCK)
-	printf '%s\n' $(addprefix -v ,$(KIT_MODELS)) $(CAPTURE_BENCH) $(2) > $(1)/netlist.f
+	printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) tb/memtest_pkg.sv $(BENCH_MODELS) $(CAPTURE_BENCH) $(2) > $(1)/netlist.f
 	printf '%s\n' -I$(1) $(addprefix -v ,$(KIT_MODELS)) $(CAPTURE_REFERENCE_BENCH) $(3) > $(1)/reference.f
 	start=$$(date +%s); \
 	{ status=0; timeout $(CAPTURE_TIMEOUT_S) \

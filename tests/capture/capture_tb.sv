@@ -182,7 +182,32 @@ module capture_tb;
     $fclose(response);
     $display("capture bench: %0d patterns, %0d shift cycles a load, %0d tester cycles", patterns, shift_cycles,
              RESET_CYCLES + patterns + (patterns + 1) * shift_cycles);
+    if (bist_enable_faults() > 0)
+      $error("capture bench: a BIST enable was high with test_mode high");
+    else
+      $display("capture bench: no BIST enable high at any of the 12 memories");
     $finish;
   end
+
+  // BIST ENABLES
+  // test_mode holds every macro on its functional pins, so no BIST enable of the bench's memory models may be
+  // high at any clock edge of the run, and all twelve models must be present to see it.
+  function automatic int bist_enable_faults();
+    int faults;
+    faults = 0;
+    for (int memory = 0; memory < memtest_pkg::MEMORIES; memory++) begin
+      if (memtest_pkg::models_seen[memory] == 0) begin
+        $display("ERROR: no memory model answered for memory %0d", memory);
+        faults++;
+      end
+      for (int port = 0; port < memtest_pkg::PORTS; port++)
+        if (memtest_pkg::enable_rise_ns[memory][port] != 0.0) begin
+          $display("ERROR: BIST enable of memory %0d port %0d high at %0.1f ns with test_mode high", memory, port,
+                   memtest_pkg::enable_rise_ns[memory][port]);
+          faults++;
+        end
+    end
+    return faults;
+  endfunction
 
 endmodule

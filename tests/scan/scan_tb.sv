@@ -166,11 +166,36 @@ module scan_tb;
     end
     $display("scan shift: %0d of %0d chains pass, %0d shift cycles of %0.0f ns", CHAINS - failed_chains, CHAINS,
              total_cycles, PERIOD_NS);
+    if (bist_enable_faults() > 0)
+      failed_chains++;
+    else
+      $display("scan shift: no BIST enable high at any of the 12 memories");
     if (failed_chains == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
     $finish;
   end
+
+  // BIST ENABLES
+  // test_mode holds every macro on its functional pins, so no BIST enable of the bench's memory models may be
+  // high at any clock edge of the run, and all twelve models must be present to see it.
+  function automatic int bist_enable_faults();
+    int faults;
+    faults = 0;
+    for (int memory = 0; memory < memtest_pkg::MEMORIES; memory++) begin
+      if (memtest_pkg::models_seen[memory] == 0) begin
+        $display("ERROR: no memory model answered for memory %0d", memory);
+        faults++;
+      end
+      for (int port = 0; port < memtest_pkg::PORTS; port++)
+        if (memtest_pkg::enable_rise_ns[memory][port] != 0.0) begin
+          $display("ERROR: BIST enable of memory %0d port %0d high at %0.1f ns with test_mode high", memory, port,
+                   memtest_pkg::enable_rise_ns[memory][port]);
+          faults++;
+        end
+    end
+    return faults;
+  endfunction
 
 endmodule
