@@ -2,11 +2,14 @@ include = "signoff/sourwood.limits.toml"
 design = "design.json"
 
 # Release 2.0 adds the memory self-test and is laid out anew from rtl/ with the floorplan of release 1.x. A
-# layout built in another folder is judged with -D build=FOLDER, and -D power_run=memtest takes the power and
-# IR checks on the memory self-test instead of the workload.
+# layout built in another folder is judged with -D build=FOLDER. Power is taken over the functional workload
+# alone. -D power_run=memtest -D power_from=memtest_start_ns -D power_to=memtest_end_ns takes the power and IR
+# checks over the memory self-test instead.
 [vars]
 build = "build"
 power_run = "workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
 
 [files]
 synth = "$build/synth/sourwood.v"
@@ -57,17 +60,24 @@ name = "capture"
 sdc = ["constraints/sourwood_capture.sdc"]
 
 # MACROS
+# The bench's own models of the kit's macros add the injected faults of the memory self-test runs and check the
+# datasheet rule around each BIST enable change. With no fault set they behave as the kit's models
+# (tests/unit/sram holds them to the kit's).
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/sram_models.sv"]
 
 # SCAN
 [[inserted]]
@@ -134,10 +144,12 @@ reason = "test_mode and scan_en are held low on the board in functional operatio
 
 [power]
 workload = "test=$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 
 # FAULTS
-# Each planted fault breaks the new register in one way, and the bench's revision run must catch it.
+# Each planted fault breaks REVISION or the memory self-test in one way, and the bench must catch it.
 [[fault]]
 patch = "tests/cases/revision_value.patch"
 fails = "bench"
@@ -152,4 +164,36 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/revision_bit_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/memtest_collar_drop_bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/memtest_skip_element.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/memtest_start_while_run.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/memtest_highest_memory.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/memtest_port_a_unheld.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/memtest_end_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/memtest_table_served.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/memtest_bit_table_unswept.patch"
 fails = "bench"

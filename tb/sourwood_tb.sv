@@ -834,6 +834,7 @@ module sourwood_tb;
     if (latency[3:0] == 0) fail("LAT_MAX reads 0, so no residual latency was measured");
     if (model_checked[0] == 0 || model_checked[1] == 0) fail("no transmit symbol to compare with the model");
     $display("model: %0d DAC words differ", model_mismatches);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
   endtask
 
   task automatic run_reset_pin();
