@@ -34,6 +34,41 @@ set_false_path -to [all_outputs]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Slew is repaired once more, since the buffers of the timing repair loaded two SRAM address pins past their
+# limit.
+repair_design -slew_margin $slew_margin
+
+# SRAM INPUTS
+# The final timing read a 265 um address net of a receive buffer 20% slower than this extraction, 0.60 ns
+# against the 0.595 ns limit of the SRAM inputs. An SRAM input over 80% of that limit here gets a buffer in
+# front of its pin, outside the halo, where legalization finds it a site.
+set dbu [$block getDbUnitsPerMicron]
+set front_offset [expr {round(($macro_halo + $read_register_gap) * $dbu)}]
+set front_buffers 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || ![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+        continue
+    }
+    set macro_box [$macro getBBox]
+    set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set name [string map {[ \\[ ] \\]} "[$macro getName]/[[$iterm getMTerm] getName]"]
+        set pin [get_pins $name]
+        if {[get_property $pin slew_max] <= $eco_sram_slew_share * $sram_input_slew_limit} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        set front_y [expr {$pin_y < $macro_middle ? [$macro_box yMin] - $front_offset : [$macro_box yMax] + $front_offset}]
+        insert_buffer -buffer_cell $sram_input_buffer -load_pins $pin -buffer_name sram_input \
+            -location [list [expr {$pin_x / double($dbu)}] [expr {$front_y / double($dbu)}]]
+        incr front_buffers
+    }
+}
+puts "eco: buffers in front of SRAM inputs $front_buffers"
+
 # Cells that repair left alone are locked, so that legalization moves only new and resized cells.
 set locked {}
 foreach inst [$block getInsts] {

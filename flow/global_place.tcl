@@ -32,6 +32,26 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set register_offset [expr {round(($macro_halo + $read_register_gap) * $dbu)}]
 set moved_registers 0
+
+# Where two macros face each other across a channel, as the receive and the transmit buffers do, the channel
+# carries both macros' input nets, and registers moved into it pushed those nets into detours past the slew
+# limit of the SRAM inputs. Such registers stay where the placer put them.
+proc in_channel {macro x y} {
+    global block dbu read_register_clearance
+    set clearance [expr {round($read_register_clearance * $dbu)}]
+    foreach other [$block getInsts] {
+        if {$other eq $macro || ![[$other getMaster] isBlock] || ![string match RM_IHPSG13_* [[$other getMaster] getName]]} {
+            continue
+        }
+        set box [$other getBBox]
+        if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance
+                && $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
+            return 1
+        }
+    }
+    return 0
+}
+
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock] || ![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
         continue
@@ -60,6 +80,9 @@ foreach macro [$block getInsts] {
         }
         lassign [$pin getAvgXY] found pin_x pin_y
         set target_y [expr {$pin_y < $macro_middle ? [$macro_box yMin] - $register_offset : [$macro_box yMax] + $register_offset}]
+        if {[in_channel $macro $pin_x $target_y]} {
+            continue
+        }
         foreach load $loads {
             $load setLocation $pin_x $target_y
             incr moved_registers

@@ -12,6 +12,26 @@ set sram_masters {
 set layout_dir $::env(LAYOUT_DIR)
 set_thread_count 8
 
+# SRAM VIEWS FOR THE ROUTER
+# The kit's SRAM LEFs give each input's gate area with LAYER Metal3, which the router's antenna check takes as
+# no gate below Metal3, so a long Metal2 run to an SRAM input passed there and broke the ratio at sign-off (317
+# against 200 at a coefficient memory's address pin). The layout stages read a copy in the layout folder whose
+# gate areas hold on every layer, as sign-off reads them.
+proc sram_lef {master} {
+    global sram_dir layout_dir
+    set copy $layout_dir/lef/$master.lef
+    file mkdir $layout_dir/lef
+    set source [open $sram_dir/lef/$master.lef]
+    set text [read $source]
+    close $source
+    regsub -all {(ANTENNAGATEAREA [0-9.eE+-]+) LAYER [A-Za-z0-9]+ ;} $text {\1 ;} text
+    set output [open $copy.new w]
+    puts -nonewline $output $text
+    close $output
+    file rename -force $copy.new $copy
+    return $copy
+}
+
 proc read_libraries {} {
     global platform_dir sram_dir sram_masters
     read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -19,7 +39,7 @@ proc read_libraries {} {
     read_lef $platform_dir/lef/sg13g2_io.lef
     read_lef $platform_dir/lef/bondpad_70x70.lef
     foreach master $sram_masters {
-        read_lef $sram_dir/lef/$master.lef
+        read_lef [sram_lef $master]
     }
     read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     read_liberty $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -146,6 +166,7 @@ set lockup_master sg13g2_dllrq_1
 set place_density 0.62
 set place_seed 1
 set read_register_gap 6.0         ;# from the macro halo to a read data register, in um
+set read_register_clearance 60.0  ;# no move to a point this close to another macro, in um
 set tie_separation 1.0            ;# keeps repair from merging the tie cells again
 set output_pad_master sg13g2_IOPadOut16mA
 
@@ -170,7 +191,7 @@ proc open_corner_stage {name {tree_built 1}} {
     read_lef $platform_dir/lef/sg13g2_io.lef
     read_lef $platform_dir/lef/bondpad_70x70.lef
     foreach master $sram_masters {
-        read_lef $sram_dir/lef/$master.lef
+        read_lef [sram_lef $master]
     }
     define_corners slow fast
     foreach library $slow_libraries {
@@ -224,6 +245,9 @@ set hold_margin 0.15              ;# SRAM inputs need it at the fast corner
 # than the final timing on the first routed layout of release 2.0, so the margin covers that difference.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.05
+set eco_sram_slew_share 0.8
+set sram_input_slew_limit 0.595    ;# max_transition of the SRAM inputs in the kit's Liberty, in ns
+set sram_input_buffer sg13g2_buf_4
 set eco_antenna_rounds 3
 
 # Slew is repaired on estimated wires, and the routed mask nets of the receive buffers came out 30% slower, over
