@@ -239,7 +239,7 @@ signoff:
 	$(MAKE) -j 3 release-1.0 release-1.1 release-1.2 || status=1; \
 	$(MAKE) gds handoff || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RELEASE_NAME) || status=1; \
-	signoff run $(CONFIG) -D power_run=memtest -D power_from=memtest_start_ns -D power_to=memtest_end_ns --only power,ir -j $(SIGNOFF_FULL_CORES) --out $(MEMTEST_POWER_DIR) \
+	signoff run $(CONFIG) -D power_from=memtest_start_ns -D power_to=memtest_end_ns --only power,ir -j $(SIGNOFF_FULL_CORES) --out $(MEMTEST_POWER_DIR) \
 	    || status=1; \
 	$(release_make) -k $(RELEASE_CHECKS) SCAN_NETLIST=$(LAYOUT_DIR)/13_final.v CAPTURE_NETLIST=$(LAYOUT_DIR)/13_final.v \
 	    EM_IR_DIR=$(abspath $(BUILD)/signoff/$(RELEASE_NAME)/ir) || status=1; \

@@ -2,12 +2,11 @@ include = "signoff/sourwood.limits.toml"
 design = "design.json"
 
 # Release 2.0 adds the memory self-test and is laid out anew from rtl/ with the floorplan of release 1.x. A
-# layout built in another folder is judged with -D build=FOLDER. Power is taken over the functional workload
-# alone. -D power_run=memtest -D power_from=memtest_start_ns -D power_to=memtest_end_ns takes the power and IR
-# checks over the memory self-test instead.
+# layout built in another folder is judged with -D build=FOLDER. Power is taken over the functional workload of
+# the bench's first run. -D power_from=memtest_start_ns -D power_to=memtest_end_ns takes the power and IR checks
+# over the memory self-test of the same run instead.
 [vars]
 build = "build"
-power_run = "workload"
 power_from = "workload_start_ns"
 power_to = "workload_end_ns"
 
@@ -143,7 +142,7 @@ modes = ["func"]
 reason = "test_mode and scan_en are held low on the board in functional operation"
 
 [power]
-workload = "test=$power_run"
+workload = "test=memtest+workload"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
