@@ -29,6 +29,7 @@ UNIT_GROUPS = [
     ("converter port", "#6a3d9a", r"u_conv_port"),
     ("symbol buffer logic", "#f1c40f", r"u_(rx|tx)_buf\d+(_port)?"),
     ("tap memory read registers", "#00695c", r"u_tap_ram\d+"),
+    ("memory self-test", "#d62728", r"u_memtest(_\w+)?|u_\w+_collar"),
     ("clocks and resets", "#000000", r"u_clock_reset"),
 ]
 OTHER_UNITS = ("other units", "#7f7f7f")
