@@ -86,7 +86,8 @@ foreach name [array names root_size] {
 
 # SYNCHRONIZER FIRST STAGES
 # A flop whose data comes straight from a flop of another clock root is the first stage of a synchronizer.
-# No chain may end on one, because the scan output would then carry an unsynchronized level.
+# No chain may end on one, and no lockup latch may follow one, because the scan output or the latch would
+# then take an unsynchronized level.
 foreach inst $flops {
     set first_stage($inst) 0
     set data_net [[$inst findITerm D] getNet]
@@ -99,6 +100,17 @@ foreach inst $flops {
         if {[info exists root($source)] && $root($source) ne $root($inst)} {
             set first_stage($inst) 1
         }
+    }
+}
+
+# A reset synchronizer's first stage takes a constant, through tie cells, buffers or inverters, and is
+# released by a reset of another domain.
+lassign [constant_network $block] constant_loads constant_cells
+foreach load $constant_loads {
+    set iterm [lindex $load 0]
+    set inst [$iterm getInst]
+    if {[info exists first_stage($inst)] && [[$iterm getMTerm] getName] eq "D"} {
+        set first_stage($inst) 1
     }
 }
 
@@ -149,17 +161,23 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         error "chain $chain can only end on a synchronizer first stage"
     }
     set roots [concat [lsearch -all -inline -exact -not $roots $last_root] [list $last_root]]
+    # Each group ends on a flop that is not a synchronizer first stage, because the last flop of a group
+    # drives the data pin of a lockup latch, or the scan output at the end of the chain.
     set grouped {}
     foreach name $roots {
+        set group {}
         foreach inst $members {
             if {$root($inst) eq $name} {
-                lappend grouped $inst
+                lappend group $inst
             }
         }
+        for {set index [expr {[llength $group] - 1}]} {$index >= 0 && $first_stage([lindex $group $index])} \
+                {incr index -1} {}
+        if {$index < 0} {
+            error "chain $chain: the flops of clock root $name are all synchronizer first stages"
+        }
+        lappend grouped {*}[lreplace $group $index $index] [lindex $group $index]
     }
-    set end [expr {[llength $grouped] - 1}]
-    for {set index $end} {$first_stage([lindex $grouped $index])} {incr index -1} {}
-    set grouped [concat [lreplace $grouped $index $index] [list [lindex $grouped $index]]]
     set chains($chain) $grouped
 }
 
