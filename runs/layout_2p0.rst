@@ -71,7 +71,196 @@ Runs that were not kept, each tried beside the row above it:
 - slew repaired only after the ECO's timing repair, not before it: -0.891 ns, with new slew misses;
 - the second slew repair with a margin of 40%: -1.064 ns; with 30%: +0.146 ns and the address pin still at
   0.60 ns;
-- no timing repair in the ECO, as in release 1.x: -0.754 ns.
+- no timing repair in the ECO, as in release 1.x: -0.754 ns;
+- against the fill-timing miss of the release run, an ECO setup margin of 0.5 ns: +0.756 ns without the
+  fill and still -0.006 ns with it, since the ECO's extraction did not see the path; a maximum transition
+  of 1.5 ns in the ECO's slew repair: new slew misses of 3.3 ns; long wires cut at 400 um before routing:
+  global routing at 139% in the receive-buffer channel and a detailed route that did not converge, stopped.
 
 The ECO's repair works on the router's extraction, which differs from the final timing on pad nets and on
 some long nets, so each of its changes is judged by the final timing alone.
+
+Worst paths
+-----------
+
+From the final timing of 3f13d8d's layout (``make final-timing``), open extractor, 5% OCV at sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 66
+
+   * - Mode
+     - Check
+     - Slack (ns)
+     - Path
+   * - func
+     - setup, slow
+     - +0.325
+     - ``u_xtalk_feq.mu[4]`` to ``u_xtalk_feq.v_c0_high[13]`` (canceller update)
+   * - func
+     - hold, fast
+     - +0.109
+     - ``u_bit_ram1.rdata[15]`` to ``u_bit_table1.tbl_rdata[7]``
+   * - shift
+     - setup, slow
+     - +1.072
+     - ``u_clock_reset.conv_clk`` register to the ``conv_clk`` pad
+   * - shift
+     - hold, fast
+     - +0.109
+     - ``u_bit_ram1.rdata[15]`` to ``u_bit_table1.tbl_rdata[7]``
+   * - capture
+     - setup, slow
+     - +1.072
+     - ``u_clock_reset.conv_clk`` register to the ``conv_clk`` pad
+   * - capture
+     - hold, slow / fast
+     - +0.272 / +0.109
+     - ``u_residual.g_mode[1].write_data[61]`` to ``u_rx_buf1`` ``A_DIN[61]`` at slow
+
+In ``capture``, ``scan_en`` has +17.526 ns of setup and +0.784 ns of hold at slow to the scan flops (+17.538
+and +1.602 ns to the clock gates), and the ADC inputs +1.148 ns of hold at slow and +1.516 ns at fast. No
+self-test path is among the worst: the longest branch of the broadcast has 5.6 ns to spare.
+
+Self-test branches in the bus plan
+----------------------------------
+
+``make bus-plan`` lists 60 buses over 1 mm, none failing, seven of them in the self-test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 6 8 8 10 12 11 11
+
+   * - Bus
+     - Width
+     - Length (mm)
+     - Stretch (mm)
+     - Repeaters (most a bit)
+     - Layers (main)
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - ``u_memtest.command_address`` (all branches)
+     - 9
+     - 2.507
+     - 1.869
+     - 445 (64)
+     - Metal3, Metal5
+     - +5.586
+     - +0.119
+   * - ``u_memtest_tap_branch`` station, command
+     - 17
+     - 1.129
+     - 1.040
+     - 191 (24)
+     - Metal3, Metal5
+     - +6.106
+     - +0.144
+   * - ``u_memtest_tx_branch`` station, command
+     - 17
+     - 1.233
+     - 0.680
+     - 92 (13)
+     - Metal3, Metal5
+     - +4.660
+     - +0.140
+   * - ``u_memtest_rx_branch`` station, fail return
+     - 2
+     - 1.462
+     - 1.144
+     - 0 (0)
+     - Metal4, Metal5
+     - +5.445
+     - +0.305
+   * - ``u_memtest_tx_branch`` station, fail return
+     - 2
+     - 1.138
+     - 0.897
+     - 2 (1)
+     - Metal4, Metal2
+     - +5.581
+     - +0.297
+   * - ``u_rx_buf1_collar.a_din_pair``
+     - 2
+     - 1.038
+     - 1.038
+     - 27 (14)
+     - Metal1 to Metal3
+     - +4.834
+     - +0.172
+   * - ``u_tx_buf0_collar.expect_stage[2]``
+     - 3
+     - 1.018
+     - 1.018
+     - 8 (8)
+     - Metal3, Metal5
+     - +1.105
+     - +0.805
+
+The east branch has no station and runs under 1 mm. Each branch that has one station crosses its longest
+stretch in one cycle with over 4.6 ns to spare, so no second station is needed.
+
+Power and IR of the memory self-test
+------------------------------------
+
+The sign-off ``power`` and ``ir`` checks were run once more over the window of the self-test in the bench's
+first run (``-D power_from=memtest_start_ns -D power_to=memtest_end_ns``, 154.5 us at 346.3 us), at typical:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Workload
+     - Memory self-test
+   * - Power
+     - 37.6 mW
+     - 68.0 mW (macros 26.1 mW, clock 15.6 mW)
+   * - Static IR drop, VDD and VSS
+     - 2.70 and 2.14 mV
+     - 4.49 and 3.37 mV (limit 36 mV)
+   * - Electromigration, worst of the LEF limit
+     - 0.209 (Metal1, VDD)
+     - 0.385 (Metal1, VDD)
+
+Both limits hold with all twelve memories tested together, so no test in two groups is needed.
+
+Release 1.2 against 2.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.2 (the 1.1 layout)
+     - 2.0
+   * - Cells synthesized
+     - 45,653
+     - 48,463
+   * - Cells placed (no fill, pads, macros or diodes)
+     - 61,738
+     - 64,505
+   * - Utilization of the L, routed
+     - 54.6%
+     - 57.1%
+   * - Setup slack at slow: func, shift, capture
+     - +0.862, +2.976, +2.976 ns
+     - +0.325, +1.072, +1.072 ns
+   * - Hold slack at fast: func, shift, capture
+     - +0.114, +0.114, +0.114 ns
+     - +0.109, +0.109, +0.109 ns
+   * - Power on the workload
+     - 35.5 mW
+     - 37.6 mW
+   * - Static IR drop on the workload, VDD and VSS
+     - 2.69 and 2.07 mV
+     - 2.70 and 2.14 mV
+   * - Scan chains
+     - 947 to 948 flops, 6 lockup latches
+     - 1,078 to 1,079 flops, 7 lockup latches
+   * - Spare groups
+     - 66, 1.05% of the cell area
+     - 80, 1.25%
+   * - Flow, synthesis to final DEF
+     - 102 s (1.0)
+     - about 3 minutes; 9 minutes with the GDS and the final timing of the three modes

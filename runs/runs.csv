@@ -34,3 +34,10 @@ drc_extra_1p2,drc with the kit's extra rules: 0 counted and 14748 recommended-ru
 release_1_2,signoff pass (release),0.862,0.00,0.114,,0,2270117,61738,,95da881
 signoff_1p1_checkout,signoff pass (release) in the bd0e0e9 worktree,0.862,0.00,0.114,,0,2270117,61738,,bd0e0e9
 pad_topvia2,grid: TopVia2 arrays taken off the 12 supply bond pads (kit deck on a pad clip: Pad.kR 5012 to 1056 and Pad.gR 572 to 12; IR VDD 2.482 mV and VSS 2.004 mV; EM worst 0.166),0.583,0.00,0.095,,,,,,444b2de
+layout_2p0_first,final,-0.184,-0.18,0.071,,0,,,,431a514-dirty
+layout_2p0_closed,final,0.325,0.00,0.109,,0,1104200,64505,,59d8511
+signoff_2p0_record,signoff partial with --record (10 groups),0.325,0.00,0.109,,0,1104200,64505,,59d8511-dirty
+release_2_0_3f13d8d,signoff fail (release): crossings; own check fill-timing fails,0.325,0.00,0.109,,0,1104200,64505,,3f13d8d
+drc_extra_2p0,drc with the kit's extra rules: 0 counted and no Pad.kR or Pad.gR marker,,,,,0,,,,59d8511
+layout_2p0_stitch_groups,final,0.226,0.00,0.108,,0,,,,b6e55c8-dirty
+layout_2p0_stitch_constant,final,-0.544,-0.77,0.098,,0,,,,ba620da
