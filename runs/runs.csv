@@ -41,3 +41,4 @@ release_2_0_3f13d8d,signoff fail (release): crossings; own check fill-timing fai
 drc_extra_2p0,drc with the kit's extra rules: 0 counted and no Pad.kR or Pad.gR marker,,,,,0,,,,59d8511
 layout_2p0_stitch_groups,final,0.226,0.00,0.108,,0,,,,b6e55c8-dirty
 layout_2p0_stitch_constant,final,-0.544,-0.77,0.098,,0,,,,ba620da
+ci_2p0,ci: 17 passed 0 failed in 1296 s,,,,,,,,,8008229

@@ -198,7 +198,7 @@ equivalence check of the placed netlist against the RTL, the early sign-off
 checks on the placed DEF, the floorplan check, the scan shift and capture
 simulations with the capture self-test, and the self-tests of the bus plan,
 electromigration, fill timing, pad list and clock report checks. It ends with
-a count of passed and failed steps. CI on a clean clone of 95da881 ended 17 passed, 0 failed, in 668 s ([runs/ci_1p2.rst](runs/ci_1p2.rst)), and on a clean clone of b6e55c8 (release 2.0 work) 17 passed, 0 failed, in 19.1 minutes, the mutants and planted faults of the memory self-test taking most of it.
+a count of passed and failed steps. CI on a clean clone of 95da881 ended 17 passed, 0 failed, in 668 s ([runs/ci_1p2.rst](runs/ci_1p2.rst)), and on clean clones of b6e55c8 and 8008229 (release 2.0 work) 17 passed, 0 failed, in 19.1 and 21.6 minutes, the mutants and planted faults of the memory self-test taking most of it.
 
 The full run is:
 
