@@ -9,6 +9,21 @@ foreach {layer adjustment} $routing_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# PIN CHANNELS
+# The placer filled the 43 um channel between the receive buffers to 83% with logic of the datapath, spare
+# cells and repair buffers, and later legalization then put the buffers of that channel's SRAM inputs up to
+# 250 um away, past the far memory: the routed layout missed the SRAM input slew limit and a read path there.
+# Each pin channel is closed to the placer by a placement blockage, which is taken off again once the read
+# data registers have been moved into it. Repair, the clock tree and hold repair then use it.
+set block [ord::get_db_block]
+set channels [pin_channels $block]
+set channel_blockages {}
+foreach channel $channels {
+    lassign $channel x0 y0 x1 y1 lower upper
+    lappend channel_blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    puts "pin channel between [$lower getName] and [$upper getName]: [expr {($y1 - $y0) / double([$block getDbUnitsPerMicron])}] um"
+}
+
 # PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
@@ -33,9 +48,8 @@ set dbu [$block getDbUnitsPerMicron]
 set register_offset [expr {round(($macro_halo + $read_register_gap) * $dbu)}]
 set moved_registers 0
 
-# Where two macros face each other across a channel, as the receive and the transmit buffers do, the channel
-# carries both macros' input nets, and registers moved into it pushed those nets into detours past the slew
-# limit of the SRAM inputs. Such registers stay where the placer put them.
+# A register whose point would lie within read_register_clearance of another macro stays where the placer put
+# it, unless that point is in a pin channel, which the blockage above kept clear for it.
 proc in_channel {macro x y} {
     global block dbu read_register_clearance
     set clearance [expr {round($read_register_clearance * $dbu)}]
@@ -80,7 +94,7 @@ foreach macro [$block getInsts] {
         }
         lassign [$pin getAvgXY] found pin_x pin_y
         set target_y [expr {$pin_y < $macro_middle ? [$macro_box yMin] - $register_offset : [$macro_box yMax] + $register_offset}]
-        if {[in_channel $macro $pin_x $target_y]} {
+        if {![in_pin_channel $channels $pin_x $target_y] && [in_channel $macro $pin_x $target_y]} {
             continue
         }
         foreach load $loads {
@@ -90,5 +104,9 @@ foreach macro [$block getInsts] {
     }
 }
 puts "read data registers moved in front of their pins: $moved_registers"
+
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 save_stage 6_global_place

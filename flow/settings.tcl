@@ -168,6 +168,58 @@ set place_seed 1
 set read_register_gap 6.0         ;# from the macro halo to a read data register, in um
 set read_register_clearance 60.0  ;# no move to a point this close to another macro, in um
 set tie_separation 1.0            ;# keeps repair from merging the tie cells again
+
+# PIN CHANNELS
+# Where two memories face each other with their pin edges across a gap narrower than read_register_clearance,
+# the gap is a pin channel: both memories' signal pins lie in it, and every net to them runs along it. The
+# receive buffers, the transmit buffers and the bit tables form one each. Returns one entry per channel:
+# {x_low y_low x_high y_high lower_macro upper_macro}, in database units.
+proc pin_channels {block} {
+    global read_register_clearance
+    set dbu [$block getDbUnitsPerMicron]
+    set memories {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pin_sum 0.0
+        set pin_count 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found x y
+                set pin_sum [expr {$pin_sum + $y}]
+                incr pin_count
+            }
+        }
+        set pins_on_top [expr {$pin_sum / $pin_count > ([$box yMin] + [$box yMax]) / 2.0}]
+        lappend memories [list $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax] $pins_on_top]
+    }
+    set channels {}
+    foreach lower $memories {
+        lassign $lower lower_inst lower_x0 lower_y0 lower_x1 lower_y1 lower_top
+        foreach upper $memories {
+            lassign $upper upper_inst upper_x0 upper_y0 upper_x1 upper_y1 upper_top
+            set gap [expr {$upper_y0 - $lower_y1}]
+            set x0 [expr {max($lower_x0, $upper_x0)}]
+            set x1 [expr {min($lower_x1, $upper_x1)}]
+            if {$lower_top && !$upper_top && $gap > 0 && $gap < $read_register_clearance * $dbu && $x1 > $x0} {
+                lappend channels [list $x0 $lower_y1 $x1 $upper_y0 $lower_inst $upper_inst]
+            }
+        }
+    }
+    return $channels
+}
+
+proc in_pin_channel {channels x y} {
+    foreach channel $channels {
+        lassign $channel x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
 set output_pad_master sg13g2_IOPadOut16mA
 
 # CORNERS AFTER PLACEMENT
