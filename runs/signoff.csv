@@ -53,17 +53,17 @@ sourwood_2p0,bench_residual_cycles,6
 sourwood_2p0,bench_symbol_cycles,26112
 sourwood_2p0,bench_workload_end_ns,4.12286e+06
 sourwood_2p0,bench_workload_start_ns,1.04796e+06
-sourwood_2p0,cell_area_um2,1.10425e+06
+sourwood_2p0,cell_area_um2,1.11199e+06
 sourwood_2p0,core_area_um2,4.99053e+06
 sourwood_2p0,die_area_um2,8.72612e+06
 sourwood_2p0,excepted_endpoints,45490
 sourwood_2p0,exceptions,42
-sourwood_2p0,hold_slack_ns,0.108535
+sourwood_2p0,hold_slack_ns,0.101583
 sourwood_2p0,max_delays_ns,48
 sourwood_2p0,multicycles,76
 sourwood_2p0,period_ns,8.695
-sourwood_2p0,power_mw,37.6023
-sourwood_2p0,setup_slack_ns,0.32549
+sourwood_2p0,power_mw,37.2048
+sourwood_2p0,setup_slack_ns,1.00262
 sourwood_2p0,synth_cells,48463
 sourwood_2p0,timed_endpoints,91082
-sourwood_2p0,wire_length_um,4.09795e+06
+sourwood_2p0,wire_length_um,4.14934e+06
