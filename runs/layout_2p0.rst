@@ -60,10 +60,30 @@ and fast (hold) in ``func``, with shift and capture met in every run.
      - +0.325
      - +0.109
      - sign-off ``antenna``: a Metal2 ratio of 317 against 200 at ``u_coef_ram0`` ``A_ADDR[2]``
-   * - router reads the SRAM LEFs with their gate areas on every layer
+   * - router reads the SRAM LEFs with their gate areas on every layer (3f13d8d, the first release run)
      - +0.325
      - +0.109
-     - one diode; sign-off ``slack``, ``electrical`` and ``antenna`` pass
+     - one diode; sign-off ``slack``, ``electrical`` and ``antenna`` pass; the release run failed
+       ``crossings`` (a lockup latch after the ``hclk`` reset synchronizer's first stage) and
+       ``make fill-timing`` (-0.005 ns with the fill)
+   * - every clock group of a scan chain ends on a flop that is not a synchronizer's first stage
+     - +0.226
+     - +0.108
+     - ``crossings`` still fails: that first stage takes a constant through buffers and was not counted as
+       one; +0.143 ns with the fill
+   * - a flop whose data input is a constant counts as a first stage (ba620da)
+     - -0.544
+     - +0.098
+     - ``crossings`` passes; the new scan order moved cells in the receive-buffer channel: a read path of
+       ``u_rx_buf0`` (``A_DOUT[37]``) on a drive-1 buffer and 191 fF of detour, six SRAM inputs there over
+       the slew limit, two over their capacitance limit and two TopMetal1 spacing violations over the
+       receive buffers
+   * - each pin channel between facing memories closed to the placer until the read data registers are
+       moved in front of their pins, and no spare group placed there (d17086b, the release layout)
+     - +1.003
+     - +0.102
+     - sign-off ``crossings``, ``slack``, ``electrical``, ``antenna``, ``routing``, ``placement`` and
+       ``structure`` pass; +0.748 ns with the fill
 
 Runs that were not kept, each tried beside the row above it:
 
@@ -76,6 +96,30 @@ Runs that were not kept, each tried beside the row above it:
   fill and still -0.006 ns with it, since the ECO's extraction did not see the path; a maximum transition
   of 1.5 ns in the ECO's slew repair: new slew misses of 3.3 ns; long wires cut at 400 um before routing:
   global routing at 139% in the receive-buffer channel and a detailed route that did not converge, stopped.
+
+The receive-buffer channel
+--------------------------
+
+The receive buffers face each other across a 43 um channel with all their signal pins in it, and so do the
+transmit buffers and the bit tables (each a pin channel). On the layout of ba620da the cells in the
+receive-buffer channel filled 83% of its six rows: 119 read data registers, 250 repair buffers, 222 hold
+buffers (most of them on the bit-mask and data inputs, whose SRAM hold time is 0.38 ns at fast), 153 cells of
+the datapath, 49 clock buffers and 33 spare cells. Legalization then found no site in the channel for some
+buffers of its SRAM inputs: the one that drives ``A_BIST_ADDR[6]`` of ``u_rx_buf0`` stood at (903.8,
+1753.9) um, north of ``u_rx_buf1``, and its net crossed that memory to reach the pin (0.717 ns against the
+0.595 ns slew limit). The read register ``rdata[37]`` of ``u_rx_buf0`` stood away from its pin behind a
+drive-1 buffer on 191 fF, and the read path missed setup by 0.544 ns, 1.35 ns worse after detailed routing
+than at global route.
+
+Global placement now sees a placement blockage over each pin channel (``pin_channels`` in
+``flow/settings.tcl``); the read data registers of the six memories are then moved in front of their pins
+inside the channels (684 registers moved, against 364), the blockages are taken off, and the spare groups
+keep out of the channels (77 groups, against 80). Repair, the clock tree and hold repair then use the
+channels. On the layout of d17086b the receive-buffer channel holds 235 read data registers (the 128 and
+their clones), 179 repair buffers, 197 hold buffers, 57 other cells and 35 clock buffers, still 83% of its
+rows, but each register now stands in front of its pin, and global route gave setup +0.954 ns at slow
+(+0.446 ns before). The global router still reports the channel's east mouth over its derated capacity (594
+gcell edges over by 652 tracks on the whole die, each with free tracks), and detailed routing ended with no violation.
 
 The ECO's repair works on the router's extraction, which differs from the final timing on pad nets and on
 some long nets, so each of its changes is judged by the final timing alone.
