@@ -407,17 +407,11 @@ proc place_spare_groups {} {
     # A point on a macro sends its group to the nearest clear span, which can be next to the group of another
     # point. Points are taken in order of how far their flop has to move, and a group that would land closer
     # than spare_spacing to one taken before is dropped.
-    # A group whose flop would land in a pin channel between two memories is dropped too: those rows are kept
-    # for the read data registers and the buffers of the memories' inputs.
     set flop [[ord::get_db] findMaster [dict get $spare_mix flop]]
-    set channels [pin_channels $block]
     set moves {}
     foreach {x y} $points {
         set site [find_site $flop [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
         if {$site eq ""} {
-            continue
-        }
-        if {[in_pin_channel $channels [lindex $site 0] [lindex $site 1]]} {
             continue
         }
         set flop_x [expr {[lindex $site 0] / double($dbu) + [$flop getWidth] / 2.0 / $dbu}]

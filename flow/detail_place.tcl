@@ -100,6 +100,25 @@ check_placement -verbose
 # The spare groups of release 1.1 are placed again by its own script, now into the free sites of the legal
 # placement, so that a later metal-only change finds them within reach of the logic.
 source [file join [file dirname [info script]] .. eco spares.tcl]
+# The script of release 1.1 stays as that release runs it (make eco-scripts). Release 2.0 keeps the pin
+# channels between facing memories for the read data registers and the buffers of the memories' inputs: a
+# site that the group search of place_spare_groups finds in a channel counts as no site, so that group is
+# dropped. The cells of a kept group are placed by place_cell, whose search is left as it was.
+rename find_site find_site_in_rows
+proc find_site {master x y {inst NULL}} {
+    global block spare_pin_channels
+    set site [find_site_in_rows $master $x $y $inst]
+    if {$site eq "" || [lindex [info level -1] 0] ne "place_spare_groups"} {
+        return $site
+    }
+    if {![info exists spare_pin_channels]} {
+        set spare_pin_channels [pin_channels $block]
+    }
+    if {[in_pin_channel $spare_pin_channels [lindex $site 0] [lindex $site 1]]} {
+        return ""
+    }
+    return $site
+}
 place_spare_groups
 file mkdir $layout_dir/reports
 write_spare_report $layout_dir/reports/8_spares.txt $layout_dir/reports/8_spare_places.txt
