@@ -4,9 +4,12 @@ Layout of release 2.0
 Release 2.0 is laid out anew from ``rtl/`` by the flow with the 1.x floorplan: the same outline, notch, pad
 ring, macro places and orientations, power grid and clocks. The RTL adds the memory self-test (``memtest``,
 four branches of ``memtest_station`` and twelve ``memtest_collar``). Synthesis gives 48,495 cells (45,685 for
-the 1.1 RTL). The layout of the first flow run missed setup by 0.184 ns, and twelve runs of the whole flow,
-each about 10 minutes with the GDS and final timing, brought it to the state below. The layout stages are
-deterministic: the same scripts gave the same final DEF in every rebuild.
+the 1.1 RTL). The layout of the first flow run missed setup by 0.184 ns, and runs of the whole flow, each
+about 10 minutes with the GDS and final timing, brought it to the layout of d17086b, one row of the closure
+table for each run that was kept. The layout stages are deterministic: the same scripts gave the same final
+DEF in every rebuild, and the release run on 698fb52 rebuilt the final DEF of d17086b (md5
+ddcc935282fe4424a8316073e568594c). The figures below come from that release run
+(Release runs of 2.0, Run on 698fb52).
 
 Closure
 -------
@@ -127,7 +130,8 @@ some long nets, so each of its changes is judged by the final timing alone.
 Worst paths
 -----------
 
-From the final timing of 3f13d8d's layout (``make final-timing``), open extractor, 5% OCV at sign-off:
+From the final timing of the release layout (the flat reports of ``make handoff``), open extractor; the
+worst slacks of the sign-off ``slack`` check, with 5% OCV, agree with these to within a picosecond:
 
 .. list-table::
    :header-rows: 1
@@ -139,115 +143,150 @@ From the final timing of 3f13d8d's layout (``make final-timing``), open extracto
      - Path
    * - func
      - setup, slow
-     - +0.325
-     - ``u_xtalk_feq.mu[4]`` to ``u_xtalk_feq.v_c0_high[13]`` (canceller update)
+     - +1.003
+     - ``u_xtalk_feq.mu[3]`` to ``u_xtalk_feq.v_c0_low[27]`` (canceller update)
    * - func
      - hold, fast
-     - +0.109
-     - ``u_bit_ram1.rdata[15]`` to ``u_bit_table1.tbl_rdata[7]``
+     - +0.102
+     - ``u_bit_table0.ring_wdata[31]`` to ``u_bit_ram0`` ``A_DIN[31]``
+   * - func
+     - hold, slow
+     - +0.228
+     - ``u_lms_lane.b_wdata[2][8]`` to ``u_tap_ram2`` ``B_DIN[8]``
    * - shift
-     - setup, slow
-     - +1.072
+     - setup, slow / fast
+     - +1.329 / +7.565
      - ``u_clock_reset.conv_clk`` register to the ``conv_clk`` pad
    * - shift
      - hold, fast
-     - +0.109
-     - ``u_bit_ram1.rdata[15]`` to ``u_bit_table1.tbl_rdata[7]``
+     - +0.102
+     - ``u_bit_table0.ring_wdata[31]`` to ``u_bit_ram0`` ``A_DIN[31]``, as in ``func``
    * - capture
-     - setup, slow
-     - +1.072
+     - setup, slow / fast
+     - +1.329 / +7.565
      - ``u_clock_reset.conv_clk`` register to the ``conv_clk`` pad
    * - capture
      - hold, slow / fast
-     - +0.272 / +0.109
-     - ``u_residual.g_mode[1].write_data[61]`` to ``u_rx_buf1`` ``A_DIN[61]`` at slow
+     - +0.228 / +0.102
+     - ``u_lms_lane.b_wdata[2][8]`` to ``u_tap_ram2`` ``B_DIN[8]`` at slow
 
-In ``capture``, ``scan_en`` has +17.526 ns of setup and +0.784 ns of hold at slow to the scan flops (+17.538
-and +1.602 ns to the clock gates), and the ADC inputs +1.148 ns of hold at slow and +1.516 ns at fast. No
-self-test path is among the worst: the longest branch of the broadcast has 5.6 ns to spare.
+In ``capture``, ``scan_en`` has +17.724 ns of setup and +0.840 ns of hold at slow to the scan flops (+17.569
+and +1.520 ns to the clock gates), and +20.227 / +1.468 ns at fast (+20.163 / +1.766 ns to the clock gates);
+the ADC inputs have +1.075 ns of hold at slow and +1.494 ns at fast. The scan registers are 8,106 on ``clk``,
+172 on ``hclk`` and 351 on ``rck``. No self-test path is among the worst: the longest branch of the
+broadcast has 5.5 ns to spare.
 
 Self-test branches in the bus plan
 ----------------------------------
 
-``make bus-plan`` lists 60 buses over 1 mm, none failing, seven of them in the self-test:
+``make bus-plan`` lists 62 buses over 1 mm, none failing, nine of them in the self-test (the whole plan is
+``runs/bus_plan.rst``, from the same run):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 6 8 8 10 12 11 11
+   :widths: 34 6 8 8 8 10 14 6 6
 
    * - Bus
      - Width
      - Length (mm)
-     - Stretch (mm)
+     - Longest stretch (mm)
+     - Stations a bit
      - Repeaters (most a bit)
-     - Layers (main)
+     - Layers (% of wire)
      - Setup, slow (ns)
      - Hold, fast (ns)
    * - ``u_memtest.command_address`` (all branches)
      - 9
-     - 2.507
-     - 1.869
-     - 445 (64)
-     - Metal3, Metal5
-     - +5.586
-     - +0.119
+     - 3.247
+     - 2.072
+     - 3
+     - 484 (66)
+     - Metal1 4, Metal2 12, Metal3 22, Metal4 20, Metal5 29, TopMetal1 13
+     - +5.549
+     - +0.147
    * - ``u_memtest_tap_branch`` station, command
      - 17
-     - 1.129
-     - 1.040
-     - 191 (24)
-     - Metal3, Metal5
-     - +6.106
-     - +0.144
+     - 1.152
+     - 1.054
+     - 1 or 2
+     - 228 (31)
+     - Metal1 1, Metal2 23, Metal3 28, Metal4 14, Metal5 34
+     - +6.066
+     - +0.156
    * - ``u_memtest_tx_branch`` station, command
      - 17
-     - 1.233
-     - 0.680
-     - 92 (13)
-     - Metal3, Metal5
-     - +4.660
-     - +0.140
+     - 1.175
+     - 0.696
+     - 1 or 2
+     - 93 (9)
+     - Metal1 5, Metal2 13, Metal3 25, Metal4 16, Metal5 16, TopMetal1 25
+     - +4.555
+     - +0.155
+   * - ``u_memtest_rx_branch`` station, command
+     - 17
+     - 1.113
+     - 0.833
+     - 1 or 2
+     - 109 (13)
+     - Metal1 10, Metal2 12, Metal3 20, Metal4 14, Metal5 36, TopMetal1 8
+     - +4.127
+     - +0.169
    * - ``u_memtest_rx_branch`` station, fail return
      - 2
-     - 1.462
-     - 1.144
+     - 1.431
+     - 1.129
+     - 1
      - 0 (0)
-     - Metal4, Metal5
-     - +5.445
-     - +0.305
+     - Metal2 7, Metal3 8, Metal4 52, Metal5 32
+     - +5.217
+     - +0.294
    * - ``u_memtest_tx_branch`` station, fail return
      - 2
-     - 1.138
-     - 0.897
-     - 2 (1)
-     - Metal4, Metal2
-     - +5.581
-     - +0.297
+     - 1.158
+     - 0.982
+     - 1
+     - 3 (2)
+     - Metal2 8, Metal3 13, Metal4 54, Metal5 22, TopMetal1 3
+     - +5.413
+     - +0.284
    * - ``u_rx_buf1_collar.a_din_pair``
      - 2
-     - 1.038
-     - 1.038
-     - 27 (14)
-     - Metal1 to Metal3
-     - +4.834
-     - +0.172
+     - 1.035
+     - 1.035
+     - 0
+     - 32 (16)
+     - Metal1 12, Metal2 10, Metal3 37, Metal4 11, Metal5 26, TopMetal1 4
+     - +4.738
+     - +0.146
    * - ``u_tx_buf0_collar.expect_stage[2]``
      - 3
-     - 1.018
-     - 1.018
-     - 8 (8)
-     - Metal3, Metal5
-     - +1.105
-     - +0.805
+     - 1.126
+     - 1.126
+     - 0
+     - 9 (9)
+     - Metal1 2, Metal2 21, Metal3 41, Metal4 16, Metal5 21
+     - +1.761
+     - +0.820
+   * - ``u_tx_buf1_collar.expect_stage[2]``
+     - 3
+     - 1.059
+     - 1.059
+     - 0
+     - 7 (7)
+     - Metal1 3, Metal2 27, Metal3 42, Metal4 18, Metal5 10
+     - +1.647
+     - +0.767
 
-The east branch has no station and runs under 1 mm. Each branch that has one station crosses its longest
-stretch in one cycle with over 4.6 ns to spare, so no second station is needed.
+The east branch has no station and runs under 1 mm. Each branch crosses its longest stretch in one cycle with
+over 4.1 ns of setup slack, so no second station is needed; the expected-data stages of the two
+transmit-buffer collars, which have no station, have 1.6 ns.
 
 Power and IR of the memory self-test
 ------------------------------------
 
 The sign-off ``power`` and ``ir`` checks were run once more over the window of the self-test in the bench's
-first run (``-D power_from=memtest_start_ns -D power_to=memtest_end_ns``, 154.5 us at 346.3 us), at typical:
+first run (``-D power_from=memtest_start_ns -D power_to=memtest_end_ns``, 154.5 us from 346.3 us), at
+typical, and ``make em-check`` on the currents of each IR analysis:
 
 .. list-table::
    :header-rows: 1
@@ -257,14 +296,14 @@ first run (``-D power_from=memtest_start_ns -D power_to=memtest_end_ns``, 154.5 
      - Workload
      - Memory self-test
    * - Power
-     - 37.6 mW
-     - 68.0 mW (macros 26.1 mW, clock 15.6 mW)
+     - 37.2 mW (macros 4.4 mW, clock 11.7 mW)
+     - 67.8 mW (macros 26.0 mW, clock 15.1 mW)
    * - Static IR drop, VDD and VSS
-     - 2.70 and 2.14 mV
-     - 4.49 and 3.37 mV (limit 36 mV)
+     - 2.77 and 2.10 mV
+     - 4.50 and 3.35 mV (limit 36 mV)
    * - Electromigration, worst of the LEF limit
-     - 0.209 (Metal1, VDD)
-     - 0.385 (Metal1, VDD)
+     - 0.174 (Metal1, VDD)
+     - 0.301 (Metal1, VDD)
 
 Both limits hold with all twelve memories tested together, so no test in two groups is needed.
 
@@ -283,28 +322,31 @@ Release 1.2 against 2.0
      - 48,463
    * - Cells placed (no fill, pads, macros or diodes)
      - 61,738
-     - 64,505
+     - 64,996
    * - Utilization of the L, routed
      - 54.6%
-     - 57.1%
+     - 57.3%
    * - Setup slack at slow: func, shift, capture
      - +0.862, +2.976, +2.976 ns
-     - +0.325, +1.072, +1.072 ns
+     - +1.003, +1.329, +1.329 ns
    * - Hold slack at fast: func, shift, capture
      - +0.114, +0.114, +0.114 ns
-     - +0.109, +0.109, +0.109 ns
+     - +0.102, +0.102, +0.102 ns
    * - Power on the workload
      - 35.5 mW
-     - 37.6 mW
+     - 37.2 mW
    * - Static IR drop on the workload, VDD and VSS
      - 2.69 and 2.07 mV
-     - 2.70 and 2.14 mV
+     - 2.77 and 2.10 mV
    * - Scan chains
      - 947 to 948 flops, 6 lockup latches
      - 1,078 to 1,079 flops, 7 lockup latches
+   * - Clock ``clk`` at slow: skew, SRAM lead
+     - 0.280 ns, 0.51 to 0.58 ns
+     - 0.322 ns, 0.43 to 0.60 ns
    * - Spare groups
      - 66, 1.05% of the cell area
-     - 80, 1.25%
+     - 77, 1.20%
    * - Flow, synthesis to final DEF
      - 102 s (1.0)
-     - about 3 minutes; 9 minutes with the GDS and the final timing of the three modes
+     - 330 s (20 s of synthesis in the release run, 310 s of layout on 8 threads beside a release run)

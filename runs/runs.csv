@@ -42,3 +42,8 @@ drc_extra_2p0,drc with the kit's extra rules: 0 counted and no Pad.kR or Pad.gR 
 layout_2p0_stitch_groups,final,0.226,0.00,0.108,,0,,,,b6e55c8-dirty
 layout_2p0_stitch_constant,final,-0.544,-0.77,0.098,,0,,,,ba620da
 ci_2p0,ci: 17 passed 0 failed in 1296 s,,,,,,,,,8008229
+layout_2p0_pin_channels,final,1.003,0.00,0.102,,0,1111990,,,d17086b
+release_2_0_d4e68d1,signoff pass (release); own check eco-scripts fails,1.003,0.00,0.102,,0,1111990,64996,,d4e68d1
+drc_extra_2p0_d4e68d1,drc with the kit's extra rules: error (KLayout not finished after 180 minutes under load),,,,,,,,,d4e68d1
+ci_2p0_698fb52,ci: 17 passed 0 failed in 2284 s (beside the release run),,,,,,,,,698fb52
+release_2_0_698fb52,signoff pass (release); every own check passes,1.003,0.00,0.102,,0,1111990,64996,,698fb52

@@ -10,7 +10,7 @@ kept free for the converter front end of the next revision.
 
 ![Floorplan of release 2.0: SRAMs, notch, units with the memory self-test, spare cell groups and pad sides](runs/floorplan.png)
 
-**Release 2.0 is in progress and not yet signed off.** It adds a memory
+**Release 2.0 (698fb52) is signed off.** It adds a memory
 built-in self-test (MBIST) of the twelve SRAMs, started and read through the
 register ring (`MEMTEST_CTRL`, `MEMTEST_STATUS`, `MEMTEST_FAIL`), and lays
 the chip out anew from `rtl/` with the 1.x floorplan: the same outline,
@@ -23,18 +23,18 @@ exactly 17,696 `clk` cycles (153.9 us). It is specified in
 in [doc/plan.rst](doc/plan.rst) (Release 2.0) and the tester's sequence in
 [doc/integration.rst](doc/integration.rst) (Memory self-test).
 
-A whole `make signoff` at the release bars on a fresh clone of 3f13d8d
-rebuilt 1.0, 1.1 and 1.2 by their own commits to their checksums and passed
-30 sign-off groups and every own check but two: the sign-off `crossings`
-check, where the scan stitch had put a lockup latch after the first stage of
-the `hclk` reset synchronizer, and `make fill-timing`, at -0.005 ns with the
-metal fill ([runs/release_2_0.rst](runs/release_2_0.rst)). The stitch is
-fixed in `flow/scan_stitch.tcl`, and `crossings` passes on the new layout,
-but the new scan order moved cells in the channel between the receive
-buffers, and that layout misses `func` setup by 0.544 ns on a receive-buffer
-read path and the slew limit at six SRAM inputs there. Closing that channel
-and the whole release run are still to be done. The layout and its closure are recorded in
-[runs/layout_2p0.rst](runs/layout_2p0.rst).
+A whole `make signoff` at the release bars on a fresh clone of 698fb52, from
+an empty build folder, rebuilt 1.0, 1.1 and 1.2 by their own commits to their
+checksums, ended `SIGNOFF PASS` for the 2.0 configuration in `func`, `shift`
+and `capture` at slow, typical and fast, passed the power and IR checks over
+the memory self-test, and passed every own check
+([runs/release_2_0.rst](runs/release_2_0.rst)). Two earlier release runs did
+not sign off: on 3f13d8d the sign-off `crossings` check failed on a lockup
+latch after a reset synchronizer's first stage and `make fill-timing` failed
+by 0.005 ns, and on d4e68d1, whose layout is the released one, the sign-off
+passed and the own check `eco-scripts` failed, since the flow had changed the
+spare placement script of release 1.1. The layout and its closure are
+recorded in [runs/layout_2p0.rst](runs/layout_2p0.rst).
 
 Release 1.2 (95da881) added the third timing mode, `capture`
 (`scan_en` low and `test_mode` high, one pulse of one of `clk`, `hclk` or
@@ -59,7 +59,7 @@ is that of 1.1.
 | 1.0 | e9c2995 (RTL 4d2db6a) | first release | `SIGNOFF PASS` at the release bars, every own check passed ([runs/release.rst](runs/release.rst)) |
 | 1.1 | bd0e0e9 | ECO on 1.0: `REVISION`, spare cells, `conv_clk` buffer | `SIGNOFF PASS` at the release bars with `frozen` passing, every own check passed ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | 95da881 | mode `capture`, capture protocol and simulation; the 1.1 layout unchanged | `SIGNOFF PASS` at the release bars in `func`, `shift` and `capture`, every own check passed ([runs/release_1_2.rst](runs/release_1_2.rst)) |
-| 2.0 | in progress | memory self-test, `REVISION` 0x20, a new layout of the 1.x floorplan | not signed off: the release run on 3f13d8d failed `crossings` and `make fill-timing`, both fixed since, the run on the fix still to be made ([runs/release_2_0.rst](runs/release_2_0.rst)) |
+| 2.0 | 698fb52 | memory self-test, `REVISION` 0x20, a new layout of the 1.x floorplan | `SIGNOFF PASS` at the release bars in `func`, `shift` and `capture`, the power and IR checks over the memory self-test passing, every own check passed ([runs/release_2_0.rst](runs/release_2_0.rst)) |
 
 ECO figures of 1.1 ([runs/eco_1p1.rst](runs/eco_1p1.rst)): 819 cells added
 (75 gates of the new cones, 16 `REVISION` tie cells, the `conv_clk` buffer
@@ -74,8 +74,9 @@ Frozen count), and 323 nets whose wires differ. The ECO took 143 s, against
 One item stays open with a reason that starts with 'tool:': the sign-off
 extraction leaves out the metal fill, so the own check `make fill-timing`
 times the three modes with the fill in its place, and passes. It was tried
-again in release 2.0 (not tried again in 2.0). The routed 2.0 layout is in
-[runs/layout.png](runs/layout.png).
+again in release 2.0 on the released layout: a DEF with the 1,518,709 fill
+rectangles of its GDS gave the same three SPEFs as the DEF without. The routed
+2.0 layout is in [runs/layout.png](runs/layout.png).
 
 ## Targets and results
 
@@ -86,42 +87,42 @@ which the 1.1 release run repeated ([runs/release_1_1.rst](runs/release_1_1.rst)
 The 1.2 figures come from the sign-off run with `--record` on ed2f5ff ([runs/capture_1p2.rst](runs/capture_1p2.rst), Sign-off) and the release run
 ([runs/release_1_2.rst](runs/release_1_2.rst)). "As 1.1" marks a figure of
 the unchanged layout that the 1.2 runs measured again and found equal.
-The 2.0 figures come from the sign-off run with `--record` of the groups
-bench, size, placement, goals, sdc, exceptions, constrained, slack, power
-and routing on 59d8511, the run of the power and IR checks over the memory
-self-test, the own checks and the release run on 3f13d8d, all on the layout
-of 3f13d8d ([runs/layout_2p0.rst](runs/layout_2p0.rst),
-[runs/release_2_0.rst](runs/release_2_0.rst)). The layout of the
-current flow differs from it in the scan order, and its figures from partial
-runs are in [runs/release_2_0.rst](runs/release_2_0.rst).
+The 2.0 figures come from the release run on 698fb52, its second sign-off
+run of the power and IR checks over the memory self-test and its own checks
+([runs/release_2_0.rst](runs/release_2_0.rst),
+[runs/layout_2p0.rst](runs/layout_2p0.rst)). Its final DEF equals that of
+d17086b, on which `runs/signoff.csv` was recorded with `--record`, and the
+release run's `record` check passed against it. The kit's extra DRC rules
+were last completed on the 2.0 layout of 3f13d8d; on the release layout they
+did not finish (Open, below).
 
 | Target | Limit | 1.0 | 1.1 | 1.2 | 2.0 | Run or check |
 |---|---|---|---|---| --- |---|
-| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.858 ns at slow; shift +1.730 ns | func +0.862 ns at slow; shift +2.976 ns | as 1.1 | func +0.325 ns at slow; shift +1.072 ns | sign-off `slack` |
-| Hold slack, extracted parasitics | 0 ns or more | func +0.114 ns at fast; shift +0.114 ns | func +0.114 ns at fast; shift +0.114 ns | as 1.1 | func +0.109 ns at fast; shift +0.109 ns | sign-off `slack` |
-| Capture setup slack | 0 ns or more | not timed | not timed | +2.976 ns at slow, +8.147 ns at fast (`dac_data[2]` output) | +1.072 ns at slow, +7.496 ns at fast (`conv_clk` output) | sign-off `slack` in `capture` |
-| Capture hold slack | 0 ns or more | not timed | not timed | +0.316 ns at slow, +0.114 ns at fast (into an SRAM byte mask) | +0.272 ns at slow, +0.109 ns at fast | sign-off `slack` in `capture` |
-| `scan_en` in capture, to scan flops and clock gates | 0 ns or more | not timed | not timed | setup +17.636 / +17.925 ns at slow, hold +1.110 / +1.607 ns at slow and +1.563 / +1.752 ns at fast | setup +17.526 / +17.538 ns at slow, hold +0.784 / +1.602 ns at slow and +1.433 / +1.750 ns at fast | capture paths of `make final-timing` |
-| ADC input hold against `clk` | 0 ns or more | not timed | not timed | +0.788 ns at slow, +1.433 ns at fast (`adc_mode`) | +1.148 ns at slow, +1.516 ns at fast | capture paths of `make final-timing` |
+| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.858 ns at slow; shift +1.730 ns | func +0.862 ns at slow; shift +2.976 ns | as 1.1 | func +1.003 ns at slow; shift +1.329 ns | sign-off `slack` |
+| Hold slack, extracted parasitics | 0 ns or more | func +0.114 ns at fast; shift +0.114 ns | func +0.114 ns at fast; shift +0.114 ns | as 1.1 | func +0.102 ns at fast; shift +0.102 ns | sign-off `slack` |
+| Capture setup slack | 0 ns or more | not timed | not timed | +2.976 ns at slow, +8.147 ns at fast (`dac_data[2]` output) | +1.329 ns at slow, +7.565 ns at fast (`conv_clk` output) | sign-off `slack` in `capture` |
+| Capture hold slack | 0 ns or more | not timed | not timed | +0.316 ns at slow, +0.114 ns at fast (into an SRAM byte mask) | +0.228 ns at slow, +0.102 ns at fast | sign-off `slack` in `capture` |
+| `scan_en` in capture, to scan flops and clock gates | 0 ns or more | not timed | not timed | setup +17.636 / +17.925 ns at slow, hold +1.110 / +1.607 ns at slow and +1.563 / +1.752 ns at fast | setup +17.724 / +17.569 ns at slow, hold +0.840 / +1.520 ns at slow and +1.468 / +1.766 ns at fast | capture paths of `make final-timing` |
+| ADC input hold against `clk` | 0 ns or more | not timed | not timed | +0.788 ns at slow, +1.433 ns at fast (`adc_mode`) | +1.075 ns at slow, +1.494 ns at fast | capture paths of `make final-timing` |
 | Capture simulation | every captured bit equals the reference | not run | not run | 18 captures, 6 a clock: 126,018 bits compared, 10,368 masked, 0 differ; fails on an inverted flop input and on a two-clock pulse | 18 captures: 142,650 bits compared, 12,672 masked (704 a pattern), 0 differ; no BIST enable high; fails on an inverted flop input and on a two-clock pulse | `make capture`, `make capture-selftest` |
-| Slack with the metal fill | 0 ns or more | func setup +0.731 ns, hold +0.122 ns; shift setup +1.134 ns | func setup +0.722 ns, hold +0.122 ns; shift setup +2.578 ns | as 1.1; capture setup +2.578 ns, hold +0.122 ns | func setup -0.005 ns at slow (fails), hold +0.116 ns; shift and capture setup +0.452 ns | `make fill-timing` (stands in for the sign-off extraction) |
+| Slack with the metal fill | 0 ns or more | func setup +0.731 ns, hold +0.122 ns; shift setup +1.134 ns | func setup +0.722 ns, hold +0.122 ns; shift setup +2.578 ns | as 1.1; capture setup +2.578 ns, hold +0.122 ns | func setup +0.748 ns at slow, hold +0.094 ns; shift and capture setup +0.624 ns | `make fill-timing` (stands in for the sign-off extraction) |
 | Residual latency, RTL | 9 cycles or fewer | 6 at ECHO_TAPS 16, 24 and 28 | 6 at ECHO_TAPS 16, 24 and 28 | as 1.1 | 6, after a memory self-test | sign-off `bench` (`workload`) and `make taps` |
 | Residual latency, netlist | 9 cycles or fewer | 6 on the synthesized and final netlists | 6 on both | as 1.1 | 6 on the synthesized and final netlists | sign-off `gatesim`, [doc/verification.rst](doc/verification.rst) |
 | Symbol interval per mode, RTL and netlist | 26,112 cycles or fewer | 26,112 | 26,112 | as 1.1 | 26,112 | sign-off `bench` and `gatesim` |
 | `REVISION` reads 0x11, status 0, in every reset state and in mid-traffic; a write ends with status 1 | every read and write | (reads status 1, data 0) | 50 reads and 16 writes pass on the RTL and both netlists; four planted faults caught | as 1.1 | reads 0x20 in the same runs on the RTL and both netlists; four planted faults caught | sign-off `bench`, `gatesim`, `faults` (`revision` run) |
-| Bus plan for every bus over 1 mm | all listed, with width, stations, layers, repeaters, routed slack | 49 buses, none failing | 49 buses, none failing | as 1.1 | 60 buses, none failing, the self-test branches among them | `make bus-plan`, [runs/bus_plan.rst](runs/bus_plan.rst) |
-| Static IR drop per rail | 36 mV or less | VDD 2.69 mV, VSS 2.07 mV | VDD 2.69 mV, VSS 2.07 mV | as 1.1 | VDD 2.70 mV, VSS 2.14 mV on the workload; VDD 4.49 mV, VSS 3.37 mV in the memory self-test | sign-off `ir` |
-| DC electromigration | within the technology LEF's limits | worst 0.173 of the limit (Metal1, VSS) | worst 0.177 of the limit (Metal1, VSS) | as 1.1 | worst 0.209 (Metal1, VDD) of the limit on the workload, 0.385 (Metal1, VDD) in the memory self-test | `make em-check` |
+| Bus plan for every bus over 1 mm | all listed, with width, stations, layers, repeaters, routed slack | 49 buses, none failing | 49 buses, none failing | as 1.1 | 62 buses, none failing, nine of them in the self-test | `make bus-plan`, [runs/bus_plan.rst](runs/bus_plan.rst) |
+| Static IR drop per rail | 36 mV or less | VDD 2.69 mV, VSS 2.07 mV | VDD 2.69 mV, VSS 2.07 mV | as 1.1 | VDD 2.77 mV, VSS 2.10 mV on the workload; VDD 4.50 mV, VSS 3.35 mV in the memory self-test | sign-off `ir` |
+| DC electromigration | within the technology LEF's limits | worst 0.173 of the limit (Metal1, VSS) | worst 0.177 of the limit (Metal1, VSS) | as 1.1 | worst 0.174 (Metal1, VDD) of the limit on the workload, 0.301 (Metal1, VDD) in the memory self-test | `make em-check` |
 | Die area | 8,726,116 um2 or less (locked goal) | 8,726,116 um2 (2954 um square) | the same outline | the same outline | the same outline | sign-off `goals` |
 | Notch free of cells and wires | nothing inside | passes | passes | passes | passes | `make floorplan-check`, `make final-check` |
-| Utilization of the L | 52% at RTL freeze | 52.6% placed, 54.3% routed | 54.6% routed | as 1.1 | 57.1% routed | `make floorplan-check`, `make final-check` |
+| Utilization of the L | 52% at RTL freeze | 52.6% placed, 54.3% routed | 54.6% routed | as 1.1 | 57.3% routed | `make floorplan-check`, `make final-check` |
 | Scan chains | 8, within 10% of each other | 947 to 948 flops, 6 lockup latches | unchanged, 66 spare flops on no chain | as 1.1: 7,054 flops on `clk`, 172 on `hclk`, 351 on `rck` | 1,078 to 1,079 flops, 7 lockup latches, 8,629 scan flops with the self-test's | `make final-check`, capture paths |
 | Scan shift through every chain | every chain passes | 8 of 8; a swapped copy fails | 8 of 8; a swapped copy fails | as 1.1 | 8 of 8; a swapped copy and a copy with a BIST enable tied high fail | `make scan-shift` |
-| Clock trees | recorded per clock, mode and corner | clk skew 0.280 ns at slow, SRAM lead 0.51 to 0.58 ns | unchanged | as 1.1, with mode `capture` added | clk skew 0.265 ns at slow, SRAM lead 0.42 to 0.54 ns | `make clock-report`, [runs/clock_tree.rst](runs/clock_tree.rst) |
-| `conv_clk` at the pad | recorded | slew 0.775 ns, rise minus fall 0.703 ns at slow | slew 0.223 ns, rise minus fall 0.304 ns at slow | as 1.1 | not measured; its output path has +1.072 ns in `shift` and `capture` | `make eco-conv-clk` of bd0e0e9, [runs/eco_1p1.rst](runs/eco_1p1.rst) |
-| Spare cells | about 64 groups, about 1.2% of the cell area, 150 um reach | none | 66 groups, 726 cells, 1.05%, farthest logic cell 276 um (in the receive buffer channel) | as 1.1 | 80 groups, 880 cells, 1.25%, placed again by the 1.1 script before routing; farthest logic cell 230 um | ECO record, [doc/spare_cells.rst](doc/spare_cells.rst) |
-| Power on the workload | recorded | 35.5 mW (clock 10.2 mW) | 35.5 mW (clock 10.2 mW) | as 1.1 | 37.6 mW; 68.0 mW in the memory self-test | sign-off `power` |
-| Cells | about 32,000 (estimate), size check 1.5 x 64,000 | 45,754 synthesized, 60,944 placed | 45,653 synthesized (1.1 RTL), 61,738 placed | as 1.1 | 48,463 synthesized, 64,505 placed | sign-off `size`, `placement` |
+| Clock trees | recorded per clock, mode and corner | clk skew 0.280 ns at slow, SRAM lead 0.51 to 0.58 ns | unchanged | as 1.1, with mode `capture` added | clk skew 0.322 ns at slow, SRAM lead 0.43 to 0.60 ns | `make clock-report`, [runs/clock_tree.rst](runs/clock_tree.rst) |
+| `conv_clk` at the pad | recorded | slew 0.775 ns, rise minus fall 0.703 ns at slow | slew 0.223 ns, rise minus fall 0.304 ns at slow | as 1.1 | not measured; its output path has +1.329 ns in `shift` and `capture` | `make eco-conv-clk` of bd0e0e9, [runs/eco_1p1.rst](runs/eco_1p1.rst) |
+| Spare cells | about 64 groups, about 1.2% of the cell area, 150 um reach | none | 66 groups, 726 cells, 1.05%, farthest logic cell 276 um (in the receive buffer channel) | as 1.1 | 77 groups, 847 cells, 1.20%, placed again by the 1.1 script before routing, none in the pin channels between facing memories; farthest logic cell 315 um | ECO record, [doc/spare_cells.rst](doc/spare_cells.rst) |
+| Power on the workload | recorded | 35.5 mW (clock 10.2 mW) | 35.5 mW (clock 10.2 mW) | as 1.1 | 37.2 mW (clock 11.7 mW); 67.8 mW in the memory self-test | sign-off `power` |
+| Cells | about 32,000 (estimate), size check 1.5 x 64,000 | 45,754 synthesized, 60,944 placed | 45,653 synthesized (1.1 RTL), 61,738 placed | as 1.1 | 48,463 synthesized, 64,996 placed | sign-off `size`, `placement` |
 | Testbench, mutants, coverage | every run; 85% and 70%; 90% | 11 of 11; 27 of 30 and 19 of 20; 99.2% lines, 98.2% branches | 12 of 12; 27 of 30 and 19 of 20; 99.3% lines, 98.3% branches | as 1.1 | 11 of 11 runs; 26 of 30 and 19 of 20; 99.5% lines, 98.7% branches | sign-off `bench`, `mutants`, `coverage`, also in CI |
 | No control output unknown after reset | four-state run passes | passes, and the patched copy fails | the same | the same | the same | `make xcheck` |
 | Final netlist against the synthesized netlist | every compare point proved | proved | proved | proved | proved | sign-off `equiv` (`scan_en` and `test_mode` at 0) |
@@ -130,7 +131,7 @@ runs are in [runs/release_2_0.rst](runs/release_2_0.rst).
 | Earlier releases rebuilt | final DEF equal to the release run's | | 1.0 rebuilt to its checksum | 1.0 and 1.1 rebuilt in their own checkouts to their checksums | 1.0, 1.1 and 1.2 rebuilt in their own checkouts to their checksums | `make release-1.0`, `make release-1.1` |
 | Clock-domain crossings | sign-off check passes | passes | passes | passes | passes | sign-off `crossings` |
 | Antennas | no violation | none; the 28 output pad nets also pass with the pads' gate area | the same | the same | none | sign-off `antenna`, `make pad-antenna` |
-| DRC | no marker | none (the kit's extra rules left out, as at a release) | the same | the same; the extra rules count none, and their report lists 14,748 markers of the recommended rules Pad.kR and Pad.gR, all TopVia2 under the 12 supply bond pads ([runs/capture_1p2.rst](runs/capture_1p2.rst), Extra DRC rules) | none at the release bars; the extra rules on the layout of 3f13d8d count none and list no Pad.kR or Pad.gR marker (982 Pad.fR markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted) | sign-off `drc`, `make drc-extra` |
+| DRC | no marker | none (the kit's extra rules left out, as at a release) | the same | the same; the extra rules count none, and their report lists 14,748 markers of the recommended rules Pad.kR and Pad.gR, all TopVia2 under the 12 supply bond pads ([runs/capture_1p2.rst](runs/capture_1p2.rst), Extra DRC rules) | none at the release bars; the extra rules on the layout of 3f13d8d count none and list no Pad.kR or Pad.gR marker (982 Pad.fR markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted); on the release layout they did not finish within the check's 180 minutes, so their result there is not known | sign-off `drc`, `make drc-extra` |
 | LVS | no error | passes | passes | passes | passes | sign-off `lvs` |
 | Hand-off views against the layout | every view agrees | 7 of 7 views pass | 7 of 7 views pass | 7 of 7 views pass, the capture SDC and reports among the copies | 7 of 7 views pass | `make handoff-check` |
 | Memory self-test, fault-free | every memory passes on every port in 17,696 cycles | | | | passes on the RTL and both netlists; each enable high for exactly 17,668 cycles; every operation at the pins equals the reference stream; 153.9 us at 115 MHz | sign-off `bench` and `gatesim` (`memtest+workload`) |
@@ -198,7 +199,7 @@ equivalence check of the placed netlist against the RTL, the early sign-off
 checks on the placed DEF, the floorplan check, the scan shift and capture
 simulations with the capture self-test, and the self-tests of the bus plan,
 electromigration, fill timing, pad list and clock report checks. It ends with
-a count of passed and failed steps. CI on a clean clone of 95da881 ended 17 passed, 0 failed, in 668 s ([runs/ci_1p2.rst](runs/ci_1p2.rst)), and on clean clones of b6e55c8 and 8008229 (release 2.0 work) 17 passed, 0 failed, in 19.1 and 21.6 minutes, the mutants and planted faults of the memory self-test taking most of it.
+a count of passed and failed steps. CI on a clean clone of 95da881 ended 17 passed, 0 failed, in 668 s ([runs/ci_1p2.rst](runs/ci_1p2.rst)), on clean clones of b6e55c8 and 8008229 (release 2.0 work) 17 passed, 0 failed, in 19.1 and 21.6 minutes, the mutants and planted faults of the memory self-test taking most of it, and on a clean clone of the release commit 698fb52, with an empty HOME and beside its release run, 17 passed, 0 failed, in 38.1 minutes.
 
 The full run is:
 
@@ -323,32 +324,35 @@ Closed:
   checksums, `SIGNOFF PASS` at the release bars on 95da881 with every own check passing, and the kit's extra DRC rules run once on the release layout (95 minutes),
 - hand-off views (`make handoff`) with the SDC and flat reports of the three
   modes, checked against their layout, and the pad list,
-- release 2.0, all but the sign-off: the memory self-test in the RTL, specified in the interface
+- release 2.0: the memory self-test in the RTL, specified in the interface
   note and tested from it by the bench on its own memory models (a
   fault-free test, 14 fault tests, every refused start and access, each
   reset in a test, the datasheet rule at every macro, 8 planted faults), a
   new layout of the 1.x floorplan closed in the three modes, the TopVia2
   arrays taken off the supply bond pads, the scan and capture simulations
   with no BIST enable high, the power, IR and electromigration of the test,
-  and 1.0, 1.1 and 1.2 rebuilt by their own commits to their checksums, and
-  the release run on 3f13d8d passing every check but `crossings` and
-  `make fill-timing`.
+  1.0, 1.1 and 1.2 rebuilt by their own commits to their checksums, and
+  `SIGNOFF PASS` at the release bars on 698fb52 with every own check
+  passing.
 
 Open:
 
 - `fill_timing`, with a 'tool:' reason in [signoff/pending](signoff/pending):
   the sign-off command extracts without the metal fill, which it cannot read
-  from the DEF. Release 1.2 tried it again: a DEF with the 1,546,305 fill rectangles in FILLS gave the same three SPEFs as the DEF without. The own check `make fill-timing` stands in. It
-  passed in the three modes of 1.x, failed on the layout of 3f13d8d (func
-  setup -0.005 ns) and passed on the layout with the first stitch fix
-  (+0.143 ns); the row was not tried again in 2.0,
-- release 2.0 is not signed off: the layout of the current flow misses
-  `func` setup by 0.544 ns and the slew limit at six SRAM inputs, all in the
-  channel between the receive buffers, and the whole release run and
-  `--record` on the final layout are still to be made
-  ([runs/release_2_0.rst](runs/release_2_0.rst)),
-- the recorded figures in `runs/signoff.csv` and the 2.0 column come from
-  the layout of 3f13d8d.
+  from the DEF. Releases 1.2 and 2.0 tried it again: a DEF with the fill
+  rectangles in FILLS gave the same three SPEFs as the DEF without (1,546,305
+  rectangles in 1.2, 1,518,709 on the 2.0 layout). The own check
+  `make fill-timing` stands in. It passed in the three modes of 1.x, failed
+  on the layout of 3f13d8d (func setup -0.005 ns) and passes on the released
+  2.0 layout (func setup +0.748 ns at slow, hold +0.094 ns at fast, shift and
+  capture setup +0.624 ns).
+
+- the kit's extra DRC rules (`make drc-extra`) on the release layout: one
+  run timed out after 180 minutes beside the release run on d4e68d1, and a
+  second had not ended when this README was written. They were last
+  completed on the 2.0 layout of 3f13d8d, with no marker counted and no
+  Pad.kR or Pad.gR marker, and the release layout keeps its pad ring, grid
+  and pad connections ([runs/release_2_0.rst](runs/release_2_0.rst)).
 
 Known weaknesses, none of which a check fails:
 
@@ -363,17 +367,25 @@ Known weaknesses, none of which a check fails:
   pads, which only another bond pad cell would remove
   ([runs/pad_topvia2.rst](runs/pad_topvia2.rst)),
 - the spare groups were placed again by the 1.1 script, now after detailed
-  placement and before routing, where more spans are clear: 80 groups (66 in
-  1.1) and 1.25% of the cell area. The farthest logic cell is 230 um from
-  its nearest group, against the planned reach of about 150 um,
+  placement and before routing, where more spans are clear, and none in the
+  pin channels between facing memories: 77 groups (66 in 1.1) and 1.20% of
+  the cell area. The farthest logic cell is 315 um from its nearest group
+  (a slew repair buffer at (736, 1510) um), against the planned reach of
+  about 150 um,
 - the macros' functional address, data and control inputs are observed by
   neither the memory self-test, which uses the BIST pins, nor a scan
   capture, which masks the SRAM read data,
-- the bench takes 34 to 45 s over its eleven runs, around the sign-off's
-  guide of 40 s, because the self-test's clock gates slow the simulator,
+- the bench takes 34 to 45 s over its eleven runs on an idle machine, around
+  the sign-off's guide of 40 s, because the self-test's clock gates slow the
+  simulator; in the release run on 698fb52, beside other jobs, it took 71 s,
 - two mutants in the memory wrappers survive (a read register loaded on
   more cycles than needed), since the memory models hold their last read
   and no output changes,
+- the global router reports 594 gcell edges of the die over their derated
+  capacity, by 652 tracks in all, the east mouth of the channel between the
+  receive buffers among them, each with free tracks left; detailed routing
+  ends with no violation ([runs/layout_2p0.rst](runs/layout_2p0.rst), The receive-buffer
+  channel),
 - the ECO after routing repairs on the router's extraction, which differs
   from the final timing on pad nets and on some long nets, so its changes
   are judged by the final timing alone ([runs/layout_2p0.rst](runs/layout_2p0.rst)),
