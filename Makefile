@@ -20,13 +20,14 @@ RTL_INCLUDES := $(shell $(call design_query,print(" ".join(d["inc"] or []))) 2>/
 BENCH_TOP := $(shell $(call design_query,print(d["bench"]["top"])) 2>/dev/null)
 BENCH_FILES := $(shell $(call design_query,print(" ".join(d["bench"]["files"]))) 2>/dev/null)
 BENCH_INCLUDES := $(shell $(call design_query,print(" ".join(d["bench"]["inc"] or []))) 2>/dev/null)
+BENCH_DEFINES := $(shell $(call design_query,print(" ".join(d["bench"].get("defines") or []))) 2>/dev/null)
 
 # Until the design description lands, every RTL file is read.
 ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 
-.PHONY: all rtl lint lint-selftest sim unit synth sizes equivalence final-equivalence early floorplan-check ci signoff \
+.PHONY: all rtl lint lint-selftest sim revision-selftest unit synth sizes equivalence final-equivalence early floorplan-check ci signoff \
     signoff-only drc-extra clean FORCE
 all: synth
 
@@ -115,8 +116,8 @@ BENCH_RUNS := $(BUILD)/sim/runs.txt
 
 $(SIM_LIST): $(RTL_LIST) design.json Makefile $(BENCH_MODELS)
 	@mkdir -p $(@D)
-	printf '%s\n' $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(BENCH_FILES) \
-	    $(BENCH_MODELS) > $@
+	printf '%s\n' $(addprefix -I,$(RTL_INCLUDES) $(BENCH_INCLUDES)) $(addprefix +define+,$(BENCH_DEFINES)) \
+	    $(addprefix -v ,$(CELL_MODELS)) $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS) > $@
 
 # Each run of the bench is one line of plusargs, and its log must end in BENCH PASS.
 sim: $(SIM_LIST)
@@ -130,6 +131,26 @@ sim: $(SIM_LIST)
 	    else echo "FAIL  $$plusargs  ($$log)"; failed=$$((failed + 1)); fi; \
 	done < $(BENCH_RUNS); \
 	test $$failed -eq 0
+
+# The expected REVISION comes from the bench defines alone, so the revision run must stop without them and
+# fail where they name another release.
+REVISION_SELFTEST_DIR := $(BUILD)/revision_selftest
+
+revision-selftest: $(SIM_LIST)
+	@mkdir -p $(REVISION_SELFTEST_DIR)
+	grep -v '^+define+REVISION_' $(SIM_LIST) > $(REVISION_SELFTEST_DIR)/missing.f
+	minor=$$(sed -n 's/^+define+REVISION_MINOR=//p' $(SIM_LIST)); \
+	test -n "$$minor"; \
+	sed "s/^+define+REVISION_MINOR=.*/+define+REVISION_MINOR=$$(( (minor + 1) % 16 ))/" $(SIM_LIST) \
+	    > $(REVISION_SELFTEST_DIR)/wrong.f
+	for case in missing wrong; do \
+	    log=$(REVISION_SELFTEST_DIR)/$$case.log; \
+	    $(call simulate,$(REVISION_SELFTEST_DIR)/$$case.f,$(BENCH_TOP),+test=revision +period_ns=8.695) > $$log 2>&1 || true; \
+	    if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then echo "the revision run passed with a $$case REVISION"; exit 1; fi; \
+	    grep -q -E 'expected REVISION is unknown|REVISION read .* expected status 0' $$log \
+	        || { echo "the revision run with a $$case REVISION failed for another reason ($$log)"; exit 1; }; \
+	    echo "the revision run fails as it must with a $$case REVISION"; \
+	done
 
 # UNIT BENCHES
 UNIT_BENCHES := $(sort $(dir $(wildcard tests/unit/*/Makefile)))
@@ -247,7 +268,7 @@ signoff:
 	exit $$status
 
 # CI
-CI_STEPS ?= lint lint-selftest eco-scripts signoff-only synth place equivalence early floorplan-check scan-shift capture capture-selftest \
+CI_STEPS ?= lint lint-selftest revision-selftest eco-scripts signoff-only synth place equivalence early floorplan-check scan-shift capture capture-selftest \
     bus-plan-selftest em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest
 
 ci:

@@ -68,6 +68,10 @@
       "tb/sourwood_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "REVISION_MAJOR=2",
+      "REVISION_MINOR=0"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -24,7 +24,22 @@ module sourwood_tb;
   localparam longint DEADLINE_LEAD   = 35;    // release of the first byte before the deadline
   localparam int ID_VALUE        = 32'h5D7A;
   localparam int ECHO_TAPS_VALUE = 16;
-  localparam int REVISION_VALUE  = 32'h20;
+
+  // The release under test is named by whatever runs the bench (the bench defines of design.json), so that
+  // the bench stays the same across releases of one function.
+`ifndef REVISION_MAJOR
+  `define REVISION_MISSING
+`endif
+`ifndef REVISION_MINOR
+  `define REVISION_MISSING
+`endif
+`ifdef REVISION_MISSING
+  localparam int REVISION_VALUE  = -1;
+
+  initial $fatal(1, "bench: REVISION_MAJOR and REVISION_MINOR are not defined, so the expected REVISION is unknown");
+`else
+  localparam int REVISION_VALUE  = (`REVISION_MAJOR << 4) | `REVISION_MINOR;
+`endif
 
   // REGISTER MAP
   localparam logic [15:0] REG_ID        = 16'h0000;
@@ -1414,8 +1429,8 @@ module sourwood_tb;
   endtask
 
   // REVISION
-  // REVISION is local to the ring node on rck, so each read of it must give 0x20 with status 0 whatever
-  // the clk and hclk domains do, and a write must end with status 1, carry its own data back and change
+  // REVISION is local to the ring node on rck, so each read of it must give the release's value with status 0
+  // whatever the clk and hclk domains do, and a write must end with status 1, carry its own data back and change
   // nothing. Release 1.0 answers 0xFF01 with status 1 and data 0, which must fail here.
   int revision_reads = 0;
 

@@ -20,8 +20,8 @@ $(XCHECK_DIR)/fault.pass: $(RTL_FILES) $(BENCH_FILES) $(XCHECK_FAULT) FORCE
 	mkdir -p $(XCHECK_DIR)/fault/rtl
 	cp $(RTL_FILES) $(XCHECK_DIR)/fault/rtl/
 	patch -p1 -d $(XCHECK_DIR)/fault < $(XCHECK_FAULT)
-	printf '%s\n' $(addprefix -v ,$(CELL_MODELS)) $(addprefix $(XCHECK_DIR)/fault/,$(RTL_FILES)) $(BENCH_FILES) $(BENCH_MODELS) \
-	    > $(XCHECK_DIR)/fault/files.f
+	printf '%s\n' $(addprefix +define+,$(BENCH_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) \
+	    $(addprefix $(XCHECK_DIR)/fault/,$(RTL_FILES)) $(BENCH_FILES) $(BENCH_MODELS) > $(XCHECK_DIR)/fault/files.f
 	$(call simulate,$(XCHECK_DIR)/fault/files.f,$(BENCH_TOP),+test=xcheck +period_ns=8.695) \
 	    > $(XCHECK_DIR)/fault.log 2>&1 || true
 	grep -m 3 'is unknown' $(XCHECK_DIR)/fault.log
