@@ -792,7 +792,8 @@ reads to the ring unit bench. The bench has twelve runs.
      - Checks
      - Review finding
    * - revision
-     - 50 reads of ``REVISION``, each of which must give 0x11 with status 0:
+     - 50 reads of ``REVISION``, each of which must give the release's value
+       with status 0:
        after the ``rst_n`` reset, in the first ``rck`` cycle after a
        ``test_mode`` reset and after a functional one, with ``clk`` stopped
        while a core access holds the handshake, 12 reads in mid-traffic over
@@ -806,6 +807,15 @@ reads to the ring unit bench. The bench has twelve runs.
        addresses, among them every one-bit neighbour of 0xFF01, must end with
        status 1 and data 0
      - E1
+
+The bench holds no release number. The value that every ``REVISION`` read
+must give comes from the bench defines ``REVISION_MAJOR`` and
+``REVISION_MINOR`` in ``design.json`` (2 and 0 in release 2.0), which the
+sign-off command and the targets ``sim``, ``taps``, ``xcheck`` and
+``activity-probe`` pass on, so a release that changes only its revision keeps
+the bench as it is. Without the defines the bench stops at time 0 with a
+message, and ``make revision-selftest`` (in CI) sees the revision run fail
+both without them and with a minor release one higher.
 
 The revision run fails on the 1.0 RTL with 50 errors, the first of them
 "REVISION read after the rst_n reset gave status 1 and data 0x00000000",
