@@ -200,6 +200,8 @@ sizes: $(RTL_LIST)
 -include signoff/own/fill.mk
 -include signoff/own/pad_antenna.mk
 -include signoff/own/clock.mk
+-include signoff/own/power.mk
+-include signoff/own/probe.mk
 -include flow/pad_list.mk
 -include flow/floorplan_picture.mk
 -include flow/handoff_check.mk
