@@ -47,3 +47,10 @@ release_2_0_d4e68d1,signoff pass (release); own check eco-scripts fails,1.003,0.
 drc_extra_2p0_d4e68d1,drc with the kit's extra rules: error (KLayout not finished after 180 minutes under load),,,,,,,,,d4e68d1
 ci_2p0_698fb52,ci: 17 passed 0 failed in 2284 s (beside the release run),,,,,,,,,698fb52
 release_2_0_698fb52,signoff pass (release); every own check passes,1.003,0.00,0.102,,0,1111990,64996,,698fb52
+bench_gatesim_faults_4e36426,signoff --only bench gatesim faults on the rebuilt 2.0 layout: 3 passed (bench 16 of 16; gatesim 22 of 22; faults 12 of 12),,,,,,,,,4e36426
+power_workload_4e36426,signoff --only power on the rebuilt 2.0 layout: 37.205 mW (clock 11.735; sequential 15.767; combinational 3.117; macros 4.370; pads 2.216),,,,,,,,,4e36426
+power_memtest_4e36426,signoff --only power over the memory self-test on the rebuilt 2.0 layout: 67.777 mW,,,,,,,,,4e36426
+power_1p2_95da881,signoff --only power on the 1.2 layout rebuilt by the release run of 698fb52: 35.491 mW (clock 10.210),,,,,,,,,95da881
+power_breakdown_162de1d,make power-breakdown of the three power runs: 37.205 mW summed over 194909 instances; every cell attributed,,,,,,,,,162de1d
+activity_probe_162de1d,make activity-probe: window 353599 clk cycles; bench passes,,,,,,,,,162de1d
+ci_2p0_162de1d,ci: 18 passed 0 failed in 2122 s (clean clone; empty HOME; machine otherwise idle),,,,,,,,,162de1d
