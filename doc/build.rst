@@ -1,0 +1,118 @@
+Building and checking
+=====================
+
+Every result of the project is rebuilt by make from a checkout and the
+installed tools. ``build/`` holds all that make writes, and the README gives
+the tools that it needs.
+
+The test command, as CI runs it from `.ci/run <../.ci/run>`_, is::
+
+    make ci
+
+It runs RTL lint and its self-test, the revision self-test, the check that the ECO scripts in ``eco/``
+equal those of the 1.1 release commit, the sign-off checks of the lock, the
+design, the testbench, coverage, the mutants and the four planted faults of
+``REVISION``, synthesis of ``rtl/``, the layout through detailed placement, the
+equivalence check of the placed netlist against the RTL, the early sign-off
+checks on the placed DEF, the floorplan check, the scan shift and capture
+simulations with the capture self-test, and the self-tests of the bus plan,
+electromigration, fill timing, pad list and clock report checks. It ends with
+a count of passed and failed steps. CI on a clean clone of 95da881 ended 17 passed, 0 failed, in 668 s (`runs/ci_1p2.rst <../runs/ci_1p2.rst>`_), on clean clones of b6e55c8 and 8008229 (release 2.0 work) 17 passed, 0 failed, in 19.1 and 21.6 minutes, the mutants and planted faults of the memory self-test taking most of it, and on a clean clone of the release commit 698fb52, with an empty HOME and beside its release run, 17 passed, 0 failed, in 38.1 minutes. Since 9f644a2 the revision self-test is a step of its own, and CI on a clean clone of 162de1d, with an empty HOME on an otherwise idle machine, ended 18 passed, 0 failed, in 35.4 minutes, 23 of them in the mutants.
+
+The full run is::
+
+    make signoff
+
+It empties ``build/``, rebuilds releases 1.0, 1.1 and 1.2 side by side, each
+by its own commit in a git worktree under ``build/releases/``
+(``make release-1.0``, ``make release-1.1``, ``make release-1.2``), and checks each
+final DEF against its checksum in `releases/ <../releases/>`_. It then lays out
+``rtl/`` (``make gds handoff``), and the sign-off command runs on the release
+configuration `signoff/sourwood_2p0.toml <../signoff/sourwood_2p0.toml>`_ on every
+group in ``func``, ``shift`` and ``capture`` at all three corners. The power and IR
+checks run once more over the memory self-test, and then the project's own
+checks on the release layout: ``unit``, ``taps``, ``xcheck``, ``final-check``,
+``scan-shift`` and ``capture`` on the final netlist, ``bus-plan``, ``em-check`` on
+both IR analyses, ``fill-timing``, ``pad-antenna``, ``pad-list-check``,
+``clock-report``, ``handoff-check`` and their self-tests, ``final-equivalence`` (the
+final netlist proved against ``rtl/``), ``eco-scripts`` and ``release-early``.
+Every miss is listed in one go. ``SIGNOFF_FLAGS=--release`` runs the sign-off
+command at the release bars, and ``SIGNOFF_FLAGS=--record`` writes its figures
+into ``runs/signoff.csv``. ``make signoff-1.0``, ``make signoff-1.1`` and
+``make signoff-1.2`` repeat the whole sign-off of an earlier release in its own
+checkout and by its own targets.
+
+Other targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it does
+   * - ``make lint``
+     - Lint of the RTL in the simulator and in Verilator
+   * - ``make lint-selftest``
+     - Lint on four bad cases, each of which must fail
+   * - ``make sim``
+     - The testbench runs on the RTL
+   * - ``make unit``
+     - The unit benches under ``tests/unit/``
+   * - ``make taps``
+     - The workload run at ECHO_TAPS 24 and 28
+   * - ``make xcheck``
+     - The four-state check after reset
+   * - ``make revision-selftest``
+     - The revision run without the bench defines that name the release, and with a wrong minor release, each of which must fail
+   * - ``make activity-probe``
+     - The bench's first run with a probe that counts datapath toggles inside and outside each block's active cycles and the SRAM accesses over the power window
+   * - ``make synth``, ``make sizes``
+     - Synthesis, and synthesis at ECHO_TAPS 16, 24 and 28
+   * - ``make place``, ``make picture``
+     - Layout of ``rtl/`` through detailed placement, and its picture
+   * - ``make floorplan-check``
+     - Notch, utilization, pad sides, macros, chains and layers of the placed design
+   * - ``make equivalence``, ``make early``
+     - Placed netlist against the RTL, and the early sign-off checks
+   * - ``make route``, ``make gds``
+     - Clock tree, routing, ECO and final stages, and the GDS with fill and seal ring
+   * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``
+     - An earlier release rebuilt by its own commit in ``build/releases/``, and its final DEF checked against its checksum
+   * - ``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-1.2``
+     - The whole sign-off of an earlier release in its own checkout
+   * - ``make release-early``
+     - Early sign-off of the 1.0, 1.1 and 1.2 configurations in their checkouts with the current limits
+   * - ``make final-timing``
+     - Flat timing reports of the three modes on the final layout, with the capture paths by clock
+   * - ``make final-check``, ``make final-picture``
+     - Floorplan check and picture of the final layout
+   * - ``make final-equivalence``
+     - The final netlist against the RTL, every compare point proved
+   * - ``make handoff``
+     - GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of the three modes, flat timing reports, bus plan and pad list in ``build/handoff/``
+   * - ``make handoff-check``
+     - Each hand-off view against the layout it came from
+   * - ``make pad-list``, ``make pad-list-check``
+     - The pad list `doc/pad_list.rst <pad_list.rst>`_ from the final layout, and its comparison with the committed one
+   * - ``make floorplan-picture``
+     - The small floorplan picture of the final layout
+   * - ``make fill-timing``
+     - The three modes timed again with the metal fill of the GDS
+   * - ``make pad-antenna``
+     - Antenna check of the output pad nets with the pads' gate area
+   * - ``make clock-report``
+     - Insertion delay, skew, SRAM lead, levels and buffers of each clock tree
+   * - ``make scan-shift``
+     - A pattern through every scan chain on the bench's memory models, with no BIST enable allowed high (``SCAN_NETLIST`` picks the netlist)
+   * - ``make capture``, ``make capture-selftest``
+     - Capture cycles of a netlist against the synthesized netlist (``CAPTURE_NETLIST``, ``CAPTURE_REFERENCE``), and the two bad inputs that must fail it
+   * - ``make bus-plan``, ``make em-check``
+     - Bus plan and DC electromigration check of the final layout
+   * - ``make power-breakdown``, ``make power-breakdown-selftest``
+     - The power of a sign-off power run (``POWER_RUN``, ``POWER_SECOND_RUN``, ``POWER_EARLIER_RUN``) by unit, group, clock branch and gate, with leakage at the slow corner, and the two bad inputs that must stop it
+   * - ``make drc-extra``
+     - The kit's extra DRC rules on the release layout, in the variant configuration `signoff/sourwood_2p0_extra.toml <../signoff/sourwood_2p0_extra.toml>`_
+   * - ``make eco-scripts``
+     - The ECO scripts in ``eco/`` against those of the 1.1 release commit
+   * - ``make spare-list``
+     - The spare cell list `doc/spare_cells.rst <spare_cells.rst>`_ from the ECO's report in the 1.1 checkout
