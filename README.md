@@ -138,7 +138,7 @@ Open:
   extraction leaves out the metal fill, so `make fill-timing` stands in and
   passes (row above).
 - the kit's extra DRC rules on the release layout: see
-  [runs/drc_extra_2p0.rst](runs/drc_extra_2p0.rst).
+  [runs/handoff_2p0.rst](runs/handoff_2p0.rst) (Extra DRC rules).
 
 Known weaknesses, none of which a check fails (details in
 [doc/releases.rst](doc/releases.rst)):
