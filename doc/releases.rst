@@ -377,7 +377,7 @@ did not finish (Open, below).
      - none (the kit's extra rules left out, as at a release)
      - the same
      - the same; the extra rules count none, and their report lists 14,748 markers of the recommended rules Pad.kR and Pad.gR, all TopVia2 under the 12 supply bond pads (`runs/capture_1p2.rst <../runs/capture_1p2.rst>`_, Extra DRC rules)
-     - none at the release bars; the extra rules on the layout of 3f13d8d count none and list no Pad.kR or Pad.gR marker (982 Pad.fR markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted); on the release layout they did not finish within the check's 180 minutes, so their result there is not known
+     - none at the release bars; the extra rules on the layout of 3f13d8d count none and list no Pad.kR or Pad.gR marker (982 Pad.fR markers where bond pads meet their I/O cells, inside the kit's black boxes, not counted); on the release layout they did not finish within the check's 180 minutes at the release; a later run on the layout rebuilt from 4e36426, alone on the machine with the time-outs tripled, counted none and left no marker of the extra rules (`runs/handoff_2p0.rst <../runs/handoff_2p0.rst>`_)
      - sign-off ``drc``, ``make drc-extra``
    * - LVS
      - no error

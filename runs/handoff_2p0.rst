@@ -54,8 +54,19 @@ Extra DRC rules
 
 ``signoff/sourwood_2p0_extra.toml`` now sets ``patience = 3`` (4e36426), which triples every time-out of
 the variant, so the 180-minute limit that ended the first try on the release layout no longer decides the
-result. ``make drc-extra`` started on the GDS of the rebuilt layout at 05:37 with nothing else on the
-machine, after CI had ended. The kit's standard decks, the density table and the wells ended within 70
-minutes. The extra rules (the kit's maximal deck) run on one core in KLayout: at 2 hours 8 minutes of CPU
-time, at 8.9 GB, they had not ended, against 105 minutes on the layout of 3f13d8d. Their result is
-recorded below once they end.
+result. ``make drc-extra`` ran on the GDS of the rebuilt layout from 05:37 to 08:49 with nothing else on the
+machine, after CI had ended: 3 hours 12 minutes of wall time and 10 GB at most. The kit's standard decks,
+the density table and the wells ended within 70 minutes, and the extra rules (the kit's maximal deck, on
+one core) took 10,849 s, against 105 minutes on the layout of 3f13d8d.
+
+::
+
+    PASS  drc          3 of 3 items passed, 11544 s
+    note: not counted: 982 markers inside black boxes, where a bond pad meets its I/O cell
+          (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The check ran 863 rules and counted no marker (``drc_violations`` 0). The extra rules' own report holds no
+marker at all, so no Pad.kR or Pad.gR marker is left on the release layout. The 982 markers that the check
+leaves out are the recommended rule Pad.fR (547 on Metal2, 111 on TopMetal2, 81 on each of Metal3, Metal4,
+Metal5 and TopMetal1), where the kit's bond pad cell meets the kit's I/O cell, both black boxes, the same
+count as on the layout of 3f13d8d. Their cause is inside the kit's cells, so no layout change answers them.

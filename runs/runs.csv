@@ -54,3 +54,4 @@ power_1p2_95da881,signoff --only power on the 1.2 layout rebuilt by the release 
 power_breakdown_162de1d,make power-breakdown of the three power runs: 37.205 mW summed over 194909 instances; every cell attributed,,,,,,,,,162de1d
 activity_probe_162de1d,make activity-probe: window 353599 clk cycles; bench passes,,,,,,,,,162de1d
 ci_2p0_162de1d,ci: 18 passed 0 failed in 2122 s (clean clone; empty HOME; machine otherwise idle),,,,,,,,,162de1d
+drc_extra_2p0_4e36426,drc with the kit's extra rules on the rebuilt release layout: pass (0 counted; 982 Pad.fR in black boxes; 11544 s alone),,,,,0,,,,4e36426

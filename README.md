@@ -46,7 +46,7 @@ figure of 1.0, 1.1 and 1.2 beside its run, are in
 | Spare cells | about 64 groups, 1.2% of the cell area, 150 um reach | 77 groups, 847 cells, 1.20%; farthest logic cell 315 um | [doc/spare_cells.rst](doc/spare_cells.rst) |
 | Cells | about 32,000 (estimate); size check 1.5 x 64,000 | 48,463 synthesized, 64,996 placed | sign-off `size`, `placement` |
 | Crossings, antennas, LVS | pass | pass; the 28 output pad nets pass with the pads' gate area | sign-off `crossings`, `antenna`, `lvs`; `make pad-antenna` |
-| DRC | no marker | none with the kit's standard rules; the kit's extra rules on the rebuilt release layout: see Status | sign-off `drc`; `make drc-extra` |
+| DRC | no marker | none with the kit's standard rules; none with the extra rules on the rebuilt release layout (982 Pad.fR markers inside the kit's pad cells, not counted; 4e36426) | sign-off `drc`; `make drc-extra` |
 | Hand-off views | every view agrees with the layout | 7 of 7 | `make handoff-check` |
 | Earlier releases | rebuilt to their checksums | 1.0, 1.1 and 1.2, each by its own commit | `make release-1.0`, `release-1.1`, `release-1.2` |
 
@@ -130,16 +130,16 @@ Closed:
   revision run fail without them and with a wrong value, and the sign-off
   `bench`, `gatesim` and `faults` pass on the rebuilt 2.0 layout (4e36426),
 - the power breakdown of 2.0 by unit, group and clock branch, with the five
-  largest reducible parts ([runs/power_2p0.rst](runs/power_2p0.rst)).
+  largest reducible parts ([runs/power_2p0.rst](runs/power_2p0.rst)),
+- the kit's extra DRC rules on the rebuilt release layout: no marker counted,
+  in 3 hours 12 minutes alone on the machine
+  ([runs/handoff_2p0.rst](runs/handoff_2p0.rst), Extra DRC rules).
 
 Open:
 
 - `fill_timing` ('tool:' in [signoff/pending](signoff/pending)): the sign-off
   extraction leaves out the metal fill, so `make fill-timing` stands in and
   passes (row above).
-- the kit's extra DRC rules on the release layout: see
-  [runs/handoff_2p0.rst](runs/handoff_2p0.rst) (Extra DRC rules).
-
 Known weaknesses, none of which a check fails (details in
 [doc/releases.rst](doc/releases.rst)):
 
