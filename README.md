@@ -140,6 +140,7 @@ Open:
 - `fill_timing` ('tool:' in [signoff/pending](signoff/pending)): the sign-off
   extraction leaves out the metal fill, so `make fill-timing` stands in and
   passes (row above).
+
 Known weaknesses, none of which a check fails (details in
 [doc/releases.rst](doc/releases.rst)):
 
