@@ -70,7 +70,7 @@
     "inc": [],
     "defines": [
       "REVISION_MAJOR=2",
-      "REVISION_MINOR=0"
+      "REVISION_MINOR=1"
     ],
     "data": [
       "tests/cases"

@@ -3,7 +3,7 @@ module revision_code (
   output logic [7:0] revision
 );
 
-  localparam logic [7:0] RELEASE = 8'h20;
+  localparam logic [7:0] RELEASE = 8'h21;
 
   // TIE PAIRS
   // Both cells of a pair stay placed, so a metal-only change can move a bit to the other one.
