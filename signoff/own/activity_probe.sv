@@ -3,6 +3,7 @@
 `define PROBE_CORE sourwood_tb.dut.u_core
 `define PROBE_FFT sourwood_tb.dut.u_core.u_fft_engine.u_datapath
 `define PROBE_XTALK sourwood_tb.dut.u_core.u_xtalk_feq
+`define PROBE_REGS sourwood_tb.dut.u_core.u_regs
 
 // Every count samples at the falling clk edge, when the registers of the cycle have settled.
 module activity_count #(
@@ -143,21 +144,45 @@ endmodule
 module activity_probe;
 
   // WINDOW
-  // The bench sets compare_model in the first step of its workload run and at no other time. The workload is
-  // the last part of the run, so the window ends where the bench closes the run.
+  // The workload window opens where the bench sets compare_model, in the first step of its workload run and at
+  // no other time. The workload is the last part of the run, so the window ends where the bench closes the run.
+  // The update window (+probe_window=update, echo run) opens at the clk edge where the register file takes the
+  // CTRL write that sets run and lms, which is the edge that raises its acknowledge, and closes at the edge where
+  // it takes the next LMS_MU write.
   logic   clk;
   logic   counting = 1'b0;
   logic   started = 1'b0;
+  logic   ended = 1'b0;
   real    start_ns = 0.0;
+  real    end_ns = 0.0;
   longint window_cycles = 0;
+  string  window = "workload";
 
   assign clk = `PROBE_CORE.clk;
 
+  initial void'($value$plusargs("probe_window=%s", window));
+
   always @(posedge sourwood_tb.compare_model) begin
-    if (started) fail($sformatf("the workload started a second time at %0d ns", longint'($realtime)));
-    started = 1'b1;
-    counting = 1'b1;
-    start_ns = $realtime;
+    if (window == "workload") begin
+      if (started) fail($sformatf("the workload started a second time at %0d ns", longint'($realtime)));
+      started = 1'b1;
+      counting = 1'b1;
+      start_ns = $realtime;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (window == "update" && `PROBE_REGS.register_write === 1'b1) begin
+      if (!started && `PROBE_REGS.ring_addr == `PROBE_REGS.ADDR_CTRL && `PROBE_REGS.ring_wdata[1:0] == 2'b11) begin
+        started = 1'b1;
+        counting = 1'b1;
+        start_ns = $realtime;
+      end else if (started && !ended && `PROBE_REGS.ring_addr == `PROBE_REGS.ADDR_LMS_MU) begin
+        ended = 1'b1;
+        counting = 1'b0;
+        end_ns = $realtime;
+      end
+    end
   end
 
   always @(negedge clk) if (counting) window_cycles++;
@@ -173,6 +198,26 @@ module activity_probe;
   level_count #(.LABEL("fft_advance")) u_fft_advance (clk, counting, `PROBE_FFT.advance);
   level_count #(.LABEL("xtalk_busy")) u_xtalk_busy (clk, counting, `PROBE_XTALK.busy);
   level_count #(.LABEL("xtalk_advance")) u_xtalk_advance (clk, counting, `PROBE_XTALK.advance);
+
+  // UPDATE STAGES
+  longint stage_high [4][5];
+  longint stage_unknown [4][5];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_update
+    for (genvar stage = 0; stage < 5; stage++) begin : g_stage
+      initial begin
+        stage_high[lane][stage] = 0;
+        stage_unknown[lane][stage] = 0;
+      end
+
+      always @(negedge clk) begin
+        if (counting) begin
+          if (`PROBE_CORE.u_lms_lane.g_lane[lane].stage_valid[stage] === 1'b1) stage_high[lane][stage]++;
+          if ($isunknown(`PROBE_CORE.u_lms_lane.g_lane[lane].stage_valid[stage])) stage_unknown[lane][stage]++;
+        end
+      end
+    end
+  end
 
   // MAC LANES
   `define PROBE_MAC(NAME, LABEL, PATH) \
@@ -269,13 +314,20 @@ module activity_probe;
 
   final begin
     // Window checks
-    if (!started) fail("the workload start was never seen");
-    if (sourwood_tb.parts.size() == 0 || sourwood_tb.parts[sourwood_tb.parts.size() - 1] != "workload")
-      fail("the workload is not the last part of the run, so its end was not seen");
+    if (window != "workload" && window != "update") fail($sformatf("unknown window %s", window));
+    if (!started) fail($sformatf("the start of the %s window was never seen", window));
+    if (window == "workload") begin
+      if (sourwood_tb.parts.size() == 0 || sourwood_tb.parts[sourwood_tb.parts.size() - 1] != "workload")
+        fail("the workload is not the last part of the run, so its end was not seen");
+      end_ns = $realtime;
+    end else if (!ended) begin
+      fail("the LMS_MU write that closes the update window was never seen");
+    end
     if ($realtime >= sourwood_tb.limit_ms * 1.0e6) fail("the run ended at the bench watchdog");
 
     $display("PROBE window start_ns %0d end_ns %0d cycles %0d symbols %0.3f", longint'(start_ns),
-             longint'($realtime), window_cycles, real'(window_cycles) / 26112.0);
+             longint'(end_ns), window_cycles, real'(window_cycles) / 26112.0);
+    $display("PROBE window %s exact_start_ns %0.3f exact_end_ns %0.3f", window, start_ns, end_ns);
 
     // Jobs
     $display("PROBE %16s %8s %8s %15s %7s", "signal", "cycles", "high", "high_per_symbol", "unknown");
@@ -289,6 +341,16 @@ module activity_probe;
     unknown += u_fft_advance.report();
     unknown += u_xtalk_busy.report();
     unknown += u_xtalk_advance.report();
+
+    // Update stages
+    $display("PROBE %16s %8s %8s %15s %7s", "update_stage", "cycles", "high", "high_per_slot", "unknown");
+    for (int lane = 0; lane < 4; lane++)
+      for (int stage = 0; stage < 5; stage++) begin
+        $display("PROBE %16s %8d %8d %15.2f %7d", $sformatf("lane%0d_stage_valid%0d", lane, stage), window_cycles,
+                 stage_high[lane][stage], window_cycles == 0 ? 0.0 : 48.0 * real'(stage_high[lane][stage]) / real'(window_cycles),
+                 stage_unknown[lane][stage]);
+        unknown += stage_unknown[lane][stage];
+      end
 
     // Datapath activity
     $display("PROBE %12s %16s %16s %4s %8s %13s %6s %17s %14s %12s %10s %25s %23s %7s", "block", "group", "active",
