@@ -35,7 +35,7 @@ activity-probe: $(PROBE_LIST)
 
 # The update window of the echo run, from the CTRL write that sets run and lms to the LMS_MU write. The power
 # and IR checks of the update configuration must take the same bounds, to the picosecond.
-config_var = sed -n 's/^$(1) = "\(.*\)"$$/\1/p' $(2)
+config_var = sed -n 's/^$(1) = \(.*\)$$/\1/p' $(2)
 
 activity-probe-update: $(PROBE_LIST)
 	status=0; \
@@ -44,8 +44,8 @@ activity-probe-update: $(PROBE_LIST)
 	    grep -h -E '^(ERROR|PROBE FAIL)' $(PROBE_UPDATE_LOG) || tail -n 20 $(PROBE_UPDATE_LOG); \
 	    echo "activity-probe-update: the bench did not pass ($(PROBE_UPDATE_LOG))"; exit 1; fi
 	grep -q '^PROBE END$$' $(PROBE_UPDATE_LOG) || { echo "activity-probe-update: no probe table in $(PROBE_UPDATE_LOG)"; exit 1; }
-	start=$$($(call config_var,power_from,$(PROBE_UPDATE_CONFIG))); \
-	end=$$($(call config_var,power_to,$(PROBE_UPDATE_CONFIG))); \
+	start=$$($(call config_var,from_ns,$(PROBE_UPDATE_CONFIG))); \
+	end=$$($(call config_var,to_ns,$(PROBE_UPDATE_CONFIG))); \
 	test -n "$$start" && test -n "$$end" || { echo "activity-probe-update: $(PROBE_UPDATE_CONFIG) gives no window"; exit 1; }; \
 	grep -q "^PROBE window update exact_start_ns $$start exact_end_ns $$end$$" $(PROBE_UPDATE_LOG) \
 	    || { echo "activity-probe-update: the probe window differs from $$start to $$end ns of $(PROBE_UPDATE_CONFIG)"; \
