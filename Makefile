@@ -6,7 +6,7 @@ SHELL := bash
 
 BUILD := build
 TOP := sourwood
-RELEASE_NAME := $(TOP)_2p0
+RELEASE_NAME := $(TOP)_2p1
 CONFIG := signoff/$(RELEASE_NAME).toml
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
@@ -248,25 +248,30 @@ RELEASE_CHECKS ?= unit taps xcheck final-check scan-shift capture capture-selfte
     release-early
 
 # The full run starts from an empty build folder, so nothing older than the checkout is judged. It rebuilds
-# the three earlier releases side by side, each in its own checkout, lays out rtl/ and signs the layout off.
-# The sign-off command runs even where a build step failed, so that every miss is listed in one go. The power
-# and IR checks run once more with the memory self-test as the workload, and the electromigration check reads
-# the currents of both IR analyses.
+# the four earlier releases side by side, each in its own checkout, lays out rtl/ and signs the layout off.
+# The sign-off command runs even where a build step failed, so that every miss is listed in one go. The power,
+# IR and goal checks run once more over the update window of the echo run and over the memory self-test, each
+# with its own bound, and the electromigration check reads the currents of all three IR analyses.
 release_make = $(MAKE) --no-print-directory -o $(LAYOUT_DIR)/13_final.odb
-MEMTEST_POWER_DIR := $(BUILD)/signoff/$(RELEASE_NAME)_memtest
+WINDOWS := update memtest
 
 signoff:
 	rm -rf $(BUILD)/*
 	git worktree prune
 	status=0; \
-	$(MAKE) -j 3 release-1.0 release-1.1 release-1.2 || status=1; \
+	$(MAKE) -j 4 release-1.0 release-1.1 release-1.2 release-2.0 || status=1; \
 	$(MAKE) gds handoff || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RELEASE_NAME) || status=1; \
-	signoff run $(CONFIG) -D power_from=memtest_start_ns -D power_to=memtest_end_ns --only power,ir -j $(SIGNOFF_FULL_CORES) --out $(MEMTEST_POWER_DIR) \
-	    || status=1; \
+	for window in $(WINDOWS); do \
+	    signoff run signoff/$(RELEASE_NAME)_$$window.toml --only power,ir,goals -j $(SIGNOFF_FULL_CORES) \
+	        --out $(BUILD)/signoff/$(RELEASE_NAME)_$$window || status=1; \
+	done; \
 	$(release_make) -k $(RELEASE_CHECKS) SCAN_NETLIST=$(LAYOUT_DIR)/13_final.v CAPTURE_NETLIST=$(LAYOUT_DIR)/13_final.v \
 	    EM_IR_DIR=$(abspath $(BUILD)/signoff/$(RELEASE_NAME)/ir) || status=1; \
-	$(release_make) em-check EM_IR_DIR=$(abspath $(MEMTEST_POWER_DIR)/ir) EM_REPORT=$(BUILD)/em/em_check_memtest.txt || status=1; \
+	for window in $(WINDOWS); do \
+	    $(release_make) em-check EM_IR_DIR=$(abspath $(BUILD)/signoff/$(RELEASE_NAME)_$$window/ir) \
+	        EM_REPORT=$(BUILD)/em/em_check_$$window.txt || status=1; \
+	done; \
 	exit $$status
 
 # CI

@@ -8,19 +8,23 @@ RELEASE_LIMITS := signoff/$(TOP).limits.toml
 RELEASE_COMMIT_1.0 := e9c2995
 RELEASE_COMMIT_1.1 := bd0e0e9
 RELEASE_COMMIT_1.2 := 95da881
+RELEASE_COMMIT_2.0 := 698fb52
 RELEASE_BUILD_1.0 := build/layout/final.def
 RELEASE_BUILD_1.1 := eco
 RELEASE_BUILD_1.2 := release-1.2
+RELEASE_BUILD_2.0 := build/layout/final.def
 RELEASE_LAYOUT_1.0 := build/layout
 RELEASE_LAYOUT_1.1 := build/eco/tree/build/layout
 RELEASE_LAYOUT_1.2 := build/layout
+RELEASE_LAYOUT_2.0 := build/layout
 RELEASE_CONFIG_1.0 := signoff/$(TOP).toml
 RELEASE_CONFIG_1.1 := signoff/$(TOP)_1p1.toml
 RELEASE_CONFIG_1.2 := signoff/$(TOP)_1p2.toml
+RELEASE_CONFIG_2.0 := signoff/$(TOP)_2p0.toml
 
 release_dir = $(RELEASES_DIR)/$(1)
 
-.PHONY: release-1.0 release-1.1 release-1.2 signoff-1.0 signoff-1.1 signoff-1.2 release-early
+.PHONY: release-1.0 release-1.1 release-1.2 release-2.0 signoff-1.0 signoff-1.1 signoff-1.2 signoff-2.0 release-early
 
 # release_checkout: version
 define release_checkout
@@ -50,12 +54,12 @@ signoff-$(1): $(RELEASES_DIR)/$(1).checkout
 	exit $$$$status
 endef
 
-$(foreach version,1.0 1.1 1.2,$(eval $(call release_checkout,$(version))))
+$(foreach version,1.0 1.1 1.2 2.0,$(eval $(call release_checkout,$(version))))
 
 # The configurations of the earlier releases must still pass the constraint checks of an early sign-off with
 # the current limits. Release 1.2 keeps the 1.1 layout, so its checksum is the one of release 1.1.
-release-early: release-1.0 release-1.1 release-1.2
-	$(foreach version,1.0 1.1 1.2,cd $(call release_dir,$(version)) && signoff run $(RELEASE_CONFIG_$(version)) \
+release-early: release-1.0 release-1.1 release-1.2 release-2.0
+	$(foreach version,1.0 1.1 1.2 2.0,cd $(call release_dir,$(version)) && signoff run $(RELEASE_CONFIG_$(version)) \
 	    --early $(RELEASE_LAYOUT_$(version))/final.def --out $(abspath $(RELEASES_DIR))/early-$(version) && cd $(CURDIR) &&) true
 
 # RELEASE 1.1 ECO
