@@ -202,6 +202,7 @@ sizes: $(RTL_LIST)
 -include signoff/own/clock.mk
 -include signoff/own/power.mk
 -include signoff/own/probe.mk
+-include signoff/own/trace.mk
 -include flow/pad_list.mk
 -include flow/floorplan_picture.mk
 -include flow/handoff_check.mk
@@ -271,7 +272,7 @@ signoff:
 
 # CI
 CI_STEPS ?= lint lint-selftest revision-selftest eco-scripts signoff-only synth place equivalence early floorplan-check scan-shift capture capture-selftest \
-    bus-plan-selftest em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest
+    bus-plan-selftest em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest trace-compare
 
 ci:
 	passed=0; failed=0; \
