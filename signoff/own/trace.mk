@@ -84,3 +84,33 @@ trace-compare:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "trace-compare: $$failed failures against release 2.0"; exit 1; fi
 	@echo "trace-compare: every run equals release 2.0"
+
+# SELF-TEST
+# Each patch in tests/trace plants a function change in a copy of rtl/, and the compare must fail on a trace
+# difference, not on a run that could not be compared. The compare itself must pass the reference trace of
+# the revision run against itself and fail on doctored copies of it.
+TRACE_PATCHES := $(sort $(wildcard tests/trace/*.patch))
+TRACE_SELFTEST_DIR := $(TRACE_DIR)/selftest
+
+trace-selftest:
+	test -n "$(TRACE_PATCHES)" || { echo "trace-selftest: no patch in tests/trace"; exit 1; }
+	failed=0; \
+	for patch in $(TRACE_PATCHES); do \
+	    name=$$(basename $$patch .patch); \
+	    folder=$(TRACE_SELFTEST_DIR)/$$name; \
+	    rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl; \
+	    if ! patch -p1 -s -d $$folder < $$patch; then echo "$$name: the patch does not apply"; failed=$$((failed + 1)); continue; fi; \
+	    if $(MAKE) --no-print-directory trace-compare TRACE_DESIGN_DIR=$$folder TRACE_RTL_PREFIX=$$folder/ > $$folder/compare.log 2>&1; then \
+	        echo "$$name: trace-compare passed on the planted change"; failed=$$((failed + 1)); \
+	    elif grep -q 'cannot compare' $$folder/compare.log || ! grep -q -E '^trace run .* [1-9][0-9]* differences' $$folder/compare.log; then \
+	        echo "$$name: trace-compare failed without a trace difference ($$folder/compare.log)"; failed=$$((failed + 1)); \
+	    else \
+	        echo "$$name: trace-compare fails as it must"; \
+	        awk '/^trace run .* [1-9][0-9]* differences/ { shown = 0; print; next } /^trace run/ { shown = 3 } \
+	            /^  / && shown < 3 { shown++; print } /did not pass the bench/' $$folder/compare.log; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+	number=$$(echo '$(TRACE_PLUSARGS)' | tr '|' '\n' | grep -n -x -F -- '+test=revision' | cut -d : -f 1); \
+	test -n "$$number" || { echo "trace-selftest: no revision run in design.json"; exit 1; }; \
+	python3 signoff/own/trace_compare_test.py $(TRACE_REF_DIR)/run$$number/trace.txt $(TRACE_TOP_FILE)
