@@ -66,6 +66,10 @@ Other targets:
      - The revision run without the bench defines that name the release, and with a wrong minor release, each of which must fail
    * - ``make activity-probe``
      - The bench's first run with a probe that counts datapath toggles inside and outside each block's active cycles and the SRAM accesses over the power window
+   * - ``make trace-compare``
+     - Every bench run traced on the 2.0 RTL and on ``rtl/`` and compared event by event, with only the ``REVISION`` bits of the two releases allowed to differ
+   * - ``make trace-selftest``
+     - The trace compare on each planted change in ``tests/trace/`` and on doctored traces, each of which must fail
    * - ``make synth``, ``make sizes``
      - Synthesis, and synthesis at ECHO_TAPS 16, 24 and 28
    * - ``make place``, ``make picture``

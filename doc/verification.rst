@@ -1147,3 +1147,75 @@ can see them. The survivor ``clear_start`` stuck at 0 in the bit table of
 mode 0 was answered by reading one word of each of the eight table memories
 after every test and reset, and ``memtest_bit_table_unswept`` shows that this
 catches it.
+
+Trace compare with release 2.0
+------------------------------
+
+Release 2.1 adds register enables and clock gates to save power, while the
+function, the pins and their timing stay those of release 2.0 (698fb52) and
+only ``REVISION`` changes, from 0x20 to 0x21. The bench checks the echo
+canceller through the first six taps of each lane, so a late enable further
+down the datapath could pass it. We therefore trace every bench run on the
+2.0 RTL and on ``rtl/`` and require the two traces to be equal.
+
+The probe ``signoff/own/trace_probe.sv`` joins the bench through a ``bind`` in
+its own file, so the bench and its file list stay as they are. It writes one
+record a line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Record
+     - Contents
+   * - Output change
+     - Time in ps, port and value, for every output port of ``sourwood``. The
+       value is taken at the end of the time step, so zero-time glitches are
+       left out, and every change keeps its time, so a one-cycle shift shows
+   * - Tap memory write
+     - Time, memory (``u_tap_ram0`` to ``u_tap_ram3``), port, address, data and
+       mask at the pins of the bench's memory model after its self-test mux.
+       Writes of the memory self-test count too
+   * - ``REVISION`` window
+     - The ``rck`` cycle in which ``ring_out_data`` carries bit 0 to 7 of the
+       data of a response to a ``REVISION`` read
+   * - Release and end
+     - ``REVISION_MAJOR`` and ``REVISION_MINOR`` of the run, and the end time.
+       A trace without its end record is not compared
+
+``make trace-compare`` takes ``rtl/`` of 698fb52 with ``git archive`` and runs
+all eleven runs of ``design.json`` with ``+period_ns=8.695`` on both sides,
+with today's bench. The design description of 2.0 predates the bench defines,
+so its side gets ``REVISION_MAJOR=2`` and ``REVISION_MINOR=0`` from the make
+include, and its revision run fails if these are wrong. Every run must end in
+``BENCH PASS`` on both sides. The 2.0 side is kept in ``build/trace/ref`` until
+the bench, its models and cases, the runs, the probe or the simulator settings change.
+
+``REVISION`` is local to the ring port and can only be read through the ring
+(`Sourwood-DMT interface <interface.rst>`_, Execution and status). The host
+port carries payload bytes and no register. The probe decodes the ring at the
+pins, as the ring port samples them, and marks a response only where it has
+cmd 3, hop 0, status 0 and address 0xFF01 and leaves exactly 128 ``rck``
+cycles after a read of 0xFF01 with hop 0 arrived. The compare allows a
+difference only on ``ring_out_data`` inside a marked window whose bit is set
+in the exclusive or of the two releases' ``REVISION`` values (bit 0 between
+2.0 and 2.1). The windows of both traces must match. Every other event must be
+equal, and so must the number of events.
+
+On the current ``rtl/`` every run compares with no difference, from 67,325
+events (ring and deadline) to 647,570 (echo). With ``REVISION`` set to 0x21
+and ``REVISION_MINOR=1`` in a local copy, the compare passes with 51
+differences allowed, 50 in the revision run and one in the workload run,
+and none elsewhere. Both sides take 3.5 minutes with four runs side by side,
+the side under test alone 2 minutes, and the compare 30 s.
+
+``make trace-selftest`` applies each patch in ``tests/trace/`` to a copy of
+``rtl/`` and requires the compare to fail on a trace difference, not on a run
+that could not be compared. ``trace_conv_late.patch`` loads ``adc_word_0`` one
+cycle late and differs in 10 of the 11 runs, among them the revision run,
+which the bench passes. The self-test also runs the compare on doctored
+copies of the revision run's 2.0 trace. It must fail on a changed output, an
+output one cycle late, a changed tap write, a ``REVISION`` bit outside the
+releases' difference, a bit 0 difference with equal releases, a lost window, a
+missing port and a cut trace, and pass with bit 0 changed in every response
+of a 2.1 trace.
