@@ -4,8 +4,8 @@
 TRACE_DIR := $(BUILD)/trace
 TRACE_PROBE := signoff/own/trace_probe.sv
 TRACE_COMPARE := signoff/own/trace_compare.py
-# The simulator gains little from threads on this bench, so runs go side by side with one thread each, which
-# keeps the whole at about eight busy cores.
+# The simulator gains little from more threads on this bench (14.4 s for the revision run with one, 12.6 s with
+# four), so four runs go side by side with one thread each.
 TRACE_JOBS ?= 4
 TRACE_SIM_THREADS ?= 1
 
