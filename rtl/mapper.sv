@@ -69,17 +69,30 @@ module mapper #(
   logic        late;
 
   // DEADLINE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The count runs from the start of a job until the deadline and then holds, so its gate is shut for the
+  // rest of the symbol.
+  logic elapsed_load;
+  logic elapsed_clk;
+
+  assign late         = elapsed >= 13'(MAP_DEADLINE);
+  assign elapsed_load = (map_start && state == IDLE) || (elapsed != 13'd0 && !late);
+
+  clock_gate u_elapsed_gate (
+    .clk         (clk),
+    .enable      (elapsed_load),
+    .test_enable (scan_en),
+    .gated_clk   (elapsed_clk)
+  );
+
+  always_ff @(posedge elapsed_clk or negedge rst_n) begin
     if (!rst_n) begin
       elapsed <= 13'd0;
     end else if (map_start && state == IDLE) begin
       elapsed <= 13'd1;
-    end else if (elapsed != 13'd0 && elapsed < 13'(MAP_DEADLINE)) begin
+    end else if (elapsed != 13'd0 && !late) begin
       elapsed <= elapsed + 13'd1;
     end
   end
-
-  assign late = elapsed >= 13'(MAP_DEADLINE);
 
   // CLEAR PASS AND BIT SUM
   // While both work halves are cleared, both bit tables are read once to
@@ -146,28 +159,6 @@ module mapper #(
       state           <= IDLE;
       map_done        <= 1'b0;
       tx_underrun_set <= 1'b0;
-      half0           <= 1'b0;
-      half1           <= 1'b0;
-      count_pass      <= 1'b0;
-      mode            <= 1'b0;
-      tone            <= 8'd1;
-      position        <= 13'd0;
-      bit_buffer      <= 32'd0;
-      bit_count       <= 6'd0;
-      room            <= 10'd0;
-      taken           <= 16'd0;
-      first_byte      <= 8'd0;
-      second_byte     <= 8'd0;
-      underrun        <= 1'b0;
-      clear_word      <= 8'd0;
-      clear_finished  <= 1'b0;
-      clear_done0     <= 1'b0;
-      clear_done1     <= 1'b0;
-      sum_tone0       <= 9'd1;
-      sum_tone1       <= 9'd1;
-      sum_stage0      <= 2'b00;
-      sum_stage1      <= 2'b00;
-      total_bits      <= 13'd0;
       read_stage      <= 2'b00;
     end else begin
       map_done        <= 1'b0;
@@ -175,57 +166,11 @@ module mapper #(
 
       case (state)
         IDLE: begin
-          if (map_start) begin
-            state          <= CLEAR;
-            half0          <= tx_work_half0;
-            half1          <= tx_work_half1;
-            count_pass     <= 1'b0;
-            mode           <= 1'b0;
-            tone           <= 8'd1;
-            position       <= 13'd0;
-            bit_buffer     <= 32'd0;
-            bit_count      <= 6'd16;
-            taken          <= 16'd0;
-            first_byte     <= 8'd0;
-            second_byte    <= 8'd0;
-            underrun       <= 1'b0;
-            clear_word     <= 8'd0;
-            clear_finished <= 1'b0;
-            clear_done0    <= 1'b0;
-            clear_done1    <= 1'b0;
-            sum_tone0      <= 9'd1;
-            sum_tone1      <= 9'd1;
-            sum_stage0     <= 2'b00;
-            sum_stage1     <= 2'b00;
-            total_bits     <= 13'd0;
-          end
+          if (map_start) state <= CLEAR;
         end
 
         CLEAR: begin
-          if (!clear_finished) begin
-            if (clear_step) begin
-              clear_done0 <= 1'b0;
-              clear_done1 <= 1'b0;
-              clear_word  <= clear_word + 8'd1;
-              if (clear_word == 8'hFF) clear_finished <= 1'b1;
-            end else begin
-              clear_done0 <= clear_done0 | map_tx0_gnt;
-              clear_done1 <= clear_done1 | map_tx1_gnt;
-            end
-          end
-
-          sum_stage0 <= {sum_stage0[0], map_bt0_gnt};
-          sum_stage1 <= {sum_stage1[0], map_bt1_gnt};
-          if (map_bt0_gnt) sum_tone0 <= sum_tone0 + 9'd1;
-          if (map_bt1_gnt) sum_tone1 <= sum_tone1 + 9'd1;
-          total_bits <= total_bits
-                        + (sum_stage0[1] ? 13'(table_bits(bt0_rdata)) : 13'd0)
-                        + (sum_stage1[1] ? 13'(table_bits(bt1_rdata)) : 13'd0);
-
-          if (clear_finished && sum_finished) begin
-            state <= READ;
-            room  <= (total_bits >= 13'd16) ? 10'((total_bits - 13'd16) >> 3) : 10'd0;
-          end
+          if (clear_finished && sum_finished) state <= READ;
         end
 
         READ: begin
@@ -244,42 +189,16 @@ module mapper #(
         FILL: begin
           if (bits == 4'd0 || (count_pass && position >= 13'd16)) begin
             // Tone without bits, or the count field is complete.
-            if (last_tone || (count_pass && bits != 4'd0)) begin
-              if (count_pass) begin
-                state    <= DONE;
-                map_done <= 1'b1;
-              end else begin
-                state      <= READ;
-                count_pass <= 1'b1;
-                mode       <= 1'b0;
-                tone       <= 8'd1;
-                position   <= 13'd0;
-                bit_buffer <= {second_byte, first_byte, taken};
-                bit_count  <= 6'd32;
-              end
+            if ((last_tone || (count_pass && bits != 4'd0)) && count_pass) begin
+              state    <= DONE;
+              map_done <= 1'b1;
             end else begin
               state <= READ;
-              mode  <= mode | (tone == 8'd255);
-              tone  <= (tone == 8'd255) ? 8'd1 : tone + 8'd1;
             end
           end else if (need_byte) begin
-            if (!fifo_byte) begin
-              bit_count <= bit_count + 6'd8;
-            end else if (late) begin
-              underrun        <= 1'b1;
-              tx_underrun_set <= 1'b1;
-            end else if (!tx_fifo_empty) begin
-              bit_buffer <= bit_buffer | (32'(tx_fifo_rdata) << bit_count);
-              bit_count  <= bit_count + 6'd8;
-              taken      <= taken + 16'd1;
-              if (taken == 16'd0) first_byte <= tx_fifo_rdata;
-              if (taken == 16'd1) second_byte <= tx_fifo_rdata;
-            end
+            if (fifo_byte && late) tx_underrun_set <= 1'b1;
           end else begin
-            state      <= WRITE_POINT;
-            bit_buffer <= bit_buffer >> bits;
-            bit_count  <= bit_count - 6'(bits);
-            position   <= position + 13'(bits);
+            state <= WRITE_POINT;
           end
         end
 
@@ -289,12 +208,139 @@ module mapper #(
 
         WRITE_MIRROR: begin
           if (mode ? map_tx1_gnt : map_tx0_gnt) begin
-            if (last_tone) begin
-              if (count_pass) begin
-                state    <= DONE;
-                map_done <= 1'b1;
-              end else begin
-                state      <= READ;
+            if (last_tone && count_pass) begin
+              state    <= DONE;
+              map_done <= 1'b1;
+            end else begin
+              state <= READ;
+            end
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // CLEAR PASS REGISTERS
+  // These load only in the clear pass and at the job start, and hold through the tone walk.
+  logic clear_load;
+  logic clear_clk;
+
+  assign clear_load = (state == IDLE && map_start) || state == CLEAR;
+
+  clock_gate u_clear_gate (
+    .clk         (clk),
+    .enable      (clear_load),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room           <= 10'd0;
+      clear_word     <= 8'd0;
+      clear_finished <= 1'b0;
+      clear_done0    <= 1'b0;
+      clear_done1    <= 1'b0;
+      sum_tone0      <= 9'd1;
+      sum_tone1      <= 9'd1;
+      sum_stage0     <= 2'b00;
+      sum_stage1     <= 2'b00;
+      total_bits     <= 13'd0;
+    end else if (state == IDLE) begin
+      if (map_start) begin
+        clear_word     <= 8'd0;
+        clear_finished <= 1'b0;
+        clear_done0    <= 1'b0;
+        clear_done1    <= 1'b0;
+        sum_tone0      <= 9'd1;
+        sum_tone1      <= 9'd1;
+        sum_stage0     <= 2'b00;
+        sum_stage1     <= 2'b00;
+        total_bits     <= 13'd0;
+      end
+    end else if (state == CLEAR) begin
+      if (!clear_finished) begin
+        if (clear_step) begin
+          clear_done0 <= 1'b0;
+          clear_done1 <= 1'b0;
+          clear_word  <= clear_word + 8'd1;
+          if (clear_word == 8'hFF) clear_finished <= 1'b1;
+        end else begin
+          clear_done0 <= clear_done0 | map_tx0_gnt;
+          clear_done1 <= clear_done1 | map_tx1_gnt;
+        end
+      end
+
+      sum_stage0 <= {sum_stage0[0], map_bt0_gnt};
+      sum_stage1 <= {sum_stage1[0], map_bt1_gnt};
+      if (map_bt0_gnt) sum_tone0 <= sum_tone0 + 9'd1;
+      if (map_bt1_gnt) sum_tone1 <= sum_tone1 + 9'd1;
+      total_bits <= total_bits
+                    + (sum_stage0[1] ? 13'(table_bits(bt0_rdata)) : 13'd0)
+                    + (sum_stage1[1] ? 13'(table_bits(bt1_rdata)) : 13'd0);
+
+      if (clear_finished && sum_finished) begin
+        room <= (total_bits >= 13'd16) ? 10'((total_bits - 13'd16) >> 3) : 10'd0;
+      end
+    end
+  end
+
+  // WALK REGISTERS
+  // The tone, stream and byte registers change only at the job start, while a tone is filled and when its
+  // mirror is written, so their gate stays shut in the reads, the point writes and between jobs.
+  logic walk_load;
+  logic walk_clk;
+
+  assign walk_load = (state == IDLE && map_start) || state == FILL || state == WRITE_MIRROR;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half0       <= 1'b0;
+      half1       <= 1'b0;
+      count_pass  <= 1'b0;
+      mode        <= 1'b0;
+      tone        <= 8'd1;
+      position    <= 13'd0;
+      bit_buffer  <= 32'd0;
+      bit_count   <= 6'd0;
+      taken       <= 16'd0;
+      first_byte  <= 8'd0;
+      second_byte <= 8'd0;
+      underrun    <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (map_start) begin
+            half0       <= tx_work_half0;
+            half1       <= tx_work_half1;
+            count_pass  <= 1'b0;
+            mode        <= 1'b0;
+            tone        <= 8'd1;
+            position    <= 13'd0;
+            bit_buffer  <= 32'd0;
+            bit_count   <= 6'd16;
+            taken       <= 16'd0;
+            first_byte  <= 8'd0;
+            second_byte <= 8'd0;
+            underrun    <= 1'b0;
+          end
+        end
+
+        FILL: begin
+          if (bits == 4'd0 || (count_pass && position >= 13'd16)) begin
+            if (last_tone || (count_pass && bits != 4'd0)) begin
+              if (!count_pass) begin
                 count_pass <= 1'b1;
                 mode       <= 1'b0;
                 tone       <= 8'd1;
@@ -303,16 +349,47 @@ module mapper #(
                 bit_count  <= 6'd32;
               end
             end else begin
-              state <= READ;
-              mode  <= mode | (tone == 8'd255);
-              tone  <= (tone == 8'd255) ? 8'd1 : tone + 8'd1;
+              mode <= mode | (tone == 8'd255);
+              tone <= (tone == 8'd255) ? 8'd1 : tone + 8'd1;
+            end
+          end else if (need_byte) begin
+            if (!fifo_byte) begin
+              bit_count <= bit_count + 6'd8;
+            end else if (late) begin
+              underrun <= 1'b1;
+            end else if (!tx_fifo_empty) begin
+              bit_buffer <= bit_buffer | (32'(tx_fifo_rdata) << bit_count);
+              bit_count  <= bit_count + 6'd8;
+              taken      <= taken + 16'd1;
+              if (taken == 16'd0) first_byte <= tx_fifo_rdata;
+              if (taken == 16'd1) second_byte <= tx_fifo_rdata;
+            end
+          end else begin
+            bit_buffer <= bit_buffer >> bits;
+            bit_count  <= bit_count - 6'(bits);
+            position   <= position + 13'(bits);
+          end
+        end
+
+        WRITE_MIRROR: begin
+          if (mode ? map_tx1_gnt : map_tx0_gnt) begin
+            if (last_tone) begin
+              if (!count_pass) begin
+                count_pass <= 1'b1;
+                mode       <= 1'b0;
+                tone       <= 8'd1;
+                position   <= 13'd0;
+                bit_buffer <= {second_byte, first_byte, taken};
+                bit_count  <= 6'd32;
+              end
+            end else begin
+              mode <= mode | (tone == 8'd255);
+              tone <= (tone == 8'd255) ? 8'd1 : tone + 8'd1;
             end
           end
         end
 
-        default: begin
-          state <= IDLE;
-        end
+        default: ;
       endcase
     end
   end
