@@ -98,6 +98,17 @@ module demapper (
   assign value_q   = decide(point[31:16], bits_q);
   assign tone_bits = 10'({5'd0, value_i} | (10'(value_q) << bits_i));
 
+  // EMIT CONDITIONS
+  logic count_ready;                // byte count N can be taken from the stream
+  logic payload_done;
+  logic byte_ready;
+  logic last_tone;
+
+  assign count_ready  = !have_count && bit_count >= 6'd16;
+  assign payload_done = have_count && pushed == byte_total;
+  assign byte_ready   = have_count && bit_count >= 6'd8;
+  assign last_tone    = mode && tone == 8'd255;
+
   assign rx_fifo_wdata = bit_buffer[7:0];
   assign rx_fifo_push  = state == EMIT && have_count && bit_count >= 6'd8 && pushed != byte_total
                          && !rx_fifo_full;
@@ -108,15 +119,6 @@ module demapper (
       state           <= IDLE;
       dm_done         <= 1'b0;
       rx_overflow_set <= 1'b0;
-      half0           <= 1'b0;
-      half1           <= 1'b0;
-      mode            <= 1'b0;
-      tone            <= 8'd1;
-      bit_buffer      <= 32'd0;
-      bit_count       <= 6'd0;
-      have_count      <= 1'b0;
-      byte_total      <= 16'd0;
-      pushed          <= 16'd0;
       table_pending   <= 1'b0;
       point_pending   <= 1'b0;
       table_stage     <= 2'b00;
@@ -143,15 +145,6 @@ module demapper (
         IDLE: begin
           if (dm_start) begin
             state         <= READ;
-            half0         <= rx_work_half0;
-            half1         <= rx_work_half1;
-            mode          <= 1'b0;
-            tone          <= 8'd1;
-            bit_buffer    <= 32'd0;
-            bit_count     <= 6'd0;
-            have_count    <= 1'b0;
-            byte_total    <= 16'd0;
-            pushed        <= 16'd0;
             table_pending <= 1'b1;
             point_pending <= 1'b1;
             table_have    <= 1'b0;
@@ -164,33 +157,15 @@ module demapper (
         end
 
         DECIDE: begin
-          state      <= EMIT;
-          bit_buffer <= bit_buffer | (32'(tone_bits) << bit_count);
-          bit_count  <= bit_count + 6'(bits);
+          state <= EMIT;
         end
 
         EMIT: begin
-          if (!have_count && bit_count >= 6'd16) begin
-            have_count <= 1'b1;
-            byte_total <= bit_buffer[15:0];
-            bit_buffer <= bit_buffer >> 16;
-            bit_count  <= bit_count - 6'd16;
-          end else if (have_count && pushed == byte_total) begin
+          if (payload_done || (!count_ready && !byte_ready && last_tone)) begin
             state   <= DONE;
             dm_done <= 1'b1;
-          end else if (have_count && bit_count >= 6'd8) begin
-            if (!rx_fifo_full) begin
-              bit_buffer <= bit_buffer >> 8;
-              bit_count  <= bit_count - 6'd8;
-              pushed     <= pushed + 16'd1;
-            end
-          end else if (mode && tone == 8'd255) begin
-            state   <= DONE;
-            dm_done <= 1'b1;
-          end else begin
+          end else if (!count_ready && !byte_ready) begin
             state         <= READ;
-            mode          <= mode | (tone == 8'd255);
-            tone          <= (tone == 8'd255) ? 8'd1 : tone + 8'd1;
             table_pending <= 1'b1;
             point_pending <= 1'b1;
             table_have    <= 1'b0;
@@ -211,6 +186,76 @@ module demapper (
         table_pending   <= 1'b0;
         point_pending   <= 1'b0;
       end
+    end
+  end
+
+  // WALK REGISTERS
+  // The tone, stream and byte count registers change only at the job start, in a decision and while its
+  // bits are emitted, so their gate stays shut while the reads of a tone are waited for and between jobs.
+  logic walk_load;
+  logic walk_clk;
+
+  assign walk_load = (state == IDLE && dm_start) || state == DECIDE || state == EMIT;
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half0      <= 1'b0;
+      half1      <= 1'b0;
+      mode       <= 1'b0;
+      tone       <= 8'd1;
+      bit_buffer <= 32'd0;
+      bit_count  <= 6'd0;
+      have_count <= 1'b0;
+      byte_total <= 16'd0;
+      pushed     <= 16'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (dm_start) begin
+            half0      <= rx_work_half0;
+            half1      <= rx_work_half1;
+            mode       <= 1'b0;
+            tone       <= 8'd1;
+            bit_buffer <= 32'd0;
+            bit_count  <= 6'd0;
+            have_count <= 1'b0;
+            byte_total <= 16'd0;
+            pushed     <= 16'd0;
+          end
+        end
+
+        DECIDE: begin
+          bit_buffer <= bit_buffer | (32'(tone_bits) << bit_count);
+          bit_count  <= bit_count + 6'(bits);
+        end
+
+        EMIT: begin
+          if (count_ready) begin
+            have_count <= 1'b1;
+            byte_total <= bit_buffer[15:0];
+            bit_buffer <= bit_buffer >> 16;
+            bit_count  <= bit_count - 6'd16;
+          end else if (byte_ready && !payload_done) begin
+            if (!rx_fifo_full) begin
+              bit_buffer <= bit_buffer >> 8;
+              bit_count  <= bit_count - 6'd8;
+              pushed     <= pushed + 16'd1;
+            end
+          end else if (!payload_done && !last_tone) begin
+            mode <= mode | (tone == 8'd255);
+            tone <= (tone == 8'd255) ? 8'd1 : tone + 8'd1;
+          end
+        end
+
+        default: ;
+      endcase
     end
   end
 
