@@ -31,20 +31,60 @@ module bit_table_port #(
   output logic        clear_busy
 );
 
+  // CLOCK GATES
+  // This unit has no scan_en input, so the test enables are tied low here and the scan swap stage of the
+  // layout moves them to scan_en, as it does for the gates that synthesis adds.
+  logic sweep_load;
+  logic ring_load;
+  logic answer_load;
+  logic sweep_clk;
+  logic ring_clk;
+  logic answer_clk;
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_load),
+    .test_enable (1'b0),
+    .gated_clk   (sweep_clk)
+  );
+
+  clock_gate u_ring_gate (
+    .clk         (clk),
+    .enable      (ring_load),
+    .test_enable (1'b0),
+    .gated_clk   (ring_clk)
+  );
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (1'b0),
+    .gated_clk   (answer_clk)
+  );
+
   // CLEAR SWEEP
   // The sweep runs after every reset and again after a memory test.
   logic [7:0] clear_addr;
 
+  assign sweep_load = clear_start | clear_busy;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
-      clear_addr <= 8'd0;
     end else if (clear_start) begin
       clear_busy <= 1'b1;
+    end else if (clear_busy && clear_addr == 8'hFF) begin
+      clear_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= 8'd0;
+    end else if (clear_start) begin
       clear_addr <= 8'd0;
     end else if (clear_busy) begin
       clear_addr <= clear_addr + 8'd1;
-      if (clear_addr == 8'hFF) clear_busy <= 1'b0;
     end
   end
 
@@ -69,7 +109,9 @@ module bit_table_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign ring_load = ring_hit;
+
+  always_ff @(posedge ring_clk) begin
     if (ring_hit) begin
       ring_we    <= tbl_we;
       ring_addr  <= tbl_addr[7:0];
@@ -108,12 +150,23 @@ module bit_table_port #(
       ring_stage      <= 2'b00;
       ring_read_stage <= 2'b00;
       tbl_ack         <= 1'b0;
-      tbl_rdata       <= 32'd0;
     end else begin
       ring_stage      <= {ring_stage[0], ring_gnt};
       ring_read_stage <= {ring_read_stage[0], ring_gnt & ~ring_we};
       tbl_ack         <= ring_stage[1];
-      tbl_rdata       <= ring_read_stage[1] ? mem_rdata : 32'd0;
+    end
+  end
+
+  // The answer is nonzero only in an ack cycle, so it needs a load only with the read data and in the ack
+  // cycle that clears it. The sweep also opens the gate, so the register takes its reset while the reset
+  // is held, even in a simulator that sees no reset edge.
+  assign answer_load = ring_read_stage[1] | tbl_ack | clear_busy;
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_rdata <= 32'd0;
+    end else begin
+      tbl_rdata <= ring_read_stage[1] ? mem_rdata : 32'd0;
     end
   end
 
