@@ -100,19 +100,36 @@ module xtalk_feq (
   endfunction
 
   // CLEAR SWEEP
-  // The sweep runs after every reset and again after a memory test.
+  // The sweep runs after every reset and again after a memory test. Since clear_busy is set from the first
+  // edge of the reset, the gates that it opens let their registers take the reset even in a simulator that
+  // sees no reset edge.
   logic [7:0] clear_addr;
+  logic       sweep_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b1;
-      clear_addr <= 8'd0;
     end else if (clear_start) begin
       clear_busy <= 1'b1;
+    end else if (clear_busy && clear_addr == 8'hFF) begin
+      clear_busy <= 1'b0;
+    end
+  end
+
+  clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (clear_start | clear_busy),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_addr <= 8'd0;
+    end else if (clear_start) begin
       clear_addr <= 8'd0;
     end else if (clear_busy) begin
       clear_addr <= clear_addr + 8'd1;
-      if (clear_addr == 8'hFF) clear_busy <= 1'b0;
     end
   end
 
@@ -257,10 +274,14 @@ module xtalk_feq (
   assign f_gnt[BT0]   = f_pending[BT0] & xt_bt0_gnt;
   assign f_gnt[BT1]   = f_pending[BT1] & xt_bt1_gnt;
 
+  logic job_start;
+  logic fetch_start;
+
+  assign job_start   = xt_start & ~busy;
+  assign fetch_start = busy & f_idle & ~next_tone[8];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_tone <= 9'd256;
-      f_tone    <= 8'd0;
       f_pending <= 6'd0;
       f_stage0  <= 6'd0;
       f_stage1  <= 6'd0;
@@ -271,20 +292,35 @@ module xtalk_feq (
       f_pending <= f_pending & ~f_gnt;
       f_have    <= f_have | f_stage1;
 
-      if (xt_start && !busy) begin
-        next_tone <= 9'd1;
-      end else if (busy && f_idle && !next_tone[8]) begin
-        f_tone    <= next_tone[7:0];
-        f_pending <= 6'b11_1111;
-        next_tone <= next_tone + 9'd1;
-      end
-
+      if (fetch_start) f_pending <= 6'b11_1111;
       if (boundary && f_full) f_have <= 6'd0;
     end
   end
 
-  // The bit counts are too narrow for a gate of their own.
+  // The tone counters move once per tone.
+  logic tone_clk;
+
+  clock_gate u_tone_gate (
+    .clk         (clk),
+    .enable      (job_start | fetch_start | clear_busy),
+    .test_enable (scan_en),
+    .gated_clk   (tone_clk)
+  );
+
+  always_ff @(posedge tone_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_tone <= 9'd256;
+      f_tone    <= 8'd0;
+    end else if (job_start) begin
+      next_tone <= 9'd1;
+    end else if (fetch_start) begin
+      f_tone    <= next_tone[7:0];
+      next_tone <= next_tone + 9'd1;
+    end
+  end
+
   logic [3:0] fetch_clk;
+  logic       bits_clk;
 
   for (genvar source = RX0; source <= COEF1; source++) begin : g_fetch_gate
     clock_gate u_gate (
@@ -300,7 +336,15 @@ module xtalk_feq (
   always_ff @(posedge fetch_clk[COEF0]) f_c0 <= coef_rdata[0];
   always_ff @(posedge fetch_clk[COEF1]) f_c1 <= coef_rdata[1];
 
-  always_ff @(posedge clk) begin
+  // The two bit counts share one gate, and each still loads only with its own read.
+  clock_gate u_bits_gate (
+    .clk         (clk),
+    .enable      (f_stage1[BT0] | f_stage1[BT1]),
+    .test_enable (scan_en),
+    .gated_clk   (bits_clk)
+  );
+
+  always_ff @(posedge bits_clk) begin
     if (f_stage1[BT0]) f_b0 <= table_bits(bt0_rdata);
     if (f_stage1[BT1]) f_b1 <= table_bits(bt1_rdata);
   end
@@ -308,8 +352,37 @@ module xtalk_feq (
   // JOB CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy          <= 1'b0;
-      xt_done       <= 1'b0;
+      busy       <= 1'b0;
+      xt_done    <= 1'b0;
+      wb_pending <= 4'd0;
+    end else begin
+      xt_done    <= 1'b0;
+      wb_pending <= wb_pending & ~wb_gnt;
+
+      if (job_start) begin
+        busy <= 1'b1;
+      end else if (boundary) begin
+        wb_pending <= {u_valid & u_update1, u_valid & u_update0, u_valid, u_valid};
+        if (!f_full && !w_valid && !u_valid) begin
+          busy    <= 1'b0;
+          xt_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The job settings, the phase and the window flags load only at the job start and on advance.
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_start | advance | clear_busy),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
       half0         <= 1'b0;
       half1         <= 1'b0;
       update_enable <= 1'b0;
@@ -321,35 +394,23 @@ module xtalk_feq (
       u_update1     <= 1'b0;
       v_update0     <= 1'b0;
       v_update1     <= 1'b0;
-      wb_pending    <= 4'd0;
-    end else begin
-      xt_done    <= 1'b0;
-      wb_pending <= wb_pending & ~wb_gnt;
-
-      if (xt_start && !busy) begin
-        busy          <= 1'b1;
-        half0         <= rx_work_half0;
-        half1         <= rx_work_half1;
-        update_enable <= xt_en;
-        mu            <= xt_mu;
-        phase         <= 3'd7;
-        w_valid       <= 1'b0;
-        u_valid       <= 1'b0;
-      end else if (advance) begin
-        phase <= phase + 3'd1;
-        if (boundary) begin
-          w_valid    <= f_full;
-          u_valid    <= w_valid;
-          u_update0  <= update_enable & (w_b0 != 4'd0);
-          u_update1  <= update_enable & (w_b1 != 4'd0);
-          v_update0  <= u_update0;
-          v_update1  <= u_update1;
-          wb_pending <= {u_valid & u_update1, u_valid & u_update0, u_valid, u_valid};
-          if (!f_full && !w_valid && !u_valid) begin
-            busy    <= 1'b0;
-            xt_done <= 1'b1;
-          end
-        end
+    end else if (job_start) begin
+      half0         <= rx_work_half0;
+      half1         <= rx_work_half1;
+      update_enable <= xt_en;
+      mu            <= xt_mu;
+      phase         <= 3'd7;
+      w_valid       <= 1'b0;
+      u_valid       <= 1'b0;
+    end else if (advance) begin
+      phase <= phase + 3'd1;
+      if (boundary) begin
+        w_valid   <= f_full;
+        u_valid   <= w_valid;
+        u_update0 <= update_enable & (w_b0 != 4'd0);
+        u_update1 <= update_enable & (w_b1 != 4'd0);
+        v_update0 <= u_update0;
+        v_update1 <= u_update1;
       end
     end
   end
@@ -716,7 +777,6 @@ module xtalk_feq (
       ring_answer_row  <= 1'b0;
       ring_answer_high <= 1'b0;
       tbl_ack          <= 1'b0;
-      tbl_rdata        <= 32'd0;
     end else begin
       ring_stage      <= {ring_stage[0], ring_gnt};
       ring_read_stage <= {ring_read_stage[0], ring_gnt & ~ring_we};
@@ -725,12 +785,28 @@ module xtalk_feq (
         ring_answer_high <= ring_high;
       end
       tbl_ack <= ring_stage[1];
-      if (ring_read_stage[1]) begin
-        tbl_rdata <= ring_answer_high ? coef_rdata[ring_answer_row][63:32]
-                                      : coef_rdata[ring_answer_row][31:0];
-      end else begin
-        tbl_rdata <= 32'd0;
-      end
+    end
+  end
+
+  // The answer is nonzero only in an ack cycle, so it needs a load only with the read data and in the ack
+  // cycle that clears it.
+  logic answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (ring_read_stage[1] | tbl_ack | clear_busy),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tbl_rdata <= 32'd0;
+    end else if (ring_read_stage[1]) begin
+      tbl_rdata <= ring_answer_high ? coef_rdata[ring_answer_row][63:32]
+                                    : coef_rdata[ring_answer_row][31:0];
+    end else begin
+      tbl_rdata <= 32'd0;
     end
   end
 
