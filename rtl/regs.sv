@@ -256,17 +256,36 @@ module regs #(
     end
   end
 
-  // The scale masks reset to all ones and stay on the free-running clock. A two-state simulator starts
-  // with every register at zero and sees no reset edge, so behind a gate they would leave reset as zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The scale masks reset to all ones. A two-state simulator starts every register at zero and sees no
+  // reset edge, so their gate also opens in the last cycle of RING_RELEASE, which the handshake holds
+  // through the whole reset, and the masks take their reset value on that clock edge.
+  logic scale_load;
+  logic scale_clk;
+
+  assign scale_load = register_write || (ring_state == RING_RELEASE && !request);
+
+  clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (scale_load),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fft_scale     <= 9'h1FF;
-      ifft_scale    <= 9'h1FF;
-      realign       <= 1'b0;
-      lat_max_clear <= 1'b0;
+      fft_scale  <= 9'h1FF;
+      ifft_scale <= 9'h1FF;
     end else begin
       if (register_write && ring_addr == ADDR_FFT_SCALE) fft_scale <= ring_wdata[8:0];
       if (register_write && ring_addr == ADDR_IFFT_SCALE) ifft_scale <= ring_wdata[8:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign       <= 1'b0;
+      lat_max_clear <= 1'b0;
+    end else begin
       realign       <= register_write && ring_addr == ADDR_CTRL && ring_wdata[3];
       lat_max_clear <= register_write && ring_addr == ADDR_LAT_MAX;
     end
