@@ -215,6 +215,18 @@ STATUS bits are set by one-cycle pulses (``flag_err`` from the converter port,
 A write of CTRL with bit 3 set gives a one-cycle ``realign`` pulse, and any
 write of LAT_MAX a one-cycle ``lat_max_clear`` pulse to the residual unit.
 
+FFT_SCALE and IFFT_SCALE (18 flops) have a clock gate of their own,
+``u_scale_gate``. It opens on every register write, and each mask still loads
+only on a write of its own address. It also opens in the cycle in which the
+handshake leaves RING_RELEASE with the request low. The handshake waits in
+that state with the request low through the whole clk-domain reset, so the
+masks take their reset value of all ones on a clock edge. A two-state
+simulator that starts with the reset already low sees no reset edge, and
+would otherwise leave both masks at 0. A gate that never opens leaves both
+masks at all ones, which the workload run sees through the IFFT_SCALE value
+of its ring configuration and the ``ring,deadline`` run through its read
+back.
+
 
 Memories
 --------

@@ -41,7 +41,9 @@ Ports
 
 Every port is on ``clk``, and ``rst_n`` is the clk-domain reset. ``mapper``,
 ``demapper`` and ``xtalk_feq`` also take ``scan_en`` as the test enable of
-their clock gates. A grant is combinational from its request in the same
+their clock gates. ``bit_table_port`` has no ``scan_en`` input, so the test
+enables of its gates are tied low and the scan swap stage of the layout moves
+them to ``scan_en``. A grant is combinational from its request in the same
 cycle. A master holds the request, address and data until it sees the grant,
 and read data is valid 2 cycles after the granted cycle.
 
@@ -265,6 +267,143 @@ Access rules and outcomes:
 * A ring write to a coefficient during an ``xtalk_feq`` job with updates on
   is lost if it lands between the job's read and write of that tone (about
   30 cycles). Outside that window either order gives the written value.
+
+Clock gates
+-----------
+
+The registers of these units change in a small share of the cycles: the
+walk registers only while a tone is filled or emitted, the counters once per
+tone or job, and the ring registers once per ring access. Every bank of 8 bits
+or more that loads together sits behind a ``clock_gate``. Its enable is a
+state decode or an OR of a few registers, and it is high in every cycle in
+which a register of the bank can change. Inside the gated block each register
+keeps its own load condition, so an enable that is held high changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 32 7 22 9
+
+   * - Unit
+     - Gate
+     - Registers
+     - Bits
+     - Enable
+     - Open
+   * - ``mapper``
+     - ``u_walk_gate``
+     - Tone, mode, pass flags, work halves, stream position, bit buffer and
+       count, bytes taken, first two bytes, underrun
+     - 96
+     - Job start, ``FILL``, ``WRITE_MIRROR``
+     - 1.6%
+   * -
+     - ``u_clear_gate``
+     - Clear word and flags, bit sum counters, B, P
+     - 56
+     - Job start, ``CLEAR``
+     - 0.7%
+   * -
+     - ``u_elapsed_gate``
+     - Deadline count
+     - 13
+     - Job start, count between 1 and the deadline
+     - 12.7%
+   * - ``demapper``
+     - ``u_walk_gate``
+     - Tone, mode, work halves, bit buffer and count, N, bytes pushed
+     - 82
+     - Job start, ``DECIDE``, ``EMIT``
+     - 1.9%
+   * - ``xtalk_feq``
+     - ``u_job_gate``
+     - Work halves, update enable, ``XT_MU``, phase, window flags
+     - 17
+     - Job start, ``advance``, sweep
+     - 5.2%
+   * -
+     - ``u_tone_gate``
+     - Next tone, fetched tone
+     - 17
+     - Job start, fetch start, sweep
+     - 0.65%
+   * -
+     - ``u_bits_gate``
+     - Bit counts of the fetched tone
+     - 8
+     - Either bit table read
+     - 0.65%
+   * -
+     - ``u_sweep_gate``
+     - Sweep address
+     - 8
+     - ``clear_start``, sweep
+     - 0
+   * -
+     - ``u_answer_gate``
+     - Ring answer ``tbl_rdata``
+     - 32
+     - Read data stage, ``tbl_ack``, sweep
+     - 0.02%
+   * - ``bit_table_port``
+     - ``u_ring_gate``
+     - Ring request
+     - 41
+     - Ring address hit
+     - 0.01%
+   * -
+     - ``u_sweep_gate``
+     - Sweep address
+     - 8
+     - ``clear_start``, sweep
+     - 0
+   * -
+     - ``u_answer_gate``
+     - Ring answer ``tbl_rdata``
+     - 32
+     - Read data stage, ``tbl_ack``, sweep
+     - 0.01%
+
+The last column is the share of ``clk`` cycles with the enable high over the
+power window of the workload run (353,600 cycles). The two bit table ports
+are alike, and the sweep gates open only in the 256 cycles after a reset or
+a memory test.
+
+The ring answer is nonzero only in the ack cycle, and the ack itself opens
+the gate for the load that clears it, so the answer needs no other load.
+
+The sweep term of the canceller's gates has a second purpose. ``clear_busy``
+is set from the first clock edge of every clk-domain reset, so a gate that it
+opens lets its registers take the reset on a clock edge. A two-state
+simulator that starts with the reset already low sees no reset edge, and the
+phase (reset value 7) and the next tone (256) would otherwise start at 0. The
+mapper and demapper have no such term. Their registers with a reset value
+other than 0 (the tones and the mapper's bit sum counters) are read only
+after the job start has loaded them, apart from the tone on the address of an
+idle memory port.
+
+A gate that never opens stops the job or the ring access that it serves. We
+held four enables low in turn and ran the bench:
+
+* ``xtalk_feq.u_bits_gate``: the ``run_clear,xtalk`` run fails on its
+  trained coefficients, while the workload run passes, since it leaves the
+  update off.
+* ``bit_table_port.u_answer_gate``: the ``ring,deadline`` run fails, both
+  bit table reads returning 0.
+* ``xtalk_feq.u_sweep_gate``: the sweep never ends, so every table access
+  gets status 2 and the first run fails.
+* ``mapper.u_elapsed_gate``: the deadline never comes, so the
+  ``ring,deadline`` run stops at its watchdog, while the workload run passes.
+
+The workload run catches the other gates, because without them the mapper
+or demapper never finishes a tone, the canceller writes no equalized point,
+the ring writes to the bit tables carry no data or the bit table sweep never
+ends. The ``run_clear,xtalk`` run also catches the canceller's answer gate
+through its coefficient reads.
+
+``tests/trace/banks_late_enable.patch`` opens the demapper's walk gate one
+cycle late. The walk registers then miss the decision of every tone, and the
+bench fails in 9 of its 11 runs (all but ``ring,deadline`` and
+``memtest_faults``).
 
 Verification
 ------------
