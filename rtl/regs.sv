@@ -257,8 +257,8 @@ module regs #(
   end
 
   // The scale masks reset to all ones. A two-state simulator starts every register at zero and sees no
-  // reset edge, so their gate also opens in the last cycle of RING_RELEASE, which the handshake holds
-  // through the whole reset, and the masks take their reset value on that clock edge.
+  // reset edge, so their gate also opens while the handshake waits in RING_RELEASE with the request low.
+  // It waits there through the whole reset, and the masks take their reset value on a clock edge.
   logic scale_load;
   logic scale_clk;
 
