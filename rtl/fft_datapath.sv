@@ -83,28 +83,21 @@ module fft_datapath (
     if (!rst_n) begin
       busy        <= 1'b0;
       done        <= 1'b0;
-      frame       <= 11'd0;
       phase       <= 2'd0;
       read_valid  <= 1'b0;
       write_valid <= 1'b0;
-      inverse_job <= 1'b0;
-      scale_job   <= 9'd0;
     end else begin
       done <= 1'b0;
       if (!busy) begin
         if (start) begin
           busy        <= 1'b1;
-          frame       <= 11'd0;
           phase       <= 2'd0;
           read_valid  <= 1'b1;
           write_valid <= 1'b0;
-          inverse_job <= inverse;
-          scale_job   <= scale_mask;
         end
       end else if (advance) begin
         phase <= phase + 2'd1;
         if (frame_end) begin
-          frame       <= next_frame;
           read_valid  <= next_frame < 11'(PAIRS);
           write_valid <= next_frame >= 11'd2;
           if (next_frame == 11'(FRAMES)) begin
@@ -116,8 +109,43 @@ module fft_datapath (
     end
   end
 
+  // FRAME AND JOB GATES
+  // Both gates only stop clocks. Every register behind them keeps its own load condition, so a gate that
+  // stays open changes nothing.
+  logic frame_clk, address_clk;
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      ((start & ~busy) | frame_end),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (~busy | frame_end),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame       <= 11'd0;
+      inverse_job <= 1'b0;
+      scale_job   <= 9'd0;
+    end else if (!busy) begin
+      if (start) begin
+        frame       <= 11'd0;
+        inverse_job <= inverse;
+        scale_job   <= scale_mask;
+      end
+    end else if (frame_end) begin
+      frame <= next_frame;
+    end
+  end
+
   // Addresses and twiddles for the frame ahead are loaded at each frame boundary.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge address_clk) begin
     if (!busy) begin
       {read_b, read_a}   <= pair_words(4'd0, 7'd0);
       read_k0            <= 7'd0;
@@ -251,10 +279,20 @@ module fft_datapath (
     end
   end
 
+  // BUTTERFLY
+  // The three stages still hold on a low advance by themselves, and the gate only saves their clock.
   logic [31:0] result_a, result_b;
+  logic        butterfly_clk;
+
+  clock_gate u_butterfly_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (butterfly_clk)
+  );
 
   fft_butterfly u_butterfly (
-    .clk     (clk),
+    .clk     (butterfly_clk),
     .advance (advance),
     .inverse (inverse_job),
     .a       (feed_a),
