@@ -184,14 +184,18 @@ module lms_lane #(
       end
     end
 
+    // Each bank loads on the valid of the stage that feeds it, so with the update off or between
+    // update slots none of them is clocked. Their start values reach only port B while b_req is low.
     always_ff @(posedge clk) begin
-      stage_addr[0] <= {2'b00, slot};
-      for (int stage = 1; stage < 5; stage++) stage_addr[stage] <= stage_addr[stage - 1];
-      tap_word[0] <= read_data[lane];
-      tap_word[1] <= tap_word[0];
-      tap_word[2] <= tap_word[1];
-      product     <= $signed(residual) * $signed(sample_operand[lane]);
-      step        <= round_shift(product, lms_mu);
+      if (update_read) stage_addr[0] <= {2'b00, slot};
+      for (int stage = 1; stage < 5; stage++) begin
+        if (stage_valid[stage - 1]) stage_addr[stage] <= stage_addr[stage - 1];
+      end
+      if (stage_valid[1]) tap_word[0] <= read_data[lane];
+      if (stage_valid[2]) tap_word[1] <= tap_word[0];
+      if (stage_valid[3]) tap_word[2] <= tap_word[1];
+      if (stage_valid[2]) product <= $signed(residual) * $signed(sample_operand[lane]);
+      if (stage_valid[3]) step <= round_shift(product, lms_mu);
     end
 
     // PORT B
