@@ -116,7 +116,13 @@ module mac_lane #(
   logic        operand_valid;
   logic        operand_teq;
   logic        operand_first;
+  logic        operand_load;
   logic [15:0] tap_operand;
+
+  // The update lane multiplies the residual by this operand one tap ahead of the filter, so the
+  // operand also loads the history entry after the last tap (end of slot cycle T+9). A realign that
+  // ends the slot after cycle 23 moves that load to the end of cycle 1 of the next slot at T = 16.
+  assign operand_load = select_valid || slot == 6'(LAST_READ + 2) || slot == 6'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,7 +131,9 @@ module mac_lane #(
       operand_teq    <= 1'b0;
       operand_first  <= 1'b0;
     end else begin
-      sample_operand <= select_teq ? errors[teq_index] : {{2{history_sample[13]}}, history_sample};
+      if (operand_load) begin
+        sample_operand <= select_teq ? errors[teq_index] : {{2{history_sample[13]}}, history_sample};
+      end
       operand_valid  <= select_valid;
       operand_teq    <= select_teq;
       operand_first  <= select_first;
@@ -150,7 +158,7 @@ module mac_lane #(
   end
 
   always_ff @(posedge clk) begin
-    product <= $signed(tap_operand) * $signed(sample_operand);
+    if (operand_valid) product <= $signed(tap_operand) * $signed(sample_operand);
   end
 
   // ACCUMULATOR
@@ -163,7 +171,7 @@ module mac_lane #(
       lane_sum <= 36'd0;
     end else if (product_first) begin
       lane_sum <= addend;
-    end else begin
+    end else if (product_valid) begin
       lane_sum <= $signed(lane_sum) + addend;
     end
   end
