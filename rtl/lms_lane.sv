@@ -184,18 +184,58 @@ module lms_lane #(
       end
     end
 
-    // Each bank loads on the valid of the stage that feeds it, so with the update off or between
-    // update slots none of them is clocked. Their start values reach only port B while b_req is low.
-    always_ff @(posedge clk) begin
-      if (update_read) stage_addr[0] <= {2'b00, slot};
-      for (int stage = 1; stage < 5; stage++) begin
-        if (stage_valid[stage - 1]) stage_addr[stage] <= stage_addr[stage - 1];
+    // STAGE CLOCKS
+    // Each bank is clocked by the valid of the stage that feeds it, so with the update off or between
+    // update slots none of them is clocked. Synthesis infers no gate for these enables because their
+    // registers are reset through the test-mode bypass, hence the instances. The unit has no scan_en, so
+    // the test enables are tied low and the scan step moves them to scan_en as for inferred gates.
+    logic [4:0] stage_load;
+    logic [4:0] stage_clk;
+
+    assign stage_load = {stage_valid[3:0], update_read};
+
+    for (genvar stage = 0; stage < 5; stage++) begin : g_stage_gate
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_load[stage]),
+        .test_enable (1'b0),
+        .gated_clk   (stage_clk[stage])
+      );
+    end
+
+    // STAGE REGISTERS
+    // The banks have no reset, and their start values reach port B only while b_req is low. Every bank
+    // is a variable of its own because each has its own clock; stage_addr and tap_word show them as arrays.
+    for (genvar stage = 0; stage < 5; stage++) begin : g_address
+      logic [7:0] address;
+
+      if (stage == 0) begin : g_first
+        always_ff @(posedge stage_clk[0]) address <= {2'b00, slot};
+      end else begin : g_next
+        always_ff @(posedge stage_clk[stage]) address <= stage_addr[stage - 1];
       end
-      if (stage_valid[1]) tap_word[0] <= read_data[lane];
-      if (stage_valid[2]) tap_word[1] <= tap_word[0];
-      if (stage_valid[3]) tap_word[2] <= tap_word[1];
-      if (stage_valid[2]) product <= $signed(residual) * $signed(sample_operand[lane]);
-      if (stage_valid[3]) step <= round_shift(product, lms_mu);
+
+      assign stage_addr[stage] = address;
+    end
+
+    for (genvar word = 0; word < 3; word++) begin : g_word
+      logic [31:0] value;
+
+      if (word == 0) begin : g_first
+        always_ff @(posedge stage_clk[2]) value <= read_data[lane];
+      end else begin : g_next
+        always_ff @(posedge stage_clk[word + 2]) value <= tap_word[word - 1];
+      end
+
+      assign tap_word[word] = value;
+    end
+
+    always_ff @(posedge stage_clk[3]) begin
+      product <= $signed(residual) * $signed(sample_operand[lane]);
+    end
+
+    always_ff @(posedge stage_clk[4]) begin
+      step <= round_shift(product, lms_mu);
     end
 
     // PORT B
