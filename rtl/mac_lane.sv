@@ -112,31 +112,44 @@ module mac_lane #(
 
   // OPERAND REGISTERS
   // The tap operand is the memory wrapper's own output register, so only the half select sits
-  // between it and the multiplier.
+  // between it and the multiplier. The operand, product and accumulator are clocked through gates
+  // because synthesis infers none for enables from registers on the clk-domain reset.
   logic        operand_valid;
   logic        operand_teq;
   logic        operand_first;
   logic        operand_load;
+  logic        operand_clk;
   logic [15:0] tap_operand;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_teq   <= 1'b0;
+      operand_first <= 1'b0;
+    end else begin
+      operand_valid <= select_valid;
+      operand_teq   <= select_teq;
+      operand_first <= select_first;
+    end
+  end
 
   // The update lane multiplies the residual by this operand one tap ahead of the filter, so the
   // operand also loads the history entry after the last tap (end of slot cycle T+9). A realign that
   // ends the slot after cycle 23 moves that load to the end of cycle 1 of the next slot at T = 16.
   assign operand_load = select_valid || slot == 6'(LAST_READ + 2) || slot == 6'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_operand <= 16'd0;
-      operand_valid  <= 1'b0;
-      operand_teq    <= 1'b0;
-      operand_first  <= 1'b0;
     end else begin
-      if (operand_load) begin
-        sample_operand <= select_teq ? errors[teq_index] : {{2{history_sample[13]}}, history_sample};
-      end
-      operand_valid  <= select_valid;
-      operand_teq    <= select_teq;
-      operand_first  <= select_first;
+      sample_operand <= select_teq ? errors[teq_index] : {{2{history_sample[13]}}, history_sample};
     end
   end
 
@@ -146,6 +159,7 @@ module mac_lane #(
   logic signed [31:0] product;
   logic               product_valid;
   logic               product_first;
+  logic               product_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -157,21 +171,39 @@ module mac_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (operand_valid) product <= $signed(tap_operand) * $signed(sample_operand);
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= $signed(tap_operand) * $signed(sample_operand);
   end
 
   // ACCUMULATOR
+  // Without a valid product or a first mark the sum would load itself.
   logic signed [35:0] addend;
+  logic               sum_load;
+  logic               sum_clk;
 
-  assign addend = product_valid ? 36'(product) : 36'sd0;
+  assign addend   = product_valid ? 36'(product) : 36'sd0;
+  assign sum_load = product_valid || product_first;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_sum <= 36'd0;
     end else if (product_first) begin
       lane_sum <= addend;
-    end else if (product_valid) begin
+    end else begin
       lane_sum <= $signed(lane_sum) + addend;
     end
   end
