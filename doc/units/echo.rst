@@ -171,6 +171,14 @@ The multiplier stands alone between the operand registers and the product regist
 it is the select of the tap half (TEQ or echo), driven by a register. Products of cycles that were not filter
 reads are masked at the accumulator, so ring reads and reads during the clear sweep do not disturb the sums.
 
+The operand, product and accumulator registers are clocked through their own gates (``u_operand_gate``,
+``u_product_gate`` and ``u_sum_gate``) and load only in the cycles whose data are used. The product loads on
+``operand_valid`` and ``lane_sum`` on ``product_valid`` or ``product_first``. ``sample_operand`` loads on
+``select_valid`` and also at the end of slot cycle T+9, because it is the update lane's operand as well and the
+update of the last echo tap takes the history entry after that tap. A realign that ends the slot after cycle 23
+moves this last update product into cycle 2 of the next slot at T = 16, so the operand also loads at the end of
+slot cycle 1.
+
 
 Residual latency
 ----------------
@@ -236,6 +244,40 @@ formed, so no copy is kept.
 The update enable of a pipeline is sampled in slot cycle 7 as ``run`` and ``lms_en`` and not
 ``tap_clear_busy``, and holds for the whole slot. It is dropped after the last read.
 
+Each bank of the pipeline is clocked through a gate (``g_stage_gate``) whose enable is the valid of the stage
+that feeds it, so it loads only in the cycles in which its input carries update data. With ``CTRL.lms`` clear
+and between update slots none of these banks is clocked. The load cycles of a slot with the update on are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Bank
+     - Enable
+     - Loads at the end of slot cycles
+   * - ``stage_addr[0]``
+     - ``update_read``
+     - 8 to T+7
+   * - ``stage_addr[1]``
+     - ``stage_valid[0]``
+     - 9 to T+8
+   * - ``stage_addr[2]``, ``tap_word[0]``
+     - ``stage_valid[1]``
+     - 10 to T+9
+   * - ``stage_addr[3]``, ``tap_word[1]``, ``product``
+     - ``stage_valid[2]``
+     - 11 to T+10
+   * - ``stage_addr[4]``, ``tap_word[2]``, ``step``
+     - ``stage_valid[3]``
+     - 12 to T+11
+
+``update_read`` is the registered update enable within slot cycles 8 to T+7. The clear sweep, the ring access
+registers, the update enable, the stage valids and the port B registers load as before. The banks have no reset,
+and their values before the first update reach the port B address and data pins only while ``tap_b_req`` is low.
+
+The gates of both units are instances in the RTL. Synthesis infers no gate for an enable that comes from a
+register on the ``clk``-domain reset, because that reset passes the test-mode bypass.
+
 
 Tap memory ports
 ----------------
@@ -295,7 +337,9 @@ Ports
 -----
 
 All units use ``clk`` and the ``clk``-domain reset ``rst_n``. ``echo_history``, ``mac_lane`` and ``residual``
-hold clock gates and also take ``scan_en`` as their test enable (tied low in the unit testbench).
+hold clock gates and also take ``scan_en`` as their test enable (tied low in the unit testbench). ``lms_lane``
+has no ``scan_en`` input, so the test enables of its gates are tied low and the scan step moves them to
+``scan_en``, as it does for the gates that synthesis infers.
 
 .. list-table::
    :header-rows: 1
