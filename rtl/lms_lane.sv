@@ -186,9 +186,10 @@ module lms_lane #(
 
     // STAGE CLOCKS
     // Each bank is clocked by the valid of the stage that feeds it, so with the update off or between
-    // update slots none of them is clocked. Synthesis infers no gate for these enables because their
-    // registers are reset through the test-mode bypass, hence the instances. The unit has no scan_en, so
-    // the test enables are tied low and the scan step moves them to scan_en as for inferred gates.
+    // update slots none of them is clocked. Synthesis infers no gate for these enables, because they
+    // come from registers whose reset passes the test-mode bypass, hence the instances. The unit has no
+    // scan_en, so the test enables are tied low and the scan step moves them to scan_en as for inferred
+    // gates.
     logic [4:0] stage_load;
     logic [4:0] stage_clk;
 
