@@ -300,9 +300,9 @@ module ring_tb;
     read_register(16'hFF02, 2'd1, 32'd0);
 
     // release number, read only
-    read_register(16'hFF01, 2'd0, 32'h20);
+    read_register(16'hFF01, 2'd0, 32'h21);
     write_register(16'hFF01, 32'h0000_0012, 2'd1);
-    read_register(16'hFF01, 2'd0, 32'h20);
+    read_register(16'hFF01, 2'd0, 32'h21);
     write_register(16'h2200, 32'h1, 2'd1);
 
     // sticky status
