@@ -437,11 +437,13 @@ Clock gating
 ~~~~~~~~~~~~
 
 Register banks of 8 bits or more that load together on a rare enable are
-clocked through ``clock_gate``. The RTL holds 44 gates in front of 3,806
-flops, and synthesis infers 72 more in front of the SRAM output registers.
-Every gate is held open by ``scan_en`` in ``shift`` mode. The RTL gates get
-it through an input ``scan_en`` of their unit, and the scan step moves the
-test enable of each inferred gate from its tie cell to ``scan_en``.
+clocked through ``clock_gate``. The RTL of release 2.1 holds 111 gates, and
+synthesis infers 88 more in front of the SRAM output registers, so 7,466 of
+the 8,629 registers are behind a gate.
+Every gate is held open by ``scan_en`` in ``shift`` mode. Most RTL gates get
+it through an input ``scan_en`` of their unit. The scan step moves the test
+enable of every other gate (those of synthesis, of ``lms_lane`` and of the
+bit table ports, tied low before) to ``scan_en``.
 Synchronizers, the reset logic, the divider and the converter registers are
 never gated. The list of gates is in `Clock gating
 <units/clock_gating.rst>`_.

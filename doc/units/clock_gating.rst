@@ -106,6 +106,21 @@ cycles and the canceller job takes about 2,070.
      - Write words
      - 128
      - About 18%
+   * -
+     - ``u_butterfly_gate``
+     - Butterfly stages X1, X2 and X3
+     - 320
+     - ``advance``, about 72% in traffic
+   * -
+     - ``u_address_gate``
+     - Addresses, twiddle indices and stage flags of the frame ahead
+     - 50
+     - Idle cycles and frame ends
+   * -
+     - ``u_frame_gate``
+     - Frame count, scale mask and direction of the job
+     - 21
+     - Job start and frame ends
    * - ``xtalk_feq``
      - ``u_window_gate``
      - Tone pipeline W, U and V
@@ -131,6 +146,16 @@ cycles and the canceller job takes about 2,070.
      - Ring access to the coefficient memories
      - 43
      - Once per ring access
+   * -
+     - ``u_job_gate``, ``u_tone_gate``, ``u_bits_gate``
+     - Job settings and phase, tone counters, fetched bit counts
+     - 17, 17, 8
+     - 5.2%, 0.65%, 0.65%
+   * -
+     - ``u_sweep_gate``, ``u_answer_gate``
+     - Sweep address, ring answer
+     - 8, 32
+     - The sweep, and once per ring access
    * - ``coef_cmul``
      - ``u_gate``
      - Operands, products and sums
@@ -146,6 +171,36 @@ cycles and the canceller job takes about 2,070.
      - Equalized point
      - 20
      - Once per tone
+   * - ``mapper``
+     - ``u_walk_gate``
+     - Tone, mode, pass flags, halves, position, bit buffer and count, first bytes
+     - 96
+     - 1.6%
+   * -
+     - ``u_clear_gate``, ``u_elapsed_gate``
+     - Clear pass and bit sum, deadline count
+     - 56, 13
+     - 0.7%, 12.7%
+   * - ``demapper``
+     - ``u_walk_gate``
+     - Tone, mode, halves, bit buffer and count, bytes pushed
+     - 82
+     - 1.9%
+   * - ``bit_table_port`` (2)
+     - ``u_ring_gate``, ``u_sweep_gate``, ``u_answer_gate``
+     - Ring request, sweep address, ring answer
+     - 41, 8, 32 each
+     - Once per ring access, and the sweep
+   * - ``mac_lane`` (4)
+     - ``u_operand_gate``, ``u_product_gate``, ``u_sum_gate``
+     - Sample operand, product, accumulator
+     - 16, 32, 36 each
+     - Filter reads, 24 of 48 cycles at T = 16 (the operand also after the last tap)
+   * - ``lms_lane`` (per lane, 4)
+     - ``g_stage_gate[0..4]``
+     - Address stages, tap words, product and step of the update
+     - 8, 8, 40, 72, 72 each
+     - 16 of 48 cycles with ``CTRL.lms`` set, never with it clear
    * - ``async_fifo`` (2)
      - ``u_gate``
      - 16 entries of 8 bits
@@ -156,23 +211,41 @@ cycles and the canceller job takes about 2,070.
      - Table request, ring answer, configuration
      - 49, 33, 23
      - Once per ring access
+   * -
+     - ``u_scale_gate``
+     - FFT_SCALE and IFFT_SCALE
+     - 18
+     - Register writes, and the ring handshake at rest (through a reset)
 
-In all, the RTL holds 44 gates in front of 3,806 flops. The 16 entries of a FIFO share one gate, because a gate
-per entry made the chip testbench run about 40% slower in the two-state simulator.
+In release 2.1 the RTL holds 111 gates, and synthesis adds 88 of its own in front of the SRAM output registers
+(704 flops). In the synthesized netlist of 2.1, 7,466 of the 8,629 registers are behind a gate. The 16 entries of
+a FIFO share one gate, because a gate per entry made the chip testbench run about 40% slower in the two-state
+simulator.
 
-Some registers with an enable stay on the free-running clock:
+Release 2.1 added the gates from the butterfly rows of ``fft_datapath`` down, the five new gates of ``xtalk_feq``,
+the walk and clear gates of the mapper and demapper, the bit table ports, the MAC lane operand, product and
+accumulator, the update pipeline and the scale masks of ``regs``, each against a row of the power record of release
+2.0 (runs/power_2p0.rst). Every register behind a new gate keeps its own load condition, so an enable that is
+high in more cycles than needed changes no value. The gates of ``lms_lane`` and ``bit_table_port`` have their test
+enable tied low in the RTL, since these units have no ``scan_en`` input, and the scan step moves it to
+``scan_en`` as it does for the gates of synthesis.
 
-- The butterfly pipeline in ``fft_butterfly`` loads whenever ``advance`` is high, which is about 72% of a symbol
-  in traffic.
-- The address registers of ``fft_datapath`` load on every idle cycle as well as at each frame end.
-- ``fft_scale`` and ``ifft_scale`` reset to all ones. A two-state simulator starts every register at zero and
-  sees no reset edge when the reset is already low, so behind a gate these two would leave reset as zero.
-- The state registers of the mapper and demapper (tone, bit buffer, counters, first payload bytes) load under
-  several conditions of their state machines, and we left them as they are.
-- Groups under 8 bits, such as the bit counts of the fetched tones.
+A gated flop with an asynchronous reset takes its reset value in a two-state simulator only on a clock edge
+while its reset is low, because the reset is already low when the run starts. Each new gate is therefore open
+during a reset, or its registers are read only after a job start has loaded them (the mapper and demapper). The
+scale gate of ``regs`` opens while the ring handshake rests in ``RING_RELEASE`` with the request low, as it does
+through every reset, so both masks still leave reset as all ones.
 
-Synthesis adds 72 gates of its own in front of the SRAM output registers (576 flops), with the test enable tied
-low. The scan swap stage of the layout (``flow/scan_swap.tcl``) moves the test enable of every sg13g2_slgcp_1 that
+Some registers stay on the free-running clock:
+
+- The clear sweep, ring access and port B registers of ``lms_lane``, its update enable and stage valids, so the
+  sweep after a reset or memory test and ring writes to the taps work with the update off.
+- The converter port, the synchronizers, the reset logic and the divider.
+- The pointers of the two host FIFOs, 5-bit binary and Gray pairs that a gate could only serve with the reset in
+  its enable (about 0.05 mW of register power).
+- Groups under 8 bits, such as state machines, valids and the bit counts of the fetched tones.
+
+Synthesis adds its gates in front of the SRAM output registers with the test enable tied low. The scan swap stage of the layout (``flow/scan_swap.tcl``) moves the test enable of every sg13g2_slgcp_1 that
 is not yet on ``scan_en`` to the ``scan_en`` pad net, and removes each tie cell that is left without a load. On
 the placed trial netlist it moved 72. The gates of the RTL already take ``scan_en`` through their units.
 
