@@ -461,3 +461,104 @@ release configuration, the own scan and capture simulations, and the records
        clock edge; a copy with one enable pin tied high fails the shift run.
        The sign-off ``equiv`` check and ``make final-equivalence`` prove the
        final netlist.
+
+
+Release 2.1
+-----------
+
+Release 2.1 recovers power from release 2.0 with register enables and clock
+gates. The plan was read for failures in operation, at limits and mode
+changes, and against the budgets, and the findings P1 to P8 were fixed in it
+before the RTL was changed. The runs named are the trace compare with release
+2.0 (``make trace-compare`` and ``make trace-selftest``), the sign-off checks of
+the 2.1 configurations and the records ``runs/power_2p1.rst`` and
+``runs/release_2_1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 29 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix as built
+     - Covered by
+   * - P1
+     - In ``mac_lane`` the sample operand and ``operand_valid`` load on the
+       same edge, so an enable from ``operand_valid`` misses tap 0. An
+       enable on the select valid alone drops the operand that the update
+       lane takes for the last echo tap, and the bench checks only taps 0
+       to 5.
+     - serious
+     - The sample operand loads on ``select_valid`` and at the end of slot
+       cycle T+9 (and cycle 1 after a realign cut at T = 16), so it covers
+       every cycle that either lane uses it. The product loads on
+       ``operand_valid``.
+     - ``make trace-compare``: every output and every tap memory write of the
+       11 bench runs equal release 2.0. ``make trace-selftest`` fails the
+       planted ``late_operand_enable``, on which all 11 bench runs pass.
+   * - P2
+     - Update banks enabled by their own stage index write a stale address or
+       stale data in the first update after ``CTRL.lms`` is set.
+     - serious
+     - Each bank of the update pipeline loads on the valid of the stage that
+       feeds it, the first address stage on ``update_read``. The echo unit
+       notes give the table of bank, enable and slot cycles.
+     - The trace compare of the echo run (port B writes of every tap), and
+       the echo run on the RTL and both netlists (sign-off ``bench`` and
+       ``gatesim``).
+   * - P3
+     - Gating every register of the update lane stops the clear sweep, ring
+       writes to the taps with the update off, and the fall of ``b_req``.
+     - serious
+     - Only the update pipeline is gated. The sweep, ring access, update
+       enable, stage valids and port B registers keep their 2.0 clocking.
+     - Runs ``reset_core``, ``ring,deadline`` and ``memtest_faults`` on the
+       RTL and both netlists, and the trace compare of every run.
+   * - P4
+     - A converter access two cycles after an FFT read grant holds
+       ``advance`` low in the cycle in which the read word is valid, so a
+       capture on ``advance`` takes the converter's word.
+     - serious
+     - The read captures keep their gates on the read tracking. Only the
+       butterfly stages, address and frame registers gained gates, each
+       register keeping its own load condition.
+     - The workload run's comparison with the model on the RTL and both
+       netlists, the trace compare, and the planted ``fft_late_advance``.
+   * - P5
+     - A window from the start of the echo run holds the ring configuration
+       with the update off, so the update-on target passes even if the
+       lane's gates never close while the update runs.
+     - serious
+     - ``signoff/sourwood_2p1_update.toml`` takes the echo run from the CTRL
+       write that sets run and lms to the LMS_MU write (515285.828 to
+       2051182.044 ns), and the update lane with its clock branch is judged
+       by the power breakdown on that window.
+     - ``make activity-probe-update`` checks the bounds against the bench
+       log on the 2.0 RTL and on rtl/, with every stage valid high on 16 of
+       48 cycles. The power check and breakdown on both layouts
+       (``runs/power_2p1.rst``).
+   * - P6
+     - At a release only the chip bench counts for the mutant bars, and a
+       power-only enable stuck on changes no output.
+     - serious
+     - Each enable is designed so that stuck off fails a bench run, and every
+       register behind a new gate keeps its own load condition, so stuck on
+       changes no value.
+     - ``signoff run --only mutants,coverage`` on the 2.1 RTL with the chip
+       bench alone; verdicts in the verification notes.
+   * - P7
+     - The farthest logic cells sit in the receive buffer pin channel, where
+       no spare group fits.
+     - serious
+     - 150 um to a spare group for every logic cell outside the three pin
+       channels, and the farthest channel cell as a figure of its own.
+     - The spare report of the final check (``make final-check``), with the
+       farthest cell by region.
+   * - P8
+     - The planted fault ``revision_value`` matches the line that holds 0x20,
+       so with 0x21 it no longer applies.
+     - minor
+     - The four planted ``REVISION`` faults are written for 0x21
+       (``revision_value`` plants the old 0x20).
+     - The sign-off ``faults`` group.
