@@ -277,7 +277,8 @@ signoff:
 
 # CI
 CI_STEPS ?= lint lint-selftest revision-selftest eco-scripts signoff-only synth place equivalence early floorplan-check scan-shift capture capture-selftest \
-    bus-plan-selftest em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest trace-compare trace-selftest
+    bus-plan-selftest em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest trace-compare trace-selftest \
+    activity-probe-update
 
 ci:
 	passed=0; failed=0; \

@@ -23,24 +23,28 @@ The full run is::
 
     make signoff
 
-It empties ``build/``, rebuilds releases 1.0, 1.1 and 1.2 side by side, each
-by its own commit in a git worktree under ``build/releases/``
-(``make release-1.0``, ``make release-1.1``, ``make release-1.2``), and checks each
-final DEF against its checksum in `releases/ <../releases/>`_. It then lays out
-``rtl/`` (``make gds handoff``), and the sign-off command runs on the release
-configuration `signoff/sourwood_2p0.toml <../signoff/sourwood_2p0.toml>`_ on every
-group in ``func``, ``shift`` and ``capture`` at all three corners. The power and IR
-checks run once more over the memory self-test, and then the project's own
-checks on the release layout: ``unit``, ``taps``, ``xcheck``, ``final-check``,
-``scan-shift`` and ``capture`` on the final netlist, ``bus-plan``, ``em-check`` on
-both IR analyses, ``fill-timing``, ``pad-antenna``, ``pad-list-check``,
-``clock-report``, ``handoff-check`` and their self-tests, ``final-equivalence`` (the
-final netlist proved against ``rtl/``), ``eco-scripts`` and ``release-early``.
-Every miss is listed in one go. ``SIGNOFF_FLAGS=--release`` runs the sign-off
-command at the release bars, and ``SIGNOFF_FLAGS=--record`` writes its figures
-into ``runs/signoff.csv``. ``make signoff-1.0``, ``make signoff-1.1`` and
-``make signoff-1.2`` repeat the whole sign-off of an earlier release in its own
-checkout and by its own targets.
+It empties ``build/``, rebuilds releases 1.0, 1.1, 1.2 and 2.0 side by side,
+each by its own commit in a git worktree under ``build/releases/``
+(``make release-1.0``, ``make release-1.1``, ``make release-1.2``, ``make release-2.0``),
+and checks each final DEF against its checksum in `releases/ <../releases/>`_. It
+then lays out ``rtl/`` (``make gds handoff``), and the sign-off command runs on the
+release configuration `signoff/sourwood_2p1.toml <../signoff/sourwood_2p1.toml>`_
+(every check, with the workload window and its power bound) on every group in
+``func``, ``shift`` and ``capture`` at all three corners. The power, IR and goal
+checks run once more over the update window of the echo run
+(`signoff/sourwood_2p1_update.toml <../signoff/sourwood_2p1_update.toml>`_) and over
+the memory self-test (`signoff/sourwood_2p1_memtest.toml
+<../signoff/sourwood_2p1_memtest.toml>`_), each with its own bound. Then the
+project's own checks run on the release layout: ``unit``, ``taps``, ``xcheck``,
+``final-check``, ``scan-shift`` and ``capture`` on the final netlist, ``bus-plan``,
+``em-check`` on all three IR analyses, ``fill-timing``, ``pad-antenna``,
+``pad-list-check``, ``clock-report``, ``handoff-check`` and their self-tests,
+``final-equivalence`` (the final netlist proved against ``rtl/``), ``eco-scripts``
+and ``release-early``. Every miss is listed in one go. ``SIGNOFF_FLAGS=--release``
+runs the sign-off command at the release bars, and ``SIGNOFF_FLAGS=--record``
+writes its figures into ``runs/signoff.csv``. ``make signoff-1.0``,
+``make signoff-1.1``, ``make signoff-1.2`` and ``make signoff-2.0`` repeat the whole
+sign-off of an earlier release in its own checkout and by its own targets.
 
 Other targets:
 
@@ -66,6 +70,8 @@ Other targets:
      - The revision run without the bench defines that name the release, and with a wrong minor release, each of which must fail
    * - ``make activity-probe``
      - The bench's first run with a probe that counts datapath toggles inside and outside each block's active cycles and the SRAM accesses over the power window
+   * - ``make activity-probe-update``
+     - The echo run with the probe over the update window, whose bounds must equal those of ``signoff/sourwood_2p1_update.toml``, with the update lane's stage valids counted
    * - ``make trace-compare``
      - Every bench run traced on the 2.0 RTL and on ``rtl/`` and compared event by event, with only the ``REVISION`` bits of the two releases allowed to differ
    * - ``make trace-selftest``
@@ -80,9 +86,9 @@ Other targets:
      - Placed netlist against the RTL, and the early sign-off checks
    * - ``make route``, ``make gds``
      - Clock tree, routing, ECO and final stages, and the GDS with fill and seal ring
-   * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``
+   * - ``make release-1.0``, ``make release-1.1``, ``make release-1.2``, ``make release-2.0``
      - An earlier release rebuilt by its own commit in ``build/releases/``, and its final DEF checked against its checksum
-   * - ``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-1.2``
+   * - ``make signoff-1.0``, ``make signoff-1.1``, ``make signoff-1.2``, ``make signoff-2.0``
      - The whole sign-off of an earlier release in its own checkout
    * - ``make release-early``
      - Early sign-off of the 1.0, 1.1 and 1.2 configurations in their checkouts with the current limits
