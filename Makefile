@@ -255,6 +255,9 @@ RELEASE_CHECKS ?= unit taps xcheck final-check scan-shift capture capture-selfte
 # with its own bound, and the electromigration check reads the currents of all three IR analyses.
 release_make = $(MAKE) --no-print-directory -o $(LAYOUT_DIR)/13_final.odb
 WINDOWS := update memtest
+# The goals of the locked limits also bound the bench's cycle figures and the die area, so the window runs
+# measure them again.
+WINDOW_CHECKS := bench,placement,power,ir,goals
 
 signoff:
 	rm -rf $(BUILD)/*
@@ -264,7 +267,7 @@ signoff:
 	$(MAKE) gds handoff || status=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(RELEASE_NAME) || status=1; \
 	for window in $(WINDOWS); do \
-	    signoff run signoff/$(RELEASE_NAME)_$$window.toml --only power,ir,goals -j $(SIGNOFF_FULL_CORES) \
+	    signoff run signoff/$(RELEASE_NAME)_$$window.toml --only $(WINDOW_CHECKS) -j $(SIGNOFF_FULL_CORES) \
 	        --out $(BUILD)/signoff/$(RELEASE_NAME)_$$window || status=1; \
 	done; \
 	$(release_make) -k $(RELEASE_CHECKS) SCAN_NETLIST=$(LAYOUT_DIR)/13_final.v CAPTURE_NETLIST=$(LAYOUT_DIR)/13_final.v \

@@ -356,12 +356,12 @@ write 1 to toggle, WC any write clears.
    * - 0xFF01
      - REVISION
      - RO
-     - 0x20
+     - 0x21
      - [7:4] major and [3:0] minor release number. Other bits read 0
 
 The local registers answer with status 0 in any state of the ``clk`` and
 ``hclk`` domains, since ``rck`` logic is reset only by ``rst_n``. A read of
-``REVISION`` returns 0x20 (release 2.0; 0x11 in releases 1.1 and 1.2) with status 0 while either domain is held in reset,
+``REVISION`` returns 0x21 (release 2.1; 0x20 in release 2.0, 0x11 in releases 1.1 and 1.2) with status 0 while either domain is held in reset,
 in the first cycle after either reset ends, and during traffic on the host and
 converter ports. A write to ``REVISION`` ends with status 1, carries its own
 data back like any write, and changes nothing.
