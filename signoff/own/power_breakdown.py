@@ -75,9 +75,18 @@ def report_groups(folder):
             if fields and fields[0] in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total") \
                     and len(fields) >= 5:
                 groups[fields[0]] = number(fields[4], fields[0]) * 1e3
+                if fields[0] == "Total":
+                    groups["Total step"] = print_step(fields[4]) * 1e3
     if "Total" not in groups:
         fail(f"{folder}/report_power.txt has no Total line")
     return groups
+
+
+# The report prints three significant digits, so its total is known to half a step of the last one.
+def print_step(text):
+    mantissa, _, exponent = text.lower().partition("e")
+    decimals = len(mantissa.partition(".")[2])
+    return 10.0 ** (int(exponent or 0) - decimals)
 
 
 # CELLS
@@ -556,7 +565,7 @@ def main():
     earlier = Design(sys.argv[5]) if len(sys.argv) > 5 and sys.argv[5] else None
 
     total = watts(design.instances.values())
-    if abs(total - design.groups["Total"]) > 0.001 * design.groups["Total"]:
+    if abs(total - design.groups["Total"]) > max(0.001 * design.groups["Total"], 0.5 * design.groups["Total step"]):
         fail(f"the instances sum to {total:.3f} mW and the timing tool's total is {design.groups['Total']:.3f} mW")
     orphans = [name for name, data in design.instances.items() if data["unit"] == "not attributed"
                and data["total"] > 0]
