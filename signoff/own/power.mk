@@ -43,3 +43,14 @@ power-breakdown-selftest:
 	if python3 signoff/own/power_breakdown.py $(POWER_TEST_DIR)/heavy $(POWER_TEST_DIR)/heavy.txt \
 	    > $(POWER_TEST_DIR)/heavy.log 2>&1; then echo "power breakdown passed an instance table 10 mW heavy"; exit 1; fi
 	grep -h 'power breakdown: the instances sum' $(POWER_TEST_DIR)/heavy.log
+
+# UPDATE WINDOW OF RELEASE 2.0
+# The update window is new in 2.1, so release 2.0 is measured over it on its own layout, rebuilt by its commit.
+# The echo run reads no REVISION, so the bench of 2.1 serves the 2.0 netlist unchanged.
+POWER_2P0_DIR := $(BUILD)/signoff/$(TOP)_2p0_update
+
+.PHONY: power-2p0-update
+
+power-2p0-update: release-2.0
+	signoff run signoff/$(TOP)_2p1_update.toml -D build=$(abspath $(RELEASES_DIR)/2.0/build) --only power,ir \
+	    -j $(SIGNOFF_CORES) --out $(POWER_2P0_DIR)
