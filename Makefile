@@ -203,6 +203,7 @@ sizes: $(RTL_LIST)
 -include signoff/own/power.mk
 -include signoff/own/probe.mk
 -include signoff/own/trace.mk
+-include signoff/own/mutants.mk
 -include flow/pad_list.mk
 -include flow/floorplan_picture.mk
 -include flow/handoff_check.mk
