@@ -30,10 +30,10 @@ trace-mutants:
 	    done; \
 	    failing=$$(sed -n "s|^run [0-9]* (\(.*\)) did not pass the bench .*|\1|p" $$folder/compare.log | paste -s -d ' '); \
 	    differences=$$(sed -n 's/.* events compared, \([0-9]*\) differences,.*/\1/p' $$folder/compare.log \
-	        | awk '{ total += $$1 } END { print total + 0 }'); \
+	        | awk '{ total += $$1; runs += $$1 > 0 } END { print total + 0 " (" runs + 0 " of $(words $(TRACE_RUN_NUMBERS)) runs)" }'); \
 	    first=$$(awk '/^trace run .* [1-9][0-9]* differences/ { run = substr($$0, 7, index($$0, "):") - 6); getline; \
-	        sub(/^ +/, ""); print run ": " $$0; exit }' $$folder/compare.log); \
-	    if [ "$$differences" -gt 0 ]; then verdict="the trace compare catches it"; \
+	        sub(/^ +/, ""); gsub(/ +/, " "); print run ": " $$0; exit }' $$folder/compare.log); \
+	    if [ "$${differences%% *}" -gt 0 ]; then verdict="the trace compare catches it"; \
 	    elif [ -n "$$failing" ]; then verdict="a bench run catches it"; \
 	    else verdict="no run and no trace difference shows it"; fi; \
 	    echo "$$name: bench runs failing: $${failing:-none}; trace differences: $$differences$${first:+, first $$first}; $$verdict"; \
