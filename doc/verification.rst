@@ -1219,3 +1219,123 @@ output one cycle late, a changed tap write, a ``REVISION`` bit outside the
 releases' difference, a bit 0 difference with equal releases, a lost window, a
 missing port and a cut trace, and pass with bit 0 changed in every response
 of a 2.1 trace.
+
+Surviving mutants of release 2.1
+--------------------------------
+
+The sign-off mutant check on the 2.1 RTL with the chip bench alone caught 25
+of 30 mutants over all modules, against a bar of 26, and 15 of 20 in control
+logic, against 14. Each of the ten survivors is written as a patch against
+``rtl/`` in ``tests/mutants/``. A mutant that the draw names in one instance
+(a MAC lane, a memory wrapper, a scan multiplexer) is put in that instance
+only, through the lane's ``LANE`` parameter, the ``chain`` index or a
+parameter that the patch adds to the wrapper.
+
+``make trace-mutants`` applies each patch to a copy of ``rtl/``, runs the
+eleven bench runs with the trace probe and compares each trace with the
+cached 2.0 side, as ``make trace-compare`` does. It prints one line per
+mutant with the bench runs that fail, the number of trace differences and
+the first of them. It is a report, and fails only where a patch does not
+apply or a run cannot be compared. Both cases were seen to fail it, with a
+patch that misses its context and one with a syntax error.
+
+The run on f10363f took 25 minutes with four runs side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 24 9 17 34
+
+   * - Mutant
+     - Draw
+     - Place
+     - Bench
+     - Trace compare
+     - Reason
+   * - 2
+     - all
+     - ``mapper.sv:375``, ``bit_count`` bit 5 held at 0 in ``WRITE_MIRROR``
+     - passes
+     - no difference
+     - Equivalent in operation. The count pass finds all its bits in
+       ``bit_buffer``, so a count of 0 instead of 32 only adds fill cycles
+       inside the map job, and no pin moves
+   * - 5
+     - all
+     - ``demapper.sv:146``, ``point_have`` not cleared at ``dm_start``
+     - passes
+     - no difference
+     - Equivalent in operation. The point read returns by the cycle in
+       which the tone leaves ``READ`` (Survivors of the signed-off draw)
+   * - 9
+     - all
+     - ``mac_lane.sv:181``, ``product[1]`` stuck at 0 in lane 2
+     - passes
+     - 465,794 differences, echo run only
+     - Caught. The first is a tap write of ``u_tap_ram2`` port B, address
+       0x08, at 1,170,938 ns. The bench checks only taps 0 to 5
+   * - 24
+     - all
+     - ``sram_256x64.sv:49``, ``we`` stuck at 0 in ``read_pending`` of
+       ``u_xtalk_feq.u_coef_ram0``
+     - passes
+     - no difference
+     - Equivalent in operation. The macro output changes only on a read, so
+       loading ``rdata`` after a write loads the word it already holds
+   * - 29
+     - all
+     - ``scan_mux.sv:11``, select of chain 4 stuck at 0
+     - passes
+     - no difference
+     - Not testable in the RTL. It shows only with ``test_mode`` high,
+       where the chain end is a tie-low in the RTL and ``host_rx_data[4]``
+       is 0 around the bench's test-mode resets
+   * - 93
+     - control
+     - ``mac_lane.sv:71``, ``select_valid`` stuck at 1 in lane 0
+     - passes
+     - no difference
+     - Equivalent in operation. The extra loads fall in cycles where the
+       sum is restarted by ``product_first`` or has been taken, and the
+       update reads the operand only in the cycles where it loads anyway
+   * - 95
+     - control
+     - ``fft_datapath.sv:143``, held ``frame[7]`` inverted
+     - passes
+     - no difference
+     - Equivalent in operation. The frame gate clocks the register only at
+       a start or a frame end, so the hold path is taken only with
+       ``scan_en`` high
+   * - 101
+     - control
+     - ``mapper.sv:377``, count pass bit count 33 instead of 32
+     - passes
+     - no difference
+     - Equivalent in operation. Over the 16 bits of the count field the
+       count stays above 10 either way, so no byte is asked for, and the
+       next job loads 16
+   * - 108
+     - control
+     - ``mac_lane.sv:139``, slot compare with ``LAST_READ + 2`` inverted
+       in lane 0
+     - passes
+     - 504,840 differences, echo run only
+     - Caught. The operand of the last tap's update is not loaded. The
+       first difference is a tap write of ``u_tap_ram0`` port B, address
+       0x17, at 916,241 ns
+   * - 112
+     - control
+     - ``sram_512x64.sv:50``, ``read_pending`` stuck at 1 in ``u_tx_buf0``
+     - passes
+     - no difference
+     - Equivalent in operation, as mutant 24. The register loads the word
+       that the macro holds since the last read
+
+The trace compare catches 2 of the 10, one over all modules and one in
+control logic, both in the echo run through the tap writes of the update
+lane. Counted with it, the draw would reach 26 of 30 and 16 of 20. The
+sign-off check counts only the chip bench, so its figures stay 25 and 15.
+The other eight change no pin and no tap write in any run. Seven of them are
+equivalent in operation for the reasons above, and mutant 29 can only be
+seen on a netlist, where the chain end is connected. None of them is proved:
+the reasons are read from the RTL, and we did not check that a run reaches
+the count pass load of mutants 2 and 101.
