@@ -74,6 +74,8 @@ Other targets:
      - The echo run with the probe over the update window, whose bounds must equal those of ``signoff/sourwood_2p1_update.toml``, with the update lane's stage valids counted
    * - ``make trace-compare``
      - Every bench run traced on the 2.0 RTL and on ``rtl/`` and compared event by event, with only the ``REVISION`` bits of the two releases allowed to differ
+   * - ``make trace-mutants``
+     - The bench runs and the trace compare on each surviving mutant written as a patch in ``tests/mutants/``, one line per mutant
    * - ``make trace-selftest``
      - The trace compare on each planted change in ``tests/trace/`` and on doctored traces, each of which must fail
    * - ``make synth``, ``make sizes``

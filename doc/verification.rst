@@ -1223,6 +1223,20 @@ of a 2.1 trace.
 Surviving mutants of release 2.1
 --------------------------------
 
+``signoff run signoff/sourwood_2p1.toml --only mutants,coverage`` ran on the
+2.1 RTL of 74a8a22 with the chip bench alone, since the configuration has no
+other bench. The command takes ``--release`` only for a whole run, so this
+run had the default bars, which equal the release bars here. Coverage passes
+with 99.4% of lines and 96.7% of branches (99.5% and 98.7% in 2.0). Over all
+modules 24 mutants were caught by a failing run and one by a hang, one was
+proved equivalent and replaced, and 5 survived: 25 of 30, under the bar of
+26, so the check fails and its row stands in ``signoff/pending``. In control
+logic 14 were caught by a failing run and one by a hang, two were proved
+equivalent, one was set aside by the rule for a RAM's idle pins, and 5
+survived: 15 of 20, over the bar of 14. A hang counts as caught, and under
+load a mutant that fails in 36 s alone can reach the time-out first, so the
+split between the two varies between runs.
+
 The sign-off mutant check on the 2.1 RTL with the chip bench alone caught 25
 of 30 mutants over all modules, against a bar of 26, and 15 of 20 in control
 logic, against 14. Each of the ten survivors is written as a patch against

@@ -230,6 +230,10 @@ high in more cycles than needed changes no value. The gates of ``lms_lane`` and 
 enable tied low in the RTL, since these units have no ``scan_en`` input, and the scan step moves it to
 ``scan_en`` as it does for the gates of synthesis.
 
+The MAC lane gates are open on about half of the cycles in traffic (the filter reads take 24 of 48 slot cycles
+at T = 16), more than the rule above asks, and were added for the idle half, where the 2.0 record measured
+their banks loading every cycle.
+
 A gated flop with an asynchronous reset takes its reset value in a two-state simulator only on a clock edge
 while its reset is low, because the reset is already low when the run starts. Each new gate is therefore open
 during a reset, or its registers are read only after a job start has loaded them (the mapper and demapper). The
