@@ -66,7 +66,9 @@ proc summary_row {part clock} {
         lappend row - - - -
     }
     lappend row "[dict get $clock levels_least] to [dict get $clock levels_most]" [dict get $clock buffers] \
-        [dict get $clock inverters] [dict get $clock gates]
+        [dict get $clock inverters] [dict get $clock gates] [dict get $clock early_cells] \
+        [format %.1f [expr {[dict get $clock early_cells] ? double([dict get $clock early_pins]) / [dict get $clock early_cells] : 0.0}]] \
+        [format %.2f [expr {[dict get $clock early_power] * 1e3}]]
     return $row
 }
 
@@ -88,7 +90,8 @@ proc write_summary {} {
     }
 
     set headings {Mode Corner Clock Registers Latches "Least (ns)" "Mean (ns)" "Most (ns)" "Skew (ns)" \
-        "SRAM least (ns)" "SRAM most (ns)" "Lead least (ns)" "Lead most (ns)" Levels Buffers Inverters Gates}
+        "SRAM least (ns)" "SRAM most (ns)" "Lead least (ns)" "Lead most (ns)" Levels Buffers Inverters Gates \
+        "Cells before gates" "Pins a cell" "Before gates (mW)"}
     set rows {}
     foreach part $parts {
         foreach clock [dict get $part clocks] {
@@ -102,10 +105,11 @@ proc write_summary {} {
     puts $report "Insertion delays in ns, rising edge at the clock pins, propagated, OCV derates off."
     puts $report "Lead is the register mean less the SRAM clock pin arrival (planned: [format %.2f $::sram_clock_lead] ns)."
     puts $report {}
-    puts $report [format "%-5s %-6s %-8s %6s %4s %6s %6s %6s %6s %6s %6s %6s %6s %-8s %5s %4s %5s" \
-        mode corner clock regs lat least mean most skew sram< sram> lead< lead> levels buf inv gates]
+    set columns "%-5s %-6s %-8s %6s %4s %6s %6s %6s %6s %6s %6s %6s %6s %-8s %5s %4s %5s %6s %5s %6s"
+    puts $report [format $columns mode corner clock regs lat least mean most skew sram< sram> lead< lead> levels buf \
+        inv gates early pins early_mW]
     foreach row $rows {
-        puts $report [format "%-5s %-6s %-8s %6s %4s %6s %6s %6s %6s %6s %6s %6s %6s %-8s %5s %4s %5s" {*}$row]
+        puts $report [format $columns {*}$row]
     }
     foreach part $parts {
         foreach clock [dict get $part forwarded] {
@@ -140,7 +144,9 @@ proc write_summary {} {
         latches), with propagated clocks and without the OCV derates. Skew is the most less the least of them.\
         SRAM clock pins are counted apart, and their lead is the register mean less their arrival, planned at\
         [format %.2f $::sram_clock_lead] ns. Levels are the buffers and inverters between the clock port and a\
-        sink, with clock gates not counted."
+        sink, with clock gates not counted. Cells before the gates are the buffers and inverters with no clock gate\
+        above them, which toggle on every clock edge. Their pins are the register, SRAM and gate clock pins that\
+        they drive, and their power is that of the cells and their output wires at the clock's own activity."
     puts $record {}
     puts $record ".. list-table:: Clock trees"
     puts $record "   :header-rows: 1"
@@ -367,7 +373,7 @@ proc walk_clock {start_net start_name start_xy} {
             if {$role in {buffer inverter}} {
                 dict set tree places $name [list $x $y $driver_name]
                 dict lappend tree cells [list $name $role [get_name $cell] [expr {$level + 1}] $x $y [arrival $pin] \
-                    $driver_name]
+                    $driver_name $gate $instance]
                 foreach next [output_nets $instance] {
                     lappend queue [list $next [expr {$level + 1}] $gate $role $name [list $x $y]]
                 }
@@ -389,7 +395,7 @@ proc walk_clock {start_net start_name start_xy} {
                 }
                 gate {
                     dict set tree places $name [list $x $y $driver_name]
-                    dict set tree gates $name [list $level $x $y [arrival $pin] $driver_name [get_name $cell]]
+                    dict set tree gates $name [list $level $x $y [arrival $pin] $driver_name [get_name $cell] $gate]
                     foreach next [output_nets $instance] {
                         lappend queue [list $next $level $name gate $name [list $x $y]]
                     }
@@ -581,6 +587,32 @@ foreach clock_name [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         }
     }
 
+    # BEFORE THE GATES
+    # Cells above every clock gate toggle on each edge of the clock. Their power is taken at the clock's own
+    # activity, which is exact for them whatever the gates do.
+    set early_cells 0
+    set early_power 0.0
+    set early_masters {}
+    foreach cell [dict get $tree cells] {
+        lassign $cell name role master level x y time driver gate instance
+        if {$gate eq {}} {
+            incr early_cells
+            dict incr early_masters $master
+            set early_power [expr {$early_power + [lindex [sta::instance_power $instance [sta::cmd_scene]] 3]}]
+        }
+    }
+    set early_pins 0
+    foreach sink $sinks {
+        if {[lindex $sink 3] eq {}} {
+            incr early_pins
+        }
+    }
+    dict for {name values} [dict get $tree gates] {
+        if {[lindex $values 6] eq {}} {
+            incr early_pins
+        }
+    }
+
     set figures [dict create name $clock_name registers [dict get $registers count] latches $latches \
         memories [dict get $memories count] \
         insertion_least [dict get $registers least] insertion_mean $register_mean \
@@ -593,6 +625,7 @@ foreach clock_name [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         levels_least [expr {int([dict get $level_spread least])}] \
         levels_most [expr {int([dict get $level_spread most])}] \
         buffers $buffers inverters $inverters gates [dict size [dict get $tree gates]] \
+        early_cells $early_cells early_pins $early_pins early_power $early_power \
         others [llength [dict get $tree others]]]
     lappend clock_figures $figures
 
@@ -611,6 +644,11 @@ foreach clock_name [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     }
     puts $detail_file [format "levels %d to %d, buffers %d, inverters %d, clock gates %d" \
         [dict get $figures levels_least] [dict get $figures levels_most] $buffers $inverters [dict get $figures gates]]
+    set master_text [join [lmap master [lsort [dict keys $early_masters]] {
+        format "%s %d" $master [dict get $early_masters $master]}] ", "]
+    puts $detail_file [format "before the gates: %d cells (%s), %d clock pins, %.1f pins a cell, %.3f mW" \
+        $early_cells [expr {$master_text eq {} ? "none" : $master_text}] $early_pins \
+        [expr {$early_cells ? double($early_pins) / $early_cells : 0.0}] [expr {$early_power * 1e3}]]
     if {$gated_arrivals ne {}} {
         set gated [spread $gated_arrivals]
         set free [spread $free_arrivals]
