@@ -30,6 +30,8 @@ SUPPLY_MASTERS = {
 }
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d")
 LOCKUP = "sg13g2_dllrq_1"
+SPARE_REACH = 150.0
+SPARE_CELL = re.compile(r"spare_(\d+)_\w+")
 
 
 def read_settings(path):
@@ -68,6 +70,8 @@ def read_lefs(paths):
                 masters[name]["pins"][pin] = "INPUT"
             elif name and pin and words[0] == "DIRECTION":
                 masters[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "RECT" and masters[name]["pins"][pin] in ("INPUT", "OUTPUT"):
+                masters[name].setdefault("pin_ys", []).append((float(words[2]) + float(words[4])) / 2)
             elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return masters
@@ -141,6 +145,66 @@ def outline(design, masters, name):
     return (x, y, x + round(width * dbu), y + round(height * dbu))
 
 
+# PIN CHANNELS
+# Two memories whose signal pins face each other across a gap narrower than the read register clearance of the
+# settings form a pin channel, as pin_channels in flow/settings.tcl finds them. Returns the channel boxes.
+def pin_channels(design, masters, clearance):
+    dbu = design["dbu"]
+    memories = []
+    for name, (master, status, x, y, orient) in design["components"].items():
+        if master not in masters or masters[master]["class"] != "BLOCK" or not masters[master].get("pin_ys"):
+            continue
+        height = masters[master]["size"][1]
+        pins_high = sum(masters[master]["pin_ys"]) / len(masters[master]["pin_ys"]) > height / 2
+        if orient in ("S", "FS"):
+            pins_high = not pins_high
+        memories.append((outline(design, masters, name), pins_high))
+    channels = []
+    for lower, lower_high in memories:
+        for upper, upper_high in memories:
+            gap = upper[1] - lower[3]
+            x_low, x_high = max(lower[0], upper[0]), min(lower[2], upper[2])
+            if lower_high and not upper_high and 0 < gap < clearance * dbu and x_high > x_low:
+                channels.append((x_low, lower[3], x_high, upper[1]))
+    return channels
+
+
+# SPARE REACH
+# Distances in um from each logic cell to the centre of the nearest spare group, the farthest outside the pin
+# channels and the farthest inside them, each as (distance, cell, group).
+def spare_reach(design, masters, channels):
+    dbu = design["dbu"]
+    groups = {}
+    logic = []
+    for name, (master, status, x, y, orient) in design["components"].items():
+        if master not in masters or masters[master]["class"] != "CORE" or status == "UNPLACED":
+            continue
+        box = outline(design, masters, name)
+        match = SPARE_CELL.fullmatch(name)
+        if match:
+            group = groups.setdefault(match.group(1), list(box))
+            group[:] = [min(group[0], box[0]), min(group[1], box[1]), max(group[2], box[2]), max(group[3], box[3])]
+        elif masters[master]["subclass"] not in ("SPACER", "WELLTAP", "ANTENNACELL"):
+            logic.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    centres = [(group, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for group, box in groups.items()]
+    outside = (0.0, None, None)
+    inside = (0.0, None, None)
+    for name, x, y in logic:
+        distance, group = min(((math.hypot(x - group_x, y - group_y) / dbu, group) for group, group_x, group_y in centres),
+                              default=(math.inf, None))
+        in_channel = any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in channels)
+        if in_channel and distance > inside[0]:
+            inside = (distance, name, group)
+        elif not in_channel and distance > outside[0]:
+            outside = (distance, name, group)
+    return len(centres), outside, inside
+
+
+def spare_text(figure):
+    distance, cell, group = figure
+    return f"{distance:.1f} um ({cell}, group {group})" if cell else "none"
+
+
 class Check:
     def __init__(self):
         self.failures = []
@@ -156,6 +220,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--spare-selftest", action="store_true",
+                        help="remove the spare groups near the farthest logic cell and expect the spare rule to fail")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -320,6 +386,33 @@ def main():
     check.expect(len([length for length in lengths if length > 0]) == CHAIN_COUNT and balance <= CHAIN_BALANCE,
                  f"{CHAIN_COUNT} chains within {100 * CHAIN_BALANCE:.0f}% (lengths {lengths})")
     check.expect(flops and stitched == flops, f"every scan flop is on a chain ({len(stitched)} of {len(flops)})")
+
+    # SPARE GROUPS
+    # The pin channels hold no group, so their farthest cell is a figure of its own and has no limit.
+    channels = pin_channels(design, masters, settings["read_register_clearance"])
+    if arguments.spare_selftest:
+        groups, outside, inside = spare_reach(design, masters, channels)
+        cell_box = outline(design, masters, outside[1])
+        near = set()
+        for name, (master, status, x, y, orient) in design["components"].items():
+            match = SPARE_CELL.fullmatch(name)
+            if match and math.hypot(x - cell_box[0], y - cell_box[1]) < 2 * SPARE_REACH * dbu:
+                near.add(match.group(1))
+        design["components"] = {name: entry for name, entry in design["components"].items()
+                                if not (SPARE_CELL.fullmatch(name) and SPARE_CELL.fullmatch(name).group(1) in near)}
+        print(f"self-test: {len(near)} spare groups within {2 * SPARE_REACH:.0f} um of {outside[1]} removed")
+    groups, outside, inside = spare_reach(design, masters, channels)
+    spares_pass = groups > 0 and outside[0] <= SPARE_REACH
+    check.expect(spares_pass,
+                 f"every logic cell outside the {len(channels)} pin channels within {SPARE_REACH:.0f} um of one of "
+                 f"{groups} spare groups (farthest {spare_text(outside)})")
+    print(f"note  farthest logic cell in a pin channel {spare_text(inside)}")
+    if arguments.spare_selftest:
+        if not spares_pass:
+            print("self-test: the spare rule fails on the bad input, as it must")
+            return 0
+        print("self-test: the spare rule passed the bad input")
+        return 1
 
     # ROUTING LAYERS
     bottom = settings["signal_bottom_layer"]

@@ -102,13 +102,13 @@ check_placement -verbose
 source [file join [file dirname [info script]] .. eco spares.tcl]
 # The script of release 1.1 stays as that release runs it (make eco-scripts). Release 2.0 keeps the pin
 # channels between facing memories for the read data registers and the buffers of the memories' inputs: a
-# site that the group search of place_spare_groups finds in a channel counts as no site, so that group is
-# dropped. The cells of a kept group are placed by place_cell, whose search is left as it was.
+# site that the group search finds in a channel counts as no site, so that group is dropped or moved. The
+# cells of a kept group are placed by place_cell, whose search is left as it was.
 rename find_site find_site_in_rows
 proc find_site {master x y {inst NULL}} {
     global block spare_pin_channels
     set site [find_site_in_rows $master $x $y $inst]
-    if {$site eq "" || [lindex [info level -1] 0] ne "place_spare_groups"} {
+    if {$site eq "" || [lindex [info level -1] 0] ni {place_spare_groups add_spare_group}} {
         return $site
     }
     if {![info exists spare_pin_channels]} {
@@ -119,7 +119,152 @@ proc find_site {master x y {inst NULL}} {
     }
     return $site
 }
+
+# The grid of release 1.1 (300 um by 150 um) reaches 150 um only where no macro moves a group, and it skips
+# points with no logic near them at this stage. Repair later put buffers up to 236 um from a group there. A
+# hexagonal grid whose holes lie 138 um from its points comes first, with a point kept wherever logic lies
+# within 400 um, and then every row outside the pin channels is covered by groups added where it is still
+# farther than spare_cover from one. The 10 um left to the reach covers the spacing of the row points.
+set spare_point_pitch 239.0
+set spare_line_pitch 207.0
+set spare_spacing 100.0
+set spare_reach 400.0
+set spare_cover 140.0
 place_spare_groups
+
+# Places one group of spare_mix with its flop at the site nearest x y (um) outside the pin channels, and
+# returns the centre of its cells, or nothing if no site is found.
+proc add_spare_group {number x y} {
+    global block dbu spare_mix spare_groups
+    set flop [[ord::get_db] findMaster [dict get $spare_mix flop]]
+    set site [find_site $flop [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    if {$site eq ""} {
+        return {}
+    }
+    set target_x [expr {[lindex $site 0] + [$flop getWidth] / 2}]
+    set target_y [expr {[lindex $site 1] + [$flop getHeight] / 2}]
+    set cells {}
+    set x_low inf
+    set y_low inf
+    set x_high -inf
+    set y_high -inf
+    foreach {kind master} $spare_mix {
+        set inst [place_cell spare_${number}_$kind $target_x $target_y $master]
+        set cell($kind) $inst
+        lappend cells [$inst getName]
+        set box [$inst getBBox]
+        set x_low [expr {min($x_low, [$box xMin])}]
+        set y_low [expr {min($y_low, [$box yMin])}]
+        set x_high [expr {max($x_high, [$box xMax])}]
+        set y_high [expr {max($y_high, [$box yMax])}]
+    }
+
+    # Tie nets as in place_spare_groups
+    set low [odb::dbNet_create $block spare_${number}_low]
+    set high [odb::dbNet_create $block spare_${number}_high]
+    [$cell(tielo) findITerm L_LO] connect $low
+    [$cell(tiehi) findITerm L_HI] connect $high
+    foreach {kind master} $spare_mix {
+        foreach iterm [$cell($kind) getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $high : $low}]
+            }
+        }
+    }
+    lappend spare_groups [list $number $x $y $cells]
+    set_dont_touch [concat $cells spare_${number}_low spare_${number}_high]
+    return [list [expr {($x_low + $x_high) / 2.0 / $dbu}] [expr {($y_low + $y_high) / 2.0 / $dbu}]]
+}
+
+# Row points every 10 um on every third row stand for the places that later cells can take.
+set spare_pin_channels [pin_channels $block]
+set row_points {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {(([$box yMin] - round($core_y * $dbu)) / round($row_height * $dbu)) % 3 != 0} {
+        continue
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + 2 * $dbu}]} {$x < [$box xMax]} {incr x [expr {10 * $dbu}]} {
+        if {![in_pin_channel $spare_pin_channels $x $y]} {
+            lappend row_points [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+        }
+    }
+}
+set group_centres {}
+foreach group $spare_groups {
+    set x_low inf
+    set y_low inf
+    set x_high -inf
+    set y_high -inf
+    foreach name [lindex $group 3] {
+        set box [[$block findInst $name] getBBox]
+        set x_low [expr {min($x_low, [$box xMin])}]
+        set y_low [expr {min($y_low, [$box yMin])}]
+        set x_high [expr {max($x_high, [$box xMax])}]
+        set y_high [expr {max($y_high, [$box yMax])}]
+    }
+    lappend group_centres [expr {($x_low + $x_high) / 2.0 / $dbu}] [expr {($y_low + $y_high) / 2.0 / $dbu}]
+}
+proc uncovered {points centres reach} {
+    set left {}
+    foreach {x y} $points {
+        set covered 0
+        foreach {group_x group_y} $centres {
+            if {abs($group_x - $x) <= $reach && abs($group_y - $y) <= $reach && hypot($group_x - $x, $group_y - $y) <= $reach} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend left $x $y
+        }
+    }
+    return $left
+}
+
+# Each added group takes the candidate point within reach of the first uncovered point that covers most of
+# the uncovered points, so that a hole along a macro is not filled by a group on its far edge. A candidate
+# whose flop site lies too far from that point is passed over.
+set grid_groups [llength $spare_groups]
+set left [uncovered $row_points $group_centres $spare_cover]
+set next_group [llength $spare_groups]
+set flop_master [[ord::get_db] findMaster [dict get $spare_mix flop]]
+while {[llength $left] > 0} {
+    lassign $left first_x first_y
+    set candidates {}
+    foreach {x y} $row_points {
+        if {abs($x - $first_x) > $spare_cover || abs($y - $first_y) > $spare_cover
+                || hypot($x - $first_x, $y - $first_y) > $spare_cover} {
+            continue
+        }
+        set count 0
+        foreach {left_x left_y} $left {
+            if {hypot($left_x - $x, $left_y - $y) <= $spare_cover} {
+                incr count
+            }
+        }
+        lappend candidates [list $count $x $y]
+    }
+    set centre {}
+    foreach candidate [lsort -integer -decreasing -index 0 $candidates] {
+        lassign $candidate count x y
+        set site [find_site_in_rows $flop_master [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+        if {$site ne "" && ![in_pin_channel $spare_pin_channels {*}[lrange $site 0 1]] && hypot([lindex $site 0] / double($dbu) - $first_x,
+                [lindex $site 1] / double($dbu) - $first_y) <= $spare_cover - 20.0} {
+            set centre [add_spare_group $next_group $x $y]
+            break
+        }
+    }
+    if {$centre eq {} || [llength [uncovered [list $first_x $first_y] $centre $spare_cover]] > 0} {
+        error [format "spares: no group covers the row point %.1f %.1f um" $first_x $first_y]
+    }
+    incr next_group
+    lappend group_centres {*}$centre
+    set left [uncovered $left $centre $spare_cover]
+}
+global_connect
+puts "spares: [llength $spare_groups] groups, [expr {[llength $spare_groups] - $grid_groups}] added to cover the rows within $spare_cover um"
 file mkdir $layout_dir/reports
 write_spare_report $layout_dir/reports/8_spares.txt $layout_dir/reports/8_spare_places.txt
 check_placement -verbose

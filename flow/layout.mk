@@ -51,6 +51,7 @@ picture: $(LAYOUT_PICTURE)
 # FLOORPLAN CHECK
 floorplan-check: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --settings flow/settings.tcl $(PLACED_DEF)
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --spare-selftest $(PLACED_DEF)
 	python3 tests/cases/floorplan_notch.py --check
 
 # STAGES AFTER PLACEMENT
@@ -118,6 +119,7 @@ gds: $(FINAL_GDS) $(FINAL_TIMING)
 
 final-check: $(FINAL_DEF)
 	python3 flow/check_floorplan.py --settings flow/settings.tcl $(FINAL_DEF)
+	python3 flow/check_floorplan.py --settings flow/settings.tcl --spare-selftest $(FINAL_DEF)
 
 # HAND-OFF VIEWS
 # The chip goes to integration as GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC by mode, the
