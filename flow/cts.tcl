@@ -27,7 +27,7 @@ set clock_tree_hook [file join [file dirname [info script]] .. tools hooks cts.t
 if {[file exists $clock_tree_hook]} {
     source $clock_tree_hook
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_buffer $clock_leaf_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -apply_ndr none {*}$clock_tree_options
 

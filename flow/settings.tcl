@@ -283,6 +283,7 @@ proc read_modes {} {
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set clock_leaf_buffer sg13g2_buf_4  ;# the builder chose _8 for 380 of the 475 leaves before the gates
 set clock_cluster_size 8          ;# Liberty max_fanout of the kit
 set clock_cluster_diameter 100.0
 set clock_max_skew 0.1
