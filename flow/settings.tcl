@@ -310,8 +310,9 @@ set slew_margin 25
 # ROUTING AFTER PLACEMENT
 # Metal3 is derated less than during placement. The receive buffers send about 500 nets east through their
 # 43 um channel, where only Metal1, Metal3 and Metal5 run horizontally, and a derating of 0.5 left that
-# mouth at 114% of its tracks.
-set route_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
+# mouth at 114% of its tracks. Nets that find the channel full leave it over the memories, where TopMetal1
+# is the only vertical layer, so TopMetal1 is derated like the other layers above Metal3.
+set route_adjustment {Metal1 0.8 Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 set filler_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
