@@ -96,6 +96,38 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
+# READ REGISTERS IN THE PIN CHANNELS
+# The clock tree and the repairs fill the receive-buffer channel to its rows, and their legalization pushed
+# read data registers out of it, up to 220 um past the far memory, whose read paths then crossed the
+# congested channel. A register in a pin channel whose D comes from a memory output, straight or through
+# buffers, keeps its legal site from here on, so that later legalization moves other cells instead.
+set block [ord::get_db_block]
+set channels [pin_channels $block]
+set held_registers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![in_pin_channel $channels [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+        continue
+    }
+    set net [[$inst findITerm D] getNet]
+    set driver NULL
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        set source [$driver getInst]
+        if {![regexp {^sg13g2_buf_} [[$source getMaster] getName]]} {
+            break
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        incr held_registers
+    }
+}
+puts "read data registers held in the pin channels: $held_registers"
+
 # SPARE CELLS
 # The spare groups of release 1.1 are placed again by its own script, now into the free sites of the legal
 # placement, so that a later metal-only change finds them within reach of the logic.
