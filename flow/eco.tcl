@@ -41,33 +41,122 @@ repair_design -slew_margin $slew_margin
 # SRAM INPUTS
 # The final timing read a 265 um address net of a receive buffer 20% slower than this extraction, 0.60 ns
 # against the 0.595 ns limit of the SRAM inputs. An SRAM input over 80% of that limit here gets a buffer in
-# front of its pin, outside the halo, where legalization finds it a site.
+# front of its pin, outside the halo, on the free span of the rows nearest to that point. With the read
+# registers held in the pin channels, legalization found no site for two such buffers in the receive-buffer
+# channel and put them past the far memory (1.2 ns on two bit-mask pins), so an input with no free span within
+# front_reach of its front point is only routed again, since its first route can be a detour around the
+# crowded channel.
 set dbu [$block getDbUnitsPerMicron]
 set front_offset [expr {round(($macro_halo + $read_register_gap) * $dbu)}]
-set front_buffers 0
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock] || ![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+set front_reach [expr {round(60.0 * $dbu)}]
+set front_width [[[ord::get_db] findMaster $sram_input_buffer] getWidth]
+
+# Taken spans of each row, from every placed cell; the fillers are gone.
+set row_step [expr {round($row_height * $dbu)}]
+set row_base [expr {round($core_y * $dbu)}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$inst isPlaced] || [$master isBlock] || [string match PAD* [$master getType]]} {
         continue
     }
-    set macro_box [$macro getBBox]
-    set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
-    foreach iterm [$macro getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-            continue
-        }
-        set name [string map {[ \\[ ] \\]} "[$macro getName]/[[$iterm getMTerm] getName]"]
-        set pin [get_pins $name]
-        if {[get_property $pin slew_max] <= $eco_sram_slew_share * $sram_input_slew_limit} {
-            continue
-        }
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set front_y [expr {$pin_y < $macro_middle ? [$macro_box yMin] - $front_offset : [$macro_box yMax] + $front_offset}]
-        insert_buffer -buffer_cell $sram_input_buffer -load_pins $pin -buffer_name sram_input \
-            -location [list [expr {$pin_x / double($dbu)}] [expr {$front_y / double($dbu)}]]
-        incr front_buffers
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_step} {
+        lappend taken([expr {($y - $row_base) / $row_step}]) [list [$box xMin] [$box xMax]]
     }
 }
-puts "eco: buffers in front of SRAM inputs $front_buffers"
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set index [expr {([$box yMin] - $row_base) / $row_step}]
+    lappend row_spans($index) [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+}
+
+# Returns the lower left corner of the free span nearest to x y that holds width, or nothing within reach.
+proc free_span {x y width} {
+    global taken row_spans row_step row_base front_reach
+    set best {}
+    set best_distance $front_reach
+    set middle_row [expr {($y - $row_base) / $row_step}]
+    for {set index [expr {$middle_row - 6}]} {$index <= $middle_row + 6} {incr index} {
+        if {![info exists row_spans($index)]} {
+            continue
+        }
+        set row_y [expr {$row_base + $index * $row_step}]
+        set dy [expr {abs($row_y + $row_step / 2 - $y)}]
+        set cells [lsort -integer -index 0 [expr {[info exists taken($index)] ? $taken($index) : {}}]]
+        foreach span $row_spans($index) {
+            lassign $span span_low span_high site
+            set gap_low $span_low
+            foreach cell [concat $cells [list [list $span_high $span_high]]] {
+                lassign $cell cell_low cell_high
+                if {$cell_high <= $gap_low} {
+                    continue
+                }
+                set gap_high [expr {min($cell_low, $span_high)}]
+                set left [expr {max($gap_low, min($x - $width / 2, $gap_high - $width))}]
+                set left [expr {$span_low + ($left - $span_low + $site - 1) / $site * $site}]
+                if {$left >= $gap_low && $left + $width <= $gap_high} {
+                    set distance [expr {abs($left + $width / 2 - $x) + $dy}]
+                    if {$distance < $best_distance} {
+                        set best [list $left $row_y]
+                        set best_distance $distance
+                    }
+                }
+                set gap_low [expr {max($gap_low, $cell_high)}]
+                if {$gap_low >= $span_high} {
+                    break
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Returns the SRAM input pins whose slew is over eco_sram_slew_share of their limit, each as {iterm pin}.
+proc slow_sram_inputs {block} {
+    global eco_sram_slew_share sram_input_slew_limit
+    set slow {}
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock] || ![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+            continue
+        }
+        foreach iterm [$macro getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set name [string map {[ \\[ ] \\]} "[$macro getName]/[[$iterm getMTerm] getName]"]
+            set pin [get_pins $name]
+            if {[get_property $pin slew_max] > $eco_sram_slew_share * $sram_input_slew_limit} {
+                lappend slow [list $iterm $pin]
+            }
+        }
+    }
+    return $slow
+}
+
+set front_buffers 0
+set front_skipped 0
+set front_nets {}
+foreach slow_input [slow_sram_inputs $block] {
+    lassign $slow_input iterm pin
+    set macro [$iterm getInst]
+    set macro_box [$macro getBBox]
+    set macro_middle [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set front_y [expr {$pin_y < $macro_middle ? [$macro_box yMin] - $front_offset : [$macro_box yMax] + $front_offset}]
+    set corner [free_span $pin_x $front_y $front_width]
+    if {$corner eq {}} {
+        lappend front_nets [$iterm getNet]
+        incr front_skipped
+        continue
+    }
+    lassign $corner left row_y
+    insert_buffer -buffer_cell $sram_input_buffer -load_pins $pin -buffer_name sram_input \
+        -location [list [expr {($left + $front_width / 2) / double($dbu)}] [expr {($row_y + $row_step / 2) / double($dbu)}]]
+    set index [expr {($row_y - $row_base) / $row_step}]
+    lappend taken($index) [list $left [expr {$left + $front_width}]]
+    incr front_buffers
+}
+puts "eco: buffers in front of SRAM inputs $front_buffers, inputs with no free span near $front_skipped"
 
 # Cells that repair left alone are locked, so that legalization moves only new and resized cells.
 set locked {}
@@ -103,6 +192,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
+foreach net $front_nets {
+    dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -115,6 +207,35 @@ filler_placement $filler_masters
 global_connect
 detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
     -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+
+# SRAM INPUT DETOURS
+# In the crowded receive-buffer channel a net routed again can come back as a detour around the memories,
+# which put bit-mask inputs 0.09 to 0.28 ns over their slew limit in the final timing. The wires are extracted
+# again, and every SRAM input over eco_sram_slew_share of its limit loses its wires and is routed once more.
+set reroute_rounds 2
+for {set round 0} {$round < $reroute_rounds} {incr round} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $layout_dir/12_eco_reroute.spef
+    foreach scene $timing_scenes {
+        read_spef -corner $scene $layout_dir/12_eco_reroute.spef
+    }
+    set detours [dict create]
+    foreach slow_input [slow_sram_inputs $block] {
+        set net [[lindex $slow_input 0] getNet]
+        dict set detours [$net getName] $net
+    }
+    puts "eco: SRAM input nets routed again for their slew, round $round: [dict size $detours]"
+    if {[dict size $detours] == 0} {
+        break
+    }
+    dict for {name net} $detours {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
+        -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+}
 
 # ANTENNAS
 # Each round of diodes reroutes the nets it touched, which can leave a new violation, so the repair runs again
