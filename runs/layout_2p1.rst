@@ -70,7 +70,8 @@ On the final layout (slow corner, extracted wires):
    before the gates: 397 cells (sg13g2_buf_16 63, sg13g2_buf_4 221, sg13g2_buf_8 113), 994 clock pins, 2.5 pins a cell, 4.350 mW
    behind gates 7342 registers, mean 2.343; not gated 768, mean 2.318
 
-Most of the reduction comes from the 2,037 registers that the 2.1 RTL moves behind gates, which leave 994
+``make clock-report`` gives the same ``clk`` skew (0.374 ns at slow, 0.146 ns at fast) and SRAM lead (0.42 to
+0.62 ns at slow) in ``func``, ``shift`` and ``capture``. Most of the reduction comes from the 2,037 registers that the 2.1 RTL moves behind gates, which leave 994
 clock pins before the gates instead of 2,981. Of the 397 cells, 74 drive a single gate, because each gate's
 own branch must start early, and 62 are single repeaters that balance the branches.
 
@@ -212,7 +213,7 @@ Results
    * - Hold at fast: func, shift, capture
      - +0.102, +0.102, +0.102 ns
      - +0.093, +0.093, +0.093 ns
-   * - Sign-off ``slack`` and ``electrical``
+   * - Sign-off ``slack``, ``electrical``, ``routing``, ``antenna``, ``placement``
      - pass
      - pass (setup 0.862 ns, hold 0.0931 ns)
 
@@ -223,6 +224,14 @@ The sign-off run on the final DEF of 59b249e (``--only slack,electrical``):
    PASS  electrical   28 of 28 items passed, 171 s
    PASS  slack        63 of 63 items passed, 171 s
    figures: period_ns=8.695 setup_slack_ns=0.86205 hold_slack_ns=0.093108
+
+and with ``--only routing,antenna,placement``:
+
+::
+
+   PASS  placement    3 of 3 items passed, 29 s
+   PASS  antenna      1 of 1 items passed, 108 s
+   PASS  routing      6 of 6 items passed, 483 s
 
 A rebuild of 59b249e from synthesis gave the same final DEF (md5 0c47ee3fafc7b0b548b557f05acbb2b4). The worst
 func setup path is the ``rck`` to ``clk`` bound from ``u_ring_port.ring_wdata[7]`` to ``u_regs.fft_scale[4]``
@@ -238,6 +247,7 @@ Not done or not checked
   netlist (``make power-breakdown``). The figures above are the cells before the gates at the clock's own
   activity.
 - The overflow left in and beside the receive-buffer channel (table above).
-- Only ``slack`` and ``electrical`` of the sign-off ran on the layout. ``make gds`` built the GDS (Activ 38.3%,
+- Of the sign-off only ``slack``, ``electrical``, ``routing``, ``antenna`` and ``placement`` ran on the layout.
+  ``make gds`` built the GDS (Activ 38.3%,
   GatPoly 17.2%, Metal1 to Metal5 40.0% to 53.4%), and ``make fill-timing``, ``make final-equivalence`` and the
   scan and capture simulations were not run on it.
