@@ -57,8 +57,10 @@ clock on an output port and gets no tree.
      - 100 um
      - At 60 um the clusters were cut by span (4.3 sinks a leaf) and the ``clk`` tree was 15 levels deep
    * - Tree cells
-     - ``sg13g2_buf_4`` to ``_16``
-     - With ``_2`` in the list the leaves were weak and the tree deeper
+     - ``sg13g2_buf_4`` to ``_16``, leaf clusters on ``_4``
+     - With ``_2`` in the list the leaves were weak and the tree deeper. The builder put ``_8`` on 380 of the
+       475 leaves before the gates of 2.0, and ``_4`` leaves took the cells before the gates from 8.74 to
+       7.37 mW at slow on that netlist (``runs/layout_2p1.rst``)
    * - Skew limit
      - 0.1 ns
      - Keeps the builder from spending skew on timing. Against 0.25 ns it took 0.22 ns off the mean
@@ -86,7 +88,9 @@ Routing
 -------
 
 Signals use Metal1 to TopMetal1, and TopMetal2 carries only the supply. The global router sees less
-derating on Metal3 (0.3) than the placer (0.5). The two receive buffers face each other across a 43 um
+derating on Metal3 (0.3) than the placer (0.5), and TopMetal1, the only vertical layer over an SRAM, is derated
+by 0.15 like the layers above Metal3 (0.5 before 2.1), since nets that find the receive buffer channel full
+leave it over the memories on TopMetal1. The two receive buffers face each other across a 43 um
 channel that opens east, and about 500 of their nets leave through it on the three horizontal layers
 (Metal1, Metal3, Metal5). With 0.5 on Metal3 the mouth of that channel was at 114% of its tracks.
 
@@ -157,6 +161,12 @@ slew repair. Cells that repair left alone are locked while the changed cells are
 resized or moved cell loses its wires, and the detailed router routes those nets again. On the layout of
 c368cb1 it changed 42 cells and routed 81 nets again, which cleared the two slew pins that a detour around the
 canceller memories had put over the limit (``runs/route_freeze.rst``).
+
+From release 2.1 a buffer that repair puts in front of an SRAM input is kept only where a free span of the rows
+lies within 60 um of the point where it belongs. Otherwise the net is routed again without it, and every SRAM
+input net still over 80% of its slew limit after the ECO is routed again. In the full receive buffer channel a
+legalized buffer had landed north of its memory, and two bit mask inputs of ``u_rx_buf1`` failed their slew
+limit at sign-off (``runs/layout_2p1.rst``).
 
 
 Release 1.1 ECO

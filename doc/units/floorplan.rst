@@ -302,9 +302,21 @@ Floorplan check
      - Eight, every scan flop on one, the longest at most 10% longer than the shortest
    * - Routing layers
      - Signal layers Metal1 to TopMetal1 in the settings, no signal wire above TopMetal1
+   * - Spare reach
+     - Every logic cell outside the three pin channels within 150 um of a spare group. The farthest cell inside
+       a channel is printed as a figure of its own, since no group fits in a channel
 
 The check is seen to fail on ``tests/cases/floorplan_notch_bad.def``, in which one cell sits in the notch, and to
-pass the same rule on ``floorplan_notch_good.def``. Both files come from ``tests/cases/floorplan_notch.py``.
+pass the same rule on ``floorplan_notch_good.def``. Both files come from ``tests/cases/floorplan_notch.py``. Its
+spare self-test removes the groups within 300 um of the farthest cell of the final DEF and must see the spare
+rule fail.
+
+The spare groups of release 1.1 are placed again in detailed placement by the script of that release. From
+release 2.1 their grid is hexagonal (239 um by 207 um, whose holes lie 138 um from its points), every point with
+logic within 400 um keeps its group, and groups are added until every row point outside the pin channels lies
+within 140 um of one. The read data registers in the pin channels keep their legal sites from detailed
+placement on, so that the clock tree and repair push other cells out of the full receive buffer channel rather
+than read registers past the far memory (``runs/layout_2p1.rst``).
 
 
 Placed trial netlist
