@@ -55,3 +55,9 @@ power_breakdown_162de1d,make power-breakdown of the three power runs: 37.205 mW 
 activity_probe_162de1d,make activity-probe: window 353599 clk cycles; bench passes,,,,,,,,,162de1d
 ci_2p0_162de1d,ci: 18 passed 0 failed in 2122 s (clean clone; empty HOME; machine otherwise idle),,,,,,,,,162de1d
 drc_extra_2p0_4e36426,drc with the kit's extra rules on the rebuilt release layout: pass (0 counted; 982 Pad.fR in black boxes; 11544 s alone),,,,,0,,,,4e36426
+power_2p0_update_4a828ea,signoff power and ir over the update window of the echo run on the rebuilt 2.0 layout: 42.788 mW; drop 3.12 mV,,,,,,,,,4a828ea
+activity_probe_update_f392d9d,make activity-probe-update: window 515285.828 to 2051182.044 ns on the 2.0 RTL and on rtl/; every stage valid high on 16 of 48 cycles,,,,,,,,,f392d9d
+trace_compare_74a8a22,make trace-compare: 11 runs equal to 2.0 but for 51 REVISION bits,,,,,,,,,74a8a22
+mutants_coverage_2p1_74a8a22,signoff --only mutants and coverage (chip bench alone): 25 of 30 and 15 of 20; lines 99.4% and branches 96.7%,,,,,,,,,74a8a22
+slack_2p1_a51a04b,signoff --only slack and electrical on the layout of a51a04b: pass,0.862,0.000,0.093,666,,,,,a51a04b
+power_2p1_a51a04b,signoff power and ir on the layout of a51a04b: workload 23.718 mW; update window 32.343 mW; memory self-test 53.031 mW,,,,,,,,,a51a04b
