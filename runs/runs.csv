@@ -61,3 +61,5 @@ trace_compare_74a8a22,make trace-compare: 11 runs equal to 2.0 but for 51 REVISI
 mutants_coverage_2p1_74a8a22,signoff --only mutants and coverage (chip bench alone): 25 of 30 and 15 of 20; lines 99.4% and branches 96.7%,,,,,,,,,74a8a22
 slack_2p1_a51a04b,signoff --only slack and electrical on the layout of a51a04b: pass,0.862,0.000,0.093,666,,,,,a51a04b
 power_2p1_a51a04b,signoff power and ir on the layout of a51a04b: workload 23.718 mW; update window 32.343 mW; memory self-test 53.031 mW,,,,,,,,,a51a04b
+fill_retry_2p1_a51a04b,signoff --only parasitics on the layout of a51a04b with its 1523492 fill rectangles in FILLS: the three SPEFs equal those without (date line aside),,,,,,,,,a51a04b
+ci_2p1_a51a04b,ci: 21 passed 0 failed in 4052 s (clean clone; empty HOME; beside the release run),,,,,,,,,a51a04b
