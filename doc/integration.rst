@@ -85,31 +85,36 @@ levels.
 Drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the whole sign-off run on 5f7b1c2 (`Closure after the first sign-off
-<../runs/closure.rst>`_). The static drop is the sign-off
-IR analysis with the power of the testbench workload, and the current density
-is ``make em-check``, which reads the currents of that analysis against the
-DC limits of the technology LEF.
+The figures of release 2.1 come from the sign-off power and IR checks on the layout of a51a04b over the
+three windows of its configurations, and from ``make em-check``, which reads the currents of each IR analysis
+against the DC limits of the technology LEF (`Power of release 2.1 <../runs/power_2p1.rst>`_). The release run
+rebuilt the same final DEF. Power is taken at the typical corner. Release 2.0 took 37.2, 42.8 and 67.8 mW over
+the same windows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
-     - Value
-     - Limit
-   * - Power on the workload
-     - 35.5 mW
-     -
-   * - Static drop, VDD
-     - 2.69 mV
-     - 36 mV
-   * - Static drop, VSS
-     - 2.07 mV
-     - 36 mV
+     - Workload
+     - Update on (echo run)
+     - Memory self-test
+   * - Power
+     - 23.7 mW
+     - 32.3 mW
+     - 53.0 mW
+   * - Static drop, VDD (limit 36 mV)
+     - 1.77 mV
+     - 2.35 mV
+     - 3.48 mV
+   * - Static drop, VSS (limit 36 mV)
+     - 1.39 mV
+     - 1.82 mV
+     - 2.58 mV
    * - Worst current density, VDD and VSS
-     - 0.173 of the limit (Metal1 of VSS)
-     - DC limit of the technology LEF
+     - 0.164 of the limit (Metal1 of VSS)
+     - 0.182 of the limit (Metal1 of VDD)
+     - 0.341 of the limit (Metal1 of VDD)
 
 IOVDD and IOVSS were not analysed.
 
@@ -676,3 +681,17 @@ under the pad opening of each of the 12 core supply pads (recommended rules
 Pad.kR and Pad.gR), where the core ring's TopMetal1 and TopMetal2 meet over
 the bond pad. Every release so far has these arrays. The package assembly
 should know of them until a later layout moves them out of the opening.
+
+
+Release 2.1
+-----------
+
+Release 2.1 keeps the pins, the pin timing, the register map, the outline,
+the pad ring, the notch and the memory self-test of 2.0, so a board and its
+software see no change but ``REVISION``, which reads 0x21. The layout is new:
+the cells moved, the eight scan chains were stitched again (1,078 to 1,079
+flops each) and the hand-off views must be taken again from ``make handoff``.
+The chip takes 23.7 mW on the workload instead of 37.2 mW (Drop and
+electromigration, above), because rarely changing register banks now sit behind
+clock gates. The gates are held open by ``scan_en`` in ``shift``, so the scan
+protocol is unchanged.
