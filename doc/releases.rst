@@ -35,6 +35,40 @@ is that of 1.1.
      - 698fb52
      - memory self-test, ``REVISION`` 0x20, a new layout of the 1.x floorplan
      - ``SIGNOFF PASS`` at the release bars in ``func``, ``shift`` and ``capture``, the power and IR checks over the memory self-test passing, every own check passed (`runs/release_2_0.rst <../runs/release_2_0.rst>`_)
+   * - 2.1
+     - a51a04b
+     - power recovery: clock gates on rarely changing banks, the clock tree rebuilt, ``REVISION`` 0x21, a new layout of the 2.0 floorplan
+     - not signed off: ``SIGNOFF FAIL`` on ``mutants`` (25 of 30 with the locked bench, open in ``signoff/pending``) and ``record`` (no 2.1 figures yet, recorded since in a8880a0); 28 checks passed (`runs/release_2_1.rst <../runs/release_2_1.rst>`_)
+
+Release 2.1
+-----------
+
+Release 2.1 (a51a04b) recovers power from 2.0 as the power record of 2.0
+(``runs/power_2p0.rst``) planned it. The update pipeline, the MAC lane
+operand, product and accumulator, the FFT butterfly, address and frame
+registers, and the rarely changing banks of the mapper, demapper, canceller,
+bit table ports and register file sit behind clock gates, 111 in the RTL
+(`Clock gating <units/clock_gating.rst>`_). The function, pins, pin timing,
+register map, floorplan and memory self-test are those of 2.0, and
+``REVISION`` reads 0x21. ``make trace-compare`` holds every output and every
+tap memory write of the eleven bench runs to the 2.0 RTL. The layout is new on
+the 2.0 floorplan, with ``sg13g2_buf_4`` clock leaves, a hexagonal spare grid
+within 150 um of every logic cell outside the pin channels, and the read data
+registers of the pin channels held on their sites (``runs/layout_2p1.rst``).
+
+On the workload the chip takes 23.7 mW instead of 37.2 mW, with the update on
+32.3 mW instead of 42.8 mW, and in the memory self-test 53.0 mW instead of
+67.8 mW (``runs/power_2p1.rst``). Setup slack fell from +1.003 to +0.862 ns and
+hold slack from +0.102 to +0.093 ns, and global routing ends with 666 gcell
+edges over their derated capacity (594 in 2.0). No margin, uncertainty, OCV or
+limit of 2.0 was changed.
+
+The release run on a51a04b ended ``SIGNOFF FAIL`` on ``mutants`` and
+``record`` (``runs/release_2_1.rst``). The chip bench is locked, and the edits
+of 2.1 moved the all-module mutant draw to 25 of 30, one under its bar; the
+trace compare catches one of the five survivors, and the others change no
+output in any run (`Verification <verification.rst>`_, Surviving mutants of
+release 2.1).
 
 Release 2.0
 -----------

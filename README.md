@@ -9,46 +9,52 @@ demapper. Twelve SRAMs, each with a built-in self-test, sit in an L-shaped
 core whose south-west corner is kept free for the converter front end of the
 next revision.
 
-![Floorplan of release 2.0: SRAMs, notch, units with the memory self-test, spare cell groups and pad sides](runs/floorplan.png)
+![Floorplan of release 2.1: SRAMs, notch, units, spare cell groups and pad sides](runs/floorplan.png)
 
-**Release 2.0 (698fb52) is signed off**: `SIGNOFF PASS` at the release bars
-in `func`, `shift` and `capture` at slow, typical and fast, the power and IR
-checks over the memory self-test passing, and every own check passing, in a
-whole `make signoff` on a fresh clone from an empty build folder
-([runs/release_2_0.rst](runs/release_2_0.rst)). The figures below come from
-that release run unless a row names another. The release notes, with every
-figure of 1.0, 1.1 and 1.2 beside its run, are in
-[doc/releases.rst](doc/releases.rst).
+**Release 2.1 is the power recovery of 2.0**: register banks that were clocked
+on every cycle while their data changed once a sample slot or less now sit
+behind clock gates, and the layout is built anew on the 2.0 floorplan. The
+function is held to 2.0 by a trace compare of every output and every tap memory
+write of each bench run, and `REVISION` reads 0x21. The release run
+(`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of a51a04b) is
+recorded in [runs/release_2_1.rst](runs/release_2_1.rst): 28 sign-off checks
+passed, and it ended `SIGNOFF FAIL` on the all-module mutant draw of the
+locked bench and on the record of the sign-off figures, which was written
+afterwards (Status, below), so 2.1 is not signed off yet. The figures below come from the layout of a51a04b, which the
+release run rebuilt to the same final DEF. Each row names its run. The 2.0
+column and the earlier ones are in [doc/releases.rst](doc/releases.rst).
 
-## Targets and results of release 2.0
+## Targets and results of release 2.1
 
 | Target | Limit | Result | Run or check |
 |---|---|---|---|
-| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +1.003 ns at slow; shift and capture +1.329 ns | sign-off `slack` |
-| Hold slack, extracted parasitics | 0 ns or more | +0.102 ns at fast in every mode | sign-off `slack` |
-| Slack with the metal fill | 0 ns or more | func setup +0.748 ns, hold +0.094 ns; shift and capture setup +0.624 ns | `make fill-timing` |
-| Residual latency | 9 cycles or fewer | 6 on the RTL and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
+| Power, workload window | 28.0 mW or less (2.0: 37.2 mW) | 23.718 mW; clock network 7.20 mW | sign-off `power`, `goals`; [runs/power_2p1.rst](runs/power_2p1.rst) |
+| Power, update on (echo run, 515285.828 to 2051182.044 ns) | at least 10% below 2.0's 42.788 mW; update lane with its clock branch at least 30% below | 32.343 mW (-24.4%); update lane 6.574 against 10.355 mW (-36.5%) | sign-off `power`, `goals`; `make power-breakdown` |
+| Power, memory self-test | not above 2.0's 67.8 mW | 53.031 mW | sign-off `power`, `goals` |
+| Function against 2.0 | every output and tap memory write equal, `REVISION` aside | 11 of 11 runs equal | `make trace-compare`, `make trace-selftest` |
+| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.862 ns at slow (2.0: +1.003); shift and capture +1.389 ns | sign-off `slack` |
+| Hold slack, extracted parasitics | 0 ns or more | +0.093 ns at fast in every mode (2.0: +0.102) | sign-off `slack` |
+| Slack with the metal fill | 0 ns or more | func setup +0.479 ns, hold +0.099 ns; shift and capture setup +0.682 ns | `make fill-timing` |
+| Residual latency | 9 cycles or fewer | 6 | sign-off `bench`, `gatesim` |
 | Symbol interval per mode | 26,112 cycles or fewer | 26,112 | sign-off `bench`, `gatesim` |
-| `REVISION` | reads 0x20, status 0, in every reset state; a write ends with status 1 | 50 reads and 16 writes pass on the RTL and both netlists; 4 planted faults caught | sign-off `bench`, `gatesim`, `faults` |
-| Memory self-test | every memory and port passes in 17,696 cycles; each fault caught with its fail bit and first failure | passes in 153.9 us on the RTL and both netlists; 14 fault tests pass; 8 planted faults caught | sign-off `bench`, `gatesim`, `faults` |
-| Testbench, mutants, coverage | every run; 85% and 70%; 90% | 11 of 11 runs; 26 of 30 and 19 of 20; 99.5% of lines, 98.7% of branches | sign-off `bench`, `mutants`, `coverage` |
-| No control output unknown after reset | four-state run passes | passes, and the patched copy fails | `make xcheck` |
+| `REVISION` | reads 0x21, status 0, in every reset state; a write ends with status 1 | the revision run passes on the RTL and both netlists; 4 planted faults caught | sign-off `bench`, `gatesim`, `faults` |
+| Memory self-test | every memory and port passes in 17,696 cycles | passes on the RTL and both netlists; 8 planted faults caught | sign-off `bench`, `gatesim`, `faults` |
+| Testbench, mutants, coverage | every run; 85% and 70%; 90% | 11 of 11 runs; 25 of 30 (open) and 15 of 20; 99.4% of lines, 96.7% of branches | sign-off `bench`, `mutants`, `coverage` |
+| No control output unknown after reset | four-state run passes | 146,386 cycles, 0 unknown outputs | `make xcheck` |
 | Equivalence | every compare point proved | final netlist = synthesized netlist; final netlist = RTL | sign-off `equiv`, `make final-equivalence` |
-| Scan chains | 8, within 10% of each other | 1,078 to 1,079 flops, 7 lockup latches; shift passes on 8 of 8 chains | `make final-check`, `make scan-shift` |
+| Scan chains | 8, within 10% of each other | 1,078 to 1,079 flops; shift passes on 8 of 8 chains | `make final-check`, `make scan-shift` |
 | Capture simulation | every captured bit equals the reference | 18 captures, 142,650 bits compared, 12,672 masked, 0 differ | `make capture` |
-| Static IR drop per rail | 36 mV or less | VDD 2.77 mV, VSS 2.10 mV; in the memory self-test 4.50 and 3.35 mV | sign-off `ir` |
-| DC electromigration | within the technology LEF's limits | worst 0.174 of the limit; 0.301 in the memory self-test | `make em-check` |
-| Power | recorded | 37.2 mW on the workload (clock network 11.7 mW); 67.8 mW in the memory self-test | sign-off `power`, [runs/power_2p0.rst](runs/power_2p0.rst) |
-| Die area | 8,726,116 um2 or less | 2954 um square, 57.3% of the L used | sign-off `goals`, `make final-check` |
+| Static IR drop per rail | 36 mV or less | VDD 1.77 mV, VSS 1.39 mV; update on 2.35 mV; self-test 3.48 mV | sign-off `ir` |
+| DC electromigration | within the technology LEF's limits | worst 0.164 of the limit on the workload | `make em-check` |
+| Die area | 8,726,116 um2 or less | 2954 um square, 57.1% of the L used | sign-off `goals`, `make final-check` |
 | Notch free of cells and wires | nothing inside | passes | `make final-check` |
-| Bus plan for every bus over 1 mm | all listed and met | 62 buses, none failing | `make bus-plan`, [runs/bus_plan.rst](runs/bus_plan.rst) |
-| Clock trees | recorded | `clk` skew 0.322 ns at slow, SRAM lead 0.43 to 0.60 ns | `make clock-report`, [runs/clock_tree.rst](runs/clock_tree.rst) |
-| Spare cells | about 64 groups, 1.2% of the cell area, 150 um reach | 77 groups, 847 cells, 1.20%; farthest logic cell 315 um | [doc/spare_cells.rst](doc/spare_cells.rst) |
-| Cells | about 32,000 (estimate); size check 1.5 x 64,000 | 48,463 synthesized, 64,996 placed | sign-off `size`, `placement` |
-| Crossings, antennas, LVS | pass | pass; the 28 output pad nets pass with the pads' gate area | sign-off `crossings`, `antenna`, `lvs`; `make pad-antenna` |
-| DRC | no marker | none with the kit's standard rules; none with the extra rules on the rebuilt release layout (982 Pad.fR markers inside the kit's pad cells, not counted; 4e36426) | sign-off `drc`; `make drc-extra` |
+| Bus plan for every bus over 1 mm | all listed and met | 55 buses, none failing | `make bus-plan` |
+| Clock trees | recorded against 2.0 | `clk` skew 0.374 ns at slow (0.322), SRAM lead 0.42 to 0.62 ns (0.43 to 0.60), 397 cells before the gates (652) | `make clock-report`, [runs/layout_2p1.rst](runs/layout_2p1.rst) |
+| Spare cells | 150 um reach outside the pin channels | 91 groups, 1.42% of the cell area; farthest cell 142.3 um, in a pin channel 267.5 um | `make final-check` |
+| Global routing | no gcell edge over its capacity | 666 edges over the derated capacity, each explained by place | [runs/layout_2p1.rst](runs/layout_2p1.rst) |
+| Cells | about 32,000 (estimate); size check 1.5 x 64,000 | 48,680 synthesized, 65,307 placed | sign-off `size`, `placement` |
 | Hand-off views | every view agrees with the layout | 7 of 7 | `make handoff-check` |
-| Earlier releases | rebuilt to their checksums | 1.0, 1.1 and 1.2, each by its own commit | `make release-1.0`, `release-1.1`, `release-1.2` |
+| Earlier releases | rebuilt to their checksums | 1.0, 1.1, 1.2 and 2.0, each by its own commit | `make release-1.0` to `release-2.0` |
 
 ## Releases
 
@@ -58,8 +64,9 @@ figure of 1.0, 1.1 and 1.2 beside its run, are in
 | 1.1 | bd0e0e9 | ECO: `REVISION`, spare cells, `conv_clk` buffer | `SIGNOFF PASS` with `frozen`, every own check | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 95da881 | mode `capture`; the 1.1 layout | `SIGNOFF PASS` in three modes, every own check | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 2.0 | 698fb52 | memory self-test, `REVISION` 0x20, new layout of the 1.x floorplan | `SIGNOFF PASS` in three modes and over the self-test, every own check | [runs/release_2_0.rst](runs/release_2_0.rst) |
+| 2.1 | a51a04b | power recovery: clock gates on rarely changing banks, clock tree rebuilt, `REVISION` 0x21 | not signed off: `SIGNOFF FAIL` on `mutants` (open row) and `record` (2.1 figures recorded since); 28 checks passed | [runs/release_2_1.rst](runs/release_2_1.rst) |
 
-`rtl/`, `tb/` and `constraints/` hold release 2.0. Each earlier release is
+`rtl/`, `tb/` and `constraints/` hold release 2.1. Each earlier release is
 built by its own commit in a git worktree under `build/releases/`, and its
 final DEF must equal the checksum in [releases/](releases/).
 
@@ -72,13 +79,14 @@ The test command, as CI runs it from [.ci/run](.ci/run), is:
 It runs lint, the revision self-test, the sign-off checks of the lock, design,
 testbench, coverage, mutants and planted faults, synthesis, the layout through
 detailed placement with its equivalence, early and floorplan checks, the scan
-shift and capture simulations and the self-tests of the own checks, and ends
-with a count of passed and failed steps. CI on a clean clone of 162de1d with
-an empty HOME ended 18 passed, 0 failed, in 35.4 minutes
-([runs/runs.csv](runs/runs.csv), `ci_2p0_162de1d`).
+shift and capture simulations, the trace compare with release 2.0 and its
+self-test, the update window check and the self-tests of the own checks, and
+ends with a count of passed and failed steps. CI on a clean clone of a51a04b
+with an empty HOME, beside the release run, ended 21 passed, 0 failed, in 67.5
+minutes ([runs/runs.csv](runs/runs.csv), `ci_2p1_a51a04b`).
 
-The full run, which empties `build/`, rebuilds 1.0, 1.1 and 1.2, lays out
-`rtl/` and signs it off with every own check, is:
+The full run, which empties `build/`, rebuilds 1.0, 1.1, 1.2 and 2.0, lays out
+`rtl/` and signs it off over the three power windows with every own check, is:
 
     make signoff SIGNOFF_FLAGS=--release
 
@@ -125,37 +133,54 @@ Closed:
 
 - releases 1.0, 1.1, 1.2 and 2.0, each with `SIGNOFF PASS` at the release
   bars and every own check passing ([doc/releases.rst](doc/releases.rst)),
-- the testbench takes the expected `REVISION` from the bench defines of
-  `design.json` and stops without them; `make revision-selftest` sees the
-  revision run fail without them and with a wrong value, and the sign-off
-  `bench`, `gatesim` and `faults` pass on the rebuilt 2.0 layout (4e36426),
-- the power breakdown of 2.0 by unit, group and clock branch, with the five
-  largest reducible parts ([runs/power_2p0.rst](runs/power_2p0.rst)),
-- the kit's extra DRC rules on the rebuilt release layout: no marker counted,
-  in 3 hours 12 minutes alone on the machine
-  ([runs/handoff_2p0.rst](runs/handoff_2p0.rst), Extra DRC rules).
+- the 2.1 RTL: gates on the update pipeline, the MAC lane operand, product and
+  accumulator, the FFT butterfly, address and frame registers, and the banks of
+  the mapper, demapper, canceller, bit table ports and register file
+  ([doc/units/clock_gating.rst](doc/units/clock_gating.rst)), equal to 2.0 in
+  every output and tap memory write of the eleven bench runs,
+- the three power windows of 2.1 within their bounds, and the update lane with
+  its clock branch 36.5% below 2.0 over the update window
+  ([runs/power_2p1.rst](runs/power_2p1.rst)),
+- the 2.1 layout: setup and hold positive in every mode at every corner, also
+  with the fill, every logic cell outside the pin channels within 150 um of a
+  spare group, 397 clock cells before the gates instead of 652
+  ([runs/layout_2p1.rst](runs/layout_2p1.rst)),
+- every own check on the layout of a51a04b, and CI on a clean clone of a51a04b.
 
 Open:
 
-- `fill_timing` ('tool:' in [signoff/pending](signoff/pending)): the sign-off
-  extraction leaves out the metal fill, so `make fill-timing` stands in and
-  passes (row above).
+- `sourwood_2p1:mutants:all` ([signoff/pending](signoff/pending)): the
+  all-module mutant draw of the 2.1 RTL catches 25 of 30 with the locked chip
+  bench alone, against a bar of 26. The edits moved the draw, the bench is
+  locked, and neither the draw nor the design changes for a survivor. The
+  trace compare with 2.0 catches survivor 9; the others change no output and
+  no tap write in any run ([doc/verification.rst](doc/verification.rst),
+  Surviving mutants of release 2.1),
+- `fill_timing` ('tool:'): the sign-off extraction leaves out the metal fill,
+  tried again on the 2.1 layout with the same result, so `make fill-timing`
+  stands in and passes,
+- the release itself: the release run on a51a04b ended `SIGNOFF FAIL` on
+  `mutants` (row above) and on `record`, since `runs/signoff.csv` held no 2.1
+  figures; they were recorded afterwards with `--record` on the same layout
+  (a8880a0), and a release run on that commit has not been made,
+- the kit's extra DRC rules were not run on the 2.1 layout (about three hours
+  alone).
 
 Known weaknesses, none of which a check fails (details in
 [doc/releases.rst](doc/releases.rst)):
 
-- the farthest logic cell is 315 um from a spare group, against the planned
-  150 um reach,
+- the global router reports 666 gcell edges over their derated capacity (594
+  in 2.0), all with free tracks, most in and beside the 43 um receive buffer
+  channel; detailed routing ends clean,
+- the farthest logic cell in a pin channel is 267.5 um from a spare group,
+  since no group fits in a channel,
 - the macros' functional inputs are observed by neither the memory self-test
   nor a scan capture, and stuck-at fault coverage is not known,
-- two wrapper mutants survive: a read data register loaded on more cycles
-  than needed changes no output,
-- the bench's eleven runs take 70 to 86 s in the sign-off's count, above
-  its guide of 40 s, since the self-test's clock gates slow the simulator,
-- the global router reports 594 gcell edges over their derated capacity,
-  each with free tracks left; detailed routing ends clean,
-- the fill timing grounds the fill, and the kit's antenna deck was not run
-  on the GDS,
-- the update lane takes 9.6 mW of the 37.2 mW while the workload never turns
-  the LMS update on ([runs/power_2p0.rst](runs/power_2p0.rst)),
+- the bench's eleven runs take about 90 s in the sign-off's count, above its
+  guide of 40 s,
+- the host FIFO pointers and the converter port stay on the free-running clock
+  (about 0.7 mW), and the update lane keeps its sweep, ring and port B
+  registers there by the plan (1.38 mW),
+- the fill timing grounds the fill, and the kit's antenna deck was not run on
+  the GDS,
 - the cell count is about 1.5 times the estimate of 32,000.
