@@ -63,3 +63,5 @@ slack_2p1_a51a04b,signoff --only slack and electrical on the layout of a51a04b: 
 power_2p1_a51a04b,signoff power and ir on the layout of a51a04b: workload 23.718 mW; update window 32.343 mW; memory self-test 53.031 mW,,,,,,,,,a51a04b
 fill_retry_2p1_a51a04b,signoff --only parasitics on the layout of a51a04b with its 1523492 fill rectangles in FILLS: the three SPEFs equal those without (date line aside),,,,,,,,,a51a04b
 ci_2p1_a51a04b,ci: 21 passed 0 failed in 4052 s (clean clone; empty HOME; beside the release run),,,,,,,,,a51a04b
+release_2p1_a51a04b,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (28 passed; failed mutants and record); releases 1.0 to 2.0 equal their checksums,0.862,0.000,0.093,666,0,,,,a51a04b
+record_2p1_a8880a0,signoff --record with the checks of the recorded figures on the layout of a51a04b; then record 21 of 21 against it on the release run's layout,,,,,,,,,a8880a0
