@@ -482,7 +482,9 @@ tap memories.
        taps 0 to T-1, of which the filter uses bits [31:16] (Q1.15)
    * - 0x2000 + 0x100 m + k
      - Bit table of mode m, tone k
-     - [3:0] bits on the tone (0 to 10, above 10 reads as 0), [25:16] gain
+     - [3:0] bits on the tone (0 to 10; the mapper, demapper and canceller
+       take a larger value as 0, and a read returns it as written), [25:16]
+       gain
    * - 0x3000 + 0x200 r + 2k + h
      - Canceller row r, tone k, half h
      - h = 0 holds C_r0 and h = 1 holds C_r1, each I in [15:0] and Q in

@@ -94,8 +94,9 @@ outputs are one-cycle pulses that set the sticky STATUS bits in ``regs``.
 Formats
 -------
 
-A bit table word holds the bit count b in bits 3:0 (a value above 10 reads
-as 0) and the gain g in bits 25:16. Tone 0 never carries data. A tone splits
+A bit table word holds the bit count b in bits 3:0 and the gain g in bits
+25:16. The mapper, demapper and canceller take a count above 10 as 0, and a
+ring read returns it as written. Tone 0 never carries data. A tone splits
 its bits into ``bI = ceil(b/2)`` bits for I and ``bQ = floor(b/2)`` for Q. On
 an axis with n bits and value v, the level is ``L = 2v - (2^n - 1)``, so
 ``L = 0`` when n is 0.
@@ -422,7 +423,7 @@ through the table bus.
      - Cases
      - Checks
    * - ``tb_mapper``
-     - 6 symbols: mixed tables with 11 to 15 bits read as 0 and odd counts,
+     - 6 symbols: mixed tables with 11 to 15 bits taken as 0 and odd counts,
        all tones at 10 bits (P = 635), sparse, B < 16, two with underrun
      - both work halves word for word, drain halves untouched, N, underrun
        pulses, no pop from an empty FIFO
