@@ -801,9 +801,9 @@ back about 30 cycles later. A ring write to that tone inside this window is
 lost when the row is updated. A row that is not updated (``xt_en`` clear, or no
 bits on the tone in that mode) is not written back, so a ring write to it is
 kept. Outside the window either order gives the written value. The canceller
-samples ``xt_en`` and ``XT_MU`` when its job starts, so a change takes effect
-from the next symbol period. Coefficients are written with ``xt_en`` clear
-when the written value must stand.
+samples ``xt_en`` and ``XT_MU`` when its step starts, after both receive FFTs
+of the job, so a change applies from the next such step. Coefficients are
+written with ``xt_en`` clear when the written value must stand.
 
 Symbol buffer halves
 ~~~~~~~~~~~~~~~~~~~~
