@@ -484,7 +484,8 @@ tap memories.
      - Bit table of mode m, tone k
      - [3:0] bits on the tone (0 to 10; the mapper, demapper and canceller
        take a larger value as 0, and a read returns it as written), [25:16]
-       gain
+       gain. On a tone with 9 or 10 bits the gain must not exceed 747
+       (31 x gain below 23,170), or the transmit IFFT can saturate
    * - 0x3000 + 0x200 r + 2k + h
      - Canceller row r, tone k, half h
      - h = 0 holds C_r0 and h = 1 holds C_r1, each I in [15:0] and Q in
