@@ -421,8 +421,8 @@ metal-only change can set another value by moving one connection a bit.
      - RX_OFFSET
      - RW
      - 0
-     - [9:0] receive window offset, 0 to 543. A write of any larger value is
-       refused
+     - [9:0] receive window offset, 0 to 543. A write is refused when the
+       whole word is above 543
    * - 0x0008
      - LAT_MAX
      - WC
@@ -439,21 +439,22 @@ metal-only change can set another value by moving one connection a bit.
      - W
      - 0
      - bit 0 start: a write with bit 0 set starts the memory self-test
-       unless it is refused (Memory self-test). Other bits are ignored.
-       Reads 0
+       unless it is refused (Memory self-test). Reads 0
    * - 0x000B
      - MEMTEST_STATUS
      - RO
      - 0
      - bit 0 busy, bit 1 done, bit 2 pass, [27:16] fail bit of memory 0 to
-       11. Other bits read 0
+       11
    * - 0x000C
      - MEMTEST_FAIL
      - RO
      - 0
      - first failure of the last test: [8:0] address, [12:9] march element
        (0 to 12), bit 13 port (0 port A or the single port, 1 port B),
-       [19:16] memory number, bit 31 valid. Other bits read 0
+       [19:16] memory number, bit 31 valid
+
+Bits outside the fields listed are ignored by a write and read 0.
 
 The three ``MEMTEST`` registers are new in release 2.0. A write to
 ``MEMTEST_STATUS`` or ``MEMTEST_FAIL`` ends with status 1 and changes
