@@ -271,10 +271,11 @@ gap, one every 64 ``rck`` cycles.
      - Number of chips still to pass
    * - 55:54
      - status
-     - 0 ok, 1 error, 2 busy
+     - 0 ok, 1 error, 2 busy. Set in a response. A request's status is not
+       read
    * - 53:48
      - 0
-     -
+     - Sent as 0. Passed on unchanged, in a response too
    * - 47:32
      - address
      -
