@@ -143,7 +143,9 @@ Mode flag
 
 The slot position decides the mode of an ADC word. When ``adc_mode`` differs
 from the mode of the period, the word is still used as that mode's sample and
-the sticky bit ``STATUS.adc_flag_err`` is set.
+the sticky bit ``STATUS.adc_flag_err`` is set. The check also applies in the
+first periods after a reset of the ``clk`` domain, so
+``STATUS.adc_flag_err`` can be set there.
 
 Writing 1 to ``CTRL.realign`` toggles the realign flip F at the next
 converter period boundary, which moves mode 0 to the other converter period.
