@@ -143,7 +143,9 @@ Mode flag
 
 The slot position decides the mode of an ADC word. When ``adc_mode`` differs
 from the mode of the period, the word is still used as that mode's sample and
-the sticky bit ``STATUS.adc_flag_err`` is set.
+the sticky bit ``STATUS.adc_flag_err`` is set. The check also applies in the
+first periods after a reset of the ``clk`` domain, so
+``STATUS.adc_flag_err`` can be set there.
 
 Writing 1 to ``CTRL.realign`` toggles the realign flip F at the next
 converter period boundary, which moves mode 0 to the other converter period.
@@ -271,10 +273,11 @@ gap, one every 64 ``rck`` cycles.
      - Number of chips still to pass
    * - 55:54
      - status
-     - 0 ok, 1 error, 2 busy
+     - 0 ok, 1 error, 2 busy. Set in a response. A request's status is not
+       read
    * - 53:48
      - 0
-     -
+     - Sent as 0. Passed on unchanged, in a response too
    * - 47:32
      - address
      -
@@ -421,8 +424,8 @@ metal-only change can set another value by moving one connection a bit.
      - RX_OFFSET
      - RW
      - 0
-     - [9:0] receive window offset, 0 to 543. A write of any larger value is
-       refused
+     - [9:0] receive window offset, 0 to 543. A write is refused when the
+       whole word is above 543
    * - 0x0008
      - LAT_MAX
      - WC
@@ -439,21 +442,22 @@ metal-only change can set another value by moving one connection a bit.
      - W
      - 0
      - bit 0 start: a write with bit 0 set starts the memory self-test
-       unless it is refused (Memory self-test). Other bits are ignored.
-       Reads 0
+       unless it is refused (Memory self-test). Reads 0
    * - 0x000B
      - MEMTEST_STATUS
      - RO
      - 0
      - bit 0 busy, bit 1 done, bit 2 pass, [27:16] fail bit of memory 0 to
-       11. Other bits read 0
+       11
    * - 0x000C
      - MEMTEST_FAIL
      - RO
      - 0
      - first failure of the last test: [8:0] address, [12:9] march element
        (0 to 12), bit 13 port (0 port A or the single port, 1 port B),
-       [19:16] memory number, bit 31 valid. Other bits read 0
+       [19:16] memory number, bit 31 valid
+
+Bits outside the fields listed are ignored by a write and read 0.
 
 The three ``MEMTEST`` registers are new in release 2.0. A write to
 ``MEMTEST_STATUS`` or ``MEMTEST_FAIL`` ends with status 1 and changes
@@ -482,7 +486,10 @@ tap memories.
        taps 0 to T-1, of which the filter uses bits [31:16] (Q1.15)
    * - 0x2000 + 0x100 m + k
      - Bit table of mode m, tone k
-     - [3:0] bits on the tone (0 to 10, above 10 reads as 0), [25:16] gain
+     - [3:0] bits on the tone (0 to 10; the mapper, demapper and canceller
+       take a larger value as 0, and a read returns it as written), [25:16]
+       gain. On a tone with 9 or 10 bits the gain must not exceed 747
+       (31 x gain below 23,170), or the transmit IFFT can saturate
    * - 0x3000 + 0x200 r + 2k + h
      - Canceller row r, tone k, half h
      - h = 0 holds C_r0 and h = 1 holds C_r1, each I in [15:0] and Q in
@@ -799,9 +806,9 @@ back about 30 cycles later. A ring write to that tone inside this window is
 lost when the row is updated. A row that is not updated (``xt_en`` clear, or no
 bits on the tone in that mode) is not written back, so a ring write to it is
 kept. Outside the window either order gives the written value. The canceller
-samples ``xt_en`` and ``XT_MU`` when its job starts, so a change takes effect
-from the next symbol period. Coefficients are written with ``xt_en`` clear
-when the written value must stand.
+samples ``xt_en`` and ``XT_MU`` when its step starts, after both receive FFTs
+of the job, so a change applies from the next such step. Coefficients are
+written with ``xt_en`` clear when the written value must stand.
 
 Symbol buffer halves
 ~~~~~~~~~~~~~~~~~~~~
