@@ -11,6 +11,7 @@ module echo_tb;
   localparam int LAST_READ = 8 + ECHO_TAPS - 1;
   localparam int RUN_CYCLE = 48 * RUN_PERIOD;
   localparam int END_CYCLE = 48 * (RUN_PERIOD + SLOTS);
+  localparam int TEST_CYCLES = 2_000_000;   // the tests after the run
 
   // CLOCK, DIVIDER AND RESET
   // Cycle 0 is the first cycle out of reset and the first cycle of a mode 0 slot.
@@ -46,6 +47,8 @@ module echo_tb;
   logic [15:0] tbl_addr = 16'd0;
   logic [31:0] tbl_wdata = 32'd0;
   logic        lat_max_clear = 1'b0;
+  logic [9:0]  rx_offset = 10'(RX_OFFSET);
+  logic        refill_done [2] = '{1'b0, 1'b0};
 
   logic [5:0]  slot0, slot1;
   logic [13:0] adc_word_0, adc_word_1;
@@ -95,8 +98,8 @@ module echo_tb;
     .run             (run),
     .adc_data        (adc_data),
     .adc_mode        (adc_mode),
-    .ifft_done_0     (ifft_done_0),
-    .ifft_done_1     (ifft_done_1),
+    .ifft_done_0     (ifft_done_0 | refill_done[0]),
+    .ifft_done_1     (ifft_done_1 | refill_done[1]),
     .tx0_rdata       (tx_rdata[0]),
     .tx1_rdata       (tx_rdata[1]),
     .slot0           (slot0),
@@ -317,7 +320,7 @@ module echo_tb;
     .last_tap_3       (last_tap[3]),
     .tx_index_0       (tx_index_0),
     .tx_index_1       (tx_index_1),
-    .rx_offset        (10'(RX_OFFSET)),
+    .rx_offset        (rx_offset),
     .lat_max_clear    (lat_max_clear),
     .residual_0       (residual[0]),
     .residual_1       (residual[1]),
@@ -532,6 +535,351 @@ module echo_tb;
     result = tap_tbl_rdata;
   endtask
 
+  // TESTS AFTER THE RUN
+  // Each test counts its own mismatches and prints the first 12, or the first 4 of each trial.
+  localparam int SYMBOL = 544;
+  localparam int NONE = -1000000;
+
+  string test_names [$];
+  int    test_misses [$];
+  int    misses = 0;
+  int    printed = 0;
+  int    print_limit = 12;
+
+  task automatic miss(input string message);
+    errors++;
+    misses++;
+    printed++;
+    if (printed <= print_limit) $display("MISMATCH cycle %0d: %s", cycle, message);
+  endtask
+
+  task automatic begin_test(input string name);
+    test_names.push_back(name);
+    misses = 0;
+    printed = 0;
+    print_limit = 12;
+    $display("TEST %s from cycle %0d", name, cycle);
+  endtask
+
+  task automatic begin_trial(input string description);
+    printed = 0;
+    print_limit = 4;
+    $display("TEST %s: %s", test_names[$], description);
+  endtask
+
+  task automatic end_test();
+    $display("TEST %s to cycle %0d: %0d mismatches", test_names[$], cycle, misses);
+    test_misses.push_back(misses);
+  endtask
+
+  // TRANSMIT DRAIN CHECK
+  // A model of each mode's index and drain half follows the launches from the first one seen. Once the model
+  // has passed index 0, every launch must send the word that its index names in the drain half. The bench
+  // marks the work half written 200 cycles after every swap, as the IFFT would.
+  logic        tx_check = 1'b0;
+  int          model_index [2];
+  logic        model_half [2];
+  logic        model_synced [2] = '{1'b0, 1'b0};
+  logic        model_data [2] = '{1'b0, 1'b0};
+  int          symbol_swaps [2] = '{0, 0};
+  int          refill_wait [2] = '{0, 0};
+  int          swap_slot [2] = '{-1, -1};
+  logic [13:0] previous_word [2];
+  int          resync_request [2] = '{0, 0};
+  int          resync_done [2] = '{0, 0};
+
+  function automatic logic [13:0] dac_word(input int mode, input logic half, input int index);
+    int          sample;
+    logic [8:0]  position;
+    logic [63:0] word;
+    logic [15:0] value;
+    sample = index < 32 ? 480 + index : index - 32;
+    for (int i = 0; i < 9; i++) position[i] = 1'(sample >> (8 - i));
+    word  = tx_buffer[512 * mode + 256 * int'(half) + int'(position[8:1])];
+    value = position[0] ? word[47:32] : word[15:0];
+    if (!value[15] && value[14:13] != 2'b00) return 14'h1FFF;
+    if (value[15] && value[14:13] != 2'b11) return 14'h2000;
+    return value[13:0];
+  endfunction
+
+  always @(posedge clk) begin
+    for (int mode = 0; mode < 2; mode++) begin
+      logic        load;
+      logic        swap;
+      logic [9:0]  index;
+      logic        half;
+      logic [13:0] expected;
+      load  = mode == 0 ? dac_load_0 : dac_load_1;
+      swap  = mode == 0 ? tx_swap_0 : tx_swap_1;
+      index = mode == 0 ? tx_index_0 : tx_index_1;
+      half  = mode == 0 ? tx_drain_half_0 : tx_drain_half_1;
+      refill_done[mode] <= 1'b0;
+      if (!tx_check) begin
+        model_synced[mode] = 1'b0;
+        model_data[mode]   = 1'b0;
+      end else begin
+        if (swap) begin
+          symbol_swaps[mode]++;
+          refill_wait[mode] = 200;
+          if (swap_slot[mode] < 0) swap_slot[mode] = mode == 0 ? int'(slot0) : int'(slot1);
+        end else if (refill_wait[mode] > 0) begin
+          refill_wait[mode]--;
+          if (refill_wait[mode] == 0) refill_done[mode] <= 1'b1;
+        end
+
+        // A resync request starts the model again from the design's index and half, so that a half drained out
+        // of turn fails only its own trial.
+        if (load && (!model_synced[mode] || resync_done[mode] != resync_request[mode])) begin
+          model_synced[mode] = 1'b1;
+          resync_done[mode]  = resync_request[mode];
+          model_index[mode]  = int'(index);
+          model_half[mode]   = half;
+          symbol_swaps[mode] = 0;
+        end else if (load) begin
+          model_index[mode] = (model_index[mode] + 1) % SYMBOL;
+          if (model_index[mode] == 0) begin
+            if (symbol_swaps[mode] != 1) begin
+              miss($sformatf("tx_swap_%0d pulsed %0d times in the symbol before the launch of index 0", mode,
+                             symbol_swaps[mode]));
+            end
+            symbol_swaps[mode] = 0;
+            model_half[mode]   = ~model_half[mode];
+            model_data[mode]   = 1'b1;
+          end
+          if (int'(index) != model_index[mode]) begin
+            miss($sformatf("mode %0d launched index %0d, expected %0d", mode, index, model_index[mode]));
+          end
+          if (half != model_half[mode]) begin
+            miss($sformatf("mode %0d index %0d drained from half %0d, expected %0d", mode, model_index[mode], half,
+                           model_half[mode]));
+          end
+          if (model_data[mode]) begin
+            expected = dac_word(mode, model_half[mode], model_index[mode]);
+            if (dac_data != expected) begin
+              miss($sformatf("mode %0d index %0d: DAC %h, expected %h%s", mode, model_index[mode], dac_data, expected,
+                             dac_data == previous_word[mode] ? ", the word of the index before again" : ""));
+            end
+          end
+        end
+        if (load) previous_word[mode] = dac_data;
+      end
+    end
+  end
+
+  // RECEIVE FILL CHECK
+  // A fill half swaps only after a write of point 511 that brings the writes into it since its last swap to
+  // 512 or more, and then always. No write goes to the half handed to the engine at the last swap, and every
+  // symbol that starts after the last RX_OFFSET write holds points 0 to 511 in order. The check arms at the
+  // first swap of each mode.
+  logic rx_check = 1'b0;
+  int   rx_change_cycle = NONE;
+  logic rx_armed [2] = '{1'b0, 1'b0};
+  logic handed_half [2];
+  int   fill_writes [2];
+  int   last_rx_swap [2];
+  logic swap_due [2] = '{1'b0, 1'b0};
+  logic whole [2] = '{1'b0, 1'b0};
+  int   next_point [2];
+  int   rx_swaps_since [2] = '{0, 0};
+  int   last_point [2] = '{-1, -1};
+  int   first_point_after [2] = '{-1, -1};
+  int   last_point_before [2] = '{-1, -1};
+
+  always @(posedge clk) begin
+    for (int mode = 0; mode < 2; mode++) begin
+      int point;
+      if (!rx_check) begin
+        rx_armed[mode] = 1'b0;
+        swap_due[mode] = 1'b0;
+      end else begin
+        if (swap_due[mode] && !rx_swap[mode]) begin
+          miss($sformatf("no receive swap of mode %0d after point 511 with %0d points written since its last swap",
+                         mode, fill_writes[mode]));
+        end
+        swap_due[mode] = 1'b0;
+
+        if (rx_conv_req[mode]) begin
+          point = 2 * int'(rx_conv_addr[mode][7:0]) + int'(rx_conv_bm[mode][32]);
+          if (first_point_after[mode] < 0) first_point_after[mode] = point;
+          last_point[mode] = point;
+          if (rx_armed[mode]) begin
+            fill_writes[mode]++;
+            if (rx_conv_addr[mode][8] == handed_half[mode]) begin
+              miss($sformatf("mode %0d wrote point %0d into half %0d, which its last swap handed to the engine", mode,
+                             point, handed_half[mode]));
+            end
+            if (whole[mode] && point != next_point[mode]) begin
+              miss($sformatf("mode %0d wrote point %0d where point %0d was due", mode, point, next_point[mode]));
+            end
+            next_point[mode] = point + 1;
+            swap_due[mode]   = point == 511 && fill_writes[mode] >= 512;
+          end
+        end
+
+        if (rx_swap[mode]) begin
+          if (rx_armed[mode]) begin
+            if (fill_writes[mode] < 512) begin
+              miss($sformatf("receive swap of mode %0d after %0d points written since its last swap, 512 needed", mode,
+                             fill_writes[mode]));
+            end
+            if (cycle - last_rx_swap[mode] < 512 * 48) begin
+              miss($sformatf("receive swap of mode %0d %0d slots after its previous one", mode,
+                             (cycle - last_rx_swap[mode]) / 48));
+            end
+            if (last_point[mode] != 511) begin
+              miss($sformatf("receive swap of mode %0d after a write of point %0d", mode, last_point[mode]));
+            end
+            if (whole[mode] && next_point[mode] != 512) begin
+              miss($sformatf("receive symbol of mode %0d ended at point %0d", mode, next_point[mode] - 1));
+            end
+          end
+          rx_armed[mode]     = 1'b1;
+          handed_half[mode]  = ~rx_fill_half[mode];
+          fill_writes[mode]  = 0;
+          last_rx_swap[mode] = cycle;
+          whole[mode]        = cycle > rx_change_cycle;
+          next_point[mode]   = 0;
+          rx_swaps_since[mode]++;
+        end
+      end
+    end
+  end
+
+  task automatic wait_rx_swap(input int mode, output int at);
+    do @(negedge clk); while (!rx_swap[mode]);
+    at = cycle;
+  endtask
+
+  // The receive tests need mode 1 to reach every transmit index 24 cycles before mode 0. Just after a launch
+  // of mode 0 the lead of mode 1 is 48 (tx_index_1 - tx_index_0) + 24 cycles, and each realign moves it by 48:
+  // down at a boundary that ends slot cycle 47 of mode 1, up at one that ends its cycle 23.
+  task automatic lead_mode1();
+    int lead;
+    forever begin
+      do @(negedge clk); while (!dac_load_0);
+      lead = 48 * ((int'(tx_index_1) - int'(tx_index_0) + SYMBOL + SYMBOL / 2) % SYMBOL - SYMBOL / 2) + 24;
+      if (lead == 24) break;
+      do @(negedge clk); while (slot1 != (lead > 24 ? 6'd35 : 6'd11));
+      realign = 1'b1;
+      @(negedge clk);
+      realign = 1'b0;
+      repeat (96) @(negedge clk);
+    end
+  endtask
+
+  // The symbols in progress at the write are lost.
+  task automatic change_rx_offset(input int value);
+    rx_offset         = 10'(value);
+    rx_change_cycle   = cycle;
+    rx_swaps_since    = '{0, 0};
+    whole             = '{1'b0, 1'b0};
+    last_point_before = last_point;
+    first_point_after = '{-1, -1};
+  endtask
+
+  // Mode 1 leads, so an RX_OFFSET write in its slot cycle 24 falls between the two modes' receive points of
+  // one transmit index. Lowered from 89 to 32 there, after mode 1 took transmit index 31 as point 454, mode 0
+  // takes the same index as point 511 and mode 1 jumps from point 454 into the prefix of the next symbol.
+  task automatic rx_offset_lowered();
+    int at;
+    begin_test("rx_offset_lowered");
+    lead_mode1();
+    rx_check = 1'b1;
+    wait_rx_swap(1, at);
+    wait_rx_swap(0, at);
+    do @(negedge clk); while (!(tx_index_1 == 10'd32 && slot1 == 6'd24));
+    change_rx_offset(32);
+    repeat (3 * 48) @(negedge clk);
+    if (last_point_before[1] != 454 || first_point_after[1] != -1 || first_point_after[0] != 511) begin
+      miss($sformatf({"RX_OFFSET write missed the split: mode 1 wrote point %0d before it and %0d after it, ",
+                      "mode 0 %0d after it"}, last_point_before[1], first_point_after[1], first_point_after[0]));
+    end
+    while (rx_swaps_since[0] < 2 || rx_swaps_since[1] < 2) @(negedge clk);
+    end_test();
+  endtask
+
+  // Each trial raises RX_OFFSET a given number of cycles after the swap of mode 0, the later of the two modes,
+  // and ends at the second swap of each mode after the write. That swap is the base of the next trial.
+  task automatic rx_offset_raised();
+    int raise [8] = '{8, 8, 8, 8, 16, 16, 16, 16};
+    int delay [8] = '{207, 30, 120, 330, 207, 400, 550, 700};
+    int at;
+    begin_test("rx_offset_raised");
+    wait_rx_swap(1, at);
+    wait_rx_swap(0, at);
+    for (int trial = 0; trial < 8; trial++) begin
+      wait (cycle == at + delay[trial]);
+      @(negedge clk);
+      begin_trial($sformatf("RX_OFFSET %0d to %0d, %0d cycles after the swaps", rx_offset,
+                            int'(rx_offset) + raise[trial], delay[trial]));
+      change_rx_offset(int'(rx_offset) + raise[trial]);
+      while (rx_swaps_since[0] < 2 || rx_swaps_since[1] < 2) @(negedge clk);
+      at = last_rx_swap[0];
+    end
+    end_test();
+  endtask
+
+  // Realigns at pseudo-random cycles, the same in every simulator
+  task automatic realign_random();
+    int unsigned seed = 32'd20261;
+    begin_test("realign_random");
+    tx_check = 1'b1;
+    @(negedge clk);
+    ifft_done_0 = 1'b1;
+    ifft_done_1 = 1'b1;
+    @(negedge clk);
+    ifft_done_0 = 1'b0;
+    ifft_done_1 = 1'b0;
+    while (!model_data[0] || !model_data[1]) @(negedge clk);
+    for (int count = 0; count < 10; count++) begin
+      seed = seed * 32'd1664525 + 32'd1013904223;
+      repeat (2000 + int'(seed >> 8) % 24000) @(negedge clk);
+      begin_trial($sformatf("realign %0d at cycle %0d", count, cycle));
+      realign = 1'b1;
+      @(negedge clk);
+      realign = 1'b0;
+    end
+    repeat (SYMBOL * 48) @(negedge clk);
+    end_test();
+  endtask
+
+  // For each mode and each of the four period boundaries before and after its transmit swap, a realign at that
+  // boundary. The swap falls in the slot that launches index 543, at the slot cycle of the first swap seen.
+  // Trials are two symbols apart, because a half drained out of turn sends a wrong symbol after the trial.
+  task automatic wait_launch(input int mode, input int index);
+    do @(negedge clk);
+    while (!((mode == 0 ? dac_load_0 : dac_load_1) && (mode == 0 ? tx_index_0 : tx_index_1) == 10'(index)));
+  endtask
+
+  task automatic realign_at_swap();
+    int launch;
+    int swap;
+    int boundary;
+    begin_test("realign_at_swap");
+    for (int mode = 0; mode < 2; mode++) begin
+      for (int step = -4; step <= 4; step++) begin
+        if (step == 0) continue;
+        wait_launch(mode, 538);
+        wait_launch(mode, 300);
+        wait_launch(mode, 538);
+        resync_request[0]++;
+        resync_request[1]++;
+        launch   = cycle;
+        swap     = launch - 2 + 5 * 48 + swap_slot[mode];
+        boundary = swap - swap % 24 + (step > 0 ? 24 * step : 24 * (step + 1));
+        begin_trial($sformatf("mode %0d, boundary %0d cycles from the swap", mode, boundary - swap));
+        wait (cycle == boundary - 12);
+        @(negedge clk);
+        realign = 1'b1;
+        @(negedge clk);
+        realign = 1'b0;
+        wait (cycle == swap + 200);
+      end
+    end
+    repeat (SYMBOL * 48) @(negedge clk);
+    end_test();
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] value;
@@ -639,6 +987,18 @@ module echo_tb;
              latency_max[0], latency_max[1], lat_max);
     $display("checked %0d residuals, %0d DAC words, %0d receive writes, %0d taps; swaps tx %0d/%0d rx %0d/%0d",
              residual_checks, dac_checks, write_checks, tap_checks, tx_swaps[0], tx_swaps[1], rx_swaps[0], rx_swaps[1]);
+
+    // Receive window moves, then realigns
+    rx_offset_lowered();
+    rx_offset_raised();
+    rx_check = 1'b0;
+    realign_random();
+    realign_at_swap();
+    tx_check = 1'b0;
+    foreach (test_names[i]) begin
+      $display("TEST %s: %s", test_names[i], test_misses[i] == 0 ? "PASS" : $sformatf("FAIL, %0d mismatches",
+               test_misses[i]));
+    end
     if (errors != 0) begin
       $error("echo_tb ECHO_TAPS=%0d: %0d mismatches", ECHO_TAPS, errors);
     end else begin
@@ -650,7 +1010,7 @@ module echo_tb;
   initial begin
     eng_req[0] = 1'b0;
     eng_req[1] = 1'b0;
-    #(10.0 * (END_CYCLE + 20000));
+    #(10.0 * (END_CYCLE + 20000 + TEST_CYCLES));
     $fatal(1, "echo_tb timed out");
   end
 
