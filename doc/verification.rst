@@ -1353,3 +1353,91 @@ equivalent in operation for the reasons above, and mutant 29 can only be
 seen on a netlist, where the chain end is connected. None of them is proved:
 the reasons are read from the RTL, and we did not check that a run reaches
 the count pass load of mutants 2 and 101.
+
+
+Unit bench tests
+----------------
+
+Besides their model rounds, the FFT and echo unit benches hold tests of the
+way the two modes meet at a symbol boundary. The FFT bench runs them after
+its three rounds with a converter model that keeps each mode's slot,
+transmit index, receive index and halves. Mode 1 reaches every transmit
+index 24 cycles before mode 0, the transmit read of mode m is
+``conv_req[2 + m]`` in slot cycle 4 with ``tx_swap_m`` at the read of index
+0, and the receive write is ``conv_req[m]`` in slot cycle 20 with
+``rx_swap_m`` in the cycle after the write of point 511. These four requests
+are one-cycle pulses, so they can drive read and write strobe inputs of the
+engine as they are. The echo bench runs its tests after the run and the tap
+read-back, with ``RX_OFFSET`` written by the bench.
+
+Each test prints ``TEST name: PASS`` or ``FAIL`` with its own count, and the
+bench fails if any test does. The rules behind the checks are these:
+
+- A job starts on the swaps of both modes at one boundary, which are at
+  most 96 cycles apart, both made while ``run`` is set. Every such boundary
+  gets exactly one job, its work halves are the inverse of the converter
+  halves, and no converter access touches a half that a running job holds.
+- A fill half swaps after a write of point 511 exactly when 512 or more
+  points have been written into it since its last swap. No write goes into
+  the half handed over at the last swap, and every receive symbol that
+  starts after an ``RX_OFFSET`` write holds points 0 to 511 in order.
+- Every launch sends the word of its own index from the drain half, the
+  index advances by one a launch, and ``tx_swap_m`` pulses once in every
+  symbol of mode m.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 44 28
+
+   * - Test
+     - Bench
+     - Stimulus
+     - Present RTL
+   * - ``tx_run_between_swaps``
+     - fft
+     - ``run`` reaches the engine 5 cycles after the transmit swap of mode 1
+       and 19 cycles before that of mode 0. Four boundaries follow, the last
+       two with the swaps 48 and 72 cycles apart after a realign
+     - Fails. Each job pairs the swap of mode 0 with the swap of mode 1 of
+       the next boundary, 26,088 cycles later
+   * - ``rx_run_between_swaps``
+     - fft
+     - The same between the two receive swaps, with two boundaries after it
+     - Fails in the same way
+   * - ``rx_lone_swap``
+     - fft
+     - ``RX_OFFSET`` lowered by 2 between the two modes' receive points of one
+       transmit index, so that mode 0 swaps alone and mode 1 jumps over
+       index 543
+     - Fails. The next job starts on the swap of mode 1 and the lone swap
+   * - ``rx_offset_lowered``
+     - echo
+     - ``RX_OFFSET`` from 89 to 32 between the two modes' receive points of
+       transmit index 31, so that mode 0 reaches point 511 after 455 writes
+       and mode 1 jumps over it
+     - Fails. Mode 0 swaps after 455 writes
+   * - ``rx_offset_raised``
+     - echo
+     - ``RX_OFFSET`` raised by 8 at 30, 120, 207 and 330 cycles and by 16 at
+       207, 400, 550 and 700 cycles after the receive swaps, from 32 to 128
+     - Fails. Both modes swap again 8 or 16 slots after their swaps
+   * - ``realign_random``
+     - echo
+     - Ten realigns 2,000 to 26,000 cycles apart, from a fixed generator
+     - Fails. At each realign the cut mode sends the word of the index
+       before again
+   * - ``realign_at_swap``
+     - echo
+     - A realign at each of the eight period boundaries within two slots
+       before and after the transmit swap of either mode, 16 trials
+     - Fails. At the boundary 8 cycles after the swap ``tx_swap`` pulses
+       twice and the drain half goes back, at 16 cycles before it the swap is
+       skipped, and every trial repeats a word of the cut mode
+
+The FFT bench takes 4 s in the simulator and the echo bench 37 s for the
+three sizes (about 1.4 million cycles at each size). Verilator gives the
+same results, and both builds are free of warnings. We also ran the tests on a copy of the RTL with the transmit
+read moved to slot cycle 4, the 512-point rule in the residual unit and a
+sequencer that drops a swap of one mode after its second strobe without a
+swap of the other. All seven pass there, and each test fails with only its
+own part of that copy taken back.
