@@ -156,8 +156,8 @@ half of its slot. The outcome is:
 - the cut slot loses its residual, and the next slot writes the previous TEQ
   output a second time,
 - no echo tap is updated twice,
-- the transmit indices advance once per launch as before, so the transmit
-  symbols keep their length.
+- the transmit indices advance once per launch as before, and every launch
+  sends the word of its own index, so the transmit symbols keep their length.
 
 F is cleared by every reset of the ``clk`` domain.
 
@@ -224,9 +224,11 @@ reads N from the first 16 bits and pushes bytes 0 to N-1 into the receive FIFO
 in order. A count above P, which only a corrupted symbol can carry, is cut to
 P. The mapper and demapper start only at a job start, so a symbol never
 carries part of another symbol's payload. A job starts once both modes have
-swapped their halves at the symbol boundary, in either order, and only while
-``CTRL.run`` is set. After ``run`` is set the first jobs wait for the next
-swap of both modes.
+swapped their halves at one symbol boundary, in either order, and only while
+``CTRL.run`` is set. The two swaps of one boundary are less than half a symbol
+period (13,056 ``clk`` cycles) apart, and a swap that the other mode does not
+match within that time starts no job. After ``run`` is set the first jobs wait
+for the next swap of both modes.
 
 Deadlines and status
 ~~~~~~~~~~~~~~~~~~~~
@@ -813,7 +815,7 @@ written with ``xt_en`` clear when the written value must stand.
 Symbol buffer halves
 ~~~~~~~~~~~~~~~~~~~~
 
-- Each buffer has one port. The converter side takes it at slot cycle 40
+- Each buffer has one port. The converter side takes it at slot cycle 4
   (transmit) or slot cycle 20 (receive) of its mode and always wins. The
   engine side waits that cycle.
 - The converter side uses the fill or drain half and the engine the other
@@ -849,5 +851,7 @@ Receive alignment
 whole samples. It must match the remote modem's symbol timing within the part
 of the prefix that the channel does not use. Software finds it by the method in
 `Sourwood-DMT plan <plan.rst>`_ (Receive alignment). A new value applies from
-the next sample, so the receive symbol in progress can be cut short or run
-long, and its payload is not valid.
+the next sample, so the receive symbol in progress runs long and its payload
+is not valid. A receive half is handed to the engine after point 511 only once
+512 points have been written into it since it was last handed over, so a step
+back over index 543 does not end the symbol early.

@@ -265,7 +265,7 @@ and the TEQ see all 544 samples. The receive index is the transmit index of
 the same slot minus ``RX_OFFSET``, modulo 544. The residual unit drops receive
 indices 0 to 31 from the TEQ output and writes the other 512 as points 0 to
 511, one slot later at slot cycle 20. After point 511 it swaps the receive
-halves of that mode. ``RX_OFFSET`` (0 to 543) therefore sets where the
+halves of that mode, once 512 points have been written since the last swap. ``RX_OFFSET`` (0 to 543) therefore sets where the
 receive symbol window sits against the transmit symbol, and software sets it
 to the remote modem's symbol timing (see `Receive alignment`_).
 
@@ -281,11 +281,17 @@ jobs per symbol period:
 - the receive job: FFT of mode 0, FFT of mode 1, crosstalk canceller (both
   modes), demapper (both modes).
 
-A job starts once both modes have swapped the halves of its direction, in
-either order. Which mode swaps first depends on the reset release and on
-realignment, so neither swap alone marks the symbol. When the transmit job
-started on the swap of mode 1 and mode 1 swapped first, mode 0 drained the
-half that the job was still writing, and mode 0 sent broken symbols.
+A job starts once both modes have swapped the halves of its direction at one
+symbol boundary, in either order. Which mode swaps first depends on the reset
+release and on realignment, so neither swap alone marks the symbol. Each
+realign moves the two modes' boundaries one slot further apart or closer
+together, so the two swaps of one boundary are paired only when they come
+less than half a symbol period apart. A swap that the other mode does not
+match in that time starts no job, and a half that the converter has not
+filled again since the last swap is not handed to the engine. Every later job
+therefore still takes the halves of one boundary after ``run`` is set between
+the two swaps or after an ``RX_OFFSET`` step that one mode takes before the
+other.
 
 Both jobs use the one FFT datapath in the order in which they ask for it, and
 the transmit job goes first when they ask in the same cycle. Jobs start only
@@ -305,8 +311,8 @@ swap of either mode comes, it is aborted.
      - Cycles
      - Source
    * - One transform
-     - 4,714 to 4,716
-     - FFT unit bench with the converter accesses at slot cycles 20 and 40
+     - 4,715 to 4,716
+     - FFT unit bench with the converter accesses at slot cycles 20 and 4
        (4,617 without them). Budget 5,000
    * - Crosstalk canceller
      - 2,062

@@ -1183,9 +1183,13 @@ record a line:
      - ``REVISION_MAJOR`` and ``REVISION_MINOR`` of the run, and the end time.
        A trace without its end record is not compared
 
-``make trace-compare`` takes ``rtl/`` of 698fb52 with ``git archive`` and runs
-all eleven runs of ``design.json`` with ``+period_ns=8.695`` on both sides,
-with today's bench. The design description of 2.0 predates the bench defines,
+``make trace-compare`` takes ``rtl/`` of 698fb52 with ``git archive``, applies
+to it the mends of the symbol job sequencer, the converter port and the
+residual unit (``signoff/own/trace_ref_mends.patch``, the same change that
+``rtl/`` holds), and runs all eleven runs of ``design.json`` with
+``+period_ns=8.695`` on both sides, with today's bench. The mends change the
+function on purpose, so both sides carry them and the compare still isolates
+what the clock gates changed. The design description of 2.0 predates the bench defines,
 so its side gets ``REVISION_MAJOR=2`` and ``REVISION_MINOR=0`` from the make
 include, and its revision run fails if these are wrong. Every run must end in
 ``BENCH PASS`` on both sides. The 2.0 side is kept in ``build/trace/ref`` until
@@ -1365,16 +1369,15 @@ transmit index, receive index and halves. Mode 1 reaches every transmit
 index 24 cycles before mode 0, the transmit read of mode m is
 ``conv_req[2 + m]`` in slot cycle 4 with ``tx_swap_m`` at the read of index
 0, and the receive write is ``conv_req[m]`` in slot cycle 20 with
-``rx_swap_m`` in the cycle after the write of point 511. These four requests
-are one-cycle pulses, so they can drive read and write strobe inputs of the
-engine as they are. The echo bench runs its tests after the run and the tap
+``rx_swap_m`` in the cycle after the write of point 511. The echo bench runs its tests after the run and the tap
 read-back, with ``RX_OFFSET`` written by the bench.
 
 Each test prints ``TEST name: PASS`` or ``FAIL`` with its own count, and the
 bench fails if any test does. The rules behind the checks are these:
 
-- A job starts on the swaps of both modes at one boundary, which are at
-  most 96 cycles apart, both made while ``run`` is set. Every such boundary
+- A job starts on the swaps of both modes at one boundary, which are less
+  than half a symbol period (13,056 cycles) apart, both made while ``run``
+  is set. Every such boundary
   gets exactly one job, its work halves are the inverse of the converter
   halves, and no converter access touches a half that a running job holds.
 - A fill half swaps after a write of point 511 exactly when 512 or more

@@ -38,8 +38,8 @@ module conv_port (
 
   localparam logic [5:0] CAPTURE_CYCLE = 6'd15;   // edge into slot cycle 16
   localparam logic [5:0] LAUNCH_CYCLE  = 6'd1;    // edge into slot cycle 2
-  localparam logic [5:0] READ_CYCLE    = 6'd39;   // request seen by the buffer in cycle 40
-  localparam logic [5:0] DATA_CYCLE    = 6'd42;
+  localparam logic [5:0] READ_CYCLE    = 6'd3;    // request seen by the buffer in cycle 4
+  localparam logic [5:0] DATA_CYCLE    = 6'd6;
   localparam logic [9:0] LAST_INDEX    = 10'd543;
 
   // SLOT COUNTERS
@@ -101,6 +101,8 @@ module conv_port (
   end
 
   // TRANSMIT DRAIN
+  // The word for the next launch is read just after this slot's launch, in the first half of the slot. A realign
+  // cuts or repeats only the second half, so every launch is followed by exactly one read.
   logic [1:0]  written_0;
   logic [1:0]  written_1;
   logic        primed_0;

@@ -47,52 +47,90 @@ module fft_sequencer (
 
   tx_state_t tx_state;
   rx_state_t rx_state;
-  logic      tx_pending, rx_pending;
+  logic      tx_pending, rx_pending;     // both swaps of one boundary seen
   logic      tx_first;                  // the transmit job asked for the datapath first
 
   // PENDING JOBS
-  // A job waits for the swaps of both modes. Which mode swaps first depends on
-  // the reset release and on realignment, so neither swap alone marks the symbol.
+  // A job takes the two modes' swaps of one symbol boundary, in either order. Realigns move the two modes'
+  // boundaries apart by whole slots, so a swap pairs with the other mode's swap only within half a symbol
+  // period, and a swap that finds no partner in that time starts no job.
+  localparam logic [13:0] HALF_SYMBOL = 14'd13056;
+
   logic tx_begin, rx_begin, rx_abort;
   logic tx_seen0, tx_seen1, rx_seen0, rx_seen1;
+  logic tx_pair, rx_pair;
+  logic tx_expired, rx_expired;
+  logic [13:0] tx_wait, rx_wait;
 
-  assign tx_pending = tx_seen0 & tx_seen1;
-  assign rx_pending = rx_seen0 & rx_seen1;
+  assign tx_pair    = (tx_swap0 | tx_seen0) & (tx_swap1 | tx_seen1);
+  assign rx_pair    = (rx_swap0 | rx_seen0) & (rx_swap1 | rx_seen1);
+  assign tx_expired = tx_wait == HALF_SYMBOL - 14'd1;
+  assign rx_expired = rx_wait == HALF_SYMBOL - 14'd1;
   assign tx_begin   = run & tx_pending & (tx_state == TX_IDLE);
   assign rx_abort   = (rx_swap0 | rx_swap1) & (rx_state == RX_DEMAP);
   assign rx_begin   = run & rx_pending & (rx_state == RX_IDLE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_seen0 <= 1'b0;
-      tx_seen1 <= 1'b0;
-      rx_seen0 <= 1'b0;
-      rx_seen1 <= 1'b0;
+      tx_seen0   <= 1'b0;
+      tx_seen1   <= 1'b0;
+      tx_wait    <= 14'd0;
+      tx_pending <= 1'b0;
     end else if (!run) begin
-      tx_seen0 <= 1'b0;
-      tx_seen1 <= 1'b0;
-      rx_seen0 <= 1'b0;
-      rx_seen1 <= 1'b0;
+      tx_seen0   <= 1'b0;
+      tx_seen1   <= 1'b0;
+      tx_wait    <= 14'd0;
+      tx_pending <= 1'b0;
+    end else if (tx_pair) begin
+      tx_seen0   <= 1'b0;
+      tx_seen1   <= 1'b0;
+      tx_wait    <= 14'd0;
+      tx_pending <= 1'b1;
     end else begin
-      if (tx_swap0)
-        tx_seen0 <= 1'b1;
-      else if (tx_begin)
+      if (tx_swap0 | tx_swap1) begin
+        tx_seen0 <= tx_swap0;
+        tx_seen1 <= tx_swap1;
+        tx_wait  <= 14'd0;
+      end else if (tx_expired) begin
         tx_seen0 <= 1'b0;
-
-      if (tx_swap1)
-        tx_seen1 <= 1'b1;
-      else if (tx_begin)
         tx_seen1 <= 1'b0;
+        tx_wait  <= 14'd0;
+      end else if (tx_seen0 | tx_seen1) begin
+        tx_wait  <= tx_wait + 14'd1;
+      end
+      if (tx_begin) tx_pending <= 1'b0;
+    end
+  end
 
-      if (rx_swap0)
-        rx_seen0 <= 1'b1;
-      else if (rx_begin)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_seen0   <= 1'b0;
+      rx_seen1   <= 1'b0;
+      rx_wait    <= 14'd0;
+      rx_pending <= 1'b0;
+    end else if (!run) begin
+      rx_seen0   <= 1'b0;
+      rx_seen1   <= 1'b0;
+      rx_wait    <= 14'd0;
+      rx_pending <= 1'b0;
+    end else if (rx_pair) begin
+      rx_seen0   <= 1'b0;
+      rx_seen1   <= 1'b0;
+      rx_wait    <= 14'd0;
+      rx_pending <= 1'b1;
+    end else begin
+      if (rx_swap0 | rx_swap1) begin
+        rx_seen0 <= rx_swap0;
+        rx_seen1 <= rx_swap1;
+        rx_wait  <= 14'd0;
+      end else if (rx_expired) begin
         rx_seen0 <= 1'b0;
-
-      if (rx_swap1)
-        rx_seen1 <= 1'b1;
-      else if (rx_begin)
         rx_seen1 <= 1'b0;
+        rx_wait  <= 14'd0;
+      end else if (rx_seen0 | rx_seen1) begin
+        rx_wait  <= rx_wait + 14'd1;
+      end
+      if (rx_begin) rx_pending <= 1'b0;
     end
   end
 

@@ -232,10 +232,15 @@ module residual #(
       end
     end
 
+    // A half swaps after point 511 only once 512 points have been written into it, so an RX_OFFSET step
+    // back over index 543 cannot hand the engine's half back to the converter while its job runs.
+    logic [9:0] fill_count;   // points written since the last swap, up to 512
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_due        <= 1'b0;
         swap_due         <= 1'b0;
+        fill_count       <= 10'd512;
         buffer_req[mode] <= 1'b0;
         fill_half[mode]  <= 1'b0;
         swap[mode]       <= 1'b0;
@@ -245,10 +250,12 @@ module residual #(
         if (equalizer_load) write_due <= rx_index >= 11'd32;
         if (write_load) begin
           write_due <= 1'b0;
-          swap_due  <= write_point == 9'd511;
+          swap_due  <= write_point == 9'd511 && fill_count >= 10'd511;
+          if (fill_count != 10'd512) fill_count <= fill_count + 10'd1;
         end
         if (slot[mode] == SWAP_CYCLE && swap_due) begin
           swap_due        <= 1'b0;
+          fill_count      <= 10'd0;
           fill_half[mode] <= ~fill_half[mode];
           swap[mode]      <= 1'b1;
         end

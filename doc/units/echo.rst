@@ -117,6 +117,8 @@ starts cycle c. ``conv_port`` computes ``slot0`` and ``slot1`` one cycle ahead f
      - DAC register loads at the end of the cycle
    * - 2
      - DAC word of this mode shown on ``dac_data``, ``dac_load_m`` high. The history shifts at the end of the cycle
+   * - 4
+     - Transmit buffer read of the next slot's word (``tx0_conv_req`` or ``tx1_conv_req``). Data arrive in cycle 6
    * - 8 to T+7
      - Port A address of echo taps 0 to T-1 (words 8 to T+7)
    * - 11
@@ -137,8 +139,6 @@ starts cycle c. ``conv_port`` computes ``slot0`` and ``slot1`` one cycle ahead f
        cycle
    * - T+14 to 47
      - Tap memory free for one ring access
-   * - 40
-     - Transmit buffer read of the next slot's word (``tx0_conv_req`` or ``tx1_conv_req``). Data arrive in cycle 42
 
 The ADC capture edge is the one that starts slot cycle 16, 139 ns after the ``conv_clk`` rising edge. The DAC
 launch edge starts slot cycle 2. Both are enabled by a compare of the slot register, and the testbench asserts
@@ -297,15 +297,17 @@ Tap memory ports
 Converter port
 --------------
 
-The transmit index ``tx_index_m`` is the index of the word launched in the current slot. In slot cycle 40 the
-port reads the word for index s+1 at position bitrev9(n) of the drain half, with n = 480+s for s below 32 and
-n = s-32 otherwise, and takes I of that lane saturated to 14 bits. When the index to read is 0 the drain half
-swaps first, ``tx_swap_m`` pulses and the written flag of the drained half is cleared. ``ifft_done_m`` sets the
-written flag of the current work half. The DAC gets 0 when ``run`` is clear at the launch or the half was not
-written.
+The transmit index ``tx_index_m`` is the index of the word launched in the current slot. In slot cycle 4, just
+after the launch, the port reads the word of index s+1 for the next launch. It is at position bitrev9(n) of the
+drain half, where n is the time sample of that index (480 + index below 32, index - 32 otherwise), and I of
+that lane is taken saturated to 14 bits. When the index to read is 0 the drain half swaps first, ``tx_swap_m``
+pulses and the written flag of the drained half is cleared. ``ifft_done_m`` sets the written flag of the current
+work half. The DAC gets 0 when ``run`` is clear at the launch or the half was not written. The read lies in the
+first half of the slot, which a realign neither cuts nor repeats, so every launch is followed by exactly one read.
 
 After reset the index stays at 543 until the first read has been made, so the first word with data is word 0 of a
-symbol from half 1.
+symbol from half 1. Mode 0 makes its first read in its first slot and mode 1 one converter period later, so mode
+0 then leads by one period.
 
 The mode of an ADC word is its slot. When ``adc_mode`` differs, ``flag_err`` pulses and the word is used.
 
@@ -316,7 +318,10 @@ Receive buffer write
 The receive index of slot n is (tx_index - RX_OFFSET) mod 544, with the transmit index of the same slot. Indices
 0 to 31 are dropped. Index i from 32 on is written as point i-32 in slot n+1, cycle 20, to word
 {fill half, point[8:1]} with I = y, Q = 0 in lane point[0] and only that lane's 32 mask bits set. After point 511
-the fill half swaps at the end of cycle 20 and ``rx_swap_m`` pulses in cycle 21.
+the fill half swaps at the end of cycle 20 and ``rx_swap_m`` pulses in cycle 21, provided that 512 points have
+been written into it since its last swap (a reset counts as a full half). Otherwise the half is kept and filled on,
+so a change of ``RX_OFFSET`` that steps the index back over 543 cannot hand the engine's half back to the
+converter while the receive job still uses it.
 
 
 Realign
@@ -330,7 +335,8 @@ cycles 24 to 47. The outcome is:
 - the residual register loads at most once per slot, so the repeated half does not load a sum that holds some taps
   twice
 - the update enable is dropped after the last read, so the repeated half does not update the taps again
-- the transmit indices advance once per launch as before
+- the transmit indices advance once per launch as before, and each launch sends the word of its own index, since
+  the transmit read is in the first half of the slot
 
 
 Ports
@@ -432,8 +438,10 @@ injected flag error, and the slot move after a realign.
 All three sizes pass in the simulator and in Verilator. At T = 24 the run covers two transmit drain swaps and two
 receive fill swaps per mode (one each at 16 and 28), and the residual power falls from 1.26e7 to 2.6e6 (LSB
 squared) over 560 slots as the taps learn the 28-tap test channel. At T = 28 two taps start at the ends of the
-32-bit range, so the update saturates. Not covered: the behaviour during a realign beyond the slot move, and a
-clk-only reset in mid-traffic (the top-level testbench does both).
+32-bit range, so the update saturates. The tests after the run check the transmit words and the swaps of both
+directions around realigns and ``RX_OFFSET`` writes (`Verification <../verification.rst>`_, Unit bench
+tests). Not covered: the canceller's residual and updates during a realign, and a clk-only reset in mid-traffic
+(the top-level testbench does both).
 
 
 Synthesis estimate

@@ -14,6 +14,10 @@ TRACE_REF_DIR := $(TRACE_DIR)/ref
 TRACE_REF_SOURCE := $(TRACE_REF_DIR)/source
 TRACE_REF_LIST := $(TRACE_REF_DIR)/files.f
 
+# The symbol job and converter port mends made after 2.0 are applied to the 2.0 side too, so that the compare
+# still shows every change of function that clock gating made and none that the mends made.
+TRACE_REF_PATCH := signoff/own/trace_ref_mends.patch
+
 # The design description of 2.0 predates the bench defines, so the release number is given here. Its
 # revision run fails if the number is wrong.
 TRACE_REF_DEFINES := REVISION_MAJOR=2 REVISION_MINOR=0
@@ -31,12 +35,13 @@ TRACE_TOP_FILE := $(filter %/$(TOP).sv,$(RTL_FILES))
 .PHONY: trace-compare trace-runs trace-selftest
 
 # TRACE RUNS
-$(TRACE_REF_SOURCE)/design.json:
+$(TRACE_REF_SOURCE)/design.json: $(TRACE_REF_DIR)/inputs.md5
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(TRACE_RELEASE) rtl design.json | tar -x -C $(@D)
+	patch -p1 -s -d $(@D) < $(TRACE_REF_PATCH)
 
 $(TRACE_REF_DIR)/inputs.md5: FORCE
-	$(call write_stamp,$(TRACE_BENCH_INPUTS),$(TRACE_RELEASE) $(TRACE_REF_DEFINES) $(TRACE_PLUSARGS) $(CELL_MODELS))
+	$(call write_stamp,$(TRACE_BENCH_INPUTS) $(TRACE_REF_PATCH),$(TRACE_RELEASE) $(TRACE_REF_DEFINES) $(TRACE_PLUSARGS) $(CELL_MODELS))
 
 $(TRACE_REF_LIST): $(TRACE_REF_SOURCE)/design.json $(TRACE_REF_DIR)/inputs.md5
 	printf '%s\n' $(addprefix -I,$(BENCH_INCLUDES)) $(addprefix +define+,$(TRACE_REF_DEFINES)) $(addprefix -v ,$(CELL_MODELS)) > $@
@@ -82,8 +87,8 @@ trace-compare:
 	    python3 $(TRACE_COMPARE) --run "run $$number ($$plusargs)" --top-file $(TRACE_RTL_PREFIX)$(TRACE_TOP_FILE) \
 	        $(TRACE_REF_DIR)/run$$number/trace.txt $(TRACE_DESIGN_DIR)/run$$number/trace.txt || failed=$$((failed + 1)); \
 	done; \
-	if [ $$failed -ne 0 ]; then echo "trace-compare: $$failed failures against release 2.0"; exit 1; fi
-	@echo "trace-compare: every run equals release 2.0"
+	if [ $$failed -ne 0 ]; then echo "trace-compare: $$failed failures against release 2.0 with the mends"; exit 1; fi
+	@echo "trace-compare: every run equals release 2.0 with the mends"
 
 # SELF-TEST
 # Each patch in tests/trace plants a function change in a copy of rtl/, and the compare must fail on a trace

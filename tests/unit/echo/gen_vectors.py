@@ -62,7 +62,7 @@ def initial_taps(generator):
 def transmit_words(buffers):
     """DAC words per mode and period; every word before RUN_PERIOD is mid-scale."""
     words = [[0] * (RUN_PERIOD + MAX_SLOTS + 1) for _ in range(2)]
-    first_index = {0: RUN_PERIOD - 1, 1: RUN_PERIOD}
+    first_index = {0: RUN_PERIOD - 1, 1: RUN_PERIOD - 1}
     for mode in range(2):
         sender = echo.TransmitMode(buffers[512 * mode:512 * mode + 512], first_index[mode] - 1, 1, (True, True))
         for period in range(RUN_PERIOD, RUN_PERIOD + MAX_SLOTS + 1):
@@ -87,9 +87,7 @@ def adc_words(generator, dac):
 
 
 def tx_index_of_slot(mode, period):
-    if mode == 0:
-        return (period - 1) % echo.SYMBOL_SLOTS
-    return period % echo.SYMBOL_SLOTS
+    return (period - 1) % echo.SYMBOL_SLOTS
 
 
 def expected(echo_taps, slots, lms_mu, taps, dac, adc):

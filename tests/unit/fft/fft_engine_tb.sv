@@ -349,8 +349,8 @@ module fft_engine_tb;
     end else begin
       conv_req[0] = (conv_mode == CONV_SLOTS) & (slot[0] == 6'd20);
       conv_req[1] = (conv_mode == CONV_SLOTS) & (slot[1] == 6'd20);
-      conv_req[2] = (conv_mode == CONV_SLOTS) & (slot[0] == 6'd40);
-      conv_req[3] = (conv_mode == CONV_SLOTS) & (slot[1] == 6'd40);
+      conv_req[2] = (conv_mode == CONV_SLOTS) & (slot[0] == 6'd4);
+      conv_req[3] = (conv_mode == CONV_SLOTS) & (slot[1] == 6'd4);
     end
     conv_we[0]    = 1'b1;
     conv_we[1]    = 1'b1;
@@ -591,12 +591,12 @@ module fft_engine_tb;
 
   // JOB PAIRING
   // With the converter model on, every job must start on the swaps of both modes at one symbol boundary, both
-  // made while run is set, and no converter access may touch a half that a running job holds. The swaps of
-  // one boundary are one converter period apart, or up to 72 cycles next to a realign, so swaps more than two
-  // slots apart belong to different boundaries.
+  // made while run is set, and no converter access may touch a half that a running job holds. Realigns move
+  // the two modes' boundaries apart by whole slots, so the swaps of one boundary are those less than half a
+  // symbol period apart.
   localparam int TX = 0;
   localparam int RX = 1;
-  localparam int PAIR_CYCLES = 96;
+  localparam int PAIR_CYCLES = 13056;
   localparam int NONE = -1000000;
 
   string direction_name [2] = '{"transmit", "receive"};

@@ -2,7 +2,7 @@
 localparam int RUN_PERIOD = 48;
 localparam int RX_OFFSET = 89;
 localparam int FIRST_INDEX_0 = 47;
-localparam int FIRST_INDEX_1 = 48;
+localparam int FIRST_INDEX_1 = 47;
 localparam int PERIODS = 609;
 localparam int SLOTS_T16 = 120;
 localparam int LMS_MU_T16 = 3;
