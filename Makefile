@@ -156,7 +156,9 @@ revision-selftest: $(SIM_LIST)
 UNIT_BENCHES := $(sort $(dir $(wildcard tests/unit/*/Makefile)))
 
 unit:
-	for folder in $(UNIT_BENCHES); do $(MAKE) -C $$folder test; done
+	failed=0; \
+	for folder in $(UNIT_BENCHES); do $(MAKE) -C $$folder test || failed=$$((failed + 1)); done; \
+	if [ $$failed -ne 0 ]; then echo "unit: $$failed benches failed"; exit 1; fi
 
 # The chip bench at the other ends of the echo tap range, and the four-state check.
 -include tb/taps.mk
