@@ -13,11 +13,14 @@ layout_env = LAYOUT_DIR=$(abspath $(LAYOUT_DIR)) NETLIST=$(abspath $(LAYOUT_NETL
 stage_script = flow/$(patsubst $(firstword $(subst _, ,$(1)))_%,%,$(1)).tcl
 stage_before = $(if $(filter 1_floorplan,$(1)),$(LAYOUT_NETLIST),$(LAYOUT_DIR)/$(2).odb)
 
-# A stage reruns when the content of its script, the settings, the constraints or the database before it
-# changes, and not on dates alone. Each stage leaves its own database and a DEF for the open tools.
+# A stage reruns when the content of its script, its hook in tools/, the settings, the constraints or the
+# database before it changes, and not on dates alone. Each stage leaves its own database and a DEF for the
+# open tools.
+stage_hook = $(wildcard $(patsubst flow/%,tools/hooks/%,$(call stage_script,$(1))))
+
 define layout_stage
 $(LAYOUT_DIR)/$(1).md5: FORCE | $(call stage_before,$(1),$(2))
-	$$(call write_stamp,$(call stage_script,$(1)) flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(call stage_before,$(1),$(2)),$(1))
+	$$(call write_stamp,$(call stage_script,$(1)) $(call stage_hook,$(1)) flow/settings.tcl $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(call stage_before,$(1),$(2)),$(1))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/$(1).md5
 	$(layout_env) $$(call route_run,$(call stage_script,$(1)),$(LAYOUT_DIR)/$(1).log) > /dev/null \
