@@ -29,8 +29,14 @@ repair_design -slew_margin $slew_margin
 # repair buffer of drive 1 on a routed detour that the estimate had not seen. The router's extraction puts
 # about 1.5 pF on every pad net, which the open extractor of the final timing does not see, so the paths from
 # and to the ports are left out of this repair and judged by the final timing alone.
-set_false_path -from [all_inputs -no_clocks]
-set_false_path -to [all_outputs]
+# The exceptions go into both modes. With them in func alone, the shift mode's conv_clk output path, 0.26 ns
+# short on the router's pad capacitance, stayed the worst end, and repair then changed nothing at all.
+foreach mode {func shift} {
+    set_mode $mode
+    set_false_path -from [all_inputs -no_clocks]
+    set_false_path -to [all_outputs]
+}
+set_mode func
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
@@ -252,5 +258,60 @@ for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
         -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
 }
 check_antennas -report_file $report_dir/12_eco_antenna.txt
+
+# LAST VIOLATIONS
+# A spacing fault that the router's rounds left, or an antenna fault that no diode could reach, is local to a
+# few nets. Those nets lose their wires and are routed again, among wires that have all been placed by then.
+proc leftover_nets {block drc_report antenna_report} {
+    set names {}
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+                foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+                    lappend names $name
+                }
+            }
+        }
+        close $handle
+    }
+    set handle [open $antenna_report]
+    set net_name {}
+    foreach line [split [read $handle] "\n"] {
+        regexp {^Net: (\S+)} $line -> net_name
+        if {[string match *VIOLATED* $line] && $net_name ne {}} {
+            lappend names $net_name
+        }
+    }
+    close $handle
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+set leftover_rounds 3
+for {set round 0} {$round < $leftover_rounds} {incr round} {
+    set nets [leftover_nets $block $report_dir/12_eco_drc.rpt $report_dir/12_eco_antenna.txt]
+    puts "eco: nets routed again for a leftover violation, round $round: [llength $nets]"
+    if {[llength $nets] == 0} {
+        break
+    }
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
+        -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+    check_antennas -report_file $report_dir/12_eco_antenna.txt
+}
 
 save_stage 12_eco
