@@ -261,7 +261,10 @@ check_antennas -report_file $report_dir/12_eco_antenna.txt
 
 # LAST VIOLATIONS
 # A spacing fault that the router's rounds left, or an antenna fault that no diode could reach, is local to a
-# few nets. Those nets lose their wires and are routed again, among wires that have all been placed by then.
+# few nets. So is an SRAM input over eco_sram_slew_share of its limit in the open extractor's wires, which the
+# final timing reads: on the first layout of the mended RTL a 1.9 mm bit-mask net that the ECO had routed came
+# to 0.65 ns there against the 0.595 ns limit, where the router's extraction gave 0.36 ns. Those nets lose
+# their wires and are routed again, among wires that have all been placed by then, until none is left.
 proc leftover_nets {block drc_report antenna_report} {
     set names {}
     if {[file exists $drc_report]} {
@@ -297,10 +300,30 @@ proc leftover_nets {block drc_report antenna_report} {
     return $nets
 }
 
+# The open extraction runs in a session of the open tools, as the final timing's slow session does.
+set final_timing_script [file join [file dirname [info script]] final_timing.tcl]
+
+proc read_open_extraction {} {
+    global layout_dir timing_scenes final_timing_script
+    write_def $layout_dir/12_eco_open.def
+    exec env TIMING_MODE=func TIMING_CORNER=slow TIMING_SDC=$::env(SDC_FILE) TIMING_DEF=$layout_dir/12_eco_open.def \
+        TIMING_NAME=12_eco_open openroad -no_init -exit -threads 8 $final_timing_script \
+        > $layout_dir/12_eco_open_timing.log 2>@1
+    foreach scene $timing_scenes {
+        set corner [expr {[string match *slow $scene] ? "slow" : "fast"}]
+        read_spef -corner $scene $layout_dir/12_eco_open_$corner.spef
+    }
+}
+
 set leftover_rounds 3
 for {set round 0} {$round < $leftover_rounds} {incr round} {
     set nets [leftover_nets $block $report_dir/12_eco_drc.rpt $report_dir/12_eco_antenna.txt]
-    puts "eco: nets routed again for a leftover violation, round $round: [llength $nets]"
+    read_open_extraction
+    foreach slow_input [slow_sram_inputs $block] {
+        lappend nets [[lindex $slow_input 0] getNet]
+    }
+    set nets [lsort -unique $nets]
+    puts "eco: nets routed again for a leftover violation or a slow SRAM input, round $round: [llength $nets]"
     if {[llength $nets] == 0} {
         break
     }

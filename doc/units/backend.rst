@@ -168,6 +168,17 @@ input net still over 80% of its slew limit after the ECO is routed again. In the
 legalized buffer had landed north of its memory, and two bit mask inputs of ``u_rx_buf1`` failed their slew
 limit at sign-off (``runs/layout_2p1.rst``).
 
+The setup and hold repair of the ECO leaves the paths from and to the ports to the final timing, since the
+router's extraction puts about 1.5 pF on every pad net. These exceptions are set in both modes. Set in ``func``
+alone, they left the ``shift`` mode's ``conv_clk`` output path as the worst end, and the repair changed no cell.
+
+The ECO ends with a closing loop of up to three rounds. The nets that the detailed router's report or the
+antenna check still name, and every SRAM input net over 80% of its slew limit in the open extractor's wires,
+lose their wires and are routed again. The open extraction is the one that the final timing reads, made by the
+final timing's own script in a session of the open tools. The router's extraction had put a 1.9 mm bit mask net
+of ``u_rx_buf0`` at 0.36 ns, which the final timing read as 0.65 ns against the 0.595 ns limit
+(``runs/layout_2p1_jobs.rst``).
+
 
 Release 1.1 ECO
 ---------------
