@@ -356,7 +356,9 @@ def main():
                 return instance, "Q"
             if re.match(r"sg13g2_(buf|dlygate|inv)", master) and pin == "A":
                 buffers.append(instance)
-        for instance in buffers if depth < 8 else []:
+        # Repair on global routes put 9 buffers and inverters between two flops of a chain of the mended 2.1
+        # netlist, so the walk goes 16 deep.
+        for instance in buffers if depth < 16 else []:
             output = "Y" if design["components"][instance][0].startswith("sg13g2_inv") else "X"
             found = next_in_chain(net_of_pin.get((instance, output)), depth + 1)
             if found:
