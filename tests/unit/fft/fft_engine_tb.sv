@@ -824,6 +824,43 @@ module fft_engine_tb;
     end_test();
   endtask
 
+  // Run comes between the two swaps of a boundary, so mode 0 swaps alone and its flag expires. A realign that
+  // acts in the middle of a slot of mode 0 then cuts the rest of that slot and repeats a converter period of
+  // mode 1, so from the next boundary on mode 0 swaps 24 cycles before mode 1.
+  task automatic mode0_first_after_expiry(int direction, string name);
+    int first, lone, second;
+
+    begin_test(name);
+    if (direction == TX)
+      model_start(530, 272);
+    else
+      model_start(261, 272);
+    wait_swap(direction, 1, first);
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    run = 1'b1;
+    wait_swap(direction, 0, lone);
+    if (lone - first != 24)
+      fail($sformatf("model: swaps of the first boundary %0d cycles apart", lone - first));
+
+    // realign once the lone flag has expired
+    repeat (PAIR_CYCLES + 100) @(posedge clk);
+    do
+      @(negedge clk);
+    while (model_slot[0] != 1);
+    realign = 1'b1;
+    @(negedge clk);
+    realign = 1'b0;
+
+    repeat (3) begin
+      wait_swap(direction, 0, first);
+      wait_swap(direction, 1, second);
+      if (second - first != 24)
+        fail($sformatf("model: mode 1 swapped %0d cycles after mode 0", second - first));
+    end
+    end_test();
+  endtask
+
   // SEQUENCE
   task automatic pulse(ref logic signal);
     @(negedge clk);
@@ -959,6 +996,8 @@ module fft_engine_tb;
     run_between_swaps(TX, "tx_run_between_swaps");
     run_between_swaps(RX, "rx_run_between_swaps");
     rx_lone_swap();
+    mode0_first_after_expiry(TX, "tx_expiry_mode0_first");
+    mode0_first_after_expiry(RX, "rx_expiry_mode0_first");
     foreach (test_names[i])
       $display("TEST %s: %s", test_names[i], test_errors[i] == 0 ? "PASS" : $sformatf("FAIL, %0d errors",
                test_errors[i]));
