@@ -68,7 +68,7 @@ The release run on a51a04b ended ``SIGNOFF FAIL`` on ``mutants`` and
 of 2.1 moved the all-module mutant draw to 25 of 30, one under its bar; the
 trace compare catches one of the five survivors, and the others change no
 output in any run (`Verification <verification.rst>`_, Surviving mutants of
-release 2.1).
+the mended 2.1 RTL).
 
 Release 2.0
 -----------

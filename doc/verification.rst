@@ -1224,30 +1224,40 @@ releases' difference, a bit 0 difference with equal releases, a lost window, a
 missing port and a cut trace, and pass with bit 0 changed in every response
 of a 2.1 trace.
 
-Surviving mutants of release 2.1
---------------------------------
+Surviving mutants of the mended 2.1 RTL
+---------------------------------------
 
-``signoff run signoff/sourwood_2p1.toml --only mutants,coverage`` ran on the
-2.1 RTL of 74a8a22 with the chip bench alone, since the configuration has no
-other bench. The command takes ``--release`` only for a whole run, so this
-run had the default bars, which equal the release bars here. Coverage passes
-with 99.4% of lines and 96.7% of branches (99.5% and 98.7% in 2.0). Over all
-modules 24 mutants were caught by a failing run and one by a hang, one was
-proved equivalent and replaced, and 5 survived: 25 of 30, under the bar of
-26, so the check fails and its row stands in ``signoff/pending``. In control
-logic 14 were caught by a failing run and one by a hang, two were proved
-equivalent, one was set aside by the rule for a RAM's idle pins, and 5
-survived: 15 of 20, over the bar of 14. A hang counts as caught, and under
-load a mutant that fails in 36 s alone can reach the time-out first, so the
-split between the two varies between runs.
+``signoff run signoff/sourwood_2p1.toml --only mutants,coverage`` first ran
+on the 2.1 RTL of 74a8a22 with the chip bench alone, since the configuration
+has no other bench. The command takes ``--release`` only for a whole run, so
+this run had the default bars, which equal the release bars here. Coverage
+passed with 99.4% of lines and 96.7% of branches (99.5% and 98.7% in 2.0).
+Over all modules 25 of 30 mutants were caught, one of them by a hang, under
+the bar of 26, so the check failed and its row stands in
+``signoff/pending``. In control logic 15 of 20 were caught, one of them by a
+hang, over the bar of 14. A hang counts as caught, and under load a mutant that fails in 36 s alone
+can reach the time-out first, so the split between the two varies between
+runs.
 
-The sign-off mutant check on the 2.1 RTL with the chip bench alone caught 25
-of 30 mutants over all modules, against a bar of 26, and 15 of 20 in control
-logic, against 14. Each of the ten survivors is written as a patch against
-``rtl/`` in ``tests/mutants/``. A mutant that the draw names in one instance
-(a MAC lane, a memory wrapper, a scan multiplexer) is put in that instance
-only, through the lane's ``LANE`` parameter, the ``chain`` index or a
-parameter that the patch adds to the wrapper.
+The mends of the symbol job sequencer, the converter port and the residual
+unit (b5bf25f) changed the text that the draw follows, so the check draws
+other mutants from the mended RTL. Its latest draw there catches 24 of 30
+over all modules, with one mutant proved equivalent and replaced, and 16 of
+20 in control logic, with one proved equivalent and one set aside by the
+rule for a RAM's idle pins. Eight of the ten survivors were survivors of the
+first draw as well. Mutants 2, 5, 9, 24 and 29 keep their numbers, and 93, 95
+and 101 of the first draw are now 94, 97 and 103. The new survivors 12 and
+108 sit in the pairing logic of the sequencer, where an expired lone swap
+sets the flag of mode 1 instead of clearing it. Two survivors of the first
+draw are no longer drawn: the operand load of MAC lane 0 (108 there), which
+the trace compare caught, and the read register of the first transmit
+buffer (112).
+
+Each survivor is written as a patch against ``rtl/`` in ``tests/mutants/``,
+named by its number in the draw. A mutant that the draw names in one
+instance (a MAC lane, a memory wrapper, a scan multiplexer) is put in that
+instance only, through the lane's ``LANE`` parameter, the ``chain`` index or
+a parameter that the patch adds to the wrapper.
 
 ``make trace-mutants`` applies each patch to a copy of ``rtl/``, runs the
 eleven bench runs with the trace probe and compares each trace with the
@@ -1257,106 +1267,112 @@ the first of them. It is a report, and fails only where a patch does not
 apply or a run cannot be compared. Both cases were seen to fail it, with a
 patch that misses its context and one with a syntax error.
 
-The run on f10363f took 25 minutes with four runs side by side:
+The run on c83c032 took 12 minutes with four runs side by side, 40 s of it
+for the 2.0 side and 62 to 75 s for each patch. Every bench run passed on
+every patch, as in the draw:
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 9 24 9 17 34
+   :widths: 7 9 22 15 15 32
 
    * - Mutant
      - Draw
      - Place
-     - Bench
      - Trace compare
+     - Caught by
      - Reason
    * - 2
      - all
      - ``mapper.sv:375``, ``bit_count`` bit 5 held at 0 in ``WRITE_MIRROR``
-     - passes
      - no difference
+     - nothing
      - Equivalent in operation. The count pass finds all its bits in
        ``bit_buffer``, so a count of 0 instead of 32 only adds fill cycles
        inside the map job, and no pin moves
    * - 5
      - all
      - ``demapper.sv:146``, ``point_have`` not cleared at ``dm_start``
-     - passes
      - no difference
+     - nothing
      - Equivalent in operation. The point read returns by the cycle in
        which the tone leaves ``READ`` (Survivors of the signed-off draw)
    * - 9
      - all
      - ``mac_lane.sv:181``, ``product[1]`` stuck at 0 in lane 2
-     - passes
-     - 465,794 differences, echo run only
-     - Caught. The first is a tap write of ``u_tap_ram2`` port B, address
-       0x08, at 1,170,938 ns. The bench checks only taps 0 to 5
+     - 497,300 differences, echo run only
+     - trace compare
+     - The first is a tap write of ``u_tap_ram2`` port B, address 0x08, at
+       958,477 ns. The bench checks only taps 0 to 5
+   * - 12
+     - all
+     - ``fft_sequencer.sv:94``, ``tx_seen1`` set instead of cleared when a
+       lone transmit swap expires
+     - no difference
+     - ``tx_expiry_mode0_first``
+     - No chip run leaves a swap alone for 13,056 cycles. A probe bound to
+       the sequencer saw no expiry in any of the eleven runs, and five in the
+       FFT unit bench
    * - 24
      - all
      - ``sram_256x64.sv:49``, ``we`` stuck at 0 in ``read_pending`` of
        ``u_xtalk_feq.u_coef_ram0``
-     - passes
      - no difference
+     - nothing
      - Equivalent in operation. The macro output changes only on a read, so
        loading ``rdata`` after a write loads the word it already holds
    * - 29
      - all
      - ``scan_mux.sv:11``, select of chain 4 stuck at 0
-     - passes
      - no difference
+     - nothing
      - Not testable in the RTL. It shows only with ``test_mode`` high,
        where the chain end is a tie-low in the RTL and ``host_rx_data[4]``
        is 0 around the bench's test-mode resets
-   * - 93
+   * - 94
      - control
      - ``mac_lane.sv:71``, ``select_valid`` stuck at 1 in lane 0
-     - passes
      - no difference
+     - nothing
      - Equivalent in operation. The extra loads fall in cycles where the
        sum is restarted by ``product_first`` or has been taken, and the
        update reads the operand only in the cycles where it loads anyway
-   * - 95
+   * - 97
      - control
      - ``fft_datapath.sv:143``, held ``frame[7]`` inverted
-     - passes
      - no difference
+     - nothing
      - Equivalent in operation. The frame gate clocks the register only at
        a start or a frame end, so the hold path is taken only with
        ``scan_en`` high
-   * - 101
+   * - 103
      - control
      - ``mapper.sv:377``, count pass bit count 33 instead of 32
-     - passes
      - no difference
+     - nothing
      - Equivalent in operation. Over the 16 bits of the count field the
        count stays above 10 either way, so no byte is asked for, and the
        next job loads 16
    * - 108
      - control
-     - ``mac_lane.sv:139``, slot compare with ``LAST_READ + 2`` inverted
-       in lane 0
-     - passes
-     - 504,840 differences, echo run only
-     - Caught. The operand of the last tap's update is not loaded. The
-       first difference is a tap write of ``u_tap_ram0`` port B, address
-       0x17, at 916,241 ns
-   * - 112
-     - control
-     - ``sram_512x64.sv:50``, ``read_pending`` stuck at 1 in ``u_tx_buf0``
-     - passes
+     - ``fft_sequencer.sv:126``, ``rx_seen1`` set instead of cleared when a
+       lone receive swap expires
      - no difference
-     - Equivalent in operation, as mutant 24. The register loads the word
-       that the macro holds since the last read
+     - ``rx_expiry_mode0_first``
+     - As mutant 12, for the receive swaps
 
-The trace compare catches 2 of the 10, one over all modules and one in
-control logic, both in the echo run through the tap writes of the update
-lane. Counted with it, the draw would reach 26 of 30 and 16 of 20. The
-sign-off check counts only the chip bench, so its figures stay 25 and 15.
-The other eight change no pin and no tap write in any run. Seven of them are
+The trace compare catches mutant 9, and the two expiry tests of the FFT unit
+bench catch 12 and 108 (see Unit bench tests). The sign-off mutant check
+counts only the chip bench, and only its run at a release decides it, so
+neither of these changes its figures. The all-module draw stays at 24 of 30
+against its bar of 26 and the check fails, while the control draw passes
+with 16 of 20 against 14. Counted with the unit bench and the trace compare,
+the draw would reach 26 of 30 and 17 of 20.
+
+The other seven change no pin and no tap write in any run. Six of them are
 equivalent in operation for the reasons above, and mutant 29 can only be
 seen on a netlist, where the chain end is connected. None of them is proved:
 the reasons are read from the RTL, and we did not check that a run reaches
-the count pass load of mutants 2 and 101.
+the count pass load of mutants 2 and 103.
 
 
 Unit bench tests
@@ -1369,17 +1385,24 @@ transmit index, receive index and halves. Mode 1 reaches every transmit
 index 24 cycles before mode 0, the transmit read of mode m is
 ``conv_req[2 + m]`` in slot cycle 4 with ``tx_swap_m`` at the read of index
 0, and the receive write is ``conv_req[m]`` in slot cycle 20 with
-``rx_swap_m`` in the cycle after the write of point 511. The echo bench runs its tests after the run and the tap
-read-back, with ``RX_OFFSET`` written by the bench.
+``rx_swap_m`` in the cycle after the write of point 511. A realign request
+moves mode 0 to the other converter period at the next period boundary. In
+the middle of a slot of mode 0 this cuts the rest of that slot and repeats a
+period of mode 1, so mode 0 moves one slot (48 cycles) ahead of mode 1, and
+at the start of a slot it moves one slot back. The echo bench runs its tests
+after the run and the tap read-back, with ``RX_OFFSET`` written by the
+bench.
 
 Each test prints ``TEST name: PASS`` or ``FAIL`` with its own count, and the
-bench fails if any test does. The rules behind the checks are these:
+bench fails if any test does. Every test passes on ``rtl/``. The rules behind
+the checks are these:
 
 - A job starts on the swaps of both modes at one boundary, which are less
   than half a symbol period (13,056 cycles) apart, both made while ``run``
-  is set. Every such boundary
-  gets exactly one job, its work halves are the inverse of the converter
-  halves, and no converter access touches a half that a running job holds.
+  is set. A swap that the other mode does not match within that time starts
+  no job and pairs with no later swap. Every such boundary gets exactly one
+  job, its work halves are the inverse of the converter halves, and no
+  converter access touches a half that a running job holds.
 - A fill half swaps after a write of point 511 exactly when 512 or more
   points have been written into it since its last swap. No write goes into
   the half handed over at the last swap, and every receive symbol that
@@ -1395,52 +1418,71 @@ bench fails if any test does. The rules behind the checks are these:
    * - Test
      - Bench
      - Stimulus
-     - Present RTL
+     - Fails on
    * - ``tx_run_between_swaps``
      - fft
      - ``run`` reaches the engine 5 cycles after the transmit swap of mode 1
        and 19 cycles before that of mode 0. Four boundaries follow, the last
        two with the swaps 48 and 72 cycles apart after a realign
-     - Fails. Each job pairs the swap of mode 0 with the swap of mode 1 of
-       the next boundary, 26,088 cycles later
+     - RTL before b5bf25f. Each job pairs the swap of mode 0 with the swap
+       of mode 1 of the next boundary, 26,088 cycles later
    * - ``rx_run_between_swaps``
      - fft
      - The same between the two receive swaps, with two boundaries after it
-     - Fails in the same way
+     - RTL before b5bf25f, failing in the same way
    * - ``rx_lone_swap``
      - fft
      - ``RX_OFFSET`` lowered by 2 between the two modes' receive points of one
        transmit index, so that mode 0 swaps alone and mode 1 jumps over
        index 543
-     - Fails. The next job starts on the swap of mode 1 and the lone swap
+     - RTL before b5bf25f. The next job starts on the swap of mode 1 and the
+       lone swap
    * - ``rx_offset_lowered``
      - echo
      - ``RX_OFFSET`` from 89 to 32 between the two modes' receive points of
        transmit index 31, so that mode 0 reaches point 511 after 455 writes
        and mode 1 jumps over it
-     - Fails. Mode 0 swaps after 455 writes
+     - RTL before b5bf25f. Mode 0 swaps after 455 writes
    * - ``rx_offset_raised``
      - echo
      - ``RX_OFFSET`` raised by 8 at 30, 120, 207 and 330 cycles and by 16 at
        207, 400, 550 and 700 cycles after the receive swaps, from 32 to 128
-     - Fails. Both modes swap again 8 or 16 slots after their swaps
+     - RTL before b5bf25f. Both modes swap again 8 or 16 slots after their
+       swaps
    * - ``realign_random``
      - echo
      - Ten realigns 2,000 to 26,000 cycles apart, from a fixed generator
-     - Fails. At each realign the cut mode sends the word of the index
-       before again
+     - RTL before b5bf25f. At each realign the cut mode sends the word of
+       the index before again
    * - ``realign_at_swap``
      - echo
      - A realign at each of the eight period boundaries within two slots
        before and after the transmit swap of either mode, 16 trials
-     - Fails. At the boundary 8 cycles after the swap ``tx_swap`` pulses
-       twice and the drain half goes back, at 16 cycles before it the swap is
-       skipped, and every trial repeats a word of the cut mode
+     - RTL before b5bf25f. At the boundary 8 cycles after the swap
+       ``tx_swap`` pulses twice and the drain half goes back, at 16 cycles
+       before it the swap is skipped, and every trial repeats a word of the
+       cut mode
+   * - ``tx_expiry_mode0_first``
+     - fft
+     - ``run`` reaches the engine between the transmit swaps of one
+       boundary, so that mode 0 swaps alone and its flag expires. A realign
+       in the middle of a slot of mode 0 then puts mode 0 24 cycles ahead of
+       mode 1 for the three boundaries that follow
+     - Mutant 12. Every job starts on the swap of mode 0 alone, 26,088
+       cycles after the last swap of mode 1, and the test ends with 306
+       errors
+   * - ``rx_expiry_mode0_first``
+     - fft
+     - The same between the two receive swaps
+     - Mutant 108, failing in the same way with 303 errors
 
-The FFT bench takes 4 s in the simulator and the echo bench 37 s for the
+The FFT bench takes 6 s in the simulator and the echo bench 37 s for the
 three sizes (about 1.4 million cycles at each size). Verilator gives the
 same results, and both builds are free of warnings. We also ran the tests on a copy of the RTL with the transmit
 read moved to slot cycle 4, the 512-point rule in the residual unit and a
 sequencer that drops a swap of one mode after its second strobe without a
 swap of the other. All seven pass there, and each test fails with only its
-own part of that copy taken back.
+own part of that copy taken back. Each expiry test fails on a copy of
+``rtl/`` with its mutant, in both simulators, and the other test passes there.
+Both mutants pass the earlier tests, because there mode 1 swaps first after
+each lone swap, and its swap replaces the wrong flag.

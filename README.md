@@ -155,7 +155,7 @@ Open:
   locked, and neither the draw nor the design changes for a survivor. The
   trace compare with 2.0 catches survivor 9; the others change no output and
   no tap write in any run ([doc/verification.rst](doc/verification.rst),
-  Surviving mutants of release 2.1),
+  Surviving mutants of the mended 2.1 RTL),
 - `fill_timing` ('tool:'): the sign-off extraction leaves out the metal fill,
   tried again on the 2.1 layout with the same result, so `make fill-timing`
   stands in and passes,
