@@ -9,10 +9,11 @@ one ADC and one DAC share the converter port, which runs on ``conv_clk``, a
 division of the 115 MHz ``clk``. The chip is one flat design in IHP SG13G2
 with its own pad ring, seal ring and fill. It is delivered as a die for a
 package and is not hardened as a block inside another design. These notes
-describe release 1.0 (e9c2995), whose release run repeated every figure of
-the closure run on 5f7b1c2 quoted below, and release 1.1, an ECO on the
-routed 1.0 database whose changes are listed under Release 1.1. Where 1.1
-does not change a figure, the 1.0 figure stands for both.
+describe release 2.1, whose layout the release run of 7a562e3 built
+(``runs/release_2_1.rst``). The slack, scan, power and drop figures are that
+layout's. The ``conv_clk`` output timing and the pad figures were measured on
+release 1.0 and not measured again. The sections on releases 1.1, 1.2 and 2.1
+list what each changed.
 
 
 Pad ring
@@ -179,8 +180,8 @@ are covered by a clock uncertainty of 260 ps for setup and 50 ps for hold on
 every clock, so the jitter of a board source must stay inside that. A source
 whose duty cycle departs from 50% must be checked against the minimum pulse
 widths in the Liberty. At 115 MHz the routed layout has
-+0.858 ns of setup slack at the slow corner and
-+0.114 ns of hold slack at the fast corner.
++0.154 ns of setup slack at the slow corner and
++0.092 ns of hold slack at the fast corner.
 
 ``conv_clk`` comes from a divider register on ``clk`` and is forwarded
 through its own output pad, so it carries the jitter of ``clk``. Into 10 pF
@@ -257,18 +258,64 @@ hold 2 ns, and outputs are valid 12 ns after it.
      - Value
    * - Chains
      - 8, chain i in on ``host_tx_data[i]`` and out on ``host_rx_data[i]``
-   * - Flops per chain
-     - 947 to 948 flops
    * - Scan flops
-     - 7,577, every one on a chain: 7,054 on ``clk``, 172 on ``hclk``, 351 on ``rck``
+     - 8,679, every one on a chain (table below)
    * - Lockup latches
      - 6 (sg13g2_dllrq_1)
-   * - Inversions along each chain
-     - 2, 0, 6, 0, 0, 0, 2, 2 for chains 0 to 7, all even
    * - Shift slack, setup at slow and hold at fast
-     - +1.730 ns and +0.114 ns
+     - +1.567 ns and +0.092 ns
    * - Shift through every chain of the final netlist
-     - 8 of 8 chains pass, 2016 shift cycles of 40 ns
+     - 8 of 8 chains pass, 2296 shift cycles of 40 ns for the whole check
+
+.. list-table:: Chains of the final netlist, from ``make scan-shift``
+   :header-rows: 1
+   :widths: 12 16 20 20 32
+
+   * - Chain
+     - Flops
+     - Lockup latches
+     - Inversions
+     - Shift cycles to unload
+   * - 0
+     - 1,085
+     - 1
+     - 10
+     - 1,085
+   * - 1
+     - 1,085
+     - 0
+     - 38
+     - 1,085
+   * - 2
+     - 1,085
+     - 0
+     - 22
+     - 1,085
+   * - 3
+     - 1,085
+     - 1
+     - 2
+     - 1,085
+   * - 4
+     - 1,084
+     - 1
+     - 4
+     - 1,084
+   * - 5
+     - 1,085
+     - 1
+     - 6
+     - 1,085
+   * - 6
+     - 1,085
+     - 1
+     - 8
+     - 1,085
+   * - 7
+     - 1,085
+     - 1
+     - 6
+     - 1,085
 
 ``rst_n`` is held low for at least 4 test clocks at the start of the session,
 with both test pins high, which resets every scan flop. It is then held high
@@ -687,10 +734,16 @@ Release 2.1
 -----------
 
 Release 2.1 keeps the pins, the pin timing, the register map, the outline,
-the pad ring, the notch and the memory self-test of 2.0, so a board and its
-software see no change but ``REVISION``, which reads 0x21. The layout is new:
-the cells moved, the eight scan chains were stitched again (1,078 to 1,079
-flops each) and the hand-off views must be taken again from ``make handoff``.
+the pad ring, the notch and the memory self-test of 2.0, and ``REVISION``
+reads 0x21. It also mends the pairing of the symbol jobs and the converter
+port (`Sourwood-DMT interface <interface.rst>`_, Symbol stream, Mode flag and
+Receive alignment): a job takes the two modes' swaps of one boundary, every
+launch after a realign sends the word of its own index, a receive symbol that
+an ``RX_OFFSET`` step cuts short runs on instead, and after a reset mode 0
+makes the first transmit read and leads mode 1 by one converter period. The
+layout is new: the cells moved, the eight scan chains were stitched again
+(Scan test, above) and the hand-off views must be taken again from
+``make handoff``.
 The chip takes 23.7 mW on the workload instead of 37.2 mW (Drop and
 electromigration, above), because rarely changing register banks now sit behind
 clock gates. The gates are held open by ``scan_en`` in ``shift``, so the scan
