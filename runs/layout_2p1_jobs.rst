@@ -113,6 +113,12 @@ Final DEF md5 d169481a882f33b6c53bd07a6226da37, from the flow of 9b4bf9d on the 
    * - Cells, synthesized
      - 48,680
      - 48,905
+   * - ``clk`` skew at slow, SRAM lead (ns), ``make clock-report``
+     - 0.374; 0.42 to 0.62
+     - 0.422; 0.43 to 0.61
+   * - ``clk`` tree cells before the gates
+     - 397
+     - 378
 
 The setup margin fell from +0.862 to +0.154 ns. No margin, uncertainty, OCV or limit was changed. The worst
 path is still in the canceller (``u_xtalk_feq.mu[0]`` to ``v_c0_low[26]``), whose loads the placement spreads
