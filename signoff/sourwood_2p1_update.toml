@@ -7,9 +7,10 @@ include = "signoff/sourwood_2p1_common.toml"
 [power]
 workload = "test=echo"
 from_ns = 515285.828
-to_ns = 2051182.044
+to_ns = 2051382.052
 
-# Release 2.0 took 42.788 mW over this window, so 10% below is 38.509 mW.
+# Release 2.0 took 42.788 mW over its window, which ended at its own LMS_MU write (2051182.044 ns), so 10%
+# below is 38.509 mW.
 [[goal]]
 figure = "power_mw"
 max = 38.5
