@@ -532,11 +532,12 @@ the 2.1 configurations and the records ``runs/power_2p1.rst`` and
      - serious
      - ``signoff/sourwood_2p1_update.toml`` takes the echo run from the CTRL
        write that sets run and lms to the LMS_MU write (515285.828 to
-       2051182.044 ns), and the update lane with its clock branch is judged
-       by the power breakdown on that window.
+       2051382.052 ns on the mended RTL, 2051182.044 ns on 2.0), and the
+       update lane with its clock branch is judged by the power breakdown on
+       that window.
      - ``make activity-probe-update`` checks the bounds against the bench
-       log on the 2.0 RTL and on rtl/, with every stage valid high on 16 of
-       48 cycles. The power check and breakdown on both layouts
+       log of rtl/, with every stage valid high on 16 of 48 cycles; it found
+       the same bounds on the 2.0 RTL before the mends. The power check and breakdown on both layouts
        (``runs/power_2p1.rst``).
    * - P6
      - At a release only the chip bench counts for the mutant bars, and a
