@@ -86,11 +86,11 @@ levels.
 Drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 2.1 come from the sign-off power and IR checks on the layout of a51a04b over the
-three windows of its configurations, and from ``make em-check``, which reads the currents of each IR analysis
-against the DC limits of the technology LEF (`Power of release 2.1 <../runs/power_2p1.rst>`_). The release run
-rebuilt the same final DEF. Power is taken at the typical corner. Release 2.0 took 37.2, 42.8 and 67.8 mW over
-the same windows.
+The figures of release 2.1 come from the sign-off power and IR checks of the release run of 7a562e3 over the
+three windows of its configurations (the update window with the bound of 2b5e3c0, on the same layout), and from
+``make em-check``, which reads the currents of each IR analysis against the DC limits of the technology LEF
+(`Release runs of 2.1 <../runs/release_2_1.rst>`_). Power is taken at the typical corner. Release 2.0 took
+37.2, 42.8 and 67.8 mW over the same windows.
 
 .. list-table::
    :header-rows: 1
@@ -101,21 +101,21 @@ the same windows.
      - Update on (echo run)
      - Memory self-test
    * - Power
-     - 23.7 mW
-     - 32.3 mW
-     - 53.0 mW
+     - 23.9 mW
+     - 32.5 mW
+     - 53.4 mW
    * - Static drop, VDD (limit 36 mV)
-     - 1.77 mV
-     - 2.35 mV
-     - 3.48 mV
+     - 1.71 mV
+     - 2.33 mV
+     - 3.44 mV
    * - Static drop, VSS (limit 36 mV)
-     - 1.39 mV
+     - 1.37 mV
      - 1.82 mV
-     - 2.58 mV
+     - 2.83 mV
    * - Worst current density, VDD and VSS
-     - 0.164 of the limit (Metal1 of VSS)
-     - 0.182 of the limit (Metal1 of VDD)
-     - 0.341 of the limit (Metal1 of VDD)
+     - 0.136 of the limit (Metal1 of VDD)
+     - 0.192 of the limit (Metal1 of VDD)
+     - 0.297 of the limit (Metal1 of VDD)
 
 IOVDD and IOVSS were not analysed.
 
@@ -744,7 +744,7 @@ makes the first transmit read and leads mode 1 by one converter period. The
 layout is new: the cells moved, the eight scan chains were stitched again
 (Scan test, above) and the hand-off views must be taken again from
 ``make handoff``.
-The chip takes 23.7 mW on the workload instead of 37.2 mW (Drop and
+The chip takes 23.9 mW on the workload instead of 37.2 mW (Drop and
 electromigration, above), because rarely changing register banks now sit behind
 clock gates. The gates are held open by ``scan_en`` in ``shift``, so the scan
 protocol is unchanged.

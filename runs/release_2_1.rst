@@ -1,10 +1,61 @@
-Release run of 2.1
-==================
+Release runs of 2.1
+===================
 
-One whole run of ``make signoff SIGNOFF_FLAGS=--release`` was made on a fresh clone of a51a04b, from an empty
-build folder and a new, empty HOME folder, beside CI on the same commit. Release 2.1 is not signed off: the
-sign-off command ended ``SIGNOFF FAIL`` on two checks, one open by design of the locked bench and one that the
-run itself could not pass.
+Each run is a whole ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone, from an empty build folder and a
+new, empty HOME folder. Release 2.1 is not signed off: the last run, on 7a562e3 with the symbol job mends,
+ended ``SIGNOFF FAIL`` on the mutant draw of the locked bench alone, and the own check of the slack with the
+metal fill failed.
+
+Run on 7a562e3
+--------------
+
+The RTL holds the mends of b5bf25f, and the flow the ECO changes of b7f44a5 and 9b4bf9d
+(``runs/layout_2p1_jobs.rst``). The run took 108 minutes beside CI on the same commit.
+
+- Releases 1.0, 1.1, 1.2 and 2.0 were rebuilt side by side, each by its own commit, and each final DEF equals
+  its checksum.
+- The final DEF of 2.1 (md5 d169481a882f33b6c53bd07a6226da37) equals that of the layout built in the working
+  tree, on which ``runs/layout_2p1_jobs.rst`` and the recorded figures (7a562e3) were measured.
+- The sign-off command ended ``SIGNOFF FAIL sourwood_2p1 (not signed off): 29 passed; failed: mutants; not
+  applicable: lock, frozen, rebuilt, levels``. ``record`` passed 22 of 22, ``faults`` 12 of 12, ``slack`` 63 of
+  63 (setup +0.154 ns at slow, hold +0.092 ns at fast), ``electrical``, ``drc``, ``lvs`` (27 of 27),
+  ``gatesim`` (22 of 22), ``power`` (23.905 mW), ``ir`` (VDD 1.71 mV, VSS 1.37 mV) and ``goals`` (4 of 4).
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 1470 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  lvs          27 of 27 items passed, 2126 s
+   PASS  faults       12 of 12 items passed, 310 s
+   PASS  record       22 of 22 items passed, 0 s
+
+- ``mutants``: 24 of 30 in the all-module draw and 16 of 20 in the control draw, with survivor 12 new in the
+  sequencer's expiry of a lone swap, which no chip bench run reaches. The row in ``signoff/pending`` names the
+  survivors and the unit-bench tests that catch 12 and 108.
+- Window runs: the memory self-test passed its 5 checks at 53.375 mW against 67.8 mW (VDD 3.44 mV, VSS
+  2.83 mV). The update window of this commit ended at 2051182.044 ns, 200 ns before the mended RTL's ``LMS_MU``
+  write, which ``make activity-probe-update`` failed on in CI (below). With the bound of 2b5e3c0 the window was
+  run again on this run's layout (``-D build``): 5 checks passed, 32.481 mW against 38.5 mW, VDD 2.33 mV, VSS
+  1.82 mV; over the old bound it gave 32.480 mW.
+- Own checks, each self-test failing as it must on its bad input: ``unit`` (every bench, the nine new tests of
+  the FFT and echo benches among them), ``taps``, ``xcheck`` (146,386 cycles, 0 unknown outputs),
+  ``final-check`` (57.4% of the L, eight chains of 1,084 to 1,085 flops, every logic cell outside the pin
+  channels within 143.2 um of one of 95 spare groups), ``scan-shift`` (8 of 8 chains, 2296 shift cycles),
+  ``capture`` (18 captures, 143,550 bits compared, 12,672 masked, 0 differ), ``bus-plan`` (67 buses, none
+  failing), ``em-check`` on the workload (worst 0.136 of the limit), ``pad-antenna`` (28 output pad nets),
+  ``pad-list-check``, ``clock-report``, ``handoff-check`` (7 of 7 views), ``final-equivalence`` (EQUIVALENT)
+  and ``eco-scripts`` passed.
+- ``fill-timing`` failed: func setup -0.089 ns at slow with the fill, +0.154 ns without, on a compare path of
+  the memory self-test collar of ``u_tx_buf0``; hold +0.095 ns at fast, shift and capture setup +0.822 ns. The
+  row stands in ``signoff/pending``.
+- The run was stopped by a termination signal from outside it while ``release-early`` ran, after the early run of 1.0
+  had passed, so ``release-early`` and the two window ``em-check`` runs did not end in it. They were run again
+  in the same clone afterwards (results below).
+
+CI on a clean clone of 7a562e3 with an empty HOME ended 20 passed, 1 failed in 30 minutes:
+``activity-probe-update`` found the ``LMS_MU`` write at 2051382.052 ns. On 78a5ab9, which holds the new bound,
+CI ended 21 passed, 0 failed in 29 minutes.
+
 
 Run on a51a04b
 --------------
@@ -67,5 +118,6 @@ capture setup +0.682 ns), ``pad-antenna`` (28 output pad nets), ``pad-list-check
 Not done
 --------
 
-- A release run that passes ``record``, and a release verdict other than FAIL while the mutant row is open.
-- The kit's extra DRC rules on the 2.1 layout (``make drc-extra``, about three hours alone).
+- A release verdict other than FAIL while the mutant row is open, and the slack with the metal fill on the
+  layout of 7a562e3.
+- The kit's extra DRC rules on a 2.1 layout (``make drc-extra``, about three hours alone).

@@ -65,3 +65,14 @@ fill_retry_2p1_a51a04b,signoff --only parasitics on the layout of a51a04b with i
 ci_2p1_a51a04b,ci: 21 passed 0 failed in 4052 s (clean clone; empty HOME; beside the release run),,,,,,,,,a51a04b
 release_2p1_a51a04b,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (28 passed; failed mutants and record); releases 1.0 to 2.0 equal their checksums,0.862,0.000,0.093,666,0,,,,a51a04b
 record_2p1_a8880a0,signoff --record with the checks of the recorded figures on the layout of a51a04b; then record 21 of 21 against it on the release run's layout,,,,,,,,,a8880a0
+layout_2p1_jobs_first,final timing of the first layout of the mended RTL with the 2.1 flow: setup miss in the canceller; 2 TopMetal1 spacing faults and 1 antenna fault left; 351 fF on one buffer,-0.049,-0.090,0.093,1218,2,,67193,47255,b5bf25f
+layout_2p1_jobs_scaled_eco,trial: ECO repair on the router's extraction scaled by 1.12 at slow; dropped (a MAC lane path 0.90 ns short there and met in the final timing),,,,,,,,,b5bf25f-dirty
+layout_2p1_jobs_open_repair,trial: port exceptions in both modes and a second setup and hold repair on the open extraction; dropped (1 spacing and 2 antenna faults left after three rounds),0.157,0.000,,1218,1,,,,b5bf25f-dirty
+layout_2p1_jobs_b7f44a5,final timing with the port exceptions in both modes and the closing loop on DRC and antenna faults: two SRAM bit-mask inputs over their slew limit in the sign-off's electrical check,0.154,0.000,0.092,1218,0,,,,b7f44a5
+layout_2p1_jobs_9b4bf9d,final timing with the closing loop also on SRAM inputs in the open extraction: clean; the released layout (final DEF d169481a),0.154,0.000,0.092,1218,0,1118800,67193,47255,9b4bf9d
+layout_2p1_jobs_margin06,trial: ECO setup margin 0.6 ns; the repair took every step back; dropped (open extraction before the final timing),-0.042,-0.069,,1218,,,,,7a562e3-dirty
+layout_2p1_jobs_margin06_area,trial: ECO setup margin 0.6 ns with area priced low; closing loop did not converge (8 nets left); dropped (open extraction before the final timing),0.088,0.000,,1218,,,,,7a562e3-dirty
+ci_2p1_7a562e3,ci: 20 passed 1 failed (activity-probe-update: the LMS_MU write moved to 2051382.052 ns) in 1798 s (clean clone; empty HOME; beside the release run),,,,,,,,,7a562e3
+release_2p1_7a562e3,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (29 passed; failed mutants 24 of 30); releases 1.0 to 2.0 equal their checksums; own check fill-timing -0.089 ns with the fill,0.154,0.000,0.092,1218,0,1118800,67193,47255,7a562e3
+update_window_2p1_2b5e3c0,signoff --only bench placement power ir goals of sourwood_2p1_update.toml with the bound of 2b5e3c0 on the layout of the release run of 7a562e3: 32.481 mW,,,,,,,,,2b5e3c0
+ci_2p1_78a5ab9,ci: 21 passed 0 failed in 1756 s (clean clone; empty HOME),,,,,,,,,78a5ab9

@@ -13,46 +13,50 @@ next revision.
 
 **Release 2.1 is the power recovery of 2.0**: register banks that were clocked
 on every cycle while their data changed once a sample slot or less now sit
-behind clock gates, and the layout is built anew on the 2.0 floorplan. The
-function is held to 2.0 by a trace compare of every output and every tap memory
-write of each bench run, and `REVISION` reads 0x21. The release run
-(`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of a51a04b) is
-recorded in [runs/release_2_1.rst](runs/release_2_1.rst): 28 sign-off checks
-passed, and it ended `SIGNOFF FAIL` on the all-module mutant draw of the
-locked bench and on the record of the sign-off figures, which was written
-afterwards (Status, below), so 2.1 is not signed off yet. The figures below come from the layout of a51a04b, which the
-release run rebuilt to the same final DEF. Each row names its run. The 2.0
-column and the earlier ones are in [doc/releases.rst](doc/releases.rst).
+behind clock gates, and the layout is built anew on the 2.0 floorplan. It also
+mends the symbol jobs and the converter port: a job takes the two modes' swaps
+of one boundary, the transmit read sits where a realign cannot cut or repeat
+it, and a receive half is handed over only once it is full. The gating is held
+to 2.0 by a trace compare of every output and every tap memory write of each
+bench run, with the mends applied to both sides, and `REVISION` reads 0x21.
+The release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
+7a562e3) is recorded in [runs/release_2_1.rst](runs/release_2_1.rst): 29
+sign-off checks passed, and it ended `SIGNOFF FAIL` on the all-module mutant
+draw of the locked bench alone (Status, below), so 2.1 is not signed off. The
+figures below come from the layout of that run (final DEF d169481a), unless a
+row names another run. The 2.0 column and the earlier ones are in
+[doc/releases.rst](doc/releases.rst).
 
 ## Targets and results of release 2.1
 
 | Target | Limit | Result | Run or check |
 |---|---|---|---|
-| Power, workload window | 28.0 mW or less (2.0: 37.2 mW) | 23.718 mW; clock network 7.20 mW | sign-off `power`, `goals`; [runs/power_2p1.rst](runs/power_2p1.rst) |
-| Power, update on (echo run, 515285.828 to 2051182.044 ns) | at least 10% below 2.0's 42.788 mW; update lane with its clock branch at least 30% below | 32.343 mW (-24.4%); update lane 6.574 against 10.355 mW (-36.5%) | sign-off `power`, `goals`; `make power-breakdown` |
-| Power, memory self-test | not above 2.0's 67.8 mW | 53.031 mW | sign-off `power`, `goals` |
-| Function against 2.0 | every output and tap memory write equal, `REVISION` aside | 11 of 11 runs equal | `make trace-compare`, `make trace-selftest` |
-| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.862 ns at slow (2.0: +1.003); shift and capture +1.389 ns | sign-off `slack` |
-| Hold slack, extracted parasitics | 0 ns or more | +0.093 ns at fast in every mode (2.0: +0.102) | sign-off `slack` |
-| Slack with the metal fill | 0 ns or more | func setup +0.479 ns, hold +0.099 ns; shift and capture setup +0.682 ns | `make fill-timing` |
+| Power, workload window | 28.0 mW or less (2.0: 37.2 mW) | 23.905 mW; clock network 7.22 mW | sign-off `power`, `goals`; [runs/release_2_1.rst](runs/release_2_1.rst) |
+| Power, update on (echo run, 515285.828 to 2051382.052 ns) | at least 10% below 2.0's 42.788 mW; update lane with its clock branch at least 30% below | 32.481 mW (-24.1%); update lane 6.409 against 10.355 mW (-38.1%) | sign-off `power`, `goals` (window run of 2b5e3c0 on the release layout); `make power-breakdown` |
+| Power, memory self-test | not above 2.0's 67.8 mW | 53.375 mW | sign-off `power`, `goals` |
+| Function against 2.0 with the symbol job mends | every output and tap memory write equal, `REVISION` aside | 11 of 11 runs equal | `make trace-compare`, `make trace-selftest` |
+| Symbol jobs and converter port after run, realign and `RX_OFFSET` writes | every job on one boundary, every launch its own word, no half handed back early | 9 unit-bench tests pass, each failing on the earlier RTL or on its mutant | `make unit` |
+| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.154 ns at slow (first 2.1 layout: +0.862, 2.0: +1.003); shift and capture +1.566 ns | sign-off `slack` |
+| Hold slack, extracted parasitics | 0 ns or more | +0.092 ns at fast in every mode (2.0: +0.102) | sign-off `slack` |
+| Slack with the metal fill | 0 ns or more | **missed**: func setup -0.089 ns at slow (open); hold +0.095 ns; shift and capture setup +0.822 ns | `make fill-timing` |
 | Residual latency | 9 cycles or fewer | 6 | sign-off `bench`, `gatesim` |
 | Symbol interval per mode | 26,112 cycles or fewer | 26,112 | sign-off `bench`, `gatesim` |
 | `REVISION` | reads 0x21, status 0, in every reset state; a write ends with status 1 | the revision run passes on the RTL and both netlists; 4 planted faults caught | sign-off `bench`, `gatesim`, `faults` |
 | Memory self-test | every memory and port passes in 17,696 cycles | passes on the RTL and both netlists; 8 planted faults caught | sign-off `bench`, `gatesim`, `faults` |
-| Testbench, mutants, coverage | every run; 85% and 70%; 90% | 11 of 11 runs; 25 of 30 (open) and 15 of 20; 99.4% of lines, 96.7% of branches | sign-off `bench`, `mutants`, `coverage` |
+| Testbench, mutants, coverage | every run; 85% and 70%; 90% | 11 of 11 runs; 24 of 30 (open) and 16 of 20; 99.0% of lines, 96.5% of branches | sign-off `bench`, `mutants`, `coverage` |
 | No control output unknown after reset | four-state run passes | 146,386 cycles, 0 unknown outputs | `make xcheck` |
 | Equivalence | every compare point proved | final netlist = synthesized netlist; final netlist = RTL | sign-off `equiv`, `make final-equivalence` |
-| Scan chains | 8, within 10% of each other | 1,078 to 1,079 flops; shift passes on 8 of 8 chains | `make final-check`, `make scan-shift` |
-| Capture simulation | every captured bit equals the reference | 18 captures, 142,650 bits compared, 12,672 masked, 0 differ | `make capture` |
-| Static IR drop per rail | 36 mV or less | VDD 1.77 mV, VSS 1.39 mV; update on 2.35 mV; self-test 3.48 mV | sign-off `ir` |
-| DC electromigration | within the technology LEF's limits | worst 0.164 of the limit on the workload | `make em-check` |
-| Die area | 8,726,116 um2 or less | 2954 um square, 57.1% of the L used | sign-off `goals`, `make final-check` |
+| Scan chains | 8, within 10% of each other | 1,084 to 1,085 flops; shift passes on 8 of 8 chains | `make final-check`, `make scan-shift` |
+| Capture simulation | every captured bit equals the reference | 18 captures, 143,550 bits compared, 12,672 masked, 0 differ | `make capture` |
+| Static IR drop per rail | 36 mV or less | VDD 1.71 mV, VSS 1.37 mV; update on 2.33 mV; self-test 3.44 mV | sign-off `ir` |
+| DC electromigration | within the technology LEF's limits | worst 0.136 of the limit on the workload, 0.192 with the update on, 0.297 in the self-test | `make em-check` |
+| Die area | 8,726,116 um2 or less | 2954 um square, 57.4% of the L used | sign-off `goals`, `make final-check` |
 | Notch free of cells and wires | nothing inside | passes | `make final-check` |
-| Bus plan for every bus over 1 mm | all listed and met | 55 buses, none failing | `make bus-plan` |
-| Clock trees | recorded against 2.0 | `clk` skew 0.374 ns at slow (0.322), SRAM lead 0.42 to 0.62 ns (0.43 to 0.60), 397 cells before the gates (652) | `make clock-report`, [runs/layout_2p1.rst](runs/layout_2p1.rst) |
-| Spare cells | 150 um reach outside the pin channels | 91 groups, 1.42% of the cell area; farthest cell 142.3 um, in a pin channel 267.5 um | `make final-check` |
-| Global routing | no gcell edge over its capacity | 666 edges over the derated capacity, each explained by place | [runs/layout_2p1.rst](runs/layout_2p1.rst) |
-| Cells | about 32,000 (estimate); size check 1.5 x 64,000 | 48,680 synthesized, 65,307 placed | sign-off `size`, `placement` |
+| Bus plan for every bus over 1 mm | all listed and met | 67 buses, none failing | `make bus-plan` |
+| Clock trees | recorded against 2.0 | `clk` skew 0.422 ns at slow (0.322), SRAM lead 0.43 to 0.61 ns (0.43 to 0.60), 378 cells before the gates (652) | `make clock-report`, [runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst) |
+| Spare cells | 150 um reach outside the pin channels | 95 groups; farthest cell 143.2 um, in a pin channel 270.9 um | `make final-check` |
+| Global routing | no gcell edge over its capacity | 1,218 edges over the derated capacity, all with free tracks, in and beside the receive buffer channel (first 2.1 layout: 666) | [runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst) |
+| Cells | about 32,000 (estimate); size check 1.5 x 64,000 | 48,905 synthesized, 67,193 placed | sign-off `size`, `placement` |
 | Hand-off views | every view agrees with the layout | 7 of 7 | `make handoff-check` |
 | Earlier releases | rebuilt to their checksums | 1.0, 1.1, 1.2 and 2.0, each by its own commit | `make release-1.0` to `release-2.0` |
 
@@ -64,7 +68,7 @@ column and the earlier ones are in [doc/releases.rst](doc/releases.rst).
 | 1.1 | bd0e0e9 | ECO: `REVISION`, spare cells, `conv_clk` buffer | `SIGNOFF PASS` with `frozen`, every own check | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 95da881 | mode `capture`; the 1.1 layout | `SIGNOFF PASS` in three modes, every own check | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 2.0 | 698fb52 | memory self-test, `REVISION` 0x20, new layout of the 1.x floorplan | `SIGNOFF PASS` in three modes and over the self-test, every own check | [runs/release_2_0.rst](runs/release_2_0.rst) |
-| 2.1 | a51a04b | power recovery: clock gates on rarely changing banks, clock tree rebuilt, `REVISION` 0x21 | not signed off: `SIGNOFF FAIL` on `mutants` (open row) and `record` (2.1 figures recorded since); 28 checks passed | [runs/release_2_1.rst](runs/release_2_1.rst) |
+| 2.1 | 7a562e3 | power recovery: clock gates on rarely changing banks, clock tree rebuilt, `REVISION` 0x21; symbol job and converter port mends | not signed off: `SIGNOFF FAIL` on `mutants` (open row), 29 checks passed; own check `fill-timing` missed (open row) | [runs/release_2_1.rst](runs/release_2_1.rst) |
 
 `rtl/`, `tb/` and `constraints/` hold release 2.1. Each earlier release is
 built by its own commit in a git worktree under `build/releases/`, and its
@@ -81,9 +85,9 @@ testbench, coverage, mutants and planted faults, synthesis, the layout through
 detailed placement with its equivalence, early and floorplan checks, the scan
 shift and capture simulations, the trace compare with release 2.0 and its
 self-test, the update window check and the self-tests of the own checks, and
-ends with a count of passed and failed steps. CI on a clean clone of a51a04b
-with an empty HOME, beside the release run, ended 21 passed, 0 failed, in 67.5
-minutes ([runs/runs.csv](runs/runs.csv), `ci_2p1_a51a04b`).
+ends with a count of passed and failed steps. CI on a clean clone of 78a5ab9
+with an empty HOME ended 21 passed, 0 failed, in 29 minutes
+([runs/runs.csv](runs/runs.csv), `ci_2p1_78a5ab9`).
 
 The full run, which empties `build/`, rebuilds 1.0, 1.1, 1.2 and 2.0, lays out
 `rtl/` and signs it off over the three power windows with every own check, is:
@@ -136,51 +140,63 @@ Closed:
 - the 2.1 RTL: gates on the update pipeline, the MAC lane operand, product and
   accumulator, the FFT butterfly, address and frame registers, and the banks of
   the mapper, demapper, canceller, bit table ports and register file
-  ([doc/units/clock_gating.rst](doc/units/clock_gating.rst)), equal to 2.0 in
-  every output and tap memory write of the eleven bench runs,
+  ([doc/units/clock_gating.rst](doc/units/clock_gating.rst)), equal to 2.0 with
+  the same mends in every output and tap memory write of the eleven bench runs,
+- the symbol job and converter port mends (b5bf25f): a job takes the two
+  modes' swaps of one boundary, the transmit read is in slot cycle 4, and a
+  receive half swaps only once 512 points were written into it; a unit-bench
+  test of each trigger fails on the earlier RTL and passes
+  ([doc/verification.rst](doc/verification.rst), Unit bench tests),
 - the three power windows of 2.1 within their bounds, and the update lane with
-  its clock branch 36.5% below 2.0 over the update window
-  ([runs/power_2p1.rst](runs/power_2p1.rst)),
-- the 2.1 layout: setup and hold positive in every mode at every corner, also
-  with the fill, every logic cell outside the pin channels within 150 um of a
-  spare group, 397 clock cells before the gates instead of 652
-  ([runs/layout_2p1.rst](runs/layout_2p1.rst)),
-- every own check on the layout of a51a04b, and CI on a clean clone of a51a04b.
+  its clock branch 38.1% below 2.0 over the update window,
+- the layout of 7a562e3: setup and hold positive in every mode at every
+  corner, DRC and LVS clean, every logic cell outside the pin channels within
+  150 um of a spare group, 378 clock cells before the gates instead of 652
+  ([runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst)),
+- every other own check on that layout, and CI on a clean clone of 78a5ab9.
 
 Open:
 
 - `sourwood_2p1:mutants:all` ([signoff/pending](signoff/pending)): the
-  all-module mutant draw of the 2.1 RTL catches 25 of 30 with the locked chip
-  bench alone, against a bar of 26. The edits moved the draw, the bench is
-  locked, and neither the draw nor the design changes for a survivor. The
-  trace compare with 2.0 catches survivor 9; the others change no output and
-  no tap write in any run ([doc/verification.rst](doc/verification.rst),
-  Surviving mutants of the mended 2.1 RTL),
+  all-module mutant draw of the mended 2.1 RTL catches 24 of 30 with the locked
+  chip bench alone, against a bar of 26. The bench is locked, and neither the
+  draw nor the design changes for a survivor. The FFT unit bench catches the
+  new survivor 12 (and control survivor 108), and the trace compare with 2.0
+  catches survivor 9, but at a release the sign-off counts the chip bench alone
+  ([doc/verification.rst](doc/verification.rst), Surviving mutants of the
+  mended 2.1 RTL),
+- `fill-timing` ([signoff/pending](signoff/pending)): with the metal fill
+  grounded, func setup at slow is -0.089 ns on a compare path of the memory
+  self-test collar of `u_tx_buf0`, against +0.154 ns without the fill. A larger
+  setup margin of the ECO's repair was tried twice and made the open
+  extraction worse, so the flow of 2.1 stands,
 - `fill_timing` ('tool:'): the sign-off extraction leaves out the metal fill,
-  tried again on the 2.1 layout with the same result, so `make fill-timing`
-  stands in and passes,
-- the release itself: the release run on a51a04b ended `SIGNOFF FAIL` on
-  `mutants` (row above) and on `record`, since `runs/signoff.csv` held no 2.1
-  figures; they were recorded afterwards with `--record` on the same layout
-  (a8880a0), and a release run on that commit has not been made,
-- the kit's extra DRC rules were not run on the 2.1 layout (about three hours
+  so `make fill-timing` stands in for it; retried on the first 2.1 layout with
+  the same result and not again on the layout of 7a562e3, under the same
+  version of the sign-off command,
+- the kit's extra DRC rules were not run on a 2.1 layout (about three hours
   alone).
 
 Known weaknesses, none of which a check fails (details in
 [doc/releases.rst](doc/releases.rst)):
 
-- the global router reports 666 gcell edges over their derated capacity (594
-  in 2.0), all with free tracks, most in and beside the 43 um receive buffer
-  channel; detailed routing ends clean,
-- the farthest logic cell in a pin channel is 267.5 um from a spare group,
+- the global router reports 1,218 gcell edges over their derated capacity (666
+  on the first 2.1 layout, 594 in 2.0), all with free tracks, most in and
+  beside the 43 um receive buffer channel; detailed routing ends clean,
+- setup slack at slow is +0.154 ns, against +0.862 ns on the first 2.1 layout,
+  with the worst paths in the canceller, whose loads the placement spreads
+  across its memories,
+- the farthest logic cell in a pin channel is 270.9 um from a spare group,
   since no group fits in a channel,
 - the macros' functional inputs are observed by neither the memory self-test
   nor a scan capture, and stuck-at fault coverage is not known,
-- the bench's eleven runs take about 90 s in the sign-off's count, above its
+- the bench's eleven runs take about 50 s in the sign-off's count, above its
   guide of 40 s,
 - the host FIFO pointers and the converter port stay on the free-running clock
   (about 0.7 mW), and the update lane keeps its sweep, ring and port B
   registers there by the plan (1.38 mW),
 - the fill timing grounds the fill, and the kit's antenna deck was not run on
   the GDS,
+- the `conv_clk` output timing and the pad figures of the integration notes
+  were measured on release 1.0 and not again,
 - the cell count is about 1.5 times the estimate of 32,000.
