@@ -50,7 +50,10 @@ The RTL holds the mends of b5bf25f, and the flow the ECO changes of b7f44a5 and 
   row stands in ``signoff/pending``.
 - The run was stopped by a termination signal from outside it while ``release-early`` ran, after the early run of 1.0
   had passed, so ``release-early`` and the two window ``em-check`` runs did not end in it. They were run again
-  in the same clone afterwards (results below).
+  on the same layout afterwards and passed: ``release-early`` in the same clone (the early runs of 1.0, 1.1,
+  1.2 and 2.0, 3 checks each), ``em-check`` over the memory self-test (worst 0.297 of the limit) in the same
+  clone, and over the update window of 2b5e3c0 (worst 0.192) in the working tree, whose final DEF is the
+  same.
 
 CI on a clean clone of 7a562e3 with an empty HOME ended 20 passed, 1 failed in 30 minutes:
 ``activity-probe-update`` found the ``LMS_MU`` write at 2051382.052 ns. On 78a5ab9, which holds the new bound,
