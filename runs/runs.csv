@@ -76,3 +76,4 @@ ci_2p1_7a562e3,ci: 20 passed 1 failed (activity-probe-update: the LMS_MU write m
 release_2p1_7a562e3,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (29 passed; failed mutants 24 of 30); releases 1.0 to 2.0 equal their checksums; own check fill-timing -0.089 ns with the fill,0.154,0.000,0.092,1218,0,1118800,67193,47255,7a562e3
 update_window_2p1_2b5e3c0,signoff --only bench placement power ir goals of sourwood_2p1_update.toml with the bound of 2b5e3c0 on the layout of the release run of 7a562e3: 32.481 mW,,,,,,,,,2b5e3c0
 ci_2p1_78a5ab9,ci: 21 passed 0 failed in 1756 s (clean clone; empty HOME),,,,,,,,,78a5ab9
+layout_2p1_jobs_open_setup,trial: a setup repair on the open extraction with a 0.35 ns margin at the end of the ECO: final timing +0.213 ns and clean, but the fill timing still -0.090 ns on the same self-test compare of u_tx_buf0 (a long net that the fill loads more than the margin); dropped,0.213,0.000,0.092,1218,0,,,,9255062-dirty

@@ -168,8 +168,10 @@ Open:
 - `fill-timing` ([signoff/pending](signoff/pending)): with the metal fill
   grounded, func setup at slow is -0.089 ns on a compare path of the memory
   self-test collar of `u_tx_buf0`, against +0.154 ns without the fill. A larger
-  setup margin of the ECO's repair was tried twice and made the open
-  extraction worse, so the flow of 2.1 stands,
+  setup margin of the ECO's repair made the open extraction worse, and a setup
+  repair on the open extraction left this path at -0.090 ns, since the fill
+  loads its long net more than a uniform margin covers, so the flow of 2.1
+  stands,
 - `fill_timing` ('tool:'): the sign-off extraction leaves out the metal fill,
   so `make fill-timing` stands in for it; retried on the first 2.1 layout with
   the same result and not again on the layout of 7a562e3, under the same
