@@ -77,3 +77,4 @@ release_2p1_7a562e3,make signoff --release on a fresh clone: SIGNOFF FAIL sourwo
 update_window_2p1_2b5e3c0,signoff --only bench placement power ir goals of sourwood_2p1_update.toml with the bound of 2b5e3c0 on the layout of the release run of 7a562e3: 32.481 mW,,,,,,,,,2b5e3c0
 ci_2p1_78a5ab9,ci: 21 passed 0 failed in 1756 s (clean clone; empty HOME),,,,,,,,,78a5ab9
 layout_2p1_jobs_open_setup,trial: a setup repair on the open extraction with a 0.35 ns margin at the end of the ECO: final timing +0.213 ns and clean, but the fill timing still -0.090 ns on the same self-test compare of u_tx_buf0 (a long net that the fill loads more than the margin); dropped,0.213,0.000,0.092,1218,0,,,,9255062-dirty
+ci_2p1_bd9e079,ci: 21 passed 0 failed in 1763 s (clean clone; empty HOME),,,,,,,,,bd9e079

@@ -85,9 +85,10 @@ testbench, coverage, mutants and planted faults, synthesis, the layout through
 detailed placement with its equivalence, early and floorplan checks, the scan
 shift and capture simulations, the trace compare with release 2.0 and its
 self-test, the update window check and the self-tests of the own checks, and
-ends with a count of passed and failed steps. CI on a clean clone of 78a5ab9
+ends with a count of passed and failed steps. CI on a clean clone of bd9e079
 with an empty HOME ended 21 passed, 0 failed, in 29 minutes
-([runs/runs.csv](runs/runs.csv), `ci_2p1_78a5ab9`).
+([runs/runs.csv](runs/runs.csv), `ci_2p1_bd9e079`); later commits change
+documents only.
 
 The full run, which empties `build/`, rebuilds 1.0, 1.1, 1.2 and 2.0, lays out
 `rtl/` and signs it off over the three power windows with every own check, is:
@@ -153,7 +154,7 @@ Closed:
   corner, DRC and LVS clean, every logic cell outside the pin channels within
   150 um of a spare group, 378 clock cells before the gates instead of 652
   ([runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst)),
-- every other own check on that layout, and CI on a clean clone of 78a5ab9.
+- every other own check on that layout, and CI on a clean clone of bd9e079.
 
 Open:
 
