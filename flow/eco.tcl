@@ -17,10 +17,16 @@ foreach scene $timing_scenes {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/12_eco_electrical_before.txt
 
 # REPAIR
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Returns each instance's master and location, so that the cells a repair changed can be found afterwards.
+proc placement_snapshot {block} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $placed
 }
+
+set placed_before [placement_snapshot $block]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
@@ -165,54 +171,158 @@ foreach slow_input [slow_sram_inputs $block] {
 puts "eco: buffers in front of SRAM inputs $front_buffers, inputs with no free span near $front_skipped"
 
 # Cells that repair left alone are locked, so that legalization moves only new and resized cells.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name]
-            && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc place_changed {block placed_before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed_before $name]
+                && [lindex [dict get $placed_before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 }
 
 # REROUTE
-# Every net on a new, resized or moved cell loses its wires and is routed again.
-set touched [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} {
-        continue
-    }
-    incr changed_cells
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+# Every net on a new, resized or moved cell loses its wires and is routed again, as does every net in
+# more_nets.
+proc unroute_changed {block placed_before more_nets} {
+    set touched [dict create]
+    set changed_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} {
+            continue
+        }
+        incr changed_cells
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
         }
     }
+    foreach net $more_nets {
+        dict set touched [$net getName] $net
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $changed_cells cells changed, [dict size $touched] nets to route again"
 }
-foreach net $front_nets {
-    dict set touched [$net getName] $net
+
+# Returns the signal nets with a wire on the layer within reach (in database units) of the box.
+proc neighbour_nets {block layer_name x0 y0 x1 y1 reach} {
+    set found {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} {
+                continue
+            }
+            if {[$shape xMax] >= $x0 - $reach && [$shape xMin] <= $x1 + $reach
+                    && [$shape yMax] >= $y0 - $reach && [$shape yMin] <= $y1 + $reach} {
+                lappend found [$net getName]
+                break
+            }
+        }
+    }
+    return $found
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+# Returns the nets named by the router's DRC report, with the nets that have a wire on a fault's layer within
+# eco_fault_reach of it, and, where an antenna report is given, the nets of its violations. A same-net spacing
+# fault on TopMetal1 over a memory, between the landings of a jog through Metal5, came back in the same place
+# each time its net alone was routed again, hemmed in by the unchanged wires of two clock nets beside it.
+proc leftover_nets {block drc_report {antenna_report {}}} {
+    global eco_fault_reach
+    set reach [expr {round($eco_fault_reach * [$block getDbUnitsPerMicron])}]
+    set scale [$block getDbUnitsPerMicron]
+    set names {}
+    if {[file exists $drc_report]} {
+        set handle [open $drc_report]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+                foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
+                    lappend names $name
+                }
+            } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line \
+                    -> x0 y0 x1 y1 layer_name]} {
+                lappend names {*}[neighbour_nets $block $layer_name [expr {round($x0 * $scale)}] \
+                    [expr {round($y0 * $scale)}] [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}] $reach]
+            }
+        }
+        close $handle
+    }
+    if {$antenna_report ne {}} {
+        set handle [open $antenna_report]
+        set net_name {}
+        foreach line [split [read $handle] "\n"] {
+            regexp {^Net: (\S+)} $line -> net_name
+            if {[string match *VIOLATED* $line] && $net_name ne {}} {
+                lappend names $net_name
+            }
+        }
+        close $handle
+    }
+    set nets {}
+    foreach name [lsort -unique $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The router's rounds can leave spacing faults and shorts among the nets routed again, and the extraction
+# refuses a layout with shorts. Such nets and their neighbours lose their wires and are routed again among all
+# the others, until the router's report is clean or eco_drc_rounds are spent, each round with another seed for
+# the router's order.
+proc route_eco {} {
+    global block report_dir route_seed signal_bottom_layer signal_top_layer eco_drc_rounds
+    detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
+        -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+    for {set round 0} {$round < $eco_drc_rounds} {incr round} {
+        set nets [leftover_nets $block $report_dir/12_eco_drc.rpt]
+        if {[llength $nets] == 0} {
+            break
+        }
+        puts "eco: nets routed again for a fault that the router left, round $round: [llength $nets]"
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed [expr {$route_seed + $round + 1}] \
+            -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
     }
 }
-puts "eco: $changed_cells cells changed, [dict size $touched] nets to route again"
+
+place_changed $block $placed_before
+unroute_changed $block $placed_before $front_nets
 global_route -end_incremental
 filler_placement $filler_masters
 global_connect
-detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
-    -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+route_eco
 
 # SRAM INPUT DETOURS
 # In the crowded receive-buffer channel a net routed again can come back as a detour around the memories,
@@ -239,8 +349,7 @@ for {set round 0} {$round < $reroute_rounds} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
-        -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+    route_eco
 }
 
 # ANTENNAS
@@ -254,51 +363,9 @@ for {set round 0} {$round < $eco_antenna_rounds} {incr round} {
     detailed_placement
     filler_placement $filler_masters
     global_connect
-    detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
-        -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
+    route_eco
 }
 check_antennas -report_file $report_dir/12_eco_antenna.txt
-
-# LAST VIOLATIONS
-# A spacing fault that the router's rounds left, or an antenna fault that no diode could reach, is local to a
-# few nets. So is an SRAM input over eco_sram_slew_share of its limit in the open extractor's wires, which the
-# final timing reads: on the first layout of the mended RTL a 1.9 mm bit-mask net that the ECO had routed came
-# to 0.65 ns there against the 0.595 ns limit, where the router's extraction gave 0.36 ns. Those nets lose
-# their wires and are routed again, among wires that have all been placed by then, until none is left.
-proc leftover_nets {block drc_report antenna_report} {
-    set names {}
-    if {[file exists $drc_report]} {
-        set handle [open $drc_report]
-        foreach line [split [read $handle] "\n"] {
-            if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-                foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
-                    lappend names $name
-                }
-            }
-        }
-        close $handle
-    }
-    set handle [open $antenna_report]
-    set net_name {}
-    foreach line [split [read $handle] "\n"] {
-        regexp {^Net: (\S+)} $line -> net_name
-        if {[string match *VIOLATED* $line] && $net_name ne {}} {
-            lappend names $net_name
-        }
-    }
-    close $handle
-    set nets {}
-    foreach name [lsort -unique $names] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
 
 # The open extraction runs in a session of the open tools, as the final timing's slow session does.
 set final_timing_script [file join [file dirname [info script]] final_timing.tcl]
@@ -315,6 +382,54 @@ proc read_open_extraction {} {
     }
 }
 
+# SETUP WITH THE FILL
+# The metal fill is drawn with the GDS, after the layout, and the open extractor of the final timing leaves it
+# out. On the layouts of the mended 2.1 RTL the self-test compare of u_tx_buf0, a path of long nets behind gates
+# of drive 1 beside the memories, met setup by 0.73 ns without the fill and missed it by 0.09 ns with it. No
+# uniform rise of the capacitance stands in for the fill: 1.2 times put the crosstalk canceller's paths, among
+# dense wires that leave little room for fill, 0.55 ns short, where the fill costs them 0.24 ns. So the GDS and
+# its fill are drawn here as the merge draws them, the fill goes into a copy of the DEF as the fill check puts
+# it, and setup is repaired once more on the open extraction of that copy, with eco_fill_setup_margin in hand,
+# since the fill moves with the wires routed again.
+proc fill_extraction {} {
+    global layout_dir final_timing_script
+    set flow_dir [file dirname $final_timing_script]
+    set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+    write_def $layout_dir/12_eco_fill_base.def
+    exec env PDK=ihp-sg13g2 KLAYOUT_PATH=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+        klayout -n sg13g2 -zz -r $flow_dir/gds.py -rd settings_file=$flow_dir/settings.tcl \
+        -rd def_file=$layout_dir/12_eco_fill_base.def -rd gds_file=$layout_dir/12_eco_fill.gds \
+        -rd density_file=$layout_dir/reports/12_eco_fill_density.txt > $layout_dir/12_eco_fill_gds.log 2>@1
+    exec $python [file join [file dirname $flow_dir] signoff own fill_def.py] --gds $layout_dir/12_eco_fill.gds \
+        --def $layout_dir/12_eco_fill_base.def --out $layout_dir/12_eco_fill.def > $layout_dir/12_eco_fill_def.log 2>@1
+    exec env TIMING_MODE=func TIMING_CORNER=slow TIMING_SDC=$::env(SDC_FILE) TIMING_DEF=$layout_dir/12_eco_fill.def \
+        TIMING_NAME=12_eco_fill openroad -no_init -exit -threads 8 $final_timing_script \
+        > $layout_dir/12_eco_fill_timing.log 2>@1
+}
+
+fill_extraction
+foreach scene $timing_scenes {
+    set corner [expr {[string match *slow $scene] ? "slow" : "fast"}]
+    read_spef -corner $scene $layout_dir/12_eco_fill_$corner.spef
+}
+set placed_before [placement_snapshot $block]
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_fill_setup_margin
+place_changed $block $placed_before
+unroute_changed $block $placed_before {}
+global_route -end_incremental
+filler_placement $filler_masters
+global_connect
+route_eco
+check_antennas -report_file $report_dir/12_eco_antenna.txt
+
+# LAST VIOLATIONS
+# A spacing fault that the router's rounds left, or an antenna fault that no diode could reach, is local to a
+# few nets. So is an SRAM input over eco_sram_slew_share of its limit in the open extractor's wires, which the
+# final timing reads: on the first layout of the mended RTL a 1.9 mm bit-mask net that the ECO had routed came
+# to 0.65 ns there against the 0.595 ns limit, where the router's extraction gave 0.36 ns. Those nets lose
+# their wires and are routed again, among wires that have all been placed by then, until none is left.
 set leftover_rounds 3
 for {set round 0} {$round < $leftover_rounds} {incr round} {
     set nets [leftover_nets $block $report_dir/12_eco_drc.rpt $report_dir/12_eco_antenna.txt]
@@ -332,7 +447,7 @@ for {set round 0} {$round < $leftover_rounds} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed $route_seed \
+    detailed_route -output_drc $report_dir/12_eco_drc.rpt -or_seed [expr {$route_seed + $round + 1}] \
         -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer -verbose 1
     check_antennas -report_file $report_dir/12_eco_antenna.txt
 }

@@ -302,10 +302,16 @@ set eco_sram_slew_share 0.8
 set sram_input_slew_limit 0.595    ;# max_transition of the SRAM inputs in the kit's Liberty, in ns
 set sram_input_buffer sg13g2_buf_4
 set eco_antenna_rounds 3
+set eco_drc_rounds 3
+set eco_fault_reach 5.0             ;# um around a fault that the router left, whose nets are routed again
 
 # Slew is repaired on estimated wires, and the routed mask nets of the receive buffers came out 30% slower, over
 # the 0.595 ns limit of the SRAM inputs. Repair keeps a quarter of every slew limit in hand.
 set slew_margin 25
+
+# On the open extraction of a copy of the layout with its metal fill, setup is repaired once more with this margin
+# in hand, since the fill moves with the wires that the repair routes again.
+set eco_fill_setup_margin 0.05
 
 # ROUTING AFTER PLACEMENT
 # Metal3 is derated less than during placement. The receive buffers send about 500 nets east through their
