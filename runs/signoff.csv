@@ -78,12 +78,12 @@ sourwood_2p1,core_area_um2,4.99053e+06
 sourwood_2p1,die_area_um2,8.72612e+06
 sourwood_2p1,excepted_endpoints,45993
 sourwood_2p1,exceptions,42
-sourwood_2p1,hold_slack_ns,0.091997
+sourwood_2p1,hold_slack_ns,0.0889
 sourwood_2p1,max_delays_ns,48
 sourwood_2p1,multicycles,76
 sourwood_2p1,period_ns,8.695
-sourwood_2p1,power_mw,23.9048
-sourwood_2p1,setup_slack_ns,0.154009
+sourwood_2p1,power_mw,23.9066
+sourwood_2p1,setup_slack_ns,0.193798
 sourwood_2p1,synth_cells,48905
 sourwood_2p1,timed_endpoints,91885
-sourwood_2p1,wire_length_um,4.32106e+06
+sourwood_2p1,wire_length_um,4.32238e+06
