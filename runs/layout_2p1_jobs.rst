@@ -77,51 +77,137 @@ routes had put 9 between two flops of chain 2, so the check stopped that chain a
 follows 16 (191c31c). With one ``SCD`` connection cut from the final DEF it still fails.
 
 
+Slack with the metal fill
+-------------------------
+
+The release run of 7a562e3 failed the own check of the slack with the metal fill (``make fill-timing``) on
+this layout: func setup -0.089 ns at slow with the fill, +0.154 ns without it. The path is a compare of the
+memory self-test collar of ``u_tx_buf0`` (``expect_stage[2][2]`` to ``fail``), through long nets behind gates
+of drive 1 beside the memories:
+
+.. code-block:: text
+
+     1    0.07    1.19    1.10    6.88 v _080693_/Y (sg13g2_nand4_1)
+     1    0.06    0.90    1.12    8.00 ^ _080694_/Y (sg13g2_nor2_1)
+     1    0.23    2.14    2.10   10.11 v _080695_/Y (sg13g2_nand2b_1)
+                                 -0.09   slack (VIOLATED)
+
+The ECO's timing on the open extraction gives the same path +0.73 ns: the fill costs it 0.82 ns, 0.32 ns of
+that on the 520 um net behind the ``sg13g2_nand2b_1``, whose wire capacitance the fill raises by 22%. On a
+layout of this placement the fill raised the capacitance of nets above 0.1 pF by 11.6% on average and by up to 1.48
+times. No margin on the slack without the fill finds this path, which is why a setup margin of 0.6 ns and a
+setup repair on the open extraction with 0.35 ns in hand did not mend it (``runs/runs.csv``).
+
+Each of these was judged by a whole run of the ECO on the same placement and routing, and dropped:
+
+- 40% of every slew limit in hand in the ECO's slew repair, in place of 25%. It changed 488 cells and the
+  router left 27 faults over the receive buffers, whose shorts the extraction refused. With rounds that route
+  the nets of each fault again, two same-net TopMetal1 faults stayed, four self-test inputs of ``u_rx_buf1``
+  came to 0.61 ns against their 0.595 ns limit, and the fill left the canceller -0.050 ns short through an
+  ``sg13g2_a21oi_1`` at 2.06 ns of slew that this repair had not seen.
+- The same margin also in the repair on global routes: 590 buffers there, and setup -0.486 ns in the
+  canceller.
+- A second slew repair at 40% on the open extraction: 614 cells changed and 75 faults in the next route.
+- A stronger driver for every net over 1.5 ns of slew on a path under 0.4 ns of slack in the open extraction:
+  one net qualified, not the compare path, which shows +0.73 ns there; -0.091 ns with the fill.
+- A setup repair on the open extraction with the capacitance at slow raised 1.2 times: the canceller's paths,
+  among dense wires with little room for fill, came out 0.55 ns short, where the real fill costs them 0.24 ns,
+  and the repair stopped at -0.434 ns.
+
+So the fill itself goes into the ECO (dd853f7). Before its closing rounds the ECO draws the GDS and its fill
+with the merge's own script, puts the fill into a copy of the DEF as a grounded net, as the fill check does,
+times that copy with the open extractor at slow and repairs setup on it with 0.05 ns in hand, since the
+fill moves with the wires that are routed again. On this layout that found 9 ends short and resized 8 cells,
+and the repair ended at +0.052 ns on the fill's wires. The ECO takes about 7 minutes longer.
+
+The same-net TopMetal1 faults (the landings of a jog through Metal5, over a memory) came back in the same
+place each time their net was routed again, even with another seed for the router. The ECO's routing calls
+now route again the nets of every fault that the router left together with the nets that have a wire on the
+fault's layer within 5 um of it, and the detailed router's report ends clean.
+
+The final DEF of this flow (md5 565a729108fba0f90992dc5cc94fb567) is the same from a checkout of dd853f7
+in another build folder, from the netlist on. The fill check of that layout:
+
+.. code-block:: text
+
+   mode     check  corner  no fill     fill   change
+   func     setup  slow     0.194    0.087   -0.107
+   func     hold   fast     0.089    0.094    0.005
+   shift    setup  slow     1.565    0.820   -0.745
+   shift    hold   fast     0.089    0.094    0.005
+   capture  setup  slow     1.565    0.820   -0.745
+   capture  hold   fast     0.089    0.094    0.005
+
+The sign-off extraction was given the fill once more, a DEF with the 1,502,517 fill rectangles of this
+layout's GDS in its FILLS section: its three SPEFs equal those of the DEF without them, the date line aside,
+so the ``fill_timing`` row stays open with ``make fill-timing`` in its place.
+
+
 Result
 ------
 
-Final DEF md5 d169481a882f33b6c53bd07a6226da37, from the flow of 9b4bf9d on the RTL of b5bf25f.
+Final DEF md5 d169481a882f33b6c53bd07a6226da37 from the flow of 9b4bf9d, and 565a729108fba0f90992dc5cc94fb567
+from the flow of dd853f7 with the repair for the fill, both on the RTL of b5bf25f.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - 2.1 of a51a04b
-     - Mended 2.1
+     - Mended 2.1 (9b4bf9d)
+     - With the fill repair (dd853f7)
    * - Setup, func at slow (ns)
      - +0.862
      - +0.154
+     - +0.194
    * - Hold at fast, every mode (ns)
      - +0.093
      - +0.092
+     - +0.089
    * - Setup, shift and capture at slow (ns)
      - +1.389
      - +1.566
+     - +1.565
    * - Global routing, edges over the derated capacity
      - 666 (782 tracks)
      - 1,218 (1,905 tracks), all with free tracks
+     - 1,218 (global routing comes before the ECO, unchanged)
    * - Detailed routing
      - 0 violations
+     - 0 violations, 0 antenna violations
      - 0 violations, 0 antenna violations
    * - Spare groups, farthest logic cell outside and in the pin channels (um)
      - 91; 142.3, 267.5
      - 95; 143.2, 270.9
+     - 95; 143.2, 270.9
    * - Scan chains (flops)
      - 1,078 to 1,079
+     - 1,084 to 1,085, 8,679 in all
      - 1,084 to 1,085, 8,679 in all
    * - Cells, synthesized
      - 48,680
      - 48,905
+     - 48,905
    * - ``clk`` skew at slow, SRAM lead (ns), ``make clock-report``
      - 0.374; 0.42 to 0.62
      - 0.422; 0.43 to 0.61
+     - 0.419; 0.43 to 0.61
    * - ``clk`` tree cells before the gates
      - 397
      - 378
+     - 378
+   * - Setup with the metal fill, func at slow (ns), ``make fill-timing``
+     - +0.479
+     - -0.089
+     - +0.087
 
 The setup margin fell from +0.862 to +0.154 ns. No margin, uncertainty, OCV or limit was changed. The worst
 path is still in the canceller (``u_xtalk_feq.mu[0]`` to ``v_c0_low[26]``), whose loads the placement spreads
 across the memories of that unit. The overflow of global routing lies, as in 2.1, in and beside the 43 um
 receive buffer channel (tightest gcells at 123% of what detailed routing can fill, as before); detailed
 routing ends clean, but the edges nearly doubled and are listed as a weakness.
+
+With the repair for the fill the setup margin without the fill rose to +0.194 ns, and the worst path is again
+in the canceller. Hold fell by 0.003 ns. The resized cells and the routing of the faults' neighbours moved the
+clock skew by 0.003 ns; the tree is the same.

@@ -78,3 +78,13 @@ update_window_2p1_2b5e3c0,signoff --only bench placement power ir goals of sourw
 ci_2p1_78a5ab9,ci: 21 passed 0 failed in 1756 s (clean clone; empty HOME),,,,,,,,,78a5ab9
 layout_2p1_jobs_open_setup,trial: a setup repair on the open extraction with a 0.35 ns margin at the end of the ECO: final timing +0.213 ns and clean, but the fill timing still -0.090 ns on the same self-test compare of u_tx_buf0 (a long net that the fill loads more than the margin); dropped,0.213,0.000,0.092,1218,0,,,,9255062-dirty
 ci_2p1_bd9e079,ci: 21 passed 0 failed in 1763 s (clean clone; empty HOME),,,,,,,,,bd9e079
+layout_2p1_fill_slew40,trial: the ECO's slew repair with 40% of every limit in hand; 488 cells changed and the router left 27 faults over the receive buffers; the extraction refused the shorts (RCX-0577); dropped,,,,1218,27,,,,aefe4d4-dirty
+layout_2p1_fill_slew40_rounds,trial: the same with rounds that route the nets of each fault again: two same-net TopMetal1 faults stayed; four SRAM self-test inputs at 0.61 ns against 0.595 and a read register at 0.31 pF; -0.050 ns with the fill (an a21oi_1 of the canceller at 2.06 ns slew without it); dropped,0.179,0.000,0.086,1218,2,,,,aefe4d4-dirty
+layout_2p1_fill_slew40_route,trial: the 40% slew margin also in the repair on global routes: 590 buffers there and setup -0.486 ns in the canceller; dropped,-0.486,-14.077,0.101,,,,,,aefe4d4-dirty
+layout_2p1_fill_seeds,trial: another router seed in each round of a fault's nets: the same-net TopMetal1 faults came back in the same places; replaced by routing the fault's neighbours again too,,,,1218,2,,,,aefe4d4-dirty
+layout_2p1_fill_open_slew,trial: a second slew repair at 40% on the open extraction: 614 cells changed and 75 faults in the next route; stopped,,,,1218,75,,,,aefe4d4-dirty
+layout_2p1_fill_guard,trial: a stronger driver for nets over 1.5 ns of slew on paths under 0.4 ns of slack in the open extraction: one net found; -0.091 ns with the fill (the compare path of u_tx_buf0 has +0.73 ns without it); dropped,0.193,0.000,0.089,1218,0,,,,aefe4d4-dirty
+layout_2p1_fill_scaled,trial: a setup repair on the open extraction with the slow capacitance raised 1.2 times: the canceller 0.549 ns short there and the repair stopped at -0.434 ns; stopped,,,,1218,,,,,aefe4d4-dirty
+layout_2p1_fill_dd853f7,final timing with a setup repair on the open extraction of a copy with the metal fill (9 ends short; 8 cells resized): clean; fill timing func setup +0.087 ns (final DEF 565a7291; the same from a checkout of dd853f7),0.194,0.000,0.089,1218,0,1118800,,,dd853f7
+record_2p1_dd853f7,signoff --record with bench size placement sdc constrained exceptions slack electrical power goals routing on the layout of dd853f7: 11 passed; setup +0.1938 ns; hold +0.0889 ns; 23.907 mW,0.194,0.000,0.089,,,,,,dd853f7
+fill_retry_2p1_dd853f7,signoff --only parasitics on the layout of dd853f7 with its 1502517 fill rectangles in FILLS: the three SPEFs equal those without (date line aside),,,,,,,,,dd853f7
