@@ -123,7 +123,7 @@ Other targets:
    * - ``make power-breakdown``, ``make power-breakdown-selftest``
      - The power of a sign-off power run (``POWER_RUN``, ``POWER_SECOND_RUN``, ``POWER_EARLIER_RUN``) by unit, group, clock branch and gate, with leakage at the slow corner, and the two bad inputs that must stop it
    * - ``make drc-extra``
-     - The kit's extra DRC rules on the release layout, in the variant configuration `signoff/sourwood_2p0_extra.toml <../signoff/sourwood_2p0_extra.toml>`_
+     - The kit's extra DRC rules on the release layout, in the variant configuration `signoff/sourwood_2p1_extra.toml <../signoff/sourwood_2p1_extra.toml>`_ (2.0: `signoff/sourwood_2p0_extra.toml <../signoff/sourwood_2p0_extra.toml>`_)
    * - ``make eco-scripts``
      - The ECO scripts in ``eco/`` against those of the 1.1 release commit
    * - ``make spare-list``
