@@ -9,7 +9,7 @@ one ADC and one DAC share the converter port, which runs on ``conv_clk``, a
 division of the 115 MHz ``clk``. The chip is one flat design in IHP SG13G2
 with its own pad ring, seal ring and fill. It is delivered as a die for a
 package and is not hardened as a block inside another design. These notes
-describe release 2.1, whose layout the release run of 7a562e3 built
+describe release 2.1, whose layout the release run of 5384084 built
 (``runs/release_2_1.rst``). The slack, scan, power and drop figures are that
 layout's. The ``conv_clk`` output timing and the pad figures were measured on
 release 1.0 and not measured again. The sections on releases 1.1, 1.2 and 2.1
@@ -86,8 +86,8 @@ levels.
 Drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 2.1 come from the sign-off power and IR checks of the release run of 7a562e3 over the
-three windows of its configurations (the update window with the bound of 2b5e3c0, on the same layout), and from
+The figures of release 2.1 come from the sign-off power and IR checks of the release run of 5384084 over the
+three windows of its configurations, and from
 ``make em-check``, which reads the currents of each IR analysis against the DC limits of the technology LEF
 (`Release runs of 2.1 <../runs/release_2_1.rst>`_). Power is taken at the typical corner. Release 2.0 took
 37.2, 42.8 and 67.8 mW over the same windows.
@@ -180,8 +180,8 @@ are covered by a clock uncertainty of 260 ps for setup and 50 ps for hold on
 every clock, so the jitter of a board source must stay inside that. A source
 whose duty cycle departs from 50% must be checked against the minimum pulse
 widths in the Liberty. At 115 MHz the routed layout has
-+0.154 ns of setup slack at the slow corner and
-+0.092 ns of hold slack at the fast corner.
++0.194 ns of setup slack at the slow corner (+0.087 ns with the metal fill) and
++0.089 ns of hold slack at the fast corner.
 
 ``conv_clk`` comes from a divider register on ``clk`` and is forwarded
 through its own output pad, so it carries the jitter of ``clk``. Into 10 pF
@@ -263,7 +263,7 @@ hold 2 ns, and outputs are valid 12 ns after it.
    * - Lockup latches
      - 6 (sg13g2_dllrq_1)
    * - Shift slack, setup at slow and hold at fast
-     - +1.567 ns and +0.092 ns
+     - +1.565 ns and +0.089 ns
    * - Shift through every chain of the final netlist
      - 8 of 8 chains pass, 2296 shift cycles of 40 ns for the whole check
 
@@ -575,7 +575,8 @@ DAC paths take the latency of ``conv_clk`` from their own corner. The SPEF and
 the flat reports leave out the metal fill, which the sign-off extraction does
 not see either. ``make fill-timing`` times every mode again with the fill as
 a grounded net and gives the change in ``build/fill/fill_timing.txt`` (func
-setup at slow 0.127 ns less, hold at fast 0.008 ns more on 5f7b1c2). The
+setup at slow 0.107 ns less, hold at fast 0.005 ns more on the layout of
+5384084). The
 electrical reports list all 28 output pads against the pad library's limits
 of 2.1 pF and 1.2 ns at the slow corner, because the 10 pF board load is above
 them. The output slew into 10 pF is 3.75 ns at slow. The pad

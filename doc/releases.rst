@@ -36,14 +36,14 @@ is that of 1.1.
      - memory self-test, ``REVISION`` 0x20, a new layout of the 1.x floorplan
      - ``SIGNOFF PASS`` at the release bars in ``func``, ``shift`` and ``capture``, the power and IR checks over the memory self-test passing, every own check passed (`runs/release_2_0.rst <../runs/release_2_0.rst>`_)
    * - 2.1
-     - 7a562e3
-     - power recovery: clock gates on rarely changing banks, the clock tree rebuilt, ``REVISION`` 0x21, the symbol job and converter port mends, a new layout of the 2.0 floorplan
-     - not signed off: ``SIGNOFF FAIL`` on ``mutants`` (24 of 30 with the locked bench, open in ``signoff/pending``), 29 checks passed; the own check ``fill-timing`` missed (open) (`runs/release_2_1.rst <../runs/release_2_1.rst>`_)
+     - 5384084
+     - power recovery: clock gates on rarely changing banks, the clock tree rebuilt, ``REVISION`` 0x21, the symbol job and converter port mends, a new layout of the 2.0 floorplan with a setup repair on the metal fill
+     - not signed off: ``SIGNOFF FAIL`` on ``mutants`` (24 of 30 with the locked bench, open in ``signoff/pending``), 29 checks passed, every own check passed (`runs/release_2_1.rst <../runs/release_2_1.rst>`_)
 
 Release 2.1
 -----------
 
-Release 2.1 (7a562e3) recovers power from 2.0 as the power record of 2.0
+Release 2.1 (5384084) recovers power from 2.0 as the power record of 2.0
 (``runs/power_2p0.rst``) planned it. The update pipeline, the MAC lane
 operand, product and accumulator, the FFT butterfly, address and frame
 registers, and the rarely changing banks of the mapper, demapper, canceller,
@@ -64,25 +64,29 @@ a receive half is handed to the engine only once 512 points have been written
 into it. The unit benches hold a test of each trigger, each failing on the
 earlier RTL (`Verification <verification.rst>`_, Unit bench tests). The mends
 add 50 registers, and the layout was run again (``runs/layout_2p1_jobs.rst``).
+Its ECO after routing repairs setup once more on an extraction of the layout
+with the metal fill of its own GDS (dd853f7), since the fill had cost a
+self-test compare of ``u_tx_buf0`` 0.82 ns and left it 0.089 ns short.
 
 On the workload the chip takes 23.9 mW instead of 37.2 mW, with the update on
 32.5 mW instead of 42.8 mW, and in the memory self-test 53.4 mW instead of
 67.8 mW (``runs/release_2_1.rst``; the first 2.1 layout of a51a04b took 23.7,
 32.3 and 53.0 mW, ``runs/power_2p1.rst``). Setup slack fell from +1.003 to
-+0.154 ns (+0.862 ns on the first 2.1 layout) and hold slack from +0.102 to
-+0.092 ns, and global routing ends with 1,218 gcell edges over their derated
++0.194 ns (+0.862 ns on the first 2.1 layout, +0.087 ns with the metal fill)
+and hold slack from +0.102 to +0.089 ns, and global routing ends with 1,218 gcell edges over their derated
 capacity (666 on the first 2.1 layout, 594 in 2.0). No margin, uncertainty, OCV
 or limit of 2.0 was changed.
 
-The release run on 7a562e3 ended ``SIGNOFF FAIL`` on ``mutants`` alone
-(``runs/release_2_1.rst``). The chip bench is locked, and the all-module draw
+The release run on 5384084 ended ``SIGNOFF FAIL`` on ``mutants`` alone, and
+every own check passed (``runs/release_2_1.rst``). The chip bench is locked, and the all-module draw
 of the mended RTL catches 24 of 30, two under its bar; the FFT unit bench
 catches the new survivor, and the trace compare one other
 (`Verification <verification.rst>`_, Surviving mutants of the mended 2.1 RTL).
-The own check of the slack with the metal fill failed at -0.089 ns, and both
-misses stand in ``signoff/pending``. An earlier release run, on a51a04b before
-the mends, ended ``SIGNOFF FAIL`` on ``mutants`` and on ``record``, whose 2.1
-figures had not yet been written.
+The miss stands in ``signoff/pending``. Two earlier release runs did not
+sign off either: on 7a562e3 the same mutant draw failed and the own check of
+the slack with the metal fill failed at -0.089 ns, and on a51a04b, before the
+mends, ``mutants`` and ``record`` failed, whose 2.1 figures had not yet been
+written.
 
 Release 2.0
 -----------

@@ -2,9 +2,55 @@ Release runs of 2.1
 ===================
 
 Each run is a whole ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone, from an empty build folder and a
-new, empty HOME folder. Release 2.1 is not signed off: the last run, on 7a562e3 with the symbol job mends,
-ended ``SIGNOFF FAIL`` on the mutant draw of the locked bench alone, and the own check of the slack with the
-metal fill failed.
+new, empty HOME folder. Release 2.1 is not signed off: the last run, on 5384084 with the ECO's setup repair on
+the metal fill, ended ``SIGNOFF FAIL`` on the mutant draw of the locked bench alone, and every own check
+passed.
+
+Run on 5384084
+--------------
+
+The RTL is that of b5bf25f, and the flow holds the ECO's setup repair on the layout with its metal fill and
+the routing of a fault's neighbours (dd853f7, ``runs/layout_2p1_jobs.rst``, Slack with the metal fill). The run
+took 122 minutes, beside CI on 2f2c87e for its first 30.
+
+- Releases 1.0, 1.1, 1.2 and 2.0 were rebuilt side by side, each by its own commit, and each final DEF equals
+  its checksum.
+- The final DEF of 2.1 (md5 565a729108fba0f90992dc5cc94fb567) equals that of the layout built in the working
+  tree and in a second checkout of dd853f7, on which the recorded figures were measured.
+- The sign-off command ended ``SIGNOFF FAIL sourwood_2p1 (not signed off): 29 passed; failed: mutants; not
+  applicable: lock, frozen, rebuilt, levels``. ``record`` passed 22 of 22, ``faults`` 12 of 12, ``slack`` 63 of
+  63 (setup +0.1938 ns at slow, hold +0.0889 ns at fast), ``electrical``, ``drc``, ``lvs`` (27 of 27),
+  ``gatesim`` (22 of 22), ``power`` (23.907 mW), ``ir`` (VDD 1.71 mV, VSS 1.37 mV) and ``goals`` (4 of 4).
+
+::
+
+   PASS  drc          3 of 3 items passed, 1514 s
+   FAIL  mutants      1 of 2 items passed, 1567 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  lvs          27 of 27 items passed, 2343 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL sourwood_2p1 (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels
+
+- ``mutants``: 24 of 30 in the all-module draw and 16 of 20 in the control draw, the same draw and survivors
+  as on 7a562e3, since the RTL is the same. The row in ``signoff/pending`` names the survivors and the
+  unit-bench tests that catch 12 and 108.
+- Window runs: the update window passed its 5 checks at 32.483 mW against 38.5 mW (VDD 2.33 mV, VSS
+  1.82 mV), and the memory self-test at 53.378 mW against 67.8 mW (VDD 3.44 mV, VSS 2.83 mV). Over the update
+  window ``make power-breakdown`` of this run's power runs gives the update lane with its clock branch
+  6.410 mW, 38.1% below the 10.355 mW of 2.0.
+- Own checks, each self-test failing as it must on its bad input: ``unit`` (every bench), ``taps``, ``xcheck`` (146,386
+  cycles, 0 unknown outputs), ``final-check`` (57.4% of the L, eight chains of 1,084 to 1,085 flops, every
+  logic cell outside the pin channels within 143.2 um of one of 95 spare groups), ``scan-shift`` (8 of 8
+  chains, 2296 shift cycles), ``capture`` (18 captures, 143,550 bits compared, 12,672 masked, 0 differ),
+  ``bus-plan`` (67 buses, none failing), ``em-check`` on the workload (worst 0.136 of the limit),
+  ``fill-timing`` (func setup +0.087 ns at slow with the fill, +0.194 ns without; hold +0.094 ns at fast;
+  shift and capture setup +0.820 ns), ``pad-antenna`` (28 output pad nets, none failing), ``pad-list-check``,
+  ``clock-report``, ``handoff-check`` (7 of 7 views), ``final-equivalence`` (EQUIVALENT), ``eco-scripts``,
+  ``release-early`` (the early runs of 1.0, 1.1, 1.2 and 2.0) and ``em-check`` over the update window (worst
+  0.192) and the memory self-test (worst 0.297). The make of the own checks ended without an error; the one
+  error line in the log is the pad antenna self-test's inner run on its tiny gate, which must fail.
+
+CI on a clean clone of 2f2c87e with an empty HOME, beside this run, ended 21 passed, 0 failed in 30 minutes.
 
 Run on 7a562e3
 --------------

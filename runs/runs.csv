@@ -88,3 +88,6 @@ layout_2p1_fill_scaled,trial: a setup repair on the open extraction with the slo
 layout_2p1_fill_dd853f7,final timing with a setup repair on the open extraction of a copy with the metal fill (9 ends short; 8 cells resized): clean; fill timing func setup +0.087 ns (final DEF 565a7291; the same from a checkout of dd853f7),0.194,0.000,0.089,1218,0,1118800,,,dd853f7
 record_2p1_dd853f7,signoff --record with bench size placement sdc constrained exceptions slack electrical power goals routing on the layout of dd853f7: 11 passed; setup +0.1938 ns; hold +0.0889 ns; 23.907 mW,0.194,0.000,0.089,,,,,,dd853f7
 fill_retry_2p1_dd853f7,signoff --only parasitics on the layout of dd853f7 with its 1502517 fill rectangles in FILLS: the three SPEFs equal those without (date line aside),,,,,,,,,dd853f7
+ci_2p1_2f2c87e,ci: 21 passed 0 failed in 1823 s (clean clone; empty HOME; beside the release run),,,,,,,,,2f2c87e
+power_breakdown_update_5384084,make power-breakdown of the release run's update window: 32.483 mW; update lane with its clock branch 6.410 mW (2.0: 10.355),,,,,,,,,5384084
+release_2p1_5384084,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (29 passed; failed mutants 24 of 30); releases 1.0 to 2.0 equal their checksums; every own check passed (fill-timing +0.087 ns with the fill); 122 min,0.194,0.000,0.089,1218,0,1118800,,,5384084

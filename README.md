@@ -19,26 +19,28 @@ of one boundary, the transmit read sits where a realign cannot cut or repeat
 it, and a receive half is handed over only once it is full. The gating is held
 to 2.0 by a trace compare of every output and every tap memory write of each
 bench run, with the mends applied to both sides, and `REVISION` reads 0x21.
+The ECO after routing now repairs setup on an extraction of the layout with
+its metal fill (dd853f7), which the own fill check had failed by 0.089 ns.
 The release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-7a562e3) is recorded in [runs/release_2_1.rst](runs/release_2_1.rst): 29
-sign-off checks passed, and it ended `SIGNOFF FAIL` on the all-module mutant
-draw of the locked bench alone (Status, below), so 2.1 is not signed off. The
-figures below come from the layout of that run (final DEF d169481a), unless a
-row names another run. The 2.0 column and the earlier ones are in
+5384084) is recorded in [runs/release_2_1.rst](runs/release_2_1.rst): 29
+sign-off checks passed, every own check passed, and it ended `SIGNOFF FAIL` on
+the all-module mutant draw of the locked bench alone (Status, below), so 2.1 is
+not signed off. The figures below come from the layout of that run (final DEF
+565a7291), unless a row names another run. The 2.0 column and the earlier ones are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results of release 2.1
 
 | Target | Limit | Result | Run or check |
 |---|---|---|---|
-| Power, workload window | 28.0 mW or less (2.0: 37.2 mW) | 23.905 mW; clock network 7.22 mW | sign-off `power`, `goals`; [runs/release_2_1.rst](runs/release_2_1.rst) |
-| Power, update on (echo run, 515285.828 to 2051382.052 ns) | at least 10% below 2.0's 42.788 mW; update lane with its clock branch at least 30% below | 32.481 mW (-24.1%); update lane 6.409 against 10.355 mW (-38.1%) | sign-off `power`, `goals` (window run of 2b5e3c0 on the release layout); `make power-breakdown` |
-| Power, memory self-test | not above 2.0's 67.8 mW | 53.375 mW | sign-off `power`, `goals` |
+| Power, workload window | 28.0 mW or less (2.0: 37.2 mW) | 23.907 mW; clock network 7.22 mW | sign-off `power`, `goals`; [runs/release_2_1.rst](runs/release_2_1.rst) |
+| Power, update on (echo run, 515285.828 to 2051382.052 ns) | at least 10% below 2.0's 42.788 mW; update lane with its clock branch at least 30% below | 32.483 mW (-24.1%); update lane 6.410 against 10.355 mW (-38.1%) | sign-off `power`, `goals` (window run of the release run); `make power-breakdown` |
+| Power, memory self-test | not above 2.0's 67.8 mW | 53.378 mW | sign-off `power`, `goals` |
 | Function against 2.0 with the symbol job mends | every output and tap memory write equal, `REVISION` aside | 11 of 11 runs equal | `make trace-compare`, `make trace-selftest` |
 | Symbol jobs and converter port after run, realign and `RX_OFFSET` writes | every job on one boundary, every launch its own word, no half handed back early | 9 unit-bench tests pass, each failing on the earlier RTL or on its mutant | `make unit` |
-| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.154 ns at slow (first 2.1 layout: +0.862, 2.0: +1.003); shift and capture +1.566 ns | sign-off `slack` |
-| Hold slack, extracted parasitics | 0 ns or more | +0.092 ns at fast in every mode (2.0: +0.102) | sign-off `slack` |
-| Slack with the metal fill | 0 ns or more | **missed**: func setup -0.089 ns at slow (open); hold +0.095 ns; shift and capture setup +0.822 ns | `make fill-timing` |
+| Setup slack, extracted parasitics, 5% OCV | 0 ns or more | func +0.194 ns at slow (first 2.1 layout: +0.862, 2.0: +1.003); shift and capture +1.565 ns | sign-off `slack` |
+| Hold slack, extracted parasitics | 0 ns or more | +0.089 ns at fast in every mode (2.0: +0.102) | sign-off `slack` |
+| Slack with the metal fill | 0 ns or more | func setup +0.087 ns at slow (layout of 7a562e3: -0.089); hold +0.094 ns at fast; shift and capture setup +0.820 ns | `make fill-timing` |
 | Residual latency | 9 cycles or fewer | 6 | sign-off `bench`, `gatesim` |
 | Symbol interval per mode | 26,112 cycles or fewer | 26,112 | sign-off `bench`, `gatesim` |
 | `REVISION` | reads 0x21, status 0, in every reset state; a write ends with status 1 | the revision run passes on the RTL and both netlists; 4 planted faults caught | sign-off `bench`, `gatesim`, `faults` |
@@ -53,7 +55,7 @@ row names another run. The 2.0 column and the earlier ones are in
 | Die area | 8,726,116 um2 or less | 2954 um square, 57.4% of the L used | sign-off `goals`, `make final-check` |
 | Notch free of cells and wires | nothing inside | passes | `make final-check` |
 | Bus plan for every bus over 1 mm | all listed and met | 67 buses, none failing | `make bus-plan` |
-| Clock trees | recorded against 2.0 | `clk` skew 0.422 ns at slow (0.322), SRAM lead 0.43 to 0.61 ns (0.43 to 0.60), 378 cells before the gates (652) | `make clock-report`, [runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst) |
+| Clock trees | recorded against 2.0 | `clk` skew 0.419 ns at slow (0.322), SRAM lead 0.43 to 0.61 ns (0.43 to 0.60), 378 cells before the gates (652) | `make clock-report`, [runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst) |
 | Spare cells | 150 um reach outside the pin channels | 95 groups; farthest cell 143.2 um, in a pin channel 270.9 um | `make final-check` |
 | Global routing | no gcell edge over its capacity | 1,218 edges over the derated capacity, all with free tracks, in and beside the receive buffer channel (first 2.1 layout: 666) | [runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst) |
 | Cells | about 32,000 (estimate); size check 1.5 x 64,000 | 48,905 synthesized, 67,193 placed | sign-off `size`, `placement` |
@@ -68,7 +70,7 @@ row names another run. The 2.0 column and the earlier ones are in
 | 1.1 | bd0e0e9 | ECO: `REVISION`, spare cells, `conv_clk` buffer | `SIGNOFF PASS` with `frozen`, every own check | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 95da881 | mode `capture`; the 1.1 layout | `SIGNOFF PASS` in three modes, every own check | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 2.0 | 698fb52 | memory self-test, `REVISION` 0x20, new layout of the 1.x floorplan | `SIGNOFF PASS` in three modes and over the self-test, every own check | [runs/release_2_0.rst](runs/release_2_0.rst) |
-| 2.1 | 7a562e3 | power recovery: clock gates on rarely changing banks, clock tree rebuilt, `REVISION` 0x21; symbol job and converter port mends | not signed off: `SIGNOFF FAIL` on `mutants` (open row), 29 checks passed; own check `fill-timing` missed (open row) | [runs/release_2_1.rst](runs/release_2_1.rst) |
+| 2.1 | 5384084 | power recovery: clock gates on rarely changing banks, clock tree rebuilt, `REVISION` 0x21; symbol job and converter port mends; setup repair with the metal fill | not signed off: `SIGNOFF FAIL` on `mutants` (open row), 29 checks passed, every own check passed | [runs/release_2_1.rst](runs/release_2_1.rst) |
 
 `rtl/`, `tb/` and `constraints/` hold release 2.1. Each earlier release is
 built by its own commit in a git worktree under `build/releases/`, and its
@@ -85,10 +87,10 @@ testbench, coverage, mutants and planted faults, synthesis, the layout through
 detailed placement with its equivalence, early and floorplan checks, the scan
 shift and capture simulations, the trace compare with release 2.0 and its
 self-test, the update window check and the self-tests of the own checks, and
-ends with a count of passed and failed steps. CI on a clean clone of bd9e079
-with an empty HOME ended 21 passed, 0 failed, in 29 minutes
-([runs/runs.csv](runs/runs.csv), `ci_2p1_bd9e079`); later commits change
-documents only.
+ends with a count of passed and failed steps. CI on a clean clone of 2f2c87e
+with an empty HOME, beside the release run, ended 21 passed, 0 failed, in 30
+minutes ([runs/runs.csv](runs/runs.csv), `ci_2p1_2f2c87e`); later commits
+change documents only.
 
 The full run, which empties `build/`, rebuilds 1.0, 1.1, 1.2 and 2.0, lays out
 `rtl/` and signs it off over the three power windows with every own check, is:
@@ -150,11 +152,12 @@ Closed:
   ([doc/verification.rst](doc/verification.rst), Unit bench tests),
 - the three power windows of 2.1 within their bounds, and the update lane with
   its clock branch 38.1% below 2.0 over the update window,
-- the layout of 7a562e3: setup and hold positive in every mode at every
-  corner, DRC and LVS clean, every logic cell outside the pin channels within
-  150 um of a spare group, 378 clock cells before the gates instead of 652
+- the layout of 5384084 (the flow of dd853f7): setup and hold positive in
+  every mode at every corner, with and without the metal fill, DRC and LVS
+  clean, every logic cell outside the pin channels within 150 um of a spare
+  group, 378 clock cells before the gates instead of 652
   ([runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst)),
-- every other own check on that layout, and CI on a clean clone of bd9e079.
+- every own check on that layout, and CI on a clean clone of 2f2c87e.
 
 Open:
 
@@ -166,17 +169,10 @@ Open:
   catches survivor 9, but at a release the sign-off counts the chip bench alone
   ([doc/verification.rst](doc/verification.rst), Surviving mutants of the
   mended 2.1 RTL),
-- `fill-timing` ([signoff/pending](signoff/pending)): with the metal fill
-  grounded, func setup at slow is -0.089 ns on a compare path of the memory
-  self-test collar of `u_tx_buf0`, against +0.154 ns without the fill. A larger
-  setup margin of the ECO's repair made the open extraction worse, and a setup
-  repair on the open extraction left this path at -0.090 ns, since the fill
-  loads its long net more than a uniform margin covers, so the flow of 2.1
-  stands,
-- `fill_timing` ('tool:'): the sign-off extraction leaves out the metal fill,
-  so `make fill-timing` stands in for it; retried on the first 2.1 layout with
-  the same result and not again on the layout of 7a562e3, under the same
-  version of the sign-off command,
+- `fill_timing` ('tool:', [signoff/pending](signoff/pending)): the sign-off
+  extraction leaves out the metal fill, so `make fill-timing` stands in for it;
+  retried on this layout with signoff 1.6d, where a DEF with the 1,502,517
+  fill rectangles of its GDS in FILLS gave the three SPEFs of the DEF without,
 - the kit's extra DRC rules were not run on a 2.1 layout (about three hours
   alone).
 
@@ -186,9 +182,13 @@ Known weaknesses, none of which a check fails (details in
 - the global router reports 1,218 gcell edges over their derated capacity (666
   on the first 2.1 layout, 594 in 2.0), all with free tracks, most in and
   beside the 43 um receive buffer channel; detailed routing ends clean,
-- setup slack at slow is +0.154 ns, against +0.862 ns on the first 2.1 layout,
+- setup slack at slow is +0.194 ns, against +0.862 ns on the first 2.1 layout,
   with the worst paths in the canceller, whose loads the placement spreads
-  across its memories,
+  across its memories; with the metal fill it is +0.087 ns,
+- the ECO repairs setup on the fill of its own GDS before its closing rounds
+  route some nets again, so the final fill differs a little from the one it
+  repaired on; it keeps 0.05 ns in hand for that, and the fill check of the
+  final GDS judges the result,
 - the farthest logic cell in a pin channel is 270.9 um from a spare group,
   since no group fits in a channel,
 - the macros' functional inputs are observed by neither the memory self-test
