@@ -202,9 +202,12 @@ from that reading. Each is fixed as below, and the runs are those of
      - serious
      - The sign-off extraction cannot read fill from a DEF (a 'tool:' row in
        ``signoff/pending``). The own fill timing stands in, and repair keeps
-       0.4 ns of setup and 0.15 ns of hold in hand.
+       0.4 ns of setup and 0.15 ns of hold in hand. Since release 2.1 the ECO
+       also repairs setup on an extraction of its layout with the fill of its
+       own GDS.
      - ``make fill-timing`` in ``make signoff`` (func setup +0.731 ns with
-       fill, hold +0.114 ns without), and its self-test
+       fill, hold +0.114 ns without, in 1.0; +0.087 ns and +0.094 ns in 2.1),
+       and its self-test
    * - F3
      - One tie cell drove about 4,000 RESET_B pins through about 900 buffers.
      - minor
