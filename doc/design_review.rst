@@ -206,7 +206,7 @@ from that reading. Each is fixed as below, and the runs are those of
        also repairs setup on an extraction of its layout with the fill of its
        own GDS.
      - ``make fill-timing`` in ``make signoff`` (func setup +0.731 ns with
-       fill, hold +0.114 ns without, in 1.0; +0.087 ns and +0.094 ns in 2.1),
+       fill, hold +0.114 ns without, in 1.0; +0.087 ns and +0.089 ns in 2.1),
        and its self-test
    * - F3
      - One tie cell drove about 4,000 RESET_B pins through about 900 buffers.
