@@ -91,3 +91,4 @@ fill_retry_2p1_dd853f7,signoff --only parasitics on the layout of dd853f7 with i
 ci_2p1_2f2c87e,ci: 21 passed 0 failed in 1823 s (clean clone; empty HOME; beside the release run),,,,,,,,,2f2c87e
 power_breakdown_update_5384084,make power-breakdown of the release run's update window: 32.483 mW; update lane with its clock branch 6.410 mW (2.0: 10.355),,,,,,,,,5384084
 release_2p1_5384084,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (29 passed; failed mutants 24 of 30); releases 1.0 to 2.0 equal their checksums; every own check passed (fill-timing +0.087 ns with the fill); 122 min,0.194,0.000,0.089,1218,0,1118800,,,5384084
+ci_2p1_c49447c,ci: 21 passed 0 failed in 1724 s (clean clone; empty HOME),,,,,,,,,c49447c

@@ -87,10 +87,10 @@ testbench, coverage, mutants and planted faults, synthesis, the layout through
 detailed placement with its equivalence, early and floorplan checks, the scan
 shift and capture simulations, the trace compare with release 2.0 and its
 self-test, the update window check and the self-tests of the own checks, and
-ends with a count of passed and failed steps. CI on a clean clone of 2f2c87e
-with an empty HOME, beside the release run, ended 21 passed, 0 failed, in 30
-minutes ([runs/runs.csv](runs/runs.csv), `ci_2p1_2f2c87e`); later commits
-change documents only.
+ends with a count of passed and failed steps. CI on a clean clone of c49447c
+with an empty HOME ended 21 passed, 0 failed, in 28 minutes
+([runs/runs.csv](runs/runs.csv), `ci_2p1_c49447c`); later commits change
+documents only.
 
 The full run, which empties `build/`, rebuilds 1.0, 1.1, 1.2 and 2.0, lays out
 `rtl/` and signs it off over the three power windows with every own check, is:
@@ -157,7 +157,7 @@ Closed:
   clean, every logic cell outside the pin channels within 150 um of a spare
   group, 378 clock cells before the gates instead of 652
   ([runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst)),
-- every own check on that layout, and CI on a clean clone of 2f2c87e.
+- every own check on that layout, and CI on a clean clone of c49447c.
 
 Open:
 
