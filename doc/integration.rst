@@ -739,9 +739,10 @@ the pad ring, the notch and the memory self-test of 2.0, and ``REVISION``
 reads 0x21. It also mends the pairing of the symbol jobs and the converter
 port (`Sourwood-DMT interface <interface.rst>`_, Symbol stream, Mode flag and
 Receive alignment): a job takes the two modes' swaps of one boundary, every
-launch after a realign sends the word of its own index, a receive symbol that
-an ``RX_OFFSET`` step cuts short runs on instead, and after a reset mode 0
-makes the first transmit read and leads mode 1 by one converter period. The
+launch after a realign sends the word of its own index, a receive half is
+handed over only once 512 points have been written into it, and after
+``rst_n`` mode 0 makes the first transmit read and leads mode 1 by one
+converter period. The
 layout is new: the cells moved, the eight scan chains were stitched again
 (Scan test, above) and the hand-off views must be taken again from
 ``make handoff``.

@@ -851,7 +851,7 @@ Receive alignment
 whole samples. It must match the remote modem's symbol timing within the part
 of the prefix that the channel does not use. Software finds it by the method in
 `Sourwood-DMT plan <plan.rst>`_ (Receive alignment). A new value applies from
-the next sample, so the receive symbol in progress runs long and its payload
-is not valid. A receive half is handed to the engine after point 511 only once
-512 points have been written into it since it was last handed over, so a step
-back over index 543 does not end the symbol early.
+the next sample, so the receive symbol in progress can be cut short or run
+long, and its payload is not valid. A receive half is handed to the engine
+after point 511 only once 512 points have been written into it since it was
+last handed over, so a step back over index 543 does not end the symbol early.

@@ -48,8 +48,8 @@ Release 2.1 (5384084) recovers power from 2.0 as the power record of 2.0
 operand, product and accumulator, the FFT butterfly, address and frame
 registers, and the rarely changing banks of the mapper, demapper, canceller,
 bit table ports and register file sit behind clock gates, 111 in the RTL
-(`Clock gating <units/clock_gating.rst>`_). The function, pins, pin timing,
-register map, floorplan and memory self-test are those of 2.0, and
+(`Clock gating <units/clock_gating.rst>`_). The pins, pin timing, register
+map, floorplan and memory self-test are those of 2.0, and
 ``REVISION`` reads 0x21. ``make trace-compare`` holds every output and every
 tap memory write of the eleven bench runs to the 2.0 RTL. The layout is new on
 the 2.0 floorplan, with ``sg13g2_buf_4`` clock leaves, a hexagonal spare grid

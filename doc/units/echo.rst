@@ -306,8 +306,9 @@ work half. The DAC gets 0 when ``run`` is clear at the launch or the half was no
 first half of the slot, which a realign neither cuts nor repeats, so every launch is followed by exactly one read.
 
 After reset the index stays at 543 until the first read has been made, so the first word with data is word 0 of a
-symbol from half 1. Mode 0 makes its first read in its first slot and mode 1 one converter period later, so mode
-0 then leads by one period.
+symbol from half 1. After ``rst_n`` mode 0 makes its first read in its first slot and mode 1 one converter period
+later, so mode 0 then leads by one period. After a reset of the ``clk`` domain alone the mode whose slot first
+reaches cycle 4 reads first.
 
 The mode of an ADC word is its slot. When ``adc_mode`` differs, ``flag_err`` pulses and the word is used.
 
