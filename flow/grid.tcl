@@ -214,4 +214,66 @@ foreach inst [$block getInsts] {
 }
 puts "TopVia2 arrays taken off supply bond pads: $removed_vias"
 
+# SUPPLY PAD CELLS
+# Where a pad cell brings a supply pin up on both TopMetal1 and TopMetal2, as the core supply pad does on its
+# core rail, the grid generator also joins the two pin shapes with a TopVia2 array of its own. The cell joins
+# them already with a TopVia2 array on a 2 um pitch, which the generator's 1.96 um array overlaps off grid:
+# the merged cuts break the kit's TopVia2 width and space rules (TV2.a, TV2.b) inside the cell, where sign-off
+# does not look. Every TopVia2 via that overlaps a TopMetal2 pin shape of its own net on a pad cell is removed.
+# The ring's straps still meet the cell's TopMetal1 and TopMetal2 pin shapes on their own layers.
+set removed_vias 0
+foreach inst [$block getInsts] {
+    if {![string match PAD* [[$inst getMaster] getType]]} {
+        continue
+    }
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [lsearch {POWER GROUND} [$net getSigType]] < 0} {
+            continue
+        }
+        set pin_boxes {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach geometry [$mpin getGeometry] {
+                if {[$geometry getTechLayer] eq "NULL" || [[$geometry getTechLayer] getName] ne "TopMetal2"} {
+                    continue
+                }
+                set corner_a [odb::new_Point [$geometry xMin] [$geometry yMin]]
+                set corner_b [odb::new_Point [$geometry xMax] [$geometry yMax]]
+                $transform apply $corner_a
+                $transform apply $corner_b
+                lappend pin_boxes [list [expr {min([$corner_a getX], [$corner_b getX])}] \
+                    [expr {min([$corner_a getY], [$corner_b getY])}] [expr {max([$corner_a getX], [$corner_b getX])}] \
+                    [expr {max([$corner_a getY], [$corner_b getY])}]]
+            }
+        }
+        if {$pin_boxes eq {}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} {
+                    continue
+                }
+                set via [$sbox getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getBlockVia]
+                }
+                if {[[$via getTopLayer] getName] ne "TopMetal2"} {
+                    continue
+                }
+                foreach pin_box $pin_boxes {
+                    lassign $pin_box x1 y1 x2 y2
+                    if {[$sbox xMax] > $x1 && [$sbox xMin] < $x2 && [$sbox yMax] > $y1 && [$sbox yMin] < $y2} {
+                        odb::dbSBox_destroy $sbox
+                        incr removed_vias
+                        break
+                    }
+                }
+            }
+        }
+    }
+}
+puts "TopVia2 arrays taken off the TopMetal2 supply pins of pad cells: $removed_vias"
+
 save_stage 4_grid
