@@ -201,6 +201,7 @@ sizes: $(RTL_LIST)
 -include signoff/own/em.mk
 -include signoff/own/fill.mk
 -include signoff/own/pad_antenna.mk
+-include signoff/own/pad_drc.mk
 -include signoff/own/clock.mk
 -include signoff/own/power.mk
 -include signoff/own/probe.mk
@@ -247,9 +248,9 @@ drc-extra:
 # The own checks run on the release layout with its final stage taken as built, so that nothing lays out the
 # RTL anew. The electromigration check reads the currents of the sign-off's IR analysis, so they come after it.
 RELEASE_CHECKS ?= unit taps xcheck final-check scan-shift capture capture-selftest bus-plan bus-plan-selftest \
-    em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-list-check \
-    pad-list-selftest clock-report clock-report-selftest handoff-check handoff-check-selftest final-equivalence eco-scripts \
-    release-early
+    em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-drc \
+    pad-drc-selftest pad-list-check pad-list-selftest clock-report clock-report-selftest handoff-check \
+    handoff-check-selftest final-equivalence eco-scripts release-early
 
 # The full run starts from an empty build folder, so nothing older than the checkout is judged. It rebuilds
 # the four earlier releases side by side, each in its own checkout, lays out rtl/ and signs the layout off.

@@ -38,7 +38,7 @@ the memory self-test (`signoff/sourwood_2p1_memtest.toml
 project's own checks run on the release layout: ``unit``, ``taps``, ``xcheck``,
 ``final-check``, ``scan-shift`` and ``capture`` on the final netlist, ``bus-plan``,
 ``em-check`` on all three IR analyses, ``fill-timing``, ``pad-antenna``,
-``pad-list-check``, ``clock-report``, ``handoff-check`` and their self-tests,
+``pad-drc``, ``pad-list-check``, ``clock-report``, ``handoff-check`` and their self-tests,
 ``final-equivalence`` (the final netlist proved against ``rtl/``), ``eco-scripts``
 and ``release-early``. Every miss is listed in one go. ``SIGNOFF_FLAGS=--release``
 runs the sign-off command at the release bars, and ``SIGNOFF_FLAGS=--record``
@@ -112,6 +112,8 @@ Other targets:
      - The three modes timed again with the metal fill of the GDS
    * - ``make pad-antenna``
      - Antenna check of the output pad nets with the pads' gate area
+   * - ``make pad-drc``, ``make pad-drc-selftest``
+     - The kit's DRC runner, main deck and maximal deck without density, on the pad ring cut out of the final GDS with the kit's pad cells drawn, and again on the kit cells alone; every marker fails but those of a kit cell rule that the kit cells alone make in the same place (`signoff/own/pad_drc.py <../signoff/own/pad_drc.py>`_). The self-test plants an off-grid TopVia2 array over a core supply pad's pin and must fail on TV2.a and TV2.b
    * - ``make clock-report``
      - Insertion delay, skew, SRAM lead, levels and buffers of each clock tree
    * - ``make scan-shift``
