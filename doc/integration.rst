@@ -750,3 +750,14 @@ The chip takes 23.9 mW on the workload instead of 37.2 mW (Drop and
 electromigration, above), because rarely changing register banks now sit behind
 clock gates. The gates are held open by ``scan_en`` in ``shift``, so the scan
 protocol is unchanged.
+
+The six core supply pads (``sg13g2_IOPadVdd``) meet the core ring on
+TopMetal1 and TopMetal2 alone, with no TopVia2 of the ring's own over their
+pins; the pad cell joins the two layers with its own array. The layouts of
+releases 1.0 to 2.0 still place a TopVia2 array of the ring over each of
+these pins, at the same points as the 2.1 layout of 5384084, on which the
+kit's DRC deck with the pad cells drawn finds TV2.a and TV2.b inside the six
+cells (`runs/pad_drc_2p1.rst <../runs/pad_drc_2p1.rst>`_). A chip that takes
+the GDS of one of those releases should expect these markers.
+Every bond pad holds the 144 TopVia2 cuts of the kit's own bond pad cell
+under its opening (recommended rule Pad.kR).

@@ -68,6 +68,16 @@ Its ECO after routing repairs setup once more on an extraction of the layout
 with the metal fill of its own GDS (dd853f7), since the fill had cost a
 self-test compare of ``u_tx_buf0`` 0.82 ns and left it 0.089 ns short.
 
+The kit's main DRC deck, run on the pad ring with the kit's pad cells drawn,
+found the TopVia2 rules TV2.a and TV2.b broken inside the six core supply
+pads: the ring's pad connection put a TopVia2 array over each pad's TopMetal2
+supply pin, off the grid of the pad's own array. The sign-off DRC, which
+takes pad cells as black boxes, had passed it. The grid stage now removes
+these six arrays (ae23aa4), and the final DEF differs from that of 5384084
+in them alone; ``make pad-drc``, a new own check of the release run, runs the
+kit's main and maximal decks on the pad ring and passes
+(`runs/pad_drc_2p1.rst <../runs/pad_drc_2p1.rst>`_).
+
 On the workload the chip takes 23.9 mW instead of 37.2 mW, with the update on
 32.5 mW instead of 42.8 mW, and in the memory self-test 53.4 mW instead of
 67.8 mW (``runs/release_2_1.rst``; the first 2.1 layout of a51a04b took 23.7,
@@ -594,6 +604,17 @@ None of these fails a check.
   still holds 144 TopVia2 cuts under the opening of every one of the 81
   pads, which only another bond pad cell would remove
   (`runs/pad_topvia2.rst <../runs/pad_topvia2.rst>`_),
+- releases 1.0 to 2.0, and the 2.1 layout of 5384084, hold a TopVia2 array
+  of the ring's pad connection on a 1.96 um pitch over the TopMetal2 core
+  supply pin of each of the six core supply pads, which overlaps the pad
+  cell's own array on a 2 um pitch and breaks the kit's TV2.a and TV2.b
+  inside the cell (3,684 markers on the layout of 5384084). The sign-off DRC
+  takes the pad cells as black boxes and passed each of them. The final DEFs
+  of 1.0, 1.1 (the ECO layout of 1.1 and 1.2) and 2.0, as the release run of
+  4e4d6b6 rebuilt them, place the six arrays at the same points; these
+  layouts stay as released. The grid stage of ae23aa4 removes the arrays,
+  and ``make pad-drc`` runs the kit's main and maximal decks on the pad ring
+  with the pad cells drawn (`runs/pad_drc_2p1.rst <../runs/pad_drc_2p1.rst>`_),
 - the spare groups were placed again by the 1.1 script, now after detailed
   placement and before routing, where more spans are clear, and none in the
   pin channels between facing memories: 77 groups (66 in 1.1) and 1.20% of

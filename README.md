@@ -50,6 +50,7 @@ not signed off. The figures below come from the layout of that run (final DEF
 | Equivalence | every compare point proved | final netlist = synthesized netlist; final netlist = RTL | sign-off `equiv`, `make final-equivalence` |
 | Scan chains | 8, within 10% of each other | 1,084 to 1,085 flops; shift passes on 8 of 8 chains | `make final-check`, `make scan-shift` |
 | Capture simulation | every captured bit equals the reference | 18 captures, 143,550 bits compared, 12,672 masked, 0 differ | `make capture` |
+| DRC of the pad ring with the kit's pad cells drawn, which sign-off takes as black boxes | no marker of the kit's main and maximal decks | none counted (the layout of 5384084: TV2.a 2,184 and TV2.b 1,500 in the six core supply pads); the markers that the kit cells alone make, Pad.fR, Pad.kR and Pad.d1R, listed | `make pad-drc`; [runs/pad_drc_2p1.rst](runs/pad_drc_2p1.rst) |
 | Static IR drop per rail | 36 mV or less | VDD 1.71 mV, VSS 1.37 mV; update on 2.33 mV; self-test 3.44 mV | sign-off `ir` |
 | DC electromigration | within the technology LEF's limits | worst 0.136 of the limit on the workload, 0.192 with the update on, 0.297 in the self-test | `make em-check` |
 | Die area | 8,726,116 um2 or less | 2954 um square, 57.4% of the L used | sign-off `goals`, `make final-check` |
@@ -173,8 +174,8 @@ Open:
   extraction leaves out the metal fill, so `make fill-timing` stands in for it;
   retried on this layout with signoff 1.6d, where a DEF with the 1,502,517
   fill rectangles of its GDS in FILLS gave the three SPEFs of the DEF without,
-- the kit's extra DRC rules were not run on a 2.1 layout (about three hours
-  alone).
+- the kit's extra DRC rules were not run on the whole die of a 2.1 layout
+  (about three hours alone); `make pad-drc` runs them on the pad ring.
 
 Known weaknesses, none of which a check fails (details in
 [doc/releases.rst](doc/releases.rst)):
