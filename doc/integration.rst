@@ -9,7 +9,7 @@ one ADC and one DAC share the converter port, which runs on ``conv_clk``, a
 division of the 115 MHz ``clk``. The chip is one flat design in IHP SG13G2
 with its own pad ring, seal ring and fill. It is delivered as a die for a
 package and is not hardened as a block inside another design. These notes
-describe release 2.1, whose layout the release run of 5384084 built
+describe release 2.1, whose layout the release run of 4e4d6b6 built
 (``runs/release_2_1.rst``). The slack, scan, power and drop figures are that
 layout's. The ``conv_clk`` output timing and the pad figures were measured on
 release 1.0 and not measured again. The sections on releases 1.1, 1.2 and 2.1
@@ -86,7 +86,7 @@ levels.
 Drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 2.1 come from the sign-off power and IR checks of the release run of 5384084 over the
+The figures of release 2.1 come from the sign-off power and IR checks of the release run of 4e4d6b6 over the
 three windows of its configurations, and from
 ``make em-check``, which reads the currents of each IR analysis against the DC limits of the technology LEF
 (`Release runs of 2.1 <../runs/release_2_1.rst>`_). Power is taken at the typical corner. Release 2.0 took
@@ -105,16 +105,16 @@ three windows of its configurations, and from
      - 32.5 mW
      - 53.4 mW
    * - Static drop, VDD (limit 36 mV)
-     - 1.71 mV
-     - 2.33 mV
-     - 3.44 mV
+     - 1.75 mV
+     - 2.39 mV
+     - 3.55 mV
    * - Static drop, VSS (limit 36 mV)
      - 1.37 mV
      - 1.82 mV
      - 2.83 mV
    * - Worst current density, VDD and VSS
      - 0.136 of the limit (Metal1 of VDD)
-     - 0.192 of the limit (Metal1 of VDD)
+     - 0.191 of the limit (Metal1 of VDD)
      - 0.297 of the limit (Metal1 of VDD)
 
 IOVDD and IOVSS were not analysed.
@@ -576,7 +576,7 @@ the flat reports leave out the metal fill, which the sign-off extraction does
 not see either. ``make fill-timing`` times every mode again with the fill as
 a grounded net and gives the change in ``build/fill/fill_timing.txt`` (func
 setup at slow 0.107 ns less, hold at fast 0.005 ns more on the layout of
-5384084). The
+4e4d6b6). The
 electrical reports list all 28 output pads against the pad library's limits
 of 2.1 pF and 1.2 ns at the slow corner, because the 10 pF board load is above
 them. The output slew into 10 pF is 3.75 ns at slow. The pad

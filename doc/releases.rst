@@ -36,14 +36,14 @@ is that of 1.1.
      - memory self-test, ``REVISION`` 0x20, a new layout of the 1.x floorplan
      - ``SIGNOFF PASS`` at the release bars in ``func``, ``shift`` and ``capture``, the power and IR checks over the memory self-test passing, every own check passed (`runs/release_2_0.rst <../runs/release_2_0.rst>`_)
    * - 2.1
-     - 5384084
-     - power recovery: clock gates on rarely changing banks, the clock tree rebuilt, ``REVISION`` 0x21, the symbol job and converter port mends, a new layout of the 2.0 floorplan with a setup repair on the metal fill
+     - 4e4d6b6
+     - power recovery: clock gates on rarely changing banks, the clock tree rebuilt, ``REVISION`` 0x21, the symbol job and converter port mends, a new layout of the 2.0 floorplan with a setup repair on the metal fill and no ring TopVia2 over the core supply pads' pins
      - not signed off: ``SIGNOFF FAIL`` on ``mutants`` (24 of 30 with the locked bench, open in ``signoff/pending``), 29 checks passed, every own check passed (`runs/release_2_1.rst <../runs/release_2_1.rst>`_)
 
 Release 2.1
 -----------
 
-Release 2.1 (5384084) recovers power from 2.0 as the power record of 2.0
+Release 2.1 (4e4d6b6) recovers power from 2.0 as the power record of 2.0
 (``runs/power_2p0.rst``) planned it. The update pipeline, the MAC lane
 operand, product and accumulator, the FFT butterfly, address and frame
 registers, and the rarely changing banks of the mapper, demapper, canceller,
@@ -87,13 +87,14 @@ and hold slack from +0.102 to +0.089 ns, and global routing ends with 1,218 gcel
 capacity (666 on the first 2.1 layout, 594 in 2.0). No margin, uncertainty, OCV
 or limit of 2.0 was changed.
 
-The release run on 5384084 ended ``SIGNOFF FAIL`` on ``mutants`` alone, and
-every own check passed (``runs/release_2_1.rst``). The chip bench is locked, and the all-module draw
+The release run on 4e4d6b6 ended ``SIGNOFF FAIL`` on ``mutants`` alone, and
+every own check passed, ``make pad-drc`` among them (``runs/release_2_1.rst``). The chip bench is locked, and the all-module draw
 of the mended RTL catches 24 of 30, two under its bar; the FFT unit bench
 catches the new survivor, and the trace compare one other
 (`Verification <verification.rst>`_, Surviving mutants of the mended 2.1 RTL).
-The miss stands in ``signoff/pending``. Two earlier release runs did not
-sign off either: on 7a562e3 the same mutant draw failed and the own check of
+The miss stands in ``signoff/pending``. Three earlier release runs did not
+sign off either: on 5384084 the same mutant draw failed, and its layout held
+the TopVia2 arrays over the core supply pads' pins; on 7a562e3 the same mutant draw failed and the own check of
 the slack with the metal fill failed at -0.089 ns, and on a51a04b, before the
 mends, ``mutants`` and ``record`` failed, whose 2.1 figures had not yet been
 written.

@@ -2,9 +2,58 @@ Release runs of 2.1
 ===================
 
 Each run is a whole ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone, from an empty build folder and a
-new, empty HOME folder. Release 2.1 is not signed off: the last run, on 5384084 with the ECO's setup repair on
-the metal fill, ended ``SIGNOFF FAIL`` on the mutant draw of the locked bench alone, and every own check
-passed.
+new, empty HOME folder. Release 2.1 is not signed off: the last run, on 4e4d6b6 with the TopVia2 arrays of the
+ring taken off the core supply pads' pins and the new pad ring DRC among the own checks, ended ``SIGNOFF FAIL``
+on the mutant draw of the locked bench alone, and every own check passed.
+
+Run on 4e4d6b6
+--------------
+
+The RTL and the flow are those of 5384084 but for the grid stage of ae23aa4, which takes the ring's six
+TopVia2 arrays off the TopMetal2 core supply pins of the pad cells, and 4e4d6b6 adds ``make pad-drc`` and its
+self-test to the own checks (``runs/pad_drc_2p1.rst``). The run took 168 minutes, beside CI on the same commit
+for its first 39.
+
+- Releases 1.0, 1.1, 1.2 and 2.0 were rebuilt side by side, each by its own commit, and each final DEF equals
+  its checksum.
+- The final DEF of 2.1 (md5 60709e90b13d395c9d1745c52223c218) equals that of the layout built in the working
+  tree of ae23aa4, and differs from that of 5384084 in the six vias alone.
+- The sign-off command ended ``SIGNOFF FAIL sourwood_2p1 (not signed off): 29 passed; failed: mutants; not
+  applicable: lock, frozen, rebuilt, levels``. ``record`` passed 22 of 22, ``faults`` 12 of 12, ``slack`` 63 of
+  63 (setup +0.1938 ns at slow, hold +0.0889 ns at fast), ``electrical`` (28 of 28), ``grid`` (11 of 11),
+  ``drc``, ``lvs`` (27 of 27), ``gatesim`` (22 of 22), ``power`` (23.907 mW), ``ir`` (VDD 1.75 mV, VSS
+  1.37 mV) and ``goals`` (4 of 4).
+
+::
+
+   PASS  drc          3 of 3 items passed, 1785 s
+   FAIL  mutants      1 of 2 items passed, 2026 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   PASS  lvs          27 of 27 items passed, 2622 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL sourwood_2p1 (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels
+
+- ``mutants``: 24 of 30 in the all-module draw and 16 of 20 in the control draw, the same draw and survivors
+  as on 5384084, since the RTL is the same.
+- Window runs: the update window passed its 5 checks at 32.483 mW against 38.5 mW (VDD 2.39 mV, VSS
+  1.82 mV), and the memory self-test at 53.378 mW against 67.8 mW (VDD 3.55 mV, VSS 2.83 mV). The VDD drops
+  are 0.04 to 0.11 mV above those of 5384084, whose six arrays had also joined the pads' TopMetal2 pins, where
+  the analysis feeds VDD, to the ring's TopMetal1.
+- Own checks, each self-test failing as it must on its bad input: ``unit`` (every bench), ``taps``, ``xcheck``
+  (146,386 cycles, 0 unknown outputs), ``final-check`` (57.4% of the L, eight chains of 1,084 to 1,085 flops,
+  every logic cell outside the pin channels within 143.2 um of one of 95 spare groups), ``scan-shift`` (8 of 8
+  chains, 2296 shift cycles), ``capture`` (18 captures, 143,550 bits compared, 12,672 masked, 0 differ),
+  ``bus-plan`` (67 buses, none failing), ``em-check`` on the workload (worst
+  0.136 of the limit), ``fill-timing`` (func setup +0.087 ns at slow with the fill, +0.194 ns without; hold
+  +0.094 ns at fast; shift and capture setup +0.820 ns), ``pad-antenna`` (28 output pad nets, none failing),
+  ``pad-drc`` (0 markers counted on the pad ring, 1,564 markers of the kit cell rules also made by the kit
+  cells alone, one M4.d marker on the cut line; runner 20 and 12 minutes), ``pad-list-check``,
+  ``clock-report``, ``handoff-check`` (7 of 7 views), ``final-equivalence`` (EQUIVALENT), ``eco-scripts``,
+  ``release-early`` (the early runs of 1.0, 1.1, 1.2 and 2.0) and ``em-check`` over the update window (worst
+  0.191) and the memory self-test (worst 0.297). The make ended 2 only for the sign-off verdict; the error
+  lines in its log are the inner runs of the pad antenna and pad ring DRC self-tests, which must fail.
+
+CI on a clean clone of 4e4d6b6 with an empty HOME, beside this run, ended 21 passed, 0 failed in 39 minutes.
 
 Run on 5384084
 --------------
@@ -169,4 +218,5 @@ Not done
 
 - A release verdict other than FAIL while the mutant row is open, and the slack with the metal fill on the
   layout of 7a562e3.
-- The kit's extra DRC rules on a 2.1 layout (``make drc-extra``, about three hours alone).
+- The kit's extra DRC rules on the whole die of a 2.1 layout (``make drc-extra``, about three hours alone);
+  ``make pad-drc`` runs them on the pad ring.

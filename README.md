@@ -21,12 +21,16 @@ to 2.0 by a trace compare of every output and every tap memory write of each
 bench run, with the mends applied to both sides, and `REVISION` reads 0x21.
 The ECO after routing now repairs setup on an extraction of the layout with
 its metal fill (dd853f7), which the own fill check had failed by 0.089 ns.
+The grid stage no longer puts a TopVia2 array of the ring over the core supply
+pads' pins, where it broke the kit's TopVia2 rules inside the pad cells that
+sign-off takes as black boxes (ae23aa4), and `make pad-drc` runs the kit's
+main and maximal DRC decks on the pad ring with the pad cells drawn.
 The release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-5384084) is recorded in [runs/release_2_1.rst](runs/release_2_1.rst): 29
+4e4d6b6) is recorded in [runs/release_2_1.rst](runs/release_2_1.rst): 29
 sign-off checks passed, every own check passed, and it ended `SIGNOFF FAIL` on
 the all-module mutant draw of the locked bench alone (Status, below), so 2.1 is
 not signed off. The figures below come from the layout of that run (final DEF
-565a7291), unless a row names another run. The 2.0 column and the earlier ones are in
+60709e90), unless a row names another run. The 2.0 column and the earlier ones are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results of release 2.1
@@ -51,8 +55,8 @@ not signed off. The figures below come from the layout of that run (final DEF
 | Scan chains | 8, within 10% of each other | 1,084 to 1,085 flops; shift passes on 8 of 8 chains | `make final-check`, `make scan-shift` |
 | Capture simulation | every captured bit equals the reference | 18 captures, 143,550 bits compared, 12,672 masked, 0 differ | `make capture` |
 | DRC of the pad ring with the kit's pad cells drawn, which sign-off takes as black boxes | no marker of the kit's main and maximal decks | none counted (the layout of 5384084: TV2.a 2,184 and TV2.b 1,500 in the six core supply pads); the markers that the kit cells alone make, Pad.fR, Pad.kR and Pad.d1R, listed | `make pad-drc`; [runs/pad_drc_2p1.rst](runs/pad_drc_2p1.rst) |
-| Static IR drop per rail | 36 mV or less | VDD 1.71 mV, VSS 1.37 mV; update on 2.33 mV; self-test 3.44 mV | sign-off `ir` |
-| DC electromigration | within the technology LEF's limits | worst 0.136 of the limit on the workload, 0.192 with the update on, 0.297 in the self-test | `make em-check` |
+| Static IR drop per rail | 36 mV or less | VDD 1.75 mV, VSS 1.37 mV; update on 2.39 mV; self-test 3.55 mV | sign-off `ir` |
+| DC electromigration | within the technology LEF's limits | worst 0.136 of the limit on the workload, 0.191 with the update on, 0.297 in the self-test | `make em-check` |
 | Die area | 8,726,116 um2 or less | 2954 um square, 57.4% of the L used | sign-off `goals`, `make final-check` |
 | Notch free of cells and wires | nothing inside | passes | `make final-check` |
 | Bus plan for every bus over 1 mm | all listed and met | 67 buses, none failing | `make bus-plan` |
@@ -71,7 +75,7 @@ not signed off. The figures below come from the layout of that run (final DEF
 | 1.1 | bd0e0e9 | ECO: `REVISION`, spare cells, `conv_clk` buffer | `SIGNOFF PASS` with `frozen`, every own check | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 95da881 | mode `capture`; the 1.1 layout | `SIGNOFF PASS` in three modes, every own check | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 2.0 | 698fb52 | memory self-test, `REVISION` 0x20, new layout of the 1.x floorplan | `SIGNOFF PASS` in three modes and over the self-test, every own check | [runs/release_2_0.rst](runs/release_2_0.rst) |
-| 2.1 | 5384084 | power recovery: clock gates on rarely changing banks, clock tree rebuilt, `REVISION` 0x21; symbol job and converter port mends; setup repair with the metal fill | not signed off: `SIGNOFF FAIL` on `mutants` (open row), 29 checks passed, every own check passed | [runs/release_2_1.rst](runs/release_2_1.rst) |
+| 2.1 | 4e4d6b6 | power recovery: clock gates on rarely changing banks, clock tree rebuilt, `REVISION` 0x21; symbol job and converter port mends; setup repair with the metal fill; no ring TopVia2 over the core supply pads' pins | not signed off: `SIGNOFF FAIL` on `mutants` (open row), 29 checks passed, every own check passed | [runs/release_2_1.rst](runs/release_2_1.rst) |
 
 `rtl/`, `tb/` and `constraints/` hold release 2.1. Each earlier release is
 built by its own commit in a git worktree under `build/releases/`, and its
@@ -88,9 +92,9 @@ testbench, coverage, mutants and planted faults, synthesis, the layout through
 detailed placement with its equivalence, early and floorplan checks, the scan
 shift and capture simulations, the trace compare with release 2.0 and its
 self-test, the update window check and the self-tests of the own checks, and
-ends with a count of passed and failed steps. CI on a clean clone of c49447c
-with an empty HOME ended 21 passed, 0 failed, in 28 minutes
-([runs/runs.csv](runs/runs.csv), `ci_2p1_c49447c`); later commits change
+ends with a count of passed and failed steps. CI on a clean clone of 4e4d6b6
+with an empty HOME ended 21 passed, 0 failed, in 39 minutes beside the release
+run ([runs/runs.csv](runs/runs.csv), `ci_2p1_4e4d6b6`); later commits change
 documents only.
 
 The full run, which empties `build/`, rebuilds 1.0, 1.1, 1.2 and 2.0, lays out
@@ -153,12 +157,13 @@ Closed:
   ([doc/verification.rst](doc/verification.rst), Unit bench tests),
 - the three power windows of 2.1 within their bounds, and the update lane with
   its clock branch 38.1% below 2.0 over the update window,
-- the layout of 5384084 (the flow of dd853f7): setup and hold positive in
+- the layout of 4e4d6b6 (the flow of ae23aa4): setup and hold positive in
   every mode at every corner, with and without the metal fill, DRC and LVS
-  clean, every logic cell outside the pin channels within 150 um of a spare
+  clean, the pad ring clean under the kit's main and maximal decks with the
+  pad cells drawn ([runs/pad_drc_2p1.rst](runs/pad_drc_2p1.rst)), every logic cell outside the pin channels within 150 um of a spare
   group, 378 clock cells before the gates instead of 652
   ([runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst)),
-- every own check on that layout, and CI on a clean clone of c49447c.
+- every own check on that layout, and CI on a clean clone of 4e4d6b6.
 
 Open:
 
@@ -172,7 +177,7 @@ Open:
   mended 2.1 RTL),
 - `fill_timing` ('tool:', [signoff/pending](signoff/pending)): the sign-off
   extraction leaves out the metal fill, so `make fill-timing` stands in for it;
-  retried on this layout with signoff 1.6d, where a DEF with the 1,502,517
+  retried on the layout of dd853f7 with signoff 1.6d, where a DEF with the 1,502,517
   fill rectangles of its GDS in FILLS gave the three SPEFs of the DEF without,
 - the kit's extra DRC rules were not run on the whole die of a 2.1 layout
   (about three hours alone); `make pad-drc` runs them on the pad ring.
