@@ -30,13 +30,13 @@ overlaps a TopMetal2 pin shape of its own net on a pad cell. The grid log reads:
    TopVia2 arrays taken off supply bond pads: 12
    TopVia2 arrays taken off the TopMetal2 supply pins of pad cells: 6
 
-The ring's TopMetal1 and TopMetal2 straps still meet the pad cell's TopMetal1 and TopMetal2 pin shapes on
-their own layers, and the cell's own array joins the two. The final DEF of ae23aa4 (md5
+The pad cell's own array still joins its two pin shapes. The final DEF of ae23aa4 (md5
 60709e90b13d395c9d1745c52223c218) differs from that of 5384084 (565a729108fba0f90992dc5cc94fb567) in these six
 vias alone: placement, routing and the ECO are the same, and the final timing summaries of the three modes
 equal those of 5384084 (func setup +0.194 ns at slow, shift and capture +1.565 ns, hold +0.089 ns at fast in
-every mode). ``signoff run --only grid,ir`` on the new
-layout passed: ``grid`` 11 of 11, ``ir`` 2 of 2 with a worst drop of 1.754 mV.
+every mode). ``signoff run --only grid,ir`` on the new layout passed: ``grid`` 11 of 11, each supply net in
+one piece, and ``ir`` 2 of 2, which feeds VDD at the six pads' TopMetal2 pin shapes, with a worst drop of
+1.754 mV (1.71 mV with the arrays).
 
 The check
 ---------
@@ -68,9 +68,11 @@ holds an exception.
 Results
 -------
 
-Both runs are ``make pad-drc`` of 4e4d6b6, in the working tree: on the layout of ae23aa4, and with
+Both runs are ``make pad-drc`` as 4e4d6b6 holds it, in the working tree: on the layout of ae23aa4, and with
 ``PAD_DRC_GDS`` on the GDS of the layout of 5384084 as the working tree of dac5e2a rebuilt it, whose final DEF
-equals that of the release run on 5384084. The report of the first run ends::
+equals that of the release run on 5384084. The release run on 4e4d6b6 (``runs/release_2_1.rst``) ran the check
+and its self-test again on its own layout, whose final DEF is that of ae23aa4, with the same report (runner 20
+and 12 minutes). The report of the first run ends::
 
    cut line rule M4.d: 1 markers within 1 um of the cut line, at (2595.375, 1908.335)
    PASS: 0 markers counted, 1564 of kit cell rules also made by the kit cells alone, 1 on the cut line
