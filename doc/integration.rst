@@ -751,9 +751,11 @@ electromigration, above), because rarely changing register banks now sit behind
 clock gates. The gates are held open by ``scan_en`` in ``shift``, so the scan
 protocol is unchanged.
 
-The six core supply pads (``sg13g2_IOPadVdd``) meet the core ring on
-TopMetal1 and TopMetal2 alone, with no TopVia2 of the ring's own over their
-pins; the pad cell joins the two layers with its own array. The layouts of
+The six core supply pads (``sg13g2_IOPadVdd``) feed the TopMetal1 core supply
+rail of the pad ring through TopVia2 arrays of their own, and the core ring's
+TopMetal2 straps land on that rail with TopVia2 arrays over other pad cells
+and fillers; no TopVia2 of the layout's own lies over the supply pads' pins.
+The layouts of
 releases 1.0 to 2.0 still place a TopVia2 array of the ring over each of
 these pins, at the same points as the 2.1 layout of 5384084, on which the
 kit's DRC deck with the pad cells drawn finds TV2.a and TV2.b inside the six

@@ -220,7 +220,8 @@ puts "TopVia2 arrays taken off supply bond pads: $removed_vias"
 # them already with a TopVia2 array on a 2 um pitch, which the generator's 1.96 um array overlaps off grid:
 # the merged cuts break the kit's TopVia2 width and space rules (TV2.a, TV2.b) inside the cell, where sign-off
 # does not look. Every TopVia2 via that overlaps a TopMetal2 pin shape of its own net on a pad cell is removed.
-# The ring's straps still meet the cell's TopMetal1 and TopMetal2 pin shapes on their own layers.
+# No strap of the ring lands on these pins: the cell feeds the TopMetal1 supply rail of the pad ring, on which
+# the straps land with TopVia2 arrays over other pad cells and fillers.
 set removed_vias 0
 foreach inst [$block getInsts] {
     if {![string match PAD* [[$inst getMaster] getType]]} {

@@ -37,8 +37,8 @@ for its first 39.
   as on 5384084, since the RTL is the same.
 - Window runs: the update window passed its 5 checks at 32.483 mW against 38.5 mW (VDD 2.39 mV, VSS
   1.82 mV), and the memory self-test at 53.378 mW against 67.8 mW (VDD 3.55 mV, VSS 2.83 mV). The VDD drops
-  are 0.04 to 0.11 mV above those of 5384084, whose six arrays had also joined the pads' TopMetal2 pins, where
-  the analysis feeds VDD, to the ring's TopMetal1.
+  are 0.04 to 0.11 mV above those of 5384084; the analysis feeds VDD at the pads' TopMetal2 pin shapes, which
+  the six arrays had joined to the pads' TopMetal1 rail.
 - Own checks, each self-test failing as it must on its bad input: ``unit`` (every bench), ``taps``, ``xcheck``
   (146,386 cycles, 0 unknown outputs), ``final-check`` (57.4% of the L, eight chains of 1,084 to 1,085 flops,
   every logic cell outside the pin channels within 143.2 um of one of 95 spare groups), ``scan-shift`` (8 of 8

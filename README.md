@@ -95,7 +95,7 @@ self-test, the update window check and the self-tests of the own checks, and
 ends with a count of passed and failed steps. CI on a clean clone of 4e4d6b6
 with an empty HOME ended 21 passed, 0 failed, in 39 minutes beside the release
 run ([runs/runs.csv](runs/runs.csv), `ci_2p1_4e4d6b6`); later commits change
-documents only.
+documents and one comment of the grid stage only.
 
 The full run, which empties `build/`, rebuilds 1.0, 1.1, 1.2 and 2.0, lays out
 `rtl/` and signs it off over the three power windows with every own check, is:
