@@ -159,9 +159,11 @@ Closed:
   its clock branch 38.1% below 2.0 over the update window,
 - the layout of 4e4d6b6 (the flow of ae23aa4): setup and hold positive in
   every mode at every corner, with and without the metal fill, DRC and LVS
-  clean, the pad ring clean under the kit's main and maximal decks with the
-  pad cells drawn ([runs/pad_drc_2p1.rst](runs/pad_drc_2p1.rst)), every logic cell outside the pin channels within 150 um of a spare
-  group, 378 clock cells before the gates instead of 652
+  clean, no marker of the layout's own in the pad ring under the kit's main
+  and maximal decks with the pad cells drawn, beside the markers that the kit
+  cells make alone ([runs/pad_drc_2p1.rst](runs/pad_drc_2p1.rst)), every
+  logic cell outside the pin channels within 150 um of a spare group, 378
+  clock cells before the gates instead of 652
   ([runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst)),
 - every own check on that layout, and CI on a clean clone of 4e4d6b6.
 
