@@ -97,3 +97,4 @@ grid_supply_pads_ae23aa4,grid: six TopVia2 arrays taken off the TopMetal2 supply
 pad_drc_ae23aa4,make pad-drc (4e4d6b6) on the layout of ae23aa4 (final DEF 60709e90): PASS with 0 markers counted; kit cell rules 1564 matched; M4.d 1 on the cut line; 22 min; pad-drc-selftest fails as it must,,,,,0,,,,ae23aa4
 ci_2p1_4e4d6b6,ci: 21 passed 0 failed in 2354 s (clean clone; empty HOME; beside the release run),,,,,,,,,4e4d6b6
 release_2p1_4e4d6b6,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (29 passed; failed mutants 24 of 30); releases 1.0 to 2.0 equal their checksums; every own check passed (pad-drc 0 markers counted; fill-timing +0.087 ns with the fill); IR VDD 1.75 mV; 168 min,0.194,0.000,0.089,,0,1118800,,,4e4d6b6
+ci_2p1_4e5c192,ci: 21 passed 0 failed in 2396 s (clean clone; empty HOME; the grid stage's comment changed since 4e4d6b6),,,,,,,,,4e5c192
