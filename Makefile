@@ -202,6 +202,7 @@ sizes: $(RTL_LIST)
 -include signoff/own/fill.mk
 -include signoff/own/pad_antenna.mk
 -include signoff/own/pad_drc.mk
+-include signoff/own/wide_space.mk
 -include signoff/own/clock.mk
 -include signoff/own/power.mk
 -include signoff/own/probe.mk
@@ -249,8 +250,8 @@ drc-extra:
 # RTL anew. The electromigration check reads the currents of the sign-off's IR analysis, so they come after it.
 RELEASE_CHECKS ?= unit taps xcheck final-check scan-shift capture capture-selftest bus-plan bus-plan-selftest \
     em-check em-check-selftest fill-timing fill-timing-selftest pad-antenna pad-antenna-selftest pad-drc \
-    pad-drc-selftest pad-list-check pad-list-selftest clock-report clock-report-selftest handoff-check \
-    handoff-check-selftest final-equivalence eco-scripts release-early
+    pad-drc-selftest wide-space-drc wide-space-drc-selftest pad-list-check pad-list-selftest clock-report \
+    clock-report-selftest handoff-check handoff-check-selftest final-equivalence eco-scripts release-early
 
 # The full run starts from an empty build folder, so nothing older than the checkout is judged. It rebuilds
 # the four earlier releases side by side, each in its own checkout, lays out rtl/ and signs the layout off.
@@ -284,8 +285,8 @@ signoff:
 
 # CI
 CI_STEPS ?= lint lint-selftest revision-selftest eco-scripts signoff-only synth place equivalence early floorplan-check scan-shift capture capture-selftest \
-    bus-plan-selftest em-check-selftest fill-timing-selftest pad-list-selftest clock-report-selftest trace-compare trace-selftest \
-    activity-probe-update
+    bus-plan-selftest em-check-selftest fill-timing-selftest wide-space-drc-selftest pad-list-selftest clock-report-selftest \
+    trace-compare trace-selftest activity-probe-update
 
 ci:
 	passed=0; failed=0; \

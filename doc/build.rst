@@ -114,6 +114,8 @@ Other targets:
      - Antenna check of the output pad nets with the pads' gate area
    * - ``make pad-drc``, ``make pad-drc-selftest``
      - The kit's DRC runner, main deck and maximal deck without density, on the pad ring cut out of the final GDS with the kit's pad cells drawn, and again on the kit cells alone; every marker fails but those of a kit cell rule that the kit cells alone make in the same place (`signoff/own/pad_drc.py <../signoff/own/pad_drc.py>`_). The self-test plants an off-grid TopVia2 array over a core supply pad's pin and must fail on TV2.a and TV2.b
+   * - ``make wide-space-drc``, ``make wide-space-drc-selftest``
+     - The kit's wide-line space rules (M1.e, M1.f, Metal2 to Metal5 .e and .f, and the recommended TM2.bR) on the whole final GDS with the values of the kit's rule table, as a separation check with shielding off (`signoff/own/wide_space.drc <../signoff/own/wide_space.drc>`_, judged by `signoff/own/wide_space.py <../signoff/own/wide_space.py>`_); the kit's deck, which the sign-off DRC runs, reports no pair of two wide lines. Any marker fails. The self-test holds for each rule two wide lines 0.02 um closer than the rule, a wide and a narrower line as close, and two wide lines at the rule's space, and must fail with two places for each rule
    * - ``make clock-report``
      - Insertion delay, skew, SRAM lead, levels and buffers of each clock tree
    * - ``make scan-shift``
