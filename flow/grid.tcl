@@ -8,8 +8,11 @@ set dbu [$block getDbUnitsPerMicron]
 # CORE GRID
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
-    -core_offsets $ring_offset -connect_to_pads
+# Of the four offsets, the first and third are those of the west and east sides, the second and fourth those
+# of the south and north sides.
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width \
+    -spacings [list $ring_spacing_tm1 $ring_spacing_tm2] \
+    -core_offsets [list $ring_offset_tm1 $ring_offset_tm2 $ring_offset_tm1 $ring_offset_tm2] -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset 13.6 \
     -extend_to_core_ring
@@ -31,9 +34,8 @@ pdngen
 # RING AROUND THE NOTCH
 # The grid generator only draws a rectangular ring. Everything it put into the notch corner, ring included,
 # is cut back to the band between the notch and the rows, and the ring is closed along the band.
-set ring_step [expr {$ring_width + $ring_spacing}]
-set band_x [expr {$rows_right - $ring_offset - 2 * $ring_width - $ring_spacing}]
-set band_y [expr {$rows_top - $ring_offset - 2 * $ring_width - $ring_spacing}]
+set band_x [expr {$rows_right - $ring_offset_tm1 - 2 * $ring_width - $ring_spacing_tm1}]
+set band_y [expr {$rows_top - $ring_offset_tm2 - 2 * $ring_width - $ring_spacing_tm2}]
 set band_x2 [expr {round($rows_right * $dbu)}]
 set band_y2 [expr {round($rows_top * $dbu)}]
 set cut_x [expr {round($band_x * $dbu)}]
@@ -156,13 +158,15 @@ foreach net_name {VDD VSS} {
 }
 set outer_net [expr {$inner_net eq "VDD" ? "VSS" : "VDD"}]
 
-set ring_bottom [expr {$core_y - $ring_offset - 2 * $ring_width - $ring_spacing}]
-set ring_left [expr {$core_x - $ring_offset - 2 * $ring_width - $ring_spacing}]
+set ring_bottom [expr {$core_y - $ring_offset_tm2 - 2 * $ring_width - $ring_spacing_tm2}]
+set ring_left [expr {$core_x - $ring_offset_tm1 - 2 * $ring_width - $ring_spacing_tm1}]
+# Each TopMetal1 piece keeps the TopMetal1 offset from the rows; the inner one overlaps the inner TopMetal2 piece
+# along the band by its width less the difference of the two offsets.
 set segments [list \
-    $inner_net TopMetal1 [expr {$rows_right - $ring_offset - $ring_width}] $ring_bottom \
-        [expr {$rows_right - $ring_offset}] [expr {$rows_top - $ring_offset}] \
-    $inner_net TopMetal2 $ring_left [expr {$rows_top - $ring_offset - $ring_width}] \
-        [expr {$rows_right - $ring_offset}] [expr {$rows_top - $ring_offset}] \
+    $inner_net TopMetal1 [expr {$rows_right - $ring_offset_tm1 - $ring_width}] $ring_bottom \
+        [expr {$rows_right - $ring_offset_tm1}] [expr {$rows_top - $ring_offset_tm1}] \
+    $inner_net TopMetal2 $ring_left [expr {$rows_top - $ring_offset_tm2 - $ring_width}] \
+        [expr {$rows_right - $ring_offset_tm1}] [expr {$rows_top - $ring_offset_tm2}] \
     $outer_net TopMetal1 $band_x $ring_bottom [expr {$band_x + $ring_width}] [expr {$band_y + $ring_width}] \
     $outer_net TopMetal2 $ring_left $band_y [expr {$band_x + $ring_width}] [expr {$band_y + $ring_width}]]
 

@@ -135,9 +135,17 @@ set channel_width 40.0
 set routing_column 60.0
 
 # POWER GRID
+# The ring's east-west pieces are TopMetal2 wires of 10 um that run side by side for over 900 um, so they are
+# 5 um apart: the kit's recommended space beside a TopMetal2 line wider than 5 um over a run of more than 50 um
+# (TM2.bR). They stand 1 um from the rows, so that the outer wire of every side lies 26 um from the rows and the
+# pad routes between the ring and the pad ring keep their room. The north-south pieces are TopMetal1, which has
+# no such rule and carries signal routes: 2 um apart, 4 um from the rows. The kit's deck, which the sign-off DRC
+# runs, misses TM2.bR between two wide lines; make wide-space-drc checks it.
 set ring_width 10.0
-set ring_spacing 2.0
-set ring_offset 4.0
+set ring_spacing_tm1 2.0
+set ring_spacing_tm2 5.0
+set ring_offset_tm1 4.0
+set ring_offset_tm2 1.0
 set strap_width 6.0
 set strap_pitch 75.6
 set sram_strap_width 2.0

@@ -108,9 +108,9 @@ and the pad routes, 360 um in all, so the die is 2233.92 + 2 x 360 = 2954 um squ
 core starts at (360.00, 362.88) um so that its corner lies on the site and row grids, and on the 0.48 um by
 0.42 um tracks of Metal1 to Metal5.
 
-The rows stop 30.24 um short of the notch on both inner edges. The core ring runs in that band, so the notch
-square itself holds nothing. Utilization is counted over the L (core box less the notch square), cells and
-macros together.
+The rows stop 30.24 um short of the notch on both inner edges. The core ring runs in that band, 26 um of it on
+both edges, so the notch square itself holds nothing. Utilization is counted over the L (core box less the notch
+square), cells and macros together.
 
 
 Pad ring
@@ -220,9 +220,11 @@ Power grid
 
 The core supply is VDD and VSS at 1.2 V. The grid has:
 
-- a core ring of two 10 um wires (TopMetal1 north-south, TopMetal2 east-west), 2 um apart and 4 um from the rows,
-  joined to the supply rails of the pad ring by the TopMetal2 straps of the east and west sides, which run out
-  over the pad rows;
+- a core ring of two 10 um wires, joined to the supply rails of the pad ring by the TopMetal2 straps of the east
+  and west sides, which run out over the pad rows. The north-south pieces are TopMetal1, 2 um apart and 4 um from
+  the rows. The east-west pieces are TopMetal2, 5 um apart, the kit's recommended space beside a TopMetal2 line
+  wider than 5 um over a run of more than 50 um (TM2.bR), and 1 um from the rows, so that the outer wire of each
+  side lies 26 um from the rows and the pad routes outside the ring keep their room;
 - TopMetal1 and TopMetal2 straps of 6 um at a pitch of 75.6 um over the L;
 - Metal1 rails along the rows, connected to TopMetal1 by via stacks;
 - Metal5 straps of 2 um at a 10 um pitch over every SRAM, crossing the memory's Metal4 columns of ``VDD!``,

@@ -69,9 +69,12 @@ def inner_box(settings_file):
     core_y = settings_value(text, "core_y")
     width = settings_value(text, "core_sites") * settings_value(text, "site_width")
     height = settings_value(text, "core_rows") * settings_value(text, "row_height")
-    gap = settings_value(text, "ring_offset") / 2
+    # The west and east pieces of the ring are TopMetal1 and the south and north ones TopMetal2, each with its
+    # own offset from the rows.
+    gap_x = settings_value(text, "ring_offset_tm1") / 2
+    gap_y = settings_value(text, "ring_offset_tm2") / 2
     die = settings_value(text, "die_size")
-    return die, (core_x - gap, core_y - gap, core_x + width + gap, core_y + height + gap)
+    return die, (core_x - gap_x, core_y - gap_y, core_x + width + gap_x, core_y + height + gap_y)
 
 
 def frame_boxes(die, inner):
