@@ -9,7 +9,7 @@ one ADC and one DAC share the converter port, which runs on ``conv_clk``, a
 division of the 115 MHz ``clk``. The chip is one flat design in IHP SG13G2
 with its own pad ring, seal ring and fill. It is delivered as a die for a
 package and is not hardened as a block inside another design. These notes
-describe release 2.1, whose layout the release run of 4e4d6b6 built
+describe release 2.1, whose layout the release run of 883d15f built
 (``runs/release_2_1.rst``). The slack, scan, power and drop figures are that
 layout's. The ``conv_clk`` output timing and the pad figures were measured on
 release 1.0 and not measured again. The sections on releases 1.1, 1.2 and 2.1
@@ -86,7 +86,7 @@ levels.
 Drop and electromigration
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of release 2.1 come from the sign-off power and IR checks of the release run of 4e4d6b6 over the
+The figures of release 2.1 come from the sign-off power and IR checks of the release run of 883d15f over the
 three windows of its configurations, and from
 ``make em-check``, which reads the currents of each IR analysis against the DC limits of the technology LEF
 (`Release runs of 2.1 <../runs/release_2_1.rst>`_). Power is taken at the typical corner. Release 2.0 took
@@ -576,7 +576,7 @@ the flat reports leave out the metal fill, which the sign-off extraction does
 not see either. ``make fill-timing`` times every mode again with the fill as
 a grounded net and gives the change in ``build/fill/fill_timing.txt`` (func
 setup at slow 0.107 ns less, hold at fast 0.005 ns more on the layout of
-4e4d6b6). The
+883d15f). The
 electrical reports list all 28 output pads against the pad library's limits
 of 2.1 pF and 1.2 ns at the slow corner, because the 10 pF board load is above
 them. The output slew into 10 pF is 3.75 ns at slow. The pad
@@ -763,3 +763,13 @@ cells (`runs/pad_drc_2p1.rst <../runs/pad_drc_2p1.rst>`_). A chip that takes
 the GDS of one of those releases should expect these markers.
 Every bond pad holds the 144 TopVia2 cuts of the kit's own bond pad cell
 under its opening (recommended rule Pad.kR).
+
+The core ring's TopMetal2 pieces (south, north and along the notch) are
+5 um apart and 1 um from the rows, as the kit's recommended rule TM2.bR asks
+beside lines wider than 5 um; its TopMetal1 pieces (west, east and along the
+notch) are 2 um apart and 4 um from the rows, and the outer wire of every
+side lies 26 um from the rows, as in 2.0. The layouts of releases 1.0 to 2.0
+run their TopMetal2 pairs 2 um apart over 952 to 2,262 um, three places that
+the kit's deck does not report (`runs/wide_space_2p1.rst
+<../runs/wide_space_2p1.rst>`_); a chip that takes the GDS of one of those
+releases should expect these markers from a checker that reports them.

@@ -36,14 +36,14 @@ is that of 1.1.
      - memory self-test, ``REVISION`` 0x20, a new layout of the 1.x floorplan
      - ``SIGNOFF PASS`` at the release bars in ``func``, ``shift`` and ``capture``, the power and IR checks over the memory self-test passing, every own check passed (`runs/release_2_0.rst <../runs/release_2_0.rst>`_)
    * - 2.1
-     - 4e4d6b6
-     - power recovery: clock gates on rarely changing banks, the clock tree rebuilt, ``REVISION`` 0x21, the symbol job and converter port mends, a new layout of the 2.0 floorplan with a setup repair on the metal fill and no ring TopVia2 over the core supply pads' pins
+     - 883d15f
+     - power recovery: clock gates on rarely changing banks, the clock tree rebuilt, ``REVISION`` 0x21, the symbol job and converter port mends, a new layout of the 2.0 floorplan with a setup repair on the metal fill, no ring TopVia2 over the core supply pads' pins and the ring's TopMetal2 pairs 5 um apart
      - not signed off: ``SIGNOFF FAIL`` on ``mutants`` (24 of 30 with the locked bench, open in ``signoff/pending``), 29 checks passed, every own check passed (`runs/release_2_1.rst <../runs/release_2_1.rst>`_)
 
 Release 2.1
 -----------
 
-Release 2.1 (4e4d6b6) recovers power from 2.0 as the power record of 2.0
+Release 2.1 (883d15f) recovers power from 2.0 as the power record of 2.0
 (``runs/power_2p0.rst``) planned it. The update pipeline, the MAC lane
 operand, product and accumulator, the FFT butterfly, address and frame
 registers, and the rarely changing banks of the mapper, demapper, canceller,
@@ -78,6 +78,19 @@ in them alone; ``make pad-drc``, a new own check of the release run, runs the
 kit's main and maximal decks on the pad ring and passes
 (`runs/pad_drc_2p1.rst <../runs/pad_drc_2p1.rst>`_).
 
+The core ring's TopMetal2 pieces, 10 um wide, ran in pairs 2 um apart on
+the south side, along the notch and on the north side, against the kit's
+recommended 5 um beside a TopMetal2 line wider than 5 um over a run of more
+than 50 um (TM2.bR). The kit's deck reports no pair of two wide lines for its
+wide-line space rules, so the sign-off DRC had passed it. The ring now sets
+its spacing and offset per layer (883d15f): the TopMetal2 pieces are 5 um
+apart and 1 um from the rows, and the outer wire keeps its place, so the
+placement, every signal route and the timing are those of 4e4d6b6 and only
+the supply wires differ. ``make wide-space-drc``, a new own check of the
+release run, runs the kit's wide-line space rules on the whole die with
+shielding off and passes
+(`runs/wide_space_2p1.rst <../runs/wide_space_2p1.rst>`_).
+
 On the workload the chip takes 23.9 mW instead of 37.2 mW, with the update on
 32.5 mW instead of 42.8 mW, and in the memory self-test 53.4 mW instead of
 67.8 mW (``runs/release_2_1.rst``; the first 2.1 layout of a51a04b took 23.7,
@@ -87,14 +100,16 @@ and hold slack from +0.102 to +0.089 ns, and global routing ends with 1,218 gcel
 capacity (666 on the first 2.1 layout, 594 in 2.0). No margin, uncertainty, OCV
 or limit of 2.0 was changed.
 
-The release run on 4e4d6b6 ended ``SIGNOFF FAIL`` on ``mutants`` alone, and
-every own check passed, ``make pad-drc`` among them (``runs/release_2_1.rst``). The chip bench is locked, and the all-module draw
+The release run on 883d15f ended ``SIGNOFF FAIL`` on ``mutants`` alone, and
+every own check passed, ``make pad-drc`` and ``make wide-space-drc`` among them
+(``runs/release_2_1.rst``). The chip bench is locked, and the all-module draw
 of the mended RTL catches 24 of 30, two under its bar; the FFT unit bench
 catches the new survivor, and the trace compare one other
 (`Verification <verification.rst>`_, Surviving mutants of the mended 2.1 RTL).
-The miss stands in ``signoff/pending``. Three earlier release runs did not
-sign off either: on 5384084 the same mutant draw failed, and its layout held
-the TopVia2 arrays over the core supply pads' pins; on 7a562e3 the same mutant draw failed and the own check of
+The miss stands in ``signoff/pending``. Four earlier release runs did not
+sign off either: on 4e4d6b6 the same mutant draw failed, and its layout held
+the ring's TopMetal2 pairs 2 um apart; on 5384084 the same mutant draw failed,
+and its layout held the TopVia2 arrays over the core supply pads' pins; on 7a562e3 the same mutant draw failed and the own check of
 the slack with the metal fill failed at -0.089 ns, and on a51a04b, before the
 mends, ``mutants`` and ``record`` failed, whose 2.1 figures had not yet been
 written.
@@ -616,6 +631,18 @@ None of these fails a check.
   layouts stay as released. The grid stage of ae23aa4 removes the arrays,
   and ``make pad-drc`` runs the kit's main and maximal decks on the pad ring
   with the pad cells drawn (`runs/pad_drc_2p1.rst <../runs/pad_drc_2p1.rst>`_),
+- releases 1.0 to 2.0, and the 2.1 layouts up to c696bd9, run the core
+  ring's TopMetal2 pieces, 10 um wide, in pairs 2 um apart over 952 to
+  2,262 um on the south side, along the notch and on the north side, against
+  the kit's recommended 5 um beside a TopMetal2 line wider than 5 um over a
+  run of more than 50 um (TM2.bR). The kit's deck reports no pair of two
+  wide lines for this rule, so the sign-off DRC passed each of them.
+  ``make wide-space-drc`` finds these three places, and no marker of M1.e to
+  M5.f, on the GDS of 1.0, of the 1.1 ECO layout (1.1 and 1.2) and of 2.0, as
+  the release run of 883d15f rebuilt their final DEFs and merged them with
+  their own commits' GDS scripts; these layouts stay as released. The ring of
+  883d15f sets the pairs 5 um apart
+  (`runs/wide_space_2p1.rst <../runs/wide_space_2p1.rst>`_),
 - the spare groups were placed again by the 1.1 script, now after detailed
   placement and before routing, where more spans are clear, and none in the
   pin channels between facing memories: 77 groups (66 in 1.1) and 1.20% of

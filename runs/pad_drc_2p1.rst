@@ -42,7 +42,9 @@ The check
 ---------
 
 ``make pad-drc`` (``signoff/own/pad_drc.py``, ``signoff/own/pad_drc.mk``) cuts the pad ring out of the final
-GDS, from the die edge to the middle of the 4 um gap between the core ring and the rows. Every shape and
+GDS, from the die edge to the middle of the gap between the core ring and the rows (4 um on every side up to
+c696bd9; since 883d15f 4 um on the west and east sides and 1 um on the south and north sides, where the cut
+holds 3.724 mm2). Every shape and
 cell instance that reaches into this band is taken whole, so nothing is cut into slivers; the cut holds the
 seal ring, the 81 bond pads, the 81 pad cells, 262 I/O fillers, the 4 corners, the core ring, the pad
 connections, the signal wires to the pads and the metal fill between them (3.718 mm2, no row cell and no
@@ -126,3 +128,16 @@ Not covered
   layout's Metal2 pin wires and Metal4 grid vias over them meet only their metal, which the sign-off DRC
   checks.
 - The maximal deck on the whole die (``make drc-extra``) was not run on a 2.1 layout.
+- The kit's wide-line space rules where both lines are wide: the kit's deck reports no such pair, and the
+  core ring's TopMetal2 pairs in this cut, 2 um apart on the layouts above, gave no TM2.bR marker. ``make
+  wide-space-drc`` runs these rules on the whole die with shielding off
+  (``runs/wide_space_2p1.rst``).
+
+Run on 883d15f
+--------------
+
+The release run on 883d15f (``runs/release_2_1.rst``) ran the check and its self-test on its layout, whose
+core ring's TopMetal2 pieces are 5 um apart and 1 um from the rows: the same report as on ae23aa4, 0 markers
+counted, 1,564 markers of the kit cell rules also made by the kit cells alone (Pad.fR 982, Pad.kR 576,
+Pad.d1R 6), the M4.d marker on the cut line at (2595.375, 1908.335), runner 21 and 13 minutes side by side.
+The self-test failed on TV2.a and TV2.b, as it must.

@@ -2,9 +2,43 @@ Release runs of 2.1
 ===================
 
 Each run is a whole ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone, from an empty build folder and a
-new, empty HOME folder. Release 2.1 is not signed off: the last run, on 4e4d6b6 with the TopVia2 arrays of the
-ring taken off the core supply pads' pins and the new pad ring DRC among the own checks, ended ``SIGNOFF FAIL``
-on the mutant draw of the locked bench alone, and every own check passed.
+new, empty HOME folder. Release 2.1 is not signed off: the last run, on 883d15f with the core ring's TopMetal2
+pairs 5 um apart and the new wide-line space check among the own checks, ended ``SIGNOFF FAIL`` on the mutant
+draw of the locked bench alone, and every own check passed.
+
+Run on 883d15f
+--------------
+
+The RTL and the flow are those of 4e4d6b6 but for the grid stage and its settings (883d15f), which set the core
+ring's spacing and offset per layer: the TopMetal2 pieces are 5 um apart and 1 um from the rows, as the kit's
+recommended rule TM2.bR asks, and the outer wire keeps its place. e0a97d3 adds ``make wide-space-drc`` and its
+self-test to the own checks (``runs/wide_space_2p1.rst``). The run took 175 minutes, beside CI on the same
+commit for its first 45.
+
+- Releases 1.0, 1.1, 1.2 and 2.0 were rebuilt side by side, each by its own commit, and each final DEF equals
+  its checksum.
+- The final DEF of 2.1 (md5 d5359dd347bf0ed82826a529dfd0362a) equals that of the layout built in the working
+  tree of 883d15f. Its components and signal nets equal those of 4e4d6b6; only the supply wires differ.
+- The sign-off command ended ``SIGNOFF FAIL sourwood_2p1 (not signed off): 29 passed; failed: mutants; not
+  applicable: lock, frozen, rebuilt, levels``, with the same figures as on 4e4d6b6: ``record`` 22 of 22,
+  ``faults`` 12 of 12, ``slack`` 63 of 63 (setup +0.1938 ns at slow, hold +0.0889 ns at fast), ``electrical``
+  28 of 28, ``grid`` 11 of 11, ``drc`` (3 of 3, 2323 s), ``lvs`` 27 of 27, ``gatesim`` 22 of 22, ``power``
+  23.907 mW, ``ir`` (VDD 1.75 mV, VSS 1.37 mV) and ``goals`` 4 of 4. ``mutants``: 24 of 30 in the all-module
+  draw and 16 of 20 in the control draw.
+- Window runs: the update window at 32.483 mW (VDD 2.39 mV, VSS 1.82 mV) and the memory self-test at
+  53.378 mW (VDD 3.55 mV, VSS 2.83 mV), each passing its 5 checks.
+- Own checks, each self-test failing as it must on its bad input, with the figures of the run on 4e4d6b6:
+  ``unit``, ``taps``, ``xcheck``, ``final-check``, ``scan-shift``, ``capture``, ``bus-plan``, ``em-check``
+  (worst 0.136, 0.191 over the update window and 0.297 in the memory self-test), ``fill-timing`` (func setup
+  +0.087 ns at slow with the fill), ``pad-antenna`` (28 output pad nets, none failing), ``pad-drc`` (0
+  markers counted, 1,564 of the kit cell rules also made by the kit cells alone, the M4.d marker on the cut
+  line; runner 21 and 13 minutes), ``wide-space-drc`` (no marker of the eleven rules on the whole die),
+  ``pad-list-check``, ``clock-report``, ``handoff-check`` (7 of 7 views), ``final-equivalence``
+  (EQUIVALENT), ``eco-scripts`` and ``release-early``. The make ended 2 only for the sign-off verdict; the
+  error lines in its log are the inner runs of the pad antenna, pad ring DRC and wide-line space self-tests,
+  which must fail.
+
+CI on a clean clone of 883d15f with an empty HOME, beside this run, ended 22 passed, 0 failed in 45 minutes.
 
 Run on 4e4d6b6
 --------------

@@ -98,3 +98,9 @@ pad_drc_ae23aa4,make pad-drc (4e4d6b6) on the layout of ae23aa4 (final DEF 60709
 ci_2p1_4e4d6b6,ci: 21 passed 0 failed in 2354 s (clean clone; empty HOME; beside the release run),,,,,,,,,4e4d6b6
 release_2p1_4e4d6b6,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (29 passed; failed mutants 24 of 30); releases 1.0 to 2.0 equal their checksums; every own check passed (pad-drc 0 markers counted; fill-timing +0.087 ns with the fill); IR VDD 1.75 mV; 168 min,0.194,0.000,0.089,,0,1118800,,,4e4d6b6
 ci_2p1_4e5c192,ci: 21 passed 0 failed in 2396 s (clean clone; empty HOME; the grid stage's comment changed since 4e4d6b6),,,,,,,,,4e5c192
+wide_space_c696bd9,make wide-space-drc (e0a97d3) on the layout of c696bd9 (final DEF 60709e90): FAIL TM2.bR 3 places (6 markers); M1.e to M5.f none; 4 min 18 s,,,,,3,,,,c696bd9
+ring_both_5um,make gds with the core ring 5 um apart on both layers and 4 um from the rows (outer wire out by 3 um): global route changed (1827 tracks over on 1162 gcell edges against 1810 on 1123); detailed routes differ; after the ECO func setup -0.089 ns at slow (reset recovery to u_residual through a longer buffer chain); hold +0.095 ns at fast; stopped there,-0.089,-0.389,0.095,,,,,,c696bd9-dirty
+wide_space_883d15f,make wide-space-drc on the layout of 883d15f in its working tree (final DEF d5359dd3): PASS with no marker; placement and signal nets equal to c696bd9; func setup +0.194 ns; 4 min 58 s,0.194,0.000,0.089,,0,,,,883d15f
+wide_space_releases,make wide-space-drc on the GDS of 1.0 (DEF a3158307); the 1.1 ECO layout (DEF dfdd6b81) and 2.0 (DEF ddcc9352) as the release run of 883d15f rebuilt them: FAIL TM2.bR 3 places on each; M1.e to M5.f none,,,,,3,,,,883d15f
+ci_2p1_883d15f,ci: 22 passed 0 failed in 2706 s (clean clone; empty HOME; beside the release run),,,,,,,,,883d15f
+release_2p1_883d15f,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (29 passed; failed mutants 24 of 30); releases 1.0 to 2.0 equal their checksums; every own check passed (pad-drc 0 markers counted; wide-space-drc no marker; fill-timing +0.087 ns with the fill); IR VDD 1.75 mV; 175 min,0.194,0.000,0.089,,0,1118800,,,883d15f

@@ -25,12 +25,18 @@ The grid stage no longer puts a TopVia2 array of the ring over the core supply
 pads' pins, where it broke the kit's TopVia2 rules inside the pad cells that
 sign-off takes as black boxes (ae23aa4), and `make pad-drc` runs the kit's
 main and maximal DRC decks on the pad ring with the pad cells drawn.
+The core ring's TopMetal2 pieces now run 5 um apart (883d15f), as the kit's
+recommended rule TM2.bR asks beside lines wider than 5 um; the kit's deck, and
+so the sign-off DRC, reports no pair of two wide lines for its wide-line space
+rules, and `make wide-space-drc` runs them on the whole die.
 The release run (`make signoff SIGNOFF_FLAGS=--release` on a fresh clone of
-4e4d6b6) is recorded in [runs/release_2_1.rst](runs/release_2_1.rst): 29
+883d15f) is recorded in [runs/release_2_1.rst](runs/release_2_1.rst): 29
 sign-off checks passed, every own check passed, and it ended `SIGNOFF FAIL` on
 the all-module mutant draw of the locked bench alone (Status, below), so 2.1 is
 not signed off. The figures below come from the layout of that run (final DEF
-60709e90), unless a row names another run. The 2.0 column and the earlier ones are in
+d5359dd3), unless a row names another run; its placement, signal routes and
+timing equal those of the run on 4e4d6b6, and only the supply wires differ.
+The 2.0 column and the earlier ones are in
 [doc/releases.rst](doc/releases.rst).
 
 ## Targets and results of release 2.1
@@ -55,6 +61,7 @@ not signed off. The figures below come from the layout of that run (final DEF
 | Scan chains | 8, within 10% of each other | 1,084 to 1,085 flops; shift passes on 8 of 8 chains | `make final-check`, `make scan-shift` |
 | Capture simulation | every captured bit equals the reference | 18 captures, 143,550 bits compared, 12,672 masked, 0 differ | `make capture` |
 | DRC of the pad ring with the kit's pad cells drawn, which sign-off takes as black boxes | no marker of the kit's main and maximal decks | none counted (the layout of 5384084: TV2.a 2,184 and TV2.b 1,500 in the six core supply pads); the markers that the kit cells alone make, Pad.fR, Pad.kR and Pad.d1R, listed | `make pad-drc`; [runs/pad_drc_2p1.rst](runs/pad_drc_2p1.rst) |
+| Wide-line space rules of the kit (M1.e, M1.f, M2 to M5 .e and .f, TM2.bR), whose pairs of two wide lines the sign-off DRC does not report | no marker on the whole die | none (the layout of c696bd9: TM2.bR in 3 places, the core ring's TopMetal2 pairs 2 um apart) | `make wide-space-drc`; [runs/wide_space_2p1.rst](runs/wide_space_2p1.rst) |
 | Static IR drop per rail | 36 mV or less | VDD 1.75 mV, VSS 1.37 mV; update on 2.39 mV; self-test 3.55 mV | sign-off `ir` |
 | DC electromigration | within the technology LEF's limits | worst 0.136 of the limit on the workload, 0.191 with the update on, 0.297 in the self-test | `make em-check` |
 | Die area | 8,726,116 um2 or less | 2954 um square, 57.4% of the L used | sign-off `goals`, `make final-check` |
@@ -75,7 +82,7 @@ not signed off. The figures below come from the layout of that run (final DEF
 | 1.1 | bd0e0e9 | ECO: `REVISION`, spare cells, `conv_clk` buffer | `SIGNOFF PASS` with `frozen`, every own check | [runs/release_1_1.rst](runs/release_1_1.rst) |
 | 1.2 | 95da881 | mode `capture`; the 1.1 layout | `SIGNOFF PASS` in three modes, every own check | [runs/release_1_2.rst](runs/release_1_2.rst) |
 | 2.0 | 698fb52 | memory self-test, `REVISION` 0x20, new layout of the 1.x floorplan | `SIGNOFF PASS` in three modes and over the self-test, every own check | [runs/release_2_0.rst](runs/release_2_0.rst) |
-| 2.1 | 4e4d6b6 | power recovery: clock gates on rarely changing banks, clock tree rebuilt, `REVISION` 0x21; symbol job and converter port mends; setup repair with the metal fill; no ring TopVia2 over the core supply pads' pins | not signed off: `SIGNOFF FAIL` on `mutants` (open row), 29 checks passed, every own check passed | [runs/release_2_1.rst](runs/release_2_1.rst) |
+| 2.1 | 883d15f | power recovery: clock gates on rarely changing banks, clock tree rebuilt, `REVISION` 0x21; symbol job and converter port mends; setup repair with the metal fill; no ring TopVia2 over the core supply pads' pins; the ring's TopMetal2 pairs 5 um apart | not signed off: `SIGNOFF FAIL` on `mutants` (open row), 29 checks passed, every own check passed | [runs/release_2_1.rst](runs/release_2_1.rst) |
 
 `rtl/`, `tb/` and `constraints/` hold release 2.1. Each earlier release is
 built by its own commit in a git worktree under `build/releases/`, and its
@@ -92,10 +99,10 @@ testbench, coverage, mutants and planted faults, synthesis, the layout through
 detailed placement with its equivalence, early and floorplan checks, the scan
 shift and capture simulations, the trace compare with release 2.0 and its
 self-test, the update window check and the self-tests of the own checks, and
-ends with a count of passed and failed steps. CI on a clean clone of 4e4d6b6
-with an empty HOME ended 21 passed, 0 failed, in 39 minutes beside the release
-run ([runs/runs.csv](runs/runs.csv), `ci_2p1_4e4d6b6`); later commits change
-documents and one comment of the grid stage only.
+ends with a count of passed and failed steps. CI on a clean clone of 883d15f
+with an empty HOME ended 22 passed, 0 failed, in 45 minutes beside the release
+run ([runs/runs.csv](runs/runs.csv), `ci_2p1_883d15f`); later commits change
+documents only.
 
 The full run, which empties `build/`, rebuilds 1.0, 1.1, 1.2 and 2.0, lays out
 `rtl/` and signs it off over the three power windows with every own check, is:
@@ -113,7 +120,7 @@ Required tools:
 - the team's synthesis, place-and-route, simulation and equivalence tools,
   whose versions and the steps they run are in [tools/README.rst](tools/README.rst),
 - OpenROAD (extraction, final timing, power breakdown, pictures), KLayout
-  (GDS merge), Verilator, GNU make and Python 3,
+  (GDS merge, the own DRC checks), Verilator, GNU make and Python 3,
 - the IHP SG13G2 PDK under `$PDK_ROOT` and its flow platform files under
   `$FLOW_HOME`.
 
@@ -157,15 +164,17 @@ Closed:
   ([doc/verification.rst](doc/verification.rst), Unit bench tests),
 - the three power windows of 2.1 within their bounds, and the update lane with
   its clock branch 38.1% below 2.0 over the update window,
-- the layout of 4e4d6b6 (the flow of ae23aa4): setup and hold positive in
-  every mode at every corner, with and without the metal fill, DRC and LVS
-  clean, no marker of the layout's own in the pad ring under the kit's main
-  and maximal decks with the pad cells drawn, beside the markers that the kit
-  cells make alone ([runs/pad_drc_2p1.rst](runs/pad_drc_2p1.rst)), every
-  logic cell outside the pin channels within 150 um of a spare group, 378
-  clock cells before the gates instead of 652
-  ([runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst)),
-- every own check on that layout, and CI on a clean clone of 4e4d6b6.
+- the layout of 883d15f: setup and hold positive in every mode at every
+  corner, with and without the metal fill, DRC and LVS clean, no marker of the
+  layout's own in the pad ring under the kit's main and maximal decks with the
+  pad cells drawn, beside the markers that the kit cells make alone
+  ([runs/pad_drc_2p1.rst](runs/pad_drc_2p1.rst)), no marker of the kit's
+  wide-line space rules on the whole die, the core ring's TopMetal2 pairs
+  5 um apart ([runs/wide_space_2p1.rst](runs/wide_space_2p1.rst), closing
+  `sourwood_2p1:drc:rule/TM2.bR`), every logic cell outside the pin channels
+  within 150 um of a spare group, 378 clock cells before the gates instead of
+  652 ([runs/layout_2p1_jobs.rst](runs/layout_2p1_jobs.rst)),
+- every own check on that layout, and CI on a clean clone of 883d15f.
 
 Open:
 
@@ -186,6 +195,11 @@ Open:
 
 Known weaknesses, none of which a check fails (details in
 [doc/releases.rst](doc/releases.rst)):
+
+- the layouts of releases 1.0 to 2.0 run the core ring's TopMetal2 pieces in
+  pairs 2 um apart, which breaks the kit's recommended TM2.bR in three places
+  on each; `make wide-space-drc` reports them when run on their GDS, which no
+  release check does, and they stay as released,
 
 - the global router reports 1,218 gcell edges over their derated capacity (666
   on the first 2.1 layout, 594 in 2.0), all with free tracks, most in and
