@@ -104,3 +104,4 @@ wide_space_883d15f,make wide-space-drc on the layout of 883d15f in its working t
 wide_space_releases,make wide-space-drc on the GDS of 1.0 (DEF a3158307); the 1.1 ECO layout (DEF dfdd6b81) and 2.0 (DEF ddcc9352) as the release run of 883d15f rebuilt them: FAIL TM2.bR 3 places on each; M1.e to M5.f none,,,,,3,,,,883d15f
 ci_2p1_883d15f,ci: 22 passed 0 failed in 2706 s (clean clone; empty HOME; beside the release run),,,,,,,,,883d15f
 release_2p1_883d15f,make signoff --release on a fresh clone: SIGNOFF FAIL sourwood_2p1 (29 passed; failed mutants 24 of 30); releases 1.0 to 2.0 equal their checksums; every own check passed (pad-drc 0 markers counted; wide-space-drc no marker; fill-timing +0.087 ns with the fill); IR VDD 1.75 mV; 175 min,0.194,0.000,0.089,,0,1118800,,,883d15f
+ci_2p1_dab363f,ci: 22 passed 0 failed in 2460 s (clean clone; empty HOME; documents changed since 883d15f),,,,,,,,,dab363f
